@@ -1,0 +1,749 @@
+Stub concentrator and bend sorter
+=================================
+
+The concentrator is the digital core of a tracker module's concentrator ASIC,
+built in IHP SG13G2. Eight front-end chips each send one 64-bit word per
+40 MHz bunch crossing, with up to three stubs, a crossing tag and parity. The
+streams arrive with different latencies. The concentrator aligns them by tag,
+keeps the stubs with the smallest absolute bend out of every block of eight
+crossings (16 for a 2S module, 14 for a PS module), and sends each block as one 320-bit frame of sixteen 20-bit
+words to the serializer. Two concentrators serve one module.
+
+Grouping eight crossings into one packet and serving both PS and 2S modules
+is the role of the concentrator in the tracker's readout chain (*First
+results from the CIC data aggregation ASIC for the Phase 2 CMS Outer
+Tracker*, section 1). This block implements the trigger path of that role.
+
+The design has two levels. The hardened partition ``stream_partition`` takes
+two streams and is placed four times (``u_partition_0`` to
+``u_partition_3``, north to south). The top ``concentrator`` holds the four
+partitions and its own logic: the fast-command decoder, the configuration
+registers, the block scheduler, the four-way merge, the frame packer and the
+link serializer.
+
+Every port, word format, frame format, command, register and timing step is
+specified on the *Interface* page. This page refers to its sections by title
+and does not repeat them.
+
+Normal operation
+----------------
+
+After the resets are released you load the configuration with packets on
+``fe_command`` and then send a resync. Each stream then locks on its new tag
+sequence and writes one word per crossing into its two SRAMs, at the address
+given by the tag. Finding the first crossing of the new sequence after a
+resync, and staying aligned through single bit errors, are functions that a
+concentrator must have (*First results from the CIC data aggregation ASIC
+for the Phase 2 CMS Outer Tracker*, section 2). When every enabled stream
+has completed block 0 the scheduler sets a grid of slots, one every 24 core
+cycles, and from then on one block is read, sorted and merged in each slot. One frame leaves the link
+every 24 core cycles, with word 0 at the east pins 31.5 core cycles after
+the block's last crossing was sampled at the west pins.
+
+Streams may be skewed against each other by up to 7 crossings. The grid is
+set by the last stream to complete block 0, so the skew only decides which
+stream sets the grid and never changes the latency. Stubs are lost only when
+more pass the bend windows than the lists and the frame can hold, and the
+frame header then says so.
+
+Data flow
+---------
+
+The steps below follow one block from the west pins to the east pins. The
+cycle of every step is in the section Latency of the *Interface* page.
+
+1. **Receive** (partition, ``clk_fe``). The word is registered at the west
+   pins, checked and written into the stream's ``lo`` and ``hi`` SRAMs at
+   address = tag on the next ``clk_fe`` edge. The receiver states, the tag
+   lock after a resync and the error words are specified in Receiving and
+   storing, and the 51-bit stored word in Stored word.
+2. **Schedule** (top, ``clk_core``). The scheduler watches the block counts
+   of the eight streams, sets the slot grid after each resync or core reset,
+   and issues one burst per slot to all four partitions at once, with the
+   block number and a mask of the streams that completed it (Scheduling).
+3. **Burst read** (partition, ``clk_core``). Eight B-port reads, one
+   crossing per cycle, on the four SRAMs at once. The SRAM output goes into a
+   register with no logic in front of it. The stubs of streams outside the
+   mask, of unwritten first-block crossings and of words that fail their
+   stored checks are cleared (Processing a block, Reading).
+4. **Window and sort** (partition). Each stream's bend window, then a
+   six-input sort of the crossing's six stubs by absolute bend over two
+   stages.
+5. **Running merge** (partition). Each cycle the sorted six are merged into
+   the list of the best ``LIST_DEPTH`` stubs so far. After the eighth
+   crossing the list, its count and its flags are registered at the
+   partition's east edge.
+6. **Four-way merge** (top). Two merges of two lists, then one merge of the
+   two results, each keeping the best 16 in rank order.
+7. **Truncation** (top). The list is cut to the frame's capacity (16 records
+   for 2S, 14 for PS) and the truncation flag is set when any passing stub
+   was dropped at any stage.
+8. **Packing** (top). The crossbar places the header and the records into
+   the core frame register (Frame) and raises ``frame_ready`` for one core
+   cycle.
+9. **Link** (top, ``clk_link``). The serializer samples ``frame_ready``,
+   copies the core frame register one link cycle later and sends the 16
+   words. With no frame it sends idle words (Link).
+
+A valid bit travels with every burst through the reader, the sort, both
+merge levels and the packer. The resync clears it at every stage at core
+cycle 3\ *r* + 6, so a block cut by a resync never becomes a frame
+(Resync).
+
+The slot grid gives the block a fixed latency. A FIFO on a trigger path
+makes the latency depend on the FIFO's state (*A front-end chip development
+for the sLHC CMS Silicon Strip Tracker*, section 5.1). Here every step is a
+fixed number of core cycles from the grid crossing, and the link starts each
+frame on ``frame_ready``, so neither the stream skew, a resync nor a reset
+of ``clk_link`` alone can move a frame.
+
+Units
+-----
+
+Partition ``stream_partition``, two streams, estimated at 16,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``stream_receiver`` x2
+     - ``clk_fe``
+     - input register, parity, reserved-bit and tag check, tag lock, stored-word format, SRAM write port, block count, error counters
+   * - ``sram_2p_512x32`` x4
+     - A ``clk_fe``, B ``clk_core``
+     - one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` each, ``lo`` and ``hi`` for each stream
+   * - ``burst_reader``
+     - ``clk_core``
+     - burst address counter, read-data registers, stream mask, parity, error and epoch check, stub unpacking
+   * - ``bend_window`` x2
+     - ``clk_core``
+     - signed lower and upper bend bounds of one stream
+   * - ``six_sort``
+     - ``clk_core``
+     - sorting network on absolute bend, stable order, two stages
+   * - ``running_merge``
+     - ``clk_core``
+     - the ``LIST_DEPTH`` list, the one-cycle rank merge, the output list register
+
+Top ``concentrator``, estimated at 14,000 cells of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``clock_mux`` x3
+     - root
+     - selects ``clk_scan`` at each functional clock root when ``scan_mode`` is 1
+   * - ``reset_sync`` x3
+     - own domain
+     - two-stage reset synchronizer, bypassed when ``scan_mode`` is 1
+   * - ``fast_command_decoder``
+     - ``clk_fe``
+     - byte capture at the west pins, command and packet decoding
+   * - ``config_registers``
+     - ``clk_fe``
+     - written and working copies of the registers in Configuration registers
+   * - ``block_scheduler``
+     - ``clk_core``
+     - completion tracking of eight streams, slot grid, burst command and mask, skew timeout
+   * - ``list_merge`` x3
+     - ``clk_core``
+     - best 16 of two sorted lists, two stages, inside ``four_way_merge``
+   * - ``frame_packer``
+     - ``clk_core``
+     - truncation, header, bit-packing crossbar, core frame register
+   * - ``link_serializer``
+     - ``clk_link``
+     - ``frame_ready`` register, link frame register, word counter, output register of ``link_word`` and ``link_strobe``
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), clock multiplexers and
+synchronizers are instantiated only behind wrappers. The SRAM wrapper ties
+the BIST inputs off, the delay inputs high and the bit masks to all ones.
+Every register group with an enable has a clock gate. The sort and merge
+registers carry most of the gated load because they are busy for only 8 of
+every 24 core cycles.
+
+The fast-command byte follows the scheme of the front-end chips, an 8-bit
+command per crossing with a fixed pattern in one nibble and one-hot commands
+in the other (*MPA-SSA, design and test of a 65 nm ASIC-based system for
+particle tracking at HL-LHC featuring on-chip particle discrimination*,
+section II). The codes are in Fast-command byte.
+
+Clocking
+--------
+
+Periods
+~~~~~~~
+
+The three functional clocks come edge-aligned from one clock chip and are
+timed together as related clocks, with no clock groups and no false paths
+between them. Their periods are whole multiples of one base of 4.166 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base periods
+     - Period (ns)
+     - Frequency (MHz)
+     - Source
+   * - ``clk_core``
+     - 2
+     - 8.332
+     - 120.02
+     - core-clock pad, east edge
+   * - ``clk_link``
+     - 3
+     - 12.498
+     - 80.01
+     - link pad, east edge, shared with the serializer
+   * - ``clk_fe``
+     - 6
+     - 24.996
+     - 40.01
+     - receiver ring, west edge
+   * - ``clk_scan``
+     -
+     - 40.0
+     - 25
+     - test pad, east edge, shift only
+
+The base is the largest value that keeps all three periods in whole
+picoseconds and no longer than 8.333, 12.5 and 25.0 ns. ``clk_link`` is
+1.5 x ``clk_core``, so the core period must be an even number of
+picoseconds, and 8,332 ps is the largest even value below 8,333 ps. With
+periods that are only nearly commensurate the timer would find a pair of
+edges that drifts to almost no separation.
+
+Clock relations
+~~~~~~~~~~~~~~~
+
+Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
+
+- Paths between ``clk_fe`` and ``clk_core`` get one core period (8.332 ns).
+  Their edges coincide, so their hold checks see the full offset between
+  the two trees. This is why ``clk_fe`` must arrive within 0.3 ns of
+  ``clk_core`` at the partitions' registers.
+- Paths from ``clk_core`` to ``clk_link`` get 4.166 ns, from the core edge
+  at 8.332 ns to the link edge at 12.498 ns. Only the one-bit
+  ``frame_ready`` uses this pair, register to register with the two
+  registers side by side.
+- The 320 frame bits go from the core frame register to the link frame
+  register as a two-cycle path (4.166 + 12.498 = 16.664 ns). This is a
+  multicycle exception. It is correct because the packer writes the core
+  frame register only at the edge that raises ``frame_ready`` and the link
+  copies it at the second link edge after that, and a testbench assertion
+  checks that the register is stable in between.
+- There is no path from ``clk_link`` to ``clk_core``.
+
+The 4.166 ns pair leaves little room because the two trees share no path
+and each gets its own 5% derate. With the launch on a 5.1 ns ``clk_core``
+tree and the capture on the ``clk_link`` tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``clk_link`` 2.7 ns (ns)
+     - ``clk_link`` 2.5 ns (ns)
+   * - edge separation
+     - 4.166
+     - 4.166
+   * - capture tree, early (x 0.95)
+     - +2.565
+     - +2.375
+   * - launch tree, late (5.1 x 1.05)
+     - -5.355
+     - -5.355
+   * - setup uncertainty of ``clk_link``
+     - -0.375
+     - -0.375
+   * - left for the path
+     - 1.001
+     - 0.811
+   * - clock-to-Q (0.40 x 1.05) and setup (0.33) at slow
+     - -0.75
+     - -0.75
+   * - slack with a short wire
+     - 0.25
+     - 0.06
+
+The ``clk_link`` tree is therefore built long on purpose, between 2.6 and
+2.7 ns, to keep at least about 0.15 ns on this path. Every 0.1 ns that the
+``clk_core`` insertion comes in below 5.1 ns gives back 0.105 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+Targets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+     - Insertion
+     - Skew
+   * - ``clk_core``
+     - east edge, mid-height
+     - trunk in the east strip, balanced to the four partition pins on their east edges. Inside each partition the flip-flops and the four SRAM ``B_CLK`` pins
+     - at most 5.1 ns
+     - 0.6 ns in a partition, 0.8 ns over the block
+   * - ``clk_fe``
+     - west edge, mid-height
+     - trunk in the west column, balanced to the four partition pins on their west edges. Inside, the input registers, receivers and four SRAM ``A_CLK`` pins, and the top's ``fe_command`` register
+     - at most 5.1 ns, within 0.3 ns of ``clk_core`` at the partitions' registers
+     - 0.6 ns in a partition
+   * - ``clk_link``
+     - east edge, mid-height
+     - the serializer only
+     - 2.6 to 2.7 ns
+     -
+   * - ``clk_scan``
+     - east edge
+     - the three root multiplexers. The ``clk_fe`` multiplexer sits at the west root
+     -
+     -
+
+The top's trees are balanced through the insertion delays of the partition
+views, so the partitions' registers and the top's own see each clock at the
+same time. SRAM clock pins count as sinks in the skew figures. They may be
+tapped up to about 0.3 ns before the mean register arrival, inside the skew
+window, because this cuts the hold buffering on the SRAM inputs and also
+shortens the read path. Clock uncertainty is 3% of the period for setup
+(0.25 ns on ``clk_core``, 0.75 ns on ``clk_fe``, 0.375 ns on ``clk_link``,
+1.2 ns on ``clk_scan``) and 50 ps for hold.
+
+Shift mode
+~~~~~~~~~~
+
+The design has two modes, ``func`` and ``shift``. In ``shift``
+``scan_mode`` is 1 and every root multiplexer passes ``clk_scan``, so all
+three trees carry one 40 ns clock. The shallow ``clk_link`` tree and the
+deep ``clk_core`` and ``clk_fe`` trees then clock one another's flip-flops.
+A link flip-flop launching into a core flip-flop would miss hold by about
+2.5 ns at slow (2.6 x 0.95 + 0.42 - 5.1 x 1.05 - 0.05), which is why the
+chains are arranged as in Scan. ``shift`` times only the chains. The
+functional paths are held off by case analysis on ``scan_en`` and
+``scan_mode``.
+
+Resets
+------
+
+Each reset pin (``rst_core_n``, ``rst_fe_n``, ``rst_link_n``) is
+synchronized once, in the top, by a two-stage ``reset_sync`` on its own
+clock. Assertion and release both reach the domain on a clock edge, and no
+register is cleared asynchronously by a pin. The synchronized resets go to
+the partitions as ordinary timed nets, so all four partitions enter and
+leave reset in the same cycle.
+
+The synchronized reset acts as a synchronous clear. The core frame register
+has no reset. An asynchronous clear between ``frame_ready`` and the copy
+would let the link send a frame of zeros or a mixture of two frames. What
+each reset does alone, and what the other domains see, is specified in
+Resets and Where requests meet. In ``scan_mode`` the synchronizers are
+bypassed so that the reset pins stay controllable.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate takes its test
+enable from ``scan_en``. A chain never mixes clock trees, so no chain link
+crosses from one tree to another in ``shift``. The chains are stitched by
+location and never end on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - ``clk_fe``
+     - ``clk_core``
+   * - each partition
+     - 5 (``PARTITION_CHAINS``)
+     - 1
+     - 4
+   * - top
+     - 5 (``TOP_CHAINS``)
+     - 1
+     - 4, one of them through the ``clk_link`` flip-flops
+
+The numbering of the 25 top-level chains is in Top-level ports. Partition
+chains begin and end on partition pins that connect straight to top-level
+scan ports, so no chain link runs between a partition flip-flop and a top
+flip-flop.
+
+The ``clk_link`` flip-flops sit inside a top ``clk_core`` chain so that no
+chain begins or ends on the shallow tree. Where the chain leaves the link
+flip-flops it passes a lockup latch (``sg13g2_dllrq_1``) clocked by the
+link tree. It passes the data on half a ``clk_scan`` period (20 ns) after
+the link edge, which covers the 2.5 ns and leaves about 17 ns for setup.
+Where the chain enters them no latch is needed, because the later core tree
+launches and the earlier link tree captures.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core has two SRAM rows along its north and south edges with
+the logic band between them. The north SRAMs are placed R0 and the south
+SRAMs MX, so all SRAM pins (Metal2, on one long edge of the macro) face the
+band. Stream a uses the west column (``lo`` north, ``hi`` south) and stream
+b the east column. The streams and ``clk_fe`` enter the band from the west.
+The list, ``clk_core``, the scheduler ports, the configuration and the scan
+pins leave it to the east.
+
+::
+
+   +-------------------------------------------------+
+   | [a.lo  R0, pins down]     [b.lo  R0, pins down] |
+   |                                                 |
+   |-> receive a, b   read   window   sort   merge ->|
+   |                                                 |
+   | [a.hi  MX, pins up]       [b.hi  MX, pins up]   |
+   +-------------------------------------------------+
+     west: fe_word_a, fe_word_b,          east: list_, burst_,
+     clk_fe, rst_fe_n                     done_, cfg_, clk_core
+
+Utilization is the area of the standard cells (logic, scan, tree, repair
+and hold buffers, without fill) plus the SRAMs, over the partition core.
+This is the quantity that sign-off reports as ``utilisation_pct``, measured
+on the final routed partition. It must be 52%.
+
+The sizes follow from the SRAMs and an estimate of the cell area:
+
+- One SRAM is 685.49 x 219.77 um = 150,650 um², and four are 602,600 um².
+- Cell area is an estimate until the first synthesis replaces it. About
+  1,700 scan flip-flops at 63.5 um² (108,000 um²) and 14,300 other cells at an
+  average of about 11 um² (157,000 um²) give 265,000 um² after synthesis.
+  The tree, repair and hold buffers add 15 to 20%, about 310,000 um² in
+  all.
+- Core area for 52%: (602,600 + 310,000) / 0.52 = 1,755,000 um².
+- Core width: two SRAMs side by side take 2 x 685.49 = 1,370.98 um. A plain
+  channel between them may be at most 45 um wide. With a 15 um strip of rows
+  between each SRAM and the west or east core edge, the width is 1,440 um
+  and the channel is 1,440 - 30 - 1,370.98 = 39.02 um. The SRAMs must not
+  move outwards, since the channel would then pass 45 um.
+- Core height: 1,755,000 / 1,440 = 1,219 um, about 1,220 um (323 rows of
+  3.78 um). The logic band between the SRAM rows is then 1,220 - 2 x
+  219.77 = 780 um high.
+
+The height is set again from the first synthesis as (602,600 + 1.175 x
+synthesized cell area) / (0.52 x 1,440), and the outline is fixed at RTL
+freeze. The density in the logic band is low (about 310,000 um² in
+1,100,000 um²), which leaves room for the wide merge wiring.
+
+Top
+~~~
+
+::
+
+      west                                                     east
+   +--+---------------------------------------------+------------------+
+   |  | P0  u_partition_0                           | capture P0       |
+   |  +---------------------------------------------+------------------+
+   |w | P1  u_partition_1                           | capture P1,      |
+   |e |                                             | merge P0 and P1  |
+   |s +---------------------------------------------+ last merge,      | <- clk_core, clk_link
+   |t |                                             | packer,          | -> link_word, link_strobe
+   |  | P2  u_partition_2                           | serializer       |
+   |c |                                             | capture P2,      |
+   |o |                                             | merge P2 and P3  |
+   |l +---------------------------------------------+------------------+
+   |  | P3  u_partition_3                           | capture P3       |
+   +--+---------------------------------------------+------------------+
+    ^ fe_word_0..7 level with each partition, fe_command, clk_fe and rst_fe_n at mid-height
+
+The four partitions are stacked north to south on the west side with plain
+channels of at most 45 um between them. The channels carry only wires, of
+which the widest use is about a dozen east-west nets at mid-height
+(``fe_command`` after capture, the ``clk_fe`` branch to the top's
+``clk_fe`` logic, the ``rst_fe_n`` synchronizer output).
+
+West column. A column of top rows about 25 um wide runs along the west edge
+of the die. It holds the ``clk_fe`` trunk, the ``fe_command`` capture
+register, and the port buffer and antenna diode of each of the 512
+``fe_word`` nets, each pin level with its partition pin. Its width is set
+by the cells and not by their area. The widest cell is a trunk buffer
+(``sg13g2_buf_16``, 12 um wide), and a port buffer with its diode is under
+4 um wide, so a trunk buffer and a port pair fit side by side with room
+left for legalization. The 520 port pairs take about 7,500 um² of the
+column's 125,000 um².
+
+East strip. The top's logic is a strip about 300 um wide along the east
+side. Each partition's list is captured beside it. The first merges sit
+beside the inner partitions (P0 and P1 beside P1, P2 and P3 beside P2), and
+the last merge, the packer and the serializer at mid-height beside the east
+pins. No stretch of the strip then carries a list in both directions. The
+width is set by the vertical tracks in the busiest cut, just north or south
+of mid-height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets crossing the cut
+     - Count
+   * - merged list of two partitions (16 entries of 21 bits, count, flags, valid)
+     - 345
+   * - scheduler and configuration nets of the two partitions beyond the cut (2 x 34 of their own, 10 shared)
+     - 78
+   * - ``clk_core`` trunk, resets, ``scan_en``, spare
+     - about 10
+   * - total
+     - about 430
+
+Vertical routing in the strip uses Metal2 and Metal4 (0.48 um pitch).
+TopMetal1 carries the grid straps. Counting half of Metal2 as free of the
+cells' own wiring and 90% of Metal4 as free of straps and vias gives
+(0.5 + 0.9) / 0.48 = 2.9 usable tracks per micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip width
+     - Usable vertical tracks
+     - Use in the busiest cut
+   * - 200 um
+     - 583
+     - 74%
+   * - 300 um
+     - 875
+     - 49%
+
+At 200 um the merge cells' own vertical wiring would have to share the
+remaining quarter, so the strip is 300 um. Its area (about 1.5 mm²) is
+several times the top's cells, estimated at 0.4 mm² if up to a third of its
+14,000 cells are flip-flops (4,700 x 63.5 + 9,300 x 11 = 400,000 um²), so
+area never sets the width.
+
+Die. The width is 25 + 1,440 + 300 = 1,765 um plus the margins at the die
+edge and at the partition boundaries, about 1.8 mm. The height is 4 x 1,220
++ 3 x 45 = 5,015 um at most plus the die-edge margin, about 5.05 mm. The
+die is then 2.8 times as high as wide, close to the three to one that the
+requirements ask for. The outline is set at RTL freeze from the
+measured areas.
+
+Power grid and IR drop
+----------------------
+
+Partitions route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5
+straps, which also cross the SRAM supply pins on Metal4, and TopMetal1
+straps, which are the partition's supply pins. The top routes signals on
+Metal1 to TopMetal1. Chip power arrives on TopMetal2 straps, which drop
+onto the partitions' TopMetal1 pins and onto the grid of the west column
+and the east strip.
+
+The static drop of 3% per rail is shared between the levels because their
+drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 1.20 V (typical corner)
+   * - ``stream_partition``, from its TopMetal1 pins
+     - 2.0%
+     - 24 mV
+   * - ``concentrator``, from its TopMetal2 straps to the partition pins
+     - 1.0%
+     - 12 mV
+
+The top's share is the smaller one because its path is short and runs on
+the two thick top metals. The partition's share covers the Metal1 rails
+and the SRAM supply pins, where the current is drawn.
+
+Timing budgets
+--------------
+
+These budgets shaped the design. Figures are at the slow corner (1.08 V,
+125 °C) with 5% derate unless a fast figure is given, and the cell figures
+are read from the PDK's Liberty files at moderate slews.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Design answer
+   * - SRAM ``B_CLK`` to ``B_DOUT`` to register
+     - 6.62 x 1.05 = 6.95 ns access, + 0.33 ns setup + 0.25 ns uncertainty = 7.53 ns of 8.332 ns, leaving 0.80 ns for the ``B_DOUT`` wire and the local clock offset
+     - no logic after ``B_DOUT``, capture register at the SRAM pins
+   * - running-merge loop
+     - 8.332 - 0.25 - 0.42 clock-to-Q - 0.33 setup = 7.33 ns, or 6.98 ns of logic before derate
+     - one-level rank merge on 4-bit keys, ``LIST_DEPTH`` sized
+   * - ``clk_core`` to ``clk_link``
+     - 4.166 ns less 2.79 ns of derated tree offset and 0.375 ns uncertainty = 1.0 ns, 0.25 ns after clock-to-Q and setup
+     - only ``frame_ready`` single-cycle, frame bits on a two-cycle path with an assertion
+   * - SRAM input hold
+     - about 1.0 ns at slow and 0.4 ns at fast on ``A_DIN`` and ``A_ADDR``
+     - SRAM clock pins tapped up to 0.3 ns early, one delay cell at each SRAM input
+   * - west inputs
+     - 24.996 - 11.0 - 0.75 = 13.25 ns for setup, 1.0 - 0.05 = 0.95 ns for hold, from the mean register arrival
+     - input register at the partition's west edge with the ``clk_fe`` pin beside it, port buffers and diodes in the west column
+   * - east outputs
+     - 12.498 - 6.0 - 0.375 = 6.12 ns for setup, 0.5 + 0.05 = 0.55 ns minimum delay for hold, from the mean register arrival
+     - output register beside the east pins, delay cells on the 21 outputs
+
+SRAM read path. The access time depends on the clock slew and the load, from
+6.56 to 6.69 ns over the usual range. The 0.80 ns left must cover the wire
+from ``B_DOUT`` to the register and the difference between the ``B_CLK``
+and register clock arrivals, so the capture register is placed at the pins
+and no gate is added.
+
+Running merge. The merge of a sorted batch into the list closes on itself
+every core cycle and cannot be pipelined, because each crossing's batch
+merges into the previous result. Ties keep the older entry, and every list
+entry comes from an earlier crossing than the batch, so only the absolute
+bend (0 to 8, four bits) is compared. Each list entry and each new stub
+computes its output position from these comparisons, and each output slot
+is a one-hot select. If the loop does not close at 16 entries,
+``LIST_DEPTH`` is reduced, down to 10 at the least.
+
+SRAM input hold. The hold requirement of ``A_DIN`` is 0.88 to 1.09 ns at
+slow and 0.31 to 0.42 ns at fast, against a clock-to-Q of about 0.4 and
+0.17 ns. A delay cell (``sg13g2_dlygate4sd3_1``, about 0.6 ns at slow and
+0.27 ns at fast) at each SRAM input closes both corners once the SRAM clock
+is tapped early. A partition has about 190 such pins (146 on the A ports,
+44 on the B ports), which take about 3,100 um², a tenth of its hold-buffer
+budget (10% of about 310,000 um² of cells). The SRAM pins and the shift
+paths are designed for hold and are not left to repair.
+
+East outputs. At fast a register and an output buffer give about 0.25 ns,
+so each output gets one or two delay cells to reach 0.55 ns. At slow the
+added 1.2 ns still leaves more than 4 ns of the setup budget.
+
+Latency and throughput
+----------------------
+
+The latency of every block, counted as in Latency on the *Interface* page,
+is 31.5 core cycles against the limit of 40. The 8.5 cycles left (70.8 ns)
+are kept for repeater stages on the long wires between the partitions and
+the east strip, which the layout may still need.
+
+Throughput is set by the link. A frame is 320 bits, or 16 words, and one
+word leaves per ``clk_link`` cycle, so a frame takes 16 x 1.5 = 24 core
+cycles. A block is 8 crossings of 3 core cycles, also 24 core cycles. The
+link is therefore exactly full, and no burst may start early or late, which
+is why bursts are issued only on the slot grid. At the input, 8 streams of
+3 stubs give 24 stubs per crossing.
+
+The frame holds a 16-bit header and 16 records of 18 bits (2S, 304 bits)
+or 14 records of 21 bits (PS, 310 bits).
+
+Sizing parameter
+----------------
+
+``LIST_DEPTH`` is the depth of each partition's running list, a constant of
+``concentrator_pkg`` between 10 and 16, planned at 16. It is never
+overridden at an instance. Throughput and latency do not depend on it. A
+smaller depth shortens the merge loop but raises the truncation loss when
+the stubs of a block bunch in one partition, since one partition can then
+drop stubs that the frame had room for. The loss of a limited selection
+grows with occupancy (*A front-end chip development for the sLHC CMS
+Silicon Strip Tracker*, section 3.2), which is why the run ``bunched``
+checks the flags and frames at the chosen depth.
+
+Verification
+------------
+
+The self-checking testbench ``concentrator_tb`` drives the eight streams and
+the fast-command byte at the periods above, compares every frame bit for bit
+with the reference model, and checks in every run that every frame sent whole
+has a latency of 31.5 core cycles and that the core frame register is stable from
+the ``frame_ready`` edge to the copy edge. Each run prints its progress and
+ends with BENCH PASS or BENCH FAIL. The workload run prints the lines
+``FIGURE frame_cycles``, ``FIGURE stubs_per_crossing``, ``FIGURE
+latency_cycles`` and ``FIGURE latency_spread_cycles`` with their values,
+which sign-off holds to 24, at least 24, at most 40 and 0.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Shows
+   * - ``workload``
+     - sustained traffic over more than 1,024 crossings, random stream skews up to 7 crossings, no errors
+     - one frame per 24 core cycles, 24 stubs per crossing in, constant latency, no block flagged across two epoch periods. Gives the activity for power
+   * - ``resync_phase``
+     - resyncs at every phase of a block, with the new tag 0 sent at each crossing from *r* + 1 to *r* + 8
+     - latency spread 0, frames before the resync sent whole, idle words until the first new frame
+   * - ``resync_burst``
+     - resyncs at random core cycles inside a burst and along the pipeline
+     - no part of a cut block reaches a frame, and the frames match the model
+   * - ``resync_wrap``
+     - resync at the tag wrap, so the new tag 0 continues the old sequence
+     - every stream locks by crossing *r* + 8, block 0 crossings before the first tag are empty and flagged
+   * - ``reset_fe``
+     - ``rst_fe_n`` alone in mid-traffic, a word and a command in the first crossing after release, then a resync
+     - frames with every enabled stream missing while the receivers are idle, nothing accepted in reset, normal frames after the resync
+   * - ``reset_core``
+     - ``rst_core_n`` alone in mid-traffic, including between ``frame_ready`` and the copy, and a block completing in the first crossing after release
+     - the link finishes or skips whole frames only, the grid is set again with the normal latency
+   * - ``reset_link``
+     - ``rst_link_n`` alone in mid-traffic
+     - idle words in reset, the next frame starts on ``frame_ready`` with the normal latency
+   * - ``errors``
+     - parity errors on the first tag-0 word after a resync, old-sequence words in flight across it, reserved bits set, wrong tags, eight bad words in a row
+     - tag lock on the next good word, error words in place, no skipped slot written, the error flag in the header, a lost stream until the next resync
+   * - ``dead_stream``
+     - one stream dead from power-up and one that stops in mid-traffic
+     - no phantom stub, the missing bit in the header, the timeout drops the dead stream
+   * - ``config``
+     - configuration packets in traffic, a bend window changed and a late stream disabled, packets cut by a resync, PS module type
+     - a setting takes effect at the next resync and applies to whole blocks, latency spread 0, no frame cut
+   * - ``skew_timeout``
+     - one stream later than ``skew_timeout`` after a resync
+     - the stream is dropped until the next resync, the grid is set at the next completion with the normal latency
+   * - ``bunched``
+     - more than ``LIST_DEPTH`` passing stubs of one block in one partition
+     - overflow and truncation flags, frames equal to the model
+
+Timing and layout runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shows
+   * - sign-off timing of each level, ``func`` and ``shift``, slow, typical and fast
+     - the budgets above, the ``clk_core`` to ``clk_link`` pair at slow, the ``fe_`` and ``link_`` ports at every corner, the reset nets as synchronous paths
+   * - flat timing over both levels
+     - the same paths through the partition pins, with each level's parasitics
+   * - hold report
+     - worst hold slack at each corner by clock pair, SRAM pin group and scan link, and hold-buffer area per level within 10% of cell area
+   * - clock report
+     - insertion and skew by domain, SRAM clock pins included
+   * - floorplan check in CI
+     - utilization, channel widths of at most 45 um, SRAM orientation, pin sides, routing layers and scan chains
+   * - top global route
+     - no overflow in the east strip, with its congestion map kept in the run record
+   * - scan shift simulation
+     - every chain shifts a pattern through, in ``shift`` with ``clk_scan``
+   * - four-state reset simulation (Icarus)
+     - no control output is unknown after reset
+   * - gate simulation from random starts
+     - no never-written SRAM word reaches a frame
+
+References
+----------
+
+- *First results from the CIC data aggregation ASIC for the Phase 2 CMS
+  Outer Tracker*, B. Nodari et al., TWEPP 2019.
+- *MPA-SSA, design and test of a 65 nm ASIC-based system for particle
+  tracking at HL-LHC featuring on-chip particle discrimination*, D. Ceresa
+  et al., CMS conference report, 2019.
+- *A front-end chip development for the sLHC CMS Silicon Strip Tracker*,
+  H. Chanal et al., JINST 7 C02065, 2012.
