@@ -210,6 +210,9 @@ to their reset values.
      - no register, a write is ignored
 
 The registers cannot be read back. Unused bits of ``module_type`` are ignored.
+A reset of ``clk_fe`` is the one event that changes a working copy outside a
+resync, so frames sent while it lasts may carry the reset value of
+``module_type``.
 
 Receiving and storing
 ---------------------
@@ -264,7 +267,8 @@ its tag equals the address. Otherwise, on bad parity, reserved bits set or a
 tag that differs from the address, an *error word* is stored: no stubs and
 the error bit set. A corrupted tag therefore never addresses another slot.
 When the address written ends a block (tag bits 2 to 0 are 7), the stream
-reports that block as its last complete block.
+reports that block as its last complete block. The block is said to be
+completed at the crossing that sampled that word.
 
 **Lost.** On the eighth consecutive bad word the receiver stops: that word
 is not written, the stream reports no block, and it stays lost until the
