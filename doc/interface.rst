@@ -240,7 +240,9 @@ Each stream has a receiver in its partition, which is in one of four states.
 
 Every receiver tracks the tag sequence of the good words it samples, in
 every state: the *expected tag* of a crossing is the tag of the last good
-word plus the number of crossings since it, modulo 512.
+word plus the number of crossings since it, modulo 512. Until a good word has
+been sampled after a reset of ``clk_fe`` there is no expected tag, and any
+good word differs from it.
 
 **Seek.** A resync byte sampled at crossing *r* applies to the words
 sampled from crossing *r* + 1 on. In seek, the receiver accepts the first
@@ -256,8 +258,9 @@ crossings before the next good word.
 
 The accepted word is written at its tag and its tag is kept as the stream's
 *first tag*. Crossings of block 0 before the first tag are never written.
-They are delivered empty and flagged as errors in the first block after the
-resync (see Reading).
+They are delivered empty and flagged as errors in the first burst of block
+0 after the lock (see Reading). Later bursts of block 0, one epoch or more
+on, read all eight crossings.
 
 **Locked.** From the accepted word on, the receiver writes exactly one word
 per crossing at its own address, which starts at the first tag and advances
@@ -270,9 +273,11 @@ When the address written ends a block (tag bits 2 to 0 are 7), the stream
 reports that block as its last complete block. The block is said to be
 completed at the crossing that sampled that word.
 
-**Lost.** On the eighth consecutive bad word the receiver stops: that word
-is not written, the stream reports no block, and it stays lost until the
-next resync.
+**Lost.** On the eighth consecutive word that would be stored as an error
+word the receiver stops: that word is not written, the stream reports no
+block, and it stays lost until the next resync. A front end that stops, or
+whose tags no longer follow the address, is therefore dropped after eight
+crossings.
 
 A word sampled at crossing *n* is written into the SRAMs, and the block
 count changes, at the ``clk_fe`` edge of crossing *n* + 1.
@@ -334,8 +339,8 @@ not matter which stream that is.
 
 **Skew timeout.** Let *x* be the first crossing at which a candidate
 completes a block. If the grid has not been set by crossing *x* + *T*, where
-*T* is ``skew_timeout``, the candidates that have not completed a block are
-dropped until the next resync, and the grid is set, by the rule above, at
+*T* is ``skew_timeout``, the candidates that do not report a block at that
+crossing (not yet locked, or lost) are dropped until the next resync, and the grid is set, by the rule above, at
 the next crossing at which the remaining candidates complete a block. The
 first block is then that block, and the latency is the normal one.
 
@@ -464,7 +469,10 @@ grid crossing *n*. The serializer samples ``frame_ready`` at the next
 following one (3\ *n* + 30) and presents word 0 with ``link_strobe`` high at
 3\ *n* + 31.5, then words 1 to 15 at one word per ``clk_link`` cycle with
 ``link_strobe`` low. With no frame to send it presents idle words: ``link_word``
-0 and ``link_strobe`` low.
+0 and ``link_strobe`` low. A ``frame_ready`` that arrives while a frame is
+being sent is ignored. The grid makes this impossible in operation, and after
+a core reset the first new ``frame_ready`` comes more than 24 core cycles
+after the reset was asserted.
 
 The core frame register is written only by the packer, so it is stable from
 the edge that raises ``frame_ready`` to the copy edge. The copy is a

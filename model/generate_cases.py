@@ -1,0 +1,630 @@
+"""Testbench case generator
+
+Writes tests/cases/NAME.stim and tests/cases/NAME.frames for every testbench run. The
+case formats hold no comments, so this generator is the only record of how they were
+made. Every case has a fixed seed, and a second run writes identical files.
+"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from concentrator_model import (
+    ROOT, ModelAmbiguity, expected_frames, frames_text, read_list_depth, signed4,
+)
+from front_end import CaseBuilder
+
+CASES_DIR = ROOT / "tests" / "cases"
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def exact(frames):
+    return [frame for frame in frames if not frame.optional]
+
+
+def by_reference(frames):
+    return {frame.reference: frame for frame in frames}
+
+
+def old_tag_at_restart(stream, previous, current):
+    # Find the old tag at the stream's restart crossing
+    crossing = current[0] + current[1][stream]
+    start = previous[0] + previous[1][stream]
+    return (crossing - start) % 512
+
+
+# 1. Sustained workload
+
+def workload(depth):
+    case = CaseBuilder("workload", 1300, seed=101, density=1.0)
+    case.resync(10)
+    resync = 1110
+    while resync < 1250:
+        case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+        resync += case.rng.randint(30, 50)
+    return case, {}
+
+
+def check_workload(case, frames, depth):
+    flagged = [frame.reference for frame in frames if frame.details["error"] or frame.details["check"]]
+    require(not flagged, f"flagged frames {flagged[:5]}")
+    require(all(not frame.details["missing"] for frame in frames), "a stream missing")
+    require(all(frame.details["truncated"] and frame.details["records"] == 16 for frame in frames),
+            "a frame not full")
+    first_period = [frame.reference for frame in frames if frame.reference < case.resyncs[1][0]]
+    require(first_period[-1] - first_period[0] > 1024, "first period shorter than two tag wraps")
+    blocks = [frame.details["block"] for frame in frames if frame.reference < case.resyncs[1][0]]
+    require(blocks.count(0) >= 2 and 127 in blocks, "block numbers do not wrap")
+    require(len(case.resyncs) >= 4, "too few resyncs")
+
+
+# 2. Resync at every restart phase
+
+def resync_phase(depth):
+    case = CaseBuilder("resync_phase", 345, seed=202)
+    resync = 10
+    case.resync(resync)
+    for position in range(8):
+        resync += 32 + position if position else 40
+        case.resync(resync)
+    return case, {}
+
+
+def check_resync_phase(case, frames, depth):
+    references = by_reference(frames)
+    positions = []
+    for previous, current in zip(case.resyncs, case.resyncs[1:]):
+        late = max(range(8), key=lambda stream: current[1][stream])
+        positions.append(old_tag_at_restart(late, previous, current) % 8)
+        first = case.grid_start(current[0], current[1])
+        require(first in references and not references[first].optional, f"no frame at {first}")
+    require(positions == list(range(8)), f"restart positions {positions}")
+
+
+# 3. Resync against bursts in flight
+
+def resync_burst(depth):
+    case = CaseBuilder("resync_burst", 330, seed=303)
+    resync = 10
+    case.resync(resync)
+    targets = []
+    for offset in (8, 7, 0, 3, 8, 7, 5, 1, 6):
+        reference = case.grid_start(resync) + 8 * case.rng.randint(1, 2)
+        resync = reference + offset
+        targets.append((reference, offset))
+        case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    return case, {"targets": targets}
+
+
+def check_resync_burst(case, frames, depth, targets):
+    references = by_reference(frames)
+    for reference, offset in targets:
+        if offset == 8:
+            require(reference in references and not references[reference].optional,
+                    f"frame {reference} at r-8 missing")
+        else:
+            require(reference not in references, f"frame {reference} at r-{offset} sent")
+        require(reference - 8 in references, f"frame {reference - 8} missing")
+
+
+# 4. Resync at the tag wrap
+
+def resync_wrap(depth):
+    rng = random.Random(404)
+    latencies = list(range(1, 9))
+    rng.shuffle(latencies)
+    first = 10
+    start_tags = [(-(first + latency)) % 512 for latency in latencies]
+    case = CaseBuilder("resync_wrap", 260, seed=404, start_tags=start_tags)
+    case.resync(first, latencies)
+    second = first + 110
+    case.resync(second, [case.rng.randint(1, 8) for _ in range(8)])
+    case.resync(second + 8, [case.rng.randint(1, 8) for _ in range(8)])
+    case.resync(second + 78, [case.rng.randint(1, 8) for _ in range(8)])
+    return case, {}
+
+
+def check_resync_wrap(case, frames, depth):
+    references = by_reference(frames)
+    wrap, latencies = case.resyncs[0]
+    block_zero = references.get(wrap + 15)
+    require(block_zero is not None and block_zero.details["block"] == 0, "no block 0 after the wrap resync")
+    require(block_zero.details["error"] and len(block_zero.details["mask"]) == 8, "block 0 not flagged")
+    require(not references[wrap + 23].details["error"], "block 1 flagged")
+    for stream, latency in enumerate(latencies):
+        crossings = {entry["crossing"] for entry in block_zero.details["kept"] if entry["stream"] == stream}
+        require(all(crossing >= 8 - latency for crossing in crossings), f"stream {stream} early crossing kept")
+
+    # Old words with tags 0 to 7 are still arriving at the third resync
+    third, later = case.resyncs[2]
+    second, earlier = case.resyncs[1]
+    in_flight = [third + 1 - second - latency for latency in earlier]
+    require(any(0 <= tag <= 7 for tag in in_flight), "no old block-0 tag in flight")
+    first = case.grid_start(third, later)
+    require(first in references and not references[first].details["error"], "third period does not lock")
+
+
+# 5. rst_fe_n alone
+
+def reset_fe(depth):
+    case = CaseBuilder("reset_fe", 270, seed=505)
+    case.resync(10)
+    grid = case.grid_start(10)
+
+    # Short reset with a resync in the first crossing that the decoder takes
+    start = grid + 8 * 6 + 4
+    release = start + 4
+    case.pulse("fe", start, release, case.rng.randint(0, 2), case.rng.randint(0, 2))
+    first_access = release + 3
+    case.resync(first_access, [case.rng.randint(1, 8) for _ in range(8)])
+    grid = case.grid_start(first_access)
+
+    # Long reset, then empty frames until a later resync
+    start = grid + 8 * 5 + 4
+    release = start + 14
+    case.pulse("fe", start, release, case.rng.randint(0, 2), case.rng.randint(0, 2))
+    case.resync(release + 40, [case.rng.randint(1, 8) for _ in range(8)])
+    return case, {"first_access": first_access, "long_release": release}
+
+
+def check_reset_fe(case, frames, depth, first_access, long_release):
+    references = by_reference(frames)
+    first = case.grid_start(first_access, case.resyncs[1][1])
+    later = [frame for frame in exact(frames) if frame.reference > first]
+    require(later and later[0].details["mask"], "no frames after the resync at the first access")
+    empty = [frame for frame in exact(frames)
+             if long_release < frame.reference < case.resyncs[2][0] and not frame.details["mask"]]
+    require(len(empty) >= 2, "no exact empty frames after the long reset")
+    require(all(frame.details["missing"] and frame.details["records"] == 0 for frame in empty),
+            "empty frame not marked missing")
+    require(any(frame.optional for frame in frames), "no optional frame")
+
+
+# 6. rst_core_n alone
+
+def reset_core(depth):
+    case = CaseBuilder("reset_core", 300, seed=606)
+    case.resync(10)
+    grid = case.grid_start(10)
+
+    # Assert between frame_ready and the copy
+    ready = grid + 8 * 3
+    case.pulse("core", ready + 9, ready + 13, 1, 2)
+
+    # Assert in mid-burst, release with traffic running
+    burst = ready + 8 * 8
+    case.pulse("core", burst + 3, burst + 9, 0, 1)
+
+    # Resync while the core is in reset
+    resync = burst + 8 * 8
+    case.pulse("core", resync - 1, resync + 2, 2, 0)
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+
+    # Long reset
+    grid = case.grid_start(resync)
+    case.pulse("core", grid + 8 * 4 + 5, grid + 8 * 4 + 35, 2, 1)
+    return case, {"phase": ready % 8, "resync": resync}
+
+
+def check_reset_core(case, frames, depth, phase, resync):
+    before = [frame.reference for frame in frames if frame.reference < resync]
+    require(all(reference % 8 == phase for reference in before), "grid moved after rst_core_n")
+    require_exact_between(case, frames, 1)
+    require(any(frame.optional for frame in frames), "no optional frame")
+
+
+def pin_pulses(case, bit):
+    pulses = []
+    start = None
+    for crossing, control in enumerate(case.controls):
+        low = not control >> bit & 1
+        if low and start is None:
+            start = crossing
+        if not low and start is not None:
+            pulses.append((start, crossing))
+            start = None
+    return pulses
+
+
+def require_exact_between(case, frames, bit):
+    # Every release is followed by exact frames before the next assertion
+    pulses = pin_pulses(case, bit)[1:]
+    for index, (start, release) in enumerate(pulses):
+        following = pulses[index + 1][0] if index + 1 < len(pulses) else len(case.controls)
+        between = [frame for frame in exact(frames) if release < frame.reference < following]
+        require(between, f"no exact frame between the release at {release} and {following}")
+
+
+# 7. rst_link_n alone
+
+def reset_link(depth):
+    case = CaseBuilder("reset_link", 290, seed=707)
+    case.resync(10)
+    grid = case.grid_start(10)
+
+    # Cut a frame in mid-transmission, with the next one due right after the release
+    frame = grid + 8 * 3
+    case.pulse("link", frame + 13, frame + 16, 0, 1)
+
+    # Long reset
+    frame += 8 * 8
+    case.pulse("link", frame + 5, frame + 25, 1, 2)
+
+    # Short reset over a frame_ready sample
+    frame += 8 * 10
+    case.pulse("link", frame + 9, frame + 10, 0, 0)
+    return case, {"phase": grid % 8}
+
+
+def check_reset_link(case, frames, depth, phase):
+    require(all(frame.reference % 8 == phase for frame in frames), "grid moved")
+    references = [frame.reference for frame in frames]
+    require(all(later - earlier == 8 for earlier, later in zip(references, references[1:])),
+            "a slot gave no frame")
+    require_exact_between(case, frames, 2)
+    require(any(frame.optional for frame in frames), "no optional frame")
+
+
+# 8. Word errors
+
+def errors(depth):
+    case = CaseBuilder("errors", 300, seed=808)
+    latencies = [case.rng.randint(1, 7) for _ in range(8)]
+    case.resync(10, latencies)
+
+    # Give stream 5 full slots at tags 0 and 1 of the first period
+    def plan(stream, segment, tag):
+        if stream == 5 and segment == 1 and tag < 2:
+            return [0, 1, -1]
+        return None
+    case.fronts[5].plan = plan
+
+    # Isolated errors while locked
+    fronts = case.fronts
+    for crossing in (40, 57, 58):
+        fronts[0].fault(crossing, "parity")
+    fronts[1].fault(45, "reserved", 0)
+    fronts[1].fault(70, "reserved", 5)
+    fronts[2].fault(50, "tag", 37)
+    fronts[2].fault(51, "tag", 1)
+    fronts[3].fault_range(60, 66, "parity")
+
+    # Bad first words after a resync, with old words in flight
+    resync = 110
+    latencies = [case.rng.randint(2, 6) for _ in range(8)]
+    latencies[6] = 8
+    case.resync(resync, latencies)
+    fronts[6].fault(resync + 3, "parity")
+    fronts[4].fault(resync + latencies[4], "parity")
+    fronts[5].fault(resync + latencies[5], "parity")
+    fronts[5].fault(resync + latencies[5] + 1, "parity")
+
+    # Eight bad words in a row
+    lost_from = 150
+    fronts[3].fault_range(lost_from, lost_from + 7, "parity")
+    fronts[7].fault_range(170, 171, "reserved")
+
+    case.resync(200, [case.rng.randint(1, 8) for _ in range(8)])
+    fronts[1].fault_range(230, 232, "parity")
+    fronts[1].fault(233, "tag", 3)
+    fronts[1].fault_range(234, 236, "parity")
+    return case, {"lost_from": lost_from}
+
+
+def check_errors(case, frames, depth, lost_from):
+    references = by_reference(frames)
+    first, _ = case.resyncs[0]
+    second, latencies = case.resyncs[1]
+    third, _ = case.resyncs[2]
+
+    # Old stubs of stream 5 at tags 0 and 1 reached the first period's block 0
+    block_zero = references[case.grid_start(first, case.resyncs[0][1])]
+    old = [entry for entry in block_zero.details["kept"] if entry["stream"] == 5 and entry["crossing"] < 2]
+    require(old, "stream 5 holds no stubs at tags 0 and 1")
+
+    block_zero = references[case.grid_start(second, latencies)]
+    require(block_zero.details["error"], "block 0 after the second resync not flagged")
+    kept = block_zero.details["kept"]
+    require(not [entry for entry in kept if entry["stream"] == 5 and entry["crossing"] < 2], "old stubs reappear")
+    require(not [entry for entry in kept if entry["stream"] == 4 and entry["crossing"] < 1], "stream 4 crossing 0 kept")
+
+    flagged = [frame.reference for frame in frames if frame.details["error"] and frame.reference < second]
+    require(len(flagged) >= 4, "isolated errors not flagged")
+    lost = [frame for frame in frames if lost_from + 8 < frame.reference < third]
+    require(lost and all(3 not in frame.details["mask"] and frame.details["missing"] for frame in lost),
+            "stream 3 not missing after eight bad words")
+    before = [frame for frame in frames if second < frame.reference < lost_from]
+    require(all(3 in frame.details["mask"] for frame in before), "stream 3 lost after seven bad words")
+    after = [frame for frame in frames if frame.reference > third + 20]
+    require(all(not frame.details["missing"] for frame in after), "stream 3 not back after the resync")
+
+
+# 9. Dead streams
+
+def dead_stream(depth):
+    case = CaseBuilder("dead_stream", 300, seed=909)
+    case.fronts[4].fault_range(0, 299, "garbage")
+    case.resync(10, [3, 5, 6, 2, 8, 4, 7, 1])
+
+    # One stream turns to garbage and another to zeros in mid-traffic
+    case.fronts[1].fault_range(120, 299, "garbage")
+    case.fronts[6].fault_range(150, 299, "zero")
+    case.resync(200, [4, 6, 2, 7, 3, 5, 8, 2])
+    return case, {}
+
+
+def check_dead_stream(case, frames, depth):
+    require(all(4 not in frame.details["mask"] and frame.details["missing"] for frame in frames),
+            "stream 4 seen")
+    references = by_reference(frames)
+    first = case.resyncs[0][0]
+    require(min(references) == first + 7 + 15 and references[first + 22].details["block"] == 1,
+            "timeout grid not at block 1")
+    garbage = [frame for frame in frames if 130 < frame.reference < 200]
+    require(garbage and all(1 not in frame.details["mask"] for frame in garbage), "stream 1 not lost")
+    zeros = [frame for frame in frames if 165 < frame.reference < 200]
+    require(zeros and all(6 not in frame.details["mask"] and frame.details["missing"] for frame in zeros),
+            "stream 6 not lost after eight zero words")
+
+
+# 10. Configuration
+
+def config(depth):
+    case = CaseBuilder("config", 280, seed=1010)
+    latencies = [2, 5, 3, 7, 4, 1, 6, 8]
+    case.resync(10, latencies)
+
+    # Windows and PS, loaded at the resync right after the last packet
+    windows = {0: 0x3E, 1: 0x70, 2: 0x08, 3: 0x1F, 5: 0x52, 6: 0xFD, 7: 0xF1}
+    crossing = 30
+    for stream, value in windows.items():
+        case.packet(crossing, stream, value)
+        crossing += 4
+    case.packet(crossing, 9, 1)
+    case.resync(crossing + 4)
+
+    # Change a window, disable the late stream, back to 2S, stray data bytes
+    case.packet(90, 0, 0x78)
+    case.packet(94, 8, 0x7F)
+    case.packet(98, 9, 0)
+    for offset, byte in enumerate((0x59, 0x50, 0x51)):
+        case.command(102 + offset, byte)
+    case.resync(120)
+
+    # Enable every stream again, then cut a packet with the resync
+    case.packet(140, 8, 0xFF)
+    for offset, byte in enumerate((0xA2, 0x59, 0x50)):
+        case.command(160 + offset, byte)
+    case.resync(163)
+
+    # An idle byte ends a packet, a header restarts one
+    for offset, byte in enumerate((0xA2, 0x59, 0xA0, 0x50, 0x51)):
+        case.command(180 + offset, byte)
+    for offset, byte in enumerate((0xA2, 0x59, 0xA2, 0x59, 0x50, 0x51)):
+        case.command(190 + offset, byte)
+    case.packet(200, 12, 0x00)
+    case.resync(220)
+    return case, {"windows": windows}
+
+
+def check_config(case, frames, depth, windows):
+    resyncs = [crossing for crossing, _ in case.resyncs]
+    expected_type = [0, 1, 0, 0, 1]
+    for index, start in enumerate(resyncs):
+        end = resyncs[index + 1] if index + 1 < len(resyncs) else 10 ** 6
+        period = [frame for frame in frames if start < frame.reference < end]
+        require(period, f"no frames after resync {start}")
+        types = {frame.details["module"] for frame in period}
+        require(types == {expected_type[index]}, f"module type {types} after resync {start}")
+
+    # Windows hold in the PS period, and stream 0 opens only at the next resync
+    for frame in frames:
+        if not resyncs[1] < frame.reference < resyncs[2]:
+            continue
+        for entry in frame.details["passed"]:
+            window = windows.get(entry["stream"], 0x78)
+            require(signed4(window & 15) <= entry["bend"] <= signed4(window >> 4), "window broken")
+    open_zero = [entry for frame in frames if resyncs[2] < frame.reference < resyncs[3]
+                 for entry in frame.details["passed"] if entry["stream"] == 0 and not -2 <= entry["bend"] <= 3]
+    require(open_zero, "window 0 change not seen after the next resync")
+
+    # The late stream is disabled for the third period only
+    third = [frame for frame in frames if resyncs[2] < frame.reference < resyncs[3]]
+    require(len(third) >= 3, "third period too short")
+    require(all(7 not in frame.details["mask"] and not frame.details["missing"] for frame in third),
+            "stream 7 in the third period")
+    require(min(frame.reference for frame in third) == resyncs[2] + 7 + 7, "grid not set by the remaining streams")
+
+
+# 11. Skew timeout
+
+def skew_timeout(depth):
+    case = CaseBuilder("skew_timeout", 280, seed=1111)
+    case.resync(10)
+
+    # Zero timeout: only the earliest streams remain
+    case.packet(30, 10, 0)
+    case.resync(40, [3, 5, 2, 3, 6, 7, 4, 8])
+    case.fronts[2].fault_range(41, 90, "garbage")
+
+    # Small timeout: a stream stuck on one tag
+    case.packet(80, 10, 3)
+    case.resync(90, [1, 2, 3, 5, 6, 4, 7, 8])
+    case.fronts[5].fault_range(91, 150, "stuck", 100)
+
+    # Large timeout
+    case.packet(140, 10, 40)
+    case.resync(150, [case.rng.randint(2, 8) for _ in range(8)])
+    case.fronts[0].fault_range(151, 279, "garbage")
+    return case, {}
+
+
+def check_skew_timeout(case, frames, depth):
+    references = by_reference(frames)
+    expectations = [
+        (case.resyncs[1][0], 3 + 7 + 8, {0, 3}, 1),
+        (case.resyncs[2][0], 3 + 7 + 8, {0, 1, 2}, 1),
+    ]
+    latencies = case.resyncs[3][1]
+    alive = [stream for stream in range(8) if stream != 0]
+    late = max(latencies[stream] for stream in alive)
+    expectations.append((case.resyncs[3][0], late + 7 + 40, set(alive), 5))
+    for resync, offset, mask, block in expectations:
+        frame = references.get(resync + offset)
+        require(frame is not None, f"no first frame at {resync + offset}")
+        require(set(frame.details["mask"]) == mask, f"mask {frame.details['mask']} after {resync}")
+        require(frame.details["block"] == block, f"first block {frame.details['block']} after {resync}")
+        earlier = [other for other in frames if resync < other.reference < resync + offset]
+        require(not earlier, f"frame before the timeout grid after {resync}")
+
+
+# 12. Stubs bunched in one partition
+
+def bunched(depth):
+    case = CaseBuilder("bunched", 250, seed=1212, density=0.04)
+    layout = random.Random(1213)
+
+    def spread(counts, bends=None):
+        stubs = {}
+        for stream, count in counts.items():
+            places = layout.sample([(crossing, position) for crossing in range(8) for position in range(3)], count)
+            for crossing, position in places:
+                value = layout.choice(bends) if bends else True
+                stubs.setdefault((stream, crossing), [None, None, None])[position] = value
+        return stubs
+
+    per_partition = lambda counts: {2 * partition + stream: count
+                                    for partition, total in enumerate(counts)
+                                    for stream, count in enumerate((total - total // 2, total // 2))}
+    blocks = {
+        (1, 1): spread({0: 10, 1: 10}),
+        (1, 2): spread(per_partition((5, 5, 5, 5))),
+        (1, 3): spread(per_partition((4, 4, 4, 4))),
+        (1, 4): spread(per_partition((3, 3, 3, 3)), bends=(3, -3)),
+        (1, 5): spread({4: (depth + 2) // 2, 5: (depth + 1) // 2}),
+        (1, 6): spread(per_partition((5, 4, 4, 4))),
+        (1, 7): {},
+        (2, 1): spread(per_partition((4, 4, 4, 3))),
+        (2, 2): spread(per_partition((4, 4, 3, 3))),
+        (2, 3): spread({6: 10, 7: 10}),
+        (2, 4): spread({3: 1}),
+        (2, 5): spread(per_partition((3, 3, 3, 3)), bends=(7, -7, -8)),
+        (3, 1): spread({0: 20, 2: 3}, bends=(-5, 5)),
+        (3, 2): spread({0: 3}, bends=(0, 1)),
+    }
+
+    def plan(stream, segment, tag):
+        key = (segment, tag >> 3)
+        if key not in blocks:
+            return None
+        return blocks[key].get((stream, tag & 7), [None, None, None])
+
+    for front in case.fronts:
+        front.plan = plan
+    case.resync(10)
+    case.packet(84, 9, 1)
+    case.resync(90)
+    case.packet(152, 9, 0)
+    case.packet(156, 0, 0x10)
+    case.resync(165)
+    return case, {}
+
+
+def check_bunched(case, frames, depth):
+    details = [frame.details for frame in frames]
+    require(any(any(passing > kept for passing, kept in zip(item["passing"], item["lists"])) for item in details),
+            "no partition list loss")
+    require(any(sum(item["lists"]) > item["merged"] for item in details), "no merge loss")
+    require(any(item["module"] and item["merged"] > item["records"] for item in details), "no PS capacity loss")
+    require(any(not item["module"] and item["records"] == 16 and not item["truncated"] for item in details),
+            "no full 2S frame")
+    require(any(item["module"] and item["records"] == 14 and not item["truncated"] for item in details),
+            "no full PS frame")
+    require(any(not item["records"] for item in details), "no empty frame")
+    rejected = [item for item in details if item["passing"][0] == 0 and not item["module"]
+                and item["records"] and not item["truncated"]]
+    require(rejected, "window rejection not seen")
+
+
+CASES = [
+    ("workload", workload, check_workload),
+    ("resync_phase", resync_phase, check_resync_phase),
+    ("resync_burst", resync_burst, check_resync_burst),
+    ("resync_wrap", resync_wrap, check_resync_wrap),
+    ("reset_fe", reset_fe, check_reset_fe),
+    ("reset_core", reset_core, check_reset_core),
+    ("reset_link", reset_link, check_reset_link),
+    ("errors", errors, check_errors),
+    ("dead_stream", dead_stream, check_dead_stream),
+    ("config", config, check_config),
+    ("skew_timeout", skew_timeout, check_skew_timeout),
+    ("bunched", bunched, check_bunched),
+]
+
+# Model notes that a case is built to meet
+ALLOWED_NOTES = {
+    "skew_timeout": ("timeout drop and a completion in one crossing",),
+}
+
+
+def generate(name, build, check, depth):
+    case, extra = build(depth)
+    stimulus = case.build()
+    frames, notes = expected_frames(stimulus, depth)
+    allowed = ALLOWED_NOTES.get(name, ())
+    unexpected = [note for note in notes if not any(text in note for text in allowed)]
+    require(not unexpected, f"{name}: model notes {unexpected}")
+    check(case, frames, depth, **extra)
+    return stimulus.text(), frames_text(frames), frames, stimulus
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args(arguments)
+
+    depth = read_list_depth()
+    print(f"LIST_DEPTH {depth}")
+    options.out.mkdir(parents=True, exist_ok=True)
+    failures = 0
+    for name, build, check in CASES:
+        if options.names and name not in options.names:
+            continue
+        try:
+            stim_text, frames_text_, frames, stimulus = generate(name, build, check, depth)
+        except (CaseError, ModelAmbiguity, AssertionError) as error:
+            print(f"{name}: FAIL {error}")
+            failures += 1
+            continue
+
+        optional = sum(frame.optional for frame in frames)
+        summary = f"{name}: {len(stimulus)} crossings, {len(frames)} frames, {optional} optional"
+        stim_path = options.out / f"{name}.stim"
+        frames_path = options.out / f"{name}.frames"
+        if options.check:
+            same = (stim_path.exists() and stim_path.read_text() == stim_text
+                    and frames_path.exists() and frames_path.read_text() == frames_text_)
+            print(f"{summary}, {'unchanged' if same else 'DIFFERS'}")
+            failures += not same
+        else:
+            stim_path.write_text(stim_text)
+            frames_path.write_text(frames_text_)
+            print(f"{summary}, written")
+
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

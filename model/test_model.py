@@ -1,0 +1,168 @@
+"""Reference model self-test"""
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from concentrator_model import (
+    SEEK, LOCKED, Receiver, Stimulus, expected_frames, make_stub, make_word,
+    pack_frame, parse_frames, frames_text, rank_key, record_bits,
+)
+from front_end import CaseBuilder
+
+DEPTH = 16
+
+
+def entry(bend, crossing, stream, position, strip=0, z=0):
+    return {"bend": bend, "crossing": crossing, "stream": stream, "position": position,
+            "strip": strip, "z": z, "valid": 1}
+
+
+def frames_by_reference(case):
+    frames, notes = expected_frames(case.build(), DEPTH)
+    return {frame.reference: frame for frame in frames}, notes
+
+
+class FrameLayout(unittest.TestCase):
+    def test_2s_two_records(self):
+        first = entry(-2, 3, 5, 0, strip=0xA7)
+        second = entry(0, 0, 0, 1, strip=0x01)
+        records = [record_bits(first, 0), record_bits(second, 0)]
+        self.assertEqual(records, [0x2BA7E, 0x00010])
+        frame = pack_frame(9, records, False, 0, True, False, True)
+        self.assertEqual(f"{frame:080x}", "2445ae9f80010" + "0" * 67)
+
+    def test_ps_one_record(self):
+        first = entry(-2, 3, 5, 0, strip=0xA7, z=5)
+        record = record_bits(first, 1)
+        self.assertEqual(record, 0x15D3F5)
+        frame = pack_frame(73, [record], False, 1, True, False, True)
+        self.assertEqual(f"{frame:080x}", "242dae9fa8" + "0" * 70)
+
+    def test_header_fields(self):
+        frame = pack_frame(63, [0] * 16, True, 0, False, True, False)
+        self.assertEqual(frame >> 304, 63 << 10 | 16 << 5 | 1 << 4 | 1 << 1)
+
+
+class Ranking(unittest.TestCase):
+    def test_ties(self):
+        stubs = {
+            "a": entry(3, 2, 1, 0),
+            "b": entry(-3, 2, 0, 2),
+            "c": entry(-3, 1, 7, 0),
+            "d": entry(0, 7, 7, 2),
+            "e": entry(-8, 0, 0, 0),
+            "f": entry(7, 0, 0, 1),
+            "g": entry(3, 2, 1, 1),
+        }
+        order = sorted(stubs, key=lambda name: rank_key(stubs[name]))
+        self.assertEqual(order, ["d", "c", "b", "a", "g", "f", "e"])
+
+
+class Seek(unittest.TestCase):
+    def run_words(self, tags, resync, bad=()):
+        receiver = Receiver(0)
+        notes = []
+        for crossing, tag in tags:
+            if crossing == resync + 1:
+                receiver.resync(resync)
+            word = make_word(tag, [make_stub(crossing, 1)])
+            if crossing in bad:
+                word ^= 1 << 63
+            receiver.sample(word, crossing, notes)
+            if receiver.state == LOCKED and receiver.first_tag is not None:
+                return receiver, crossing, notes
+        return receiver, None, notes
+
+    def test_jump(self):
+        tags = [(crossing, 300 + crossing) for crossing in range(12)] + [(12, 0), (13, 1)]
+        receiver, locked_at, _ = self.run_words(tags, resync=9)
+        self.assertEqual((locked_at, receiver.first_tag), (12, 0))
+
+    def test_old_block_zero_in_flight(self):
+        tags = [(crossing, (crossing + 501) % 512) for crossing in range(13)] + [(13, 0), (14, 1)]
+        receiver, locked_at, _ = self.run_words(tags, resync=9)
+        self.assertEqual((locked_at, receiver.first_tag), (13, 0))
+
+    def test_wrap_locks_at_r_plus_8(self):
+        tags = [(crossing, (crossing + 500) % 512) for crossing in range(20)]
+        receiver, locked_at, _ = self.run_words(tags, resync=9)
+        self.assertEqual((locked_at, receiver.first_tag), (17, 5))
+
+    def test_bad_first_word(self):
+        tags = [(crossing, 300 + crossing) for crossing in range(12)] + [(12, 0), (13, 1), (14, 2)]
+        receiver, locked_at, _ = self.run_words(tags, resync=9, bad={12})
+        self.assertEqual((locked_at, receiver.first_tag), (13, 1))
+
+    def test_bad_word_in_seek_is_dropped(self):
+        tags = [(crossing, 300 + crossing) for crossing in range(11)]
+        receiver, locked_at, _ = self.run_words(tags, resync=9, bad={10})
+        self.assertEqual((locked_at, receiver.state), (None, SEEK))
+
+
+class DropRule(unittest.TestCase):
+    def build(self, offset):
+        case = CaseBuilder("drop", 120, seed=7)
+        case.resync(10, [1] * 8)
+        reference = case.grid_start(10) + 16
+        case.resync(reference + offset, [1] * 8)
+        return case, reference
+
+    def test_r_minus_8_is_sent(self):
+        case, reference = self.build(8)
+        frames, _ = frames_by_reference(case)
+        self.assertEqual(reference, 10 + 1 + 7 + 16)
+        self.assertIn(reference, frames)
+        self.assertFalse(frames[reference].optional)
+        self.assertNotIn(reference + 8, frames)
+
+    def test_r_minus_7_is_dropped(self):
+        case, reference = self.build(7)
+        frames, _ = frames_by_reference(case)
+        self.assertNotIn(reference, frames)
+        self.assertIn(reference - 8, frames)
+        self.assertIn(reference + 7 + 8, frames)
+
+
+class Timeout(unittest.TestCase):
+    def build(self, timeout=None):
+        case = CaseBuilder("timeout", 100, seed=11)
+        if timeout is not None:
+            case.packet(20, 10, timeout)
+        case.resync(30, list(range(1, 9)))
+        case.fronts[7].fault_range(0, 99, "garbage")
+        return case
+
+    def test_default_timeout(self):
+        frames, notes = frames_by_reference(self.build())
+        first = min(frames)
+        self.assertEqual(first, 30 + 7 + 15)
+        self.assertEqual(frames[first].details["block"], 1)
+        self.assertEqual(frames[first].details["mask"], list(range(7)))
+        self.assertTrue(frames[first].details["missing"])
+        self.assertEqual(notes, [])
+
+    def test_zero_timeout(self):
+        frames, notes = frames_by_reference(self.build(0))
+        first = min(frames)
+        self.assertEqual(first, 30 + 1 + 15)
+        self.assertEqual(frames[first].details["mask"], [0])
+        self.assertEqual(len(notes), 1)
+
+
+class Files(unittest.TestCase):
+    def test_round_trip(self):
+        case = CaseBuilder("files", 40, seed=3)
+        case.resync(8)
+        stimulus = case.build()
+        again = Stimulus.parse(stimulus.text())
+        self.assertEqual(again.text(), stimulus.text())
+        frames, _ = expected_frames(stimulus, DEPTH)
+        listed = parse_frames(frames_text(frames))
+        self.assertEqual([item[0] for item in listed], [frame.reference for frame in frames])
+
+
+if __name__ == "__main__":
+    unittest.main()
