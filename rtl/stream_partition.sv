@@ -43,4 +43,200 @@ module stream_partition
   output logic [PARTITION_CHAINS-1:0]      scan_out
 );
 
+  // Receivers
+  logic        write_enable_a;
+  logic [8:0]  write_address_a;
+  logic [31:0] write_data_a_lo;
+  logic [31:0] write_data_a_hi;
+  logic        first_pass_a;
+  logic [2:0]  first_tag_a;
+
+  stream_receiver u_receiver_a (
+    .clk(clk_fe),
+    .rst_n(rst_fe_n),
+    .fe_word(fe_word_a),
+    .resync(cfg_resync),
+    .write_enable(write_enable_a),
+    .write_address(write_address_a),
+    .write_data_lo(write_data_a_lo),
+    .write_data_hi(write_data_a_hi),
+    .done_valid(done_valid_a),
+    .done_block(done_block_a),
+    .first_pass(first_pass_a),
+    .first_tag(first_tag_a)
+  );
+
+  logic        write_enable_b;
+  logic [8:0]  write_address_b;
+  logic [31:0] write_data_b_lo;
+  logic [31:0] write_data_b_hi;
+  logic        first_pass_b;
+  logic [2:0]  first_tag_b;
+
+  stream_receiver u_receiver_b (
+    .clk(clk_fe),
+    .rst_n(rst_fe_n),
+    .fe_word(fe_word_b),
+    .resync(cfg_resync),
+    .write_enable(write_enable_b),
+    .write_address(write_address_b),
+    .write_data_lo(write_data_b_lo),
+    .write_data_hi(write_data_b_hi),
+    .done_valid(done_valid_b),
+    .done_block(done_block_b),
+    .first_pass(first_pass_b),
+    .first_tag(first_tag_b)
+  );
+
+  // Alignment SRAMs
+  logic        read_enable;
+  logic [8:0]  read_address;
+  logic [31:0] read_data_a_lo;
+  logic [31:0] read_data_a_hi;
+  logic [31:0] read_data_b_lo;
+  logic [31:0] read_data_b_hi;
+
+  sram_2p_512x32 u_sram_a_lo (
+    .write_clk(clk_fe),
+    .write_enable(write_enable_a),
+    .write_address(write_address_a),
+    .write_data(write_data_a_lo),
+    .read_clk(clk_core),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data_a_lo)
+  );
+
+  sram_2p_512x32 u_sram_a_hi (
+    .write_clk(clk_fe),
+    .write_enable(write_enable_a),
+    .write_address(write_address_a),
+    .write_data(write_data_a_hi),
+    .read_clk(clk_core),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data_a_hi)
+  );
+
+  sram_2p_512x32 u_sram_b_lo (
+    .write_clk(clk_fe),
+    .write_enable(write_enable_b),
+    .write_address(write_address_b),
+    .write_data(write_data_b_lo),
+    .read_clk(clk_core),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data_b_lo)
+  );
+
+  sram_2p_512x32 u_sram_b_hi (
+    .write_clk(clk_fe),
+    .write_enable(write_enable_b),
+    .write_address(write_address_b),
+    .write_data(write_data_b_hi),
+    .read_clk(clk_core),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data_b_hi)
+  );
+
+  // Burst read and checks
+  logic             burst_begin;
+  logic             data_valid;
+  logic             crossing_valid;
+  logic [2:0]       crossing;
+  logic [2:0][15:0] checked_a;
+  logic [2:0][15:0] checked_b;
+  logic             block_error;
+  logic             block_check;
+
+  burst_reader u_reader (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .burst_start(burst_start),
+    .burst_block(burst_block),
+    .burst_mask(burst_mask),
+    .burst_clear(burst_clear),
+    .first_pass_a(first_pass_a),
+    .first_tag_a(first_tag_a),
+    .first_pass_b(first_pass_b),
+    .first_tag_b(first_tag_b),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data_a_lo(read_data_a_lo),
+    .read_data_b_lo(read_data_b_lo),
+    .read_data_a_hi(read_data_a_hi),
+    .read_data_b_hi(read_data_b_hi),
+    .burst_begin(burst_begin),
+    .data_valid(data_valid),
+    .crossing_valid(crossing_valid),
+    .crossing(crossing),
+    .stubs_a(checked_a),
+    .stubs_b(checked_b),
+    .block_error(block_error),
+    .block_check(block_check)
+  );
+
+  // Bend windows
+  logic [2:0][15:0] windowed_a;
+  logic [2:0][15:0] windowed_b;
+
+  bend_window u_window_a (
+    .clk(clk_core),
+    .window(cfg_window_a),
+    .load(data_valid),
+    .stubs_in(checked_a),
+    .stubs_out(windowed_a)
+  );
+
+  bend_window u_window_b (
+    .clk(clk_core),
+    .window(cfg_window_b),
+    .load(data_valid),
+    .stubs_in(checked_b),
+    .stubs_out(windowed_b)
+  );
+
+  // Sort and merge
+  logic                       batch_valid;
+  logic                       batch_last;
+  logic [5:0][3:0]            batch_score;
+  logic [5:0][ENTRY_BITS-1:0] batch_entry;
+
+  six_sort u_sort (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .burst_clear(burst_clear),
+    .crossing_valid(crossing_valid),
+    .crossing(crossing),
+    .stubs_a(windowed_a),
+    .stubs_b(windowed_b),
+    .batch_valid(batch_valid),
+    .batch_last(batch_last),
+    .batch_score(batch_score),
+    .batch_entry(batch_entry)
+  );
+
+  running_merge u_merge (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .burst_begin(burst_begin),
+    .burst_clear(burst_clear),
+    .batch_valid(batch_valid),
+    .batch_last(batch_last),
+    .batch_score(batch_score),
+    .batch_entry(batch_entry),
+    .block_error(block_error),
+    .block_check(block_check),
+    .list_valid(list_valid),
+    .list_entries(list_entries),
+    .list_count(list_count),
+    .list_overflow(list_overflow),
+    .list_error(list_error),
+    .list_check(list_check)
+  );
+
+  // Scan chains are stitched by the flow
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,164 @@
+// Burst reader
+module burst_reader (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             burst_start,
+  input  logic [6:0]       burst_block,
+  input  logic [1:0]       burst_mask,
+  input  logic             burst_clear,
+
+  input  logic             first_pass_a,
+  input  logic [2:0]       first_tag_a,
+  input  logic             first_pass_b,
+  input  logic [2:0]       first_tag_b,
+
+  output logic             read_enable,
+  output logic [8:0]       read_address,
+  input  logic [31:0]      read_data_a_lo,
+  input  logic [31:0]      read_data_b_lo,
+  // Bits 31 to 19 of the hi words are written as zeros and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      read_data_a_hi,
+  input  logic [31:0]      read_data_b_hi,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic             burst_begin,
+  output logic             data_valid,
+  output logic             crossing_valid,
+  output logic [2:0]       crossing,
+  output logic [2:0][15:0] stubs_a,
+  output logic [2:0][15:0] stubs_b,
+  output logic             block_error,
+  output logic             block_check
+);
+
+  // Accept the burst and step the address
+  logic       active;
+  logic [6:0] block;
+  logic [1:0] mask;
+  logic [2:0] address_crossing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      burst_begin <= 1'b0;
+      block <= '0;
+      mask <= '0;
+      address_crossing <= '0;
+    end else begin
+      burst_begin <= burst_start & ~burst_clear;
+      if (burst_clear) begin
+        active <= 1'b0;
+      end else if (burst_start) begin
+        active <= 1'b1;
+        block <= burst_block;
+        mask <= burst_mask;
+        address_crossing <= '0;
+      end else if (active) begin
+        active <= address_crossing != 3'd7;
+        address_crossing <= address_crossing + 3'd1;
+      end
+    end
+  end
+
+  assign read_enable = active;
+  assign read_address = {block[5:0], address_crossing};
+
+  // Follow each read through the SRAM
+  logic       read_valid;
+  logic [2:0] read_crossing;
+  logic [2:0] data_crossing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+      crossing_valid <= 1'b0;
+      read_crossing <= '0;
+      data_crossing <= '0;
+      crossing <= '0;
+    end else begin
+      read_valid <= active & ~burst_clear;
+      data_valid <= read_valid & ~burst_clear;
+      crossing_valid <= data_valid & ~burst_clear;
+      read_crossing <= address_crossing;
+      data_crossing <= read_crossing;
+      crossing <= data_crossing;
+    end
+  end
+
+  // Capture the SRAM outputs with nothing in front of the registers. They
+  // load every cycle because an enable would put a multiplexer after DOUT.
+  logic [31:0] data_a_lo;
+  logic [18:0] data_a_hi;
+  logic [31:0] data_b_lo;
+  logic [18:0] data_b_hi;
+
+  always_ff @(posedge clk) begin
+    data_a_lo <= read_data_a_lo;
+    data_a_hi <= read_data_a_hi[18:0];
+    data_b_lo <= read_data_b_lo;
+    data_b_hi <= read_data_b_hi[18:0];
+  end
+
+  // Check the stored words in the order of precedence: mask, crossings
+  // before the first tag, parity and epoch, error bit
+  function automatic logic [2:0] judge(
+    input logic        in_mask,
+    input logic        before_first,
+    input logic        epoch,
+    input logic [31:0] data_lo,
+    input logic [18:0] data_hi
+  );
+    logic damaged;
+    logic keep;
+    logic error;
+    logic check;
+    damaged = (^{data_hi, data_lo}) | (data_hi[17] != epoch);
+    keep = in_mask & ~before_first & ~damaged & ~data_hi[16];
+    error = in_mask & (before_first | (~damaged & data_hi[16]));
+    check = in_mask & ~before_first & damaged;
+    return {keep, error, check};
+  endfunction
+
+  logic first_block;
+  logic keep_a;
+  logic keep_b;
+  logic error_a;
+  logic error_b;
+  logic check_a;
+  logic check_b;
+
+  assign first_block = block == 7'd0;
+
+  assign {keep_a, error_a, check_a} = judge(mask[0], first_pass_a & first_block & (data_crossing < first_tag_a), block[6], data_a_lo, data_a_hi);
+  assign {keep_b, error_b, check_b} = judge(mask[1], first_pass_b & first_block & (data_crossing < first_tag_b), block[6], data_b_lo, data_b_hi);
+
+  // Unpack the stubs and clear those that fail
+  logic [2:0][15:0] stored_a;
+  logic [2:0][15:0] stored_b;
+
+  assign stored_a = {data_a_hi[15:0], data_a_lo};
+  assign stored_b = {data_b_hi[15:0], data_b_lo};
+
+  for (genvar s = 0; s < 3; s++) begin : g_stub
+    assign stubs_a[s] = {stored_a[s][15] & keep_a, stored_a[s][14:0]};
+    assign stubs_b[s] = {stored_b[s][15] & keep_b, stored_b[s][14:0]};
+  end
+
+  // Collect the block flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_error <= 1'b0;
+      block_check <= 1'b0;
+    end else if (burst_start) begin
+      block_error <= 1'b0;
+      block_check <= 1'b0;
+    end else if (data_valid) begin
+      block_error <= block_error | error_a | error_b;
+      block_check <= block_check | check_a | check_b;
+    end
+  end
+
+endmodule
