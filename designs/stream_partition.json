@@ -15,9 +15,9 @@
     {"port": "clk_core", "period_ns": 8.332, "target_ns": 8.332},
     {"port": "clk_fe", "period_ns": 24.996, "target_ns": 24.996}
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "rst_fe_n", "active": "low", "sync": true}
+    {"port": "rst_fe_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "concentrator_tb",

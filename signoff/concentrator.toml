@@ -1,5 +1,88 @@
 include = "signoff/concentrator.limits.toml"
 design = "designs/concentrator.json"
 
+# The three functional clocks come edge-aligned from one board source
+related_clocks = [["clk_core", "clk_fe", "clk_link"]]
+
+# Views of the placed partition; -D partition=FOLDER times the top against others
+[vars]
+partition = "build/stream_partition"
+
+[files]
+synth = "build/concentrator/1_synth.v"
+odb = "build/concentrator/3_place.odb"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Hardened partition, placed four times
+[[macro]]
+name = "stream_partition"
+lef = "$partition/stream_partition.lef"
+gds = "$partition/stream_partition.gds"
+lib = { slow = "$partition/stream_partition_slow.lib", typical = "$partition/stream_partition_typ.lib", fast = "$partition/stream_partition_fast.lib" }
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/concentrator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/concentrator.shift.sdc"]
+
+# Drivers and loads of the ports that the specification leaves open
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.5, 10.0]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [1.0, 11.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_ns = [-0.5, 6.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n", "rst_link_n"]
+modes = ["func"]
+reason = "each pin enters a two-stage synchronizer on its own clock, which releases and asserts the domain's reset on a clock edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n", "rst_link_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers so that the tester drives the resets directly, and it holds them still while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
