@@ -55,7 +55,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/concentrator_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "stream_partition"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/concentrator/setup.tcl", "sdc": ["constraints/concentrator.func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},

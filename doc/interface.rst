@@ -235,7 +235,7 @@ Each stream has a receiver in its partition, which is in one of four states.
      - on the first accepted word
      - writes one word per crossing, reports each completed block
    * - lost
-     - on the eighth consecutive bad word
+     - on the eighth consecutive error word
      - writes nothing, reports no block
 
 Every receiver tracks the tag sequence of the good words it samples, in

@@ -55,6 +55,9 @@ if {$level eq "concentrator" && [file exists $partition_lib]} {
 
 hierarchy -check -top $level
 
+# Drop the RTL's assertions, which only the testbench checks
+chformal -remove
+
 # Run the generic passes
 synth -top $level -flatten -run :fine
 opt -fast -full

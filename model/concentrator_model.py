@@ -160,7 +160,7 @@ class ResetPins:
             phase = control >> 4 & 3
             if phase > 2:
                 raise ValueError(f"crossing {crossing}: CTRL phase {phase}")
-            self.changes.append(3 * crossing + phase + 0.5)
+            self.changes.append(3 * crossing + phase + 0.25)
 
     def level(self, pin, crossing):
         if crossing < 0:

@@ -78,10 +78,8 @@ module concentrator
   logic                                        frame_ready;
   logic [FRAME_BITS-1:0]                       frame_data;
 
-  // The copy strobe is read only by the testbench's frame stability assertion
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                                        frame_copy;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FRAME_BITS-1:0]                       frame_seen;
 
   logic [TOP_CHAINS-1:0]                       scan_in_unused;
 
@@ -334,6 +332,20 @@ module concentrator
     .link_word(link_word),
     .link_strobe(link_strobe)
   );
+
+  // Check the frame copy
+  // The frame bits reach the link frame register on a two-cycle path, which
+  // holds only while the core frame register keeps its value from the edge
+  // that raises frame_ready to the copy edge one link cycle after it is seen.
+  always_ff @(posedge link_clock) begin
+    frame_seen <= frame_data;
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset_n && frame_copy) begin
+      frame_stable_at_copy: assert (frame_data == frame_seen);
+    end
+  end
 
   // Tie the top chains, which scan insertion stitches
   assign scan_in_unused = scan_in[SCAN_CHAINS-1 -: TOP_CHAINS];
