@@ -12,12 +12,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.332, "target_ns": 8.332},
-    {"port": "clk_fe", "period_ns": 24.996, "target_ns": 24.996}
+    {
+      "port": "clk_core",
+      "period_ns": 8.332,
+      "target_ns": 8.332
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 24.996,
+      "target_ns": 24.996
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fe_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fe_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "concentrator_tb",
@@ -35,16 +51,44 @@
       "tb/concentrator_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_partition_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resync_phase",
+      "+test=resync_burst",
+      "+test=resync_wrap",
+      "+test=reset_fe",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=errors",
+      "+test=dead_stream",
+      "+test=config",
+      "+test=skew_timeout",
+      "+test=bunched"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/concentrator_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/stream_partition/setup.tcl", "sdc": ["constraints/stream_partition.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/stream_partition/setup.tcl",
+    "sdc": [
+      "constraints/stream_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
