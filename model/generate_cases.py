@@ -42,29 +42,236 @@ def old_tag_at_restart(stream, previous, current):
     return (crossing - start) % 512
 
 
-# 1. Sustained workload
+# 1. Sustained workload, then mixed traffic
+
+FIRST_LATENCIES = [3, 8, 1, 6, 4, 7, 2, 5]
+FIRST_LATE_TAGS = [1, 0, 3, 5, 0, 2, 7, 4]
+WINDOW_NARROW = 0x3D
+PASSING_BENDS = (-3, -2, -1, 0, 1, 2, 3)
+FAILING_BENDS = (-8, -7, -6, -5, -4, 4, 5, 6, 7)
+
+# Passing stubs per partition in each block of the narrow-window periods
+COUNTS_2S = ([(count, 16 - count, 0, 0) for count in range(17)]
+             + [(0, 0, count, 16 - count) for count in range(17)]
+             + [(17, 0, 0, 0), (0, 20, 0, 0), (0, 0, 24, 0), (0, 0, 0, 30),
+                (9, 8, 0, 0), (0, 0, 8, 9), (12, 12, 0, 0), (0, 0, 16, 16),
+                (16, 16, 16, 16), (13, 15, 11, 16), (24, 24, 24, 24), (30, 2, 30, 2)])
+COUNTS_PS = [(12, 0, 0, 0), (0, 13, 0, 0), (0, 0, 14, 0), (0, 0, 0, 15),
+             (16, 0, 0, 0), (0, 16, 0, 0), (0, 0, 16, 0), (0, 0, 0, 16),
+             (14, 2, 0, 0), (6, 6, 6, 6), (20, 20, 20, 20)]
+TIED_BLOCKS = {42, 43, 44, 45}
+
+# Batches of absolute bends per crossing, placed in one partition alone
+BATCH_PATTERNS = [
+    [[3] * 6, [2] * 6, [1, 1, 0, 0]],
+    [[0] * 6, [1] * 6, [3, 3, 2, 2]],
+    [[1] * 6, [1] * 6, [1, 1, 1, 1]],
+    [[3] * 6, [3] * 6, [3, 1, 3, 1]],
+    [[2, 2], [3, 3, 3], [1] * 6, [0, 2, 2, 3, 3]],
+    [[3] * 6, [3] * 6, [0] * 6],
+    [[2, 3], [1, 3], [0, 3], [1, 2], [0, 1], [2, 2], [3, 0], [1, 1]],
+    [[1, 3, 1, 3, 1, 3], [1, 3, 1, 3, 1, 3], [2, 2, 0, 0]],
+    [[1] * 6, [1] * 6, [1], [1, 1, 1]],
+    [[0] * 6, [0, 0, 0, 0, 3, 3], [1] * 6],
+    [[0, 0, 0, 0, 3, 3], [3] * 6, [1] * 6],
+]
+
+# Patterns that fit a PS frame, so that every z bit of the list shows
+PS_PATTERNS = [
+    [[3] * 6, [3] * 3, [2] * 5],
+    [[3] * 6, [3] * 2, [1] * 6],
+    [[3] * 4, [2] * 4, [1] * 6],
+    [[3] * 6, [2] * 6, [0, 1]],
+    [[0] * 6, [2] * 6, [3, 3]],
+    [[2, 2, 2], [1] * 6, [3] * 5],
+    [[3] * 6, [3] * 4, [0, 1, 0, 2]],
+    [[3] * 6, [3] * 5, [0, 0, 1]],
+    [[3] * 6, [3] * 6, [0, 1]],
+    [[3] * 6, [3] * 6, [3], [0]],
+]
+
+# Lists of one absolute bend, so that crossing, stream and place decide
+EQUAL_COUNTS = [(0, 0, 12, 12), (12, 12, 0, 0), (0, 0, 9, 14), (14, 9, 0, 0), (8, 8, 8, 8), (0, 0, 16, 16),
+                (16, 0, 0, 0), (0, 16, 0, 0), (0, 0, 16, 0), (0, 0, 0, 16)]
+
+
+def lock_late(case, resync, tags, kinds=("parity",)):
+    # Spoil the first new words so that each stream locks at its tag. A tag
+    # fault jumps out of block 0, or the receiver would lock on it.
+    for stream, tag in enumerate(tags):
+        start = resync + case.latencies[stream]
+        for offset in range(tag):
+            kind = kinds[(stream + offset) % len(kinds)]
+            value = {"reserved": offset % 6, "tag": 40 + offset}.get(kind)
+            case.fronts[stream].fault(start + offset, kind, value)
+
+
+def signed_bend(layout, magnitude):
+    return -magnitude if magnitude and layout.random() < 0.5 else magnitude
+
+
+def narrow_blocks(layout, counts_list, tied=()):
+    blocks = {}
+    for block, counts in enumerate(counts_list, start=1):
+        bends = (-1, 0, 1) if block - 1 in tied else PASSING_BENDS
+        words = {}
+        for partition, count in enumerate(counts):
+            places = layout.sample([(side, crossing, position) for side in range(2)
+                                    for crossing in range(8) for position in range(3)], count)
+            for side, crossing, position in places:
+                words.setdefault((2 * partition + side, crossing), {})[position] = layout.choice(bends)
+        blocks[block] = words
+    return blocks
+
+
+def pattern_words(layout, partition, pattern):
+    words = {}
+    for crossing, magnitudes in enumerate(pattern):
+        places = layout.sample([(side, position) for side in range(2) for position in range(3)], len(magnitudes))
+        for (side, position), magnitude in zip(places, magnitudes):
+            words.setdefault((2 * partition + side, crossing), {})[position] = signed_bend(layout, magnitude)
+    return words
+
+
+def batch_blocks(layout, patterns, equal_counts=()):
+    blocks = {}
+
+    # Place each pattern in every partition, the others empty
+    for pattern in patterns:
+        for partition in range(4):
+            blocks[len(blocks) + 1] = pattern_words(layout, partition, pattern)
+
+    # Give whole blocks one odd absolute bend
+    for counts in equal_counts:
+        for magnitude in (1, 3):
+            words = {}
+            for partition, count in enumerate(counts):
+                places = layout.sample([(side, crossing, position) for side in range(2)
+                                        for crossing in range(8) for position in range(3)], count)
+                for side, crossing, position in places:
+                    words.setdefault((2 * partition + side, crossing), {})[position] = signed_bend(layout, magnitude)
+            blocks[len(blocks) + 1] = words
+    return blocks
+
 
 def workload(depth):
-    case = CaseBuilder("workload", 1300, seed=101, density=1.0)
-    case.resync(10)
-    resync = 1110
-    while resync < 1250:
+    case = CaseBuilder("workload", 3600, seed=101, density=1.0)
+    layout = random.Random(102)
+    narrow = {}
+
+    # Keep every stub valid, so that the offered rate stays at 24 per crossing
+    def plan(stream, segment, tag):
+        if segment in narrow:
+            chosen = narrow[segment].get(tag >> 3, {}).get((stream, tag & 7), {})
+            return [chosen.get(position, FAILING_BENDS[(stream + tag + position) % len(FAILING_BENDS)])
+                    for position in range(3)]
+        # Fill block 0 with bend 0, so that an old word read from a skipped slot ranks first
+        if segment and tag < 8:
+            return [0, 0, 0]
+        return None
+
+    for front in case.fronts:
+        front.plan = plan
+
+    # Sustained period over three tag wraps, some streams locking late
+    case.resync(10, FIRST_LATENCIES)
+    lock_late(case, 10, FIRST_LATE_TAGS)
+
+    # Resync at the wrap with the same latencies: every stream locks at r+8
+    wrap = 10 + 3 * 512
+    case.resync(wrap, FIRST_LATENCIES)
+
+    # Every stream locks on tag 7, then at mixed tags, over old good words
+    resync = wrap + 40
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    lock_late(case, resync, [7] * 8, ("parity", "reserved"))
+    resync += 40
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    lock_late(case, resync, [4, 7, 6, 1, 2, 5, 3, 7], ("reserved", "parity", "tag"))
+
+    # Old block-0 tags still in flight at a resync
+    resync += 40
+    case.resync(resync, [8] * 8)
+    resync += 8
+    case.resync(resync, [8] * 8)
+    errors_start = resync
+
+    # Single errors, seven bad words, then every stream lost in turn
+    kinds = ("parity", "reserved", "tag")
+    for stream, front in enumerate(case.fronts):
+        for index, kind in enumerate(kinds):
+            front.fault(errors_start + 20 + 8 * index + stream, kind, stream % 6)
+        seven = errors_start + 50 + 9 * stream
+        front.fault_range(seven, seven + 6, kinds[stream % 3], 5)
+        lost = errors_start + 130 + 9 * stream
+        front.fault_range(lost, lost + 7, kinds[(stream + 1) % 3], 3)
+    resync = errors_start + 230
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    errors_end = resync
+
+    # Resyncs at every phase of the slot grid
+    for phase in range(8):
+        resync = case.grid_start(resync) + 16 + phase
         case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
-        resync += case.rng.randint(30, 50)
-    return case, {}
+
+    # Narrow windows in 2S, then PS, with planned passing counts
+    crossing = resync + 4
+    for stream in range(8):
+        case.packet(crossing, stream, WINDOW_NARROW)
+        crossing += 4
+    resync = crossing + 4
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    narrow[len(case.resyncs)] = narrow_blocks(layout, COUNTS_2S, TIED_BLOCKS)
+    resync = case.grid_start(resync) + 8 * len(COUNTS_2S) + 12
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    narrow[len(case.resyncs)] = batch_blocks(layout, BATCH_PATTERNS, EQUAL_COUNTS)
+    batches = len(narrow[len(case.resyncs)])
+    case.packet(resync + 30, 9, 1)
+    resync = case.grid_start(resync) + 8 * batches + 12
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    narrow[len(case.resyncs)] = narrow_blocks(layout, COUNTS_PS)
+    narrow[len(case.resyncs)].update({len(COUNTS_PS) + block: words
+                                      for block, words in batch_blocks(layout, PS_PATTERNS).items()})
+    return case, {"wrap": wrap, "errors": (errors_start, errors_end)}
 
 
-def check_workload(case, frames, depth):
-    flagged = [frame.reference for frame in frames if frame.details["error"] or frame.details["check"]]
-    require(not flagged, f"flagged frames {flagged[:5]}")
-    require(all(not frame.details["missing"] for frame in frames), "a stream missing")
-    require(all(frame.details["truncated"] and frame.details["records"] == 16 for frame in frames),
+def check_workload(case, frames, depth, wrap, errors):
+    errors_start, errors_end = errors
+    first_period = [frame for frame in frames if frame.reference < wrap]
+    sustained = first_period[1:]
+    require(first_period[0].details["error"], "late locks not flagged in the first block")
+    require(not [frame.reference for frame in sustained if frame.details["error"] or frame.details["check"]],
+            "flagged frames in the sustained period")
+    require(all(not frame.details["missing"] for frame in first_period), "a stream missing")
+    require(all(frame.details["truncated"] and frame.details["records"] == 16 for frame in first_period),
             "a frame not full")
-    first_period = [frame.reference for frame in frames if frame.reference < case.resyncs[1][0]]
-    require(first_period[-1] - first_period[0] > 1024, "first period shorter than two tag wraps")
-    blocks = [frame.details["block"] for frame in frames if frame.reference < case.resyncs[1][0]]
+    require(first_period[-1].reference - first_period[0].reference > 1024, "first period shorter than two tag wraps")
+    blocks = [frame.details["block"] for frame in first_period]
     require(blocks.count(0) >= 2 and 127 in blocks, "block numbers do not wrap")
-    require(len(case.resyncs) >= 4, "too few resyncs")
+    require(all(not frame.optional for frame in frames), "optional frame")
+
+    # Every stream outlasts seven bad words and goes lost on eight
+    for stream in range(8):
+        lost = errors_start + 130 + 9 * stream + 8
+        gone = [frame for frame in frames if lost + 8 <= frame.reference < errors_end]
+        require(gone and all(stream not in frame.details["mask"] for frame in gone), f"stream {stream} not lost")
+        seven = errors_start + 50 + 9 * stream + 16
+        require(any(stream in frame.details["mask"] for frame in frames if seven <= frame.reference < lost),
+                f"stream {stream} lost after seven bad words")
+
+    # Planned counts show in the narrow-window periods
+    narrow_2s = [frame for frame in frames if frame.reference > case.resyncs[-3][0] and not frame.details["module"]]
+    counts = {tuple(frame.details["lists"]) for frame in narrow_2s}
+    require(all(tuple(min(count, depth) for count in counts_) in counts for counts_ in COUNTS_2S),
+            "a planned 2S block is missing")
+    lower_only = [frame for frame in narrow_2s if frame.details["lists"][:2] == [0, 0]
+                  and frame.details["merged"] == 16 and frame.details["truncated"]]
+    upper_only = [frame for frame in narrow_2s if frame.details["lists"][2:] == [0, 0]
+                  and frame.details["merged"] == 16 and frame.details["truncated"]]
+    require(lower_only and upper_only, "no block dropped by one first-level merge alone")
+    narrow_ps = [frame for frame in frames if frame.reference > case.resyncs[-1][0]]
+    require(len(narrow_ps) > len(COUNTS_PS) + 4 * len(PS_PATTERNS)
+            and all(frame.details["module"] for frame in narrow_ps), "PS blocks missing")
 
 
 # 2. Resync at every restart phase
@@ -192,7 +399,7 @@ def check_reset_fe(case, frames, depth, first_access, long_release):
 # 6. rst_core_n alone
 
 def reset_core(depth):
-    case = CaseBuilder("reset_core", 300, seed=606)
+    case = CaseBuilder("reset_core", 760, seed=606)
     case.resync(10)
     grid = case.grid_start(10)
 
@@ -212,6 +419,12 @@ def reset_core(depth):
     # Long reset
     grid = case.grid_start(resync)
     case.pulse("core", grid + 8 * 4 + 5, grid + 8 * 4 + 35, 2, 1)
+
+    # Short resets at every crossing of the grid and every core cycle of a crossing
+    base = grid + 8 * 15
+    for offset in range(8):
+        start = base + 57 * offset
+        case.pulse("core", start, start + 2 + offset % 5, offset % 3, (offset + offset // 3) % 3)
     return case, {"phase": ready % 8, "resync": resync}
 
 
@@ -448,7 +661,7 @@ def check_config(case, frames, depth, windows):
 # 11. Skew timeout
 
 def skew_timeout(depth):
-    case = CaseBuilder("skew_timeout", 280, seed=1111)
+    case = CaseBuilder("skew_timeout", 330, seed=1111)
     case.resync(10)
 
     # Zero timeout: only the earliest streams remain
@@ -464,12 +677,25 @@ def skew_timeout(depth):
     # Large timeout
     case.packet(140, 10, 40)
     case.resync(150, [case.rng.randint(2, 8) for _ in range(8)])
-    case.fronts[0].fault_range(151, 279, "garbage")
-    return case, {}
+    case.fronts[0].fault_range(151, 259, "garbage")
+
+    # A good word with a jumped tag just before the resync lets stream 5
+    # lock on the old tag 7 in the first crossing after it
+    case.packet(255, 10, 2)
+    case.resync(270, [4, 6, 3, 5, 7, 2, 8, 6])
+    early = 270 + 2 + 6
+    case.fronts[5].fault(early, "tag", 100)
+    case.resync(early, [3, 4, 2, 6, 5, 8, 7, 4])
+    return case, {"early": early}
 
 
-def check_skew_timeout(case, frames, depth):
+def check_skew_timeout(case, frames, depth, early):
     references = by_reference(frames)
+
+    # Stream 5 completes block 0 at r+1 and alone outlasts a timeout of two
+    first = min(frame.reference for frame in frames if frame.reference > early)
+    require(first == early + 9 and references[first].details["mask"] == [5]
+            and references[first].details["block"] == 1, f"early lock period starts at {first}")
     expectations = [
         (case.resyncs[1][0], 3 + 7 + 8, {0, 3}, 1),
         (case.resyncs[2][0], 3 + 7 + 8, {0, 1, 2}, 1),

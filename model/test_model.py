@@ -91,6 +91,11 @@ class Seek(unittest.TestCase):
         receiver, locked_at, _ = self.run_words(tags, resync=9)
         self.assertEqual((locked_at, receiver.first_tag), (17, 5))
 
+    def test_jumped_tag_before_resync(self):
+        tags = [(crossing, (crossing - 3) % 512) for crossing in range(9)] + [(9, 100), (10, 7), (11, 8)]
+        receiver, locked_at, _ = self.run_words(tags, resync=9)
+        self.assertEqual((locked_at, receiver.first_tag), (10, 7))
+
     def test_bad_first_word(self):
         tags = [(crossing, 300 + crossing) for crossing in range(12)] + [(12, 0), (13, 1), (14, 2)]
         receiver, locked_at, _ = self.run_words(tags, resync=9, bad={12})
