@@ -1,0 +1,125 @@
+# Stub concentrator build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := concentrator-place
+
+# A fixed thread count keeps placement and repair repeatable
+THREADS ?= 4
+BUILD ?= build
+
+export TMPDIR := /tmp
+export TERM := xterm
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+LEVELS := stream_partition concentrator
+
+# Files of a level
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+sdc_files = $(sort $(wildcard constraints/$(1).*.sdc) $(SDC))
+flow_files = flow/lib/load.tcl flow/$(1)/setup.tcl
+
+# Partition views for the top
+partition := $(BUILD)/stream_partition
+abstract_views := $(partition)/stream_partition.lef \
+  $(partition)/stream_partition_slow.lib \
+  $(partition)/stream_partition_typ.lib \
+  $(partition)/stream_partition_fast.lib
+
+# Run a stage only when its inputs have changed. The checkout is laid anew in
+# every session while build/ is kept, so file dates cannot be trusted. Each
+# stamp holds a hash of the names and contents of the stage's inputs and of
+# the thread count. Arguments are the stamp, inputs, outputs and command.
+define stage
+	@mkdir -p $(dir $(1))
+	@for input in $(2); do \
+	  [ -f "$$input" ] || { echo "$(basename $(1)): missing input $$input"; exit 1; }; \
+	done; \
+	hash=$$( (echo "threads $(THREADS)"; sha256sum $(2)) | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ] && ls $(3) >/dev/null 2>&1; then \
+	  echo "$(basename $(1)): inputs unchanged, skipped"; \
+	else \
+	  rm -f $(1); \
+	  echo "$(basename $(1)): running"; \
+	  $(4); \
+	  echo "$$hash" > $(1); \
+	fi
+endef
+
+.PHONY: check flow images
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-image $(level)-check $(level)-early)
+.PHONY: stream_partition-abstract
+
+flow: concentrator-place
+images: stream_partition-image concentrator-image
+
+# Synthesis
+stream_partition-synth:
+	$(call stage,$(BUILD)/stream_partition/1_synth.stamp,\
+	  flow/synth.tcl designs/stream_partition.json $(call rtl_files,stream_partition),\
+	  $(BUILD)/stream_partition/1_synth.v,\
+	  LEVEL=stream_partition OUT=$(BUILD)/stream_partition yosys -q -c flow/synth.tcl 2>&1 \
+	    | tee $(BUILD)/stream_partition/1_synth.log)
+
+concentrator-synth: stream_partition-abstract
+	$(call stage,$(BUILD)/concentrator/1_synth.stamp,\
+	  flow/synth.tcl designs/concentrator.json $(call rtl_files,concentrator) $(partition)/stream_partition_slow.lib,\
+	  $(BUILD)/concentrator/1_synth.v,\
+	  LEVEL=concentrator OUT=$(BUILD)/concentrator yosys -q -c flow/synth.tcl 2>&1 \
+	    | tee $(BUILD)/concentrator/1_synth.log)
+
+# Floorplan and placement of a level
+define level_rules
+$(1)-floorplan: $(1)-synth
+	$$(call stage,$(BUILD)/$(1)/2_floorplan.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$(call sdc_files,$(1)) \
+	    $(BUILD)/$(1)/1_synth.v $(2),\
+	  $(BUILD)/$(1)/2_floorplan.odb,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/floorplan.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/2_floorplan.log)
+
+$(1)-place: $(1)-floorplan
+	$$(call stage,$(BUILD)/$(1)/3_place.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/place.tcl $$(call sdc_files,$(1)) \
+	    $(BUILD)/$(1)/2_floorplan.odb $(2),\
+	  $(BUILD)/$(1)/3_place.odb,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/place.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/3_place.log)
+
+# Layout picture of the placed level
+$(1)-image: $(1)-place
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
+
+# Floorplan and scan targets on the placed level
+$(1)-check: $(1)-place
+	LEVEL=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) scripts/check_floorplan.tcl
+
+$(1)-early: $(3)
+	signoff run signoff/$(1).toml --early $(4) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
+endef
+
+# The top reads the partition views. signoff's early run takes the placed
+# partition and the synthesized top, which CI does not place.
+$(eval $(call level_rules,stream_partition,,stream_partition-place,$(BUILD)/stream_partition/3_place.odb))
+$(eval $(call level_rules,concentrator,$(abstract_views),concentrator-synth,$(BUILD)/concentrator/1_synth.v))
+
+# Abstract of the placed partition, one session for the LEF and one a corner.
+# With several corners loaded every view gets the slow clock-to-output.
+stream_partition-abstract: stream_partition-place
+	$(call stage,$(BUILD)/stream_partition/abstract.stamp,\
+	  $(call flow_files,stream_partition) flow/lib/abstract.tcl $(call sdc_files,stream_partition) \
+	    $(partition)/3_place.odb,\
+	  $(abstract_views),\
+	  for view in lef slow typ fast; do \
+	    LEVEL=stream_partition OUT=$(partition) VIEW=$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	      | tee $(partition)/abstract_$$view.log; \
+	  done)
+
+# Continuous integration
+check:
+	signoff run signoff/stream_partition.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/concentrator.toml --only lock,design,bench -j $(THREADS)
+	$(MAKE) stream_partition-place
+	$(MAKE) stream_partition-check
+	$(MAKE) stream_partition-early
+	$(MAKE) concentrator-early

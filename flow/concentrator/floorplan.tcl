@@ -1,0 +1,86 @@
+# Concentrator floorplan
+
+set block [ord::get_db_block]
+set partition_master [[ord::get_db] findMaster stream_partition]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set site_width 0.48
+set row_height 3.78
+
+# Size the core: the west column, a partition and the east strip side by
+# side, and the four partitions stacked with their channels
+set core_width [expr {ceil(($west_column + $partition_width + $east_strip) / $site_width) * $site_width}]
+set core_height [expr {ceil((4 * $partition_height + 3 * $partition_channel) / $row_height) * $row_height}]
+puts [format "core: %.2f x %.2f um from partitions of %.2f x %.2f um" \
+  $core_width $core_height $partition_width $partition_height]
+
+# Set the die and rows
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_right [expr {$core_right + $core_margin_x}]
+set die_top [expr {$core_top + $core_margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_right $die_top] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+make_ihp_tracks
+
+# Stack the partitions from north to south east of the west column
+set partition_left [expr {$core_left + $west_column}]
+for {set index 0} {$index < 4} {incr index} {
+  set y [expr {$core_top - ($index + 1) * $partition_height - $index * $partition_channel}]
+  set name [[find_macro u_partition_$index stream_partition] getName]
+  place_macro -macro_name $name -location [list $partition_left $y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Leave the channels plain. The TopMetal1 obstruction keeps the top's straps
+# out of them, where they would end as stubs between two partitions.
+cut_rows -halo_width_x $partition_halo -halo_width_y [expr {$partition_channel / 2}]
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+for {set index 1} {$index < 4} {incr index} {
+  set bottom [ord::microns_to_dbu [expr {$core_top - $index * ($partition_height + $partition_channel)}]]
+  odb::dbObstruction_create $block $top_metal \
+    [ord::microns_to_dbu $partition_left] $bottom \
+    [ord::microns_to_dbu [expr {$partition_left + $partition_width}]] [expr {$bottom + [ord::microns_to_dbu $partition_channel]}]
+}
+
+# Put each stream pin level with its partition pin
+for {set index 0} {$index < 4} {incr index} {
+  set partition [$block findInst u_partition_$index]
+  foreach {stream port} [list [expr {2 * $index}] fe_word_a [expr {2 * $index + 1}] fe_word_b] {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      set box [[$partition findITerm "$port\[$bit\]"] getBBox]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      place_pin -pin_name "fe_word_$stream\[$bit\]" -layer $pin_layer_horizontal \
+        -location [list 0 $y] -pin_size {0.3 0.3} -force_to_die_boundary
+    }
+  }
+}
+
+# Place the command, clk_fe and its reset at mid-height west, in front of
+# the middle channel, and the link, clocks and resets at mid-height east
+set middle [expr {($core_bottom + $core_top) / 2}]
+set_io_pin_constraint -pin_names [port_names {fe_command* clk_fe rst_fe_n}] \
+  -region left:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [port_names {link_* clk_core clk_link rst_core_n rst_link_n}] \
+  -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [port_names {scan_* clk_scan}] \
+  -region right:[expr {$middle - 200}]-[expr {$middle - 60}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84
+
+# Define the grid: Metal1 rails to TopMetal1 straps in the top's own rows,
+# and TopMetal2 straps for chip power across the die, which are the supply
+# pins. The partitions take power from TopMetal2 through their own TopMetal1
+# pins, so their grid holds only the vias.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 6.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name partition -macro -cells stream_partition -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,42 @@
+# Concentrator top settings
+
+# Design
+set design concentrator
+set netlist $out/1_synth.v
+
+# The flow SDC leaves scan_en free so that repair also sees the shift paths.
+# Until it exists the functional SDC serves.
+set sdc_file constraints/concentrator.flow.sdc
+if {![file exists $sdc_file]} {
+  set sdc_file constraints/concentrator.func.sdc
+}
+
+# Partition views from the placed partition, one Liberty file a corner
+set partition_views [file dirname $out]/stream_partition
+set macro_lefs [list $partition_views/stream_partition.lef]
+set macro_libs [dict create \
+  slow [list $partition_views/stream_partition_slow.lib] \
+  typ [list $partition_views/stream_partition_typ.lib] \
+  fast [list $partition_views/stream_partition_fast.lib]]
+
+# Outline, in whole sites and rows
+set west_column 24.96
+set east_strip 299.52
+set partition_channel 22.68
+set partition_halo 2.88
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# Routing layers
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Placement
+set place_density 0.60
+set corners {slow}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Global route
+set routing_adjustment 0.3
