@@ -58,8 +58,13 @@ set_multicycle_path -hold -end 1 -from $frame_core -to $frame_link
 
 # Resets
 # The pins are asynchronous and reach only the first synchronizer stages
-# here. Bound the wire to half a core cycle so that each synchronizer sits
-# beside its pin, and leave hold to the synchronizer.
+# here. Each gets a zero arrival in its own clock, so that the first stage
+# counts as a constrained endpoint, and the wire is bounded to half a core
+# cycle so that each synchronizer sits beside its pin. Hold is left to the
+# synchronizer.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+set_input_delay {*}$fe_clock 0.0 [get_ports rst_fe_n]
+set_input_delay {*}$link_clock 0.0 [get_ports rst_link_n]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_link_n}]
 # A synchronizer takes any arrival, so the pins carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_link_n}]
