@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run that decided something, with the figures of its reports. WNS and
+TNS are clk_core at the slow corner (1.08 V, 125 C) with 5% derate and the
+setup uncertainty, before the clock tree (ideal clocks) unless the stage says
+otherwise. Hold, routing and DRC figures appear once a run reaches those
+stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - both
+     - 9693cd5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 157,500 / 491,000
+     - s1_first_synthesis.rst
+   * - P1
+     - partition
+     - d3ec56a
+     - global placement
+     - +0.831
+     - 0
+     - not run
+     - 0
+     - not run
+     - 192,384
+     - p2_partition_placed.rst
+   * - T1
+     - top
+     - d3ec56a
+     - global placement
+     - -2.120
+     - -167.4
+     - not run
+     - 2,999
+     - not run
+     - 605,630
+     - t1_top_first_placement.rst
+   * - P2
+     - partition
+     - 63d1d95
+     - global placement
+     - +0.818
+     - 0
+     - not run
+     - 0
+     - not run
+     - 194,489
+     - p2_partition_placed.rst
