@@ -117,8 +117,10 @@ stream_partition-abstract: stream_partition-place
 
 # Continuous integration
 check:
-	signoff run signoff/stream_partition.toml --only lock,design,bench -j $(THREADS)
-	signoff run signoff/concentrator.toml --only lock,design,bench -j $(THREADS)
+	cd model && python3 -m unittest test_model
+	python3 model/generate_cases.py --check
+	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/concentrator.toml --only lock,design,bench,mutants -j $(THREADS)
 	$(MAKE) stream_partition-place
 	$(MAKE) stream_partition-check
 	$(MAKE) stream_partition-early
