@@ -47,7 +47,7 @@ define stage
 endef
 
 .PHONY: check flow images
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-image $(level)-check $(level)-early)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-image $(level)-check $(level)-scan-sim $(level)-early)
 .PHONY: stream_partition-abstract
 
 flow: concentrator-place
@@ -80,7 +80,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-place: $(1)-floorplan
 	$$(call stage,$(BUILD)/$(1)/3_place.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/place.tcl $$(call sdc_files,$(1)) \
+	  $$(call flow_files,$(1)) flow/lib/place.tcl flow/lib/scan.tcl $$(call sdc_files,$(1)) \
 	    $(BUILD)/$(1)/2_floorplan.odb $(2),\
 	  $(BUILD)/$(1)/3_place.odb,\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/place.tcl 2>&1 \
@@ -93,6 +93,10 @@ $(1)-image: $(1)-place
 # Floorplan and scan targets on the placed level
 $(1)-check: $(1)-place
 	LEVEL=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Shift a pattern through every chain of the placed level
+$(1)-scan-sim: $(1)-place
+	LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) scripts/scan_shift.sh
 
 $(1)-early: $(3)
 	signoff run signoff/$(1).toml --early $(4) --out $(BUILD)/signoff/$(1).early -j $(THREADS)

@@ -70,6 +70,9 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_link_n}]
 
 # Scan ports
+# clk_scan reaches only the root muxes, which scan_mode holds on the
+# functional clocks. The test pad keeps it low in operation.
+set_case_analysis 0 [get_ports clk_scan]
 # Scan data pins stay timed while scan_en is low, so the chain ends get
 # budgets in their own clocks too. Chains 0, 5, 10, 15 and 20 are on clk_fe,
 # the rest on clk_core.

@@ -210,8 +210,11 @@ proc check_layers {signal_top supply_layer} {
 }
 
 # Follow each chain from scan_in to scan_out through scan flops, buffers,
-# lockup latches and partitions, and hold every flop of a chain to the
-# chain's clock. A chain given the clock "partition" has no flop of its own.
+# lockup latches and partitions. Every flop of a chain is on the chain's
+# clock, except one run of clk_link flops inside a clk_core chain, which the
+# chain must enter from a core flop and leave through a lockup latch on the
+# link clock. A chain given the clock "partition" has no flop of its own. The
+# clk_core chains of a level may differ in length by 5% of their mean.
 proc check_scan {chain_clocks} {
   set scan_flops {}
   set plain_flops {}
@@ -242,7 +245,7 @@ proc check_scan {chain_clocks} {
     return
   }
 
-  # Clock of each flop from the timer
+  # Clock of each flop and latch from the timer
   read_libs [list [lindex $::corners 0]]
   read_constraints $::sdc_file
   set clock_of [dict create]
@@ -253,61 +256,89 @@ proc check_scan {chain_clocks} {
   }
 
   set seen [dict create]
+  set core_lengths {}
   set chain 0
   foreach expected $chain_clocks {
     set start [$::block findBTerm "scan_in\[$chain\]"]
     set end_name "scan_out\[$chain\]"
     set net [expr {$start eq "NULL" ? "NULL" : [$start getNet]}]
-    set length 0
-    set mixed {}
     set reached 0
-    set steps 0
-    while {$net ne "NULL" && $steps < 100000} {
-      incr steps
-      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $end_name] >= 0} {
+    set forks 0
+    set elements {}
+    while {$net ne "NULL" && [llength $elements] < 100000} {
+      lassign [chain_sinks $net $end_name] sinks at_end
+      if {$at_end} {
         set reached 1
         break
       }
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
-          set name [$inst getName]
-          dict incr seen $name
-          incr length
-          # The database escapes brackets in names, the timer does not
-          set timer_name [string map {\\ ""} $name]
-          set clocks [expr {[dict exists $clock_of $timer_name] ? [dict get $clock_of $timer_name] : "none"}]
-          if {$expected eq "partition" || $clocks ne [list $expected]} {
-            lappend mixed "$name ($clocks)"
-          }
-          set next [[$inst findITerm Q] getNet]
-          break
-        }
-        if {$master eq "stream_partition" && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
-          set next [[$inst findITerm "scan_out\[$inner\]"] getNet]
-          break
-        }
-        if {[regexp {^sg13g2_(buf|inv|dlygate|dllrq)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
-            }
-          }
-          break
-        }
+      if {[llength $sinks] != 1} {
+        incr forks
+        break
       }
-      set net $next
+      set iterm [lindex $sinks 0]
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      # The database escapes brackets in names, the timer does not
+      set timer_name [string map {\\ ""} $name]
+      set clocks [expr {[dict exists $clock_of $timer_name] ? [dict get $clock_of $timer_name] : "none"}]
+      if {$master eq "stream_partition"} {
+        regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> inner
+        lappend elements [list partition $name {}]
+        set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
+      } elseif {[string match sg13g2_dllrq* $master]} {
+        lappend elements [list latch $name $clocks]
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        dict incr seen $name
+        lappend elements [list flop $name $clocks]
+        set net [[$inst findITerm Q] getNet]
+      }
     }
-    expect {$reached} "chain $chain runs from scan_in\[$chain\] to $end_name ($length flops)"
-    expect {[llength $mixed] == 0} "chain $chain stays on $expected ([llength $mixed] other: [lrange $mixed 0 2])"
+
+    # Sort the elements into runs of one clock
+    set flops 0
+    set mixed {}
+    set runs {}
+    foreach element $elements {
+      lassign $element kind name clocks
+      if {$kind eq "flop"} {
+        incr flops
+      }
+      if {$kind ne "partition" && [llength $clocks] != 1} {
+        lappend mixed "$name ($clocks)"
+      }
+      set key "$kind [lindex $clocks 0]"
+      if {[llength $runs] > 0 && [lindex $runs end 0] eq $key} {
+        lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+        lset runs end 2 $name
+      } else {
+        lappend runs [list $key 1 $name]
+      }
+    }
+    set pattern [lmap run $runs {lindex $run 0}]
+
+    expect {$reached && $forks == 0} "chain $chain runs from scan_in\[$chain\] to $end_name ($flops flops[expr {$forks ? ", forks or stops after [lindex $elements end 1]" : ""}])"
+    if {$expected eq "partition"} {
+      expect {$pattern eq {{partition }}} "chain $chain passes one partition and no top flop ($pattern)"
+    } elseif {$expected eq "clk_core" && [lsearch -glob $pattern "* clk_link"] >= 0} {
+      expect {[llength $mixed] == 0 && $pattern eq {{flop clk_core} {flop clk_link} {latch clk_link} {flop clk_core}}} \
+        "chain $chain on clk_core enters the clk_link flops from a core flop and leaves them through a lockup latch on clk_link ([join $pattern ", "])"
+      lappend core_lengths $flops
+    } else {
+      expect {[llength $mixed] == 0 && $pattern eq [list "flop $expected"]} \
+        "chain $chain stays on $expected ([join $pattern ", "][expr {[llength $mixed] ? ", [lrange $mixed 0 2]" : ""}])"
+      if {$expected eq "clk_core"} {
+        lappend core_lengths $flops
+      }
+    }
+    set last [lindex $elements end 1]
+    if {[lindex $elements end 0] eq "flop"} {
+      expect {![string match *stage_first* $last]} "chain $chain does not end on a synchronizer's first stage ($last)"
+    }
     incr chain
   }
+
   set missing 0
   set twice 0
   foreach inst $scan_flops {
@@ -319,6 +350,47 @@ proc check_scan {chain_clocks} {
     }
   }
   expect {$missing == 0 && $twice == 0} "every scan flop on exactly one chain ($missing on none, $twice on several)"
+  if {[llength $core_lengths] > 0} {
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set mean [expr {[tcl::mathop::+ {*}$core_lengths] / double([llength $core_lengths])}]
+    expect {$longest - $shortest <= 0.05 * $mean} \
+      "clk_core chains balanced within 5% of their mean ([join $core_lengths ", "] flops)"
+  }
+}
+
+# Chain pins that a net reaches through buffers, and whether it reaches the
+# scan_out port
+proc chain_sinks {net end_name} {
+  set sinks {}
+  set at_end 0
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $end_name] >= 0} {
+      set at_end 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {([string match sg13g2_sdf* $master] && $pin eq "SCD") ||
+          ([string match sg13g2_dllrq* $master] && $pin eq "D") ||
+          ($master eq "stream_partition" && [string match scan_in* $pin])} {
+        lappend sinks $iterm
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  list $sinks $at_end
 }
 
 proc driver_master {net} {

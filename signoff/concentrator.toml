@@ -81,6 +81,11 @@ modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers so that the tester drives the resets directly, and it holds them still while the chains shift"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup"]
+reason = "lockup latch where a top clk_core chain leaves the clk_link flops. It is clocked by the link tree and passes the data half a shift period after the link edge, so the later core tree never captures it one cycle early."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -38,5 +38,9 @@ set place_density 0.60
 set corners {slow}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Own scan chains, the first on clk_fe and the rest on clk_core. Chains 0 to
+# 19 run from the ports straight through the partitions.
+set scan_chains {20 21 22 23 24}
+
 # Global route
 set routing_adjustment 0.3

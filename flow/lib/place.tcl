@@ -15,11 +15,23 @@ if {![check_setup -verbose]} {
 # Buffer the ports and give every tied pin its own tie cell
 set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs
+
+# Free the scan data pins before the ties are split, since the chains take
+# them after global placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCD] disconnect
+  }
+}
+
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 # Place timing driven
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the scan chains by location
+source flow/lib/scan.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -31,5 +31,8 @@ set place_density 0.60
 set corners {slow}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Scan chains, the first on clk_fe and the rest on clk_core
+set scan_chains {0 1 2 3 4}
+
 # Global route
 set routing_adjustment 0.3
