@@ -100,8 +100,9 @@ directly from that margin, and a ``clk_core`` edge earlier than ``clk_fe``
 takes from the hold margin of the paths between those two domains.
 
 ``clk_scan`` drives every register when ``scan_mode`` is 1. Keep
-``scan_mode`` at 0 in functional operation. It is a static mode select and
-must not change while clocks are running.
+``scan_mode`` at 0 and ``clk_scan`` low in functional operation; the
+functional constraints time the block with both held at 0. ``scan_mode`` is a
+static mode select and must not change while clocks are running.
 
 Port budgets
 ------------
