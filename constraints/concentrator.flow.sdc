@@ -7,6 +7,8 @@
 source constraints/concentrator.func.sdc
 unset_case_analysis [get_ports scan_en]
 
-# Give scan_en half a core cycle, which is far more than shift needs at 40 ns
-set_input_delay {*}$core_clock -max 4.0 [get_ports scan_en]
+# Give scan_en most of a core cycle. Its tree crosses the whole die to every
+# scan flop and clock gate of the top and the four partitions, and the shift
+# it serves runs at 40 ns.
+set_input_delay {*}$core_clock -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.1 [get_ports scan_en]
