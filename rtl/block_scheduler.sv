@@ -60,6 +60,8 @@ module block_scheduler
   logic [6:0]               issue_block;
   logic [6:0]               issue_block_next;
   logic [STREAMS-1:0]       issue_mask;
+  logic [6:0]               slot_block_next;
+  logic [STREAMS-1:0]       slot_mask;
 
   logic                     command_start;
   logic [6:0]               command_block;
@@ -192,16 +194,24 @@ module block_scheduler
     end
   end
 
-  // Build the burst: the block, and the candidates that reached it or the next
+  // Build the burst: the block, and the candidates that reached it or the next.
+  // The grid is found only while grid_set is low and a slot falls due only
+  // while it is high, which lets grid_set pick the block. A grid is found
+  // only when every candidate reports the reference block, and the mask is
+  // then the candidates. Both keep the stream enables and the reference
+  // block out of the long compare path to the mask.
   assign issue = grid_found || slot_due;
-  assign issue_block = grid_found ? reference_block : next_block;
+  assign issue_block = grid_set ? next_block : reference_block;
   assign issue_block_next = issue_block + 7'd1;
+  assign slot_block_next = next_block + 7'd1;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      issue_mask[s] = candidates[s] && sample_valid[s] && (sample_block[s] == issue_block || sample_block[s] == issue_block_next);
+      slot_mask[s] = candidates[s] && sample_valid[s] && (sample_block[s] == next_block || sample_block[s] == slot_block_next);
     end
   end
+
+  assign issue_mask = grid_set ? slot_mask : candidates;
 
   // Register the burst command
   always_ff @(posedge clk or negedge rst_n) begin

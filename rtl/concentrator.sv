@@ -69,7 +69,7 @@ module concentrator
   logic [PARTITIONS-1:0]                       list_check;
 
   logic                                        merged_valid;
-  logic [FRAME_RECORDS*(ENTRY_BITS+2)-1:0]     merged_entries;
+  logic [FRAME_RECORDS*(ENTRY_BITS+3)-1:0]     merged_entries;
   logic [4:0]                                  merged_count;
   logic                                        merged_lost;
   logic                                        merged_error;

@@ -16,24 +16,19 @@ module four_way_merge
 
   // Best 16 of the block and its status
   output logic                                        merged_valid,
-  output logic [FRAME_RECORDS*(ENTRY_BITS+2)-1:0]     merged_entries,
+  output logic [FRAME_RECORDS*(ENTRY_BITS+3)-1:0]     merged_entries,
   output logic [4:0]                                  merged_count,
   output logic                                        merged_lost,
   output logic                                        merged_error,
   output logic                                        merged_check
 );
 
-  localparam int BITS = ENTRY_BITS + 2;
+  localparam int BITS = ENTRY_BITS + 3;
   localparam int LIST_BITS = LIST_DEPTH * ENTRY_BITS;
   localparam int MERGED_BITS = FRAME_RECORDS * BITS;
 
-  logic [LIST_BITS-1:0]   capture_entries [PARTITIONS];
-  logic [4:0]             capture_count [PARTITIONS];
-  logic [PARTITIONS-1:0]  capture_overflow;
-  logic [PARTITIONS-1:0]  capture_error;
-  logic [PARTITIONS-1:0]  capture_check;
   logic                   capture_valid;
-  logic [MERGED_BITS-1:0] padded [PARTITIONS];
+  logic [MERGED_BITS-1:0] ranked [PARTITIONS];
 
   logic                   upper_valid;
   logic [MERGED_BITS-1:0] upper_entries;
@@ -45,8 +40,10 @@ module four_way_merge
   logic                   lower_dropped;
   logic                   final_dropped;
 
-  // Capture each list beside its partition. Every partition takes the same
-  // bursts, so the valid bit of partition 0 stands for all four.
+  // Mark the list capture. The first merge level reads the partition
+  // outputs in place, which is safe because they hold from one list_valid to
+  // the next. Every partition takes the same bursts, so the valid bit of
+  // partition 0 stands for all four.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
@@ -55,59 +52,76 @@ module four_way_merge
     end
   end
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (list_valid[p]) begin
-        capture_entries[p] <= list_entries[LIST_BITS*p +: LIST_BITS];
-        capture_count[p] <= list_count[5*p +: 5];
-        capture_overflow[p] <= list_overflow[p];
-        capture_error[p] <= list_error[p];
-        capture_check[p] <= list_check[p];
-      end
-    end
+  // Build a ranked entry. From the top bit down it holds the magnitude of the
+  // bend, crossing, front-end id, strip, bend sign and z. The merges and the
+  // packer read this layout.
+  function automatic logic [BITS-1:0] rank_entry(input logic [1:0] partition, input logic [ENTRY_BITS-1:0] entry);
+    logic [3:0] bend;
+    logic [3:0] magnitude;
+    bend = entry[6:3];
+    magnitude = bend[3] ? 4'(-bend) : bend;
+    return {magnitude, entry[18:16], partition, entry[15], entry[14:7], bend[3], entry[2:0]};
+  endfunction
 
-    // Give each entry its front-end id and pad the list to 16 places
+  // Rank each entry once. An absent place gets magnitude 15 and sorts behind
+  // every stub.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_rank
     always_comb begin
-      padded[p] = '0;
+      ranked[p] = '0;
+      for (int e = 0; e < FRAME_RECORDS; e++) begin
+        ranked[p][BITS*e + BITS-1 -: 4] = 4'd15;
+      end
       for (int e = 0; e < LIST_DEPTH; e++) begin
-        padded[p][BITS*e +: BITS] = {2'(p), capture_entries[p][ENTRY_BITS*e + 15], capture_entries[p][ENTRY_BITS*e + 16 +: 3], capture_entries[p][ENTRY_BITS*e +: 15]};
+        if (5'(e) < list_count[5*p +: 5]) begin
+          ranked[p][BITS*e +: BITS] = rank_entry(2'(p), list_entries[LIST_BITS*p + ENTRY_BITS*e +: ENTRY_BITS]);
+        end
       end
     end
   end
 
-  // Merge partitions 0 and 1, and 2 and 3
-  list_merge u_merge_upper (
+  // Merge partitions 0 and 1, and 2 and 3. Their inputs leave registers at
+  // the partition edge and level 0 compares only magnitude and crossing, so
+  // three levels fit ahead of the first register.
+  list_merge #(
+    .FRONT_LEVELS(3)
+  ) u_merge_upper (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
     .in_valid(capture_valid),
-    .first_entries(padded[0]),
-    .first_count(capture_count[0]),
-    .second_entries(padded[1]),
-    .second_count(capture_count[1]),
+    .first_entries(ranked[0]),
+    .first_count(list_count[4:0]),
+    .second_entries(ranked[1]),
+    .second_count(list_count[9:5]),
     .out_valid(upper_valid),
     .out_entries(upper_entries),
     .out_count(upper_count),
     .out_dropped(upper_dropped)
   );
 
-  list_merge u_merge_lower (
+  list_merge #(
+    .FRONT_LEVELS(3)
+  ) u_merge_lower (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
     .in_valid(capture_valid),
-    .first_entries(padded[2]),
-    .first_count(capture_count[2]),
-    .second_entries(padded[3]),
-    .second_count(capture_count[3]),
+    .first_entries(ranked[2]),
+    .first_count(list_count[14:10]),
+    .second_entries(ranked[3]),
+    .second_count(list_count[19:15]),
     .out_valid(lower_valid),
     .out_entries(lower_entries),
     .out_count(lower_count),
     .out_dropped(lower_dropped)
   );
 
-  // Merge the two halves
-  list_merge u_merge_final (
+  // Merge the two halves. The halves lie beside partitions 1 and 2, so the
+  // first register takes two compare levels after the long wires, and the
+  // last level runs in the packing cycle.
+  list_merge #(
+    .FRONT_LEVELS(2)
+  ) u_merge_final (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
@@ -122,10 +136,10 @@ module four_way_merge
     .out_dropped(final_dropped)
   );
 
-  // Collect the block status. The capture and first-level registers hold
-  // until the next block, so the packer may read them directly.
-  assign merged_lost = |capture_overflow || upper_dropped || lower_dropped || final_dropped;
-  assign merged_error = |capture_error;
-  assign merged_check = |capture_check;
+  // Collect the block status. The partition outputs and the merge counts
+  // hold until the next block, so the packer reads them in place.
+  assign merged_lost = |list_overflow || upper_dropped || lower_dropped || final_dropped;
+  assign merged_error = |list_error;
+  assign merged_check = |list_check;
 
 endmodule

@@ -8,7 +8,7 @@ module frame_packer
 
   // Merged list and its status
   input  logic                                    merged_valid,
-  input  logic [FRAME_RECORDS*(ENTRY_BITS+2)-1:0] merged_entries,
+  input  logic [FRAME_RECORDS*(ENTRY_BITS+3)-1:0] merged_entries,
   input  logic [4:0]                              merged_count,
   input  logic                                    merged_lost,
   input  logic                                    merged_error,
@@ -26,7 +26,7 @@ module frame_packer
   output logic [FRAME_BITS-1:0]                   frame_data
 );
 
-  localparam int BITS = ENTRY_BITS + 2;
+  localparam int BITS = ENTRY_BITS + 3;
   localparam int HEADER_BITS = 16;
   localparam int RECORD_2S = 18;
   localparam int RECORD_PS = 21;
@@ -39,7 +39,7 @@ module frame_packer
   logic                     record_type;
   logic [4:0]               capacity;
   logic [FRAME_RECORDS-1:0] record_kept;
-  logic [BITS-1:0]          record [FRAME_RECORDS];
+  logic [RECORD_PS-1:0]     record [FRAME_RECORDS];
   logic [FRAME_BITS-1:0]    frame_2s;
   logic [FRAME_BITS-1:0]    frame_ps;
   logic [HEADER_BITS-1:0]   header;
@@ -64,11 +64,20 @@ module frame_packer
     end
   end
 
+  // Rebuild the record fields of a ranked entry
+  function automatic logic [RECORD_PS-1:0] make_record(input logic [BITS-1:0] entry);
+    logic [3:0] magnitude;
+    logic [3:0] bend;
+    magnitude = entry[21:18];
+    bend = entry[3] ? 4'(-magnitude) : magnitude;
+    return {entry[14:12], entry[17:15], entry[11:4], bend, entry[2:0]};
+  endfunction
+
   // Clear every record beyond the count
   always_comb begin
     for (int r = 0; r < FRAME_RECORDS; r++) begin
       record_kept[r] = 5'(r) < record_count;
-      record[r] = record_kept[r] ? merged_entries[BITS*r +: BITS] : '0;
+      record[r] = record_kept[r] ? make_record(merged_entries[BITS*r +: BITS]) : '0;
     end
   end
 
@@ -79,7 +88,7 @@ module frame_packer
     frame_2s = '0;
     frame_2s[FRAME_BITS-1 -: HEADER_BITS] = header;
     for (int r = 0; r < FRAME_RECORDS; r++) begin
-      frame_2s[RECORDS_TOP - RECORD_2S*r -: RECORD_2S] = record[r][BITS-1 -: RECORD_2S];
+      frame_2s[RECORDS_TOP - RECORD_2S*r -: RECORD_2S] = record[r][RECORD_PS-1 -: RECORD_2S];
     end
   end
 

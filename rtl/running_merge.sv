@@ -47,34 +47,30 @@ module running_merge
   // Decode each output position from the comparison thermometers. Entry i
   // lands at slot i plus the number of stubs ahead of it, and stub j at slot
   // j plus the number of entries ahead of it.
-  logic                             keep;
   logic [SLOTS-1:0][LIST_DEPTH-1:0] take_list;
   logic [SLOTS-1:0][5:0]            take_batch;
-
-  // Empty the list at the start of a burst and on burst_clear
-  assign keep = ~(burst_clear | burst_begin);
 
   for (genvar p = 0; p < SLOTS; p++) begin : g_take
     for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_list
       if (p < i || p > i + 6) begin : g_never
         assign take_list[p][i] = 1'b0;
       end else if (p == i) begin : g_first
-        assign take_list[p][i] = keep & ~batch_ahead[i][0];
+        assign take_list[p][i] = ~batch_ahead[i][0];
       end else if (p == i + 6) begin : g_last
-        assign take_list[p][i] = keep & batch_ahead[i][5];
+        assign take_list[p][i] = batch_ahead[i][5];
       end else begin : g_between
-        assign take_list[p][i] = keep & batch_ahead[i][p-i-1] & ~batch_ahead[i][p-i];
+        assign take_list[p][i] = batch_ahead[i][p-i-1] & ~batch_ahead[i][p-i];
       end
     end
     for (genvar j = 0; j < 6; j++) begin : g_batch
       if (p < j) begin : g_never
         assign take_batch[p][j] = 1'b0;
       end else if (p == j) begin : g_first
-        assign take_batch[p][j] = keep & batch_ahead[0][j];
+        assign take_batch[p][j] = batch_ahead[0][j];
       end else if (p == j + LIST_DEPTH) begin : g_last
-        assign take_batch[p][j] = keep & ~batch_ahead[LIST_DEPTH-1][j];
+        assign take_batch[p][j] = ~batch_ahead[LIST_DEPTH-1][j];
       end else begin : g_between
-        assign take_batch[p][j] = keep & ~batch_ahead[p-j-1][j] & batch_ahead[p-j][j];
+        assign take_batch[p][j] = ~batch_ahead[p-j-1][j] & batch_ahead[p-j][j];
       end
     end
   end
@@ -118,8 +114,14 @@ module running_merge
     end
   end
 
-  // Update the list
+  // Update the list, and empty it at the start of a burst and on
+  // burst_clear. The clear acts at the register inputs rather than in the
+  // slot selects, which keeps burst_clear from the top one gate away from
+  // the list registers.
+  logic keep;
   logic list_enable;
+
+  assign keep = ~(burst_clear | burst_begin);
 
   assign list_enable = batch_valid | burst_begin | burst_clear;
 
@@ -129,8 +131,8 @@ module running_merge
       list_entry <= '0;
       overflow <= 1'b0;
     end else if (list_enable) begin
-      list_score <= merged_score[LIST_DEPTH-1:0];
-      list_entry <= merged_entry;
+      list_score <= keep ? merged_score[LIST_DEPTH-1:0] : '0;
+      list_entry <= keep ? merged_entry : '0;
       overflow <= keep & (overflow | (merged_score[LIST_DEPTH] != 4'd0));
     end
   end
