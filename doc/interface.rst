@@ -517,13 +517,13 @@ cycles from the grid crossing.
      - 13 to 20
    * - list at the partition's east edge
      - 21
-   * - list captured at the top
+   * - list valid seen at the top (the lists are read in place)
      - 22
-   * - four-way merge, two levels of two stages
+   * - four-way merge, ten compare levels in three, two, two and two
      - 23 to 26
    * - truncation
      - 27
-   * - packing, ``frame_ready``
+   * - last compare level of the final merge, packing, ``frame_ready``
      - 28
    * - ``frame_ready`` sampled by the link, frame copied
      - 28.5, 30
