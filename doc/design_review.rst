@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and were given only the requirements and the plan. They worked
 concrete cases through it and recomputed its budgets. Every accepted finding
 was fixed in the plan, and each row names the test or run that shows the
-fix holds. Rows S1 to S5 come from a second review of the plan and are
-settled on the *Interface* page.
+fix holds. Row R12 changes the floorplan after the first placement of the
+top (run T1) found the plan's east strip too narrow. Rows S1 to S5 come from
+a second reading of the plan and are settled on the *Interface* page.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,11 @@ settled on the *Interface* page.
      - low
      - Only ``frame_ready`` is single-cycle, register to register. The frame bits are a two-cycle path backed by a testbench assertion. The ``clk_link`` tree is built long.
      - sign-off setup at slow on ``clk_core`` to ``clk_link``, the assertion in every run
+   * - R12. The top's own logic did not fit the 300 um east strip
+     - The first synthesis gave the top 29,500 cells of its own against the 14,000 planned, most of them in the three merges. Placed in a 300 um strip, global routing overflowed by about 3,000 and clk_core missed by 2.1 ns (run T1).
+     - high
+     - The merge was reworked (key formed once, compare levels spread over cycles 23 to 28, no capture registers), which cut the top to 25,000 cells. The strip was widened to 389.76 um, the narrowest width with no overflow, which leaves the die 2.5 times as high as wide.
+     - run T2 and the floorplan check
    * - Not accepted. West input hold of -4.5 ns
      - The budget was counted from ``clk_fe`` at the pin, so the 5.1 ns tree appeared as a hold violation of the 1.0 ns input hold.
      - not accepted

@@ -477,20 +477,19 @@ by the cells and not by their area. The widest cell is a trunk buffer
 left for legalization. The 520 port pairs take about 7,500 um² of the
 column's 125,000 um².
 
-East strip. The top's logic is a strip about 300 um wide along the east
-side. Each partition's list is captured beside it. The first merges sit
-beside the inner partitions (P0 and P1 beside P1, P2 and P3 beside P2), and
-the last merge, the packer and the serializer at mid-height beside the east
-pins. No stretch of the strip then carries a list in both directions. The
-width is set by the vertical tracks in the busiest cut, just north or south
-of mid-height:
+East strip. The top's logic is a strip along the east side. The first merges
+sit beside the inner partitions (P0 and P1 beside P1, P2 and P3 beside P2),
+and the last merge, the packer and the serializer at mid-height beside the
+east pins. No stretch of the strip then carries a list in both directions.
+The plan sized the strip at 300 um from the vertical tracks in the busiest
+cut, just north or south of mid-height:
 
 .. list-table::
    :header-rows: 1
 
    * - Nets crossing the cut
      - Count
-   * - merged list of two partitions (16 entries of 21 bits, count, flags, valid)
+   * - merged list of two partitions (16 entries, count, flags, valid)
      - 345
    * - scheduler and configuration nets of the two partitions beyond the cut (2 x 34 of their own, 10 shared)
      - 78
@@ -500,35 +499,23 @@ of mid-height:
      - about 430
 
 Vertical routing in the strip uses Metal2 and Metal4 (0.48 um pitch).
-TopMetal1 carries the grid straps. Counting half of Metal2 as free of the
-cells' own wiring and 90% of Metal4 as free of straps and vias gives
-(0.5 + 0.9) / 0.48 = 2.9 usable tracks per micron.
+Counting half of Metal2 as free of the cells' own wiring and 90% of Metal4
+as free of straps and vias gives (0.5 + 0.9) / 0.48 = 2.9 usable tracks per
+micron, 875 tracks at 300 um. That count holds for the lists, but the plan
+took the top's own logic to be 14,000 cells. The first synthesis gave
+29,500 cells and the reworked merge 25,000 cells (437,000 um² after
+placement), whose own wiring is several times the lists'. At 300 um global
+routing overflowed by about 2,000 to 3,000 (runs T1 and those before T2).
+The strip is therefore 389.76 um (812 sites), the narrowest of four widths
+tried in run T2 with no overflow. Metal2 and Metal4 are then 37% and 41%
+used.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Strip width
-     - Usable vertical tracks
-     - Use in the busiest cut
-   * - 200 um
-     - 583
-     - 74%
-   * - 300 um
-     - 875
-     - 49%
-
-At 200 um the merge cells' own vertical wiring would have to share the
-remaining quarter, so the strip is 300 um. Its area (about 1.5 mm²) is
-several times the top's cells, estimated at 0.4 mm² if up to a third of its
-14,000 cells are flip-flops (4,700 x 63.5 + 9,300 x 11 = 400,000 um²), so
-area never sets the width.
-
-Die. The width is 25 + 1,440 + 300 = 1,765 um plus the margins at the die
-edge and at the partition boundaries, about 1.8 mm. The height is 4 x 1,220
-+ 3 x 45 = 5,015 um at most plus the die-edge margin, about 5.05 mm. The
-die is then 2.8 times as high as wide, close to the three to one that the
-requirements ask for. The outline is set at RTL freeze from the
-measured areas.
+Die. The core is 24.96 + 1,431.36 + 389.76 um wide (west column, partition,
+strip) and 4 x 1,141.56 + 3 x 22.68 um high (partitions and channels), with
+10.08 um and 11.34 um margins at the die edge. The die is 1,866 x 4,657 um,
+2.5 times as high as wide. Three to one would need taller partitions than
+52% utilization gives, since their width is fixed by the SRAM rows. The
+outline is set at RTL freeze from the measured areas.
 
 Power grid and IR drop
 ----------------------

@@ -65,3 +65,25 @@ stages.
      - not run
      - 194,489
      - p2_partition_placed.rst
+   * - P3
+     - partition
+     - 660c837
+     - global placement, chains stitched
+     - +0.631
+     - 0
+     - not run
+     - 0
+     - not run
+     - 190,632
+     - p3_partition_with_chains.rst
+   * - T2
+     - top
+     - 660c837
+     - global placement, chains stitched
+     - +0.621
+     - 0
+     - not run
+     - 0
+     - not run
+     - 437,274
+     - t2_top_placed.rst

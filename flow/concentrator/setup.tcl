@@ -21,7 +21,7 @@ set macro_libs [dict create \
 
 # Outline, in whole sites and rows
 set west_column 24.96
-set east_strip 299.52
+set east_strip 389.76
 set partition_channel 22.68
 set partition_halo 2.88
 set core_margin_x 10.08

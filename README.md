@@ -10,28 +10,30 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_place_t1.png" width="130" alt="Top level after global placement: four partitions on the west side, the top's logic in the east strip">
+<img src="runs/images/concentrator_place_t2.png" width="130" alt="Top level after global placement: four partitions on the west side, the top's logic in the east strip">
 
 ## Targets and results
 
 Figures from the runs named, at the commits given in [runs/runs.rst](runs/runs.rst).
-The design is **not signed off**: it has been placed, not yet built to a clock
-tree, routing or GDS.
+The design is **not signed off**: both levels are placed, and neither is yet
+built to a clock tree, routing or GDS.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | testbench workload, dff17e4 | met |
-| Stubs accepted per crossing | 24 | 24 | testbench workload, dff17e4 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | testbench workload, dff17e4 | met |
+| Frame period | 24 core cycles | 24 | testbench workload, 660c837 | met |
+| Stubs accepted per crossing | 24 | 24 | testbench workload, 660c837 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | testbench workload, 660c837 | met |
 | Latency spread over blocks and resyncs | 0 | 0 | testbench, all twelve runs | met |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 at both levels | signoff mutants, 86dfff2 | met |
-| Partition cells | about 16,000 | 8,702 after synthesis | S1 | below the estimate |
-| Top's own cells | about 14,000 | 29,683 after synthesis | S1 | open, merge being reduced |
-| Partition clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.818 ns | P2 | met |
-| Top clk_core, placed, slow corner | WNS no worse than -0.42 ns | -2.120 ns | T1 | open |
-| Top global routing after placement | no overflow | 2,999 | T1 | open |
-| Partition utilization | 52% on the routed partition | 50.8% after placement | P2 | not yet measured on a routed partition |
-| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | P2, T1 | met |
+| Mutants caught, all / control | 85% / 70% | 27 of 30 / 20 of 20 at both levels | signoff mutants, 660c837 | met |
+| Partition cells | about 16,000 | 9,589 after synthesis, 13,307 placed | P3 | below the estimate, at the largest list depth |
+| Top's own cells | about 14,000 | 25,046 after synthesis, 31,673 placed | T2 | above the estimate, see review R12 |
+| Partition clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.631 ns | P3 | met |
+| Top clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.621 ns | T2 | met |
+| Top global routing after placement | no overflow | 0 | T2 | met |
+| Partition utilization | 52% on the routed partition | 50.2% after placement | P3 | not yet measured on a routed partition |
+| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | P3, T2 | met |
+| Die | about 3 times as high as wide | 1,866 x 4,657 um, 2.5 | T2 | see the specification, Floorplan |
+| Scan chains | by tree, lockup latch at the link | 5 chains a level, shift simulation passes | P3, T2 | met at placement |
 | Clock skew, insertion, hold buffers, IR drop | see the specification | not measured | | open, needs the clock tree and routing |
 
 ## Closed and open
@@ -41,12 +43,13 @@ reference model and its twelve directed cases, the RTL of both levels at full
 size, the self-checking testbench (lock, design and bench pass at both
 levels), the mutant bars, synthesis with clock gates and scan flip-flops,
 constraints for `func` and `shift` at both levels, the floorplans of both
-levels and the placement of the partition within the timing target.
+levels, scan chains stitched by location, and the placement of both levels
+within the timing target with no routing overflow.
 
-Open: the top's placed timing and routability (the four-way merge is too
-slow and too large for the 300 um east strip, run T1), scan stitching, clock
-trees, routing, GDS and the hand-off views, the full `signoff` runs, and the
-RTL freeze. Items that fail stand in [signoff/pending](signoff/pending).
+Open: clock trees, routing, GDS and the hand-off views, the full `signoff`
+runs, coverage and the RTL freeze. No full `signoff` run has been made yet,
+so no check is listed as pending; what CI runs (lock, design, bench,
+mutants and the early checks of both levels) passes.
 
 ## Use
 
