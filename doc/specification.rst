@@ -441,8 +441,9 @@ RTL freeze. At the placement of run P3 the synthesized cells are 162,500 um²
 and the tie cells that placement adds 22,400 um², so (602,600 + 1.175 x
 184,900) / (0.52 x 1,411.20) gives a core of 1,411.20 x 1,118.88 um (296
 rows). The partition's logic is smaller than the estimate above, so the core
-is lower than the first estimate and the SRAMs sit 10 um from the core's
-side edges, with a 40.2 um channel between them. The density in the logic band is low (about 310,000 um² in
+is lower than the first estimate. The core is exactly two SRAMs and a
+40.22 um channel wide, so the SRAMs stand flush with the core's west and
+east edges. The density in the logic band is low (about 310,000 um² in
 1,100,000 um²), which leaves room for the wide merge wiring.
 
 Top
