@@ -119,6 +119,34 @@ stream_partition-abstract: stream_partition-place
 	      | tee $(partition)/abstract_$$view.log; \
 	  done)
 
+# Clock tree, routing and the final layout of the partition
+.PHONY: stream_partition-cts stream_partition-route stream_partition-final
+
+stream_partition-cts: stream_partition-place
+	$(call stage,$(partition)/4_cts.stamp,\
+	  $(call flow_files,stream_partition) flow/lib/cts.tcl flow/stream_partition/clock.tcl \
+	    $(call sdc_files,stream_partition) $(partition)/3_place.odb,\
+	  $(partition)/4_cts.odb,\
+	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) $(OPENROAD) flow/lib/cts.tcl 2>&1 \
+	    | tee $(partition)/4_cts.log)
+
+stream_partition-route: stream_partition-cts
+	$(call stage,$(partition)/5_route.stamp,\
+	  $(call flow_files,stream_partition) flow/lib/route.tcl \
+	    $(call sdc_files,stream_partition) $(partition)/4_cts.odb,\
+	  $(partition)/5_route.odb,\
+	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) $(OPENROAD) flow/lib/route.tcl 2>&1 \
+	    | tee $(partition)/5_route.log)
+
+# The GDS merge runs in KLayout's Python, called from final.tcl
+stream_partition-final: stream_partition-route
+	$(call stage,$(partition)/6_final.stamp,\
+	  $(call flow_files,stream_partition) flow/lib/final.tcl \
+	    $(call sdc_files,stream_partition) $(partition)/5_route.odb,\
+	  $(partition)/6_final.odb $(partition)/6_final.def $(partition)/6_final.gds $(partition)/6_final.png,\
+	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
+	    | tee $(partition)/6_final.log)
+
 # Continuous integration
 check:
 	cd model && python3 -m unittest test_model

@@ -45,7 +45,7 @@ restored input. These runs decide that CI can rely on them.
      - two wrong expectations (a frame digit, the lock crossing at the wrap)
      - 2 failures
 
-The first macro-overlap attempt, which removed only the Metal5 straps over
+The first unconnected-supply attempt, which removed only the Metal5 straps over
 one SRAM, still passed, because the stacked vias kept the SRAM's supply pins
 connected. Removing every grid shape over the SRAM was needed to show the
 gate.

@@ -5,9 +5,14 @@ design = "designs/stream_partition.json"
 # in their fixed edge relation.
 related_clocks = [["clk_core", "clk_fe"]]
 
+# The flow's output folder, as make's BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/stream_partition/1_synth.v"
-odb = "build/stream_partition/3_place.odb"
+synth = "$build/stream_partition/1_synth.v"
+odb = "$build/stream_partition/6_final.odb"
+gds = "$build/stream_partition/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
