@@ -151,8 +151,8 @@ stream_partition-final: stream_partition-route
 check:
 	cd model && python3 -m unittest test_model
 	python3 model/generate_cases.py --check
-	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants -j $(THREADS)
-	signoff run signoff/concentrator.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	signoff run signoff/concentrator.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) stream_partition-place
 	$(MAKE) stream_partition-check
 	$(MAKE) stream_partition-early

@@ -25,6 +25,7 @@ built to a clock tree, routing or GDS.
 | Latency, last crossing to first word | at most 40 core cycles | 31.5 | testbench workload, 660c837 | met |
 | Latency spread over blocks and resyncs | 0 | 0 | testbench, all twelve runs | met |
 | Mutants caught, all / control | 85% / 70% | 27 of 30 / 20 of 20 at both levels | signoff mutants, 660c837 | met |
+| Coverage, lines / branches | 90% / 90% | top 100% / 99.5%, partition 100% / 100% | signoff coverage, 5eac899 | met |
 | Partition cells | about 16,000 | 9,589 after synthesis, 13,307 placed | P3 | below the estimate, at the largest list depth |
 | Top's own cells | about 14,000 | 25,046 after synthesis, 31,673 placed | T2 | above the estimate, see review R12 |
 | Partition clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.631 ns | P3 | met |
@@ -49,7 +50,7 @@ within the timing target with no routing overflow.
 Open: clock trees, routing, GDS and the hand-off views, the full `signoff`
 runs, coverage and the RTL freeze. No full `signoff` run has been made yet,
 so no check is listed as pending; what CI runs (lock, design, bench,
-mutants and the early checks of both levels) passes.
+mutants, coverage and the early checks of both levels) passes.
 
 ## Use
 
@@ -61,7 +62,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs `signoff` on lock, design, bench and mutants at both levels, the
+It runs `signoff` on lock, design, bench, mutants and coverage at both levels, the
 model's self-test and a check that the committed cases are what the
 generator writes, the partition flow through global placement, the floorplan
 check, and `signoff run --early` at both levels. `make flow` builds both
