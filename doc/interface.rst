@@ -97,8 +97,9 @@ Top-level ports
 
 Chains 0 to 19 belong to the partitions (five each, partition *p* owns
 chains 5\ *p* to 5\ *p* + 4, the first of them on ``clk_fe``). Chains 20 to
-24 belong to the top, chain 20 on ``clk_fe``. In the RTL the chains are not
-yet stitched and every ``scan_out`` bit is 0.
+24 belong to the top, chain 20 on ``clk_fe``. The RTL ties every
+``scan_out`` bit to 0, and the flow stitches the chains by location after
+placement.
 
 Stream word
 -----------
