@@ -147,6 +147,20 @@ stream_partition-final: stream_partition-route
 	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
 	    | tee $(partition)/6_final.log)
 
+# ECO on the routed partition. ECO_SPEF names a folder of sign-off's
+# parasitics (one SPEF a corner), which the repair then times on.
+.PHONY: stream_partition-eco
+ECO_SPEF ?=
+
+stream_partition-eco: stream_partition-route
+	$(call stage,$(partition)/5_1_eco.stamp,\
+	  $(call flow_files,stream_partition) flow/lib/eco.tcl flow/stream_partition/eco.tcl \
+	    $(call sdc_files,stream_partition) $(partition)/5_route.odb $(partition)/5_route.spef \
+	    $(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/slow_*.spef $(ECO_SPEF)/fast_*.spef)),\
+	  $(partition)/5_1_eco.odb,\
+	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
+	    | tee $(partition)/5_1_eco.log)
+
 # Continuous integration
 check:
 	cd model && python3 -m unittest test_model

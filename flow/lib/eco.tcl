@@ -1,0 +1,341 @@
+# ECO stage
+source flow/lib/load.tcl
+
+# Worst slack, total negative slack and failing endpoints by corner
+proc slack_summary {corners} {
+  set rows {}
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      set worst Inf
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      lappend rows [list $corner $check $worst $total $failing]
+    }
+  }
+  # Count fanout misses from the report, since max_fanout_violation_count
+  # crashes in this release
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set fanout [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
+  lappend rows [list all slew - - [sta::max_slew_violation_count]]
+  lappend rows [list all capacitance - - [sta::max_capacitance_violation_count]]
+  lappend rows [list all fanout - - $fanout]
+  return $rows
+}
+
+# Delay cells go in front of a pin, or of the buffer that drives a port
+proc delay_load_pin {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    return [get_pins $name]
+  }
+  set driver [[[[ord::get_db_block] findBTerm $name] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 42 "$name has no driver"
+  }
+  set inputs [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    utl::error FLW 43 "$name is not driven by a buffer"
+  }
+  return $inputs
+}
+
+proc print_slack {rows} {
+  puts [format "%-6s %-12s %10s %10s %8s" corner check "wns (ns)" "tns (ns)" failing]
+  foreach row $rows {
+    lassign $row corner check worst total failing
+    if {$worst eq "-"} {
+      puts [format "%-6s %-12s %10s %10s %8d" $corner $check - - $failing]
+    } else {
+      puts [format "%-6s %-12s %10.3f %10.3f %8d" $corner $check $worst $total $failing]
+    }
+  }
+}
+
+# Masters, places and connections, to tell afterwards what the ECO changed
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $states
+}
+
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+# Sort the cells into added, removed, resized and moved
+proc cell_changes {start end} {
+  set changes [dict create added {} removed {} resized {} moved {}]
+  dict for {name state} $end {
+    if {![dict exists $start $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    lassign [dict get $start $name] master location
+    if {[lindex $state 0] ne $master} {
+      dict lappend changes resized $name
+    } elseif {[lindex $state 1] ne $location} {
+      dict lappend changes moved $name
+    }
+  }
+  foreach name [dict keys $start] {
+    if {![dict exists $end $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+# Read the routed level at both repair corners
+set corners {slow fast}
+read_libs $corners
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_parasitics
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source flow/$level/eco.tcl
+
+# Annotate each corner with sign-off's own SPEF for it when ECO_SPEF names
+# its parasitics folder. Otherwise the route stage's nominal SPEF serves
+# both corners.
+set parasitics {}
+foreach corner $corners {
+  if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    set files [glob -nocomplain $::env(ECO_SPEF)/${corner}_*.spef]
+    if {[llength $files] != 1} {
+      utl::error FLW 40 "$::env(ECO_SPEF): [llength $files] SPEF files for the $corner corner"
+    }
+    set spef [lindex $files 0]
+  } else {
+    set spef $out/5_route.spef
+  }
+  puts "eco: $corner corner reads $spef"
+  read_spef -corner $corner $spef
+  lappend parasitics $corner $spef
+}
+
+# Report the routed level
+puts "eco: timing before repair"
+set before [slack_summary $corners]
+print_slack $before
+
+# Open the routing for changes
+remove_fillers
+set start_cells [cell_states]
+set start_nets [net_connections]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+global_route -start_incremental
+
+# Buffer the input ports that the level names
+if {[info exists eco_port_buffers]} {
+  foreach name $eco_port_buffers {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    puts "eco: $eco_port_buffer_cell behind $name"
+    insert_buffer -buffer_cell $eco_port_buffer_cell -net [$net getName] \
+      -buffer_name eco_port -net_name eco_port_net
+  }
+}
+
+# Repair slew, capacitance and fanout, then setup and hold at both corners
+puts "eco: repairing design rules"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+puts "eco: repairing setup and hold"
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -max_buffer_percent $eco_max_buffer_percent -verbose
+
+# Delay the hold endpoints that repair left, and those that the level names.
+# A delay cell goes in front of the endpoint alone, and only where the slow
+# corner leaves room for it.
+set hold_fixes [expr {[info exists eco_hold_fixes] ? $eco_hold_fixes : {}}]
+set endpoints {}
+foreach path [find_timing_paths -scenes fast -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach name $endpoints {
+  set pin [delay_load_pin $name]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $eco_delay_setup_floor} {
+    puts [format "eco: hold miss at %s kept, setup slack %.3f ns" $name $setup_slack]
+    continue
+  }
+  lappend hold_fixes [list $name $eco_delay_cell]
+}
+foreach fix $hold_fixes {
+  set name [lindex $fix 0]
+  foreach cell [lrange $fix 1 end] {
+    set pin [get_full_name [delay_load_pin $name]]
+    puts "eco: $cell in front of $pin for $name"
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name eco_delay -net_name eco_delay_net
+  }
+}
+
+# Lock every cell that kept its master and place, so that legalization
+# moves only the new and resized ones
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] master location status
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set changes [cell_changes $start_cells [cell_states]]
+
+# Destroy the wires of every net whose pins changed or moved
+set changed [dict create]
+foreach name [concat {*}[dict values [dict remove $changes removed]]] {
+  dict set changed $name 1
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set touched [expr {![dict exists $start_nets [$net getName]]}]
+  if {!$touched} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $changed $inst_name]} {
+        set touched 1
+        break
+      }
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {!$touched && [lsort $pins] ne [dict get $start_nets [$net getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: [llength $rerouted] nets to reroute"
+
+# Route the changes
+global_route -end_incremental -congestion_report_file $out/5_1_eco.congestion.rpt
+connect_supplies
+detailed_route -output_drc $out/5_1_eco.drc.rpt -verbose 1
+
+# Protect the rerouted nets with diodes, and route again after each round
+set antenna_nets [check_antennas]
+for {set round 1} {$antenna_nets > 0 && $round <= $eco_antenna_rounds} {incr round} {
+  puts "eco: antenna round $round on $antenna_nets nets"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  check_placement -verbose
+  connect_supplies
+  detailed_route -output_drc $out/5_1_eco.drc.rpt -verbose 1
+  set antenna_nets [check_antennas]
+}
+set end_cells [cell_states]
+set changes [cell_changes $start_cells $end_cells]
+
+# Fill and check
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+connect_supplies
+
+# Save before extraction, which drops the router's patches
+write_db $out/5_1_eco.odb
+write_sdc $out/5_1_eco.sdc
+
+# Extract the result and read it for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_1_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_1_eco.spef
+}
+
+# Count the router's markers and antenna violations
+set handle [open $out/5_1_eco.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+set antenna_nets [check_antennas -report_file $out/5_1_eco.antenna.rpt]
+
+# Report the change and the slack before and after
+set after [slack_summary $corners]
+utl::teeFileBegin $out/5_1_eco.rpt
+puts "parasitics before: $parasitics"
+puts "parasitics after: $out/5_1_eco.spef (nominal, read for each corner)"
+puts ""
+puts [format "%-19s %-30s %-30s" "" "before (ns)" "after (ns)"]
+puts [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" corner check wns tns failing wns tns failing]
+foreach first $before second $after {
+  lassign $first corner check worst total failing
+  lassign $second - - worst_after total_after failing_after
+  if {$worst eq "-"} {
+    puts [format "%-6s %-12s %10s %10s %8d %10s %10s %8d" $corner $check - - $failing - - $failing_after]
+  } else {
+    puts [format "%-6s %-12s %10.3f %10.3f %8d %10.3f %10.3f %8d" $corner $check $worst $total $failing $worst_after $total_after $failing_after]
+  }
+}
+puts ""
+dict with changes {}
+puts "cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
+puts "nets rerouted [llength $rerouted]"
+puts "router markers $markers"
+puts "antenna violations $antenna_nets nets"
+puts ""
+foreach name [lsort $added] {
+  puts "added    $name [lindex [dict get $end_cells $name] 0]"
+}
+foreach name [lsort $removed] {
+  puts "removed  $name [lindex [dict get $start_cells $name] 0]"
+}
+foreach name [lsort $resized] {
+  puts "resized  $name [lindex [dict get $start_cells $name] 0] -> [lindex [dict get $end_cells $name] 0]"
+}
+foreach name [lsort $moved] {
+  puts "moved    $name"
+}
+utl::teeFileEnd
+
+# Stop on a marker the router left
+if {$markers > 0} {
+  utl::error FLW 41 "detailed routing left $markers marker(s), see $out/5_1_eco.drc.rpt"
+}
