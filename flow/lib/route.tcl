@@ -1,0 +1,111 @@
+# Routing stage
+source flow/lib/load.tcl
+
+# Worst and total slack by corner, one path an endpoint
+proc corner_timing_report {corners} {
+  puts [format "%-6s %-6s %10s %10s %10s" corner check "wns (ns)" "tns (ns)" failing]
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      set worst Inf
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      puts [format "%-6s %-6s %10.3f %10.3f %10d" $corner $check $worst $total $failing]
+    }
+  }
+}
+
+# Read the level with its tree at both corners
+set corners {slow fast}
+read_libs $corners
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_parasitics
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# Route globally on Metal2 to Metal5. Metal2 carries most pin access, so it
+# keeps the largest reserve, which also shortens detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $out/5_route.congestion.rpt
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+utl::teeFileBegin $out/5_route.global.rpt
+corner_timing_report $corners
+utl::teeFileEnd
+
+# Repair on the global routes, then legalize and reroute what moved
+set hold_margin 0.1
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_route.incremental.rpt
+
+# Protect long nets with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+connect_supplies
+
+# Route in detail
+detailed_route -output_drc $out/5_route.drc.rpt -verbose 1
+
+# Put diodes on the nets that the detailed routes left over the antenna
+# ratio and route again. Each round reruns the router's first passes.
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  incr round
+  puts "route: antenna round $round"
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  connect_supplies
+  detailed_route -output_drc $out/5_route.drc.rpt -verbose 1
+}
+
+# Fill the rows with plain fill cells. Decap cells break Metal1 spacing
+# (M1.b) in this kit, so none are used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+connect_supplies
+
+# Save before extraction, which drops the router's patches
+write_db $out/5_route.odb
+write_sdc $out/5_route.sdc
+
+# Extract with the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_route.spef
+
+# Read the SPEF for each corner on its own. Read once for both, it left the
+# fast corner's hold a few picoseconds off.
+foreach corner $corners {
+  read_spef -corner $corner $out/5_route.spef
+}
+utl::teeFileBegin $out/5_route.rpt
+utilization_report
+
+# Count the router's markers, antenna violations and wire
+set handle [open $out/5_route.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "router markers $markers"
+set antenna_nets [check_antennas -report_file $out/5_route.antenna.rpt]
+puts "antenna violations $antenna_nets nets"
+report_wire_length -summary -detailed_route
+
+corner_timing_report $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+timing_report
+utl::teeFileEnd
