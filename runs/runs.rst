@@ -87,3 +87,25 @@ stages.
      - not run
      - 437,274
      - t2_top_placed.rst
+   * - R1
+     - partition
+     - 20e0928
+     - routed, GDS, full sign-off (OPEN)
+     - +0.563 (extracted)
+     - 0
+     - -0.236 (shift, fast)
+     - 0
+     - 2 (M3.b)
+     - 218,730
+     - r1_partition_routed.rst
+   * - E1
+     - partition
+     - 99fbd84
+     - ECO on a copy of the routed partition
+     - +0.564 (extracted)
+     - 0
+     - +0.040 (fast)
+     - 0
+     - not run
+     - 218,730 plus 45 cells
+     - e1_partition_eco.rst
