@@ -15,8 +15,9 @@ scheduler, four-way merge, packer and serializer.
 ## Targets and results
 
 Figures from the runs named, at the commits given in [runs/runs.rst](runs/runs.rst).
-The design is **not signed off**: both levels are placed, and neither is yet
-built to a clock tree, routing or GDS.
+The design is **not signed off**: both levels are placed within the timing
+target, and the partition is routed to GDS with a first full `signoff` run
+that ends SIGNOFF OPEN (run R1). The top is not yet built past placement.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -31,11 +32,16 @@ built to a clock tree, routing or GDS.
 | Partition clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.631 ns | P3 | met |
 | Top clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.621 ns | T2 | met |
 | Top global routing after placement | no overflow | 0 | T2 | met |
-| Partition utilization | 52% on the routed partition | 50.2% after placement | P3 | not yet measured on a routed partition |
+| Partition utilization | 52% on the routed partition | 52.0% | R1 | met |
 | Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | P3, T2 | met |
 | Die | about 3 times as high as wide | 1,866 x 4,657 um, 2.5 | T2 | see the specification, Floorplan |
 | Scan chains | by tree, lockup latch at the link | 5 chains a level, shift simulation passes | P3, T2 | met at placement |
-| Clock skew, insertion, hold buffers, IR drop | see the specification | not measured | | open, needs the clock tree and routing |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.23, clk_fe 0.14 ns (tree stage) | R1 | met; sign-off's clock_skew_ns reads 0.52 ns |
+| Partition insertion | at most 5.1 ns | 1.61 ns largest | R1 | met |
+| Partition hold buffers | at most 10% of cell area | 3.6% | R1 | met |
+| Partition static IR drop | 2.0% share | 0.08% | R1 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 2 DRC markers (M3.b at the clk_core pin), shift-mode output hold -0.236 ns, one SRAM pin slew 0.618 ns against 0.595 | R1 | open, hold items closed by the ECO stage on a copy (E1) |
+| Top clock tree, routing, GDS, sign-off | as the partition | not built | | open |
 
 ## Closed and open
 
@@ -45,12 +51,15 @@ size, the self-checking testbench (lock, design and bench pass at both
 levels), the mutant bars, synthesis with clock gates and scan flip-flops,
 constraints for `func` and `shift` at both levels, the floorplans of both
 levels, scan chains stitched by location, and the placement of both levels
-within the timing target with no routing overflow.
+within the timing target with no routing overflow, the partition's clock
+tree, routing and GDS, and an ECO stage that closes its hold misses on a
+copy of the routed database.
 
-Open: clock trees, routing, GDS and the hand-off views, the full `signoff`
-runs, coverage and the RTL freeze. No full `signoff` run has been made yet,
-so no check is listed as pending; what CI runs (lock, design, bench,
-mutants, coverage and the early checks of both levels) passes.
+Open: the top's clock tree, routing, GDS and sign-off; the partition's four
+open sign-off items (listed with their figures and causes in
+[signoff/pending](signoff/pending)); chaining the final stage after the ECO
+stage; the hand-off views from a routed partition; flat timing, the hold
+report and the four-state simulation scripts; and the RTL freeze.
 
 ## Use
 
@@ -66,7 +75,11 @@ It runs `signoff` on lock, design, bench, mutants and coverage at both levels, t
 model's self-test and a check that the committed cases are what the
 generator writes, the partition flow through global placement, the floorplan
 check, and `signoff run --early` at both levels. `make flow` builds both
-levels through placement; `make images` draws the layout pictures.
+levels through placement; `make images` draws the layout pictures;
+`make stream_partition-final` takes the partition through clock tree,
+routing and GDS, and `make stream_partition-eco` runs the ECO stage on its
+routed database. `make <level>-scan-sim` shifts a pattern through every
+chain of a placed level.
 `build/` is the output folder.
 
 | Folder | Contents |
