@@ -46,9 +46,9 @@ set_output_delay {*}$link_clock -max 6.0 [get_ports {link_word[*] link_strobe}]
 set_output_delay {*}$link_clock -min -0.5 [get_ports {link_word[*] link_strobe}]
 
 # Frame copy
-# The packer writes the core frame register only with frame_ready, and the
-# testbench asserts that it holds from that edge to the copy edge one link
-# cycle after frame_ready is sampled. The copy therefore gets two link cycles,
+# The packer writes the core frame register only with frame_ready, and an
+# assertion in the RTL, checked in every testbench run, shows that it holds
+# from that edge to the copy edge one link cycle after frame_ready is sampled. The copy therefore gets two link cycles,
 # and its hold check stays on the launch edge.
 set frame_core [get_cells {u_packer.frame_data[*}]
 set frame_link [get_cells {u_serializer.link_frame[*}]

@@ -71,7 +71,7 @@ a second reading of the plan and are settled on the *Interface* page.
    * - R11. ``clk_core`` to ``clk_link`` margin overstated
      - The tight pair is half a core cycle (4.166 ns), not 1.5 cycles. After both derates and uncertainty about 1.0 ns is left, and about 0.25 ns after clock-to-Q and setup, so a load multiplexer in front of the link register failed.
      - low
-     - Only ``frame_ready`` is single-cycle, register to register. The frame bits are a two-cycle path backed by a testbench assertion. The ``clk_link`` tree is built long.
+     - Only ``frame_ready`` is single-cycle, register to register. The frame bits are a two-cycle path backed by an assertion in the RTL that every testbench run checks. The ``clk_link`` tree is built long.
      - sign-off setup at slow on ``clk_core`` to ``clk_link``, the assertion in every run
    * - R12. The top's own logic did not fit the 300 um east strip
      - The first synthesis gave the top 29,500 cells of its own against the 14,000 planned, most of them in the three merges. Placed in a 300 um strip, global routing overflowed by about 3,000 and clk_core missed by 2.1 ns (run T1).

@@ -236,8 +236,9 @@ Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
   register as a two-cycle path (4.166 + 12.498 = 16.664 ns). This is a
   multicycle exception. It is correct because the packer writes the core
   frame register only at the edge that raises ``frame_ready`` and the link
-  copies it at the second link edge after that, and a testbench assertion
-  checks that the register is stable in between.
+  copies it at the second link edge after that, and an assertion in
+  ``concentrator``, checked in every testbench run, shows that the register
+  is stable in between.
 - There is no path from ``clk_link`` to ``clk_core``.
 
 The 4.166 ns pair leaves little room because the two trees share no path
