@@ -96,7 +96,9 @@ module list_merge
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      front_q <= front;
+      for (int i = 0; i < DEPTH; i++) begin
+        front_q[i] <= front[i];
+      end
       out_count <= total > 6'(DEPTH) ? 5'(DEPTH) : total[4:0];
       out_dropped <= total > 6'(DEPTH);
     end
@@ -104,7 +106,9 @@ module list_merge
 
   // Run the middle levels
   always_comb begin
-    middle = front_q;
+    for (int i = 0; i < DEPTH; i++) begin
+      middle[i] = front_q[i];
+    end
     for (int level = FRONT_LEVELS; level < MIDDLE_END; level++) begin
       for (int i = 0; i < DEPTH; i++) begin
         if ((i & (DEPTH >> level)) == 0 && behind(middle[i], middle[i + (DEPTH >> level)])) begin
@@ -116,13 +120,17 @@ module list_merge
 
   always_ff @(posedge clk) begin
     if (front_valid) begin
-      middle_q <= middle;
+      for (int i = 0; i < DEPTH; i++) begin
+        middle_q[i] <= middle[i];
+      end
     end
   end
 
   // Run the tail levels. They are left to the stage that reads out_entries.
   always_comb begin
-    tail = middle_q;
+    for (int i = 0; i < DEPTH; i++) begin
+      tail[i] = middle_q[i];
+    end
     for (int level = MIDDLE_END; level < LEVELS; level++) begin
       for (int i = 0; i < DEPTH; i++) begin
         if ((i & (DEPTH >> level)) == 0 && behind(tail[i], tail[i + (DEPTH >> level)])) begin
