@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 export TERM := xterm
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+SCAN_STAGE ?= 3_place
 LEVELS := stream_partition concentrator
 
 # Files of a level
@@ -19,12 +20,13 @@ rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 sdc_files = $(sort $(wildcard constraints/$(1).*.sdc) $(SDC))
 flow_files = flow/lib/load.tcl flow/$(1)/setup.tcl
 
-# Partition views for the top
+# Partition views. The top's flow starts from those of the partition with
+# its clock tree; the hand-off views come from the routed partition.
 partition := $(BUILD)/stream_partition
-abstract_views := $(partition)/stream_partition.lef \
-  $(partition)/stream_partition_slow.lib \
-  $(partition)/stream_partition_typ.lib \
-  $(partition)/stream_partition_fast.lib
+view_names = $(1)/stream_partition.lef $(1)/stream_partition_slow.lib \
+  $(1)/stream_partition_typ.lib $(1)/stream_partition_fast.lib
+abstract_views := $(call view_names,$(partition)/views_cts)
+handoff_views := $(call view_names,$(partition))
 
 # Run a stage only when its inputs have changed. The checkout is laid anew in
 # every session while build/ is kept, so file dates cannot be trusted. Each
@@ -61,9 +63,9 @@ stream_partition-synth:
 	  LEVEL=stream_partition OUT=$(BUILD)/stream_partition yosys -q -c flow/synth.tcl 2>&1 \
 	    | tee $(BUILD)/stream_partition/1_synth.log)
 
-concentrator-synth: stream_partition-abstract
+concentrator-synth:
 	$(call stage,$(BUILD)/concentrator/1_synth.stamp,\
-	  flow/synth.tcl designs/concentrator.json $(call rtl_files,concentrator) $(partition)/stream_partition_slow.lib,\
+	  flow/synth.tcl designs/concentrator.json $(call rtl_files,concentrator),\
 	  $(BUILD)/concentrator/1_synth.v,\
 	  LEVEL=concentrator OUT=$(BUILD)/concentrator yosys -q -c flow/synth.tcl 2>&1 \
 	    | tee $(BUILD)/concentrator/1_synth.log)
@@ -94,77 +96,110 @@ $(1)-image: $(1)-place
 $(1)-check: $(1)-place
 	LEVEL=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Shift a pattern through every chain of the placed level
+# Shift a pattern through every chain of the level at SCAN_STAGE
 $(1)-scan-sim: $(1)-place
-	LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) scripts/scan_shift.sh
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=$(SCAN_STAGE) THREADS=$(THREADS) scripts/scan_shift.sh
 
 $(1)-early: $(3)
-	signoff run signoff/$(1).toml --early $(4) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
+	signoff run signoff/$(1).toml --early $(4) -D build=$(BUILD) $(5) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
 endef
 
-# The top reads the partition views. signoff's early run takes the placed
-# partition and the synthesized top, which CI does not place.
+# The top's flow reads the views of the partition with its clock tree.
+# signoff's early run takes the placed partition, and the synthesized top with
+# those views, since CI routes neither.
 $(eval $(call level_rules,stream_partition,,stream_partition-place,$(BUILD)/stream_partition/3_place.odb))
-$(eval $(call level_rules,concentrator,$(abstract_views),concentrator-synth,$(BUILD)/concentrator/1_synth.v))
+$(eval $(call level_rules,concentrator,$(abstract_views),concentrator-synth stream_partition-abstract,$(BUILD)/concentrator/1_synth.v,-D partition=$(partition)/views_cts))
+concentrator-floorplan: stream_partition-abstract
 
-# Abstract of the placed partition, one session for the LEF and one a corner.
-# With several corners loaded every view gets the slow clock-to-output.
-stream_partition-abstract: stream_partition-place
-	$(call stage,$(BUILD)/stream_partition/abstract.stamp,\
+# Views of the partition, one session for the LEF and one a corner. With
+# several corners loaded every view gets the slow clock-to-output.
+.PHONY: stream_partition-abstract stream_partition-views
+stream_partition-abstract: stream_partition-cts
+	$(call stage,$(partition)/views_cts/abstract.stamp,\
 	  $(call flow_files,stream_partition) flow/lib/abstract.tcl $(call sdc_files,stream_partition) \
-	    $(partition)/3_place.odb,\
+	    $(partition)/4_cts.odb,\
 	  $(abstract_views),\
 	  for view in lef slow typ fast; do \
-	    LEVEL=stream_partition OUT=$(partition) VIEW=$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
-	      | tee $(partition)/abstract_$$view.log; \
+	    LEVEL=stream_partition OUT=$(partition) SOURCE=cts VIEW=$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	      | tee $(partition)/views_cts/abstract_$$view.log; \
 	  done)
 
-# Clock tree, routing and the final layout of the partition
-.PHONY: stream_partition-cts stream_partition-route stream_partition-final
+stream_partition-views: stream_partition-final
+	$(call stage,$(partition)/views.stamp,\
+	  $(call flow_files,stream_partition) flow/lib/abstract.tcl $(call sdc_files,stream_partition) \
+	    $(partition)/6_final.odb $(partition)/6_final.spef,\
+	  $(handoff_views),\
+	  for view in lef slow typ fast; do \
+	    LEVEL=stream_partition OUT=$(partition) SOURCE=final VIEW=$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	      | tee $(partition)/views_$$view.log; \
+	  done)
 
-stream_partition-cts: stream_partition-place
-	$(call stage,$(partition)/4_cts.stamp,\
-	  $(call flow_files,stream_partition) flow/lib/cts.tcl flow/stream_partition/clock.tcl \
-	    $(call sdc_files,stream_partition) $(partition)/3_place.odb,\
-	  $(partition)/4_cts.odb,\
-	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) $(OPENROAD) flow/lib/cts.tcl 2>&1 \
-	    | tee $(partition)/4_cts.log)
+# Clock tree, routing, ECO and the final layout of a level. Arguments are
+# the level and the extra inputs of every stage (the top's partition views).
+# ECO_SPEF names a folder of sign-off's parasitics (one SPEF a corner), which
+# the ECO then times on; without it the route stage's extraction serves.
+ECO_SPEF ?=
+define layout_rules
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
+$(1)-cts: $(1)-place
+	$$(call stage,$(BUILD)/$(1)/4_cts.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/$(1)/clock.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/3_place.odb $(2),\
+	  $(BUILD)/$(1)/4_cts.odb,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/cts.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/4_cts.log)
 
-stream_partition-route: stream_partition-cts
-	$(call stage,$(partition)/5_route.stamp,\
-	  $(call flow_files,stream_partition) flow/lib/route.tcl \
-	    $(call sdc_files,stream_partition) $(partition)/4_cts.odb,\
-	  $(partition)/5_route.odb,\
-	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) $(OPENROAD) flow/lib/route.tcl 2>&1 \
-	    | tee $(partition)/5_route.log)
+$(1)-route: $(1)-cts
+	$$(call stage,$(BUILD)/$(1)/5_route.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/route.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/4_cts.odb $(2),\
+	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/route.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_route.log)
+
+$(1)-eco: $(1)-route
+	$$(call stage,$(BUILD)/$(1)/5_1_eco.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(2) \
+	    $$(if $$(ECO_SPEF),$$(wildcard $$(ECO_SPEF)/slow_*.spef $$(ECO_SPEF)/fast_*.spef)),\
+	  $(BUILD)/$(1)/5_1_eco.odb $(BUILD)/$(1)/5_1_eco.spef,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SPEF=$$(ECO_SPEF) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_1_eco.log)
 
 # The GDS merge runs in KLayout's Python, called from final.tcl
-stream_partition-final: stream_partition-route
-	$(call stage,$(partition)/6_final.stamp,\
-	  $(call flow_files,stream_partition) flow/lib/final.tcl \
-	    $(call sdc_files,stream_partition) $(partition)/5_route.odb,\
-	  $(partition)/6_final.odb $(partition)/6_final.def $(partition)/6_final.gds $(partition)/6_final.png,\
-	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
-	    | tee $(partition)/6_final.log)
+$(1)-final: $(1)-eco
+	$$(call stage,$(BUILD)/$(1)/6_final.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/final.tcl \
+	    $(BUILD)/$(1)/5_1_eco.odb $(BUILD)/$(1)/5_1_eco.spef $(2) $(3),\
+	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/6_final.log)
+endef
 
-# ECO on the routed partition. ECO_SPEF names a folder of sign-off's
-# parasitics (one SPEF a corner), which the repair then times on.
-.PHONY: stream_partition-eco
-ECO_SPEF ?=
+$(eval $(call layout_rules,stream_partition,,))
+$(eval $(call layout_rules,concentrator,$(abstract_views),$(partition)/6_final.gds))
+concentrator-final: stream_partition-final
 
-stream_partition-eco: stream_partition-route
-	$(call stage,$(partition)/5_1_eco.stamp,\
-	  $(call flow_files,stream_partition) flow/lib/eco.tcl flow/stream_partition/eco.tcl \
-	    $(call sdc_files,stream_partition) $(partition)/5_route.odb $(partition)/5_route.spef \
-	    $(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/slow_*.spef $(ECO_SPEF)/fast_*.spef)),\
-	  $(partition)/5_1_eco.odb,\
-	  LEVEL=stream_partition OUT=$(partition) SDC=$(SDC) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
-	    | tee $(partition)/5_1_eco.log)
+# Four-state reset simulation of both levels in Icarus
+.PHONY: four-state
+four-state:
+	scripts/four_state.sh --out $(BUILD)/four_state
+
+# Sign-off of both levels from their final layouts, the partition first,
+# since the top's run needs the partition's run to have passed, then the
+# project's own scripts
+.PHONY: signoff
+signoff: stream_partition-views concentrator-final
+	signoff run signoff/stream_partition.toml -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(THREADS)
+	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(THREADS)
+	$(MAKE) four-state
+	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final
 
 # Continuous integration
 check:
 	cd model && python3 -m unittest test_model
 	python3 model/generate_cases.py --check
+	$(MAKE) four-state
 	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	signoff run signoff/concentrator.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) stream_partition-place

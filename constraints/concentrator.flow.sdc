@@ -12,3 +12,14 @@ unset_case_analysis [get_ports scan_en]
 # it serves runs at 40 ns.
 set_input_delay {*}$core_clock -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.1 [get_ports scan_en]
+
+# Partition insertion before the tree
+# The partitions' views carry their own clock insertion (about 1.44 ns on
+# clk_core and 1.18 ns on clk_fe at slow), and the tree will delay the top's
+# registers by as much to balance them. Until it is built, the partitions'
+# clock pins get that insertion as negative ideal latency, so that placement
+# and repair see the balanced clocks and not 1.4 ns of phantom skew.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -1.44 [get_pins u_partition_*/clk_core]
+  set_clock_latency -1.18 [get_pins u_partition_*/clk_fe]
+}

@@ -41,15 +41,10 @@ if {$level eq "concentrator"} {
 
 read_slang {*}$slang_args {*}[dict get $design files]
 
-# Take the partition's ports and area from its own view, built beside OUT,
-# once it exists. hierarchy -check then fails on any port that differs from
-# the RTL.
-set partition_lib [file join [file dirname $out] stream_partition stream_partition_slow.lib]
-if {$level eq "concentrator" && [file exists $partition_lib]} {
-  puts "synth: stream_partition from $partition_lib"
-  read_liberty -lib -overwrite $partition_lib
-  lappend stat_libs -liberty $partition_lib
-} elseif {$level eq "concentrator"} {
+# The partition stays a blackbox with its RTL ports, so that the top's
+# netlist does not wait for the partition's layout. Its LEF, checked against
+# the RTL at sign-off, carries the same ports.
+if {$level eq "concentrator"} {
   puts "synth: stream_partition as a blackbox from its RTL ports"
 }
 

@@ -4,13 +4,16 @@ design = "designs/concentrator.json"
 # The three functional clocks come edge-aligned from one board source
 related_clocks = [["clk_core", "clk_fe", "clk_link"]]
 
-# Views of the placed partition; -D partition=FOLDER times the top against others
+# The flow's output folder, as make's BUILD, and the routed partition's
+# hand-off views in it
 [vars]
-partition = "build/stream_partition"
+build = "build"
+partition = "$build/stream_partition"
 
 [files]
-synth = "build/concentrator/1_synth.v"
-odb = "build/concentrator/3_place.odb"
+synth = "$build/concentrator/1_synth.v"
+odb = "$build/concentrator/6_final.odb"
+gds = "$build/concentrator/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -19,7 +22,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "stream_partition"
 lef = "$partition/stream_partition.lef"
-gds = "$partition/stream_partition.gds"
+gds = "$partition/6_final.gds"
 lib = { slow = "$partition/stream_partition_slow.lib", typical = "$partition/stream_partition_typ.lib", fast = "$partition/stream_partition_fast.lib" }
 
 # Timing modes

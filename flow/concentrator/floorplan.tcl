@@ -70,6 +70,23 @@ set_io_pin_constraint -pin_names [port_names {scan_* clk_scan}] \
   -region right:[expr {$middle - 200}]-[expr {$middle - 60}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84
 
+# Fix each clock root mux beside its pin, on a row, and keep repair off it.
+# Left free, the placer took the clk_fe mux into the east strip beside its
+# east loads and repair cloned it for the west ones, so that the tree began
+# with 3 ns of buffers across the die.
+foreach {mux pin} {u_clock_mux_core.u_mux clk_core u_clock_mux_fe.u_mux clk_fe u_clock_mux_link.u_mux clk_link} {
+  set inst [$block findInst $mux]
+  set box [[$block findBTerm $pin] getBBox]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr {[$box xMin] == 0 ? $core_left + 2 * $site_width : $core_right - $width - 2 * $site_width}]
+  set x [expr {floor($x / $site_width) * $site_width}]
+  set row [expr {int(([ord::dbu_to_microns [$box yMin]] - $core_bottom) / $row_height)}]
+  set y [expr {$core_bottom + $row * $row_height}]
+  set orientation [expr {$row % 2 ? "MX" : "R0"}]
+  place_inst -name $mux -location [list $x $y] -orientation $orientation -status FIRM
+  set_dont_touch [get_cells $mux]
+}
+
 # Define the grid: Metal1 rails to TopMetal1 straps in the top's own rows,
 # and TopMetal2 straps for chip power across the die, which are the supply
 # pins. The partitions take power from TopMetal2 through their own TopMetal1

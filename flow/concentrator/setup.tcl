@@ -11,8 +11,10 @@ if {![file exists $sdc_file]} {
   set sdc_file constraints/concentrator.func.sdc
 }
 
-# Partition views from the placed partition, one Liberty file a corner
-set partition_views [file dirname $out]/stream_partition
+# Views of the partition with its clock tree, one Liberty file a corner, and
+# the routed partition's GDS for the merge
+set partition_views [file dirname $out]/stream_partition/views_cts
+set macro_gds [list [file dirname $out]/stream_partition/6_final.gds]
 set macro_lefs [list $partition_views/stream_partition.lef]
 set macro_libs [dict create \
   slow [list $partition_views/stream_partition_slow.lib] \

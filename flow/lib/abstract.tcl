@@ -1,18 +1,39 @@
-# Abstract views of a placed level
+# Abstract views of the partition: the LEF, or the Liberty view of one corner
+#
+# SOURCE=cts writes the views of the partition with its clock tree built, on
+# placement parasitics, into OUT/views_cts; the top's flow starts from these.
+# SOURCE=final writes the hand-off views of the routed partition, on the
+# extracted parasitics of its last routing stage, into OUT.
 source flow/lib/load.tcl
 
 set view $::env(VIEW)
+set source $::env(SOURCE)
+switch -- $source {
+  cts {
+    set database $out/4_cts.odb
+    set views $out/views_cts
+  }
+  final {
+    set database $out/6_final.odb
+    set spef $out/6_final.spef
+    set views $out
+  }
+  default {
+    utl::error FLW 50 "SOURCE must be cts or final, not $source"
+  }
+}
+file mkdir $views
 
 # Write the LEF on its own
 if {$view eq "lef"} {
-  read_db $out/3_place.odb
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  read_db $database
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   exit
 }
 
 # Load only this corner, else every view gets the slow clock-to-output
 read_libs [list $view]
-read_db $out/3_place.odb
+read_db $database
 
 # Drop the port drivers, since write_timing_model counts the clock port's
 # driving cell into every arc
@@ -20,13 +41,20 @@ set handle [open $sdc_file]
 set text [read $handle]
 close $handle
 regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
-set abstract_sdc $out/abstract_$view.sdc
+set abstract_sdc $views/abstract_$view.sdc
 set handle [open $abstract_sdc w]
 puts -nonewline $handle $text
 close $handle
-read_constraints $abstract_sdc
 
+# The port budgets count from the registers' mean arrival on the built tree
+set ::clock_tree_built 1
+read_constraints $abstract_sdc
+set_propagated_clock [all_clocks]
 set_parasitics
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

@@ -1,12 +1,13 @@
 # Clock tree stage
 source flow/lib/load.tcl
 
-# Clock arrival at every register and SRAM clock pin at one corner, midway
-# between early and late as sign-off takes it
-proc clock_tree_report {corner} {
+# Clock arrival at every register, SRAM and partition clock pin at one
+# corner, midway between early and late as sign-off takes it. The result is a
+# dict from clock and sink kind to a list of pin names and arrivals.
+proc clock_arrivals {corner} {
   sta::worst_slack_cmd max
-  array set arrivals {}
-  foreach pin [sta::all_registers -clock_pins] {
+  set arrivals [dict create]
+  foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet {*/clk_core */clk_fe}]] {
     set vertex [lindex [$pin vertices] 0]
     set times [dict create]
     foreach side {min max} {
@@ -22,13 +23,60 @@ proc clock_tree_report {corner} {
       }
       $paths finish
     }
-    set inst [$pin instance]
-    set kind [expr {[[$inst cell] name] eq $::sram_name ? "sram" : "flop"}]
+    set master [[$pin instance] cell]
+    if {[$master name] eq $::sram_name} {
+      set kind sram
+    } elseif {[$master name] eq "stream_partition"} {
+      set kind partition
+    } else {
+      set kind flop
+    }
     dict for {clock values} $times {
       set mean [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e9}]
-      lappend arrivals($clock,$kind) [list [get_full_name $pin] $mean]
+      dict lappend arrivals $clock,$kind [list [get_full_name $pin] $mean]
     }
   }
+  return $arrivals
+}
+
+# Mean arrival of one clock at one kind of sink
+proc mean_arrival {arrivals clock kind} {
+  if {![dict exists $arrivals $clock,$kind]} {
+    utl::error FLW 31 "no $kind sink of $clock has a propagated arrival"
+  }
+  set values [lmap item [dict get $arrivals $clock,$kind] {lindex $item 1}]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Mean insertion inside the partition from its view at one corner, midway
+# between the rising min and max clock tree paths of the clock pin
+proc partition_insertion {corner clock} {
+  if {[info exists ::partition_insertions($corner,$clock)]} {
+    return $::partition_insertions($corner,$clock)
+  }
+  set handle [open [lindex [dict get $::macro_libs $corner] 0]]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    utl::error FLW 34 "no pin $clock in the partition view at $corner"
+  }
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set section [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \x7b\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $section -> value]} {
+      utl::error FLW 35 "no $type for $clock in the partition view at $corner"
+    }
+    lappend values $value
+  }
+  set ::partition_insertions($corner,$clock) [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Clock tree report at one corner, by clock and kind of sink
+proc clock_tree_report {corner} {
+  array set arrivals [clock_arrivals $corner]
   if {[array size arrivals] == 0} {
     utl::error FLW 30 "no propagated clock arrival at $corner"
   }
@@ -38,7 +86,7 @@ proc clock_tree_report {corner} {
   set clocks [lsort -unique [lmap key [array names arrivals] {lindex [split $key ,] 0}]]
   foreach clock $clocks {
     set all {}
-    foreach kind {flop sram all} {
+    foreach kind {flop sram partition all} {
       if {$kind eq "all"} {
         set items $all
       } elseif {[info exists arrivals($clock,$kind)]} {
@@ -53,9 +101,11 @@ proc clock_tree_report {corner} {
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       puts [format "%-10s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
     }
-    if {[info exists arrivals($clock,sram)]} {
-      foreach item [lsort -index 0 $arrivals($clock,sram)] {
-        puts [format "%-10s   %-40s %8.3f" $clock {*}$item]
+    foreach kind {sram partition} {
+      if {[info exists arrivals($clock,$kind)]} {
+        foreach item [lsort -index 0 $arrivals($clock,$kind)] {
+          puts [format "%-10s   %-40s %8.3f" $clock {*}$item]
+        }
       }
     }
   }

@@ -35,7 +35,35 @@ source flow/lib/scan.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer SRAM inputs still near their slew limit
+# Repair leaves a few data pins at 0.62 ns against the SRAM's 0.60 ns, driven
+# across the halo by a small gate. A buffer at the row's edge in front of
+# the pin also adds the hold delay that the pin needs.
+set sram_slew_limit 0.54
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  set toward_band [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] < $sram_slew_limit} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [$box xCenter]]
+    set y [expr {[ord::dbu_to_microns [$box yCenter]] + $toward_band * ($sram_halo + 2.0)}]
+    puts "place: buffer in front of [get_full_name $pin], slew [format %.3f [get_property $pin slew_max]] ns"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name sram_input -net_name sram_input_net
+  }
+}
+estimate_parasitics -placement
 
 # Legalize
 detailed_placement

@@ -31,6 +31,55 @@ set_parasitics
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
+# Put a diode beside each input pin of a hardened block and beside each gate
+# that one of its outputs drives. Its abstract carries no antenna area, so
+# the checker cannot see the gates and diffusion inside it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc place_diode {net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_diode_$::diode_count]
+  incr ::diode_count
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq $sram_name} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [$box xCenter]
+      if {$x < [$outline xCenter]} {
+        set x [expr {[$outline xMin] - [ord::microns_to_dbu 4.0]}]
+      } else {
+        set x [expr {[$outline xMax] + [ord::microns_to_dbu 2.0]}]
+      }
+      place_diode $net $x [$box yCenter]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+          set location [[$load getInst] getLocation]
+          place_diode $net [lindex $location 0] [lindex $location 1]
+        }
+      }
+    }
+  }
+}
+if {$diode_count > 0} {
+  puts "route: $diode_count diodes at the hardened blocks' pins"
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+}
+
 # Route globally on Metal2 to Metal5. Metal2 carries most pin access, so it
 # keeps the largest reserve, which also shortens detailed routing.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -47,7 +96,7 @@ utl::teeFileEnd
 
 # Repair on the global routes, then legalize and reroute what moved
 set hold_margin 0.1
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -15,19 +15,6 @@ set eco_antenna_rounds 3
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_delay_setup_floor 0.5
 
-# Delay the scan outputs by name, because this stage times only the flow
-# SDC and never sees shift mode. There scan_out must hold 0.5 ns past the
-# mean clk_scan arrival, and the routed chains missed that at the fast corner
-# by 0.08 to 0.23 ns (scan_out[0] worst).
-set eco_hold_fixes {
-  {scan_out[0] sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
-  {scan_out[1] sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
-  {scan_out[2] sg13g2_dlygate4sd3_1}
-  {scan_out[3] sg13g2_dlygate4sd3_1}
-  {scan_out[4] sg13g2_dlygate4sd3_1}
-}
-
-# Scan stitching after placement wires these scan inputs straight to their
-# first flop's SCD pin, which leaves the port without a buffer
-set eco_port_buffer_cell sg13g2_buf_1
-set eco_port_buffers {scan_in[0] scan_in[1] scan_in[4]}
+# No hold fix by name: the flow SDC gives scan_out shift mode's hold budget
+# against clk_core, so repair sees it. The clock tree stage buffers the
+# scan inputs, so no port buffer is named either.

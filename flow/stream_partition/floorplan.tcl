@@ -70,7 +70,9 @@ cut_rows -halo_width_x [expr {$sram_channel / 2}] -halo_width_y $sram_halo
 # Place the west pins, stream a toward the north and stream b toward the south
 set band_bottom [expr {$core_bottom + $sram_height + $sram_halo}]
 set band_top [expr {$north_y - $sram_halo}]
-set band_middle [expr {($band_bottom + $band_top) / 2}]
+# The clock pins sit at the middle of the band, on a Metal3 track, since a
+# pin off the 0.42 um grid leaves its neighbours short of Metal3 spacing
+set band_middle [expr {round(($band_bottom + $band_top) / 2 / 0.42) * 0.42}]
 set band_third [expr {($band_top - $band_bottom) / 3}]
 place_pin -pin_name clk_fe -layer $pin_layer_horizontal -location [list 0 $band_middle] -pin_size {0.3 0.3} -force_to_die_boundary
 set_io_pin_constraint -pin_names [port_names fe_word_a*] \
@@ -86,7 +88,10 @@ set_io_pin_constraint -pin_names [port_names {done_* cfg_* rst_fe_n}] \
   -region right:[expr {$band_middle + $band_third}]-$band_top
 set_io_pin_constraint -pin_names [port_names {burst_* rst_core_n scan_*}] \
   -region right:$band_bottom-[expr {$band_middle - $band_third}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84
+# Keep 5 um clear on each side of both clock pins
+set clock_clear [list [expr {$band_middle - 5}] [expr {$band_middle + 5}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84 \
+  -exclude left:[join $clock_clear -] -exclude right:[join $clock_clear -]
 
 # Define the grid: Metal1 rails to TopMetal1 straps, which are the supply
 # pins, and Metal5 straps across the SRAMs' upright Metal4 supply pins.
