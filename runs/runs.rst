@@ -109,3 +109,14 @@ stages.
      - not run
      - 218,730 plus 45 cells
      - e1_partition_eco.rst
+   * - R2
+     - partition
+     - 81191b2
+     - routed, ECO, GDS, full sign-off (PASS)
+     - +0.588 (extracted)
+     - 0
+     - +0.026 (fast)
+     - 0
+     - 0
+     - 218,584
+     - r2_partition_signed_off.rst
