@@ -113,7 +113,7 @@ concentrator-floorplan: stream_partition-abstract
 
 # Views of the partition, one session for the LEF and one a corner. With
 # several corners loaded every view gets the slow clock-to-output.
-.PHONY: stream_partition-abstract stream_partition-views
+.PHONY: stream_partition-abstract
 stream_partition-abstract: stream_partition-cts
 	$(call stage,$(partition)/views_cts/abstract.stamp,\
 	  $(call flow_files,stream_partition) flow/lib/abstract.tcl $(call sdc_files,stream_partition) \
@@ -124,15 +124,20 @@ stream_partition-abstract: stream_partition-cts
 	      | tee $(partition)/views_cts/abstract_$$view.log; \
 	  done)
 
-stream_partition-views: stream_partition-final
-	$(call stage,$(partition)/views.stamp,\
-	  $(call flow_files,stream_partition) flow/lib/abstract.tcl $(call sdc_files,stream_partition) \
-	    $(partition)/6_final.odb $(partition)/6_final.spef,\
-	  $(handoff_views),\
+# Hand-off views of a routed level, one session a corner
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: $(1)-final
+	$$(call stage,$(BUILD)/$(1)/views.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/abstract.tcl $$(call sdc_files,$(1)) \
+	    $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(2),\
+	  $$(call view_names_of,$(1),$(BUILD)/$(1)),\
 	  for view in lef slow typ fast; do \
-	    LEVEL=stream_partition OUT=$(partition) SOURCE=final VIEW=$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
-	      | tee $(partition)/views_$$view.log; \
+	    LEVEL=$(1) OUT=$(BUILD)/$(1) SOURCE=final VIEW=$$$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	      | tee $(BUILD)/$(1)/views_$$$$view.log; \
 	  done)
+endef
+view_names_of = $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib
 
 # Clock tree, routing, ECO and the final layout of a level. Arguments are
 # the level and the extra inputs of every stage (the top's partition views).
@@ -160,10 +165,10 @@ $(1)-route: $(1)-cts
 $(1)-eco: $(1)-route
 	$$(call stage,$(BUILD)/$(1)/5_1_eco.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
-	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(2) \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(4) \
 	    $$(if $$(ECO_SPEF),$$(wildcard $$(ECO_SPEF)/slow_*.spef $$(ECO_SPEF)/fast_*.spef)),\
 	  $(BUILD)/$(1)/5_1_eco.odb $(BUILD)/$(1)/5_1_eco.spef,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SPEF=$$(ECO_SPEF) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SPEF=$$(ECO_SPEF) $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/5_1_eco.log)
 
 # The GDS merge runs in KLayout's Python, called from final.tcl
@@ -176,8 +181,10 @@ $(1)-final: $(1)-eco
 	    | tee $(BUILD)/$(1)/6_final.log)
 endef
 
-$(eval $(call layout_rules,stream_partition,,))
-$(eval $(call layout_rules,concentrator,$(abstract_views),$(partition)/6_final.gds))
+$(eval $(call layout_rules,stream_partition,,,,))
+$(eval $(call view_rules,stream_partition,))
+$(eval $(call view_rules,concentrator,$(handoff_views)))
+$(eval $(call layout_rules,concentrator,$(abstract_views),$(partition)/6_final.gds,$(abstract_views),))
 concentrator-final: stream_partition-final
 
 # Four-state reset simulation of both levels in Icarus
@@ -189,7 +196,7 @@ four-state:
 # since the top's run needs the partition's run to have passed, then the
 # project's own scripts
 .PHONY: signoff
-signoff: stream_partition-views concentrator-final
+signoff: stream_partition-views concentrator-views
 	signoff run signoff/stream_partition.toml -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(THREADS)
 	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(THREADS)
 	$(MAKE) four-state

@@ -61,10 +61,11 @@ set_multicycle_path -hold -end 1 -from $frame_core -to $frame_link
 # here. Each gets a zero arrival in its own clock, so that the first stage
 # counts as a constrained endpoint, and the wire is bounded to half a core
 # cycle so that each synchronizer sits beside its pin. Hold is left to the
-# synchronizer.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
-set_input_delay {*}$fe_clock 0.0 [get_ports rst_fe_n]
-set_input_delay {*}$link_clock 0.0 [get_ports rst_link_n]
+# synchronizer. The arrival counts from the clock edge itself, not from the
+# mean register arrival, which would add the 4 ns tree to the bounded wire.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_fe 0.0 [get_ports rst_fe_n]
+set_input_delay -clock clk_link 0.0 [get_ports rst_link_n]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n rst_link_n}]
 # A synchronizer takes any arrival, so the pins carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_link_n}]

@@ -153,7 +153,7 @@ the port registers. They have not been measured yet.
      - not measured yet
      - not measured yet
    * - ``clk_link``
-     - 2.6 to 2.7 ns
+     - 2.5 to 2.7 ns
      - not measured yet
      - not measured yet
      - not measured yet

@@ -303,7 +303,7 @@ Targets at the slow corner:
    * - ``clk_link``
      - east edge, mid-height
      - the serializer only
-     - 2.6 to 2.7 ns
+     - 2.5 to 2.7 ns
      -
    * - ``clk_scan``
      - east edge
@@ -319,6 +319,28 @@ window, because this cuts the hold buffering on the SRAM inputs and also
 shortens the read path. Clock uncertainty is 3% of the period for setup
 (0.25 ns on ``clk_core``, 0.75 ns on ``clk_fe``, 0.375 ns on ``clk_link``,
 1.2 ns on ``clk_scan``) and 50 ps for hold.
+
+The top builds its trees in one run of the tree builder and then adjusts
+them at their roots:
+
+- The root multiplexers are fixed beside their pins before placement and
+  kept from repair, so that each tree starts at its pin.
+- The ``clk_fe`` sinks in the east strip (the decoder, configuration
+  registers and their clock gates) are reached by one wire through the
+  channel between partitions 1 and 2, driven by an ``sg13g2_inv_16`` beside
+  the west root and received by another at the strip's edge. The pair is
+  inverters, not buffers, because the tree builder skips any net that
+  touches a buffer. The east branch gets its own tree, and the delay cells
+  that the builder put ahead of the pair are taken out again.
+- ``clk_link`` is lengthened at its root with delay cells and buffers until
+  its registers' mean arrival is 2.6 ns at slow.
+- The earlier of ``clk_core`` and ``clk_fe`` is delayed at its root until
+  both reach the partitions' registers (pin arrival plus the view's
+  insertion) within 0.1 ns of each other.
+- The clock gate of the upper and lower merges' first register stage gets an
+  ``sg13g2_dlygate4sd2_1`` in front of its clock pin. Those merges read the
+  partitions' lists in place through three compare levels, and the later
+  clock is taken from the margin of the next stage.
 
 Shift mode
 ~~~~~~~~~~

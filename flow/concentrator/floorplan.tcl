@@ -46,6 +46,25 @@ for {set index 1} {$index < 4} {incr index} {
     [ord::microns_to_dbu [expr {$partition_left + $partition_width}]] [expr {$bottom + [ord::microns_to_dbu $partition_channel]}]
 }
 
+# Buffer every partition output beside its pin. The partitions' port
+# buffers are small, and the wires to the east strip cost them up to 1 ns.
+set buffer_count 0
+for {set index 0} {$index < 4} {incr index} {
+  set partition [$block findInst u_partition_$index]
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + $partition_halo + 1.0}]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name partition_output -net_name partition_output
+    incr buffer_count
+  }
+}
+puts "floorplan: $buffer_count partition outputs buffered"
+
 # Put each stream pin level with its partition pin
 for {set index 0} {$index < 4} {incr index} {
   set partition [$block findInst u_partition_$index]

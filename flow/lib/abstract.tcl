@@ -24,6 +24,14 @@ switch -- $source {
 }
 file mkdir $views
 
+# A routed top is described with the routed partition's views
+if {$source eq "final" && [info exists partition_views]} {
+  set routed [file dirname $partition_views]
+  set macro_lefs [list $routed/stream_partition.lef]
+  set macro_libs [dict create slow [list $routed/stream_partition_slow.lib] \
+    typ [list $routed/stream_partition_typ.lib] fast [list $routed/stream_partition_fast.lib]]
+}
+
 # Write the LEF on its own
 if {$view eq "lef"} {
   read_db $database

@@ -7,7 +7,13 @@ source flow/lib/load.tcl
 proc clock_arrivals {corner} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
-  foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet {*/clk_core */clk_fe}]] {
+  # Ask for each partition clock pin's arrival first, which makes the search
+  # reach it after the tree has been edited
+  set partition_pins [get_pins -quiet {*/clk_core */clk_fe}]
+  foreach pin $partition_pins {
+    get_property $pin arrival_max_rise
+  }
+  foreach pin [concat [sta::all_registers -clock_pins] $partition_pins] {
     set vertex [lindex [$pin vertices] 0]
     set times [dict create]
     foreach side {min max} {

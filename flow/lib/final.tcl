@@ -79,7 +79,10 @@ missing = sorted(layout.cell(index).name for index in top.each_child_cell()
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cell(s): {' '.join(missing[:20])}")
 
-layout.write(gds_file)
+# Write no timestamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file}, {len(list(top.each_child_cell()))} cells under {top.name}")
 }
 set layouts [join [list $pdk/sg13g2_stdcell/gds/sg13g2_stdcell.gds $pdk/sg13g2_sram/gds/$sram_name.gds] ,]

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       set x [$box xCenter]
-      if {$x < [$outline xCenter]} {
+      if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
         set x [expr {[$outline xMin] - [ord::microns_to_dbu 4.0]}]
       } else {
         set x [expr {[$outline xMax] + [ord::microns_to_dbu 2.0]}]
@@ -85,7 +85,9 @@ if {$diode_count > 0} {
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
-global_route -congestion_iterations 30 -verbose \
+# Let a few overflowing cells through to detailed routing, which clears
+# them, and stop only if it leaves a marker
+global_route -congestion_iterations 30 -verbose -allow_congestion \
   -congestion_report_file $out/5_route.congestion.rpt
 
 # Report timing on the global routes
