@@ -99,7 +99,10 @@ utl::teeFileEnd
 # Repair on the global routes, then legalize and reroute what moved
 set hold_margin 0.1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -hold_margin $hold_margin -verbose
+# Global routes read setup about 0.6 ns worse than the extraction, so setup
+# repair here is held to the worst paths and a bounded effort. The ECO stage
+# repairs setup on the extracted wires.
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 0 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_route.incremental.rpt
