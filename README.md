@@ -10,87 +10,113 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_place_t2.png" width="130" alt="Top level after global placement: four partitions on the west side, the top's logic in the east strip">
+<img src="runs/images/concentrator_routed_t4.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
-Figures from the runs named, at the commits given in [runs/runs.rst](runs/runs.rst).
-The design is **not signed off**: both levels are placed within the timing
-target, and the partition is routed to GDS with a first full `signoff` run
-that ends SIGNOFF OPEN (run R1). The top is not yet built past placement.
+Figures from the runs named, whose records are in [runs/](runs/runs.rst)
+with their commits. The partition is **signed off** (SIGNOFF PASS, run R2 on
+commit 81191b2, repeated on the rebuilt, bit-identical layout at commit
+08ca94d). The top is routed to GDS and its full `signoff` run is **not
+signed off**: it misses setup on the first merge stage and several clock and
+hold items, each listed in [signoff/pending](signoff/pending) with its
+cause (run T4, and T5 after the ECO stage where it finished).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | testbench workload, 660c837 | met |
-| Stubs accepted per crossing | 24 | 24 | testbench workload, 660c837 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | testbench workload, 660c837 | met |
-| Latency spread over blocks and resyncs | 0 | 0 | testbench, all twelve runs | met |
-| Mutants caught, all / control | 85% / 70% | 27 of 30 / 20 of 20 at both levels | signoff mutants, 660c837 | met |
-| Coverage, lines / branches | 90% / 90% | top 100% / 99.5%, partition 100% / 100% | signoff coverage, 5eac899 | met |
-| Partition cells | about 16,000 | 9,589 after synthesis, 13,307 placed | P3 | below the estimate, at the largest list depth |
-| Top's own cells | about 14,000 | 25,046 after synthesis, 31,673 placed | T2 | above the estimate, see review R12 |
-| Partition clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.631 ns | P3 | met |
-| Top clk_core, placed, slow corner | WNS no worse than -0.42 ns | +0.621 ns | T2 | met |
-| Top global routing after placement | no overflow | 0 | T2 | met |
-| Partition utilization | 52% on the routed partition | 52.0% | R1 | met |
-| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | P3, T2 | met |
-| Die | about 3 times as high as wide | 1,866 x 4,657 um, 2.5 | T2 | see the specification, Floorplan |
-| Scan chains | by tree, lockup latch at the link | 5 chains a level, shift simulation passes | P3, T2 | met at placement |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.23, clk_fe 0.14 ns (tree stage) | R1 | met; sign-off's clock_skew_ns reads 0.52 ns |
-| Partition insertion | at most 5.1 ns | 1.61 ns largest | R1 | met |
-| Partition hold buffers | at most 10% of cell area | 3.6% | R1 | met |
-| Partition static IR drop | 2.0% share | 0.08% | R1 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 2 DRC markers (M3.b at the clk_core pin), shift-mode output hold -0.236 ns, one SRAM pin slew 0.618 ns against 0.595 | R1 | open, hold items closed by the ECO stage on a copy (E1) |
-| Top clock tree, routing, GDS, sign-off | as the partition | not built | | open |
+| Frame period | 24 core cycles | 24 | signoff bench, R2 | met |
+| Stubs accepted per crossing | 24 | 24 | signoff bench, R2 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, R2 | met |
+| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, R2 | met |
+| Mutants caught, all / control | 85% / 70% | partition 90% / 100% | R2 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R2, T4 | met |
+| Partition setup, slow, extracted | slack at least 0 | +0.588 ns | R2 | met |
+| Partition hold, every corner and mode | slack at least 0 | +0.026 ns (fast) | R2 | met |
+| Partition utilization | 52% on the routed partition | 52.0% | R2 | met |
+| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T4 | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.29, clk_fe 0.15 ns | R2 (layout report) | met |
+| Partition insertion | at most 5.1 ns | 1.59 ns largest | R2 (tree stage) | met |
+| Partition hold buffers | at most 10% of cell area | 3.9% | R2 (hold report) | met |
+| Partition static IR drop | 2.0% share | 0.07% | R2 | met |
+| Partition DRC and LVS | no marker, match | clean, match | R2 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R2 | closed |
+| Top's own cells | about 14,000 | 25,066 after synthesis | T4 | above the estimate, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.25, clk_fe 4.34, clk_link 2.50 to 2.64 ns | T3 (tree stage) | met |
+| clk_fe against clk_core at the partitions' registers | within 0.3 ns | within 0.1 ns | T3 | met |
+| Top setup, slow, extracted | slack at least 0 | -1.09 ns on the first merge stage | T4 | open |
+| Top port skew of the clk_fe port registers | sign-off limit 0.75 ns | 3.09 ns | T4 | open |
+| Top DRC, LVS, routing, antennas | clean | LVS match, routing clean, antennas clean | T4 | see the run record |
+| Top sign-off | SIGNOFF PASS | not signed off | T4 | open |
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the review table, the
-reference model and its twelve directed cases, the RTL of both levels at full
-size, the self-checking testbench (lock, design and bench pass at both
-levels), the mutant bars, synthesis with clock gates and scan flip-flops,
-constraints for `func` and `shift` at both levels, the floorplans of both
-levels, scan chains stitched by location, and the placement of both levels
-within the timing target with no routing overflow, the partition's clock
-tree, routing and GDS, and an ECO stage that closes its hold misses on a
-copy of the routed database.
+reference model and its directed cases, the RTL of both levels at full size
+and its RTL freeze, the self-checking testbench, the mutant and coverage
+bars, synthesis with clock gates and scan flip-flops, constraints for `func`
+and `shift` at both levels, both floorplans, scan chains stitched by
+location, and the whole partition: clock trees, routing, ECO, GDS, hand-off
+views and a passing sign-off. The top is built by make through clock trees,
+routing, ECO and GDS, and its LVS with the partitions' GDS in place matches.
+The project's own checks run: a four-state reset simulation in Icarus at
+both levels, a scan shift simulation of every chain, flat timing across the
+hierarchy, the hold report and a layout report.
 
-Open: the top's clock tree, routing, GDS and sign-off; the partition's four
-open sign-off items (listed with their figures and causes in
-[signoff/pending](signoff/pending)); chaining the final stage after the ECO
-stage; the hand-off views from a routed partition; flat timing, the hold
-report and the four-state simulation scripts; and the RTL freeze.
+Open, each with its figure and cause in [signoff/pending](signoff/pending):
+setup on the upper and lower merges' first register stage, which the
+partitions' lists reach through three compare levels (-1.09 ns); the ten
+`clk_fe` port registers in the west column, clocked about 3 ns before the
+rest because the tree stage removed their delay along with the channel
+inverter's; clock slew on a few leaf nets at typical; shift-mode output hold
+at `link_word`; and the checks that the top's ECO run has not yet repeated.
+The fixes are known and are listed in the closing note of the top's run
+record; none needs an RTL change except, possibly, the first merge stage.
+
+## RTL freeze
+
+The RTL is frozen at commit 7336aa7, the last RTL change (the sorting
+stages of `list_merge` copied element by element, which Icarus needed for
+the four-state simulation). After it, an RTL change needs a reason from a
+report, a review or a failing test, and the run record that follows it names
+that reason.
 
 ## Use
 
 The project needs the machine's `signoff` command, Yosys (with `read_slang`),
-OpenROAD, Verilator, Python 3 and GNU make, and the IHP SG13G2 PDK in
-`$PDK_ROOT` with OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
+OpenROAD, KLayout's Python module (`$PYTHON_EXE`), Icarus Verilog 13,
+Verilator, Python 3 and GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with
+OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs `signoff` on lock, design, bench, mutants and coverage at both levels, the
-model's self-test and a check that the committed cases are what the
-generator writes, the partition flow through global placement, the floorplan
-check, and `signoff run --early` at both levels. `make flow` builds both
-levels through placement; `make images` draws the layout pictures;
-`make stream_partition-final` takes the partition through clock tree,
-routing and GDS, and `make stream_partition-eco` runs the ECO stage on its
-routed database. `make <level>-scan-sim` shifts a pattern through every
-chain of a placed level.
-`build/` is the output folder.
+It runs the model's self-test and a check that the committed cases are what
+the generator writes, the four-state reset simulation, `signoff` on lock,
+design, bench, mutants and coverage at both levels, the partition flow
+through global placement, the floorplan check, and `signoff run --early` on
+the placed partition and on the synthesized top with the views of the
+partition's clock-tree stage.
+
+`make signoff` (outside CI) builds both levels from the checkout to GDS and
+hand-off views, runs `signoff` in full on the partition and then on the top,
+and runs the four-state and scan shift simulations on the final netlists.
+`make <level>-final` builds a level through clock tree, routing, ECO and GDS,
+`make <level>-views` writes its LEF and one Liberty file a corner, and
+`make <level>-scan-sim SCAN_STAGE=6_final` shifts a pattern through every
+chain. The flat timing, hold and layout reports are `scripts/flat_timing.sh`,
+`scripts/hold_report.sh` and `scripts/layout_report.sh` (`--level`,
+`--build`). `build/` is the output folder.
 
 | Folder | Contents |
 | --- | --- |
 | rtl/ | SystemVerilog of both levels |
 | tb/ | top-level testbench |
 | model/ | reference model, front-end emulator, case generator |
-| tests/cases/ | directed cases written by the generator |
-| constraints/ | SDC by level and mode |
-| flow/ | synthesis script and the OpenROAD stage library, per level setup, floorplan and clock files |
-| scripts/ | floorplan and scan checks |
+| tests/cases/ | directed cases written by the generator, and bad inputs for the project's own checks |
+| constraints/ | SDC by level and mode, and the flow's SDC |
+| flow/ | synthesis script and the OpenROAD stage library, per level setup, floorplan, clock and ECO files |
+| scripts/ | floorplan, scan, four-state, flat timing, hold and layout checks |
 | signoff/ | signoff configurations, the specification's limits, open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and their records |
