@@ -201,6 +201,16 @@ signoff: stream_partition-views concentrator-views
 	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(THREADS)
 	$(MAKE) four-state
 	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final
+	$(MAKE) reports
+
+# Flat timing across both levels, the hold report and the layout report of
+# each level, from the final layouts and their extraction
+.PHONY: reports
+reports:
+	scripts/flat_timing.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports
+	scripts/hold_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports
+	scripts/layout_report.sh --level stream_partition --build $(BUILD) --out $(BUILD)/reports
+	scripts/layout_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports
 
 # Continuous integration
 check:

@@ -128,36 +128,30 @@ insertion delay.
      - ``clk_link``
      - 6.0 ns setup and 0.5 ns hold at the serializer
 
-The hand-off run publishes the insertion delays and the mean arrivals at
-the port registers. They have not been measured yet.
+The mean clock arrivals at the registers, which the port budgets count
+from, are sign-off's figures of run T5 for the routed top (the largest
+insertion is the project's flat layout report at slow). They change with
+every rebuild of the trees and are published with each hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Target at slow
-     - Insertion, slow
-     - Insertion, typical
-     - Insertion, fast
-     - Mean arrival at the port registers, slow / typical / fast
+     - Largest insertion, slow
+     - Mean arrival at the registers, slow / typical / fast
    * - ``clk_core``
      - at most 5.1 ns
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 4.22 ns
+     - 3.95 / 2.55 / 1.76 ns
    * - ``clk_fe``
      - at most 5.1 ns
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 3.98 ns
+     - 3.76 / 2.46 / 1.73 ns
    * - ``clk_link``
      - 2.5 to 2.7 ns
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 2.58 ns
+     - 2.58 / 1.63 / 1.09 ns
 
 Reset and resync
 ----------------

@@ -120,3 +120,36 @@ stages.
      - 0
      - 218,584
      - r2_partition_signed_off.rst
+   * - T3
+     - top
+     - 87c259f
+     - clock trees
+     - -0.083 (estimated)
+     - -1.5
+     - +0.095 (fast)
+     - 0
+     - not run
+     - 505,524
+     - t3_top_clock_tree.rst
+   * - T4
+     - top
+     - 08ca94d
+     - routed, GDS, full sign-off before the ECO stage (FAIL)
+     - -1.095 (extracted)
+     - -181.4
+     - -0.471 (shift, fast)
+     - 0
+     - 0
+     - 523,705
+     - t4_top_routed.rst
+   * - T5
+     - top
+     - 69f2b06
+     - routed, ECO, GDS, full sign-off (FAIL)
+     - -0.880 (extracted)
+     - -99.8
+     - -0.471 (shift, fast)
+     - 0
+     - 0
+     - 526,285
+     - t5_top_eco.rst

@@ -148,7 +148,10 @@ print_slack $before
 remove_fillers
 set start_cells [cell_states]
 set start_nets [net_connections]
-set_global_routing_layer_adjustment Metal2 0.65
+# A level with hardened blocks runs its lists north and south through the
+# east strip, which overflowed its vertical layers with the larger reserve
+set metal2_reserve [expr {[llength $macro_lefs] ? 0.5 : 0.65}]
+set_global_routing_layer_adjustment Metal2 $metal2_reserve
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -start_incremental

@@ -82,7 +82,10 @@ if {$diode_count > 0} {
 
 # Route globally on Metal2 to Metal5. Metal2 carries most pin access, so it
 # keeps the largest reserve, which also shortens detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
+# A level with hardened blocks runs its lists north and south through the
+# east strip, which overflowed its vertical layers with the larger reserve
+set metal2_reserve [expr {[llength $macro_lefs] ? 0.5 : 0.65}]
+set_global_routing_layer_adjustment Metal2 $metal2_reserve
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 # Let a few overflowing cells through to detailed routing, which clears

@@ -1,0 +1,165 @@
+#!/usr/bin/env bash
+# Layout report
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+source scripts/flat_inputs.sh
+
+usage() {
+  echo "usage: scripts/layout_report.sh --level stream_partition|concentrator [--build DIR] [--source flow|signoff]"
+  echo "         [--signoff DIR] [--case FILE] [--out DIR]"
+  exit 1
+}
+
+# Take --case out of the common options. The case is a Tcl file applied to
+# the database before it is measured.
+case_file=
+arguments=()
+while [ $# -gt 0 ]; do
+  if [ "$1" = --case ] && [ $# -ge 2 ]; then
+    case_file=$2
+    shift 2
+  else
+    arguments+=("$1")
+    shift
+  fi
+done
+parse_flat_arguments layout_report "${arguments[@]}" --modes func --corners slow
+command -v python3 >/dev/null || { echo "layout_report: FAIL, python3 is not installed"; exit 1; }
+if [ -n "$case_file" ] && [ ! -f "$case_file" ]; then
+  echo "layout_report: FAIL, $case_file is missing"
+  exit 1
+fi
+
+table=$out/layout_report_$level.txt
+work=$out/layout_report
+mkdir -p "$work"
+rm -f "$table" "$work/$level".*.tsv
+failed=()
+
+# Measure utilization and channels
+export PART=floorplan LEVEL=$level OUT=$build/$level DATABASE=$build/$level/6_final.odb THREADS=$threads CASE=$case_file
+echo "layout_report: utilization and channels of $DATABASE"
+run_session layout_report openroad scripts/layout_report.tcl "$work" "$level.floorplan" || true
+grep -q -x "layout_report: PASS $level.floorplan" "$work/$level.floorplan.log" || failed+=("$level.floorplan")
+
+# Time the clock trees at slow in func on the flat design
+export PART=clocks
+rm -f "$work/$level.clocks.log"
+if flat_inputs layout_report func slow > "$work/$level.clocks.inputs"; then
+  echo "layout_report: clock arrivals of $level, func at slow"
+  run_session layout_report sta scripts/layout_report.tcl "$work" "$level.clocks" || true
+  grep -q -x "layout_report: PASS $level.clocks" "$work/$level.clocks.log" || failed+=("$level.clocks")
+else
+  cat "$work/$level.clocks.inputs"
+  failed+=("$level.clocks")
+fi
+
+# Compare with the targets and write the table
+status=0
+python3 - "$level" "$work" "$table" "$source_name" "${failed[*]:-}" <<'PYTHON' || status=$?
+import glob, sys
+
+level, work, table, source, failed = sys.argv[1:]
+rows = []
+for path in sorted(glob.glob(f"{work}/{level}.*.tsv")):
+    rows += [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+
+def unfinished(name):
+    path = f"{work}/{name}.log"
+    try:
+        found = [line.strip() for line in open(path) if line.startswith(("flat: FAIL", "[ERROR", "Error"))]
+    except OSError:
+        found = [line.strip() for line in open(f"{work}/{name}.inputs")]
+    return f"{name} did not finish: {'; '.join(found) or 'see ' + path}"
+
+problems = [unfinished(name) for name in failed.split()]
+lines = [f"Layout report of {level}", f"Final database and flat timing at slow in func on the {source} layout. Sessions in {work}.", ""]
+
+def judge(ok, what):
+    if not ok:
+        problems.append(what)
+    return "met" if ok else "MISSED"
+
+# Utilization
+lines.append("Utilization (standard cells without fill or tap, plus macros, over the core)")
+for r in [r for r in rows if r[0] == "utilization"]:
+    value = float(r[2])
+    text = f"  {value:.2f}%: cells {r[3]} um2, SRAMs {r[4]} um2, partitions {r[5]} um2, core {r[6]} um2"
+    if level == "stream_partition":
+        text += "  target 52% " + judge(abs(value - 52.0) < 0.5, f"utilization {value:.2f}% is not 52%")
+    else:
+        text += "  no target at the top"
+    lines.append(text)
+if not any(r[0] == "utilization" for r in rows):
+    problems.append("no utilization figure")
+lines.append("")
+
+# Channels
+lines.append("Plain channels, at most 45 um wide and without cells")
+channels = [r for r in rows if r[0] == "channel"]
+for r in channels:
+    width, cells = float(r[2]), int(r[3])
+    verdict = judge(width <= 45.0 and cells == 0, f"channel {r[1]}: {width:.2f} um, {cells} cells")
+    lines.append(f"  {r[1]:44} {width:8.2f} um  {cells:5d} cells  {int(r[4]):5d} fill  {verdict}")
+if len(channels) != (2 if level == "stream_partition" else 3):
+    problems.append(f"{len(channels)} channels measured")
+lines.append("")
+
+# Clock trees, SRAM clock pins counted as sinks
+sinks = [r for r in rows if r[0] == "sink"]
+clocks = sorted({r[1] for r in sinks})
+owners = sorted({r[2] for r in sinks})
+partitions = [o for o in owners if o.startswith("u_partition_")] or ([level] if level == "stream_partition" else [])
+lines.append("Clock arrival at slow (ns), SRAM clock pins included, each midway between early and late")
+lines.append(f"  {'clock':10}{'sinks':34}{'count':>7}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}  target")
+
+def figures(selected):
+    values = [float(r[4]) for r in selected]
+    return len(values), min(values), sum(values) / len(values), max(values)
+
+for clock in clocks:
+    clock_owners = sorted({r[2] for r in sinks if r[1] == clock})
+    groups = [(owner, [r for r in sinks if r[1] == clock and r[2] == owner]) for owner in clock_owners]
+    if len(clock_owners) > 1:
+        groups.append(("whole block", [r for r in sinks if r[1] == clock]))
+    for owner, selected in groups:
+        if not selected:
+            continue
+        count, low, mean, high = figures(selected)
+        skew = high - low
+        notes = []
+        if owner in partitions and clock in ("clk_core", "clk_fe"):
+            notes.append("skew 0.6 " + judge(skew <= 0.6, f"{clock} skew {skew:.3f} ns in {owner}"))
+        if owner == "whole block" or len(clock_owners) == 1:
+            if clock == "clk_core":
+                notes.append("skew 0.8 " + judge(skew <= 0.8, f"clk_core skew {skew:.3f} ns across the block"))
+            if clock in ("clk_core", "clk_fe"):
+                notes.append("insertion 5.1 " + judge(high <= 5.1, f"{clock} insertion {high:.3f} ns"))
+            if clock == "clk_link":
+                notes.append("insertion 2.5 to 2.7 " + judge(low >= 2.5 and high <= 2.7,
+                             f"clk_link insertion {low:.3f} to {high:.3f} ns"))
+        kinds = "+".join(sorted({r[3] for r in selected}))
+        lines.append(f"  {clock:10}{owner + ' ' + kinds:34}{count:7d}{low:8.3f}{mean:8.3f}{high:8.3f}{skew:8.3f}  {', '.join(notes)}")
+for clock in ("clk_core", "clk_fe") + (("clk_link",) if level == "concentrator" else ()):
+    if clock not in clocks:
+        problems.append(f"no sink of {clock}")
+sram_sinks = [r for r in sinks if r[3] == "sram"]
+if len(sram_sinks) != 8 * max(1, len([o for o in owners if o.startswith("u_partition_")])):
+    problems.append(f"{len(sram_sinks)} SRAM clock pins with an arrival")
+
+# Show how far clk_fe lags clk_core at the partitions' registers
+core = [float(r[4]) for r in sinks if r[1] == "clk_core" and r[2] in partitions and r[3] == "register"]
+fe = [float(r[4]) for r in sinks if r[1] == "clk_fe" and r[2] in partitions and r[3] == "register"]
+if core and fe:
+    lines.append(f"  clk_fe mean minus clk_core mean at the partitions' registers: {sum(fe) / len(fe) - sum(core) / len(core):+.3f} ns (plan: within 0.3 ns, not judged here)")
+lines.append("")
+
+for problem in problems:
+    lines.append(f"layout_report: FAIL {problem}")
+lines.append(f"layout_report: {'FAIL' if problems else 'PASS'} {level}")
+open(table, "w").write("\n".join(lines) + "\n")
+sys.exit(1 if problems else 0)
+PYTHON
+cat "$table"
+exit $status

@@ -1,0 +1,153 @@
+# Layout report
+set part $::env(PART)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Write a row of the report's data
+proc row {handle args} {
+  puts $handle [join $args "\t"]
+}
+
+# Measure utilization and channels on the final database
+if {$part eq "floorplan"} {
+  source flow/lib/load.tcl
+  set database $::env(DATABASE)
+  if {![file isfile $database]} {
+    utl::error FLW 80 "$database is missing"
+  }
+  puts "layout: $level, $database"
+  read_db $database
+  if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    puts "layout: applying $::env(CASE)"
+    source $::env(CASE)
+  }
+  set block [ord::get_db_block]
+  set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set handle [open $reports/$level.floorplan.tsv w]
+
+  # Sum the standard cells (logic, scan, tree, repair and hold buffers, ties
+  # and diodes, no fill or tap) and the macros
+  set cell_area 0.0
+  set sram_area 0.0
+  set block_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram_name} {
+      set sram_area [expr {$sram_area + [area_um2 $master]}]
+    } elseif {[$master isBlock]} {
+      set block_area [expr {$block_area + [area_um2 $master]}]
+    } elseif {[is_counted_cell $master]} {
+      set cell_area [expr {$cell_area + [area_um2 $master]}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * $to_um * [$core dy] * $to_um}]
+  set utilization [expr {100.0 * ($cell_area + $sram_area + $block_area) / $core_area}]
+  puts [format "layout: cells %.0f um2, SRAMs %.0f um2, partitions %.0f um2, core %.0f um2, utilization %.2f%%" \
+    $cell_area $sram_area $block_area $core_area $utilization]
+  row $handle utilization $level [format %.2f $utilization] [format %.0f $cell_area] [format %.0f $sram_area] \
+    [format %.0f $block_area] [format %.0f $core_area]
+
+  # Measure the gap between neighbouring macros: the SRAMs of one row in the
+  # partition, the stacked partitions at the top
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {($level eq "stream_partition" && [$master getName] eq $sram_name)
+        || ($level eq "concentrator" && [$master getName] eq "stream_partition")} {
+      set box [$inst getBBox]
+      lappend macros [list [$inst getName] [expr {[$box xMin] * $to_um}] [expr {[$box yMin] * $to_um}] \
+        [expr {[$box xMax] * $to_um}] [expr {[$box yMax] * $to_um}]]
+    }
+  }
+  if {[llength $macros] != 4} {
+    utl::error FLW 81 "[llength $macros] macros that bound channels, 4 expected"
+  }
+  set channels {}
+  if {$level eq "stream_partition"} {
+    set macros [lsort -real -index 2 $macros]
+    foreach pair [list [lrange $macros 0 1] [lrange $macros 2 3]] {
+      lassign [lsort -real -index 1 $pair] west east
+      lappend channels [list [lindex $west 0] [lindex $east 0] \
+        [lindex $west 3] [expr {max([lindex $west 2], [lindex $east 2])}] \
+        [lindex $east 1] [expr {min([lindex $west 4], [lindex $east 4])}]]
+    }
+  } else {
+    set macros [lsort -real -decreasing -index 2 $macros]
+    for {set index 1} {$index < 4} {incr index} {
+      set north [lindex $macros $index-1]
+      set south [lindex $macros $index]
+      lappend channels [list [lindex $north 0] [lindex $south 0] \
+        [expr {max([lindex $north 1], [lindex $south 1])}] [lindex $south 4] \
+        [expr {min([lindex $north 3], [lindex $south 3])}] [lindex $north 2]]
+    }
+  }
+
+  # Count the cells in each channel, fill apart
+  foreach channel $channels {
+    lassign $channel first second x0 y0 x1 y1
+    set width [expr {$level eq "stream_partition" ? $x1 - $x0 : $y1 - $y0}]
+    set cells 0
+    set fill 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match CORE* [$master getType]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMin] * $to_um < $x1 && [$box xMax] * $to_um > $x0 && [$box yMin] * $to_um < $y1 && [$box yMax] * $to_um > $y0} {
+        if {[is_counted_cell $master]} {
+          incr cells
+        } else {
+          incr fill
+        }
+      }
+    }
+    puts [format "layout: channel %s to %s %.2f um, %d cells, %d fill" $first $second $width $cells $fill]
+    row $handle channel "$first to $second" [format %.2f $width] $cells $fill
+  }
+  close $handle
+  puts "layout_report: PASS $level.floorplan"
+  exit
+}
+
+# Time the clock pins of the flat design
+source scripts/flat_session.tcl
+set handle [open $reports/$level.clocks.tsv w]
+
+# Take each sink's arrival of the rising edge midway between its early and
+# late paths. Clock gates are not sinks.
+sta::worst_slack_cmd max
+set sinks 0
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [[$pin instance] cell]
+  if {[string match *lgcp* [$cell name]]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set times [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        dict lappend times $clock [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  set name [get_full_name $pin]
+  set kind [expr {[$cell name] eq $sram_name ? "sram" : "register"}]
+  set owner [expr {[regexp {^(u_partition_\d+)/} $name -> partition] ? $partition : $level}]
+  dict for {clock values} $times {
+    set arrival [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e9}]
+    row $handle sink $clock $owner $kind [format %.4f $arrival] $name
+    incr sinks
+  }
+}
+close $handle
+if {$sinks == 0} {
+  fail "no clock pin has a propagated arrival"
+}
+puts "layout: $sinks clock sink arrivals"
+puts "layout_report: PASS $level.clocks"

@@ -10,17 +10,20 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_routed_t4.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_t5.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
 Figures from the runs named, whose records are in [runs/](runs/runs.rst)
-with their commits. The partition is **signed off** (SIGNOFF PASS, run R2 on
-commit 81191b2, repeated on the rebuilt, bit-identical layout at commit
-08ca94d). The top is routed to GDS and its full `signoff` run is **not
-signed off**: it misses setup on the first merge stage and several clock and
-hold items, each listed in [signoff/pending](signoff/pending) with its
-cause (run T4, and T5 after the ECO stage where it finished).
+with their commits. The partition is **signed off**: SIGNOFF PASS in run R2
+(commit 81191b2), and again on the same layout rebuilt by make, whose GDS is
+bit-identical once written without timestamps. The top is routed to GDS
+through its ECO stage, and its full `signoff` run (T5, commit 69f2b06) is
+**not signed off**: it misses setup on the first merge stage, the skew of
+the `clk_fe` port registers, shift-mode output hold at `link_word`, and some
+slew and capacitance limits. Every miss is a row of
+[signoff/pending](signoff/pending) with its figure and cause; that file was
+written from the run and has not yet been read by a second run.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -28,25 +31,30 @@ cause (run T4, and T5 after the ECO stage where it finished).
 | Stubs accepted per crossing | 24 | 24 | signoff bench, R2 | met |
 | Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, R2 | met |
 | Latency spread over blocks and resyncs | 0 | 0 | signoff bench, R2 | met |
-| Mutants caught, all / control | 85% / 70% | partition 90% / 100% | R2 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R2, T4 | met |
+| Mutants caught, all / control | 85% / 70% | 90% / 100% at both levels | R2, T5 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R2, T5 | met |
 | Partition setup, slow, extracted | slack at least 0 | +0.588 ns | R2 | met |
 | Partition hold, every corner and mode | slack at least 0 | +0.026 ns (fast) | R2 | met |
 | Partition utilization | 52% on the routed partition | 52.0% | R2 | met |
-| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T4 | met |
+| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T5 (layout reports) | met |
 | Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.29, clk_fe 0.15 ns | R2 (layout report) | met |
 | Partition insertion | at most 5.1 ns | 1.59 ns largest | R2 (tree stage) | met |
 | Partition hold buffers | at most 10% of cell area | 3.9% | R2 (hold report) | met |
 | Partition static IR drop | 2.0% share | 0.07% | R2 | met |
 | Partition DRC and LVS | no marker, match | clean, match | R2 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R2 | closed |
-| Top's own cells | about 14,000 | 25,066 after synthesis | T4 | above the estimate, see review R12 |
-| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.25, clk_fe 4.34, clk_link 2.50 to 2.64 ns | T3 (tree stage) | met |
-| clk_fe against clk_core at the partitions' registers | within 0.3 ns | within 0.1 ns | T3 | met |
-| Top setup, slow, extracted | slack at least 0 | -1.09 ns on the first merge stage | T4 | open |
-| Top port skew of the clk_fe port registers | sign-off limit 0.75 ns | 3.09 ns | T4 | open |
-| Top DRC, LVS, routing, antennas | clean | LVS match, routing clean, antennas clean | T4 | see the run record |
-| Top sign-off | SIGNOFF PASS | not signed off | T4 | open |
+| Top's own cells | about 14,000 | 25,062 after synthesis, 37,361 placed | T5 | above the estimate, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.22, clk_fe 3.98, clk_link 2.51 to 2.58 ns | T5 (layout report, flat) | met |
+| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.25 ns (0.29 ns in each partition) | T5 (layout report, flat) | open |
+| clk_fe against clk_core at the partitions' registers | within 0.3 ns | clk_fe 0.56 ns earlier | T5 (layout report, flat) | open; the tree stage's estimate was within 0.1 ns (T3) |
+| Top setup, slow, extracted | slack at least 0 | -0.880 ns on the first merge stage | T5 | open |
+| Top hold, func | slack at least 0 | met at every corner | T5 | met |
+| Top hold, shift | slack at least 0 | -0.471 ns at `link_word` (fast) | T5 | open |
+| Top port skew of the clk_fe port registers | sign-off limit 0.75 ns | 3.09 ns | T5 | open |
+| Top hold buffers | at most 10% of cell area | 1.47% (partition 3.92%) | T5 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.08% | T5 | met |
+| Top DRC, LVS, routing, antennas | clean | DRC clean (density not checked), LVS match, routing and antennas clean | T5 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, clocks, electrical and record fail, 20 rows in signoff/pending | T5 | open |
 
 ## Closed and open
 
@@ -59,18 +67,25 @@ location, and the whole partition: clock trees, routing, ECO, GDS, hand-off
 views and a passing sign-off. The top is built by make through clock trees,
 routing, ECO and GDS, and its LVS with the partitions' GDS in place matches.
 The project's own checks run: a four-state reset simulation in Icarus at
-both levels, a scan shift simulation of every chain, flat timing across the
-hierarchy, the hold report and a layout report.
+both levels, flat timing across the hierarchy, the hold report and a layout
+report. The scan shift simulation of the final netlists is described below the table of runs.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 setup on the upper and lower merges' first register stage, which the
-partitions' lists reach through three compare levels (-1.09 ns); the ten
+partitions' lists reach through three compare levels (-0.880 ns); the ten
 `clk_fe` port registers in the west column, clocked about 3 ns before the
 rest because the tree stage removed their delay along with the channel
-inverter's; clock slew on a few leaf nets at typical; shift-mode output hold
-at `link_word`; and the checks that the top's ECO run has not yet repeated.
-The fixes are known and are listed in the closing note of the top's run
-record; none needs an RTL change except, possibly, the first merge stage.
+inverter's; clock slew on one leaf net at typical; shift-mode output hold
+at `link_word`; slew at one clock gate's scan enable and capacitance at a
+few repair buffers; no buffer at the `clk_scan` port. The project's flat
+layout report adds two misses that sign-off does not judge: `clk_core` skew over the block is 1.25 ns against
+0.8, and `clk_fe` reaches the partitions' registers 0.56 ns before
+`clk_core`, against 0.3, while the tree stage's estimate from the views had
+put them within 0.1 ns. Flat timing across the hierarchy also shows a
+fast-corner hold miss inside partition 3 that its own run cannot see,
+because the top delivers `clk_fe` there 1.0 ns ahead of `clk_core`, where
+the partition was closed with 0.33 ns. The planned fixes are in run
+record T5; only the first merge stage may need an RTL change.
 
 ## RTL freeze
 
