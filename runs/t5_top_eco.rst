@@ -7,8 +7,11 @@ make's own command line, since make would first have rebuilt the unchanged
 partition after an edit of the routing script). Then ``signoff run
 signoff/concentrator.toml`` in full, eight threads, and the project's hold
 report on the final netlists with their extraction. The verdict is SIGNOFF
-FAIL, with every miss written into ``signoff/pending`` afterwards. No second
-run has read that file yet.
+FAIL, with every miss written into ``signoff/pending`` afterwards. A second
+run of the four failing checks alone (``--only slack,clocks,electrical,record``)
+reads each of them OPEN with that file; the full run has not been repeated.
+The scan shift simulation of the final netlists passes its pattern through
+all 25 chains.
 
 .. image:: images/concentrator_routed_t5.png
 

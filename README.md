@@ -22,8 +22,8 @@ through its ECO stage, and its full `signoff` run (T5, commit 69f2b06) is
 **not signed off**: it misses setup on the first merge stage, the skew of
 the `clk_fe` port registers, shift-mode output hold at `link_word`, and some
 slew and capacitance limits. Every miss is a row of
-[signoff/pending](signoff/pending) with its figure and cause; that file was
-written from the run and has not yet been read by a second run.
+[signoff/pending](signoff/pending) with its figure and cause, and a run of
+the four failing checks with that file reads each of them OPEN.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -68,7 +68,9 @@ views and a passing sign-off. The top is built by make through clock trees,
 routing, ECO and GDS, and its LVS with the partitions' GDS in place matches.
 The project's own checks run: a four-state reset simulation in Icarus at
 both levels, flat timing across the hierarchy, the hold report and a layout
-report. The scan shift simulation of the final netlists is described below the table of runs.
+report, and the scan shift simulation passes a pattern through all 25
+chains of the final netlists (`make concentrator-scan-sim
+SCAN_STAGE=6_final`).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 setup on the upper and lower merges' first register stage, which the
