@@ -205,12 +205,16 @@ signoff: stream_partition-views concentrator-views
 
 # Flat timing across both levels, the hold report and the layout report of
 # each level, from the final layouts and their extraction
+# Every report runs even when an earlier one fails, and the target fails if
+# any did
 .PHONY: reports
 reports:
-	scripts/flat_timing.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports
-	scripts/hold_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports
-	scripts/layout_report.sh --level stream_partition --build $(BUILD) --out $(BUILD)/reports
-	scripts/layout_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports
+	status=0; \
+	scripts/flat_timing.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports || status=1; \
+	scripts/hold_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports || status=1; \
+	scripts/layout_report.sh --level stream_partition --build $(BUILD) --out $(BUILD)/reports || status=1; \
+	scripts/layout_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports || status=1; \
+	exit $$status
 
 # Continuous integration
 check:

@@ -91,3 +91,5 @@ stage's balance used the views' mean insertion (1.44 and 1.18 ns), which
 the flat figures show to be about 0.4 ns longer than the partitions deliver
 in place, and it balanced the four partition pins only in the mean. Both
 are to be balanced per partition pin on flat arrivals in the next run.
+
+The two tables above were written before the report scripts were corrected at the next commit (sign-off file paths, recovery and removal rows kept apart from setup and hold). The corrections change neither table's figures on this layout, by the check made with them, but the tables have not been written again.

@@ -61,10 +61,10 @@ level_files() {
     level_netlist=$build/$name/6_final.v
     level_spef=$build/$name/6_final.spef
   else
-    level_netlist=$signoff_dir/$name/OUT/layout/final.v
-    local matches=("$signoff_dir/$name/OUT/parasitics/$corner"*.spef)
+    level_netlist=$signoff_dir/$name/layout/final.v
+    local matches=("$signoff_dir/$name/parasitics/$corner"*.spef)
     if [ ${#matches[@]} -ne 1 ] || [ ! -f "${matches[0]}" ]; then
-      echo "$tool: FAIL, no single $corner SPEF in $signoff_dir/$name/OUT/parasitics"
+      echo "$tool: FAIL, no single $corner SPEF in $signoff_dir/$name/parasitics"
       return 1
     fi
     level_spef=${matches[0]}

@@ -5,66 +5,63 @@ set reports $::env(REPORTS)
 file mkdir $reports
 set name $level.$mode.$corner
 
-# Worst slack, total negative slack and failing endpoints of one kind of
-# check, from the worst path to each endpoint in the given path groups
-proc check_summary {delay groups} {
-  set worst Inf
-  set endpoints [dict create]
-  foreach group $groups {
-    foreach path [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1 -endpoint_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+# Sort the worst path to every endpoint by the kind of check it ends in, and
+# keep the worst slack, the total negative slack and the failing endpoints of
+# each kind. A path group mixes kinds (a register's recovery check shares its
+# clock's group), so no group's worst path stands for one kind.
+proc check_kind {role delay} {
+  foreach kind {recovery removal setup hold} {
+    if {[string first $kind $role] >= 0} {
+      return $kind
     }
-    foreach path [find_timing_paths -path_delay $delay -path_group $group -group_path_count 10000000 \
-                    -endpoint_path_count 1 -slack_max 0] {
-      set slack [get_property $path slack]
+  }
+  expr {$delay eq "max" ? "setup" : "hold"}
+}
+
+set worst [dict create setup Inf hold Inf recovery Inf removal Inf]
+set failing [dict create setup {} hold {} recovery {} removal {}]
+foreach delay {max min} {
+  puts "flat: timing every endpoint, $delay delay"
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+    set kind [check_kind [$path check_role] $delay]
+    set slack [get_property $path slack]
+    dict set worst $kind [expr {min([dict get $worst $kind], $slack)}]
+    if {$slack < 0} {
       set endpoint [get_full_name [get_property $path endpoint]]
-      if {$slack < 0 && (![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint])} {
-        dict set endpoints $endpoint $slack
+      set endpoints [dict get $failing $kind]
+      if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+        dict set failing $kind [dict set endpoints $endpoint $slack]
       }
     }
   }
-  set total 0.0
-  foreach slack [dict values $endpoints] {
-    set total [expr {$total + $slack}]
-  }
-  list $worst $total [dict size $endpoints]
 }
 
-# Sort the path groups into register checks and asynchronous pin checks
-set register_groups {}
-set asynchronous_groups {}
-foreach group [sta::path_group_names] {
-  if {$group eq "asynchronous"} {
-    lappend asynchronous_groups $group
-  } elseif {$group ne "unconstrained"} {
-    lappend register_groups $group
-  }
-}
-puts "flat: path groups [join [concat $register_groups $asynchronous_groups] {, }]"
-
-# Summarize each check
+# Summarize each kind of check
 set rows {}
 set failures {}
-foreach {check delay groups} [list setup max $register_groups hold min $register_groups \
-                                recovery max $asynchronous_groups removal min $asynchronous_groups] {
-  puts "flat: $check"
-  lassign [check_summary $delay $groups] worst total failing
-  lappend rows [list $mode $corner $check $worst $total $failing]
-  if {$worst == Inf && $check in {setup hold}} {
+foreach check {setup hold recovery removal} {
+  set total 0.0
+  foreach slack [dict values [dict get $failing $check]] {
+    set total [expr {$total + $slack}]
+  }
+  set count [dict size [dict get $failing $check]]
+  set check_worst [dict get $worst $check]
+  lappend rows [list $mode $corner $check $check_worst $total $count]
+  if {$check_worst == Inf && $check in {setup hold}} {
     lappend failures "no $check path is timed"
-  } elseif {$worst != Inf && $worst < 0} {
-    lappend failures [format "%s slack %.3f ns, %d endpoints, %.3f ns in all" $check $worst $failing $total]
+  } elseif {$check_worst != Inf && $check_worst < 0} {
+    lappend failures [format "%s slack %.3f ns, %d endpoints, %.3f ns in all" $check $check_worst $count $total]
   }
 }
 
 # Write the summary rows for the table
 set handle [open $reports/$name.rows w]
 foreach row $rows {
-  lassign $row row_mode row_corner check worst total failing
-  if {$worst == Inf} {
+  lassign $row row_mode row_corner check row_worst total count
+  if {$row_worst == Inf} {
     puts $handle [format "%-6s %-6s %-9s %10s %10s %8s" $row_mode $row_corner $check - - -]
   } else {
-    puts $handle [format "%-6s %-6s %-9s %10.3f %10.3f %8d" $row_mode $row_corner $check $worst $total $failing]
+    puts $handle [format "%-6s %-6s %-9s %10.3f %10.3f %8d" $row_mode $row_corner $check $row_worst $total $count]
   }
 }
 close $handle

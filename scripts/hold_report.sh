@@ -61,7 +61,7 @@ for path in sorted(glob.glob(f"{work}/*.tsv")):
 def slack(value):
     return float(value) if value not in ("-", "tied") else None
 
-lines = [f"Hold report of {level}", f"Flat timing on the {source} layout, worst hold slack in ns. Sessions in {work}.", ""]
+lines = [f"Hold report of {level}", f"Flat timing on the {source} netlists and parasitics, worst hold slack in ns. Sessions in {work}.", ""]
 
 def unfinished(name):
     path = f"{work}/{name}.log"
@@ -127,12 +127,12 @@ if "shift" in modes:
 
 # Report the hold buffers of each level
 lines.append(f"Hold buffers (hold repair's hold*, the ECO's eco_delay*) against standard-cell area, budget {budget:.0f}%")
-lines.append(f"{'level':18}{'cells':>8}{'area um2':>12}{'cells um2':>12}{'share':>9}  other delay cells")
+lines.append(f"{'level':18}{'cells':>8}{'area um2':>12}{'cells um2':>12}{'share':>9}  other delay cells  database")
 for r in rows:
     if r[0] != "area":
         continue
     share = 100.0 * float(r[3]) / float(r[4])
-    lines.append(f"{r[1]:18}{r[2]:>8}{float(r[3]):>12.0f}{float(r[4]):>12.0f}{share:>8.2f}%  {r[5]}")
+    lines.append(f"{r[1]:18}{r[2]:>8}{float(r[3]):>12.0f}{float(r[4]):>12.0f}{share:>8.2f}%  {r[5]:>17}  {r[6]}")
     if share > budget:
         problems.append(f"{r[1]}: hold buffers {share:.2f}% of the standard-cell area, over {budget:.0f}%")
 for name in ["stream_partition", "concentrator"] if level == "concentrator" else ["stream_partition"]:

@@ -57,10 +57,11 @@ set name $level.$mode.$corner
 set handle [open $reports/$name.tsv w]
 
 # Find the worst hold path of a query as slack, endpoint and startpoint.
-# Removal checks on reset pins are left out.
+# Removal checks on reset pins are left out. They share their clock's path
+# group, so the worst path to every endpoint is searched.
 proc worst_hold {args} {
   set worst {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1 {*}$args] {
     if {[$path check_role] eq "removal"} {
       continue
     }

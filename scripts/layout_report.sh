@@ -57,10 +57,10 @@ fi
 
 # Compare with the targets and write the table
 status=0
-python3 - "$level" "$work" "$table" "$source_name" "${failed[*]:-}" <<'PYTHON' || status=$?
+python3 - "$level" "$work" "$table" "$source_name" "$DATABASE" "${failed[*]:-}" <<'PYTHON' || status=$?
 import glob, sys
 
-level, work, table, source, failed = sys.argv[1:]
+level, work, table, source, database, failed = sys.argv[1:]
 rows = []
 for path in sorted(glob.glob(f"{work}/{level}.*.tsv")):
     rows += [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
@@ -74,7 +74,8 @@ def unfinished(name):
     return f"{name} did not finish: {'; '.join(found) or 'see ' + path}"
 
 problems = [unfinished(name) for name in failed.split()]
-lines = [f"Layout report of {level}", f"Final database and flat timing at slow in func on the {source} layout. Sessions in {work}.", ""]
+lines = [f"Layout report of {level}", f"Utilization and channels of {database}. Clock arrivals by flat timing at slow in func",
+         f"on the {source} netlists and parasitics. Sessions in {work}.", ""]
 
 def judge(ok, what):
     if not ok:
