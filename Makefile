@@ -194,26 +194,33 @@ four-state:
 
 # Sign-off of both levels from their final layouts, the partition first,
 # since the top's run needs the partition's run to have passed, then the
-# project's own scripts
+# project's own scripts on sign-off's netlists and parasitics. Every step
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff
 signoff: stream_partition-views concentrator-views
-	signoff run signoff/stream_partition.toml -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(THREADS)
-	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(THREADS)
-	$(MAKE) four-state
-	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final
-	$(MAKE) reports
+	status=0; \
+	signoff run signoff/stream_partition.toml -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
+	$(MAKE) reports REPORT_SOURCE=signoff || status=1; \
+	exit $$status
 
 # Flat timing across both levels, the hold report and the layout report of
-# each level, from the final layouts and their extraction
+# each level, from the final layouts and their extraction: the flow's
+# (REPORT_SOURCE=flow) or sign-off's (REPORT_SOURCE=signoff)
 # Every report runs even when an earlier one fails, and the target fails if
 # any did
+REPORT_SOURCE ?= flow
 .PHONY: reports
 reports:
 	status=0; \
-	scripts/flat_timing.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports || status=1; \
-	scripts/hold_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports || status=1; \
-	scripts/layout_report.sh --level stream_partition --build $(BUILD) --out $(BUILD)/reports || status=1; \
-	scripts/layout_report.sh --level concentrator --build $(BUILD) --out $(BUILD)/reports || status=1; \
+	for level in stream_partition concentrator; do \
+	  scripts/layout_report.sh --level $$level --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
+	done; \
+	scripts/flat_timing.sh --level concentrator --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
+	scripts/hold_report.sh --level concentrator --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
 	exit $$status
 
 # Continuous integration
