@@ -54,8 +54,9 @@ From sign-off's run (``build/signoff/concentrator``)::
 
 The project's hold report (``runs/t5_hold_report.txt``, flat across both
 levels) finds func hold met at the top's own pairs, but ``clk_fe`` to
-``clk_core`` inside partition 3 at -0.070 ns (fast), and shift hold at
-``link_word`` (-0.438 ns) and ``scan_out[23]`` (-0.008 ns). Hold buffers are
+``clk_core`` inside partition 3 at -0.069 ns (fast), an SRAM data pin in
+partition 0 at -0.003 ns (fast), and shift hold at ``link_word``
+(-0.417 ns) and ``scan_out[23]`` (-0.012 ns). Hold buffers are
 1.47% of the top's standard-cell area and 3.92% of the partition's.
 
 Causes and planned fixes, none of them tried yet:
@@ -82,14 +83,24 @@ Causes and planned fixes, none of them tried yet:
 The project's layout report (``runs/t5_layout_report.txt``, flat at slow
 with the extraction of both levels) measures what the tree stage could
 only estimate from the partition views. ``clk_core`` reaches the registers
-of the whole block between 2.98 and 4.22 ns, a skew of 1.25 ns against the
-0.8 ns target: partition 2's registers are the earliest (2.98 to 3.27 ns)
+of the whole block between 3.10 and 4.32 ns, a skew of 1.22 ns against the
+0.8 ns target: partition 2's registers are the earliest (3.10 to 3.40 ns)
 and the top's own the latest. ``clk_fe`` reaches the partitions' registers
-0.56 ns before ``clk_core``, against the plan's 0.3 ns. Each partition's own
-skew stays at 0.29 ns (``clk_core``) and 0.14 ns (``clk_fe``). The tree
+0.58 ns before ``clk_core``, against the plan's 0.3 ns. Each partition's own
+skew stays at 0.30 ns (``clk_core``) and 0.14 ns (``clk_fe``). The tree
 stage's balance used the views' mean insertion (1.44 and 1.18 ns), which
 the flat figures show to be about 0.4 ns longer than the partitions deliver
 in place, and it balanced the four partition pins only in the mean. Both
 are to be balanced per partition pin on flat arrivals in the next run.
 
-The two tables above were written before the report scripts were corrected at the next commit (sign-off file paths, recovery and removal rows kept apart from setup and hold). The corrections change neither table's figures on this layout, by the check made with them, but the tables have not been written again.
+The three tables (``runs/t5_hold_report.txt``, ``runs/t5_layout_report.txt``
+and ``runs/t5_flat_timing.txt``) were written again at commit 946de05 by
+``make reports REPORT_SOURCE=signoff``, that is with the corrected scripts
+on sign-off's own netlists and parasitics of this layout. The figures quoted
+above come from them. The first versions, written from the flow's files
+before the scripts were corrected, read 0.03 ns apart at most: for example
+``clk_core`` skew across the block 1.247 ns there and 1.218 ns here, and
+shift hold at ``link_word`` -0.438 ns there and -0.417 ns here. Flat timing
+on sign-off's files also finds, inside partition 0, hold at an SRAM data
+pin (``A_DIN[3]``, ``clk_fe``) at -0.003 ns at fast, which the partition's
+own sign-off passes.
