@@ -520,11 +520,12 @@ cycles from the grid crossing.
      - 21
    * - list valid seen at the top (the lists are read in place)
      - 22
-   * - four-way merge, ten compare levels in three, two, two and two
+   * - four-way merge, compare levels in two, two, two (the halves' last
+       and the final merge's first) and two
      - 23 to 26
    * - truncation
      - 27
-   * - last compare level of the final merge, packing, ``frame_ready``
+   * - last two compare levels of the final merge, packing, ``frame_ready``
      - 28
    * - ``frame_ready`` sampled by the link, frame copied
      - 28.5, 30

@@ -80,10 +80,11 @@ module four_way_merge
   end
 
   // Merge partitions 0 and 1, and 2 and 3. Their inputs leave registers at
-  // the partition edge and level 0 compares only magnitude and crossing, so
-  // three levels fit ahead of the first register.
+  // the partition edge, but the ranking and the wires from the partitions
+  // come ahead of the first register, so two levels fit there. The fifth
+  // level runs in the final merge's first cycle.
   list_merge #(
-    .FRONT_LEVELS(3)
+    .FRONT_LEVELS(2)
   ) u_merge_upper (
     .clk(clk),
     .rst_n(rst_n),
@@ -100,7 +101,7 @@ module four_way_merge
   );
 
   list_merge #(
-    .FRONT_LEVELS(3)
+    .FRONT_LEVELS(2)
   ) u_merge_lower (
     .clk(clk),
     .rst_n(rst_n),
@@ -117,10 +118,10 @@ module four_way_merge
   );
 
   // Merge the two halves. The halves lie beside partitions 1 and 2, so the
-  // first register takes two compare levels after the long wires, and the
-  // last level runs in the packing cycle.
+  // first register takes the halves' last level and one compare level after
+  // the long wires, and the last two levels run in the packing cycle.
   list_merge #(
-    .FRONT_LEVELS(2)
+    .FRONT_LEVELS(1)
   ) u_merge_final (
     .clk(clk),
     .rst_n(rst_n),

@@ -97,6 +97,16 @@ the four-state simulation). After it, an RTL change needs a reason from a
 report, a review or a failing test, and the run record that follows it names
 that reason.
 
+One RTL change has been made since the freeze, in `four_way_merge.sv`: the
+upper and lower merges take two compare levels ahead of their first
+register instead of three, and the final merge one instead of two, so that
+the fifth level of each half runs in the final merge's first cycle and two
+levels run in the packing cycle. The reason is the top's sign-off in run T5,
+whose setup misses all lie on the upper and lower merges' first stage
+(-0.880 ns at slow), and the trial at the clock-tree stage recorded in run
+T6. Registers and cycles are unchanged, and the bench, coverage and mutant
+checks pass as before.
+
 ## Use
 
 The project needs the machine's `signoff` command, Yosys (with `read_slang`),
