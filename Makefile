@@ -20,8 +20,9 @@ rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 sdc_files = $(sort $(wildcard constraints/$(1).*.sdc) $(SDC))
 flow_files = flow/lib/load.tcl flow/$(1)/setup.tcl
 
-# Partition views. The top's flow starts from those of the partition with
-# its clock tree; the hand-off views come from the routed partition.
+# Partition views. The top's early sign-off reads those of the partition
+# with its clock tree; the top's flow and sign-off read the hand-off views of
+# the routed partition.
 partition := $(BUILD)/stream_partition
 view_names = $(1)/stream_partition.lef $(1)/stream_partition_slow.lib \
   $(1)/stream_partition_typ.lib $(1)/stream_partition_fast.lib
@@ -104,12 +105,12 @@ $(1)-early: $(3)
 	signoff run signoff/$(1).toml --early $(4) -D build=$(BUILD) $(5) --out $(BUILD)/signoff/$(1).early -j $(THREADS)
 endef
 
-# The top's flow reads the views of the partition with its clock tree.
-# signoff's early run takes the placed partition, and the synthesized top with
-# those views, since CI routes neither.
+# The top's flow reads the routed partition's views. signoff's early run
+# takes the placed partition, and the synthesized top with the views of the
+# partition's clock-tree stage, since CI routes neither.
 $(eval $(call level_rules,stream_partition,,stream_partition-place,$(BUILD)/stream_partition/3_place.odb))
-$(eval $(call level_rules,concentrator,$(abstract_views),concentrator-synth stream_partition-abstract,$(BUILD)/concentrator/1_synth.v,-D partition=$(partition)/views_cts))
-concentrator-floorplan: stream_partition-abstract
+$(eval $(call level_rules,concentrator,$(handoff_views),concentrator-synth stream_partition-abstract,$(BUILD)/concentrator/1_synth.v,-D partition=$(partition)/views_cts))
+concentrator-floorplan: stream_partition-views
 
 # Views of the partition, one session for the LEF and one a corner. With
 # several corners loaded every view gets the slow clock-to-output.
@@ -184,7 +185,7 @@ endef
 $(eval $(call layout_rules,stream_partition,,,,))
 $(eval $(call view_rules,stream_partition,))
 $(eval $(call view_rules,concentrator,$(handoff_views)))
-$(eval $(call layout_rules,concentrator,$(abstract_views),$(partition)/6_final.gds,$(abstract_views),))
+$(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),))
 concentrator-final: stream_partition-final
 
 # Four-state reset simulation of both levels in Icarus

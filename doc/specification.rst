@@ -321,26 +321,41 @@ shortens the read path. Clock uncertainty is 3% of the period for setup
 1.2 ns on ``clk_scan``) and 50 ps for hold.
 
 The top builds its trees in one run of the tree builder and then adjusts
-them at their roots:
+them:
 
 - The root multiplexers are fixed beside their pins before placement and
-  kept from repair, so that each tree starts at its pin.
+  kept from repair, so that each tree starts at its pin. ``clk_scan`` is
+  buffered beside its pin by a fixed ``sg13g2_buf_16``, which drives the
+  three multiplexers.
 - The ``clk_fe`` sinks in the east strip (the decoder, configuration
   registers and their clock gates) are reached by one wire through the
   channel between partitions 1 and 2, driven by an ``sg13g2_inv_16`` beside
   the west root and received by another at the strip's edge. The pair is
   inverters, not buffers, because the tree builder skips any net that
-  touches a buffer. The east branch gets its own tree, and the delay cells
-  that the builder put ahead of the pair are taken out again.
+  touches a buffer. The east branch gets its own tree. The channel inverter's
+  input stays open while the trees are built and is joined to the root
+  multiplexer afterwards, so that the builder does not balance the inverter
+  as a sink.
 - ``clk_link`` is lengthened at its root with delay cells and buffers until
   its registers' mean arrival is 2.6 ns at slow.
-- The earlier of ``clk_core`` and ``clk_fe`` is delayed at its root until
-  both reach the partitions' registers (pin arrival plus the view's
-  insertion) within 0.1 ns of each other.
+- Each partition clock pin is brought to the latest pin of its clock: a
+  fixed-size ``sg13g2_buf_16`` drives the pin, with delay cells ahead of it.
+  The ``clk_fe`` pins are brought to the latest ``clk_fe`` pin, or to the
+  ``clk_core`` pins if those are later. Every partition is the same block,
+  so equal pin arrivals give equal register arrivals.
+- In ``shift`` the link registers would shift about 1 ns ahead of the
+  others, since their tree is short. Delay cells in front of the link
+  multiplexer's ``clk_scan`` input, which ``func`` does not use, bring
+  ``clk_scan`` to the link registers as late as to the top's ``clk_core``
+  registers.
 - The clock gate of the upper and lower merges' first register stage gets an
   ``sg13g2_dlygate4sd2_1`` in front of its clock pin. Those merges read the
-  partitions' lists in place through three compare levels, and the later
-  clock is taken from the margin of the next stage.
+  partitions' lists in place through the ranking and two compare levels,
+  and the later clock is taken from the margin of the next stage.
+
+Each partition output is buffered by an ``sg13g2_buf_8`` fixed on a row
+beside its pin, and repair is kept off these buffers and their nets from the
+pins, since the partitions' own port buffers are small.
 
 Shift mode
 ~~~~~~~~~~

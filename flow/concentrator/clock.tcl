@@ -29,23 +29,33 @@ foreach iterm [$fe_root getITerms] {
 puts "clock: clk_fe east branch with [llength $east_pins] sinks at y $channel_y um"
 
 # Use a pair of inverters, since the tree builder skips every net that
-# touches a buffer and would leave both halves of clk_fe unbuilt
+# touches a buffer and would leave both halves of clk_fe unbuilt. Their nets
+# do not take the inverters' names, which a Verilog netlist cannot hold.
 proc add_inverter {name input output x y} {
   set inverter [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_inv_16] $name]
   $inverter setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inverter setPlacementStatus PLACED
-  [$inverter findITerm A] connect $input
+  if {$input ne ""} {
+    [$inverter findITerm A] connect $input
+  }
   [$inverter findITerm Y] connect $output
 }
-set east_net [odb::dbNet_create $block clk_fe_east]
+set east_net [odb::dbNet_create $block clk_fe_east_net]
 foreach iterm $east_pins {
   $iterm disconnect
   $iterm connect $east_net
 }
-set channel_net [odb::dbNet_create $block clk_fe_channel]
+set channel_net [odb::dbNet_create $block clk_fe_channel_net]
 add_inverter clk_fe_east $channel_net $east_net [expr {[ord::dbu_to_microns $partition_east] + 6.0}] $channel_y
 set mux_location [[$block findInst u_clock_mux_fe.u_mux] getLocation]
-add_inverter clk_fe_channel $fe_root $channel_net [ord::dbu_to_microns [lindex $mux_location 0]] $channel_y
+# The channel inverter's input is left open while the trees are built and
+# joined to the root mux afterwards. Seen as a sink, the inverter was
+# balanced against the partitions' insertion: the builder put 4 ns of delay
+# buffers ahead of it, which delayed the whole east branch, and the west
+# column's registers, which shared them, stayed 1.2 ns late when only the
+# inverter was moved to the root mux. Taking the buffers out instead left
+# those registers 3 ns early (run T5).
+add_inverter clk_fe_channel "" $channel_net [ord::dbu_to_microns [lindex $mux_location 0]] $channel_y
 
 # Give the east branch a clock of its own while the trees are built, since
 # the tree builder stops at the inverters. It is deleted again below, and
@@ -72,21 +82,48 @@ delete_clock [get_clocks clk_fe_east]
 # would otherwise keep those pins ideal once the clocks are propagated
 unset_clock_latency [get_pins {u_partition_*/clk_core u_partition_*/clk_fe}]
 
-# Take out the delay buffers that the builder put ahead of the channel
-# inverter. It balanced the inverter, as a leaf, against the partitions'
-# insertion, which held back the whole east branch by 4 ns.
-set iterm [[$block findInst clk_fe_channel] findITerm A]
-set delay_buffers {}
-while {[[[[$iterm getNet] getFirstOutput] getInst] getName] ne "u_clock_mux_fe.u_mux"} {
-  set inst [[[$iterm getNet] getFirstOutput] getInst]
-  if {[string match delaybuf* [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
+# Join the channel inverter to the root mux, then delay it until the east
+# branch's registers arrive with the west column's, which hold the clk_fe
+# port registers: those must stay within 0.75 ns of the registers' mean.
+[[$block findInst clk_fe_channel] findITerm A] connect $fe_root
+puts "clock: channel inverter joined to [$fe_root getName]"
+# Buffer the long channel wire first, as the stage does for every long
+# clock wire, so that the arrivals below hold
+estimate_parasitics -placement
+repair_clock_nets
+proc side_arrival {clock west} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals [clock_arrivals slow]
+  set edge [ord::microns_to_dbu [expr {$::core_margin_x + $::west_column}]]
+  set values {}
+  foreach item [dict get $arrivals $clock,flop] {
+    set x [lindex [[[sta::sta_to_db_pin [get_pins [lindex $item 0]]] getInst] getLocation] 0]
+    if {($x < $edge) == $west} {
+      lappend values [lindex $item 1]
+    }
   }
-  set iterm [$inst findITerm A]
+  if {![llength $values]} {
+    utl::error FLW 48 "no $clock register on the [expr {$west ? "west" : "east"}] side"
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
-puts "clock: [llength $delay_buffers] delay buffers taken out ahead of the channel"
-if {[llength $delay_buffers]} {
-  remove_buffers {*}$delay_buffers
+set west_arrival [side_arrival clk_fe 1]
+set channel_location [[$block findInst clk_fe_channel] getLocation]
+set channel_location [list [ord::dbu_to_microns [lindex $channel_location 0]] [ord::dbu_to_microns [lindex $channel_location 1]]]
+for {set step 1} {1} {incr step} {
+  set east_arrival [side_arrival clk_fe 0]
+  set need [expr {$west_arrival - 0.15 - $east_arrival}]
+  puts [format "clock: clk_fe west column at %.3f ns, east at %.3f ns" $west_arrival $east_arrival]
+  if {$need <= 0.04} {
+    break
+  }
+  if {$step > 12} {
+    utl::error FLW 49 [format "east clk_fe registers still %.3f ns early after 12 delay cells" $need]
+  }
+  set cell [expr {$need > 0.6 ? "sg13g2_dlygate4sd3_1" : $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  insert_buffer -load_pins [get_pins clk_fe_channel/A] -buffer_cell $cell -location $channel_location \
+    -buffer_name clk_fe_channel_delay -net_name clk_fe_channel_delay_net
 }
 
 # Mean arrival at the registers, the partitions' own through their views
@@ -145,20 +182,171 @@ proc delay_tree {clock mux target {kinds {flop partition}}} {
 # see the two trees close together
 set link_arrival [delay_tree clk_link u_clock_mux_link 2.6]
 
-# Bring clk_fe within 0.3 ns of clk_core at the partitions' registers. The
-# partitions' own clk_fe trees are about 0.3 ns shorter than their clk_core
-# trees, so the earlier of the two top trees is delayed at its root.
-set core_arrival [register_arrival clk_core partition]
-set fe_arrival [register_arrival clk_fe partition]
-puts [format "clock: partition registers at clk_core %.3f ns, clk_fe %.3f ns; clk_link %.3f ns" \
-  $core_arrival $fe_arrival $link_arrival]
-if {$core_arrival - $fe_arrival > 0.1} {
-  set fe_arrival [delay_tree clk_fe u_clock_mux_fe $core_arrival partition]
-} elseif {$fe_arrival - $core_arrival > 0.1} {
-  set core_arrival [delay_tree clk_core u_clock_mux_core $fe_arrival partition]
+# Balance the partitions' clock pins one by one
+# The four partitions are one hardened block, so each one's registers are
+# clocked by its pin's arrival plus one and the same insertion. The tree
+# builder balanced the pins only through the views' mean and left them
+# 0.7 ns apart (run T5, layout report), which broke the 0.8 ns skew of
+# clk_core across the block. Each clk_core pin is brought to the latest
+# clk_core pin. The partition was closed with clk_fe and clk_core at its pins
+# together, and its clk_fe registers then lead its clk_core registers by
+# 0.3 ns. Each clk_fe pin is brought to the latest clk_fe pin, or to the
+# clk_core pins if those are later. A later clk_fe costs nothing inside the
+# partition: it has no path from clk_core to clk_fe, and its clk_fe to
+# clk_core paths keep 2.75 ns of setup slack at slow on the routed
+# partition's extraction. A strong buffer drives each pin that is early, and
+# delay cells go ahead of it, the coarse ones first.
+proc partition_pin_arrivals {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals [clock_arrivals slow]
+  set result [dict create]
+  foreach clock {clk_core clk_fe} {
+    if {![dict exists $arrivals $clock,partition]} {
+      utl::error FLW 36 "$clock reaches no partition pin"
+    }
+    foreach item [dict get $arrivals $clock,partition] {
+      dict set result [lindex $item 0] [lindex $item 1]
+    }
+  }
+  if {[dict size $result] != 8} {
+    utl::error FLW 37 "[dict size $result] partition clock pins have an arrival, not 8"
+  }
+  return $result
 }
-puts [format "clock: registers at clk_core %.3f ns, clk_fe %.3f ns" \
-  [register_arrival clk_core] [register_arrival clk_fe]]
+proc balance_partition_pins {} {
+  set block [ord::get_db_block]
+  set arrivals [partition_pin_arrivals]
+  set latest [dict create clk_core 0.0 clk_fe 0.0]
+  dict for {pin arrival} $arrivals {
+    set clock [lindex [split $pin /] 1]
+    dict set latest $clock [expr {max([dict get $latest $clock], $arrival)}]
+  }
+  set targets [dict create clk_core [dict get $latest clk_core] \
+    clk_fe [expr {max([dict get $latest clk_fe], [dict get $latest clk_core])}]]
+  dict for {pin arrival} $arrivals {
+    puts [format "clock: %s at %.3f ns, target %.3f ns" $pin $arrival [dict get $targets [lindex [split $pin /] 1]]]
+  }
+  set drivers [dict create]
+  for {set round 1} {$round <= 12} {incr round} {
+    set done 1
+    dict for {pin arrival} $arrivals {
+      set need [expr {[dict get $targets [lindex [split $pin /] 1]] - $arrival}]
+      if {$need <= 0.04} {
+        continue
+      }
+      set done 0
+      lassign [split $pin /] inst_name term_name
+      set iterm [[$block findInst $inst_name] findITerm $term_name]
+      set box [$iterm getBBox]
+      set partition_box [[$block findInst $inst_name] getBBox]
+      set east [expr {[$box xMin] + [$box xMax] > [$partition_box xMin] + [$partition_box xMax]}]
+      set x [ord::dbu_to_microns [expr {$east ? [$box xMax] + 8000 : [$box xMin] - 8000}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      regsub -all {[^A-Za-z0-9]} $pin _ tag
+      if {![dict exists $drivers $pin]} {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+          -buffer_name ${tag}_driver -net_name ${tag}_net
+        dict set drivers $pin [[[[$iterm getNet] getFirstOutput] getInst] getName]
+        continue
+      }
+      set cell [expr {$need > 0.6 ? "sg13g2_dlygate4sd3_1" : $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      insert_buffer -load_pins [get_pins [dict get $drivers $pin]/A] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name ${tag}_delay -net_name ${tag}_delay_net
+    }
+    if {$done} {
+      break
+    }
+    set arrivals [partition_pin_arrivals]
+  }
+  dict for {pin arrival} $arrivals {
+    set target [dict get $targets [lindex [split $pin /] 1]]
+    puts [format "clock: %s at %.3f ns after balance" $pin $arrival]
+    if {$target - $arrival > 0.08 || $arrival - $target > 0.15} {
+      utl::error FLW 38 [format "%s at %.3f ns, %.3f ns from the target" $pin $arrival [expr {$arrival - $target}]]
+    }
+  }
+}
+balance_partition_pins
+puts [format "clock: registers at clk_core %.3f ns, clk_fe %.3f ns; partition registers at clk_core %.3f ns, clk_fe %.3f ns" \
+  [register_arrival clk_core flop] [register_arrival clk_fe flop] \
+  [register_arrival clk_core partition] [register_arrival clk_fe partition]]
+
+# Clock the link registers with the others in shift
+# In shift clk_scan reaches every register through the three root muxes.
+# The link tree is built short on purpose (2.5 to 2.7 ns), so in run T5 the
+# link registers shifted about 1.4 ns ahead of the mean of clk_scan at slow,
+# which broke the port skew of clk_scan (1.2 ns) and shift's hold budget at
+# link_word. Delay cells go in front of the link mux's clk_scan input alone,
+# which func does not use, until clk_scan reaches the link registers as late
+# as the top's clk_core registers. The arrivals at the mux inputs are read
+# from a probe clock on clk_scan, deleted again afterwards.
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ scan_probe } [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e9}]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    utl::error FLW 44 "no arrival of clk_scan at $name"
+  }
+  return $arrival
+}
+proc scan_mux_input {mux} {
+  set block [ord::get_db_block]
+  set loads [[[$block findBTerm clk_scan] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    utl::error FLW 45 "clk_scan has [llength $loads] loads, not its port buffer alone"
+  }
+  set scan_net [[[lindex $loads 0] getInst] findITerm X]
+  foreach iterm [[$scan_net getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq $mux && [$iterm isInputSignal]} {
+      return "$mux/[[$iterm getMTerm] getName]"
+    }
+  }
+  utl::error FLW 46 "clk_scan does not reach $mux"
+}
+set link_input [scan_mux_input u_clock_mux_link.u_mux]
+set core_input [scan_mux_input u_clock_mux_core.u_mux]
+set gap [expr {[register_arrival clk_core flop] - [register_arrival clk_link flop]}]
+unset_case_analysis [get_ports clk_scan]
+create_clock -name scan_probe -period 40.0 [get_ports clk_scan]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+set need [expr {[pin_arrival $core_input] + $gap - [pin_arrival $link_input]}]
+puts [format "clock: link registers %.3f ns ahead of the clk_core registers, %.3f ns of delay needed at %s" $gap $need $link_input]
+set mux_box [[[ord::get_db_block] findInst u_clock_mux_link.u_mux] getBBox]
+set location [list [ord::dbu_to_microns [$mux_box xMin]] [ord::dbu_to_microns [$mux_box yMin]]]
+for {set step 1} {$need > 0.04} {incr step} {
+  if {$step > 16} {
+    utl::error FLW 47 [format "link mux's clk_scan input still %.3f ns early after 16 delay cells" $need]
+  }
+  set cell [expr {$need > 0.6 ? "sg13g2_dlygate4sd3_1" : $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  unset_dont_touch [get_cells u_clock_mux_link.u_mux]
+  insert_buffer -load_pins [get_pins $link_input] -buffer_cell $cell -location $location \
+    -buffer_name scan_link_delay -net_name scan_link_delay_net
+  set_dont_touch [get_cells u_clock_mux_link.u_mux]
+  estimate_parasitics -placement
+  set need [expr {[pin_arrival $core_input] + $gap - [pin_arrival $link_input]}]
+  puts [format "clock: %s in front of %s, %.3f ns still needed" $cell $link_input $need]
+}
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports clk_scan]
+# Keep repair off the delay cells, which func times as plain logic, once
+# they are joined to the supplies: global connection skips a cell that is
+# marked do not touch
+connect_supplies
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_link_delay* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # Clock the first merge stage late
 # The upper and lower merges read the partitions' lists in place and run

@@ -1,12 +1,24 @@
 # Concentrator ECO settings
 
-# Repair margins. A partition's timing view reads hold on its ports up to
-# 25 ps better than flat timing, because the clock port's driving cell is
-# counted into every arc, so the top keeps 50 ps of hold margin.
+# Repair margins. Hold at a partition's ports may read up to 25 ps better
+# from its timing view than in flat timing, so the top keeps 50 ps of hold
+# margin.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-set eco_slew_margin 10
-set eco_cap_margin 10
+# Slew and capacitance margins of 25%: sign-off extracts the slow corner
+# with maximum RC, and the flow with nominal RC, and in run T5 a gate's
+# scan enable and a few repair buffers passed the flow with 10% and missed
+# sign-off by 13% and 22%. Design rules are repaired again after timing
+# repair, whose buffers are sized on estimated wires.
+set eco_slew_margin 25
+set eco_cap_margin 25
+set eco_repair_design_again 1
+
+# Clock pins over 0.18 ns of slew at slow get a buffer of their own, which
+# keeps them under sign-off's 150 ps at typical. One leaf net of four
+# registers far apart reached 332 ps there in run T5.
+set eco_clock_slew 0.18
+set eco_clock_buffer sg13g2_buf_8
 set eco_max_buffer_percent 5
 
 # Antenna repair after the reroute, each round with its own detailed route

@@ -48,18 +48,57 @@ for {set index 1} {$index < 4} {incr index} {
 
 # Buffer every partition output beside its pin. The partitions' port
 # buffers are small, and the wires to the east strip cost them up to 1 ns.
+# Each buffer is fixed on a row at the partition's east edge, on the pin's
+# row or one near it, the rows filled from the edge outwards. Repair is kept
+# off the buffers and their short nets from the pins. In run T5 timing-driven
+# placement took out all but 3 of 1,336 buffers, and the partitions' small
+# drivers then drove the wires and up to eight gates each (1.4 ns of slew on
+# the worst setup path). Kept but left free, the buffers were drawn to their
+# loads, a median of 125 um and up to 1.7 mm from their pins.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_count 0
+set kept_cells {}
+set kept_nets {}
+array set row_next {}
 for {set index 0} {$index < 4} {incr index} {
   set partition [$block findInst u_partition_$index]
+  set edge [expr {[ord::dbu_to_microns [[$partition getBBox] xMax]] + $partition_halo}]
+  set first_x [expr {$core_left + ceil(($edge - $core_left) / $site_width) * $site_width}]
   foreach iterm [$partition getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set box [$iterm getBBox]
-    set x [expr {[ord::dbu_to_microns [$box xMax]] + $partition_halo + 1.0}]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_row [expr {int(($pin_y - $core_bottom) / $row_height)}]
+    # The row with the least detour: distance along it plus twice the rows moved
+    set best {}
+    for {set row [expr {$pin_row - 3}]} {$row <= $pin_row + 3} {incr row} {
+      set x [expr {[info exists row_next($row)] ? max($row_next($row), $first_x) : $first_x}]
+      set cost [expr {$x - $first_x + 2 * abs($row - $pin_row) * $row_height}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x]
+      }
+    }
+    lassign $best - row x
+    set row_next($row) [expr {$x + $buffer_width}]
+    set y [expr {$core_bottom + $row * $row_height}]
     insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
       -buffer_name partition_output -net_name partition_output
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne "sg13g2_buf_8"} {
+      utl::error FLW 12 "[$partition getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins after its buffer"
+    }
+    set buffer [[lindex $loads 0] getName]
+    place_inst -name $buffer -location [list $x $y] -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+    lappend kept_cells $buffer
+    lappend kept_nets [[$iterm getNet] getName]
     incr buffer_count
   }
 }
@@ -104,6 +143,37 @@ foreach {mux pin} {u_clock_mux_core.u_mux clk_core u_clock_mux_fe.u_mux clk_fe u
   set orientation [expr {$row % 2 ? "MX" : "R0"}]
   place_inst -name $mux -location [list $x $y] -orientation $orientation -status FIRM
   set_dont_touch [get_cells $mux]
+}
+
+# Buffer clk_scan beside its pin, on a row, where it drives the three root
+# muxes. Placement's port buffering skips an input held by case analysis,
+# and clk_scan is held at 0 in func.
+set scan_net [[$block findBTerm clk_scan] getNet]
+set box [[$block findBTerm clk_scan] getBBox]
+set row [expr {int(([ord::dbu_to_microns [$box yMin]] - $core_bottom) / $row_height)}]
+set y [expr {$core_bottom + $row * $row_height}]
+set width [ord::dbu_to_microns [[[ord::get_db] findMaster sg13g2_buf_16] getWidth]]
+set x [expr {floor(($core_right - $width - 2 * $site_width) / $site_width) * $site_width}]
+insert_buffer -net [$scan_net getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+  -buffer_name clk_scan_port -net_name clk_scan_port_net
+set scan_buffer [[[$block findBTerm clk_scan] getNet] getITerms]
+if {[llength $scan_buffer] != 1} {
+  utl::error FLW 39 "clk_scan drives [llength $scan_buffer] pins after its port buffer, not 1"
+}
+set scan_buffer [[lindex $scan_buffer 0] getInst]
+place_inst -name [$scan_buffer getName] -location [list $x $y] \
+  -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+lappend kept_cells [$scan_buffer getName]
+lappend kept_nets [[[$block findBTerm clk_scan] getNet] getName]
+
+# Connect the new buffers' supplies before repair is kept off them, since
+# global connection skips a cell that is marked do not touch
+connect_supplies
+foreach name $kept_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach name $kept_nets {
+  set_dont_touch [get_nets $name]
 }
 
 # Define the grid: Metal1 rails to TopMetal1 straps in the top's own rows,

@@ -11,15 +11,18 @@ if {![file exists $sdc_file]} {
   set sdc_file constraints/concentrator.func.sdc
 }
 
-# Views of the partition with its clock tree, one Liberty file a corner, and
-# the routed partition's GDS for the merge
-set partition_views [file dirname $out]/stream_partition/views_cts
-set macro_gds [list [file dirname $out]/stream_partition/6_final.gds]
-set macro_lefs [list $partition_views/stream_partition.lef]
+# The routed partition's hand-off views, one Liberty file a corner, and its
+# GDS for the merge. The top is placed, clocked and repaired against the
+# views that it is signed off with: those of the partition's clock-tree
+# stage gave each clock pin up to 70 ps more insertion than the routed
+# partition has.
+set partition_dir [file dirname $out]/stream_partition
+set macro_gds [list $partition_dir/6_final.gds]
+set macro_lefs [list $partition_dir/stream_partition.lef]
 set macro_libs [dict create \
-  slow [list $partition_views/stream_partition_slow.lib] \
-  typ [list $partition_views/stream_partition_typ.lib] \
-  fast [list $partition_views/stream_partition_fast.lib]]
+  slow [list $partition_dir/stream_partition_slow.lib] \
+  typ [list $partition_dir/stream_partition_typ.lib] \
+  fast [list $partition_dir/stream_partition_fast.lib]]
 
 # Outline, in whole sites and rows
 set west_column 24.96

@@ -1,7 +1,8 @@
 # Abstract views of the partition: the LEF, or the Liberty view of one corner
 #
 # SOURCE=cts writes the views of the partition with its clock tree built, on
-# placement parasitics, into OUT/views_cts; the top's flow starts from these.
+# placement parasitics, into OUT/views_cts; the top's early sign-off reads
+# these.
 # SOURCE=final writes the hand-off views of the routed partition, on the
 # extracted parasitics of its last routing stage, into OUT.
 source flow/lib/load.tcl
@@ -23,14 +24,6 @@ switch -- $source {
   }
 }
 file mkdir $views
-
-# A routed top is described with the routed partition's views
-if {$source eq "final" && [info exists partition_views]} {
-  set routed [file dirname $partition_views]
-  set macro_lefs [list $routed/stream_partition.lef]
-  set macro_libs [dict create slow [list $routed/stream_partition_slow.lib] \
-    typ [list $routed/stream_partition_typ.lib] fast [list $routed/stream_partition_fast.lib]]
-}
 
 # Write the LEF on its own
 if {$view eq "lef"} {

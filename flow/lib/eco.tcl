@@ -200,6 +200,35 @@ foreach fix $hold_fixes {
   }
 }
 
+# Give each register clock pin whose slew is over the level's bound a clock
+# buffer of its own beside it. The tree's estimate misses leaf nets whose
+# sinks lie far apart, and sign-off holds every clock pin to 150 ps at the
+# typical corner.
+if {[info exists eco_clock_slew]} {
+  set slow_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $eco_clock_slew} {
+      lappend slow_pins [get_full_name $pin]
+    }
+  }
+  puts "eco: [llength $slow_pins] clock pins over $eco_clock_slew ns of slew"
+  foreach name $slow_pins {
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    puts [format "eco: %s in front of %s, slew %.3f ns" $eco_clock_buffer $name [get_property [get_pins $name] slew_max]]
+    insert_buffer -buffer_cell $eco_clock_buffer -load_pins [list [get_pins $name]] \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name eco_clock -net_name eco_clock_net
+  }
+}
+
+# Repair slew, capacitance and fanout once more where the level asks for it,
+# since the buffers of timing repair are sized on estimated wires
+if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
+  puts "eco: repairing design rules after timing repair"
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+
 # Lock every cell that kept its master and place, so that legalization
 # moves only the new and resized ones
 set block [ord::get_db_block]
