@@ -45,9 +45,22 @@ foreach iterm $east_pins {
   $iterm disconnect
   $iterm connect $east_net
 }
-set channel_net [odb::dbNet_create $block clk_fe_channel_net]
-add_inverter clk_fe_east $channel_net $east_net [expr {[ord::dbu_to_microns $partition_east] + 6.0}] $channel_y
 set mux_location [[$block findInst u_clock_mux_fe.u_mux] getLocation]
+set channel_west [ord::dbu_to_microns [lindex $mux_location 0]]
+set channel_east [expr {[ord::dbu_to_microns $partition_east] + 6.0}]
+# Two repeaters split the 1.5 mm channel wire in three
+set channel_net [odb::dbNet_create $block clk_fe_channel_net]
+set repeater_input $channel_net
+foreach index {1 2} {
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_fe_channel_repeater_$index]
+  set x [expr {$channel_west + $index * ($channel_east - $channel_west) / 3.0}]
+  $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $channel_y]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $repeater_input
+  set repeater_input [odb::dbNet_create $block clk_fe_channel_net_$index]
+  [$repeater findITerm X] connect $repeater_input
+}
+add_inverter clk_fe_east $repeater_input $east_net $channel_east $channel_y
 # The channel inverter's input is left open while the trees are built and
 # joined to the root mux afterwards. Seen as a sink, the inverter was
 # balanced against the partitions' insertion: the builder put 4 ns of delay
@@ -55,7 +68,7 @@ set mux_location [[$block findInst u_clock_mux_fe.u_mux] getLocation]
 # column's registers, which shared them, stayed 1.2 ns late when only the
 # inverter was moved to the root mux. Taking the buffers out instead left
 # those registers 3 ns early (run T5).
-add_inverter clk_fe_channel "" $channel_net [ord::dbu_to_microns [lindex $mux_location 0]] $channel_y
+add_inverter clk_fe_channel "" $channel_net $channel_west $channel_y
 
 # Give the east branch a clock of its own while the trees are built, since
 # the tree builder stops at the inverters. It is deleted again below, and
@@ -87,10 +100,9 @@ unset_clock_latency [get_pins {u_partition_*/clk_core u_partition_*/clk_fe}]
 # port registers: those must stay within 0.75 ns of the registers' mean.
 [[$block findInst clk_fe_channel] findITerm A] connect $fe_root
 puts "clock: channel inverter joined to [$fe_root getName]"
-# Buffer the long channel wire first, as the stage does for every long
-# clock wire, so that the arrivals below hold
-estimate_parasitics -placement
-repair_clock_nets
+# Measure on legal places: delay cells stacked on one spot read up to
+# 0.5 ns early on a chain of 35
+detailed_placement
 proc side_arrival {clock west} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -100,19 +112,154 @@ proc side_arrival {clock west} {
   foreach item [dict get $arrivals $clock,flop] {
     set x [lindex [[[sta::sta_to_db_pin [get_pins [lindex $item 0]]] getInst] getLocation] 0]
     if {($x < $edge) == $west} {
-      lappend values [lindex $item 1]
+      lappend values [list [lindex $item 0] [lindex $item 1]]
     }
   }
   if {![llength $values]} {
     utl::error FLW 48 "no $clock register on the [expr {$west ? "west" : "east"}] side"
   }
+  return $values
+}
+proc mean_of {items} {
+  set values [lmap item $items {lindex $item 1}]
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
-set west_arrival [side_arrival clk_fe 1]
+
+# The builder delayed the west column's registers with a chain of 35 delay
+# buffers from the root mux, to 4.5 ns where the east branch reaches 3.6 ns,
+# and the chain crowded the 25 um west column that also carries the clk_fe
+# trunk to the partitions. The buffers of that chain that drive one cell
+# only are taken out, and delay cells go ahead of the west column's subtree
+# until its registers arrive with the east branch.
+set west_items [side_arrival clk_fe 1]
+set east_arrival [mean_of [side_arrival clk_fe 0]]
+set west_arrival [mean_of $west_items]
+puts [format "clock: clk_fe west column at %.3f ns, east at %.3f ns" $west_arrival $east_arrival]
+set chain {}
+set iterm [sta::sta_to_db_pin [get_pins [lindex $west_items 0 0]]]
+while {1} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] eq "u_clock_mux_fe.u_mux"} {
+    break
+  }
+  set inst [$driver getInst]
+  if {[string match delaybuf* [$inst getName]] && [llength [[$driver getNet] getITerms]] == 2} {
+    lappend chain [$inst getName]
+  }
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    break
+  }
+}
+if {[llength $chain]} {
+  puts "clock: [llength $chain] delay buffers taken out ahead of the west column"
+  remove_buffers {*}$chain
+}
+# The root of the west column's subtree is the cell that the root mux now
+# drives on the way to those registers
+set iterm [sta::sta_to_db_pin [get_pins [lindex $west_items 0 0]]]
+while {1} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 52 "the west column's clk_fe registers do not reach the root mux"
+  }
+  if {[[$driver getInst] getName] eq "u_clock_mux_fe.u_mux"} {
+    break
+  }
+  set iterm [[$driver getInst] findITerm A]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 53 "the west column's clk_fe registers reach [[$driver getInst] getName], not the root mux"
+  }
+}
+set west_root [[$iterm getInst] getName]
+set west_box [[$iterm getInst] getBBox]
+set west_location [list [ord::dbu_to_microns [$west_box xMin]] [ord::dbu_to_microns [$west_box yMin]]]
+puts "clock: the west column's subtree starts at $west_root"
+detailed_placement
+for {set step 1} {1} {incr step} {
+  set west_arrival [mean_of [side_arrival clk_fe 1]]
+  set need [expr {$east_arrival - 0.1 - $west_arrival}]
+  puts [format "clock: clk_fe west column at %.3f ns, east at %.3f ns" $west_arrival $east_arrival]
+  if {$need <= 0.04} {
+    break
+  }
+  if {$step > 12} {
+    utl::error FLW 51 [format "west clk_fe registers still %.3f ns early after 12 delay cells" $need]
+  }
+  set cell [expr {$need > 0.6 ? "sg13g2_dlygate4sd3_1" : $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  insert_buffer -load_pins [get_pins $west_root/A] -buffer_cell $cell -location $west_location \
+    -buffer_name clk_fe_west_delay -net_name clk_fe_west_delay_net
+  detailed_placement
+}
+
+# Drive the partitions' clk_fe pins over a trunk of repeaters in the west
+# column. The builder's branch to them lay in the same 25 um column, and
+# once legal it brought the pins 3.7 to 4.1 ns after the root, where the
+# clk_core pins arrive at 2.5 ns, which would have put the partitions'
+# clk_fe registers 1.2 ns after their clk_core registers and at the 5.1 ns
+# limit of insertion. A stem buffer beside the root mux feeds one chain of
+# repeaters, at most 350 um apart, to each pin. The builder's branch, left
+# without a load, is taken out.
+set column_x [expr {$core_margin_x + 2 * 0.48}]
+set mux_y [ord::dbu_to_microns [lindex [[$block findInst u_clock_mux_fe.u_mux] getLocation] 1]]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc add_repeater {name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm X] connect $output
+  return $output
+}
+set trunk_net [add_repeater clk_fe_trunk_stem $fe_root $column_x $mux_y]
+for {set index 0} {$index < 4} {incr index} {
+  set iterm [[$block findInst u_partition_$index] findITerm clk_fe]
+  set box [$iterm getBBox]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set steps [expr {max(1, int(ceil(abs($pin_y - $mux_y) / 350.0)))}]
+  set input $trunk_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set y [expr {$mux_y + ($pin_y - $mux_y) * $step / $steps}]
+    set input [add_repeater clk_fe_trunk_${index}_$step $input $column_x $y]
+  }
+  $iterm disconnect
+  $iterm connect $input
+  puts "clock: u_partition_$index/clk_fe driven over $steps repeaters"
+}
+set removed 0
+while {1} {
+  set dangling {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+      lappend dangling $inst
+    }
+  }
+  if {![llength $dangling]} {
+    break
+  }
+  foreach inst $dangling {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+puts "clock: $removed buffers of the builder's branch to the clk_fe pins taken out"
+detailed_placement
+
+# Delay the east branch at the channel inverter if it arrives early
 set channel_location [[$block findInst clk_fe_channel] getLocation]
 set channel_location [list [ord::dbu_to_microns [lindex $channel_location 0]] [ord::dbu_to_microns [lindex $channel_location 1]]]
 for {set step 1} {1} {incr step} {
-  set east_arrival [side_arrival clk_fe 0]
+  set east_arrival [mean_of [side_arrival clk_fe 0]]
   set need [expr {$west_arrival - 0.15 - $east_arrival}]
   puts [format "clock: clk_fe west column at %.3f ns, east at %.3f ns" $west_arrival $east_arrival]
   if {$need <= 0.04} {
@@ -338,15 +485,9 @@ for {set step 1} {$need > 0.04} {incr step} {
 }
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports clk_scan]
-# Keep repair off the delay cells, which func times as plain logic, once
-# they are joined to the supplies: global connection skips a cell that is
-# marked do not touch
-connect_supplies
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_link_delay* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
+# The delay cells are not marked do not touch, since global connection
+# would then skip their supplies. Func holds clk_scan at 0, so repair sees
+# no path through them.
 
 # Clock the first merge stage late
 # The upper and lower merges read the partitions' lists in place and run
@@ -379,3 +520,15 @@ foreach gate $front_gates {
     -buffer_name front_clock_delay -net_name front_clock_delay
 }
 puts [format "clock: registers at clk_core %.3f ns after the front stage delay" [register_arrival clk_core]]
+
+# Free the short nets from the partitions' output pins again, so that the
+# routing stage can put its antenna diodes on them. The buffers stay marked,
+# and their input nets, a few microns long, need no repair.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[string match partition_output* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    incr freed
+  }
+}
+puts "clock: $freed partition output nets free for the antenna diodes"
