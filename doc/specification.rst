@@ -332,14 +332,23 @@ them:
   channel between partitions 1 and 2, driven by an ``sg13g2_inv_16`` beside
   the west root and received by another at the strip's edge. The pair is
   inverters, not buffers, because the tree builder skips any net that
-  touches a buffer. The east branch gets its own tree. The channel inverter's
-  input stays open while the trees are built and is joined to the root
-  multiplexer afterwards, so that the builder does not balance the inverter
-  as a sink.
+  touches a buffer. Two ``sg13g2_buf_16`` repeaters split the 1.5 mm channel
+  wire. The east branch gets its own tree. The channel inverter's input stays
+  open while the trees are built and is joined to the root multiplexer
+  afterwards, so that the builder does not balance the inverter as a sink.
+- The builder's chain of delay buffers ahead of the west column's
+  ``clk_fe`` registers (the ``fe_command`` port registers and the reset
+  synchronizer) is replaced by a few delay cells, until those registers
+  arrive with the east branch's.
+- The partitions' ``clk_fe`` pins are driven over chains of
+  ``sg13g2_buf_8`` repeaters, at most 350 um apart, from a stem beside the
+  root multiplexer, in the west column. The builder's own branch to them lay
+  in that 25 um column and brought them 3.7 to 4.1 ns after the root once
+  legalized.
 - ``clk_link`` is lengthened at its root with delay cells and buffers until
   its registers' mean arrival is 2.6 ns at slow.
-- Each partition clock pin is brought to the latest pin of its clock: a
-  fixed-size ``sg13g2_buf_16`` drives the pin, with delay cells ahead of it.
+- Each partition clock pin is brought to the latest pin of its clock: an
+  ``sg13g2_buf_16`` drives the pin, with delay cells ahead of it.
   The ``clk_fe`` pins are brought to the latest ``clk_fe`` pin, or to the
   ``clk_core`` pins if those are later. Every partition is the same block,
   so equal pin arrivals give equal register arrivals.
