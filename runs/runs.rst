@@ -153,3 +153,14 @@ stages.
      - 0
      - 526,285
      - t5_top_eco.rst
+   * - C1
+     - both
+     - 946de05
+     - make signoff from a clean checkout: partition PASS, top OPEN
+     - -0.880 (top, extracted)
+     - -99.8
+     - -0.471 (top, shift, fast)
+     - 0
+     - 0
+     - 526,285 (top)
+     - c1_clean_checkout_signoff.rst
