@@ -129,7 +129,7 @@ insertion delay.
      - 6.0 ns setup and 0.5 ns hold at the serializer
 
 The mean clock arrivals at the registers, which the port budgets count
-from, are sign-off's figures of run T5 for the routed top (the largest
+from, are sign-off's figures of run T6 for the routed top (the largest
 insertion is the project's flat layout report at slow). They change with
 every rebuild of the trees and are published with each hand-off.
 
@@ -142,16 +142,16 @@ every rebuild of the trees and are published with each hand-off.
      - Mean arrival at the registers, slow / typical / fast
    * - ``clk_core``
      - at most 5.1 ns
-     - 4.22 ns
-     - 3.95 / 2.55 / 1.76 ns
+     - 4.57 ns
+     - 4.01 / 2.58 / 1.77 ns
    * - ``clk_fe``
      - at most 5.1 ns
-     - 3.98 ns
-     - 3.76 / 2.46 / 1.73 ns
+     - 3.79 ns
+     - 3.30 / 2.16 / 1.52 ns
    * - ``clk_link``
      - 2.5 to 2.7 ns
-     - 2.58 ns
-     - 2.58 / 1.63 / 1.09 ns
+     - 2.75 ns (over the target)
+     - 2.69 / 1.69 / 1.13 ns
 
 Reset and resync
 ----------------

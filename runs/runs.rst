@@ -164,3 +164,14 @@ stages.
      - 0
      - 526,285 (top)
      - c1_clean_checkout_signoff.rst
+   * - T6
+     - top
+     - 80ee563
+     - from synthesis: routed, ECO, GDS, full sign-off (FAIL)
+     - -0.259 (extracted)
+     - -2.68
+     - -0.076 (shift, fast)
+     - 0
+     - 0
+     - 560,641
+     - t6_top_closure.rst
