@@ -10,51 +10,52 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_routed_t5.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_t6.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
 Figures from the runs named, whose records are in [runs/](runs/runs.rst)
 with their commits. The partition is **signed off**: SIGNOFF PASS in run R2
-(commit 81191b2), and again on the same layout rebuilt by make, whose GDS is
-bit-identical once written without timestamps. The top is routed to GDS
-through its ECO stage, and its full `signoff` run (T5, commit 69f2b06) is
-**not signed off**: it misses setup on the first merge stage, the skew of
-the `clk_fe` port registers, shift-mode output hold at `link_word`, and some
-slew and capacitance limits. Every miss is a row of
-[signoff/pending](signoff/pending) with its figure and cause, and a run of
-the four failing checks with that file reads each of them OPEN.
+(commit 81191b2), again in run C1 (`make signoff` from a clean checkout of
+commit 946de05, byte-identical GDS), and again on the same layout after the
+merge RTL change. The top is routed to GDS through its ECO stage and is
+**not signed off**: its latest full `signoff` run (T6, flow of commit
+80ee563) fails on setup (-0.259 ns at slow), shift output hold at fast
+(-0.076 ns), one slew and one capacitance limit, and one net that the
+extractor reads in two pieces. Every such miss is a row of
+[signoff/pending](signoff/pending) with its figure and cause. Run C1 signed
+off the top of run T5 as OPEN, every miss pending.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | signoff bench, R2 | met |
-| Stubs accepted per crossing | 24 | 24 | signoff bench, R2 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, R2 | met |
-| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, R2 | met |
-| Mutants caught, all / control | 85% / 70% | 90% / 100% at both levels | R2, T5 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R2, T5 | met |
-| Partition setup, slow, extracted | slack at least 0 | +0.588 ns | R2 | met |
-| Partition hold, every corner and mode | slack at least 0 | +0.026 ns (fast) | R2 | met |
+| Frame period | 24 core cycles | 24 | signoff bench, T6 | met |
+| Stubs accepted per crossing | 24 | 24 | signoff bench, T6 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, T6 | met |
+| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, T6 | met |
+| Mutants caught, all / control | 85% / 70% | 90% / 100% at both levels | R2, T6 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R2, T6 | met |
+| Partition setup, slow, extracted | slack at least 0 | +0.588 ns | R2, C1 | met |
+| Partition hold, every corner and mode | slack at least 0 | +0.026 ns (fast) | R2, C1 | met |
 | Partition utilization | 52% on the routed partition | 52.0% | R2 | met |
-| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T5 (layout reports) | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.29, clk_fe 0.15 ns | R2 (layout report) | met |
-| Partition insertion | at most 5.1 ns | 1.59 ns largest | R2 (tree stage) | met |
-| Partition hold buffers | at most 10% of cell area | 3.9% | R2 (hold report) | met |
+| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T6 (layout reports) | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.30, clk_fe 0.14 ns in place | T6 (layout report, flat) | met |
+| Partition hold buffers | at most 10% of cell area | 3.9% | R2, T6 (hold report) | met |
 | Partition static IR drop | 2.0% share | 0.07% | R2 | met |
-| Partition DRC and LVS | no marker, match | clean, match | R2 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R2 | closed |
-| Top's own cells | about 14,000 | 25,062 after synthesis, 37,361 placed | T5 | above the estimate, see review R12 |
-| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.22, clk_fe 3.98, clk_link 2.51 to 2.58 ns | T5 (layout report, flat) | met |
-| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.25 ns (0.29 ns in each partition) | T5 (layout report, flat) | open |
-| clk_fe against clk_core at the partitions' registers | within 0.3 ns | clk_fe 0.56 ns earlier | T5 (layout report, flat) | open; the tree stage's estimate was within 0.1 ns (T3) |
-| Top setup, slow, extracted | slack at least 0 | -0.880 ns on the first merge stage | T5 | open |
-| Top hold, func | slack at least 0 | met at every corner | T5 | met |
-| Top hold, shift | slack at least 0 | -0.471 ns at `link_word` (fast) | T5 | open |
-| Top port skew of the clk_fe port registers | sign-off limit 0.75 ns | 3.09 ns | T5 | open |
-| Top hold buffers | at most 10% of cell area | 1.47% (partition 3.92%) | T5 (hold report) | met |
-| Top static IR drop | 1.0% share | 0.08% | T5 | met |
-| Top DRC, LVS, routing, antennas | clean | DRC clean (density not checked), LVS match, routing and antennas clean | T5 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack, clocks, electrical and record fail, 20 rows in signoff/pending | T5 | open |
+| Partition DRC and LVS | no marker, match | clean, match | R2, C1 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R2, C1 | closed |
+| Top's own cells | about 14,000 | 26,367 after synthesis, 39,383 placed | T6 | above the estimate, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.57, clk_fe 3.79, clk_link 2.65 to 2.75 ns | T6 (layout report, flat) | clk_link open |
+| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.00 ns (T5: 1.22) | T6 (layout report, flat) | open |
+| clk_fe against clk_core at the partitions' registers | within 0.3 ns | clk_fe 0.56 ns earlier | T6 (layout report, flat) | open |
+| Top setup, slow, extracted | slack at least 0 | -0.259 ns, 50 endpoints (T5: -0.880, 478) | T6 | open |
+| Top hold, func | slack at least 0 | +0.035 ns (fast) | T6 | met |
+| Top hold, shift | slack at least 0 | -0.076 ns at `scan_out[20]` (fast; T5: -0.471 at `link_word`) | T6 | open |
+| Top port skew, clk_fe and clk_scan | sign-off limits 0.75 and 1.2 ns | within the limits (T5: 3.09 ns) | T6 | met |
+| Top clock-pin slew at typical | at most 150 ps | 121.5 ps (T5: 332) | T6 | met |
+| Top hold buffers | at most 10% of cell area | 1.49% (partition 3.92%) | T6 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.07% | T6 | met |
+| Top DRC, LVS, routing, antennas | clean | DRC clean (density not checked), LVS match, routing and antennas clean | T6 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; parasitics, slack, clocks, electrical, levels and record fail (clocks and record only on stale rows of T5, levels on the partition's older report) | T6 | open |
 
 ## Closed and open
 
@@ -64,30 +65,32 @@ and its RTL freeze, the self-checking testbench, the mutant and coverage
 bars, synthesis with clock gates and scan flip-flops, constraints for `func`
 and `shift` at both levels, both floorplans, scan chains stitched by
 location, and the whole partition: clock trees, routing, ECO, GDS, hand-off
-views and a passing sign-off. The top is built by make through clock trees,
-routing, ECO and GDS, and its LVS with the partitions' GDS in place matches.
-The project's own checks run: a four-state reset simulation in Icarus at
-both levels, flat timing across the hierarchy, the hold report and a layout
-report, and the scan shift simulation passes a pattern through all 25
-chains of the final netlists (`make concentrator-scan-sim
-SCAN_STAGE=6_final`).
+views and a passing sign-off. `make signoff` builds both levels from a clean
+checkout to GDS, signs them off and runs the project's own checks (run C1).
+The top is built by make through clock trees, routing, ECO and GDS; its LVS
+with the partitions' GDS in place matches, and DRC, IR drop, power,
+equivalence, gate-level simulation and the port skew and clock slew limits
+pass. The project's own checks run: a four-state reset simulation in Icarus
+at both levels, flat timing across the hierarchy, the hold report and a
+layout report, and the scan shift simulation passes a pattern through all
+25 chains of the final netlists.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending):
-setup on the upper and lower merges' first register stage, which the
-partitions' lists reach through three compare levels (-0.880 ns); the ten
-`clk_fe` port registers in the west column, clocked about 3 ns before the
-rest because the tree stage removed their delay along with the channel
-inverter's; clock slew on one leaf net at typical; shift-mode output hold
-at `link_word`; slew at one clock gate's scan enable and capacitance at a
-few repair buffers; no buffer at the `clk_scan` port. The project's flat
-layout report adds two misses that sign-off does not judge: `clk_core` skew over the block is 1.25 ns against
-0.8, and `clk_fe` reaches the partitions' registers 0.56 ns before
-`clk_core`, against 0.3, while the tree stage's estimate from the views had
-put them within 0.1 ns. Flat timing across the hierarchy also shows a
-fast-corner hold miss inside partition 3 that its own run cannot see,
-because the top delivers `clk_fe` there 1.0 ns ahead of `clk_core`, where
-the partition was closed with 0.33 ns. The planned fixes are in run
-record T5; only the first merge stage may need an RTL change.
+Open, each sign-off item with its figure and cause in
+[signoff/pending](signoff/pending): top setup on the halves' first merge
+stage (-0.259 ns), weak cells on long wires judged at maximum RC; shift
+output hold at three of the top's `scan_out` ports and two `link_word`
+bits (-0.076 ns), which the flow SDC gives only functional budgets; slew at
+one clock gate's enable and capacitance at one long-wire buffer; net14108,
+which the extractor reads in two pieces while LVS finds it whole. The flat
+layout report adds misses that sign-off does not judge: `clk_core` skew over
+the block 1.00 ns against 0.8, `clk_fe` 0.56 ns ahead of `clk_core` at the
+partitions' registers against 0.3, and `clk_link` insertion up to 2.75 ns
+against 2.7. Flat timing also misses hold in shift at slow (-0.070 ns) where
+sign-off, which times the partitions by their views, passes; that
+difference has not been traced. The planned next steps are in run record
+T6. The `clocks` and `record` checks of run T6 fail only on pending rows of
+T5 that are now removed, and `levels` on the partition's report from before
+the merge RTL change; the partition passes again on its unchanged layout.
 
 ## RTL freeze
 
@@ -127,7 +130,11 @@ partition's clock-tree stage.
 
 `make signoff` (outside CI) builds both levels from the checkout to GDS and
 hand-off views, runs `signoff` in full on the partition and then on the top,
-and runs the four-state and scan shift simulations on the final netlists.
+runs the four-state and scan shift simulations on the final netlists, and
+writes the flat timing, hold and layout reports from sign-off's own
+netlists and parasitics (`make reports REPORT_SOURCE=signoff`). Every step
+runs even when an earlier one fails, and the target fails if any did. From a
+clean checkout it took 2 h 33 min on four threads (run C1).
 `make <level>-final` builds a level through clock tree, routing, ECO and GDS,
 `make <level>-views` writes its LEF and one Liberty file a corner, and
 `make <level>-scan-sim SCAN_STAGE=6_final` shifts a pattern through every
