@@ -73,7 +73,11 @@ simulation of the final netlist passes through all 25 chains.
 
 The partition's sign-off was run again on its unchanged layout after this
 run, since the ``levels`` check compares the partition's report with the
-RTL files; see the README for its verdict.
+RTL files: SIGNOFF PASS, 30 checks. With ``signoff/pending`` rewritten for
+T6, a run of the six failing checks alone (``--only parasitics,slack,
+clocks,electrical,levels,record``, its own output folder) reads
+parasitics, slack and electrical OPEN, and clocks, levels and record PASS.
+The full run has not been repeated.
 
 Flat reports on sign-off's files (``runs/t6_flat_timing.txt``,
 ``runs/t6_hold_report.txt``, ``runs/t6_layout_report.txt``):

@@ -55,7 +55,7 @@ off the top of run T5 as OPEN, every miss pending.
 | Top hold buffers | at most 10% of cell area | 1.49% (partition 3.92%) | T6 (hold report) | met |
 | Top static IR drop | 1.0% share | 0.07% | T6 | met |
 | Top DRC, LVS, routing, antennas | clean | DRC clean (density not checked), LVS match, routing and antennas clean | T6 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; parasitics, slack, clocks, electrical, levels and record fail (clocks and record only on stale rows of T5, levels on the partition's older report) | T6 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; parasitics, slack, clocks, electrical, levels and record fail (clocks and record only on stale rows of T5, levels on the partition's older report). A run of those six checks after the pending file's rewrite and the partition's new run reads parasitics, slack and electrical OPEN and the other three PASS | T6 | open |
 
 ## Closed and open
 
