@@ -363,8 +363,9 @@ them:
   and the later clock is taken from the margin of the next stage.
 
 Each partition output is buffered by an ``sg13g2_buf_8`` fixed on a row
-beside its pin, and repair is kept off these buffers and their nets from the
-pins, since the partitions' own port buffers are small.
+beside its pin, since the partitions' own port buffers are small. Repair is
+kept off these buffers, and off their nets from the pins until the clock
+tree stage, after which the routing stage puts its antenna diodes on them.
 
 Shift mode
 ~~~~~~~~~~
