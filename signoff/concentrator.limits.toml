@@ -72,3 +72,10 @@ max = 40
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: four partitions of 1,431.36 x 1,141.56 um stacked
+# with 22.68 um channels, the west column and the east strip give a
+# 1,866.24 x 4,656.96 um die
+[[goal]]
+figure = "die_area_um2"
+max = 8692000

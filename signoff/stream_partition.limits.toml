@@ -37,3 +37,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "macro_area_um2"
 min = 602600
+
+# Outline at RTL freeze: 52% utilization on the routed partition gives a
+# 1,411.20 x 1,118.88 um core and a 1,431.36 x 1,141.56 um die
+[[goal]]
+figure = "die_area_um2"
+max = 1634000
