@@ -131,7 +131,7 @@ define view_rules
 $(1)-views: $(1)-final
 	$$(call stage,$(BUILD)/$(1)/views.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/abstract.tcl $$(call sdc_files,$(1)) \
-	    $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(2),\
+	    $(BUILD)/$(1)/6_final.odb $$(call corner_spefs,$(BUILD)/$(1)/6_final) $(2),\
 	  $$(call view_names_of,$(1),$(BUILD)/$(1)),\
 	  for view in lef slow typ fast; do \
 	    LEVEL=$(1) OUT=$(BUILD)/$(1) SOURCE=final VIEW=$$$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
@@ -140,13 +140,17 @@ $(1)-views: $(1)-final
 endef
 view_names_of = $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib
 
+# Extraction of a stage: nominal, and scaled for each corner as sign-off
+# extracts
+corner_spefs = $(1).spef $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef
+
 # Clock tree, routing, ECO and the final layout of a level. Arguments are
 # the level and the extra inputs of every stage (the top's partition views).
 # ECO_SPEF names a folder of sign-off's parasitics (one SPEF a corner), which
 # the ECO then times on; without it the route stage's extraction serves.
 ECO_SPEF ?=
 define layout_rules
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-final
 $(1)-cts: $(1)-place
 	$$(call stage,$(BUILD)/$(1)/4_cts.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/$(1)/clock.tcl \
@@ -157,27 +161,37 @@ $(1)-cts: $(1)-place
 
 $(1)-route: $(1)-cts
 	$$(call stage,$(BUILD)/$(1)/5_route.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/route.tcl \
+	  $$(call flow_files,$(1)) flow/lib/route.tcl flow/lib/extract.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/4_cts.odb $(2),\
-	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef,\
+	  $(BUILD)/$(1)/5_route.odb $$(call corner_spefs,$(BUILD)/$(1)/5_route),\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/route.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/5_route.log)
 
 $(1)-eco: $(1)-route
 	$$(call stage,$(BUILD)/$(1)/5_1_eco.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl \
-	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(4) \
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $$(call corner_spefs,$(BUILD)/$(1)/5_route) $(4) \
 	    $$(if $$(ECO_SPEF),$$(wildcard $$(ECO_SPEF)/slow_*.spef $$(ECO_SPEF)/fast_*.spef)),\
-	  $(BUILD)/$(1)/5_1_eco.odb $(BUILD)/$(1)/5_1_eco.spef,\
+	  $(BUILD)/$(1)/5_1_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_1_eco),\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SPEF=$$(ECO_SPEF) $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/5_1_eco.log)
 
+# A second pass times the first one's layout on its own extraction, with
+# the diodes and rerouted wires in place
+$(1)-eco2: $(1)-eco
+	$$(call stage,$(BUILD)/$(1)/5_2_eco.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_1_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_1_eco) $(4),\
+	  $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco),\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_1_eco ECO_STAGE=5_2_eco $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_2_eco.log)
+
 # The GDS merge runs in KLayout's Python, called from final.tcl
-$(1)-final: $(1)-eco
+$(1)-final: $(1)-eco2
 	$$(call stage,$(BUILD)/$(1)/6_final.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/final.tcl \
-	    $(BUILD)/$(1)/5_1_eco.odb $(BUILD)/$(1)/5_1_eco.spef $(2) $(3),\
-	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png,\
+	    $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco) $(2) $(3),\
+	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $$(call corner_spefs,$(BUILD)/$(1)/6_final) $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png,\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/6_final.log)
 endef

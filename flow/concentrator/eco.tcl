@@ -5,13 +5,13 @@
 # margin.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-# Slew and capacitance margins of 25%: sign-off extracts the slow corner
-# with maximum RC, and the flow with nominal RC, and in run T5 a gate's
-# scan enable and a few repair buffers passed the flow with 10% and missed
-# sign-off by 13% and 22%. Design rules are repaired again after timing
-# repair, whose buffers are sized on estimated wires.
-set eco_slew_margin 25
-set eco_cap_margin 25
+# Slew and capacitance margins of 10%. The route and ECO stages extract each
+# corner as sign-off does, and a second pass repairs the first one's
+# diodes and rerouted wires on their own extraction. Design rules are
+# repaired again after timing repair, whose buffers are sized on estimated
+# wires.
+set eco_slew_margin 10
+set eco_cap_margin 10
 set eco_repair_design_again 1
 
 # Clock pins over 0.18 ns of slew at slow get a buffer of their own, which

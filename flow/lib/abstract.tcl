@@ -4,7 +4,8 @@
 # placement parasitics, into OUT/views_cts; the top's early sign-off reads
 # these.
 # SOURCE=final writes the hand-off views of the routed partition, on the
-# extracted parasitics of its last routing stage, into OUT.
+# extracted parasitics of its last routing stage at the view's corner, into
+# OUT.
 source flow/lib/load.tcl
 
 set view $::env(VIEW)
@@ -16,7 +17,7 @@ switch -- $source {
   }
   final {
     set database $out/6_final.odb
-    set spef $out/6_final.spef
+    set spef $out/6_final_$view.spef
     set views $out
   }
   default {

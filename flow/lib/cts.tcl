@@ -221,8 +221,10 @@ estimate_parasitics -placement
 # left SRAM data pins and port outputs up to 70 ps short there, so the margin
 # is 100 ps.
 set hold_margin 0.1
+# Clone no gates. In run T6 repair cloned the top's clk_fe east inverter,
+# and the clone fed two clock gates outside the balanced tree.
 puts "cts: repairing timing at [join $corners { and }]"
-repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 20 -skip_gate_cloning -verbose
 
 # Legalize
 detailed_placement

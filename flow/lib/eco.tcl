@@ -1,5 +1,6 @@
 # ECO stage
 source flow/lib/load.tcl
+source flow/lib/extract.tcl
 
 # Worst slack, total negative slack and failing endpoints by corner
 proc slack_summary {corners} {
@@ -109,10 +110,13 @@ proc cell_changes {start end} {
   return $changes
 }
 
-# Read the routed level at both repair corners
+# Read the routed level at both repair corners. A second pass starts from
+# the first one's layout and extraction, diodes included.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_1_eco"}]
 set corners {slow fast}
 read_libs $corners
-read_db $out/5_route.odb
+read_db $out/$eco_source.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitics
@@ -121,8 +125,7 @@ set_dont_use $dont_use_cells
 source flow/$level/eco.tcl
 
 # Annotate each corner with sign-off's own SPEF for it when ECO_SPEF names
-# its parasitics folder. Otherwise the route stage's nominal SPEF serves
-# both corners.
+# its parasitics folder, else with the route stage's SPEF of the corner
 set parasitics {}
 foreach corner $corners {
   if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
@@ -132,7 +135,7 @@ foreach corner $corners {
     }
     set spef [lindex $files 0]
   } else {
-    set spef $out/5_route.spef
+    set spef $out/${eco_source}_$corner.spef
   }
   puts "eco: $corner corner reads $spef"
   read_spef -corner $corner $spef
@@ -143,6 +146,34 @@ foreach corner $corners {
 puts "eco: timing before repair"
 set before [slack_summary $corners]
 print_slack $before
+
+# Find the nets that the extraction reads in pieces. The router can write a
+# branch that starts at a point which a later path of the net reaches, and
+# the wire then holds no junction there: LVS finds the net whole, while
+# extraction drops the branch. Such nets are routed again below.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $annotation] != 2} {
+  utl::error FLW 44 "cannot read report_parasitic_annotation"
+}
+set unannotated [dict create]
+foreach line [split $annotation \n] {
+  dict set unannotated [string map {\\ {}} [string trim $line]] 1
+}
+set split_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $unannotated [string map {\\ {}} [$iterm getName]]]} {
+      lappend split_nets [$net getName]
+      break
+    }
+  }
+}
+puts "eco: [llength $split_nets] nets read in pieces by the extraction: $split_nets"
 
 # Open the routing for changes
 remove_fillers
@@ -157,7 +188,7 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -start_incremental
 
 # Buffer the input ports that the level names
-if {[info exists eco_port_buffers]} {
+if {[info exists eco_port_buffers] && $eco_source eq "5_route"} {
   foreach name $eco_port_buffers {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     puts "eco: $eco_port_buffer_cell behind $name"
@@ -170,13 +201,13 @@ if {[info exists eco_port_buffers]} {
 puts "eco: repairing design rules"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 puts "eco: repairing setup and hold"
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
 
 # Delay the hold endpoints that repair left, and those that the level names.
 # A delay cell goes in front of the endpoint alone, and only where the slow
 # corner leaves room for it.
-set hold_fixes [expr {[info exists eco_hold_fixes] ? $eco_hold_fixes : {}}]
+set hold_fixes [expr {[info exists eco_hold_fixes] && $eco_source eq "5_route" ? $eco_hold_fixes : {}}]
 set endpoints {}
 foreach path [find_timing_paths -scenes fast -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
@@ -279,7 +310,7 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched} {
+  if {$touched || [$net getName] in $split_nets} {
     lappend rerouted [$net getName]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -289,9 +320,9 @@ foreach net [$block getNets] {
 puts "eco: [llength $rerouted] nets to reroute"
 
 # Route the changes
-global_route -end_incremental -congestion_report_file $out/5_1_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $out/$eco_stage.congestion.rpt
 connect_supplies
-detailed_route -output_drc $out/5_1_eco.drc.rpt -verbose 1
+detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
 
 # Protect the rerouted nets with diodes, and route again after each round
 set antenna_nets [check_antennas]
@@ -300,7 +331,7 @@ for {set round 1} {$antenna_nets > 0 && $round <= $eco_antenna_rounds} {incr rou
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   check_placement -verbose
   connect_supplies
-  detailed_route -output_drc $out/5_1_eco.drc.rpt -verbose 1
+  detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
   set antenna_nets [check_antennas]
 }
 set end_cells [cell_states]
@@ -312,28 +343,23 @@ check_placement -verbose
 connect_supplies
 
 # Save before extraction, which drops the router's patches
-write_db $out/5_1_eco.odb
-write_sdc $out/5_1_eco.sdc
+write_db $out/$eco_stage.odb
+write_sdc $out/$eco_stage.sdc
 
-# Extract the result and read it for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_1_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/5_1_eco.spef
-}
+# Extract each corner as sign-off does
+extract_corners $out/$eco_stage $corners
 
 # Count the router's markers and antenna violations
-set handle [open $out/5_1_eco.drc.rpt]
+set handle [open $out/$eco_stage.drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-set antenna_nets [check_antennas -report_file $out/5_1_eco.antenna.rpt]
+set antenna_nets [check_antennas -report_file $out/$eco_stage.antenna.rpt]
 
 # Report the change and the slack before and after
 set after [slack_summary $corners]
-utl::teeFileBegin $out/5_1_eco.rpt
+utl::teeFileBegin $out/$eco_stage.rpt
 puts "parasitics before: $parasitics"
-puts "parasitics after: $out/5_1_eco.spef (nominal, read for each corner)"
+puts "parasitics after: $out/${eco_stage}_CORNER.spef"
 puts ""
 puts [format "%-19s %-30s %-30s" "" "before (ns)" "after (ns)"]
 puts [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" corner check wns tns failing wns tns failing]
@@ -369,5 +395,5 @@ utl::teeFileEnd
 
 # Stop on a marker the router left
 if {$markers > 0} {
-  utl::error FLW 41 "detailed routing left $markers marker(s), see $out/5_1_eco.drc.rpt"
+  utl::error FLW 41 "detailed routing left $markers marker(s), see $out/$eco_stage.drc.rpt"
 }

@@ -1,14 +1,16 @@
 # Final stage
 source flow/lib/load.tcl
 
-# Read the level after its ECO stage on the routed database
-read_db $out/5_1_eco.odb
+# Read the level after its second ECO pass
+read_db $out/5_2_eco.odb
 
-# Write the database, the DEF, the netlist and the ECO stage's extraction
+# Write the database, the DEF, the netlist and the last ECO pass's extraction
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v
-file copy -force $out/5_1_eco.spef $out/6_final.spef
+foreach suffix {"" _slow _typ _fast} {
+  file copy -force $out/5_2_eco$suffix.spef $out/6_final$suffix.spef
+}
 
 # Stream the DEF and put the kit's cell and SRAM layouts in place of their
 # abstracts. KLayout resolves the LEF paths of a .lyt from the DEF's folder,

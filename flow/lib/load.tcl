@@ -21,11 +21,14 @@ set cell_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef $pdk/sg13g2_sram/lef/$sram_name.lef
 
-# The SRAM's fast view is characterized at -55 C, the cells' at -40 C
+# Time the cells with the platform's Liberty, which sign-off reads. The
+# kit's own copies are a later revision whose delays differ: on run T6's
+# layout they read setup 0.16 ns worse and fast hold 0.09 ns worse.
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
 set cell_libs [dict create \
-  slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  typ  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_libs [dict create \
   slow $pdk/sg13g2_sram/lib/${sram_name}_slow_1p08V_125C.lib \
   typ  $pdk/sg13g2_sram/lib/${sram_name}_typ_1p20V_25C.lib \

@@ -1,5 +1,6 @@
 # Routing stage
 source flow/lib/load.tcl
+source flow/lib/extract.tcl
 
 # Worst and total slack by corner, one path an endpoint
 proc corner_timing_report {corners} {
@@ -105,7 +106,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Global routes read setup about 0.6 ns worse than the extraction, so setup
 # repair here is held to the worst paths and a bounded effort. The ECO stage
 # repairs setup on the extracted wires.
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 0 -max_iterations 300 -verbose
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 0 -max_iterations 300 -skip_gate_cloning -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_route.incremental.rpt
@@ -140,16 +141,8 @@ connect_supplies
 write_db $out/5_route.odb
 write_sdc $out/5_route.sdc
 
-# Extract with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route.spef
-
-# Read the SPEF for each corner on its own. Read once for both, it left the
-# fast corner's hold a few picoseconds off.
-foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
-}
+# Extract each corner as sign-off does
+extract_corners $out/5_route $corners
 utl::teeFileBegin $out/5_route.rpt
 utilization_report
 
