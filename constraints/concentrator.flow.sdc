@@ -34,3 +34,14 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency -1.44 [get_pins u_partition_*/clk_core]
   set_clock_latency -1.18 [get_pins u_partition_*/clk_fe]
 }
+
+# Shift hold budgets at the outputs
+# Shift mode holds scan_out and link_word 0.5 ns after clk_scan's mean
+# arrival, which lies with the clk_core registers, and the func budgets are
+# looser. The chains' outputs are held here 0.55 ns after the clk_core mean,
+# the clk_fe chains' as an added check, so that repair sees them. clk_scan
+# reaches the link registers up to 0.15 ns ahead of its mean (run T6: 0.12 ns
+# at fast), so link_word is held 0.7 ns after the link registers' own mean.
+set_output_delay {*}$core_clock -min -0.55 $scan_out_core
+set_output_delay {*}$core_clock -min -0.55 -add_delay [get_ports {scan_out[0] scan_out[5] scan_out[10] scan_out[15] scan_out[20]}]
+set_output_delay {*}$link_clock -min -0.7 [get_ports {link_word[*] link_strobe}]

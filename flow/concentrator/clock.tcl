@@ -326,8 +326,9 @@ proc delay_tree {clock mux target {kinds {flop partition}}} {
 }
 
 # Lengthen clk_link to 2.5 to 2.7 ns, so that the clk_core to clk_link paths
-# see the two trees close together
-set link_arrival [delay_tree clk_link u_clock_mux_link 2.6]
+# see the two trees close together. The target is 2.52 ns on placement
+# wires: in run T6 a target of 2.6 ns read 2.65 to 2.75 ns once extracted.
+set link_arrival [delay_tree clk_link u_clock_mux_link 2.52]
 
 # Balance the partitions' clock pins one by one
 # The four partitions are one hardened block, so each one's registers are
@@ -337,8 +338,9 @@ set link_arrival [delay_tree clk_link u_clock_mux_link 2.6]
 # clk_core across the block. Each clk_core pin is brought to the latest
 # clk_core pin. The partition was closed with clk_fe and clk_core at its pins
 # together, and its clk_fe registers then lead its clk_core registers by
-# 0.3 ns. Each clk_fe pin is brought to the latest clk_fe pin, or to the
-# clk_core pins if those are later. A later clk_fe costs nothing inside the
+# 0.3 ns, but in run T6 flat timing read 0.56 ns. Each clk_fe pin is brought
+# to the latest clk_fe pin, or to 0.25 ns after the latest clk_core pin if
+# that is later. A later clk_fe costs nothing inside the
 # partition: it has no path from clk_core to clk_fe, and its clk_fe to
 # clk_core paths keep 2.75 ns of setup slack at slow on the routed
 # partition's extraction. A strong buffer drives each pin that is early, and
@@ -370,7 +372,7 @@ proc balance_partition_pins {} {
     dict set latest $clock [expr {max([dict get $latest $clock], $arrival)}]
   }
   set targets [dict create clk_core [dict get $latest clk_core] \
-    clk_fe [expr {max([dict get $latest clk_fe], [dict get $latest clk_core])}]]
+    clk_fe [expr {max([dict get $latest clk_fe], [dict get $latest clk_core] + 0.25)}]]
   dict for {pin arrival} $arrivals {
     puts [format "clock: %s at %.3f ns, target %.3f ns" $pin $arrival [dict get $targets [lindex [split $pin /] 1]]]
   }
@@ -520,6 +522,74 @@ foreach gate $front_gates {
     -buffer_name front_clock_delay -net_name front_clock_delay
 }
 puts [format "clock: registers at clk_core %.3f ns after the front stage delay" [register_arrival clk_core]]
+
+# Drive the slow clock pins harder
+# In run T6 clock gates that drive their registers themselves, and a few
+# tree buffers with sinks far apart, left clock pins at up to 0.42 ns of slew
+# at slow. The ECO then put a buffer in front of each, which made those
+# registers the latest of the block. Here a clock gate with a pin over
+# 0.12 ns on placement wires gets a strong buffer behind it, a smaller tree
+# buffer or inverter the largest size, and a largest one a second buffer
+# that takes over its slow pins.
+proc center_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+  }
+  list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.12} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend slow_pins [[$driver getInst] getName] [list $iterm $pin]
+  }
+}
+puts "clock: [dict size $slow_pins] clock drivers with a register pin over 0.12 ns of slew"
+dict for {name items} $slow_pins {
+  set iterms [lmap item $items {lindex $item 0}]
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set net [[lindex $iterms 0] getNet]
+  if {[string match *gcp* $master]} {
+    set sinks [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    puts "clock: sg13g2_buf_16 behind $name ($master), [llength $sinks] sinks"
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [center_of $sinks] \
+      -buffer_name gated_clock_buffer -net_name gated_clock_net
+  } elseif {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master - kind]} {
+    puts "clock: $name resized from $master to sg13g2_${kind}_16"
+    replace_cell [get_cells $name] sg13g2_${kind}_16
+  } elseif {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
+    puts "clock: sg13g2_buf_16 beside $name for [llength $iterms] of its sinks"
+    insert_buffer -load_pins [lmap item $items {lindex $item 1}] -buffer_cell sg13g2_buf_16 -location [center_of $iterms] \
+      -buffer_name split_clock_buffer -net_name split_clock_net
+  } else {
+    puts "clock: $name ($master) left as it is"
+  }
+}
+estimate_parasitics -placement
+set still 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.12} {
+    incr still
+  }
+}
+puts "clock: $still register clock pins over 0.12 ns of slew after the change"
 
 # Free the short nets from the partitions' output pins again, so that the
 # routing stage can put its antenna diodes on them. The buffers stay marked,
