@@ -36,8 +36,12 @@ if {[llength $partitions] > 0} {
   puts "flat: partition netlist $partition_netlist, parasitics $partition_spef"
 }
 
-# Read the kit's cells and SRAM at this corner only, as the flow's stages do.
-# With several corners in one session their clock latencies get mixed.
+# Read the cells and SRAM at this corner only, as the flow's stages do. With
+# several corners in one session their clock latencies get mixed.
+# The cells come from the platform's Liberty, which sign-off reads. The kit's
+# own copy is a later revision with other pin capacitances, which shifts hold
+# slack by up to 0.1 ns on paths that no partition touches.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
 set libraries [dict create \
@@ -49,8 +53,28 @@ if {![dict exists $libraries $corner]} {
 }
 define_corners $corner
 lassign [dict get $libraries $corner] cell_library sram_library
-read_liberty $kit/sg13g2_stdcell/lib/$cell_library
-read_liberty $kit/sg13g2_sram/lib/$sram_library
+set library_files [list $platform/$cell_library $kit/sg13g2_sram/lib/$sram_library]
+foreach file $library_files {
+  if {![file isfile $file]} {
+    fail "$file is missing"
+  }
+  read_liberty $file
+}
+
+# Log each library's revision and date
+set library_notes {}
+foreach file $library_files {
+  set handle [open $file]
+  set header [read $handle 4000]
+  close $handle
+  set revision ""
+  set date ""
+  regexp {revision\s*:\s*"\$?(?:Revision:\s*)?([^"$]*?)\s*\$?"} $header -> revision
+  regexp {date\s*:\s*"\$?(?:Date:\s*)?([^"$]*?)\s*\$?"} $header -> date
+  set note "$file, revision [expr {$revision eq "" ? "not given" : $revision}], dated [expr {$date eq "" ? "not given" : $date}]"
+  lappend library_notes $note
+  puts "flat: library $note"
+}
 
 # Link the hierarchy. No view of the partition is read, so each copy is
 # linked from its own netlist.

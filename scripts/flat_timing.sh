@@ -51,6 +51,9 @@ done
     done
   done
   echo
+  echo "Libraries read"
+  cat "$work/$level".*.log 2>/dev/null | sed -n "s/^flat: library //p" | sort -u | grep . || echo "none"
+  echo
   echo "Worst path of each path group"
   for mode in $modes; do
     for corner in $corners; do

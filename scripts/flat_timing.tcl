@@ -72,6 +72,9 @@ set handle [open $path_report w]
 puts $handle "Flat timing of $level, mode $mode, corner $corner"
 puts $handle "constraints $sdc"
 puts $handle "netlist $netlist, parasitics $spef"
+foreach note $library_notes {
+  puts $handle "library $note"
+}
 if {[llength $partitions] > 0} {
   puts $handle "partition netlist $partition_netlist, parasitics $partition_spef at [join $partitions {, }]"
 }
@@ -91,7 +94,7 @@ foreach {check delay} {setup max hold min} {
     puts "flat: worst $line"
   }
   report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $path_report
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 4 >> $path_report
 }
 close $worst_handle
 puts "flat: paths in $path_report"
