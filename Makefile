@@ -249,3 +249,11 @@ check:
 	$(MAKE) stream_partition-check
 	$(MAKE) stream_partition-early
 	$(MAKE) concentrator-early
+
+# Hold report of the block on sign-off's files, as the hand-off page
+.PHONY: hold-report
+hold-report:
+	scripts/hold_report.sh --level concentrator --build $(BUILD) --source signoff --out $(BUILD)/reports --document doc/hold_report.rst
+
+# Hand-off views and their check
+include flow/handoff.mk

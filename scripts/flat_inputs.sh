@@ -52,14 +52,13 @@ parse_flat_arguments() {
   echo "$tool: $level from the $source_name layout, modes $modes, corners $corners, reports in $out"
 }
 
-# Find the netlist and SPEF of a level at one corner. The flow extracts once
-# with the platform's nominal rules, so its SPEF serves every corner.
-# Sign-off extracts each corner, with maximum RC at slow and minimum at fast.
+# Find the netlist and SPEF of a level at one corner. The flow and sign-off
+# both extract each corner, with maximum RC at slow and minimum at fast.
 level_files() {
   local tool=$1 name=$2 corner=$3
   if [ "$source_name" = flow ]; then
     level_netlist=$build/$name/6_final.v
-    level_spef=$build/$name/6_final.spef
+    level_spef=$build/$name/6_final_$corner.spef
   else
     level_netlist=$signoff_dir/$name/layout/final.v
     local matches=("$signoff_dir/$name/parasitics/$corner"*.spef)
