@@ -61,6 +61,8 @@ cycle of every step is in the section Latency of the *Interface* page.
    of the eight streams, sets the slot grid after each resync or core reset,
    and issues one burst per slot to all four partitions at once, with the
    block number and a mask of the streams that completed it (Scheduling).
+   The command passes one more register on its way to the partitions (Burst
+   command register).
 3. **Burst read** (partition, ``clk_core``). Eight B-port reads, one
    crossing per cycle, on the four SRAMs at once. The SRAM output goes into a
    register with no logic in front of it. The stubs of streams outside the
@@ -100,7 +102,9 @@ of ``clk_link`` alone can move a frame.
 Units
 -----
 
-Partition ``stream_partition``, two streams, estimated at 16,000 cells:
+Partition ``stream_partition``, two streams, planned at 16,000 cells.
+Synthesis gives 9,585 standard cells with 1,417 flip-flops, and the routed
+partition holds 14,352 cells (run R2):
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +131,9 @@ Partition ``stream_partition``, two streams, estimated at 16,000 cells:
      - ``clk_core``
      - the ``LIST_DEPTH`` list, the one-cycle rank merge, the output list register
 
-Top ``concentrator``, estimated at 14,000 cells of its own:
+Top ``concentrator``, planned at 14,000 cells of its own. Synthesis gives
+26,367 standard cells with 3,417 flip-flops and 28 clock gates, and the
+routed top holds 39,383 cells (run T6):
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +172,87 @@ the BIST inputs off, the delay inputs high and the bit masks to all ones.
 Every register group with an enable has a clock gate. The sort and merge
 registers carry most of the gated load because they are busy for only 8 of
 every 24 core cycles.
+
+Burst command register
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler registers each burst command once (``command_start``,
+``command_block``, ``command_mask``) and then again on its way to the
+partitions. The RTL writes that second stage as one copy per partition
+(``burst_start``, ``burst_block`` and ``burst_clear``, four copies each),
+with one more copy of the clear (``clear``) for the top's own stages. Every
+copy of a bit has the same input, clock and reset, so synthesis merges the
+copies into one flip-flop, and one register drives all four partitions. The
+stream mask (``burst_mask``) has one bit per stream and stays as written.
+The stage keeps its cycle, so the command reaches the partitions at core
+cycle 6 as in Latency on the *Interface* page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL register
+     - RTL bits
+     - Flip-flops built
+     - Loads
+     - Buffering in the routed top
+     - Setup at slow, partition endpoints (ns)
+     - Hold at fast, partition endpoints (ns)
+   * - ``burst_start``
+     - 4
+     - 1, ``burst_start[0]``
+     - 4 partition pins
+     - two ``sg13g2_buf_2``, one stage
+     - +3.071
+     - +0.545
+   * - ``burst_block``
+     - 28
+     - 7, ``burst_block[20]`` to ``[26]``
+     - 4 partition pins each
+     - 2 to 4 buffers, at most two stages
+     - +3.558
+     - +0.453
+   * - ``burst_clear`` and ``clear``
+     - 5
+     - 1, ``clear``
+     - 4 partition pins and 55 gates and flip-flops of the top
+     - 11 buffers and an inverter, at most six stages
+     - +1.324
+     - +0.721
+   * - ``burst_mask``
+     - 8
+     - 8
+     - 1 partition pin each
+     - none to two cells, delay cells or buffers
+     - +5.216
+     - +0.091
+
+Loads are counted in the synthesized netlist and the buffering in the final
+netlist of run T6. The slack is the worst over each group's endpoints in
+the partitions, from flat timing on sign-off's netlists and parasitics of
+run T6 in ``func``, with the PDK's copy of the cell library as the
+project's reports of run T6 read it. The clear's loads in the top have
++1.773 ns of setup at slow (a clock gate's enable) and at least +0.484 ns
+of hold at fast.
+
+No run record lists these paths among its failing paths, and the flow
+treats them like any other net. Design repair at placement buffers them.
+The partition's constraints give its ``burst_`` inputs 2.5 ns after its
+mean register arrival, as if a repeater stood beside each partition. With
+one register for all four, the command reaches the partitions' input
+buffers later than that at slow in run T6: ``burst_start`` after 2.42 ns,
+the clear after 3.19 ns and ``burst_block[0]`` after 3.50 ns at partition
+0, counted from that partition's mean register arrival. The paths still
+close, because the logic behind these pins is short. The clear drives the
+largest tree, with 1.44 ns of slew at its register's output at slow, within
+the limit of 2.507 ns. Its register is placed in the east strip level with
+partition 3, so the clear reaches partitions 0 and 1 over three buffer
+stages, and its worst setup path (+1.324 ns) ends in partition 0's merge
+list.
+
+Synthesis also merges the valid flip-flops of the upper and lower merges
+(``front_valid`` and ``out_valid``, which both follow ``capture_valid``),
+and it drops bits 9 to 0 of the core and link frame registers, which are 0
+for both module types. Each frame register therefore has 310 flip-flops.
 
 The fast-command byte follows the scheme of the front-end chips, an 8-bit
 command per crossing with a fixed pattern in one nibble and one-hot commands
@@ -227,19 +314,26 @@ Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
 - Paths between ``clk_fe`` and ``clk_core`` get one core period (8.332 ns).
   Their edges coincide, so their hold checks see the full offset between
   the two trees. This is why ``clk_fe`` must arrive within 0.3 ns of
-  ``clk_core`` at the partitions' registers.
+  ``clk_core`` at the partitions' registers. In run T6 it arrives 0.557 ns
+  earlier, and hold from ``clk_fe`` to ``clk_core`` at fast is +0.035 ns in
+  sign-off, at the scheduler's ``first_seen``. The project's flat report,
+  which reads the PDK's later copy of the cell library, misses it there by
+  0.058 ns.
 - Paths from ``clk_core`` to ``clk_link`` get 4.166 ns, from the core edge
   at 8.332 ns to the link edge at 12.498 ns. Only the one-bit
   ``frame_ready`` uses this pair, register to register with the two
   registers side by side.
-- The 320 frame bits go from the core frame register to the link frame
-  register as a two-cycle path (4.166 + 12.498 = 16.664 ns). This is a
+- The frame bits go from the core frame register to the link frame
+  register as a two-cycle path (4.166 + 12.498 = 16.664 ns). Each register
+  has 310 flip-flops, since frame bits 9 to 0 are always 0. This is a
   multicycle exception. It is correct because the packer writes the core
   frame register only at the edge that raises ``frame_ready`` and the link
   copies it at the second link edge after that, and an assertion in
   ``concentrator``, checked in every testbench run, shows that the register
   is stable in between.
-- There is no path from ``clk_link`` to ``clk_core``.
+- There is no functional path from ``clk_link`` to ``clk_core``. The scan
+  link from the lockup latch to the next core flip-flop is timed in ``func``
+  as well, since the scan data pins stay timed while ``scan_en`` is 0.
 
 The 4.166 ns pair leaves little room because the two trees share no path
 and each gets its own 5% derate. With the launch on a 5.1 ns ``clk_core``
@@ -275,7 +369,10 @@ tree and the capture on the ``clk_link`` tree:
 
 The ``clk_link`` tree is therefore built long on purpose, between 2.6 and
 2.7 ns, to keep at least about 0.15 ns on this path. Every 0.1 ns that the
-``clk_core`` insertion comes in below 5.1 ns gives back 0.105 ns.
+``clk_core`` insertion comes in below 5.1 ns gives back 0.105 ns. In run T6
+the ``clk_link`` registers arrive between 2.653 and 2.752 ns, over 2.7 ns at
+the latest, and the ``clk_core`` registers at 4.0 ns on average, so the
+project's flat report gives ``frame_ready`` +1.057 ns at slow.
 
 Clock trees
 ~~~~~~~~~~~
@@ -311,14 +408,43 @@ Targets at the slow corner:
      -
      -
 
+The routed top of run T6 has these arrivals at slow (flat timing on
+sign-off's netlists and parasitics, the project's layout report). The
+``clk_core`` skew over the block and the ``clk_link`` insertion miss their
+targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion (ns)
+     - Skew in a partition (ns)
+     - Skew over the block (ns)
+   * - ``clk_core``
+     - 7,737
+     - 3.567 to 4.570
+     - 0.282 (0.297 with the SRAM pins)
+     - 1.003
+   * - ``clk_fe``
+     - 1,040
+     - 2.315 to 3.792
+     - 0.117 (0.139 with the SRAM pins)
+     - 1.477
+   * - ``clk_link``
+     - 341
+     - 2.653 to 2.752
+     -
+     - 0.099
+
 The top's trees are balanced through the insertion delays of the partition
-views, so the partitions' registers and the top's own see each clock at the
-same time. SRAM clock pins count as sinks in the skew figures. They may be
-tapped up to about 0.3 ns before the mean register arrival, inside the skew
-window, because this cuts the hold buffering on the SRAM inputs and also
-shortens the read path. Clock uncertainty is 3% of the period for setup
-(0.25 ns on ``clk_core``, 0.75 ns on ``clk_fe``, 0.375 ns on ``clk_link``,
-1.2 ns on ``clk_scan``) and 50 ps for hold.
+views, so the partitions' registers and the top's own see each clock at
+about the same time. SRAM clock pins count as sinks in the skew figures.
+They may be tapped up to about 0.3 ns before the mean register arrival,
+inside the skew window, because this cuts the hold buffering on the SRAM
+inputs and also shortens the read path. Clock uncertainty is 3% of the
+period for setup (0.25 ns on ``clk_core``, 0.75 ns on ``clk_fe``, 0.375 ns
+on ``clk_link``, 1.2 ns on ``clk_scan``) and 50 ps for hold.
 
 The top builds its trees in one run of the tree builder and then adjusts
 them:
@@ -346,12 +472,16 @@ them:
   in that 25 um column and brought them 3.7 to 4.1 ns after the root once
   legalized.
 - ``clk_link`` is lengthened at its root with delay cells and buffers until
-  its registers' mean arrival is 2.6 ns at slow.
+  its registers' mean arrival is 2.6 ns at slow on placement estimates. The
+  routed top of run T6 has a mean of 2.690 ns.
 - Each partition clock pin is brought to the latest pin of its clock: an
   ``sg13g2_buf_16`` drives the pin, with delay cells ahead of it.
   The ``clk_fe`` pins are brought to the latest ``clk_fe`` pin, or to the
   ``clk_core`` pins if those are later. Every partition is the same block,
-  so equal pin arrivals give equal register arrivals.
+  so equal pin arrivals give equal register arrivals. In the routed top of
+  run T6 the partitions' mean register arrivals at slow lie 0.228 ns apart
+  on ``clk_core`` (3.748 to 3.976 ns) and 0.193 ns apart on ``clk_fe``
+  (3.237 to 3.430 ns), so their pins no longer arrive together.
 - In ``shift`` the link registers would shift about 1 ns ahead of the
   others, since their tree is short. Delay cells in front of the link
   multiplexer's ``clk_scan`` input, which ``func`` does not use, bring
@@ -390,20 +520,25 @@ register is cleared asynchronously by a pin. The synchronized resets go to
 the partitions as ordinary timed nets, so all four partitions enter and
 leave reset in the same cycle.
 
-The synchronized reset acts as a synchronous clear. The core frame register
-has no reset. An asynchronous clear between ``frame_ready`` and the copy
-would let the link send a frame of zeros or a mixture of two frames. What
-each reset does alone, and what the other domains see, is specified in
-Resets and Where requests meet. In ``scan_mode`` the synchronizers are
-bypassed so that the reset pins stay controllable.
+The synchronized reset drives the clear input (``RESET_B``) of the
+domain's flip-flops. It changes only just after an edge of its own clock,
+so the clear is timed as a synchronous path by recovery and removal checks
+(run T6 sign-off: recovery +1.678 ns at slow, removal +0.340 ns at fast).
+The core frame register has no reset. An asynchronous clear between
+``frame_ready`` and the copy would let the link send a frame of zeros or a
+mixture of two frames. What each reset does alone, and what the other
+domains see, is specified in Resets and Where requests meet. In
+``scan_mode`` the synchronizers are bypassed so that the reset pins stay
+controllable.
 
 Scan
 ----
 
 Every flip-flop is a scan flip-flop, and every clock gate takes its test
-enable from ``scan_en``. A chain never mixes clock trees, so no chain link
-crosses from one tree to another in ``shift``. The chains are stitched by
-location and never end on the first stage of a synchronizer.
+enable from ``scan_en``. A chain never mixes clock trees, except where one
+top chain passes the ``clk_link`` flip-flops through a lockup latch, as
+described below. The chains are stitched by location and never end on the
+first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
