@@ -340,7 +340,11 @@ set link_arrival [delay_tree clk_link u_clock_mux_link 2.52]
 # together, and its clk_fe registers then lead its clk_core registers by
 # 0.3 ns, but in run T6 flat timing read 0.56 ns. Each clk_fe pin is brought
 # to the latest clk_fe pin, or to 0.25 ns after the latest clk_core pin if
-# that is later. A later clk_fe costs nothing inside the
+# that is later. The partitions' clk_fe registers take the fe_word ports,
+# whose budgets count from the mean arrival at the top's own clk_fe
+# registers, so the pins also go no earlier than to put them 0.2 ns ahead
+# of that mean: with the routed partition's views the other targets left
+# them 1 ns ahead, beyond the 0.75 ns port skew of clk_fe. A later clk_fe costs nothing inside the
 # partition: it has no path from clk_core to clk_fe, and its clk_fe to
 # clk_core paths keep 2.75 ns of setup slack at slow on the routed
 # partition's extraction. A strong buffer drives each pin that is early, and
@@ -371,8 +375,9 @@ proc balance_partition_pins {} {
     set clock [lindex [split $pin /] 1]
     dict set latest $clock [expr {max([dict get $latest $clock], $arrival)}]
   }
+  set fe_floor [expr {[register_arrival clk_fe flop] - [partition_insertion slow clk_fe] - 0.2}]
   set targets [dict create clk_core [dict get $latest clk_core] \
-    clk_fe [expr {max([dict get $latest clk_fe], [dict get $latest clk_core] + 0.25)}]]
+    clk_fe [expr {max([dict get $latest clk_fe], [dict get $latest clk_core] + 0.25, $fe_floor)}]]
   dict for {pin arrival} $arrivals {
     puts [format "clock: %s at %.3f ns, target %.3f ns" $pin $arrival [dict get $targets [lindex [split $pin /] 1]]]
   }
