@@ -175,3 +175,14 @@ stages.
      - 0
      - 560,641
      - t6_top_closure.rst
+   * - R3
+     - partition
+     - f9e61df
+     - rebuilt with sign-off's Liberty and extraction per corner, two ECO passes, full sign-off (PASS)
+     - +0.439 (extracted)
+     - 0
+     - +0.023 (fast)
+     - 0
+     - 0
+     - 218,329
+     - r3_partition_signoff_timing.rst
