@@ -598,12 +598,24 @@ puts "clock: $still register clock pins over 0.12 ns of slew after the change"
 
 # Free the short nets from the partitions' output pins again, so that the
 # routing stage can put its antenna diodes on them. The buffers stay marked,
-# and their input nets, a few microns long, need no repair.
+# and their input nets, a few microns long, need no repair. The buffers
+# behind the partitions' scan_out pins are freed too: shift's hold budget at
+# the top's scan_out ports needs delay on those chain links, and hold repair
+# stopped with RSZ-3009 on a partition pin whose only load was a marked
+# buffer.
 set freed 0
+set freed_scan 0
 foreach inst [$block getInsts] {
   if {[string match partition_output* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_8"} {
-    [[$inst findITerm A] getNet] setDoNotTouch 0
+    set input [[$inst findITerm A] getNet]
+    $input setDoNotTouch 0
     incr freed
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match scan_out* [[$iterm getMTerm] getName]]} {
+        $inst setDoNotTouch 0
+        incr freed_scan
+      }
+    }
   }
 }
-puts "clock: $freed partition output nets free for the antenna diodes"
+puts "clock: $freed partition output nets free for the antenna diodes, $freed_scan scan_out buffers free for repair"
