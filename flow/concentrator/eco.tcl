@@ -34,13 +34,18 @@ set eco_delay_setup_floor 0.5
 # nets share their buffer's name. A Verilog netlist cannot hold both, and
 # sign-off's netlist readers stopped on them.
 set block [ord::get_db_block]
+set eco_renamed_nets [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
     $net rename ${name}_net
-    puts "eco: net $name renamed ${name}_net"
+    dict set eco_renamed_nets $name ${name}_net
   }
 }
+puts "eco: [dict size $eco_renamed_nets] nets renamed"
+
+# Estimate the nets that repair changes from their placement
+set eco_estimate_changed 1
 
 # Drive each output port from a buffer at its pin
 # The block's Liberty view tabulates an output's delay against the load

@@ -124,6 +124,49 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source flow/$level/eco.tcl
 
+# Estimate the nets that repair changes from their placement where the level
+# asks for it. The other nets keep the extraction read below. Without an
+# estimate, repair times a changed net by wire load model, which here means
+# no wire at all: in run T7 the first pass saw setup repaired to -0.015 ns
+# that its own extraction then read as -0.324 ns.
+if {[info exists eco_estimate_changed] && $eco_estimate_changed} {
+  estimate_parasitics -placement
+}
+
+# Give a SPEF the names of the nets that the level renamed. Its name map
+# holds the old names, which a net shared with an instance, so the reader
+# took the net's nodes for that instance's pins and left the net unread.
+proc renamed_spef {spef renamed copy} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach {- id} [regexp -all -inline -line {^\*D_NET \*(\d+) } $text] {
+    dict set nets $id 1
+  }
+  set start [string first "*NAME_MAP" $text]
+  set end [string first "\n*PORTS" $text $start]
+  if {$end < 0} {
+    set end [string first "\n*D_NET" $text $start]
+  }
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 45 "$spef has no name map"
+  }
+  set lines {}
+  set count 0
+  foreach line [split [string range $text $start $end] \n] {
+    if {[regexp {^\*(\d+) (\S+)$} $line - id name] && [dict exists $nets $id] && [dict exists $renamed $name]} {
+      set line "*$id [dict get $renamed $name]"
+      incr count
+    }
+    lappend lines $line
+  }
+  set handle [open $copy w]
+  puts -nonewline $handle [string replace $text $start $end [join $lines \n]]
+  close $handle
+  return $count
+}
+
 # Annotate each corner with sign-off's own SPEF for it when ECO_SPEF names
 # its parasitics folder, else with the route stage's SPEF of the corner
 set parasitics {}
@@ -136,6 +179,12 @@ foreach corner $corners {
     set spef [lindex $files 0]
   } else {
     set spef $out/${eco_source}_$corner.spef
+  }
+  if {[info exists eco_renamed_nets] && [dict size $eco_renamed_nets]} {
+    set copy $out/${eco_stage}_input_$corner.spef
+    set count [renamed_spef $spef $eco_renamed_nets $copy]
+    puts "eco: $count renamed nets given their new names in a copy of $spef"
+    set spef $copy
   }
   puts "eco: $corner corner reads $spef"
   read_spef -corner $corner $spef
