@@ -3,8 +3,13 @@
 # Repair margins. Hold at a partition's ports may read up to 25 ps better
 # from its timing view than in flat timing, so the top keeps 50 ps of hold
 # margin.
-set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+# Repair times each net that it changes with no wire (EST-0027: no
+# estimate once the extraction is read, and estimate_parasitics ahead of
+# read_spef stops repair with EST-0104). In run T7 a first pass with a
+# margin of 0.05 ns reported setup at -0.015 ns that its own extraction read
+# as -0.324 ns, so the setup margin is 0.3 ns.
+set eco_setup_margin 0.3
 # Slew and capacitance margins of 10%. The route and ECO stages extract each
 # corner as sign-off does, and a second pass repairs the first one's
 # diodes and rerouted wires on their own extraction. Design rules are
@@ -44,8 +49,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $eco_renamed_nets] nets renamed"
 
-# Estimate the nets that repair changes from their placement
-set eco_estimate_changed 1
 
 # Drive each output port from a buffer at its pin
 # The block's Liberty view tabulates an output's delay against the load

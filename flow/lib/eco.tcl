@@ -124,15 +124,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source flow/$level/eco.tcl
 
-# Estimate the nets that repair changes from their placement where the level
-# asks for it. The other nets keep the extraction read below. Without an
-# estimate, repair times a changed net by wire load model, which here means
-# no wire at all: in run T7 the first pass saw setup repaired to -0.015 ns
-# that its own extraction then read as -0.324 ns.
-if {[info exists eco_estimate_changed] && $eco_estimate_changed} {
-  estimate_parasitics -placement
-}
-
 # Give a SPEF the names of the nets that the level renamed. Its name map
 # holds the old names, which a net shared with an instance, so the reader
 # took the net's nodes for that instance's pins and left the net unread.
