@@ -71,12 +71,16 @@ if {$eco_source eq "5_1_eco"} {
     }
     set pin_box [$bterm getBBox]
     set driver_box [[$driver getInst] getBBox]
-    set distance [expr {abs([$pin_box xCenter] - [$driver_box xCenter]) + abs([$pin_box yCenter] - [$driver_box yCenter])}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
     if {$distance <= [ord::microns_to_dbu 20]} {
       continue
     }
-    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
-    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$pin_master getHeight])}]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$pin_master getHeight])}]
     puts [format "eco: sg13g2_buf_4 at %s, its driver %.1f um away" [$bterm getName] [ord::dbu_to_microns $distance]]
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
