@@ -49,42 +49,9 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $eco_renamed_nets] nets renamed"
 
-
-# Drive each output port from a buffer at its pin
-# The block's Liberty view tabulates an output's delay against the load
-# outside the block, so the wire between the port's driver and its pin goes
-# uncounted. In run T6 a hold delay cell drove 85 fF of wire to link_word[5],
-# and the view's clock-to-output read 0.26 ns early at slow. The second pass
-# puts a buffer beside each output pin whose driver lies more than 20 um
-# away, and keeps repair off the short net to the pin.
-if {$eco_source eq "5_1_eco"} {
-  set core [$block getCoreArea]
-  set pin_master [[ord::get_db] findMaster sg13g2_buf_4]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$bterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set pin_box [$bterm getBBox]
-    set driver_box [[$driver getInst] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
-    if {$distance <= [ord::microns_to_dbu 20]} {
-      continue
-    }
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$pin_master getHeight])}]
-    puts [format "eco: sg13g2_buf_4 at %s, its driver %.1f um away" [$bterm getName] [ord::dbu_to_microns $distance]]
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name output_pin -net_name output_pin_net
-    [$bterm getNet] setDoNotTouch 1
-  }
-}
+# Output ports whose driver lies more than 20 um away get a buffer beside
+# the pin in the second pass. The block's Liberty view tabulates an output's
+# delay against the load outside the block, so the wire to the pin goes
+# uncounted: in run T6 a hold delay cell drove 85 fF of wire to link_word[5],
+# and the view's clock-to-output read 0.26 ns early at slow.
+set eco_output_pin_buffer sg13g2_buf_4

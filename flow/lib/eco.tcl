@@ -219,6 +219,40 @@ puts "eco: [llength $split_nets] nets read in pieces by the extraction: $split_n
 remove_fillers
 set start_cells [cell_states]
 set start_nets [net_connections]
+
+# Drive each far output port from a buffer beside its pin in a second pass,
+# where the level asks for it, and keep repair off the short net to the pin
+if {[info exists eco_output_pin_buffer] && $eco_source ne "5_route"} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin_master [[ord::get_db] findMaster $eco_output_pin_buffer]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set driver_box [[$driver getInst] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    if {$distance <= [ord::microns_to_dbu 20]} {
+      continue
+    }
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$pin_master getHeight])}]
+    puts [format "eco: %s at %s, its driver %.1f um away" $eco_output_pin_buffer [$bterm getName] [ord::dbu_to_microns $distance]]
+    insert_buffer -net [$net getName] -buffer_cell $eco_output_pin_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name output_pin -net_name output_pin_net
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 # A level with hardened blocks runs its lists north and south through the
 # east strip, which overflowed its vertical layers with the larger reserve
 set metal2_reserve [expr {[llength $macro_lefs] ? 0.5 : 0.65}]
