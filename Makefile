@@ -150,7 +150,7 @@ corner_spefs = $(1).spef $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef
 # the ECO then times on; without it the route stage's extraction serves.
 ECO_SPEF ?=
 define layout_rules
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final
 $(1)-cts: $(1)-place
 	$$(call stage,$(BUILD)/$(1)/4_cts.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/$(1)/clock.tcl \
@@ -186,20 +186,30 @@ $(1)-eco2: $(1)-eco
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_1_eco ECO_STAGE=5_2_eco $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/5_2_eco.log)
 
+# A third pass, where the level takes one, splits the nets that the second
+# left over a slew or capacitance limit and routes any open net again
+$(1)-eco3: $(1)-eco2
+	$$(call stage,$(BUILD)/$(1)/5_3_eco.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco) $(4),\
+	  $(BUILD)/$(1)/5_3_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_3_eco),\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_3_eco.log)
+
 # The GDS merge runs in KLayout's Python, called from final.tcl
-$(1)-final: $(1)-eco2
+$(1)-final: $(1)-$(6)
 	$$(call stage,$(BUILD)/$(1)/6_final.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/final.tcl \
-	    $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco) $(2) $(3),\
+	    $(BUILD)/$(1)/$(7).odb $$(call corner_spefs,$(BUILD)/$(1)/$(7)) $(2) $(3),\
 	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $$(call corner_spefs,$(BUILD)/$(1)/6_final) $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) FINAL_SOURCE=$(7) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/6_final.log)
 endef
 
-$(eval $(call layout_rules,stream_partition,,,,))
+$(eval $(call layout_rules,stream_partition,,,,,eco2,5_2_eco))
 $(eval $(call view_rules,stream_partition,))
 $(eval $(call view_rules,concentrator,$(handoff_views)))
-$(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),))
+$(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),,eco3,5_3_eco))
 concentrator-final: stream_partition-final
 
 # Four-state reset simulation of both levels in Icarus

@@ -55,3 +55,8 @@ puts "eco: [dict size $eco_renamed_nets] nets renamed"
 # uncounted: in run T6 a hold delay cell drove 85 fF of wire to link_word[5],
 # and the view's clock-to-output read 0.26 ns early at slow.
 set eco_output_pin_buffer sg13g2_buf_4
+
+# The third pass splits each net that the extraction still reads over a
+# slew or capacitance limit
+set eco_split_overloaded 1
+set eco_split_buffer sg13g2_buf_4

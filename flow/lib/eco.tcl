@@ -187,10 +187,27 @@ puts "eco: timing before repair"
 set before [slack_summary $corners]
 print_slack $before
 
-# Find the nets that the extraction reads in pieces. The router can write a
-# branch that starts at a point which a later path of the net reaches, and
-# the wire then holds no junction there: LVS finds the net whole, while
-# extraction drops the branch. Such nets are routed again below.
+# Note the drivers of nets over a slew or capacitance limit on the
+# extraction, before repair changes any net
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set limit_report [utl::teeStringEnd]
+set overloaded {}
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $limit_report] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] getName] ni $overloaded} {
+    lappend overloaded [[$driver getInst] getName]
+  }
+}
+puts "eco: [llength $overloaded] drivers of nets over a slew or capacitance limit: $overloaded"
+
+# Find the nets that have no wire, or that the extraction reads in pieces.
+# In run T7 one new net of the second pass was left without a wire. The
+# router can also write a branch that starts at a point which a later path
+# of the net reaches, and the wire then holds no junction there: LVS finds
+# the net whole, while extraction drops the branch. Such nets are routed
+# again below.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -203,7 +220,14 @@ foreach line [split $annotation \n] {
 }
 set split_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getWire] eq "NULL"} {
+    if {$pins > 1} {
+      lappend split_nets [$net getName]
+    }
     continue
   }
   foreach iterm [$net getITerms] {
@@ -213,7 +237,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-puts "eco: [llength $split_nets] nets read in pieces by the extraction: $split_nets"
+puts "eco: [llength $split_nets] nets unrouted or read in pieces by the extraction: $split_nets"
 
 # Open the routing for changes
 remove_fillers
@@ -332,6 +356,53 @@ if {[info exists eco_clock_slew]} {
 if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
   puts "eco: repairing design rules after timing repair"
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+
+# Split each net that the extraction read over a slew or capacitance limit,
+# where the level asks for it. Repair judges a net that it has changed with
+# no wire, so in run T7 two such nets passed its check in both passes and
+# stayed over the limit once extracted. A buffer at the centre of the
+# farther half of the loads takes them over.
+if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source ne "5_route"} {
+  foreach name $overloaded {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }] 0]
+    set box [$inst getBBox]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]
+      lappend loads [list $distance $iterm]
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set loads [lsort -integer -index 0 -decreasing $loads]
+    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach item $far {
+      set iterm [lindex $item 1]
+      set load_box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / [llength $far]}]
+      set y [expr {$y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / [llength $far]}]
+      lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    puts "eco: $eco_split_buffer for [llength $pins] of [llength $loads] loads of $name"
+    insert_buffer -load_pins $pins -buffer_cell $eco_split_buffer \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name split_load -net_name split_load_net
+  }
 }
 
 # Lock every cell that kept its master and place, so that legalization

@@ -1,15 +1,16 @@
 # Final stage
 source flow/lib/load.tcl
 
-# Read the level after its second ECO pass
-read_db $out/5_2_eco.odb
+# Read the level after its last ECO pass
+set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_2_eco"}]
+read_db $out/$final_source.odb
 
 # Write the database, the DEF, the netlist and the last ECO pass's extraction
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v
 foreach suffix {"" _slow _typ _fast} {
-  file copy -force $out/5_2_eco$suffix.spef $out/6_final$suffix.spef
+  file copy -force $out/$final_source$suffix.spef $out/6_final$suffix.spef
 }
 
 # Stream the DEF and put the kit's cell and SRAM layouts in place of their
