@@ -255,7 +255,7 @@ if {[info exists eco_output_pin_buffer] && $eco_source ne "5_route"} {
     }
     set net [$bterm getNet]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [$net isDoNotTouch]} {
       continue
     }
     set pin_box [$bterm getBBox]
