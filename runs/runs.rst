@@ -186,3 +186,14 @@ stages.
      - 0
      - 218,329
      - r3_partition_signoff_timing.rst
+   * - T7
+     - top
+     - f9e61df to 7c8baab
+     - routed with sign-off's Liberty and extraction, two ECO passes, GDS, full sign-off (FAIL)
+     - +0.216 (extracted)
+     - 0
+     - +0.053 (shift, fast)
+     - 0
+     - 0
+     - 560,847
+     - t7_top_signoff_timing.rst

@@ -10,52 +10,56 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_routed_t6.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_t7.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
 Figures from the runs named, whose records are in [runs/](runs/runs.rst)
-with their commits. The partition is **signed off**: SIGNOFF PASS in run R2
-(commit 81191b2), again in run C1 (`make signoff` from a clean checkout of
-commit 946de05, byte-identical GDS), and again on the same layout after the
-merge RTL change. The top is routed to GDS through its ECO stage and is
-**not signed off**: its latest full `signoff` run (T6, flow of commit
-80ee563) fails on setup (-0.259 ns at slow), shift output hold at fast
-(-0.076 ns), one slew and one capacitance limit, and one net that the
-extractor reads in two pieces. Every such miss is a row of
-[signoff/pending](signoff/pending) with its figure and cause. Run C1 signed
-off the top of run T5 as OPEN, every miss pending.
+with their commits. **The block is not signed off.** The partition is
+signed off: SIGNOFF PASS in run R3 (flow of commit f9e61df, sign-off's
+Liberty and per-corner extraction in the flow), as before in R2 and C1. The
+top's latest full `signoff` run, T7 (flow of commits f9e61df to 7c8baab),
+is SIGNOFF FAIL with 25 checks passing: setup, hold in both modes at every
+corner, clocks and DRC pass, and what fails is one net that the second ECO
+pass left unrouted (routing, LVS, parasitics), two pins over the slew limit
+and two over the capacitance limit. Each is a row of
+[signoff/pending](signoff/pending) with its figure and cause. A third ECO
+pass, committed after T7, clears all five on the flow's own extraction of
+T7's layout; its sign-off is run T8.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | signoff bench, T6 | met |
-| Stubs accepted per crossing | 24 | 24 | signoff bench, T6 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, T6 | met |
-| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, T6 | met |
-| Mutants caught, all / control | 85% / 70% | 90% / 100% at both levels | R2, T6 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R2, T6 | met |
-| Partition setup, slow, extracted | slack at least 0 | +0.588 ns | R2, C1 | met |
-| Partition hold, every corner and mode | slack at least 0 | +0.026 ns (fast) | R2, C1 | met |
-| Partition utilization | 52% on the routed partition | 52.0% | R2 | met |
-| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T6 (layout reports) | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.30, clk_fe 0.14 ns in place | T6 (layout report, flat) | met |
-| Partition hold buffers | at most 10% of cell area | 3.9% | R2, T6 (hold report) | met |
-| Partition static IR drop | 2.0% share | 0.07% | R2 | met |
-| Partition DRC and LVS | no marker, match | clean, match | R2, C1 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R2, C1 | closed |
-| Top's own cells | about 14,000 | 26,367 after synthesis, 39,383 placed | T6 | above the estimate, see review R12 |
-| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.57, clk_fe 3.79, clk_link 2.65 to 2.75 ns | T6 (layout report, flat) | clk_link open |
-| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.00 ns (T5: 1.22) | T6 (layout report, flat) | open |
-| clk_fe against clk_core at the partitions' registers | within 0.3 ns | clk_fe 0.56 ns earlier | T6 (layout report, flat) | open |
-| Top setup, slow, extracted | slack at least 0 | -0.259 ns, 50 endpoints (T5: -0.880, 478) | T6 | open |
-| Top hold, func | slack at least 0 | +0.035 ns (fast) | T6 | met |
-| Top hold, shift | slack at least 0 | -0.076 ns at `scan_out[20]` (fast; T5: -0.471 at `link_word`) | T6 | open |
-| Top port skew, clk_fe and clk_scan | sign-off limits 0.75 and 1.2 ns | within the limits (T5: 3.09 ns) | T6 | met |
-| Top clock-pin slew at typical | at most 150 ps | 121.5 ps (T5: 332) | T6 | met |
-| Top hold buffers | at most 10% of cell area | 1.49% (partition 3.92%) | T6 (hold report) | met |
-| Top static IR drop | 1.0% share | 0.07% | T6 | met |
-| Top DRC, LVS, routing, antennas | clean | DRC clean (density not checked), LVS match, routing and antennas clean | T6 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; parasitics, slack, clocks, electrical, levels and record fail (clocks and record only on stale rows of T5, levels on the partition's older report). A run of those six checks after the pending file's rewrite and the partition's new run reads parasitics, slack and electrical OPEN and the other three PASS | T6 | open |
+| Frame period | 24 core cycles | 24 | signoff bench, T7 | met |
+| Stubs accepted per crossing | 24 | 24 | signoff bench, T7 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, T7 | met |
+| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, T7 | met |
+| Mutants caught, all / control | 85% / 70% | 90% / 100% at both levels | R3, T7 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R3, T7 | met |
+| Partition setup, slow, extracted | slack at least 0 | +0.439 ns | R3 | met |
+| Partition hold, every corner and mode | slack at least 0 | +0.023 ns (fast) | R3 | met |
+| Partition utilization | 52% on the routed partition | 52.0% | R3 | met |
+| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T7 (layout reports) | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.25, clk_fe 0.14 ns in place | T7 (layout report, flat) | met |
+| Partition hold buffers | at most 10% of cell area | 3.41% | T7 (hold report) | met |
+| Partition static IR drop | 2.0% share | 0.08% | R3 | met |
+| Partition DRC and LVS | no marker, match | clean, match | R3 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R3 | closed |
+| Top's own cells | about 14,000 | 26,367 after synthesis, 39,304 placed | T7 | above the estimate, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.80, clk_fe 3.92, clk_link 2.60 to 2.66 ns | T7 (layout report, flat) | met |
+| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.34 ns (T6: 1.00) | T7 (layout report, flat) | open |
+| clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.57 ns later | T7 (layout report, flat) | not judged |
+| Top setup, slow, extracted | slack at least 0 | +0.216 ns (T6: -0.259) | T7 | met |
+| Top hold, func | slack at least 0 | +0.055 ns (fast) | T7 | met |
+| Top hold, shift | slack at least 0 | +0.053 ns (fast; T6: -0.076) | T7 | met |
+| Flat timing, both modes, slow, typical, fast | slack at least 0 | pass (T6: setup -0.318, shift hold -0.070 ns) | T7 (flat timing) | met |
+| Flow against sign-off, final slack | within about 20 ps | under 1 ps at the top, 14 ps at the partition | T7, R3 | met |
+| Top port skew and clock-pin slew at typical | sign-off limits; at most 150 ps | within the limits; 100 ps | T7 | met |
+| Top hold buffers | at most 10% of cell area | 1.03% | T7 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.05% | T7 | met |
+| Top DRC | clean | clean | T7 | met |
+| Top routing, LVS, parasitics | no open | one net left unrouted by the second ECO pass | T7 | open |
+| Top slew and capacitance limits | within Liberty and SDC limits | 2.535 ns against 2.507 (2 pins), 313.4 fF against 300 (2 pins) | T7 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing, lvs, electrical fail and parasitics is open on the items above; slack fails only on T6's pending rows, whose misses are gone | T7 | open |
 
 ## Closed and open
 
@@ -65,32 +69,48 @@ and its RTL freeze, the self-checking testbench, the mutant and coverage
 bars, synthesis with clock gates and scan flip-flops, constraints for `func`
 and `shift` at both levels, both floorplans, scan chains stitched by
 location, and the whole partition: clock trees, routing, ECO, GDS, hand-off
-views and a passing sign-off. `make signoff` builds both levels from a clean
-checkout to GDS, signs them off and runs the project's own checks (run C1).
-The top is built by make through clock trees, routing, ECO and GDS; its LVS
-with the partitions' GDS in place matches, and DRC, IR drop, power,
-equivalence, gate-level simulation and the port skew and clock slew limits
-pass. The project's own checks run: a four-state reset simulation in Icarus
-at both levels, flat timing across the hierarchy, the hold report and a
-layout report, and the scan shift simulation passes a pattern through all
-25 chains of the final netlists.
+views and a passing sign-off. The flow times both levels as sign-off does
+(the platform's cell Liberty, extraction per corner) and its final slack
+equals sign-off's. At the top, setup and hold pass in both modes at every
+corner in sign-off and in flat timing, and the clock slew, port skew,
+`clk_link` insertion, DRC and IR drop pass. The scan shift simulation
+passes a pattern through all 25 chains of the final netlists. The hand-off
+views are built and checked by `make handoff` and `make check-views`, the
+hold report is a hand-off page ([doc/hold_report.rst](doc/hold_report.rst)),
+and the [integration notes](doc/integration.rst) are written for the chip
+team.
 
 Open, each sign-off item with its figure and cause in
-[signoff/pending](signoff/pending): top setup on the halves' first merge
-stage (-0.259 ns), weak cells on long wires judged at maximum RC; shift
-output hold at three of the top's `scan_out` ports and two `link_word`
-bits (-0.076 ns), which the flow SDC gives only functional budgets; slew at
-one clock gate's enable and capacitance at one long-wire buffer; net14108,
-which the extractor reads in two pieces while LVS finds it whole. The flat
-layout report adds misses that sign-off does not judge: `clk_core` skew over
-the block 1.00 ns against 0.8, `clk_fe` 0.56 ns ahead of `clk_core` at the
-partitions' registers against 0.3, and `clk_link` insertion up to 2.75 ns
-against 2.7. Flat timing also misses hold in shift at slow (-0.070 ns) where
-sign-off, which times the partitions by their views, passes; that
-difference has not been traced. The planned next steps are in run record
-T6. The `clocks` and `record` checks of run T6 fail only on pending rows of
-T5 that are now removed, and `levels` on the partition's report from before
-the merge RTL change; the partition passes again on its unchanged layout.
+[signoff/pending](signoff/pending): the net left unrouted and the four
+slew and capacitance pins of run T7, which the third ECO pass is to close
+(run T8). The flat layout report misses `clk_core` skew over the block
+(1.34 ns against 0.8): the tree stage balances the four partitions' clock
+pins on placement wires, and once extracted their arrivals lie 0.44 ns
+apart and the partitions' registers ahead of the top's. Balancing the pins
+on extracted arrivals after routing is the next step. The view check misses
+`link_word` clock-to-output at slow by 27.6 ps against 20, the view being
+the later. `make signoff` from a clean checkout has not been run on this
+flow, nor the release run.
+
+## Hand-off
+
+`make handoff` collects, from the routed databases and into
+`build/handoff/`, the top's GDS with the partitions merged, its LEF, its
+Liberty views at slow, typical and fast (each written in a session of its
+own), the Verilog netlists and per-corner SPEF of both levels, the
+partition's own views, and SDC copies of the `func` and `shift`
+constraints for a chip top. It fails on a missing view and never runs a
+flow stage. `make check-views` holds the LEF, GDS and floorplan to one
+another and the Liberty's `fe_*` setup and hold and `link_*`
+clock-to-output to the block's own timing at each corner within 20 ps.
+`make hold-report` writes the hold report page from sign-off's files.
+
+| Exit criterion of the requirements | Shown by | State |
+| --- | --- | --- |
+| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of R3 and T7, flat timing of T7, [hold report](doc/hold_report.rst) | met at both levels in T7's timing; the top is not signed off |
+| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in R3 and T7 (testbench runs in tb/) | met |
+| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff`, `make check-views`, [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | built; the view check misses one arc kind at slow |
+| Partition and top both signed off | R3 (partition PASS), T7 (top FAIL) | open at the top |
 
 ## RTL freeze
 
