@@ -244,6 +244,24 @@ remove_fillers
 set start_cells [cell_states]
 set start_nets [net_connections]
 
+# A level with hardened blocks runs its lists north and south through the
+# east strip, which overflowed its vertical layers with the larger reserve
+set metal2_reserve [expr {[llength $macro_lefs] ? 0.5 : 0.65}]
+set_global_routing_layer_adjustment Metal2 $metal2_reserve
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+global_route -start_incremental
+
+# Join each net without a wire or read in pieces to the incremental
+# routing. A net that is only stripped of its wire is not marked for global
+# routing, and in run T8 the third pass left the net unrouted.
+foreach name $split_nets {
+  set net [[ord::get_db_block] findNet $name]
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # Drive each far output port from a buffer beside its pin in a second pass,
 # where the level asks for it, and keep repair off the short net to the pin
 if {[info exists eco_output_pin_buffer] && $eco_source ne "5_route"} {
@@ -277,13 +295,6 @@ if {[info exists eco_output_pin_buffer] && $eco_source ne "5_route"} {
     [$bterm getNet] setDoNotTouch 1
   }
 }
-# A level with hardened blocks runs its lists north and south through the
-# east strip, which overflowed its vertical layers with the larger reserve
-set metal2_reserve [expr {[llength $macro_lefs] ? 0.5 : 0.65}]
-set_global_routing_layer_adjustment Metal2 $metal2_reserve
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
-global_route -start_incremental
 
 # Buffer the input ports that the level names
 if {[info exists eco_port_buffers] && $eco_source eq "5_route"} {
