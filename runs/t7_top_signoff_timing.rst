@@ -195,12 +195,23 @@ hold and layout reports on sign-off's files.
 Left open by this run, and what follows
 ---------------------------------------
 
-- The unrouted net and the four electrical pins: a third ECO pass
-  (``5_3_eco``) now routes every net without a wire and splits each net
-  that the extraction reads over a slew or capacitance limit with a buffer
-  at the centre of its farther loads. On T7's layout it cleared all four
-  pins and routed the net (slow setup +0.229 ns, fast hold +0.054 ns, no
-  router marker); its sign-off is run T8.
+- The four electrical pins: a third ECO pass (``5_3_eco``, flow commits
+  2475ba2 to 98e770f) splits each net that the extraction reads over a
+  slew or capacitance limit with a buffer at the centre of its farther
+  loads. On T7's layout it cleared all four pins on its own extraction
+  (slow setup +0.229 ns, fast hold +0.054 ns, no router marker), and a
+  sign-off run of its layout, stopped before LVS and DRC, read slew,
+  capacitance and slack with no miss (those checks failed only on T7's
+  pending rows).
+- The unrouted net: the third pass finds ``output_pin_net17664`` without a
+  wire and adds it to the nets to route, first by destroying its (absent)
+  wire and then also by joining it again to the incremental global
+  routing, and in both tries the net stays unrouted with no message from
+  the global or detailed router. The cause is not found. The other 38 nets
+  that the same step made in the second pass were routed.
+- The first and second ECO passes of this layout ran with the scripts of
+  their time; the stamps of those stages no longer match the committed
+  scripts, so a clean build would run them again with the later steps.
 - ``clk_core`` skew over the block: the partitions' pin balance must be
   made on extracted arrivals, after routing, not on placement wires.
 - The Liberty part of the view check: ``link_word`` clock-to-output at slow,

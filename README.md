@@ -24,8 +24,9 @@ corner, clocks and DRC pass, and what fails is one net that the second ECO
 pass left unrouted (routing, LVS, parasitics), two pins over the slew limit
 and two over the capacitance limit. Each is a row of
 [signoff/pending](signoff/pending) with its figure and cause. A third ECO
-pass, committed after T7, clears all five on the flow's own extraction of
-T7's layout; its sign-off is run T8.
+pass, committed after T7, clears the four pins on the flow's own
+extraction of T7's layout and in a sign-off run of it stopped before LVS
+and DRC, but leaves the net unrouted, for a cause not yet found.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -82,8 +83,9 @@ team.
 
 Open, each sign-off item with its figure and cause in
 [signoff/pending](signoff/pending): the net left unrouted and the four
-slew and capacitance pins of run T7, which the third ECO pass is to close
-(run T8). The flat layout report misses `clk_core` skew over the block
+slew and capacitance pins of run T7. The third ECO pass clears the pins;
+the net stays unrouted with no message from either router, and the cause
+is open. The flat layout report misses `clk_core` skew over the block
 (1.34 ns against 0.8): the tree stage balances the four partitions' clock
 pins on placement wires, and once extracted their arrivals lie 0.44 ns
 apart and the partitions' registers ahead of the top's. Balancing the pins
