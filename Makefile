@@ -12,6 +12,13 @@ export TMPDIR := /tmp
 export TERM := xterm
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# A level may take its own thread count (THREADS_stream_partition,
+# THREADS_concentrator), so that the partition keeps the count at which its
+# layout was signed off while the top, most of whose time is detailed
+# routing, takes more cores. Each stage's stamp holds its level's count.
+level_threads = $(or $(THREADS_$(1)),$(THREADS))
+openroad_of = THREADS=$(call level_threads,$(1)) openroad -exit -no_init -threads $(call level_threads,$(1))
 SCAN_STAGE ?= 3_place
 LEVELS := stream_partition concentrator
 
@@ -32,13 +39,14 @@ handoff_views := $(call view_names,$(partition))
 # Run a stage only when its inputs have changed. The checkout is laid anew in
 # every session while build/ is kept, so file dates cannot be trusted. Each
 # stamp holds a hash of the names and contents of the stage's inputs and of
-# the thread count. Arguments are the stamp, inputs, outputs and command.
+# the thread count. Arguments are the stamp, inputs, outputs and command,
+# and the thread count where it is not THREADS.
 define stage
 	@mkdir -p $(dir $(1))
 	@for input in $(2); do \
 	  [ -f "$$input" ] || { echo "$(basename $(1)): missing input $$input"; exit 1; }; \
 	done; \
-	hash=$$( (echo "threads $(THREADS)"; sha256sum $(2)) | sha256sum | cut -c1-64); \
+	hash=$$( (echo "threads $(or $(5),$(THREADS))"; sha256sum $(2)) | sha256sum | cut -c1-64); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ] && ls $(3) >/dev/null 2>&1; then \
 	  echo "$(basename $(1)): inputs unchanged, skipped"; \
 	else \
@@ -78,24 +86,24 @@ $(1)-floorplan: $(1)-synth
 	  $$(call flow_files,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$(call sdc_files,$(1)) \
 	    $(BUILD)/$(1)/1_synth.v $(2),\
 	  $(BUILD)/$(1)/2_floorplan.odb,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/floorplan.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/2_floorplan.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/floorplan.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/2_floorplan.log,$(call level_threads,$(1)))
 
 $(1)-place: $(1)-floorplan
 	$$(call stage,$(BUILD)/$(1)/3_place.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/place.tcl flow/lib/scan.tcl $$(call sdc_files,$(1)) \
 	    $(BUILD)/$(1)/2_floorplan.odb $(2),\
 	  $(BUILD)/$(1)/3_place.odb,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/place.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/3_place.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/place.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/3_place.log,$(call level_threads,$(1)))
 
 # Layout picture of the placed level
 $(1)-image: $(1)-place
-	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=3_place QT_QPA_PLATFORM=offscreen $(call openroad_of,$(1)) flow/lib/image.tcl
 
 # Floorplan and scan targets on the placed level
 $(1)-check: $(1)-place
-	LEVEL=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=$(1) OUT=$(BUILD)/$(1) $(call openroad_of,$(1)) scripts/check_floorplan.tcl
 
 # Shift a pattern through every chain of the level at SCAN_STAGE
 $(1)-scan-sim: $(1)-place
@@ -121,9 +129,9 @@ stream_partition-abstract: stream_partition-cts
 	    $(partition)/4_cts.odb,\
 	  $(abstract_views),\
 	  for view in lef slow typ fast; do \
-	    LEVEL=stream_partition OUT=$(partition) SOURCE=cts VIEW=$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	    LEVEL=stream_partition OUT=$(partition) SOURCE=cts VIEW=$$view SDC=$(SDC) $(call openroad_of,stream_partition) flow/lib/abstract.tcl 2>&1 \
 	      | tee $(partition)/views_cts/abstract_$$view.log; \
-	  done)
+	  done,$(call level_threads,stream_partition))
 
 # Hand-off views of a routed level, one session a corner
 define view_rules
@@ -134,9 +142,9 @@ $(1)-views: $(1)-final
 	    $(BUILD)/$(1)/6_final.odb $$(call corner_spefs,$(BUILD)/$(1)/6_final) $(2),\
 	  $$(call view_names_of,$(1),$(BUILD)/$(1)),\
 	  for view in lef slow typ fast; do \
-	    LEVEL=$(1) OUT=$(BUILD)/$(1) SOURCE=final VIEW=$$$$view SDC=$(SDC) $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	    LEVEL=$(1) OUT=$(BUILD)/$(1) SOURCE=final VIEW=$$$$view SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/abstract.tcl 2>&1 \
 	      | tee $(BUILD)/$(1)/views_$$$$view.log; \
-	  done)
+	  done,$(call level_threads,$(1)))
 endef
 view_names_of = $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib
 
@@ -156,16 +164,16 @@ $(1)-cts: $(1)-place
 	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/$(1)/clock.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/3_place.odb $(2),\
 	  $(BUILD)/$(1)/4_cts.odb,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/cts.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/4_cts.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/cts.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/4_cts.log,$(call level_threads,$(1)))
 
 $(1)-route: $(1)-cts
 	$$(call stage,$(BUILD)/$(1)/5_route.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/route.tcl flow/lib/extract.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/4_cts.odb $(2),\
 	  $(BUILD)/$(1)/5_route.odb $$(call corner_spefs,$(BUILD)/$(1)/5_route),\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(OPENROAD) flow/lib/route.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/5_route.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/route.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_route.log,$(call level_threads,$(1)))
 
 $(1)-eco: $(1)-route
 	$$(call stage,$(BUILD)/$(1)/5_1_eco.stamp,\
@@ -173,8 +181,8 @@ $(1)-eco: $(1)-route
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $$(call corner_spefs,$(BUILD)/$(1)/5_route) $(4) \
 	    $$(if $$(ECO_SPEF),$$(wildcard $$(ECO_SPEF)/slow_*.spef $$(ECO_SPEF)/fast_*.spef)),\
 	  $(BUILD)/$(1)/5_1_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_1_eco),\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SPEF=$$(ECO_SPEF) $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/5_1_eco.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SPEF=$$(ECO_SPEF) $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_1_eco.log,$(call level_threads,$(1)))
 
 # A second pass times the first one's layout on its own extraction, with
 # the diodes and rerouted wires in place
@@ -183,8 +191,8 @@ $(1)-eco2: $(1)-eco
 	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_1_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_1_eco) $(4),\
 	  $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco),\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_1_eco ECO_STAGE=5_2_eco $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/5_2_eco.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_1_eco ECO_STAGE=5_2_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_2_eco.log,$(call level_threads,$(1)))
 
 # A third pass, where the level takes one, splits the nets that the second
 # left over a slew or capacitance limit and routes any open net again
@@ -193,8 +201,8 @@ $(1)-eco3: $(1)-eco2
 	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco) $(4),\
 	  $(BUILD)/$(1)/5_3_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_3_eco),\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(5) $(OPENROAD) flow/lib/eco.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/5_3_eco.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_3_eco.log,$(call level_threads,$(1)))
 
 # The GDS merge runs in KLayout's Python, called from final.tcl
 $(1)-final: $(1)-$(6)
@@ -202,8 +210,8 @@ $(1)-final: $(1)-$(6)
 	  $$(call flow_files,$(1)) flow/lib/final.tcl \
 	    $(BUILD)/$(1)/$(7).odb $$(call corner_spefs,$(BUILD)/$(1)/$(7)) $(2) $(3),\
 	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $$(call corner_spefs,$(BUILD)/$(1)/6_final) $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) FINAL_SOURCE=$(7) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/final.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/6_final.log)
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) FINAL_SOURCE=$(7) QT_QPA_PLATFORM=offscreen $(call openroad_of,$(1)) flow/lib/final.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/6_final.log,$(call level_threads,$(1)))
 endef
 
 $(eval $(call layout_rules,stream_partition,,,,,eco2,5_2_eco))

@@ -127,6 +127,56 @@ source flow/$level/eco.tcl
 # Give a SPEF the names of the nets that the level renamed. Its name map
 # holds the old names, which a net shared with an instance, so the reader
 # took the net's nodes for that instance's pins and left the net unread.
+# Signal nets of two or more pins that have no wire
+proc wireless_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Join a net to the incremental global routing. In runs T7 and T8 the
+# incremental router passed over output_pin_net17664, a net without a wire
+# and without guides, though its pins were disconnected and connected again
+# and its buffer moved ("rerouting 0 nets"); a full global route, or the
+# same pins on a net created in the incremental session, routed it. A net
+# with no port is therefore made again under its own name, with its type,
+# rule and dont_touch; a port's net, which destroying would take the port
+# with it, has its last pin connected again.
+proc join_incremental_routing {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] > 0} {
+    set iterm [lindex $iterms end]
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
+  set sig_type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set dont_touch [$net isDoNotTouch]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $net setDoNotTouch $dont_touch
+}
+
 proc renamed_spef {spef renamed copy} {
   set handle [open $spef]
   set text [read $handle]
@@ -256,10 +306,7 @@ global_route -start_incremental
 # routing. A net that is only stripped of its wire is not marked for global
 # routing, and in run T8 the third pass left the net unrouted.
 foreach name $split_nets {
-  set net [[ord::get_db_block] findNet $name]
-  set iterm [lindex [$net getITerms] end]
-  $iterm disconnect
-  $iterm connect $net
+  join_incremental_routing $name
 }
 
 # Drive each far output port from a buffer beside its pin in a second pass,
@@ -489,6 +536,26 @@ for {set round 1} {$antenna_nets > 0 && $round <= $eco_antenna_rounds} {incr rou
   connect_supplies
   detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
   set antenna_nets [check_antennas]
+}
+
+# Route again any net still without a wire, and stop if one is left
+set open_nets [wireless_nets]
+if {[llength $open_nets] > 0} {
+  puts "eco: [llength $open_nets] nets left without a wire, routed again: $open_nets"
+  global_route -start_incremental
+  foreach name $open_nets {
+    join_incremental_routing $name
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/$eco_stage.congestion.rpt
+  connect_supplies
+  detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
+  set open_nets [wireless_nets]
+  if {[llength $open_nets] > 0} {
+    utl::error FLW 54 "[llength $open_nets] nets left without a wire: $open_nets"
+  }
 }
 set end_cells [cell_states]
 set changes [cell_changes $start_cells $end_cells]
