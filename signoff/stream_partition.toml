@@ -82,3 +82,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
+
+# The partition on its own, driven at phases and with stored words that the
+# top never produces: a clear at any point of a burst, a block read in the
+# wrong epoch, and a list that overflows
+[[extra_bench]]
+top = "stream_partition_tb"
+files = ["tb/stream_partition_tb.sv"]
+plusargs = ["+test=stored_checks", "+test=overflow", "+test=clear_sweep"]
