@@ -197,3 +197,14 @@ stages.
      - 0
      - 560,847
      - t7_top_signoff_timing.rst
+   * - T8
+     - top
+     - fc6eb07 (ECO), cfc8ecd (pending)
+     - third ECO pass on T7's second pass, GDS, full sign-off (PASS)
+     - +0.229 (extracted)
+     - 0
+     - +0.053 (shift, fast)
+     - 0
+     - 0
+     - 560,910
+     - t8_top_third_eco_pass.rst
