@@ -15,18 +15,16 @@ scheduler, four-way merge, packer and serializer.
 ## Targets and results
 
 Figures from the runs named, whose records are in [runs/](runs/runs.rst)
-with their commits. **The block is not signed off.** The partition is
-signed off: SIGNOFF PASS in run R3 (flow of commit f9e61df, sign-off's
-Liberty and per-corner extraction in the flow), as before in R2 and C1. The
-top's latest full `signoff` run, T7 (flow of commits f9e61df to 7c8baab),
-is SIGNOFF FAIL with 25 checks passing: setup, hold in both modes at every
-corner, clocks and DRC pass, and what fails is one net that the second ECO
-pass left unrouted (routing, LVS, parasitics), two pins over the slew limit
-and two over the capacitance limit. Each is a row of
-[signoff/pending](signoff/pending) with its figure and cause. A third ECO
-pass, committed after T7, clears the four pins on the flow's own
-extraction of T7's layout and in a sign-off run of it stopped before LVS
-and DRC, but leaves the net unrouted, for a cause not yet found.
+with their commits. The partition is signed off: SIGNOFF PASS in run R3
+(flow of commit f9e61df), as before in R2 and C1. The top's layout of run
+T8 is signed off too: SIGNOFF PASS with 31 checks, setup +0.229 ns and hold
++0.053 ns. T8 is T7's layout after a third ECO pass (commit fc6eb07), which
+makes the net that T7 left unrouted again so that the incremental router
+routes it, and splits the two nets over the slew and capacitance limits.
+T8 was made by hand from T7's second pass, so closure still needs one
+`make signoff` from a clean checkout, which is running on commit cfc8ecd.
+The table below still gives T7's figures where T8 did not run the flat
+reports.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -81,18 +79,14 @@ hold report is a hand-off page ([doc/hold_report.rst](doc/hold_report.rst)),
 and the [integration notes](doc/integration.rst) are written for the chip
 team.
 
-Open, each sign-off item with its figure and cause in
-[signoff/pending](signoff/pending): the net left unrouted and the four
-slew and capacitance pins of run T7. The third ECO pass clears the pins;
-the net stays unrouted with no message from either router, and the cause
-is open. The flat layout report misses `clk_core` skew over the block
-(1.34 ns against 0.8): the tree stage balances the four partitions' clock
-pins on placement wires, and once extracted their arrivals lie 0.44 ns
-apart and the partitions' registers ahead of the top's. Balancing the pins
-on extracted arrivals after routing is the next step. The view check misses
-`link_word` clock-to-output at slow by 27.6 ps against 20, the view being
-the later. `make signoff` from a clean checkout has not been run on this
-flow, nor the release run.
+Open: `clk_core` skew over the block in the flat layout report (1.34 ns
+against 0.8 in T7). The partitions' registers arrive 0.2 to 0.6 ns ahead of
+the top's, and the merge's paths from the partitions use that as useful
+skew: their worst setup slack in T8 is +0.246 ns (partition 2), +0.262 ns
+(partition 3), +0.338 ns (partition 1) and +0.412 ns (partition 0). The
+view check misses `link_word` clock-to-output at slow by 27.6 ps against
+20, the view being the later. A clean `make signoff` and the release run
+are not yet recorded.
 
 ## Hand-off
 
