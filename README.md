@@ -47,7 +47,7 @@ reports.
 | Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.80, clk_fe 3.92, clk_link 2.60 to 2.66 ns | T7 (layout report, flat) | met |
 | clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.34 ns (T6: 1.00) | T7 (layout report, flat) | open |
 | clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.57 ns later | T7 (layout report, flat) | not judged |
-| Top setup, slow, extracted | slack at least 0 | +0.216 ns (T6: -0.259) | T7 | met |
+| Top setup, slow, extracted | slack at least 0 | +0.229 ns (T7: +0.216, T6: -0.259) | T8 | met |
 | Top hold, func | slack at least 0 | +0.055 ns (fast) | T7 | met |
 | Top hold, shift | slack at least 0 | +0.053 ns (fast; T6: -0.076) | T7 | met |
 | Flat timing, both modes, slow, typical, fast | slack at least 0 | pass (T6: setup -0.318, shift hold -0.070 ns) | T7 (flat timing) | met |
@@ -56,9 +56,9 @@ reports.
 | Top hold buffers | at most 10% of cell area | 1.03% | T7 (hold report) | met |
 | Top static IR drop | 1.0% share | 0.05% | T7 | met |
 | Top DRC | clean | clean | T7 | met |
-| Top routing, LVS, parasitics | no open | one net left unrouted by the second ECO pass | T7 | open |
-| Top slew and capacitance limits | within Liberty and SDC limits | 2.535 ns against 2.507 (2 pins), 313.4 fF against 300 (2 pins) | T7 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing, lvs, electrical fail and parasitics is open on the items above; slack fails only on T6's pending rows, whose misses are gone | T7 | open |
+| Top routing, LVS, parasitics | no open | no open (T7: one net left unrouted) | T8 | met |
+| Top slew and capacitance limits | within Liberty and SDC limits | within (T7: 2 pins over each) | T8 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (T7: FAIL, 25) | T8 | met on a layout made by hand; clean run pending |
 
 ## Closed and open
 
