@@ -177,6 +177,23 @@ proc join_incremental_routing {name} {
   $net setDoNotTouch $dont_touch
 }
 
+# Run a repair command. In the third pass of the clean run of commit
+# cfc8ecd, repair_design after timing repair stopped with RSZ-0074 on a net
+# whose pins repair_timing had swapped: its global route, not yet redone in
+# the incremental session, reached 2 of its 5 pins. On that error the
+# changed nets are routed globally and the command runs once more.
+proc repair_with_global_routes {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "eco: $message, changed nets routed globally and repair run again"
+    global_route -end_incremental
+    global_route -start_incremental
+    uplevel 1 $args
+  }
+}
+
 proc renamed_spef {spef renamed copy} {
   set handle [open $spef]
   set text [read $handle]
@@ -355,7 +372,7 @@ if {[info exists eco_port_buffers] && $eco_source eq "5_route"} {
 
 # Repair slew, capacitance and fanout, then setup and hold at both corners
 puts "eco: repairing design rules"
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_with_global_routes repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 puts "eco: repairing setup and hold"
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
@@ -413,7 +430,7 @@ if {[info exists eco_clock_slew]} {
 # since the buffers of timing repair are sized on estimated wires
 if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
   puts "eco: repairing design rules after timing repair"
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_with_global_routes repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 
 # Split each net that the extraction read over a slew or capacitance limit,
