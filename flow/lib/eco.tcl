@@ -178,19 +178,28 @@ proc join_incremental_routing {name} {
 }
 
 # Run a repair command. In the third pass of the clean run of commit
-# cfc8ecd, repair_design after timing repair stopped with RSZ-0074 on a net
-# whose pins repair_timing had swapped: its global route, not yet redone in
-# the incremental session, reached 2 of its 5 pins. On that error the
-# changed nets are routed globally and the command runs once more.
+# cfc8ecd, repair_design after timing repair stopped with RSZ-0074 on
+# net13954, whose global route reached 2 of its 5 pins, and it stopped the
+# same way after the changed nets were routed globally again. The net that
+# the error names is made again, so that the global router routes it, and
+# the command runs once more.
 proc repair_with_global_routes {args} {
-  if {[catch {uplevel 1 $args} message]} {
-    if {![string match "*RSZ-0074*" $message]} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![string match "*RSZ-0074*" $message] || $attempt > 5
+        || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output - name]} {
       error $message
     }
-    puts "eco: $message, changed nets routed globally and repair run again"
+    puts "eco: RSZ-0074 on $name, the net made again and routed globally, and repair run again"
+    join_incremental_routing $name
+    uplevel 1 [list lappend split_nets $name]
     global_route -end_incremental
     global_route -start_incremental
-    uplevel 1 $args
   }
 }
 
