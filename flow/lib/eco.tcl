@@ -153,36 +153,80 @@ proc join_incremental_routing {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return
+  }
+
+  # Free dont_touch cells and the net while their pins are moved
+  set kept {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && $inst ni $kept} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+
   if {[llength [$net getBTerms]] > 0} {
     set iterm [lindex $iterms end]
     $iterm disconnect
     $iterm connect $net
-    return
-  }
-  set sig_type [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  set dont_touch [$net isDoNotTouch]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $sig_type
-  if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
+  } else {
+    set sig_type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $sig_type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
   }
   $net setDoNotTouch $dont_touch
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Nets whose pins changed since the session began, or that reach a cell
+# that was added, resized or moved
+proc changed_nets {} {
+  global start_cells start_nets
+  set changes [cell_changes $start_cells [cell_states]]
+  set changed_cells [dict create]
+  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+    dict set changed_cells $name 1
+  }
+  set names {}
+  dict for {name pins} [net_connections] {
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+      lappend names $name
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $changed_cells [lindex [split $pin /] 0]]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
 }
 
 # Run a repair command. In the third pass of the clean run of commit
 # cfc8ecd, repair_design after timing repair stopped with RSZ-0074 on
-# net13954, whose global route reached 2 of its 5 pins, and it stopped the
-# same way after the changed nets were routed globally again. The net that
-# the error names is made again, so that the global router routes it, and
-# the command runs once more.
+# net13954, whose global route reached 2 of its 5 loads: the route predates
+# the cells that timing repair resized and the pins it swapped, and the
+# incremental router did not route the net again even when asked. Every
+# changed net is therefore made again, which the global router does route,
+# and the command runs once more, up to ten times.
 proc repair_with_global_routes {args} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -191,13 +235,16 @@ proc repair_with_global_routes {args} {
     if {!$failed} {
       return
     }
-    if {![string match "*RSZ-0074*" $message] || $attempt > 5
+    if {![string match "*RSZ-0074*" $message] || $attempt > 10
         || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output - name]} {
       error $message
     }
-    puts "eco: RSZ-0074 on $name, the net made again and routed globally, and repair run again"
-    join_incremental_routing $name
-    uplevel 1 [list lappend split_nets $name]
+    set names [lsort -unique [concat [changed_nets] [list $name]]]
+    puts "eco: RSZ-0074 on $name, [llength $names] changed nets made again and routed globally, and repair run again"
+    foreach name $names {
+      join_incremental_routing $name
+      uplevel #0 [list lappend split_nets $name]
+    }
     global_route -end_incremental
     global_route -start_incremental
   }
