@@ -195,58 +195,20 @@ proc join_incremental_routing {name} {
   }
 }
 
-# Nets whose pins changed since the session began, or that reach a cell
-# that was added, resized or moved
-proc changed_nets {} {
-  global start_cells start_nets
-  set changes [cell_changes $start_cells [cell_states]]
-  set changed_cells [dict create]
-  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
-    dict set changed_cells $name 1
-  }
-  set names {}
-  dict for {name pins} [net_connections] {
-    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
-      lappend names $name
-      continue
-    }
-    foreach pin $pins {
-      if {[dict exists $changed_cells [lindex [split $pin /] 0]]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-
-# Run a repair command. In the third pass of the clean run of commit
-# cfc8ecd, repair_design after timing repair stopped with RSZ-0074 on
-# net13954, whose global route reached 2 of its 5 loads: the route predates
-# the cells that timing repair resized and the pins it swapped, and the
-# incremental router did not route the net again even when asked. Every
-# changed net is therefore made again, which the global router does route,
-# and the command runs once more, up to ten times.
-proc repair_with_global_routes {args} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {uplevel 1 $args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![string match "*RSZ-0074*" $message] || $attempt > 10
-        || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output - name]} {
+# Repair slew, capacitance and fanout. In the third pass of the clean run
+# of commit cfc8ecd, repair_design after timing repair stopped with
+# RSZ-0074 on net13954, whose global route reached 2 of its 5 loads. Making
+# that net again let repair go on to the next such net, and ten nets later
+# it still stopped on new ones, none of them changed in the pass. Where
+# repair_design stops so, its repair is left out of the pass and the
+# extraction at the end of the pass, which the report counts, judges the
+# limits.
+proc repair_design_unless_routes_fail {args} {
+  if {[catch {repair_design {*}$args} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
       error $message
     }
-    set names [lsort -unique [concat [changed_nets] [list $name]]]
-    puts "eco: RSZ-0074 on $name, [llength $names] changed nets made again and routed globally, and repair run again"
-    foreach name $names {
-      join_incremental_routing $name
-      uplevel #0 [list lappend split_nets $name]
-    }
-    global_route -end_incremental
-    global_route -start_incremental
+    puts "eco: repair_design stopped with RSZ-0074 and is left out of this pass"
   }
 }
 
@@ -428,7 +390,7 @@ if {[info exists eco_port_buffers] && $eco_source eq "5_route"} {
 
 # Repair slew, capacitance and fanout, then setup and hold at both corners
 puts "eco: repairing design rules"
-repair_with_global_routes repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design_unless_routes_fail -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 puts "eco: repairing setup and hold"
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
@@ -486,7 +448,7 @@ if {[info exists eco_clock_slew]} {
 # since the buffers of timing repair are sized on estimated wires
 if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
   puts "eco: repairing design rules after timing repair"
-  repair_with_global_routes repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_design_unless_routes_fail -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 
 # Split each net that the extraction read over a slew or capacitance limit,
