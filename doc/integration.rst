@@ -11,15 +11,16 @@ along the east side. The words, frames, commands and reset behaviour are
 specified on the *Interface* page. This page gives what you need to place,
 clock, power, reset and test the block in the chip.
 
-The figures come from run T6 of the top (flow of commit 80ee563, merge RTL
-of commit dabe79b) and run R2 of the partition, whose sign-off was repeated
-on the same layout after run T6. Each table names its source. Figures
-called flat were timed in OpenSTA on sign-off's own netlists and parasitics
-of both levels from those runs, with the partitions as netlists and with
-sign-off's cell library, one corner a session, as the project's layout and
-hold reports do. Run T6 is not signed off (see Sign-off state), and a later
-run will change these figures. When it does, update every table from that
-run's sign-off report, its run record and the same flat sessions.
+The figures come from run C2, the release run (``make signoff`` on commit
+ec64281). The partition's layout in run C2 is byte-identical to that of
+run R3. Each table names its source. Figures called flat were timed in
+OpenSTA on sign-off's own netlists and parasitics of both levels from run
+C2, with the partitions as netlists and with sign-off's cell library, one
+corner a session, as the project's layout and hold reports do. Sign-off
+passes at both levels, and the project's own reports still miss the
+figures listed under Sign-off state, which sign-off does not judge. If a
+later run changes the layout, update every table from that run's sign-off
+report, its run record and the same flat sessions.
 
 Ports and budgets
 -----------------
@@ -115,7 +116,7 @@ Clock insertion.
 The budgets assume a ``sg13g2_buf_4`` driving each input and 10 fF of load
 outside each port (20 fF on ``link_word`` and ``link_strobe``). With a weaker
 driver or a heavier load, time the ports with the Liberty views instead.
-The worst slack at the ports in run T6 (flat, ``func``):
+The worst slack at the ports in run C2 (flat, ``func``):
 
 .. list-table::
    :header-rows: 1
@@ -126,21 +127,25 @@ The worst slack at the ports in run T6 (flat, ``func``):
      - Hold (ns)
    * - ``fe_word``
      - slow / typical / fast
-     - +11.795 / +12.369 / +12.685
-     - +0.966 / +0.969 / +0.956
+     - +11.747 / +12.340 / +12.649
+     - +1.000 / +0.983 / +0.968
    * - ``fe_command``
      - slow / typical / fast
-     - +11.369 / +12.169 / +12.611
-     - +0.720 / +0.830 / +0.871
+     - +11.354 / +12.167 / +12.626
+     - +0.573 / +0.720 / +0.789
    * - ``link_word``, ``link_strobe``
      - slow / typical / fast
-     - +3.488 / +4.531 / +5.091
-     - +1.165 / +0.464 / +0.109
+     - +3.020 / +4.260 / +4.903
+     - +1.737 / +0.817 / +0.344
 
-Sign-off of run T6 gives the same +3.488 ns output setup at slow and
-+0.109 ns output hold at fast on ``link_word``. In the flat sessions the
-mean behind each budget also takes in the partitions' registers, which
-moves the reference by at most 0.07 ns.
+Sign-off of run C2 gives the same +3.020 ns output setup at slow and
++0.344 ns output hold at fast on ``link_word``. In the flat sessions the
+mean behind each budget also takes in the partitions' registers and SRAM
+clock pins, which puts the ``clk_fe`` reference about 0.2 ns earlier than
+sign-off's. Sign-off, whose reference the hand-off SDC carries, gives
+``fe_command`` +11.148 ns of setup and +0.760 ns of hold at slow, and
+``fe_word``, timed at the partition pins by the partition's view,
++11.799 ns and +1.057 ns.
 
 Clock insertion
 ---------------
@@ -153,7 +158,7 @@ ends' launching edge and the serializer's capturing edge should then
 coincide with the pin edge plus that mean, which is what the port budgets
 assume. The spread from the earliest to the latest sink is inside the
 block's own timing and needs nothing from you. The reference means are
-sign-off's clock figures of run T6. The earliest and latest sinks and the
+sign-off's clock figures of run C2. The earliest and latest sinks and the
 mean over all sinks are flat, with the partitions' registers and the SRAM
 clock pins included.
 
@@ -168,90 +173,88 @@ clock pins included.
      - Latest sink (ns)
    * - ``clk_core``
      - slow
-     - 3.569
-     - 4.012
-     - 3.937
-     - 4.571
+     - 2.461
+     - 3.401
+     - 3.042
+     - 3.808
    * - ``clk_core``
      - typical
-     - 2.319
-     - 2.582
-     - 2.524
-     - 2.937
+     - 1.587
+     - 2.168
+     - 1.946
+     - 2.457
    * - ``clk_core``
      - fast
-     - 1.600
-     - 1.774
-     - 1.727
-     - 2.049
+     - 1.090
+     - 1.482
+     - 1.333
+     - 1.697
    * - ``clk_fe``
      - slow
-     - 2.321
-     - 3.305
-     - 3.333
-     - 3.798
+     - 3.207
+     - 3.643
+     - 3.439
+     - 3.923
    * - ``clk_fe``
      - typical
-     - 1.566
-     - 2.165
-     - 2.121
-     - 2.525
+     - 2.021
+     - 2.375
+     - 2.184
+     - 2.601
    * - ``clk_fe``
      - fast
-     - 1.100
-     - 1.518
-     - 1.451
-     - 1.790
+     - 1.371
+     - 1.661
+     - 1.493
+     - 1.834
    * - ``clk_link``
      - slow
-     - 2.654
-     - 2.692
-     - 2.691
-     - 2.753
+     - 2.598
+     - 2.631
+     - 2.631
+     - 2.660
    * - ``clk_link``
      - typical
-     - 1.666
-     - 1.694
-     - 1.694
-     - 1.723
+     - 1.628
+     - 1.658
+     - 1.658
+     - 1.678
    * - ``clk_link``
      - fast
-     - 1.113
-     - 1.131
-     - 1.131
-     - 1.158
+     - 1.089
+     - 1.109
+     - 1.109
+     - 1.124
    * - ``clk_scan`` in ``shift``
      - slow
-     - 2.628
-     - 4.161
-     - 4.077
-     - 4.773
+     - 2.665
+     - 3.599
+     - 3.307
+     - 4.232
    * - ``clk_scan`` in ``shift``
      - typical
-     - 1.782
-     - 2.668
-     - 2.607
-     - 3.060
+     - 1.712
+     - 2.289
+     - 2.110
+     - 2.819
    * - ``clk_scan`` in ``shift``
      - fast
-     - 1.260
-     - 1.830
-     - 1.781
-     - 2.131
+     - 1.174
+     - 1.564
+     - 1.443
+     - 1.995
 
 ``clk_core`` has 7,737 sinks (2,893 registers of the top, 4,828 of the
 partitions and 16 SRAM ``B_CLK`` pins), ``clk_fe`` 1,040 (184, 840 and 16
 ``A_CLK`` pins) and ``clk_link`` 341, all in the top. The targets at slow
 were at most 5.1 ns on ``clk_core`` and ``clk_fe`` and 2.5 to 2.7 ns on
-``clk_link``. The latest ``clk_link`` registers miss that by 0.053 ns.
-The fast ``clk_scan`` row was timed with the PDK's own copy of the cell
-library, a later revision than sign-off's. On every other row the two
-differ by at most 8 ps.
+``clk_link``, and all three are met. The ``clk_link`` registers lie
+between 2.598 and 2.660 ns.
 
 The Liberty views also carry a minimum and maximum clock tree path for each
 clock pin. They cover only the top's own registers and come from the flow's
-own extraction at nominal RC, so take them as estimates and use the table
-above.
+own extraction at the view's corner, with the partitions timed by their own
+views, so take them as estimates and use the table above.
 
 Related clocks
 --------------
@@ -273,26 +276,24 @@ between the pins adds directly to the paths between the domains:
      - An offset at the pins
    * - ``clk_fe`` to ``clk_core``
      - configuration, block counts and resync into the core logic
-     - +0.178 (a clock gate's enable)
-     - +0.035 (``u_scheduler.first_seen``)
+     - +0.452 (a clock gate's enable)
+     - +0.223 (``u_scheduler.dropped[7]``)
      - ``clk_core`` later than ``clk_fe`` takes from hold, earlier from setup
    * - ``clk_core`` to ``clk_link``
      - ``frame_ready``, and the frame copy over two link cycles
-     - +1.115
-     - +0.548
+     - +1.814
+     - +0.276
      - ``clk_link`` earlier than ``clk_core`` takes from setup, later from hold
    * - ``clk_link`` to ``clk_core``
      - the scan link out of the lockup latch, timed in ``func`` too
-     - +1.631
-     - +1.625
+     - +1.295
+     - +1.870
      - as above, reversed
 
-The slacks are flat, from run T6. Between ``clk_fe`` and ``clk_core`` the
-block has only 35 ps of hold and 178 ps of setup for an offset, so deliver
-those two edges to their pins together. Sign-off gives the same +0.035 ns
-hold at fast. With the PDK's later copy of the cell library, which the
-project's flat reports of run T6 read, the same path misses hold by
-0.058 ns.
+The slacks are flat, from run C2. Between ``clk_fe`` and ``clk_core`` the
+block has 223 ps of hold and 452 ps of setup for an offset, and between
+``clk_core`` and ``clk_link`` 276 ps of hold, so deliver the three edges
+to their pins together.
 
 Test pins in operation
 ----------------------
@@ -353,7 +354,7 @@ Scan
 
 The block has 25 scan chains, all with their ``scan_in`` and ``scan_out``
 pins at mid-height on the east edge. The lengths are those of the final
-netlists of run T6, through which the project's scan shift simulation
+netlists of run C2, through which the project's scan shift simulation
 passes a pattern on every chain.
 
 .. list-table::
@@ -434,25 +435,25 @@ part of it. Sign-off solves each level with ideal supplies at its own pins.
    * - ``concentrator``, TopMetal2 pins to the partition pins
      - 1.0%
      - 12 mV
-     - 0.060% (0.725 mV)
-     - 0.074% (0.893 mV)
-     - T6
+     - 0.040% (0.481 mV)
+     - 0.055% (0.658 mV)
+     - C2
    * - ``stream_partition``, from its TopMetal1 pins
      - 2.0%
      - 24 mV
-     - 0.069% (0.829 mV)
-     - 0.073% (0.880 mV)
-     - R2, sign-off repeated after T6
+     - 0.069% (0.823 mV)
+     - 0.077% (0.919 mV)
+     - C2, the layout of run R3
    * - both
      - 3.0%
      - 36 mV
-     - 0.129%
-     - 0.147%
+     - 0.109%
+     - 0.131%
      -
 
-At the sustained workload the block takes 77.0 mW at the typical corner,
-64.2 mA from 1.20 V (sign-off of run T6). Each partition counts with the
-16.92 mW of its own sign-off, which leaves 9.4 mW for the top's own logic.
+At the sustained workload the block takes 77.5 mW at the typical corner,
+64.6 mA from 1.20 V (sign-off of run C2). Each partition counts with the
+17.00 mW of its own sign-off, which leaves 9.5 mW for the top's own logic.
 This is an estimate. It is computed at the typical corner only, and its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -463,7 +464,7 @@ Routing over the block
 Route no chip signal over the block. Its LEF obstructs Metal1 to TopMetal2
 over the whole width, from y = 10.71 to 4,646.25 um. The block routes its
 own signals on Metal2 to TopMetal1 and uses TopMetal2 only for its supply
-straps (run T6 sign-off, no wire above TopMetal1).
+straps (run C2 sign-off, no wire above TopMetal1).
 
 Antenna at the inputs
 ---------------------
@@ -488,13 +489,13 @@ inside the block:
      - ``sg13g2_buf_16``
      - 1.4508
    * - ``scan_mode``
-     - select inputs of six multiplexers, with 55 diodes on the net
+     - select inputs of six multiplexers, with 6 diodes on the net
      - 0.4069 each
    * - ``scan_in``
-     - ``sg13g2_buf_8`` (chains 0 to 4), ``sg13g2_dlygate4sd3_1`` (20 to 23) or ``sg13g2_buf_1`` (the others), with diodes on 7 of the 25 nets
+     - ``sg13g2_buf_8`` (chains 0 to 4), ``sg13g2_dlygate4sd3_1`` (20) or ``sg13g2_buf_1`` (the others), with diodes on 8 of the 25 nets
      - 0.7254, 0.1092 or 0.1807
 
-The block's own diodes (2,554 ``sg13g2_antennanp`` in run T6) protect its
+The block's own diodes (2,614 ``sg13g2_antennanp`` in run C2) protect its
 inner wires, for example one on each ``fe_word`` net at the partition pin.
 None sits on the ``fe_word``, ``fe_command``, clock or reset input nets.
 Check your wires to these pins against the gate areas above, or put a diode
@@ -504,8 +505,10 @@ drain diffusion protects your wires.
 Sign-off state
 --------------
 
-This section rests on run T6 of the top and run R2 of the partition. The
-partition is signed off. The top is not.
+This section rests on run C2 of both levels. Sign-off passes at both
+levels. The project's own reports still miss the figures listed below,
+which sign-off does not judge, among them the specification's ``clk_core``
+skew over the block.
 
 .. list-table::
    :header-rows: 1
@@ -515,67 +518,69 @@ partition is signed off. The top is not.
      - Sign-off
      - Checks
    * - ``stream_partition``
-     - R2, repeated on the same layout after run T6
+     - C2, the layout of run R3
      - SIGNOFF PASS
      - 30 pass
    * - ``concentrator``
-     - T6
-     - SIGNOFF FAIL
-     - 25 pass. Parasitics, slack and electrical fail on the items below. Clocks, levels and record fail only on stale entries and pass when run again alone
+     - C2
+     - SIGNOFF PASS
+     - 31 pass
 
-Open items of the top's sign-off in run T6:
+The items that the top's sign-off missed in run T6 pass in run C2:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure
+     - Run C2
      - Limit
-   * - setup in ``func`` at slow, on the halves' first merge stage
-     - -0.259 ns, 50 endpoints
+   * - setup in ``func`` at slow
+     - +0.102 ns
      - 0
-   * - output hold in ``shift`` at fast, 6 endpoints at ``scan_out[20]``, ``[21]``, ``[23]`` and ``link_word[11]``, ``[13]``
-     - -0.076 ns
+   * - output hold in ``shift`` at fast
+     - +0.183 ns
      - 0
-   * - slew at one clock gate's enable and its diode, at slow
-     - 2.722 ns
+   * - slew at slow
+     - 2.384 ns, no pin over
      - 2.507 ns
-   * - capacitance at one long-wire buffer (``wire17921``)
-     - 416.8 fF at slow
+   * - capacitance at slow
+     - 299 fF, no pin over
      - 300 fF
-   * - parasitics of ``net14108``, which the extractor reads in two pieces while LVS finds it whole
-     - 1 net
+   * - parasitics, nets that the extractor reads in pieces or not at all
+     - 0 of 38,505 nets
      - 0
 
-The project's flat reports of run T6 add misses that sign-off does not
-judge:
+The project's own reports add misses that sign-off does not judge:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run T6
+     - Run C2
      - Target
    * - ``clk_core`` skew over the block, SRAM pins included
-     - 1.003 ns
+     - 1.347 ns
      - 0.8 ns
    * - ``clk_fe`` against ``clk_core`` at the partitions' registers
-     - 0.557 ns earlier
+     - 0.570 ns later
      - within 0.3 ns
-   * - ``clk_link`` insertion at slow
-     - 2.653 to 2.752 ns
-     - 2.5 to 2.7 ns
-   * - flat setup in ``func`` at slow
-     - -0.110 ns, 11 endpoints, on the final merge's first stage
-     - 0
+   * - ``link_word`` clock-to-output in the slow Liberty view against the block's own timing
+     - 27.5 ps, the view later (``make check-views`` on the views of run C2; 13.6 ps at typical and 7.1 ps at fast)
+     - within 20 ps
 
-The flat figures read sign-off's cell library, like this page. The
-project's flat reports of run T6 read the PDK's later copy of that library
-and missed more (setup -0.318 ns at slow, hold -0.058 ns at fast in
-``func`` and -0.070 ns at slow in ``shift``). The run record *T6 flat
-trace* shows that the library revision alone causes the difference, and
-that sign-off itself, run with the later revision, misses setup by
-0.415 ns. Which revision describes the cells better has not been checked.
+The ``clk_link`` insertion and the flat setup, which run T6 missed, are met
+in run C2 (see Clock insertion). Flat timing passes in both modes at every
+corner, with its worst setup +0.102 ns (``func``, slow) and its worst
+hold +0.008 ns (``func``, slow, from ``scan_in[22]`` under its ``func``
+budget).
+
+The flat figures and the project's flat reports read sign-off's cell
+library, like this page. The PDK's own copy of that library is a later
+revision. On the layout of run T6 the run record *T6 flat trace* showed
+that the revision alone changes the slack, and that sign-off itself, run
+with the later revision, missed setup by 0.415 ns. That trace was not
+repeated on run C2, and which revision describes the cells better has not
+been checked.
 
 Neither sign-off nor a project script checks these yet: the metal density
 in DRC, the antenna rules at the partitions' input pins (their LEF
@@ -627,7 +632,8 @@ both levels and the project's reports.
 The SDC copies in the hand-off carry the reference pins written out, so
 you can read them without the sign-off tool's ``sdc.tcl``. The constraints
 in the checkout source that file and need a built clock tree. The build of
-run T6 predates the SPEF of each corner, so ``make handoff`` needs the
-flow run again before it can collect them. The Liberty views of run T6
-were timed on the flow's own extraction at nominal RC, with the partitions
-by their own views, so they are estimates beside sign-off's figures.
+run C2 holds every file that ``make handoff`` collects, the SPEF of each
+corner included, but ``make handoff`` was not part of run C2. The Liberty
+views of run C2 were timed on the flow's own extraction at each view's
+corner, with the partitions by their own views, so they are estimates
+beside sign-off's figures.

@@ -208,3 +208,14 @@ stages.
      - 0
      - 560,910
      - t8_top_third_eco_pass.rst
+   * - C2
+     - both
+     - cfc8ecd, then ec64281; release 8720e1f
+     - make signoff, --record and --release at both levels (PASS)
+     - +0.102 (top), +0.439 (partition)
+     - 0
+     - +0.051 (shift, fast)
+     - 0
+     - 0
+     - 560,931 / 218,329
+     - c2_release_run.rst

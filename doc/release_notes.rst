@@ -1,0 +1,77 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8720e1f. The concentrator is the digital core of a
+tracker module's concentrator ASIC in IHP SG13G2. It aligns eight front-end
+stub streams by crossing tag in sixteen 512x32 two-port SRAMs, keeps the 16
+stubs of smallest absolute bend of every eight-crossing block, and sends each
+block as one 320-bit frame of 20-bit words on the 80 MHz link. It runs at
+120 MHz (``clk_core``) and is built as four copies of the hardened
+``stream_partition`` and the top ``concentrator``, on a die of
+1,866.24 x 4,656.96 um.
+
+The layouts are those of run C2 (``runs/c2_release_run.rst``), built by
+``make signoff`` from the flow of commit ec64281. Commit 8720e1f adds only
+the figures that ``signoff run --record`` wrote and the hold report page, so
+its stages are the same by their content stamps.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - ``signoff run --release``
+     - Setup, slow (ns)
+     - Hold, worst (ns)
+   * - ``stream_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - +0.439
+     - +0.023 (fast)
+   * - ``concentrator``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - +0.102
+     - +0.051 (shift, fast)
+
+The flat timing, hold report, four-state and scan shift scripts pass on the
+same run. Hold buffers take 3.41% of the partition's cell area and 1.03% of
+the top's, against a budget of 10%. Under the release bars sign-off notes that the
+kit's extra rules were not run, since each level has over 10,000 cells.
+
+Delivered
+~~~~~~~~~
+
+``make handoff`` collects the views from the routed databases into
+``build/handoff``:
+
+- the top's GDS with the four partitions merged, and the partition's GDS;
+- the LEF abstract of each level;
+- Liberty views of each level at slow, typical and fast, each written in a
+  session of its own;
+- the Verilog netlist and the SPEF of each corner of both levels;
+- SDC of the ``func`` and ``shift`` modes for the chip top.
+
+The hold report (``doc/hold_report.rst``) and the integration notes
+(``doc/integration.rst``) go with them. ``make check-views`` holds the views
+to the layout and to the block's own timing.
+
+Open
+~~~~
+
+- ``clk_core`` skew over the block is 1.347 ns against the specification's
+  0.8 ns (flat layout report). The merge's paths from the partitions use the
+  difference as useful skew, so the target needs a change at the merge.
+- The top's Liberty view gives ``link_word`` clock-to-output at slow
+  27.5 ps later than the block's own timing, against a bound of 20 ps.
+- No single ``make signoff`` of the release flow began with an empty build
+  folder: C2 began empty at commit cfc8ecd and stopped in the top's third
+  ECO pass, and was finished in the same folder at ec64281.
+- Three mutants survive at the top. Simulation found none that changes the
+  block's ports; no proof was made.

@@ -10,83 +10,105 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_routed_t7.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_c2.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
-Figures from the runs named, whose records are in [runs/](runs/runs.rst)
-with their commits. The partition is signed off: SIGNOFF PASS in run R3
-(flow of commit f9e61df), as before in R2 and C1. The top's layout of run
-T8 is signed off too: SIGNOFF PASS with 31 checks, setup +0.229 ns and hold
-+0.053 ns. T8 is T7's layout after a third ECO pass (commit fc6eb07), which
-makes the net that T7 left unrouted again so that the incremental router
-routes it, and splits the two nets over the slew and capacitance limits.
-T8 was made by hand from T7's second pass, so closure still needs one
-`make signoff` from a clean checkout, which is running on commit cfc8ecd.
-The table below still gives T7's figures where T8 did not run the flat
-reports.
+Figures from run C2, the release run, whose record is
+[runs/c2_release_run.rst](runs/c2_release_run.rst); every run is in
+[runs/](runs/runs.rst) with its commit. **Both levels are signed off:**
+`make signoff` on commit ec64281 gives SIGNOFF PASS at `stream_partition`
+(30 checks) and at `concentrator` (31 checks), and `signoff run --release`
+on commit 8720e1f, which adds only the recorded figures and the hold
+report page, gives SIGNOFF PASS at both levels under the release bars. That
+commit is **release 1.0** ([doc/release_notes.rst](doc/release_notes.rst)).
+The flat timing, hold report, four-state and scan shift scripts pass on
+the same run. The flat layout report misses one target,
+`clk_core` skew over the block (1.347 ns against 0.8), so `make signoff`
+ends with exit 2. The run was made in a fresh clone with an empty build
+folder at commit cfc8ecd, which stopped in the top's third ECO pass, and
+then at ec64281 in the same folder, where the content stamps skipped
+synthesis to routing as unchanged; the record says what this means.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | signoff bench, T7 | met |
-| Stubs accepted per crossing | 24 | 24 | signoff bench, T7 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, T7 | met |
-| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, T7 | met |
-| Mutants caught, all / control | 85% / 70% | 90% / 100% at both levels | R3, T7 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | R3, T7 | met |
-| Partition setup, slow, extracted | slack at least 0 | +0.439 ns | R3 | met |
-| Partition hold, every corner and mode | slack at least 0 | +0.023 ns (fast) | R3 | met |
-| Partition utilization | 52% on the routed partition | 52.0% | R3 | met |
-| Plain channels | at most 45 um | 40.2 um (SRAMs), 22.7 um (partitions) | R2, T7 (layout reports) | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.25, clk_fe 0.14 ns in place | T7 (layout report, flat) | met |
-| Partition hold buffers | at most 10% of cell area | 3.41% | T7 (hold report) | met |
-| Partition static IR drop | 2.0% share | 0.08% | R3 | met |
-| Partition DRC and LVS | no marker, match | clean, match | R3 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R3 | closed |
-| Top's own cells | about 14,000 | 26,367 after synthesis, 39,304 placed | T7 | above the estimate, see review R12 |
-| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.80, clk_fe 3.92, clk_link 2.60 to 2.66 ns | T7 (layout report, flat) | met |
-| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.34 ns (T6: 1.00) | T7 (layout report, flat) | open |
-| clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.57 ns later | T7 (layout report, flat) | not judged |
-| Top setup, slow, extracted | slack at least 0 | +0.229 ns (T7: +0.216, T6: -0.259) | T8 | met |
-| Top hold, func | slack at least 0 | +0.055 ns (fast) | T7 | met |
-| Top hold, shift | slack at least 0 | +0.053 ns (fast; T6: -0.076) | T7 | met |
-| Flat timing, both modes, slow, typical, fast | slack at least 0 | pass (T6: setup -0.318, shift hold -0.070 ns) | T7 (flat timing) | met |
-| Flow against sign-off, final slack | within about 20 ps | under 1 ps at the top, 14 ps at the partition | T7, R3 | met |
-| Top port skew and clock-pin slew at typical | sign-off limits; at most 150 ps | within the limits; 100 ps | T7 | met |
-| Top hold buffers | at most 10% of cell area | 1.03% | T7 (hold report) | met |
-| Top static IR drop | 1.0% share | 0.05% | T7 | met |
-| Top DRC | clean | clean | T7 | met |
-| Top routing, LVS, parasitics | no open | no open (T7: one net left unrouted) | T8 | met |
-| Top slew and capacitance limits | within Liberty and SDC limits | within (T7: 2 pins over each) | T8 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (T7: FAIL, 25) | T8 | met on a layout made by hand; clean run pending |
+| Frame period | 24 core cycles | 24 | signoff bench, C2 | met |
+| Stubs accepted per crossing | 24 | 24 | signoff bench, C2 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, C2 | met |
+| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, C2 | met |
+| Mutants caught, all / control | 85% / 70% | partition 90% / 100% on the top's bench, 100% / 100% with its own; top 90% / 100% | C2 | met; 3 survivors at the top, see below |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | C2 | met |
+| Partition setup, slow, extracted | slack at least 0 | +0.439 ns | C2 | met |
+| Partition hold, every corner and mode | slack at least 0 | +0.023 ns (fast) | C2 | met |
+| Partition utilization | 52% on the routed partition | 51.99% | C2 (layout report) | met |
+| Plain channels | at most 45 um | 40.22 um (SRAMs), 22.68 um (partitions) | C2 (layout reports) | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.252, clk_fe 0.148 ns alone and 0.144 ns in place | C2 (layout reports) | met |
+| Partition hold buffers | at most 10% of cell area | 3.41% | C2 (hold report) | met |
+| Partition static IR drop | 2.0% share | 0.077% | C2 | met |
+| Partition DRC and LVS | no marker, match | clean, match | C2 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C2 | closed |
+| Top's own cells | about 14,000 | 26,367 after synthesis, 39,310 placed | C2 | above the estimate, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.81, clk_fe 3.92, clk_link 2.60 to 2.66 ns | C2 (layout report, flat) | met |
+| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.347 ns (T7 1.343, T6 1.003) | C2 (layout report, flat) | open |
+| clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.570 ns later | C2 (layout report, flat) | not judged |
+| Top setup, slow, extracted | slack at least 0 | +0.102 ns | C2 | met |
+| Top hold, func | slack at least 0 | +0.054 ns (fast) | C2 | met |
+| Top hold, shift | slack at least 0 | +0.051 ns (fast) | C2 | met |
+| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.102 ns, hold +0.008 ns (func, slow) | C2 (flat timing) | met |
+| Flow against sign-off, final slack | within about 20 ps | under 1 ps at the top (setup and hold), 14 ps at the partition | C2 | met |
+| Top port skew and clock-pin slew at typical | sign-off limits; at most 150 ps | within the limits; 100 ps | C2 | met |
+| Top hold buffers | at most 10% of cell area | 1.03% | C2 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.055% | C2 | met |
+| Top DRC, routing, LVS, parasitics | clean, no open | clean, no open, match | C2 | met |
+| Top slew and capacitance limits | within Liberty and SDC limits | within | C2 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | C2 | closed |
+| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 31 checks) | C2, commit 8720e1f | closed |
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the review table, the
 reference model and its directed cases, the RTL of both levels at full size
-and its RTL freeze, the self-checking testbench, the mutant and coverage
+and its RTL freeze, the self-checking testbenches, the mutant and coverage
 bars, synthesis with clock gates and scan flip-flops, constraints for `func`
 and `shift` at both levels, both floorplans, scan chains stitched by
-location, and the whole partition: clock trees, routing, ECO, GDS, hand-off
-views and a passing sign-off. The flow times both levels as sign-off does
+location, clock trees, routing and ECO at both levels, GDS, hand-off views
+and sign-off of both levels. The flow times both levels as sign-off does
 (the platform's cell Liberty, extraction per corner) and its final slack
-equals sign-off's. At the top, setup and hold pass in both modes at every
-corner in sign-off and in flat timing, and the clock slew, port skew,
-`clk_link` insertion, DRC and IR drop pass. The scan shift simulation
+equals sign-off's within 1 ps at the top. Setup and hold pass in both modes
+at every corner in sign-off and in flat timing. The scan shift simulation
 passes a pattern through all 25 chains of the final netlists. The hand-off
 views are built and checked by `make handoff` and `make check-views`, the
 hold report is a hand-off page ([doc/hold_report.rst](doc/hold_report.rst)),
 and the [integration notes](doc/integration.rst) are written for the chip
-team.
+team. [signoff/pending](signoff/pending) is empty.
 
-Open: `clk_core` skew over the block in the flat layout report (1.34 ns
-against 0.8 in T7). The partitions' registers arrive 0.2 to 0.6 ns ahead of
-the top's, and the merge's paths from the partitions use that as useful
-skew: their worst setup slack in T8 is +0.246 ns (partition 2), +0.262 ns
-(partition 3), +0.338 ns (partition 1) and +0.412 ns (partition 0). The
-view check misses `link_word` clock-to-output at slow by 27.6 ps against
-20, the view being the later. A clean `make signoff` and the release run
-are not yet recorded.
+Open:
+
+- **`clk_core` skew over the block**, 1.347 ns against 0.8 in the flat
+  layout report. The four partitions' registers arrive at 2.46 to 3.15 ns
+  and the top's at 3.03 to 3.81 ns. The merge's paths from the partitions
+  use that difference as useful skew: in run T8 their worst setup slack was
+  +0.246 ns (partition 2) to +0.412 ns (partition 0), while the block's
+  worst is +0.102 ns. Bringing the partitions later by the 0.5 ns that the
+  target needs takes that slack and more, so the target needs a register at
+  the merge inputs (latency 32.5 cycles, within 40) or a merge that fits
+  the cycle with less skew. Two different balancing attempts (runs T6 and
+  T7) missed it.
+- **View check at slow**, 27.5 ps against 20 in `make check-views`: the
+  Liberty view gives `link_word` clock-to-output later than the block's own
+  timing (13.6 ps at typical, 7.1 ps at fast, within the bound). The view
+  is pessimistic for setup and optimistic by that much for hold at the
+  chip top. Port loads and derates left out of the view's writing did not
+  change it; the cause is not found.
+- **A clean run in one piece.** No single `make signoff` of the release
+  commit began with an empty folder (see the run record).
+- **Top mutants.** Three survive at the top (8, 12 and 28 of the draw).
+  Simulation probes found that none changes the block's ports in any case:
+  the frame register reloads the same frame, the SRAM write on the other
+  `clk_fe` edge has the same inputs, and a stored word can fail its check
+  only with an SRAM fault. This rests on simulation and reading of the RTL,
+  not a proof. The partition's three survivors are caught by its own bench,
+  which sign-off counts outside a release only.
 
 ## Hand-off
 
@@ -103,10 +125,10 @@ clock-to-output to the block's own timing at each corner within 20 ps.
 
 | Exit criterion of the requirements | Shown by | State |
 | --- | --- | --- |
-| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of R3 and T7, flat timing of T7, [hold report](doc/hold_report.rst) | met at both levels in T7's timing; the top is not signed off |
-| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in R3 and T7 (testbench runs in tb/) | met |
-| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff`, `make check-views`, [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | built; the view check misses one arc kind at slow |
-| Partition and top both signed off | R3 (partition PASS), T7 (top FAIL) | open at the top |
+| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of C2 at both levels, C2's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.41% and 1.03%) | met |
+| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in C2 (testbench runs in tb/) | met |
+| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from C2's layouts), `make check-views`, [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered; the view check misses `link_word` clock-to-output at slow by 7.5 ps over its bound |
+| Partition and top both signed off | C2: SIGNOFF PASS at both levels, also under `--release` on commit 8720e1f | met |
 
 ## RTL freeze
 
@@ -150,7 +172,12 @@ runs the four-state and scan shift simulations on the final netlists, and
 writes the flat timing, hold and layout reports from sign-off's own
 netlists and parasitics (`make reports REPORT_SOURCE=signoff`). Every step
 runs even when an earlier one fails, and the target fails if any did. From a
-clean checkout it took 2 h 33 min on four threads (run C1).
+clean checkout it took 2 h 33 min on four threads (run C1). Run C2 gave the
+top twelve threads with `make -j2 signoff THREADS_concentrator=12
+SIGNOFF_JOBS=12`: 1 h 29 min from an empty folder to the top's third ECO
+pass, and 1 h 18 min from the ECO stages to the end. `THREADS_<level>`
+sets a level's thread count, which its stamps record; the partition stays
+at four, where its layout repeats run R3's byte for byte.
 `make <level>-final` builds a level through clock tree, routing, ECO and GDS,
 `make <level>-views` writes its LEF and one Liberty file a corner, and
 `make <level>-scan-sim SCAN_STAGE=6_final` shifts a pattern through every
@@ -161,7 +188,7 @@ chain. The flat timing, hold and layout reports are `scripts/flat_timing.sh`,
 | Folder | Contents |
 | --- | --- |
 | rtl/ | SystemVerilog of both levels |
-| tb/ | top-level testbench |
+| tb/ | testbenches of the top and of the partition |
 | model/ | reference model, front-end emulator, case generator |
 | tests/cases/ | directed cases written by the generator, and bad inputs for the project's own checks |
 | constraints/ | SDC by level and mode, and the flow's SDC |
