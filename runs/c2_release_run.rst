@@ -136,7 +136,9 @@ sign-off counts from the top's own. Its worst hold is the port path from
 ``func`` (+0.008 ns at slow) and an SRAM data pin in partition 3 at fast
 (+0.026 ns). All are met.
 
-Clock arrival at slow from the layout report (ns)::
+The reports are in ``c2_flat_timing.txt``, ``c2_hold_report.txt`` and
+``c2_layout_report.txt`` beside this record. Clock arrival at slow from the
+layout report (ns)::
 
    clk_core  concentrator register   2893   3.031   3.401   3.808   0.777
    clk_core  u_partition_3 reg+sram  1211   2.461   2.585   2.713   0.252
