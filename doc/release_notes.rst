@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is commit 8720e1f. The concentrator is the digital core of a
+Release 1.0 is commit 8720e1f, tagged ``v1.0``. The concentrator is the digital core of a
 tracker module's concentrator ASIC in IHP SG13G2. It aligns eight front-end
 stub streams by crossing tag in sixteen 512x32 two-port SRAMs, keeps the 16
 stubs of smallest absolute bend of every eight-crossing block, and sends each
@@ -67,7 +67,8 @@ Open
 
 - ``clk_core`` skew over the block is 1.347 ns against the specification's
   0.8 ns (flat layout report). The merge's paths from the partitions use the
-  difference as useful skew, so the target needs a change at the merge.
+  difference as useful skew, so the target needs the top's latest registers
+  earlier or a change at the merge.
 - The top's Liberty view gives ``link_word`` clock-to-output at slow
   27.5 ps later than the block's own timing, against a bound of 20 ps.
 - No single ``make signoff`` of the release flow began with an empty build

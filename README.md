@@ -21,7 +21,8 @@ Figures from run C2, the release run, whose record is
 (30 checks) and at `concentrator` (31 checks), and `signoff run --release`
 on commit 8720e1f, which adds only the recorded figures and the hold
 report page, gives SIGNOFF PASS at both levels under the release bars. That
-commit is **release 1.0** ([doc/release_notes.rst](doc/release_notes.rst)).
+commit is **release 1.0**, tagged `v1.0`
+([doc/release_notes.rst](doc/release_notes.rst)).
 The flat timing, hold report, four-state and scan shift scripts pass on
 the same run. The flat layout report misses one target,
 `clk_core` skew over the block (1.347 ns against 0.8), so `make signoff`
@@ -87,12 +88,14 @@ Open:
 - **`clk_core` skew over the block**, 1.347 ns against 0.8 in the flat
   layout report. The four partitions' registers arrive at 2.46 to 3.15 ns
   and the top's at 3.03 to 3.81 ns. The merge's paths from the partitions
-  use that difference as useful skew: in run T8 their worst setup slack was
-  +0.246 ns (partition 2) to +0.412 ns (partition 0), while the block's
-  worst is +0.102 ns. Bringing the partitions later by the 0.5 ns that the
-  target needs takes that slack and more, so the target needs a register at
-  the merge inputs (latency 32.5 cycles, within 40) or a merge that fits
-  the cycle with less skew. Two different balancing attempts (runs T6 and
+  use that difference as useful skew. To reach 0.8 ns with the top's
+  latest register at 3.81 ns, partition 3's registers must arrive 0.55 ns
+  later, and its paths into the merge had +0.262 ns of setup slack in run
+  T8 (partition 0 +0.412, partition 1 +0.338, partition 2 +0.246 ns, for
+  0.37, 0.11 and 0.20 ns of delay). The target therefore needs the top's
+  latest registers earlier, a register at the merge inputs (latency 32.5
+  cycles, within 40), or a merge that fits the cycle with less skew. Two
+  different balancing attempts (runs T6 and
   T7) missed it.
 - **View check at slow**, 27.5 ps against 20 in `make check-views`: the
   Liberty view gives `link_word` clock-to-output later than the block's own
