@@ -518,7 +518,7 @@ cycles from the grid crossing.
      - 13 to 20
    * - list at the partition's east edge
      - 21
-   * - list valid seen at the top (the lists are read in place)
+   * - list valid seen at the top, the lists registered at the merge inputs
      - 22
    * - four-way merge, compare levels in two, two, two (the halves' last
        and the final merge's first) and two

@@ -75,8 +75,10 @@ cycle of every step is in the section Latency of the *Interface* page.
    the list of the best ``LIST_DEPTH`` stubs so far. After the eighth
    crossing the list, its count and its flags are registered at the
    partition's east edge.
-6. **Four-way merge** (top). Two merges of two lists, then one merge of the
-   two results, each keeping the best 16 in rank order.
+6. **Four-way merge** (top). The four lists are registered at the merge's
+   inputs in the cycle that ``list_valid`` is seen. Two merges of two lists,
+   then one merge of the two results, each keeping the best 16 in rank
+   order.
 7. **Truncation** (top). The list is cut to the frame's capacity (16 records
    for 2S, 14 for PS) and the truncation flag is set when any passing stub
    was dropped at any stage.
@@ -475,22 +477,31 @@ them:
   its registers' mean arrival is 2.6 ns at slow on placement estimates. The
   routed top of run T6 has a mean of 2.690 ns.
 - Each partition clock pin is brought to the latest pin of its clock: an
-  ``sg13g2_buf_16`` drives the pin, with delay cells ahead of it.
-  The ``clk_fe`` pins are brought to the latest ``clk_fe`` pin, or to the
-  ``clk_core`` pins if those are later. Every partition is the same block,
-  so equal pin arrivals give equal register arrivals. In the routed top of
-  run T6 the partitions' mean register arrivals at slow lie 0.228 ns apart
-  on ``clk_core`` (3.748 to 3.976 ns) and 0.193 ns apart on ``clk_fe``
-  (3.237 to 3.430 ns), so their pins no longer arrive together.
+  ``sg13g2_buf_16`` drives the pin, with delay cells ahead of it. A
+  ``clk_core`` pin goes later still where that puts the partitions' mean
+  register arrival (the pin's arrival and the view's insertion) level with
+  the top's own ``clk_core`` registers. The ``clk_fe`` pins are brought to
+  the latest ``clk_fe`` pin, or to the ``clk_core`` pins if those are
+  later. Every partition is the same block, so equal pin arrivals give
+  equal register arrivals.
+- Routing moves the partitions' pins apart: in run C2 they arrived within
+  0.02 ns of one another on placement wires and 1.33 to 1.75 ns at slow
+  once extracted. The first ECO pass therefore measures each partition's
+  ``clk_core`` register arrival on the route stage's extraction and puts
+  delay cells in front of the early pins' drivers, until each partition
+  reaches the top's mean ``clk_core`` register arrival, or the latest
+  partition where that is later. ``clk_fe`` is left as built.
 - In ``shift`` the link registers would shift about 1 ns ahead of the
   others, since their tree is short. Delay cells in front of the link
   multiplexer's ``clk_scan`` input, which ``func`` does not use, bring
   ``clk_scan`` to the link registers as late as to the top's ``clk_core``
   registers.
-- The clock gate of the upper and lower merges' first register stage gets an
-  ``sg13g2_dlygate4sd2_1`` in front of its clock pin. Those merges read the
-  partitions' lists in place through the ranking and two compare levels,
-  and the later clock is taken from the margin of the next stage.
+- No register stage of the merge is clocked late. Until run C2 the upper
+  and lower merges read the partitions' lists in place through the
+  ranking and two compare levels, which needed the partitions' registers
+  early and the first merge stage late (an ``sg13g2_dlygate4sd2_1`` in
+  front of its clock gate): that useful skew put the block's ``clk_core``
+  skew at 1.347 ns. The merge now registers the lists at its inputs.
 
 Each partition output is buffered by an ``sg13g2_buf_8`` fixed on a row
 beside its pin, since the partitions' own port buffers are small. Repair is

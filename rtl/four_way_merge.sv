@@ -28,6 +28,8 @@ module four_way_merge
   localparam int MERGED_BITS = FRAME_RECORDS * BITS;
 
   logic                   capture_valid;
+  logic [PARTITIONS*LIST_BITS-1:0] list_entries_q;
+  logic [5*PARTITIONS-1:0]         list_count_q;
   logic [MERGED_BITS-1:0] ranked [PARTITIONS];
 
   logic                   upper_valid;
@@ -40,16 +42,27 @@ module four_way_merge
   logic                   lower_dropped;
   logic                   final_dropped;
 
-  // Mark the list capture. The first merge level reads the partition
-  // outputs in place, which is safe because they hold from one list_valid to
-  // the next. Every partition takes the same bursts, so the valid bit of
-  // partition 0 stands for all four.
+  // Mark the list capture. Every partition takes the same bursts, so the
+  // valid bit of partition 0 stands for all four.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= list_valid[0] && !clear;
     end
+  end
+
+  // Register the lists at the merge inputs, every cycle. A partition loads
+  // its list on the edge that raises list_valid and holds it until the next
+  // block, so in the capture cycle these registers hold the same list as the
+  // partition outputs: the merge's cycles and the block's latency are those
+  // of a merge that reads the outputs in place. The paths from the
+  // partitions end here, and the ranking and the first compare levels run
+  // from registers inside the top, so the merge needs no clock skew against
+  // the partitions.
+  always_ff @(posedge clk) begin
+    list_entries_q <= list_entries;
+    list_count_q <= list_count;
   end
 
   // Build a ranked entry. From the top bit down it holds the magnitude of the
@@ -72,16 +85,15 @@ module four_way_merge
         ranked[p][BITS*e + BITS-1 -: 4] = 4'd15;
       end
       for (int e = 0; e < LIST_DEPTH; e++) begin
-        if (5'(e) < list_count[5*p +: 5]) begin
-          ranked[p][BITS*e +: BITS] = rank_entry(2'(p), list_entries[LIST_BITS*p + ENTRY_BITS*e +: ENTRY_BITS]);
+        if (5'(e) < list_count_q[5*p +: 5]) begin
+          ranked[p][BITS*e +: BITS] = rank_entry(2'(p), list_entries_q[LIST_BITS*p + ENTRY_BITS*e +: ENTRY_BITS]);
         end
       end
     end
   end
 
-  // Merge partitions 0 and 1, and 2 and 3. Their inputs leave registers at
-  // the partition edge, but the ranking and the wires from the partitions
-  // come ahead of the first register, so two levels fit there. The fifth
+  // Merge partitions 0 and 1, and 2 and 3. The ranking and two compare
+  // levels run from the input registers to the first register. The fifth
   // level runs in the final merge's first cycle.
   list_merge #(
     .FRONT_LEVELS(2)
@@ -91,9 +103,9 @@ module four_way_merge
     .clear(clear),
     .in_valid(capture_valid),
     .first_entries(ranked[0]),
-    .first_count(list_count[4:0]),
+    .first_count(list_count_q[4:0]),
     .second_entries(ranked[1]),
-    .second_count(list_count[9:5]),
+    .second_count(list_count_q[9:5]),
     .out_valid(upper_valid),
     .out_entries(upper_entries),
     .out_count(upper_count),
@@ -108,9 +120,9 @@ module four_way_merge
     .clear(clear),
     .in_valid(capture_valid),
     .first_entries(ranked[2]),
-    .first_count(list_count[14:10]),
+    .first_count(list_count_q[14:10]),
     .second_entries(ranked[3]),
-    .second_count(list_count[19:15]),
+    .second_count(list_count_q[19:15]),
     .out_valid(lower_valid),
     .out_entries(lower_entries),
     .out_count(lower_count),

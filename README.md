@@ -141,7 +141,8 @@ the four-state simulation). After it, an RTL change needs a reason from a
 report, a review or a failing test, and the run record that follows it names
 that reason.
 
-One RTL change has been made since the freeze, in `four_way_merge.sv`: the
+Two RTL changes have been made since the freeze, both in
+`four_way_merge.sv`. In the first, the
 upper and lower merges take two compare levels ahead of their first
 register instead of three, and the final merge one instead of two, so that
 the fifth level of each half runs in the final merge's first cycle and two
@@ -150,6 +151,20 @@ whose setup misses all lie on the upper and lower merges' first stage
 (-0.880 ns at slow), and the trial at the clock-tree stage recorded in run
 T6. Registers and cycles are unchanged, and the bench, coverage and mutant
 checks pass as before.
+
+In the second, the merge registers the four partitions' lists and counts
+at its inputs, every cycle (1,236 flip-flops). A partition loads its list
+on the edge that raises `list_valid` and holds it until the next block, so
+in the capture cycle the registers hold what the merge used to read in
+place: the merge's cycles and the block's latency (31.5 core cycles) are
+unchanged. The reason is run C2's flat layout report, where `clk_core`
+skew over the block was 1.347 ns against 0.8: the merge's paths from the
+partitions used that skew (partition 3's with +0.262 ns of setup slack in
+run T8, where 0.55 ns of delay was needed), so no balance of the trees
+could meet the target while the first compare levels ran from the
+partitions' registers. With the register, the first merge stage is no
+longer clocked late. The top's bench, coverage and mutant checks pass on
+the changed RTL (`signoff run --only lock,design,bench,mutants,coverage`).
 
 ## Use
 
