@@ -161,7 +161,7 @@ define layout_rules
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final
 $(1)-cts: $(1)-place
 	$$(call stage,$(BUILD)/$(1)/4_cts.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/$(1)/clock.tcl \
+	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/lib/clocks.tcl flow/$(1)/clock.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/3_place.odb $(2),\
 	  $(BUILD)/$(1)/4_cts.odb,\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/cts.tcl 2>&1 \
@@ -177,7 +177,7 @@ $(1)-route: $(1)-cts
 
 $(1)-eco: $(1)-route
 	$$(call stage,$(BUILD)/$(1)/5_1_eco.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocks.tcl flow/$(1)/eco.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_route.odb $$(call corner_spefs,$(BUILD)/$(1)/5_route) $(4) \
 	    $$(if $$(ECO_SPEF),$$(wildcard $$(ECO_SPEF)/slow_*.spef $$(ECO_SPEF)/fast_*.spef)),\
 	  $(BUILD)/$(1)/5_1_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_1_eco),\
@@ -188,7 +188,7 @@ $(1)-eco: $(1)-route
 # the diodes and rerouted wires in place
 $(1)-eco2: $(1)-eco
 	$$(call stage,$(BUILD)/$(1)/5_2_eco.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocks.tcl flow/$(1)/eco.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_1_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_1_eco) $(4),\
 	  $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco),\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_1_eco ECO_STAGE=5_2_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
@@ -198,7 +198,7 @@ $(1)-eco2: $(1)-eco
 # left over a slew or capacitance limit and routes any open net again
 $(1)-eco3: $(1)-eco2
 	$$(call stage,$(BUILD)/$(1)/5_3_eco.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl \
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocks.tcl flow/$(1)/eco.tcl \
 	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_2_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_2_eco) $(4),\
 	  $(BUILD)/$(1)/5_3_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_3_eco),\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \

@@ -336,11 +336,17 @@ set link_arrival [delay_tree clk_link u_clock_mux_link 2.52]
 # builder balanced the pins only through the views' mean and left them
 # 0.7 ns apart (run T5, layout report), which broke the 0.8 ns skew of
 # clk_core across the block. Each clk_core pin is brought to the latest
-# clk_core pin. The partition was closed with clk_fe and clk_core at its pins
-# together, and its clk_fe registers then lead its clk_core registers by
-# 0.3 ns, but in run T6 flat timing read 0.56 ns. Each clk_fe pin is brought
-# to the latest clk_fe pin, or to 0.25 ns after the latest clk_core pin if
-# that is later. The partitions' clk_fe registers take the fe_word ports,
+# clk_core pin, or later where that puts the partitions' registers ahead of
+# the top's own clk_core registers: the merge registers the lists at its
+# inputs, so no path from a partition wants it early, and the pins are
+# brought to where the partitions' mean register arrival meets the top's.
+# Routing moves the pins apart again (run C2: 0.42 ns between the pins once
+# extracted, against 0.02 on placement wires), and the ECO brings the early
+# ones up on the extraction. The partition was closed with clk_fe and
+# clk_core at its pins together, and its clk_fe registers then lead its
+# clk_core registers by 0.3 ns, but in run T6 flat timing read 0.56 ns.
+# Each clk_fe pin is brought to the latest clk_fe pin, or to 0.25 ns after
+# the latest clk_core pin before this balance if that is later. The partitions' clk_fe registers take the fe_word ports,
 # whose budgets count from the mean arrival at the top's own clk_fe
 # registers, so the pins also go no earlier than to put them 0.2 ns ahead
 # of that mean: with the routed partition's views the other targets left
@@ -376,7 +382,8 @@ proc balance_partition_pins {} {
     dict set latest $clock [expr {max([dict get $latest $clock], $arrival)}]
   }
   set fe_floor [expr {[register_arrival clk_fe flop] - [partition_insertion slow clk_fe] - 0.2}]
-  set targets [dict create clk_core [dict get $latest clk_core] \
+  set core_mean [expr {[register_arrival clk_core flop] - [partition_insertion slow clk_core]}]
+  set targets [dict create clk_core [expr {max([dict get $latest clk_core], $core_mean)}] \
     clk_fe [expr {max([dict get $latest clk_fe], [dict get $latest clk_core] + 0.25, $fe_floor)}]]
   dict for {pin arrival} $arrivals {
     puts [format "clock: %s at %.3f ns, target %.3f ns" $pin $arrival [dict get $targets [lindex [split $pin /] 1]]]
@@ -495,38 +502,6 @@ set_case_analysis 0 [get_ports clk_scan]
 # The delay cells are not marked do not touch, since global connection
 # would then skip their supplies. Func holds clk_scan at 0, so repair sees
 # no path through them.
-
-# Clock the first merge stage late
-# The upper and lower merges read the partitions' lists in place and run
-# three compare levels ahead of their first register, which the partitions
-# launch late in their own trees. The clock gate of that register stage gets
-# a delay cell in front, taken from the middle stage's margin.
-set front_gates {}
-foreach inst [$block getInsts] {
-  if {![string match u_merge.u_merge_upper.front_q* [$inst getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-  while {1} {
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
-      break
-    }
-    set iterm [$driver findITerm A]
-  }
-  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && [$driver getName] ni $front_gates} {
-    lappend front_gates [$driver getName]
-  }
-}
-foreach gate $front_gates {
-  puts "clock: [llength $front_gates] gate(s), delay cell in front of $gate"
-  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $gate/CLK] \
-    -buffer_name front_clock_delay -net_name front_clock_delay
-}
-puts [format "clock: registers at clk_core %.3f ns after the front stage delay" [register_arrival clk_core]]
 
 # Drive the slow clock pins harder
 # In run T6 clock gates that drive their registers themselves, and a few

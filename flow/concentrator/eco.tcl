@@ -60,3 +60,72 @@ set eco_output_pin_buffer sg13g2_buf_4
 # slew or capacitance limit
 set eco_split_overloaded 1
 set eco_split_buffer sg13g2_buf_4
+
+# Bring the partitions' clk_core registers to the top's own on the
+# extraction. The clock tree stage balances the partitions' clock pins on
+# placement wires, and routing moves them apart: in run C2 the pins arrived
+# within 0.02 ns of one another on placement wires and 0.42 ns apart once
+# extracted (1.33 to 1.75 ns at slow), which put the block's clk_core skew
+# at 1.347 ns against 0.8. Each partition whose mean register arrival (its
+# pin's arrival and the view's insertion) is early gets delay cells in front
+# of the cell that drives its pin, until it reaches the top's mean register
+# arrival or the latest partition as extracted, whichever is later. Only
+# clk_core is moved: clk_fe reaches the partitions after clk_core, and
+# bringing clk_core later takes them closer together.
+set eco_balance_clock clk_core
+set eco_balance_tolerance 0.04
+proc eco_balance_partitions {} {
+  set clock $::eco_balance_clock
+  set block [ord::get_db_block]
+  set insertion [partition_insertion slow $clock]
+  for {set round 1} {1} {incr round} {
+    set arrivals [clock_arrivals slow]
+    set top [lmap item [dict get $arrivals $clock,flop] {lindex $item 1}]
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    set partitions [dict create]
+    foreach item [dict get $arrivals $clock,partition] {
+      dict set partitions [lindex $item 0] [expr {[lindex $item 1] + $insertion}]
+    }
+    if {[dict size $partitions] != 4} {
+      utl::error FLW 55 "[dict size $partitions] partition $clock pins have an arrival, not 4"
+    }
+    # The target is set once, so that a partition brought past it does not
+    # move it for the others
+    if {$round == 1} {
+      set target [tcl::mathfunc::max $top_mean {*}[dict values $partitions]]
+    }
+    puts [format "eco: %s top registers %.3f to %.3f ns, mean %.3f ns; partition target %.3f ns" \
+      $clock [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $top_mean $target]
+    set done 1
+    dict for {pin arrival} $partitions {
+      set need [expr {$target - $arrival}]
+      puts [format "eco: %s registers at %.3f ns, %.3f ns early" $pin $arrival $need]
+      if {$need <= $::eco_balance_tolerance} {
+        continue
+      }
+      set done 0
+      if {$round > 12} {
+        utl::error FLW 56 [format "%s still %.3f ns early after 12 rounds" $pin $need]
+      }
+      set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        utl::error FLW 57 "$pin has no driver"
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        utl::error FLW 58 "$pin is driven by [$inst getName], which has no input A"
+      }
+      set box [$inst getBBox]
+      regsub -all {[^A-Za-z0-9]} $pin _ tag
+      set cell [expr {$need > 0.6 ? "sg13g2_dlygate4sd3_1" : $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      puts "eco: $cell in front of [$inst getName]"
+      insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name ${tag}_eco_delay -net_name ${tag}_eco_delay_net
+    }
+    if {$done} {
+      break
+    }
+  }
+}

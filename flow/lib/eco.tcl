@@ -1,6 +1,7 @@
 # ECO stage
 source flow/lib/load.tcl
 source flow/lib/extract.tcl
+source flow/lib/clocks.tcl
 
 # Worst slack, total negative slack and failing endpoints by corner
 proc slack_summary {corners} {
@@ -342,6 +343,11 @@ global_route -start_incremental
 # routing, and in run T8 the third pass left the net unrouted.
 foreach name $split_nets {
   join_incremental_routing $name
+}
+
+# Balance clock pins on the extraction, where the level asks for it
+if {[llength [info procs eco_balance_partitions]]} {
+  eco_balance_partitions
 }
 
 # Drive each far output port from a buffer beside its pin in a second pass,
