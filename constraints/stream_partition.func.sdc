@@ -43,8 +43,11 @@ set_input_delay {*}$fe_clock -max 2.5 [get_ports {cfg_resync cfg_window_a[*] cfg
 set_input_delay {*}$fe_clock -min 0.1 [get_ports {cfg_resync cfg_window_a[*] cfg_window_b[*]}]
 
 # Burst commands, east edge
-# The scheduler's repeater registers beside the partition keep 2.5 ns of the
-# core cycle. burst_clear fans out to every stage here and needs the rest.
+# The scheduler's burst register leaves 2.5 ns of the core cycle here, and
+# burst_clear, which fans out to every stage, needs the rest. Synthesis
+# merges its four copies into one register for all partitions, so at the top
+# the command arrives up to 1 ns later at slow. The top times those paths
+# against this block's views (run T6: +1.324 ns of setup at slow).
 set_input_delay {*}$core_clock -max 2.5 [get_ports {burst_start burst_block[*] burst_mask[*] burst_clear}]
 set_input_delay {*}$core_clock -min 0.1 [get_ports {burst_start burst_block[*] burst_mask[*] burst_clear}]
 
