@@ -94,3 +94,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
+
+# Stored words damaged inside the SRAMs, which no stimulus at the pins can
+# produce: the parity, epoch and error checks on read, in every stream
+[[extra_bench]]
+top = "concentrator_fault_tb"
+files = ["tb/concentrator_fault_tb.sv"]
+plusargs = ["+test=stored_error", "+test=stored_good"]
