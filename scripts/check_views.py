@@ -459,10 +459,14 @@ def liberty_arcs(path, design, loads, ports):
                               "cell_rise": "rise", "cell_fall": "fall"}.get(table["kind"])
                 if transition is None:
                     continue
+                # Add the pin's own capacitance to the port's load, as a timer does
+                load = loads.get(name)
+                if kind == "clock_to_output":
+                    if load is None or "capacitance" not in pin["attributes"]:
+                        raise ViewError(f"no load or pin capacitance known for {name}")
+                    load += float(pin["attributes"]["capacitance"])
                 variables = {"constrained_pin_transition": 0.0, "related_pin_transition": 0.0,
-                             "input_net_transition": 0.0, "total_output_net_capacitance": loads.get(name)}
-                if kind == "clock_to_output" and variables["total_output_net_capacitance"] is None:
-                    raise ViewError(f"no load known for {name}")
+                             "input_net_transition": 0.0, "total_output_net_capacitance": load}
                 arcs[(kind, name, transition, related, clock_edge)] = table_value(table, templates, variables)
     return arcs
 

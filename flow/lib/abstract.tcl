@@ -38,19 +38,16 @@ read_libs [list $view]
 read_db $database
 
 # Drop the port drivers, since write_timing_model counts the clock port's
-# driving cell into every arc
-set handle [open $sdc_file]
-set text [read $handle]
-close $handle
-regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
-set abstract_sdc $views/abstract_$view.sdc
-set handle [open $abstract_sdc w]
-puts -nonewline $handle $text
-close $handle
+# driving cell into every arc. The command is stubbed out while the SDC is
+# read, because the flow SDC sets the drivers in the SDC that it sources.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 
 # The port budgets count from the registers' mean arrival on the built tree
 set ::clock_tree_built 1
-read_constraints $abstract_sdc
+read_constraints $sdc_file
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_parasitics
 if {$source eq "final"} {
