@@ -503,6 +503,70 @@ set_case_analysis 0 [get_ports clk_scan]
 # would then skip their supplies. Func holds clk_scan at 0, so repair sees
 # no path through them.
 
+# Clock the merge's first stage with its input registers
+# The tree builder balances a gated branch only coarsely. In the first trial
+# of the merge's input registers, the upper and lower merges' first stage,
+# behind its own clock gate, was clocked 0.37 ns before the input registers
+# that launch the ranking and two compare levels into it. Delay cells go in
+# front of that gate until the stage's mean arrival at slow reaches the
+# input registers' mean, which lies inside the top's own spread.
+proc group_arrival {pattern} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set values {}
+  foreach item [dict get [clock_arrivals slow] clk_core,flop] {
+    if {[string match $pattern [lindex $item 0]]} {
+      lappend values [lindex $item 1]
+    }
+  }
+  if {![llength $values]} {
+    utl::error FLW 59 "no clk_core register matches $pattern"
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set front_gates {}
+foreach inst [$block getInsts] {
+  if {![string match u_merge.u_merge_upper.front_q* [$inst getName]] &&
+      ![string match u_merge.u_merge_lower.front_q* [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  while {1} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
+      break
+    }
+    set iterm [$driver findITerm A]
+  }
+  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && [$driver getName] ni $front_gates} {
+    lappend front_gates [$driver getName]
+  }
+}
+if {![llength $front_gates]} {
+  utl::error FLW 60 "the merge's first stage has no clock gate"
+}
+set gate_box [[$block findInst [lindex $front_gates 0]] getBBox]
+set gate_location [list [ord::dbu_to_microns [$gate_box xMin]] [ord::dbu_to_microns [$gate_box yMin]]]
+set input_arrival [group_arrival u_merge.list_*]
+for {set step 1} {1} {incr step} {
+  set front_arrival [group_arrival u_merge.u_merge_*er.front_q*]
+  set need [expr {$input_arrival - $front_arrival}]
+  puts [format "clock: merge input registers at %.3f ns, first stage at %.3f ns behind %s" \
+    $input_arrival $front_arrival $front_gates]
+  if {$need <= 0.04} {
+    break
+  }
+  if {$step > 8} {
+    utl::error FLW 61 [format "the merge's first stage still %.3f ns early after 8 delay cells" $need]
+  }
+  set cell [expr {$need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  insert_buffer -buffer_cell $cell -load_pins [lmap gate $front_gates {get_pins $gate/CLK}] \
+    -location $gate_location -buffer_name front_clock_delay -net_name front_clock_delay_net
+}
+
 # Drive the slow clock pins harder
 # In run T6 clock gates that drive their registers themselves, and a few
 # tree buffers with sinks far apart, left clock pins at up to 0.42 ns of slew
