@@ -345,8 +345,11 @@ foreach name $split_nets {
   join_incremental_routing $name
 }
 
-# Balance clock pins on the extraction, where the level asks for it
-if {[llength [info procs eco_balance_partitions]]} {
+# Balance clock pins on the route stage's extraction, where the level asks
+# for it. Later passes leave them, since each pass that balanced again
+# chased the last one's overshoot (run C3: the target rose from 4.013 to
+# 4.146 ns over three passes).
+if {$eco_source eq "5_route" && [llength [info procs eco_balance_partitions]]} {
   eco_balance_partitions
 }
 
@@ -461,11 +464,21 @@ if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
 # where the level asks for it. Repair judges a net that it has changed with
 # no wire, so in run T7 two such nets passed its check in both passes and
 # stayed over the limit once extracted. A buffer at the centre of the
-# farther half of the loads takes them over.
+# farther half of the loads takes them over. A buffer that drives the net is
+# upsized instead: in run C3 four sg13g2_buf_1 drove 1 mm to a partition
+# pin and its diode, both at the far end, where a split left the driver's
+# load as it was.
 if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source ne "5_route"} {
   foreach name $overloaded {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master - size]} {
+      set larger sg13g2_buf_[dict get {1 4 2 4 4 8 8 16} $size]
+      puts "eco: $name resized from $master to $larger"
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $larger
       continue
     }
     set output [lindex [lmap iterm [$inst getITerms] {
@@ -495,7 +508,7 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
       set load_box [[$iterm getInst] getBBox]
       set x [expr {$x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / [llength $far]}]
       set y [expr {$y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / [llength $far]}]
-      lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      lappend pins [get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
     }
     puts "eco: $eco_split_buffer for [llength $pins] of [llength $loads] loads of $name"
     insert_buffer -load_pins $pins -buffer_cell $eco_split_buffer \
