@@ -219,3 +219,14 @@ stages.
      - 0
      - 560,931 / 218,329
      - c2_release_run.rst
+   * - C3
+     - both
+     - 0ac6011
+     - make signoff from an empty folder: partition signed off (PASS), top through three ECO passes; top sign-off cut off
+     - +0.270 (top, flow, extracted)
+     - 0
+     - +0.056 (top, slow)
+     - 0
+     - 0
+     -
+     - c3_top_capacitance.rst
