@@ -230,3 +230,14 @@ stages.
      - 0
      -
      - c3_top_capacitance.rst
+   * - C4
+     - both
+     - 09146a0; figures recorded at cffb026
+     - make signoff from an empty folder: partition PASS, top every check but record; --record at the top (PASS); flat timing, hold, layout, four-state and scan shift pass
+     - +0.282 (top), +0.439 (partition)
+     - 0
+     - +0.044 (top, shift, slow)
+     - 0
+     - 0
+     - 668,634 / 218,329
+     - c4_clean_run.rst

@@ -3,20 +3,20 @@ concentrator,bench_frame_cycles,24
 concentrator,bench_latency_cycles,31.5
 concentrator,bench_latency_spread_cycles,0
 concentrator,bench_stubs_per_crossing,24
-concentrator,cell_area_um2,560931
+concentrator,cell_area_um2,668634
 concentrator,core_area_um2,8.55525e+06
 concentrator,die_area_um2,8.69101e+06
-concentrator,excepted_endpoints,1380
+concentrator,excepted_endpoints,1376
 concentrator,exceptions,11
-concentrator,hold_slack_ns,0.051339
+concentrator,hold_slack_ns,0.044394
 concentrator,max_delays_ns,24
 concentrator,multicycles,3
 concentrator,period_ns,8.332
-concentrator,power_mw,77.4606
-concentrator,setup_slack_ns,0.101848
-concentrator,synth_cells,26367
-concentrator,timed_endpoints,15836
-concentrator,wire_length_um,3.3743e+06
+concentrator,power_mw,88.8264
+concentrator,setup_slack_ns,0.281839
+concentrator,synth_cells,28075
+concentrator,timed_endpoints,20779
+concentrator,wire_length_um,3.50823e+06
 stream_partition,bench_frame_cycles,24
 stream_partition,bench_latency_cycles,31.5
 stream_partition,bench_latency_spread_cycles,0
