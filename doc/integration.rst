@@ -11,16 +11,24 @@ along the east side. The words, frames, commands and reset behaviour are
 specified on the *Interface* page. This page gives what you need to place,
 clock, power, reset and test the block in the chip.
 
-The figures come from run C2, the release run (``make signoff`` on commit
-ec64281). The partition's layout in run C2 is byte-identical to that of
-run R3. Each table names its source. Figures called flat were timed in
-OpenSTA on sign-off's own netlists and parasitics of both levels from run
-C2, with the partitions as netlists and with sign-off's cell library, one
-corner a session, as the project's layout and hold reports do. Sign-off
-passes at both levels, and the project's own reports still miss the
-figures listed under Sign-off state, which sign-off does not judge. If a
-later run changes the layout, update every table from that run's sign-off
-report, its run record and the same flat sessions.
+The figures come from run C4, ``make signoff`` of commit 09146a0 from an
+empty build folder. Unlike run C2, the four-way merge of the top registers
+the partitions' lists at its inputs (1,236 flip-flops more, with the
+latency unchanged at 31.5 core cycles), and the partitions' clock pins are
+balanced to the top's registers. The Liberty views are now written without
+port driving cells. The partition's layout
+is byte for byte that of run C2, so its figures equal C2's. Release 1.1
+(tag v1.1, commit 721fe6b) holds the layouts of run C4. Release 1.0
+(commit 8720e1f) holds those of run C2.
+
+Each table names its source. Figures called flat were timed in OpenSTA on
+sign-off's own netlists and parasitics of both levels from run C4, with
+the partitions as netlists and with sign-off's cell library, one corner a
+session, as the project's layout and hold reports do. Run C5, ``make
+signoff`` of commit 721fe6b from an empty build folder, rebuilt both
+layouts byte for byte and signs off both levels (see Sign-off state). If a later run changes the layout, update
+every table from that run's sign-off report, its run record and the same
+flat sessions.
 
 Ports and budgets
 -----------------
@@ -116,7 +124,8 @@ Clock insertion.
 The budgets assume a ``sg13g2_buf_4`` driving each input and 10 fF of load
 outside each port (20 fF on ``link_word`` and ``link_strobe``). With a weaker
 driver or a heavier load, time the ports with the Liberty views instead.
-The worst slack at the ports in run C2 (flat, ``func``):
+The worst slack at the ports in ``func``, from the endpoint slacks of
+run C4's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -127,25 +136,25 @@ The worst slack at the ports in run C2 (flat, ``func``):
      - Hold (ns)
    * - ``fe_word``
      - slow / typical / fast
-     - +11.747 / +12.340 / +12.649
-     - +1.000 / +0.983 / +0.968
+     - +12.061 / +12.484 / +12.719
+     - +0.824 / +0.929 / +0.966
    * - ``fe_command``
      - slow / typical / fast
-     - +11.354 / +12.167 / +12.626
-     - +0.573 / +0.720 / +0.789
+     - +11.505 / +12.145 / +12.522
+     - +0.617 / +0.807 / +0.886
    * - ``link_word``, ``link_strobe``
      - slow / typical / fast
-     - +3.020 / +4.260 / +4.903
-     - +1.737 / +0.817 / +0.344
+     - +2.869 / +4.143 / +4.825
+     - +1.717 / +0.808 / +0.341
 
-Sign-off of run C2 gives the same +3.020 ns output setup at slow and
-+0.344 ns output hold at fast on ``link_word``. In the flat sessions the
-mean behind each budget also takes in the partitions' registers and SRAM
-clock pins, which puts the ``clk_fe`` reference about 0.2 ns earlier than
-sign-off's. Sign-off, whose reference the hand-off SDC carries, gives
-``fe_command`` +11.148 ns of setup and +0.760 ns of hold at slow, and
-``fe_word``, timed at the partition pins by the partition's view,
-+11.799 ns and +1.057 ns.
+Sign-off counts each budget from the reference that the hand-off SDC
+carries, and it times ``fe_word`` at the partition pins by the partition's
+view. In the flat sessions the mean behind each budget also takes in the
+partitions' registers and SRAM clock pins, which in run C4 puts the
+``clk_fe`` reference later than sign-off's (3.501 ns against 3.344 ns at
+slow). Flat timing therefore gives ``fe_command`` +11.341 ns of setup at
+slow. On ``link_word`` it gives the same setup as sign-off at typical and
+fast.
 
 Clock insertion
 ---------------
@@ -156,105 +165,79 @@ tree by treating each clock pin as one sink whose insertion is the mean at
 the top's registers, the budget reference in the table below. The front
 ends' launching edge and the serializer's capturing edge should then
 coincide with the pin edge plus that mean, which is what the port budgets
-assume. The spread from the earliest to the latest sink is inside the
-block's own timing and needs nothing from you. The reference means are
-sign-off's clock figures of run C2. The earliest and latest sinks and the
-mean over all sinks are flat, with the partitions' registers and the SRAM
-clock pins included.
+assume. The reference means are sign-off's clock figures of run C4:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Corner
-     - Earliest sink (ns)
-     - Mean at the top's registers, budget reference (ns)
-     - Mean over all sinks (ns)
-     - Latest sink (ns)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
    * - ``clk_core``
-     - slow
-     - 2.461
-     - 3.401
-     - 3.042
-     - 3.808
-   * - ``clk_core``
-     - typical
-     - 1.587
-     - 2.168
-     - 1.946
-     - 2.457
-   * - ``clk_core``
-     - fast
-     - 1.090
-     - 1.482
-     - 1.333
-     - 1.697
+     - 3.859
+     - 2.472
+     - 1.695
    * - ``clk_fe``
-     - slow
-     - 3.207
-     - 3.643
-     - 3.439
-     - 3.923
-   * - ``clk_fe``
-     - typical
-     - 2.021
-     - 2.375
-     - 2.184
-     - 2.601
-   * - ``clk_fe``
-     - fast
-     - 1.371
-     - 1.661
-     - 1.493
-     - 1.834
+     - 3.344
+     - 2.169
+     - 1.515
    * - ``clk_link``
-     - slow
+     - 2.596
+     - 1.632
+     - 1.091
+   * - ``clk_scan`` in ``shift``
+     - 4.054
      - 2.598
-     - 2.631
-     - 2.631
-     - 2.660
-   * - ``clk_link``
-     - typical
-     - 1.628
-     - 1.658
-     - 1.658
-     - 1.678
-   * - ``clk_link``
-     - fast
-     - 1.089
-     - 1.109
-     - 1.109
-     - 1.124
-   * - ``clk_scan`` in ``shift``
-     - slow
-     - 2.665
-     - 3.599
-     - 3.307
-     - 4.232
-   * - ``clk_scan`` in ``shift``
-     - typical
-     - 1.712
-     - 2.289
-     - 2.110
-     - 2.819
-   * - ``clk_scan`` in ``shift``
-     - fast
-     - 1.174
-     - 1.564
-     - 1.443
-     - 1.995
+     - 1.783
 
-``clk_core`` has 7,737 sinks (2,893 registers of the top, 4,828 of the
-partitions and 16 SRAM ``B_CLK`` pins), ``clk_fe`` 1,040 (184, 840 and 16
-``A_CLK`` pins) and ``clk_link`` 341, all in the top. The targets at slow
-were at most 5.1 ns on ``clk_core`` and ``clk_fe`` and 2.5 to 2.7 ns on
-``clk_link``, and all three are met. The ``clk_link`` registers lie
-between 2.598 and 2.660 ns.
+The spread from the earliest to the latest sink is inside the block's own
+timing and needs nothing from you. It was reported flat at slow only, with
+the partitions' registers and the SRAM clock pins included (layout report
+of run C4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Earliest (ns)
+     - Mean over all sinks (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - 8,973 (4,129 registers of the top, 4,828 of the partitions and 16 SRAM ``B_CLK`` pins)
+     - 3.580
+     - 3.961
+     - 4.208
+     - 0.629
+   * - ``clk_fe``
+     - 1,040 (184, 840 and 16 ``A_CLK`` pins)
+     - 1.719
+     - 3.501
+     - 3.795
+     - 2.076
+   * - ``clk_link``
+     - 341, all in the top
+     - 2.570
+     - 2.596
+     - 2.650
+     - 0.080
+
+The partitions' clock pins are balanced to the top's registers, so the
+partitions' ``clk_core`` registers arrive at 3.90 to 4.20 ns, inside the
+top's 3.58 to 4.21 ns. The ``clk_core`` skew over the block, SRAM pins
+included, meets the specification's 0.8 ns. The insertion targets at slow
+(at most 5.1 ns on ``clk_core`` and ``clk_fe``, 2.5 to 2.7 ns on
+``clk_link``) are met as well.
 
 The Liberty views also carry a minimum and maximum clock tree path for each
-clock pin. They cover only the top's own registers and come from the flow's
-own extraction at the view's corner, with the partitions timed by their own
-views, so take them as estimates and use the table above.
+clock pin. The top's views cover only the top's own registers and come from
+the flow's own extraction at the view's corner, with the partitions timed
+by their own views, so take them as estimates and use the tables above.
+Since the views are written without port driving cells, each path starts
+at the clock pin. The partition's slow view, for example, gives 1.108 to
+1.360 ns on the rising ``clk_core`` edge.
 
 Related clocks
 --------------
@@ -276,24 +259,27 @@ between the pins adds directly to the paths between the domains:
      - An offset at the pins
    * - ``clk_fe`` to ``clk_core``
      - configuration, block counts and resync into the core logic
-     - +0.452 (a clock gate's enable)
-     - +0.223 (``u_scheduler.dropped[7]``)
+     - not reported for run C4 (+0.452 in run C2, at a clock gate's enable)
+     - +0.041 (``u_partition_2/u_window_b.stubs_out[47]``)
      - ``clk_core`` later than ``clk_fe`` takes from hold, earlier from setup
    * - ``clk_core`` to ``clk_link``
      - ``frame_ready``, and the frame copy over two link cycles
-     - +1.814
-     - +0.276
+     - +0.970 (``u_serializer.frame_copy``)
+     - +0.576
      - ``clk_link`` earlier than ``clk_core`` takes from setup, later from hold
    * - ``clk_link`` to ``clk_core``
      - the scan link out of the lockup latch, timed in ``func`` too
-     - +1.295
-     - +1.870
+     - +1.890
+     - +1.533
      - as above, reversed
 
-The slacks are flat, from run C2. Between ``clk_fe`` and ``clk_core`` the
-block has 223 ps of hold and 452 ps of setup for an offset, and between
-``clk_core`` and ``clk_link`` 276 ps of hold, so deliver the three edges
-to their pins together.
+The hold slacks come from the flat hold report of run C4 and the setup
+slacks from its flat timing, except ``clk_link`` to ``clk_core`` at slow,
+which is sign-off's. On that path sign-off and the flat hold report give
+the same hold slack at slow (+1.129 ns). Between ``clk_fe`` and
+``clk_core`` the block has only 41 ps of hold for an offset, and between
+``clk_core`` and ``clk_link`` 576 ps of hold and 970 ps of setup, so
+deliver the three edges to their pins together.
 
 Test pins in operation
 ----------------------
@@ -354,7 +340,7 @@ Scan
 
 The block has 25 scan chains, all with their ``scan_in`` and ``scan_out``
 pins at mid-height on the east edge. The lengths are those of the final
-netlists of run C2, through which the project's scan shift simulation
+netlists of run C4, through which the project's scan shift simulation
 passes a pattern on every chain.
 
 .. list-table::
@@ -383,20 +369,20 @@ passes a pattern on every chain.
    * - 21, 22
      - top
      - ``clk_core``
-     - 808 each
+     - 1,117 each
    * - 23
      - top
      - ``clk_core``, with the 340 ``clk_link`` flip-flops inside
-     - 808 and the lockup latch
+     - 1,117 and the lockup latch
    * - 24
      - top
      - ``clk_core``
-     - 809
+     - 1,118
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Partition *p* owns
 chains 5\ *p* to 5\ *p* + 4, and the top passes them from its ports to the
 partition pins through buffers and delay cells only. The longest chain
-takes 809 shift cycles, 32.4 us at 25 MHz. Chain 23 enters the
+takes 1,118 shift cycles, 44.7 us at 25 MHz. Chain 23 enters the
 ``clk_link`` flip-flops from a core flip-flop and leaves them through the
 lockup latch ``u_scan_lockup`` (``sg13g2_dllrq_1``), which the link tree
 clocks. It passes the data half a ``clk_scan`` period after the link edge,
@@ -435,25 +421,25 @@ part of it. Sign-off solves each level with ideal supplies at its own pins.
    * - ``concentrator``, TopMetal2 pins to the partition pins
      - 1.0%
      - 12 mV
-     - 0.040% (0.481 mV)
-     - 0.055% (0.658 mV)
-     - C2
+     - 0.072% (0.863 mV)
+     - 0.100% (1.196 mV)
+     - C4
    * - ``stream_partition``, from its TopMetal1 pins
      - 2.0%
      - 24 mV
      - 0.069% (0.823 mV)
      - 0.077% (0.919 mV)
-     - C2, the layout of run R3
+     - C4, the layout of run C2 with the same figures
    * - both
      - 3.0%
      - 36 mV
-     - 0.109%
-     - 0.131%
+     - 0.141%
+     - 0.176%
      -
 
-At the sustained workload the block takes 77.5 mW at the typical corner,
-64.6 mA from 1.20 V (sign-off of run C2). Each partition counts with the
-17.00 mW of its own sign-off, which leaves 9.5 mW for the top's own logic.
+At the sustained workload the block takes 88.8 mW at the typical corner,
+74.0 mA from 1.20 V (sign-off of run C4). Each partition counts with the
+17.00 mW of its own sign-off, which leaves 20.8 mW for the top's own logic.
 This is an estimate. It is computed at the typical corner only, and its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -464,7 +450,7 @@ Routing over the block
 Route no chip signal over the block. Its LEF obstructs Metal1 to TopMetal2
 over the whole width, from y = 10.71 to 4,646.25 um. The block routes its
 own signals on Metal2 to TopMetal1 and uses TopMetal2 only for its supply
-straps (run C2 sign-off, no wire above TopMetal1).
+straps (run C4 sign-off, no wire above TopMetal1).
 
 Antenna at the inputs
 ---------------------
@@ -489,13 +475,13 @@ inside the block:
      - ``sg13g2_buf_16``
      - 1.4508
    * - ``scan_mode``
-     - select inputs of six multiplexers, with 6 diodes on the net
+     - select inputs of six multiplexers, with no diode on the net
      - 0.4069 each
    * - ``scan_in``
-     - ``sg13g2_buf_8`` (chains 0 to 4), ``sg13g2_dlygate4sd3_1`` (20) or ``sg13g2_buf_1`` (the others), with diodes on 8 of the 25 nets
+     - ``sg13g2_buf_8`` (chains 0 to 4), ``sg13g2_dlygate4sd3_1`` (22 and 23) or ``sg13g2_buf_1`` (the others), with diodes on 7 of the 25 nets
      - 0.7254, 0.1092 or 0.1807
 
-The block's own diodes (2,614 ``sg13g2_antennanp`` in run C2) protect its
+The block's own diodes (2,505 ``sg13g2_antennanp`` in run C4) protect its
 inner wires, for example one on each ``fe_word`` net at the partition pin.
 None sits on the ``fe_word``, ``fe_command``, clock or reset input nets.
 Check your wires to these pins against the gate areas above, or put a diode
@@ -505,10 +491,13 @@ drain diffusion protects your wires.
 Sign-off state
 --------------
 
-This section rests on run C2 of both levels. Sign-off passes at both
-levels. The project's own reports still miss the figures listed below,
-which sign-off does not judge, among them the specification's ``clk_core``
-skew over the block.
+Run C5 signs off both levels in one ``make signoff`` from an empty build
+folder, on layouts byte for byte those of run C4, and the project's flat
+timing, hold, layout, four-state and scan shift scripts pass on the same
+run. In run C4 the top's sign-off passed every check except ``record``,
+which held its figures to run C2's. They were recorded again from C4's
+layout before run C5 (see the run record *C4: a clean build of both
+levels*).
 
 .. list-table::
    :header-rows: 1
@@ -518,75 +507,76 @@ skew over the block.
      - Sign-off
      - Checks
    * - ``stream_partition``
-     - C2, the layout of run R3
-     - SIGNOFF PASS
-     - 30 pass
+     - C5, the layout of runs C2 and C4
+     - SIGNOFF PASS, and under ``--release`` (release 1.1)
+     - 30 pass, 4 not applicable
    * - ``concentrator``
-     - C2
-     - SIGNOFF PASS
-     - 31 pass
+     - C5, the layout of run C4
+     - SIGNOFF PASS, and under ``--release`` (release 1.1)
+     - 31 pass, 3 not applicable
 
-The items that the top's sign-off missed in run T6 pass in run C2:
+The items that the top's sign-off missed in run T6 pass in run C4:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run C2
+     - Run C4
      - Limit
    * - setup in ``func`` at slow
-     - +0.102 ns
+     - +0.282 ns
      - 0
    * - output hold in ``shift`` at fast
-     - +0.183 ns
+     - +0.234 ns
      - 0
    * - slew at slow
-     - 2.384 ns, no pin over
+     - 2.403 ns, no pin over
      - 2.507 ns
    * - capacitance at slow
-     - 299 fF, no pin over
+     - 297.6 fF, no pin over
      - 300 fF
    * - parasitics, nets that the extractor reads in pieces or not at all
-     - 0 of 38,505 nets
+     - 0 of 42,309 nets
      - 0
 
-The project's own reports add misses that sign-off does not judge:
+The project's own reports add one miss that sign-off does not judge:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run C2
+     - Run C4
      - Target
-   * - ``clk_core`` skew over the block, SRAM pins included
-     - 1.347 ns
-     - 0.8 ns
-   * - ``clk_fe`` against ``clk_core`` at the partitions' registers
-     - 0.570 ns later
+   * - ``clk_fe`` against ``clk_core`` at the partitions' registers, mean against mean
+     - 0.511 ns earlier
      - within 0.3 ns
-   * - ``link_word`` clock-to-output in the slow Liberty view against the block's own timing
-     - 27.5 ps, the view later (``make check-views`` on the views of run C2; 13.6 ps at typical and 7.1 ps at fast)
-     - within 20 ps
 
-The ``clk_link`` insertion and the flat setup, which run T6 missed, are met
-in run C2 (see Clock insertion). Flat timing passes in both modes at every
-corner, with its worst setup +0.102 ns (``func``, slow) and its worst
-hold +0.008 ns (``func``, slow, from ``scan_in[22]`` under its ``func``
-budget).
+Every ``clk_fe`` to ``clk_core`` path meets setup and hold despite it (see
+Related clocks). Flat timing passes in both modes at every corner, with its
+worst setup +0.282 ns (``func``, slow) and its worst hold +0.026 ns
+(``func`` and ``shift``, fast, at an SRAM data pin in partition 3, which
+the partition's own sign-off gives +0.023 ns). The hold report passes every
+clock pair, SRAM pin group and scan link, with hold buffers at 3.41% of the
+partition's standard-cell area and 2.23% of the top's, against 10%.
 
 The flat figures and the project's flat reports read sign-off's cell
 library, like this page. The PDK's own copy of that library is a later
 revision. On the layout of run T6 the run record *T6 flat trace* showed
 that the revision alone changes the slack, and that sign-off itself, run
 with the later revision, missed setup by 0.415 ns. That trace was not
-repeated on run C2, and which revision describes the cells better has not
-been checked.
+repeated on run C2 or run C4, and which revision describes the cells
+better has not been checked.
 
 Neither sign-off nor a project script checks these yet: the metal density
 in DRC, the antenna rules at the partitions' input pins (their LEF
 has no gate area), equivalence with ``scan_en`` at 1, and the clock domain
 crossings in ``shift``. Sign-off's IR drop and power count each partition
-from its own run.
+from its own run. The kit's stricter antenna deck was run by hand on
+run C4's GDS of both levels. It marks one gate on the ``A_ADDR[2]`` pin of
+``u_sram_a_lo`` in the partition at a cumulative ratio of 240 against 200,
+and in the top one gate of the scan flip-flop
+``u_merge.u_merge_upper.middle_q[1][29]`` at 200.5. The kit's own deck and
+sign-off pass both.
 
 Views
 -----
@@ -594,8 +584,10 @@ Views
 Make builds every view from a clean checkout, and no view is committed.
 ``make concentrator-views`` builds both levels through routing, ECO and GDS
 and writes each level's LEF and one Liberty file a corner, each corner in
-its own session. ``make handoff`` then collects the hand-off views of both
-levels into ``build/handoff/``. It runs no flow stage and stops on the
+its own session. The Liberty views are written without the SDC's port
+driving cells, so every arc starts at the pin and your own drivers are
+timed by your tools. ``make handoff`` then collects the hand-off views of
+both levels into ``build/handoff/``. It runs no flow stage and stops on the
 first missing view. ``make check-views`` holds the LEF, GDS and Liberty
 views to the block's layout and timing. ``make hold-report`` writes the
 hold report from sign-off's files, and ``make signoff`` runs sign-off on
@@ -631,9 +623,28 @@ both levels and the project's reports.
 
 The SDC copies in the hand-off carry the reference pins written out, so
 you can read them without the sign-off tool's ``sdc.tcl``. The constraints
-in the checkout source that file and need a built clock tree. The build of
-run C2 holds every file that ``make handoff`` collects, the SPEF of each
-corner included, but ``make handoff`` was not part of run C2. The Liberty
-views of run C2 were timed on the flow's own extraction at each view's
-corner, with the partitions by their own views, so they are estimates
-beside sign-off's figures.
+in the checkout source that file and need a built clock tree.
+
+``make signoff`` does not collect the hand-off. On the build of run C4,
+``make check-views`` and ``make handoff`` were run after it.
+``make check-views`` passes at every corner. The views' setup and hold
+arcs match the block's own timing to 0.0 ps, and their clock-to-output
+arcs to 1.2 ps (``link_word[19]``), against a limit of 20 ps.
+``make handoff`` collected its 20 files, the SPEF of each corner included.
+The Liberty views of run C4 were timed on the flow's own extraction at each
+view's corner, with the partitions by their own views, so they are
+estimates beside sign-off's figures.
+
+Note these limits of the Liberty views:
+
+* The views are written with an ideal edge at each clock port, and their
+  tables have no input slew axis on the clock. If your tree drives a clock
+  pin with a slow edge, the clock-to-output, setup and hold arcs leave that
+  edge out, so account for it in your own timing.
+* The partition's views omit the partition's internal output wire, from
+  each output's driving cell to its pin.
+* The views carry no OCV derate, and ``make check-views`` compares them
+  with the block's timing without derates. With the SDC's derates, the
+  block's own timing at slow moves 228.3 ps away from the view on the
+  ``fe_command`` setup and hold arcs and 284.4 ps on the ``link_word``
+  clock-to-output.

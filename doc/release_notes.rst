@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 721fe6b, tagged ``v1.1``. It holds the layouts of run
+C4 (``runs/c4_clean_run.rst``), built by ``make signoff`` from an empty
+folder at commit 09146a0. Commit 721fe6b adds to it only run records, the
+figures that ``signoff run --record`` wrote and the hold report page, and
+run C5 (``runs/c5_signoff_run.rst``) builds the same layouts from it.
+
+Against release 1.0 the four-way merge registers the partitions' lists at
+its inputs, which leaves the latency at 31.5 core cycles and adds 1,236
+flip-flops. The partitions' clock pins are balanced to the top's registers,
+and the Liberty views are written without port driving cells. The
+partition's layout is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - ``signoff run --release``
+     - Setup, slow (ns)
+     - Hold, worst (ns)
+   * - ``stream_partition``
+     - SIGNOFF PASS, 30 checks (C5)
+     - SIGNOFF PASS, 30 checks
+     - +0.439
+     - +0.023 (fast)
+   * - ``concentrator``
+     - SIGNOFF PASS, 31 checks (C5)
+     - SIGNOFF PASS, 31 checks
+     - +0.282
+     - +0.044 (shift, slow)
+
+The flat timing, hold report, layout report, four-state and scan shift
+scripts pass on the same run. The ``clk_core`` skew over the block is
+0.629 ns against the specification's 0.8 ns, and ``make check-views``
+passes at every corner. Hold buffers take 3.41% of the partition's cell
+area and 2.23% of the top's. Under the release bars sign-off notes that the
+kit's extra rules were not run, since each level has over 10,000 cells, and
+the mutant bar counts each level's own bench alone (90% at each level, with
+survivors 8, 12 and 28 at the top).
+
+Open in release 1.1:
+
+- ``clk_fe`` arrives 0.511 ns before ``clk_core`` at the partitions'
+  registers, against the plan's 0.3 ns. Every path between the two clocks
+  meets timing.
+- The kit's stricter antenna deck marks one gate in the partition (240
+  against 200) and one in the top (200.5).
+- The third ECO pass leaves out ``repair_design`` after RSZ-0074.
+
 Release 1.0
 -----------
 

@@ -177,8 +177,10 @@ Not run
 -------
 
 The stricter antenna deck of the kit (the copy described in the sign-off
-command's closing notes, ``signoff help closing``) was run on the
-partition's GDS only. It marks one gate inside ``u_sram_a_lo``, on the
-macro's ``A_ADDR[2]`` pin, at a cumulative ratio of 240 against 200
-(Metal2 83, Metal4 152). The kit's own deck and sign-off pass it. It was
-not run on the top's GDS.
+command's closing notes, ``signoff help closing``) was run by hand with
+KLayout on the partition's GDS and on the top's GDS, outside ``make``. It
+marks one gate inside ``u_sram_a_lo`` of the partition, beside the macro's
+``A_ADDR[2]`` pin, at a cumulative ratio of 240 against 200 (Metal2 83,
+Metal4 152), and in the top one gate of the scan flip-flop
+``u_merge.u_merge_upper.middle_q[1][29]`` at 200.5 against 200. The kit's
+own deck and sign-off pass both. Neither was fixed.

@@ -241,3 +241,14 @@ stages.
      - 0
      - 668,634 / 218,329
      - c4_clean_run.rst
+   * - C5
+     - both
+     - 721fe6b (release 1.1)
+     - make signoff from an empty folder: SIGNOFF PASS at both levels (30 and 31 checks); flat timing, hold, layout, four-state and scan shift pass; layouts byte for byte C4's; --release at both levels on C4's build (PASS)
+     - +0.282 (top), +0.439 (partition)
+     - 0
+     - +0.044 (top, shift, slow)
+     - 0
+     - 0
+     - 668,634 / 218,329
+     - c5_signoff_run.rst

@@ -10,60 +10,59 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_routed_c2.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_c4.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
-Figures from run C2, the release run, whose record is
-[runs/c2_release_run.rst](runs/c2_release_run.rst); every run is in
+Figures from run C5, whose record is
+[runs/c5_signoff_run.rst](runs/c5_signoff_run.rst); every run is in
 [runs/](runs/runs.rst) with its commit. **Both levels are signed off:**
-`make signoff` on commit ec64281 gives SIGNOFF PASS at `stream_partition`
-(30 checks) and at `concentrator` (31 checks), and `signoff run --release`
-on commit 8720e1f, which adds only the recorded figures and the hold
-report page, gives SIGNOFF PASS at both levels under the release bars. That
-commit is **release 1.0**, tagged `v1.0`
-([doc/release_notes.rst](doc/release_notes.rst)).
-The flat timing, hold report, four-state and scan shift scripts pass on
-the same run. The flat layout report misses one target,
-`clk_core` skew over the block (1.347 ns against 0.8), so `make signoff`
-ends with exit 2. The run was made in a fresh clone with an empty build
-folder at commit cfc8ecd, which stopped in the top's third ECO pass, and
-then at ec64281 in the same folder, where the content stamps skipped
-synthesis to routing as unchanged; the record says what this means.
+`make signoff` in a fresh clone of commit 721fe6b with an empty build
+folder gives SIGNOFF PASS at `stream_partition` (30 checks) and at
+`concentrator` (31 checks), and the flat timing, hold report, layout
+report, four-state and scan shift scripts pass on the same run. Run C4,
+the same build at commit 09146a0, gave the same layouts and figures. Its
+top failed only the `record` check, since `runs/signoff.csv` still held
+run C2's figures, and `signoff run --record` on C4's layout wrote the new
+ones that commit 721fe6b carries. `signoff run --release` at each level on
+commit 721fe6b, on C4's layouts, gives SIGNOFF PASS at both levels under
+the release bars: commit 721fe6b is **release 1.1**, tagged `v1.1`
+([doc/release_notes.rst](doc/release_notes.rst)). Release 1.0 (commit
+8720e1f) holds run C2's earlier layout.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | signoff bench, C2 | met |
-| Stubs accepted per crossing | 24 | 24 | signoff bench, C2 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, C2 | met |
-| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, C2 | met |
-| Mutants caught, all / control | 85% / 70% | partition 90% / 100% on the top's bench, 100% / 100% with its own; top 90% / 100% | C2 | met; 3 survivors at the top, see below |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | C2 | met |
-| Partition setup, slow, extracted | slack at least 0 | +0.439 ns | C2 | met |
-| Partition hold, every corner and mode | slack at least 0 | +0.023 ns (fast) | C2 | met |
-| Partition utilization | 52% on the routed partition | 51.99% | C2 (layout report) | met |
-| Plain channels | at most 45 um | 40.22 um (SRAMs), 22.68 um (partitions) | C2 (layout reports) | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.252, clk_fe 0.148 ns alone and 0.144 ns in place | C2 (layout reports) | met |
-| Partition hold buffers | at most 10% of cell area | 3.41% | C2 (hold report) | met |
-| Partition static IR drop | 2.0% share | 0.077% | C2 | met |
-| Partition DRC and LVS | no marker, match | clean, match | C2 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C2 | closed |
-| Top's own cells | about 14,000 | 26,367 after synthesis, 39,310 placed | C2 | above the estimate, see review R12 |
-| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.81, clk_fe 3.92, clk_link 2.60 to 2.66 ns | C2 (layout report, flat) | met |
-| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 1.347 ns (T7 1.343, T6 1.003) | C2 (layout report, flat) | open |
-| clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.570 ns later | C2 (layout report, flat) | not judged |
-| Top setup, slow, extracted | slack at least 0 | +0.102 ns | C2 | met |
-| Top hold, func | slack at least 0 | +0.054 ns (fast) | C2 | met |
-| Top hold, shift | slack at least 0 | +0.051 ns (fast) | C2 | met |
-| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.102 ns, hold +0.008 ns (func, slow) | C2 (flat timing) | met |
-| Flow against sign-off, final slack | within about 20 ps | under 1 ps at the top (setup and hold), 14 ps at the partition | C2 | met |
-| Top port skew and clock-pin slew at typical | sign-off limits; at most 150 ps | within the limits; 100 ps | C2 | met |
-| Top hold buffers | at most 10% of cell area | 1.03% | C2 (hold report) | met |
-| Top static IR drop | 1.0% share | 0.055% | C2 | met |
-| Top DRC, routing, LVS, parasitics | clean, no open | clean, no open, match | C2 | met |
-| Top slew and capacitance limits | within Liberty and SDC limits | within | C2 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | C2 | closed |
-| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 31 checks) | C2, commit 8720e1f | closed |
+| Frame period | 24 core cycles | 24 | signoff bench, C5 | met |
+| Stubs accepted per crossing | 24 | 24 | signoff bench, C5 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, C5 | met |
+| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, C5 | met |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 100%; by each level's own bench alone, as a release counts them, 90% at each level | C5 | met; survivors listed below |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | C5 | met |
+| Partition setup, slow, extracted | slack at least 0 | +0.439 ns | C5 | met |
+| Partition hold, every corner and mode | slack at least 0 | +0.023 ns (fast) | C5 | met |
+| Partition utilization | 52% on the routed partition | 51.99% | C5 (layout report) | met |
+| Plain channels | at most 45 um | 40.22 um (SRAMs), 22.68 um (partitions) | C5 (layout reports) | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.252 ns, clk_fe 0.148 ns alone and 0.144 ns in place | C5 (layout reports) | met |
+| Partition hold buffers | at most 10% of cell area | 3.41% | C5 (hold report) | met |
+| Partition static IR drop | 2.0% share | 0.077% | C5 | met |
+| Partition DRC and LVS | no marker, match | clean, match | C5 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C5 | closed |
+| Top's own cells | 28,000 planned | 28,048 after synthesis (sign-off's bar 42,000), 43,022 placed | C5 | within the bar, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.208, clk_fe 3.795, clk_link 2.570 to 2.650 ns | C5 (layout report, flat) | met |
+| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 0.629 ns (C2 1.347) | C5 (layout report, flat) | met |
+| clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.511 ns earlier | C5 (layout report, flat) | not judged |
+| Top setup, slow, extracted | slack at least 0 | +0.282 ns | C5 | met |
+| Top hold, func | slack at least 0 | +0.052 ns (fast) | C5 | met |
+| Top hold, shift | slack at least 0 | +0.044 ns (slow) | C5 | met |
+| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.282 ns, hold +0.026 ns (fast, inside partition 3) | C5 (flat timing) | met |
+| Flow against sign-off, final slack | within about 20 ps | under 1 ps at the top (setup and hold), 14 ps at the partition | C5 | met |
+| Top port skew and clock-pin slew at typical | sign-off limits; at most 150 ps | within the limits; 122.9 ps | C5 | met |
+| Top hold buffers | at most 10% of cell area | 2.23% | C5 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.100% | C5 | met |
+| Top DRC, routing, LVS, parasitics | clean, no open | clean, no open, match | C5 | met |
+| Top slew, capacitance and fanout limits | within Liberty and SDC limits | within | C5 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | C5 | closed |
+| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 31 checks) | C4 layouts, commit 721fe6b | closed |
 
 ## Closed and open
 
@@ -73,45 +72,47 @@ and its RTL freeze, the self-checking testbenches, the mutant and coverage
 bars, synthesis with clock gates and scan flip-flops, constraints for `func`
 and `shift` at both levels, both floorplans, scan chains stitched by
 location, clock trees, routing and ECO at both levels, GDS, hand-off views
-and sign-off of both levels. The flow times both levels as sign-off does
+and sign-off of both levels in one clean `make signoff`. The flow times both levels as sign-off does
 (the platform's cell Liberty, extraction per corner) and its final slack
 equals sign-off's within 1 ps at the top. Setup and hold pass in both modes
-at every corner in sign-off and in flat timing. The scan shift simulation
-passes a pattern through all 25 chains of the final netlists. The hand-off
-views are built and checked by `make handoff` and `make check-views`, the
-hold report is a hand-off page ([doc/hold_report.rst](doc/hold_report.rst)),
-and the [integration notes](doc/integration.rst) are written for the chip
-team. [signoff/pending](signoff/pending) is empty.
+at every corner in sign-off and in flat timing, and the flat layout report
+meets every clock target, `clk_core` skew over the block included. The
+scan shift simulation passes a pattern through all 25 chains of the final
+netlists. The hand-off views are built and checked by `make handoff` and
+`make check-views`, the hold report is a hand-off page
+([doc/hold_report.rst](doc/hold_report.rst)), and the
+[integration notes](doc/integration.rst) are written for the chip team.
+[signoff/pending](signoff/pending) is empty.
 
 Open:
 
-- **`clk_core` skew over the block**, 1.347 ns against 0.8 in the flat
-  layout report. The four partitions' registers arrive at 2.46 to 3.15 ns
-  and the top's at 3.03 to 3.81 ns. The merge's paths from the partitions
-  use that difference as useful skew. To reach 0.8 ns with the top's
-  latest register at 3.81 ns, partition 3's registers must arrive 0.55 ns
-  later, and its paths into the merge had +0.262 ns of setup slack in run
-  T8 (partition 0 +0.412, partition 1 +0.338, partition 2 +0.246 ns, for
-  0.37, 0.11 and 0.20 ns of delay). The target therefore needs the top's
-  latest registers earlier, a register at the merge inputs (latency 32.5
-  cycles, within 40), or a merge that fits the cycle with less skew. Two
-  different balancing attempts (runs T6 and
-  T7) missed it.
-- **View check at slow**, 27.5 ps against 20 in `make check-views`: the
-  Liberty view gives `link_word` clock-to-output later than the block's own
-  timing (13.6 ps at typical, 7.1 ps at fast, within the bound). The view
-  is pessimistic for setup and optimistic by that much for hold at the
-  chip top. Port loads and derates left out of the view's writing did not
-  change it; the cause is not found.
-- **A clean run in one piece.** No single `make signoff` of the release
-  commit began with an empty folder (see the run record).
-- **Top mutants.** Three survive at the top (8, 12 and 28 of the draw).
-  Simulation probes found that none changes the block's ports in any case:
-  the frame register reloads the same frame, the SRAM write on the other
-  `clk_fe` edge has the same inputs, and a stored word can fail its check
-  only with an SRAM fault. This rests on simulation and reading of the RTL,
-  not a proof. The partition's three survivors are caught by its own bench,
-  which sign-off counts outside a release only.
+- **Top mutants.** Two of the draw survive at the top (8 and 12). The fault
+  bench (`tb/concentrator_fault_tb.sv`), which damages stored words inside
+  the SRAMs, catches mutant 28. Reading of the RTL and simulation probes
+  found that mutant 8 changes the ports only if `clk_link` ran faster than
+  `clk_core`, and mutant 12 only with clocks outside the specification.
+  That rests on reading and simulation, not on a proof. At a release only
+  each level's own bench counts, which gives 90% at both levels.
+- **`clk_fe` against `clk_core` at the partitions' registers**, 0.511 ns
+  apart against the plan's 0.3 ns, with `clk_fe` earlier. The layout
+  report prints it and does not judge it. Every path between the two
+  clocks meets setup and hold, the thinnest being hold at fast (+0.041 ns).
+- **Third ECO pass without design-rule repair.** `repair_design` stops
+  there with RSZ-0074 on a net that the pass did not change, and is left
+  out of that pass. The pass's own extraction and sign-off find no slew,
+  capacitance or fanout miss. Why it estimates that net from global routes
+  was not found.
+- **Stricter antenna deck.** The stricter copy of the kit's antenna deck
+  was run on the partition's GDS, where it marks one gate on the
+  `A_ADDR[2]` pin of `u_sram_a_lo` at a cumulative ratio of 240 against
+  200. The kit's own deck and sign-off pass it. On the top's GDS
+  (run C4's layout, partitions merged) it marks the partition's gate in
+  each copy and one gate of the scan flip-flop
+  `u_merge.u_merge_upper.middle_q[1][29]` at 200.5 against 200.
+- **Limits of the Liberty views.** They are written with an ideal edge at
+  each clock port (no input slew axis on the clock), and the partition's
+  views leave out its internal output wire. The
+  [integration notes](doc/integration.rst) say how to allow for both.
 
 ## Hand-off
 
@@ -128,10 +129,10 @@ clock-to-output to the block's own timing at each corner within 20 ps.
 
 | Exit criterion of the requirements | Shown by | State |
 | --- | --- | --- |
-| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of C2 at both levels, C2's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.41% and 1.03%) | met |
-| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in C2 (testbench runs in tb/) | met |
-| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from C2's layouts), `make check-views`, [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered; the view check misses `link_word` clock-to-output at slow by 7.5 ps over its bound |
-| Partition and top both signed off | C2: SIGNOFF PASS at both levels, also under `--release` on commit 8720e1f | met |
+| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of C5 at both levels, C5's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.41% and 2.23%) | met |
+| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in C5 (testbench runs in tb/) | met |
+| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from C4's layouts), `make check-views` (passes at every corner on C4), [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered |
+| Partition and top both signed off | C5: SIGNOFF PASS at both levels in one clean `make signoff` | met |
 
 ## RTL freeze
 
@@ -190,12 +191,13 @@ runs the four-state and scan shift simulations on the final netlists, and
 writes the flat timing, hold and layout reports from sign-off's own
 netlists and parasitics (`make reports REPORT_SOURCE=signoff`). Every step
 runs even when an earlier one fails, and the target fails if any did. From a
-clean checkout it took 2 h 33 min on four threads (run C1). Run C2 gave the
-top twelve threads with `make -j2 signoff THREADS_concentrator=12
-SIGNOFF_JOBS=12`: 1 h 29 min from an empty folder to the top's third ECO
-pass, and 1 h 18 min from the ECO stages to the end. `THREADS_<level>`
-sets a level's thread count, which its stamps record; the partition stays
-at four, where its layout repeats run R3's byte for byte.
+clean checkout it takes about 2 h 26 min with `make -j2 signoff
+THREADS_concentrator=12 SIGNOFF_JOBS=12` (run C4: the partition on four
+threads, the top on twelve, on a 15-core machine). `THREADS_<level>` sets
+a level's thread count, which its stamps record. The partition stays at
+four, where its layout repeats run R3's byte for byte. Sign-off's
+`record` check compares each level's figures with `runs/signoff.csv`, which
+`signoff run --record` writes.
 `make <level>-final` builds a level through clock tree, routing, ECO and GDS,
 `make <level>-views` writes its LEF and one Liberty file a corner, and
 `make <level>-scan-sim SCAN_STAGE=6_final` shifts a pattern through every
