@@ -91,7 +91,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-place: $(1)-floorplan
 	$$(call stage,$(BUILD)/$(1)/3_place.stamp,\
-	  $$(call flow_files,$(1)) flow/lib/place.tcl flow/lib/scan.tcl $$(call sdc_files,$(1)) \
+	  $$(call flow_files,$(1)) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/scan.tcl $$(call sdc_files,$(1)) \
 	    $(BUILD)/$(1)/2_floorplan.odb $(2),\
 	  $(BUILD)/$(1)/3_place.odb,\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/place.tcl 2>&1 \

@@ -218,15 +218,21 @@ proc check_layers {signal_top supply_layer} {
 proc check_scan {chain_clocks} {
   set scan_flops {}
   set plain_flops {}
+  set spare_flops 0
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
+    # Spare flip-flops are tied off and belong to no chain
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops [string match sg13g2_sdf* $master]
+      continue
+    }
     if {[string match sg13g2_sdf* $master]} {
       lappend scan_flops $inst
     } elseif {[string match sg13g2_df* $master]} {
       lappend plain_flops $inst
     }
   }
-  expect {[llength $plain_flops] == 0} "every flop is a scan flop ([llength $scan_flops] scan, [llength $plain_flops] plain)"
+  expect {[llength $plain_flops] == 0} "every flop is a scan flop ([llength $scan_flops] scan, [llength $plain_flops] plain, $spare_flops spare left out)"
 
   # Chains that are not stitched leave every scan data pin tied
   set tied 0

@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Put the spare groups down before the placer fills the rows
+source flow/lib/spares.tcl
+
 # Place timing driven
 global_placement -timing_driven -routability_driven -density $place_density
 

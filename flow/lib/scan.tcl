@@ -74,7 +74,7 @@ proc is_first_sync_stage {inst} {
 # Sort the scan flops by clock tree
 set flops [dict create clk_fe {} clk_core {} clk_link {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
