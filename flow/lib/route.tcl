@@ -38,8 +38,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
-proc place_diode {net x y} {
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master partition_diode_$::diode_count]
+proc place_diode {net x y {prefix partition_diode}} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master ${prefix}_$::diode_count]
   incr ::diode_count
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
@@ -74,8 +74,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Put a diode in front of each SRAM input that logic drives, clocks aside.
+# The SRAM's LEF gives no gate area, so the checker cannot see the gates
+# behind its pins. Run C4's address input A_ADDR[2] reached a cumulative
+# ratio of 240 at Metal4 in the stricter antenna deck, with its driver
+# joined only from above.
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  set toward_band [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [expr {[$box yCenter] + $toward_band * [ord::microns_to_dbu [expr {$sram_halo + 1.0}]]}]
+    place_diode $net [$box xCenter] $y sram_diode
+    incr sram_diodes
+  }
+}
+if {$sram_diodes > 0} {
+  puts "route: $sram_diodes diodes in front of the SRAMs' inputs"
+}
+
 if {$diode_count > 0} {
-  puts "route: $diode_count diodes at the hardened blocks' pins"
+  puts "route: $diode_count diodes placed"
   detailed_placement
   check_placement -verbose
   connect_supplies
