@@ -233,11 +233,32 @@ SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff
 signoff: stream_partition-views concentrator-views
 	status=0; \
+	mkdir -p $(BUILD)/reports; \
+	$(MAKE) strict-antenna > $(BUILD)/reports/strict_antenna.log 2>&1 & antenna=$$!; \
 	signoff run signoff/stream_partition.toml -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) reports REPORT_SOURCE=signoff || status=1; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/reports/strict_antenna.log; \
+	exit $$status
+
+# The kit's antenna deck made stricter, on the final GDS of both levels at
+# once. The top's run takes about half an hour, so sign-off starts it first,
+# and each deck takes one thread beside sign-off's own jobs.
+STRICT_ANTENNA_THREADS ?= 1
+.PHONY: strict-antenna
+strict-antenna:
+	status=0; \
+	runs=; \
+	mkdir -p $(BUILD)/reports; \
+	for level in $(LEVELS); do \
+	  scripts/strict_antenna.sh --level $$level --build $(BUILD) --out $(BUILD)/reports --threads $(STRICT_ANTENNA_THREADS) \
+	    > $(BUILD)/reports/strict_antenna_$$level.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	cat $(foreach level,$(LEVELS),$(BUILD)/reports/strict_antenna_$(level).log); \
 	exit $$status
 
 # Flat timing across both levels, the hold report and the layout report of
