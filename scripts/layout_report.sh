@@ -7,17 +7,22 @@ source scripts/flat_inputs.sh
 
 usage() {
   echo "usage: scripts/layout_report.sh --level stream_partition|concentrator [--build DIR] [--source flow|signoff]"
-  echo "         [--signoff DIR] [--case FILE] [--out DIR]"
+  echo "         [--signoff DIR] [--stage NAME] [--case FILE] [--out DIR]"
   exit 1
 }
 
-# Take --case out of the common options. The case is a Tcl file applied to
-# the database before it is measured.
+# Take --stage and --case out of the common options. The case is a Tcl file
+# applied to the database before it is measured. A stage before 6_final has
+# no clock trees or parasitics, so only its database is measured.
 case_file=
+stage=6_final
 arguments=()
 while [ $# -gt 0 ]; do
   if [ "$1" = --case ] && [ $# -ge 2 ]; then
     case_file=$2
+    shift 2
+  elif [ "$1" = --stage ] && [ $# -ge 2 ]; then
+    stage=$2
     shift 2
   else
     arguments+=("$1")
@@ -37,16 +42,18 @@ mkdir -p "$work"
 rm -f "$table" "$work/$level".*.tsv
 failed=()
 
-# Measure utilization and channels
-export PART=floorplan LEVEL=$level OUT=$build/$level DATABASE=$build/$level/6_final.odb THREADS=$threads CASE=$case_file
-echo "layout_report: utilization and channels of $DATABASE"
+# Measure utilization, channels and spares
+export PART=floorplan LEVEL=$level OUT=$build/$level DATABASE=$build/$level/$stage.odb THREADS=$threads CASE=$case_file
+echo "layout_report: utilization, channels and spares of $DATABASE"
 run_session layout_report openroad scripts/layout_report.tcl "$work" "$level.floorplan" || true
 grep -q -x "layout_report: PASS $level.floorplan" "$work/$level.floorplan.log" || failed+=("$level.floorplan")
 
 # Time the clock trees at slow in func on the flat design
 export PART=clocks
 rm -f "$work/$level.clocks.log"
-if flat_inputs layout_report func slow > "$work/$level.clocks.inputs"; then
+if [ "$stage" != 6_final ]; then
+  echo "layout_report: clock arrivals not measured at $stage"
+elif flat_inputs layout_report func slow > "$work/$level.clocks.inputs"; then
   echo "layout_report: clock arrivals of $level, func at slow"
   run_session layout_report sta scripts/layout_report.tcl "$work" "$level.clocks" || true
   grep -q -x "layout_report: PASS $level.clocks" "$work/$level.clocks.log" || failed+=("$level.clocks")
@@ -57,10 +64,11 @@ fi
 
 # Compare with the targets and write the table
 status=0
-python3 - "$level" "$work" "$table" "$source_name" "$DATABASE" "${failed[*]:-}" <<'PYTHON' || status=$?
+python3 - "$level" "$work" "$table" "$source_name" "$DATABASE" "$stage" "${failed[*]:-}" <<'PYTHON' || status=$?
 import glob, sys
 
-level, work, table, source, database, failed = sys.argv[1:]
+level, work, table, source, database, stage, failed = sys.argv[1:]
+final = stage == "6_final"
 rows = []
 for path in sorted(glob.glob(f"{work}/{level}.*.tsv")):
     rows += [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
@@ -74,8 +82,12 @@ def unfinished(name):
     return f"{name} did not finish: {'; '.join(found) or 'see ' + path}"
 
 problems = [unfinished(name) for name in failed.split()]
-lines = [f"Layout report of {level}", f"Utilization and channels of {database}. Clock arrivals by flat timing at slow in func",
-         f"on the {source} netlists and parasitics. Sessions in {work}.", ""]
+if final:
+    lines = [f"Layout report of {level}", f"Utilization, channels and spares of {database}. Clock arrivals by flat timing",
+             f"at slow in func on the {source} netlists and parasitics. Sessions in {work}.", ""]
+else:
+    lines = [f"Layout report of {level} at {stage}", f"Utilization, channels and spares of {database}. Clock arrivals",
+             f"are not measured before 6_final. Sessions in {work}.", ""]
 
 def judge(ok, what):
     if not ok:
@@ -83,11 +95,13 @@ def judge(ok, what):
     return "met" if ok else "MISSED"
 
 # Utilization
-lines.append("Utilization (standard cells without fill or tap, plus macros, over the core)")
+lines.append("Utilization (standard cells without fill or tap, spares included, plus macros, over the core)")
 for r in [r for r in rows if r[0] == "utilization"]:
     value = float(r[2])
     text = f"  {value:.2f}%: cells {r[3]} um2, SRAMs {r[4]} um2, partitions {r[5]} um2, core {r[6]} um2"
-    if level == "stream_partition":
+    if level == "stream_partition" and not final:
+        text += f"  target 52% on the final layout, not judged at {stage}"
+    elif level == "stream_partition":
         text += "  target 52% " + judge(abs(value - 52.0) < 0.5, f"utilization {value:.2f}% is not 52%")
     else:
         text += "  no target at the top"
@@ -107,13 +121,41 @@ if len(channels) != (2 if level == "stream_partition" else 3):
     problems.append(f"{len(channels)} channels measured")
 lines.append("")
 
+# Spare groups, their reach and their share of the standard-cell area
+lines.append("Spare cells (groups of instances spare_<group>_<role>)")
+spares = [r for r in rows if r[0] == "spares"]
+reach = [r for r in rows if r[0] == "reach"]
+if spares:
+    groups, spare_cells, spare_area, cells, cell_area = int(spares[0][2]), int(spares[0][3]), float(spares[0][4]), int(spares[0][5]), float(spares[0][6])
+    sizes = f", {spares[0][7]} cells each" if spares[0][7] == spares[0][8] else f", {spares[0][7]} to {spares[0][8]} cells each"
+    lines.append(f"  {groups} groups{sizes if groups else ''}  at least one group "
+                 + judge(groups > 0, "no spare group"))
+    # Every group holds the same 15 cells: 2 flip-flops, 11 gates, 2 ties
+    lines.append(f"  every group 15 cells  " + judge(spares[0][7] == spares[0][8] == "15", f"groups hold {spares[0][7]} to {spares[0][8]} cells, not 15"))
+    lines.append(f"  spare cells {spare_cells}, {spare_area:.1f} um2")
+    lines.append(f"  standard cells {cells}, {cell_area:.1f} um2 with spares, {cells - spare_cells}, {cell_area - spare_area:.1f} um2 without")
+    if reach:
+        distance = float(reach[0][2])
+        lines.append(f"  farthest standard cell {distance:.1f} um from its nearest group centre ({reach[0][3]} at {reach[0][5]}, {reach[0][6]} um, group {reach[0][4]})"
+                     f"  at most 200 um " + judge(distance <= 200.0, f"a standard cell lies {distance:.1f} um from the nearest spare group"))
+    else:
+        lines.append("  no group centre to measure the distance from  at most 200 um "
+                     + judge(False, "no spare group to measure the distance from"))
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    lines.append(f"  spares {share:.2f}% of the standard-cell area  1% to 4% "
+                 + judge(1.0 <= share <= 4.0, f"spares are {share:.2f}% of the standard-cell area"))
+else:
+    problems.append("no spare figures")
+lines.append("")
+
 # Clock trees, SRAM clock pins counted as sinks
 sinks = [r for r in rows if r[0] == "sink"]
 clocks = sorted({r[1] for r in sinks})
 owners = sorted({r[2] for r in sinks})
 partitions = [o for o in owners if o.startswith("u_partition_")] or ([level] if level == "stream_partition" else [])
 lines.append("Clock arrival at slow (ns), SRAM clock pins included, each midway between early and late")
-lines.append(f"  {'clock':10}{'sinks':34}{'count':>7}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}  target")
+if final:
+    lines.append(f"  {'clock':10}{'sinks':34}{'count':>7}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}  target")
 
 def figures(selected):
     values = [float(r[4]) for r in selected]
@@ -143,22 +185,33 @@ for clock in clocks:
         kinds = "+".join(sorted({r[3] for r in selected}))
         lines.append(f"  {clock:10}{owner + ' ' + kinds:34}{count:7d}{low:8.3f}{mean:8.3f}{high:8.3f}{skew:8.3f}  {', '.join(notes)}")
 for clock in ("clk_core", "clk_fe") + (("clk_link",) if level == "concentrator" else ()):
-    if clock not in clocks:
+    if final and clock not in clocks:
         problems.append(f"no sink of {clock}")
 sram_sinks = [r for r in sinks if r[3] == "sram"]
-if len(sram_sinks) != 8 * max(1, len([o for o in owners if o.startswith("u_partition_")])):
+if final and len(sram_sinks) != 8 * max(1, len([o for o in owners if o.startswith("u_partition_")])):
     problems.append(f"{len(sram_sinks)} SRAM clock pins with an arrival")
 
-# Show how far clk_fe lags clk_core at the partitions' registers
+# Compare the clk_fe and clk_core arrivals at the partitions' registers:
+# clk_fe may lead by up to 0.6 ns and lag by up to 0.2 ns
+fe_core_offset_early = 0.6
+fe_core_offset_late = 0.2
 core = [float(r[4]) for r in sinks if r[1] == "clk_core" and r[2] in partitions and r[3] == "register"]
 fe = [float(r[4]) for r in sinks if r[1] == "clk_fe" and r[2] in partitions and r[3] == "register"]
 if core and fe:
-    lines.append(f"  clk_fe mean minus clk_core mean at the partitions' registers: {sum(fe) / len(fe) - sum(core) / len(core):+.3f} ns (plan: within 0.3 ns, not judged here)")
+    offset = sum(fe) / len(fe) - sum(core) / len(core)
+    lines.append(f"  clk_fe mean minus clk_core mean at the partitions' registers: {offset:+.3f} ns  "
+                 f"within -{fe_core_offset_early} to +{fe_core_offset_late} ns "
+                 + judge(-fe_core_offset_early <= offset <= fe_core_offset_late,
+                         f"clk_fe mean is {offset:+.3f} ns from clk_core mean at the partitions' registers"))
+elif final:
+    problems.append("no clk_fe or clk_core register arrival in the partitions")
+if not final:
+    lines.append(f"  not measured at {stage}")
 lines.append("")
 
 for problem in problems:
     lines.append(f"layout_report: FAIL {problem}")
-lines.append(f"layout_report: {'FAIL' if problems else 'PASS'} {level}")
+lines.append(f"layout_report: {'FAIL' if problems else 'PASS'} {level}{'' if final else ' at ' + stage}")
 open(table, "w").write("\n".join(lines) + "\n")
 sys.exit(1 if problems else 0)
 PYTHON

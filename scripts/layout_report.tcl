@@ -8,7 +8,31 @@ proc row {handle args} {
   puts $handle [join $args "\t"]
 }
 
-# Measure utilization and channels on the final database
+# Find the cell farthest from its nearest group, from flat lists of name, x
+# and y. A cell is left as soon as one group lies nearer than the farthest
+# distance so far, since it can no longer be the farthest.
+proc farthest_cell {cells groups} {
+  set farthest {-1.0}
+  foreach {name x y} $cells {
+    set nearest Inf
+    foreach {group group_x group_y} $groups {
+      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_group $group
+        if {$nearest <= [lindex $farthest 0]} {
+          break
+        }
+      }
+    }
+    if {$nearest > [lindex $farthest 0]} {
+      set farthest [list $nearest $name $nearest_group $x $y]
+    }
+  }
+  return $farthest
+}
+
+# Measure utilization, channels and spares on the database
 if {$part eq "floorplan"} {
   source flow/lib/load.tcl
   set database $::env(DATABASE)
@@ -47,6 +71,55 @@ if {$part eq "floorplan"} {
     $cell_area $sram_area $block_area $core_area $utilization]
   row $handle utilization $level [format %.2f $utilization] [format %.0f $cell_area] [format %.0f $sram_area] \
     [format %.0f $block_area] [format %.0f $core_area]
+
+  # Gather the spare groups (instances spare_<group>_<role>) and the centres
+  # of the other standard cells
+  set groups [dict create]
+  set centres {}
+  set cell_count 0
+  set spare_count 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_counted_cell $master]} {
+      continue
+    }
+    incr cell_count
+    set box [$inst getBBox]
+    if {![regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+      lappend centres [$inst getName] [expr {([$box xMin] + [$box xMax]) * $to_um / 2}] \
+        [expr {([$box yMin] + [$box yMax]) * $to_um / 2}]
+      continue
+    }
+    incr spare_count
+    set spare_area [expr {$spare_area + [area_um2 $master]}]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
+    if {[dict exists $groups $group]} {
+      lassign [dict get $groups $group] x0 y0 x1 y1 members
+      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] [expr {$members + 1}]]
+    }
+    dict set groups $group $bounds
+  }
+  set sizes {}
+  set group_centres {}
+  dict for {group bounds} $groups {
+    lassign $bounds x0 y0 x1 y1 members
+    lappend sizes $members
+    lappend group_centres $group [expr {($x0 + $x1) * $to_um / 2}] [expr {($y0 + $y1) * $to_um / 2}]
+  }
+  set sizes [lsort -integer $sizes]
+  puts [format "layout: %d spare groups, %d spare cells, %.1f um2, of %d standard cells, %.1f um2" \
+    [dict size $groups] $spare_count $spare_area $cell_count $cell_area]
+  row $handle spares $level [dict size $groups] $spare_count [format %.1f $spare_area] $cell_count \
+    [format %.1f $cell_area] [lindex $sizes 0] [lindex $sizes end]
+
+  # Find the standard cell farthest from its nearest group centre
+  if {[dict size $groups] > 0 && [llength $centres] > 0} {
+    lassign [farthest_cell $centres $group_centres] distance name group x y
+    puts [format "layout: %s at (%.1f, %.1f) um is %.1f um from spare group %s" $name $x $y $distance $group]
+    row $handle reach $level [format %.1f $distance] $name $group [format %.1f $x] [format %.1f $y]
+  }
 
   # Measure the gap between neighbouring macros: the SRAMs of one row in the
   # partition, the stacked partitions at the top
