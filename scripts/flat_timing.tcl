@@ -99,6 +99,47 @@ foreach {check delay} {setup max hold min} {
 close $worst_handle
 puts "flat: paths in $path_report"
 
+# Report the worst paths between clk_fe and clk_core each way, which bound
+# the offset allowed between the two trees. No clk_core register feeds a
+# clk_fe one, so only a missing clk_fe to clk_core path fails, since a lost
+# clock or exception would otherwise look like a pass.
+if {$mode eq "func"} {
+  set worst_handle [open $reports/$name.worst a]
+  foreach {launch capture} {clk_fe clk_core clk_core clk_fe} {
+    if {[llength [get_clocks -quiet $launch]] != 1 || [llength [get_clocks -quiet $capture]] != 1} {
+      lappend failures "no clock $launch or $capture"
+      continue
+    }
+    foreach {check delay} {setup max hold min} {
+      set worst_path {}
+      set endpoints 0
+      foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
+          -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack] {
+        if {[check_kind [$path check_role] $delay] ne $check} {
+          continue
+        }
+        incr endpoints
+        if {$worst_path eq ""} {
+          set worst_path $path
+        }
+      }
+      if {$worst_path eq ""} {
+        set line [format "%-6s %-6s %-13s %8s  no path from %s to %s" $mode $corner $check - $launch $capture]
+        if {$launch eq "clk_fe"} {
+          lappend failures "no $check path from $launch to $capture"
+        }
+      } else {
+        set line [format "%-6s %-6s %-13s %8.3f  %s -> %s (%s to %s, %d endpoints)" $mode $corner [$worst_path check_role] \
+          [get_property $worst_path slack] [get_full_name [get_property $worst_path startpoint]] \
+          [get_full_name [get_property $worst_path endpoint]] $launch $capture $endpoints]
+      }
+      puts $worst_handle $line
+      puts "flat: clock pair $line"
+    }
+  }
+  close $worst_handle
+}
+
 # Stop on negative slack
 foreach failure $failures {
   puts "flat: FAIL $failure"
