@@ -196,23 +196,6 @@ proc join_incremental_routing {name} {
   }
 }
 
-# Repair slew, capacitance and fanout. In the third pass of the clean run
-# of commit cfc8ecd, repair_design after timing repair stopped with
-# RSZ-0074 on net13954, whose global route reached 2 of its 5 loads. Making
-# that net again let repair go on to the next such net, and ten nets later
-# it still stopped on new ones, none of them changed in the pass. Where
-# repair_design stops so, its repair is left out of the pass and the
-# extraction at the end of the pass, which the report counts, judges the
-# limits.
-proc repair_design_unless_routes_fail {args} {
-  if {[catch {repair_design {*}$args} message]} {
-    if {![string match "*RSZ-0074*" $message]} {
-      error $message
-    }
-    puts "eco: repair_design stopped with RSZ-0074 and is left out of this pass"
-  }
-}
-
 proc renamed_spef {spef renamed copy} {
   set handle [open $spef]
   set text [read $handle]
@@ -399,7 +382,7 @@ if {[info exists eco_port_buffers] && $eco_source eq "5_route"} {
 
 # Repair slew, capacitance and fanout, then setup and hold at both corners
 puts "eco: repairing design rules"
-repair_design_unless_routes_fail -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 puts "eco: repairing setup and hold"
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
@@ -454,10 +437,16 @@ if {[info exists eco_clock_slew]} {
 }
 
 # Repair slew, capacitance and fanout once more where the level asks for it,
-# since the buffers of timing repair are sized on estimated wires
+# since the buffers of timing repair are sized on estimated wires. Set the
+# parasitics source back to placement first. Where every net still had its
+# wire, repair_timing switches it to the detailed routes, and repair_design
+# then builds each buffer tree from the global router, which holds no route
+# for a database read from disk (RSZ-0074 in the third pass of run C5). The
+# extraction stays on every net that repair leaves alone.
 if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
   puts "eco: repairing design rules after timing repair"
-  repair_design_unless_routes_fail -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  est::set_parasitics_src placement
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 
 # Split each net that the extraction read over a slew or capacitance limit,
