@@ -7,7 +7,10 @@ concrete cases through it and recomputed its budgets. Every accepted finding
 was fixed in the plan, and each row names the test or run that shows the
 fix holds. Row R12 changes the floorplan after the first placement of the
 top (run T1) found the plan's east strip too narrow. Rows S1 to S5 come from
-a second reading of the plan and are settled on the *Interface* page.
+a second reading of the plan and are settled on the *Interface* page. The
+spare-cell plan of release 1.2 had a review of its own, by a reviewer given
+only the requirements, the specification and the spare plan, and its
+findings are rows SP1 to SP8.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,43 @@ a second reading of the plan and are settled on the *Interface* page.
      - medium
      - Every configuration register has a written and a working copy, and the working copies are loaded at the resync.
      - run ``config``
+   * - SP1. Channel repeaters lie outside every spare area
+     - The ``clk_fe`` branch to the east strip crosses the 22.68 um channel between partitions 1 and 2 at mid-height, and two ``sg13g2_buf_16`` repeaters split its 1.5 mm wire about 500 and 1,000 um east of the west edge. The lattice covers only areas found from rows. In a model of the west column's 14 groups (pitch 331 um), mid-height lies 165.4 um from the groups above and below, so a channel cell is within 200 um of a column group only in the first 22 um of the channel, and east strip groups reach only its last 30 to 180 um. The repeaters are about 680 um and 450 to 600 um from the nearest group centre. The placement stage samples only rows and passes, but the layout report measures every standard cell and fails the top. Any buffer that repair adds on the dozen 1.4 mm mid-height channel nets does the same.
+     - high
+     - The target covers every standard cell of a level. The channels between the partitions, and the partition's channel between its SRAMs, hold no rows and no cells (the layout report's channel lines count 0 cells in each in runs C4 and C5), so the case does not occur. A trial of the spare script on run C5's top database gives 188.0 um for the farthest standard cell. The specification says which cells the target covers and that the channels hold none.
+     - layout report, spare section, run D1
+   * - SP2. Partition utilization keeps 0.11 point of margin, and the tolerance is not written
+     - The 1,411.20 x 1,118.88 um core (1,578,963 um²) at 51.99% holds 218,303 um² of cells beside 602,600 um² of SRAM. The 22 groups add 5,309 um² (+0.336 point, 52.33%) and the 190 ``sg13g2_antennanp`` at the SRAM inputs 1,034 um² (+0.065 point, 52.39%). That leaves 0.11 point below 52.5%, or 1,710 um², which is 105 ``sg13g2_dlygate4sd3_1`` (16.33 um²), 7.6% of the hold-buffer budget (about 22,460 um²), or 7 groups. The count also depends on the band height. A model of the lattice reaches 174.7 um on a 635 um band but 180.1 um on the full 679.34 um between the SRAM rows, where the flow would take 5 x 5 (27 groups, +1,207 um², +0.08 point) and leave 0.03 point. The specification gives only 52%, without the 0.5 point tolerance.
+     - medium
+     - The specification states the tolerance (52% within 0.5 points, as the layout report judges it) and the budget, 51.99 + 0.34 + 0.07 = 52.39% before hold repair changes. The spares are not counted in the core formula, so the outline stays as in release 1.1.
+     - layout report, utilization line, run D1
+   * - SP3. One group fits only one mix of ten gates
+     - The group has 11 gates for a fix of about 10. Three XORs take the ``xor2``, then ``nor2`` with ``a21oi``, then ``mux2`` with an ``inv`` (5 cells), which leaves 6 cells for the other 7 gates. Three MUXes take the ``mux2``, then ``inv``, ``nand2`` and ``o21ai``, then ``nor2``, ``a21oi`` and two inverters, one of them the second ``nor2`` (8 cells), which leaves 3 for 7 gates. Two new flip-flops with an enable need a hold mux each, because the group has no clock gate, which takes the ``mux2`` and three cells more. Such fixes need a second group, up to 329.5 um away in the band, 328 um on the east strip's west edge beside a partition, and 509 um at the west column's ends, with a leg there and back of 350 to 400 um at the worst point. With the PDK's slow Liberty (0.2 ns input slew) a spare ``nand2_1`` takes 0.61 ns into 70 fF against 0.14 ns into 5 fF, and the single ``buf_2`` (0.33 ns into 70 fF) can drive only one such leg.
+     - medium
+     - The group is kept as it is. The specification states which mixes one group covers, that a fix needing more of one function takes a second group, and how far that group can be (about 330 um in the partition, about 510 um at the west column's ends), and that a long leg is driven through the group's ``buf_2``.
+     - specification, Spare cells
+   * - SP4. No connection rule for a spare flip-flop in a fix
+     - A spare flip-flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` on ``spare_<group>_lo`` and ``RESET_B`` on ``spare_<group>_hi``. In a fix ``CLK`` must move to a leaf net of the tree and clock gate of its neighbours. ``RESET_B`` must move to the domain's synchronized reset, or the flip-flop stays unknown after reset in the four-state simulation. ``SCE`` must move to ``scan_en`` and ``SCD`` into a chain link, or the fix leaves two flip-flops outside scan. A partition fix lands in all four instances, so each new flip-flop adds one flip-flop to one chain in every partition and changes four of the 25 top-level chains and the scan shift simulation. The group has no delay cell. At fast ``buf_2`` and both ``inv_1`` give about 0.20 ns (0.10 + 2 x 0.05) against 0.33 ns for one ``dlygate4sd3_1`` (PDK fast Liberty, 5 fF), so a hold shortfall above about 0.2 ns on a new flip-flop cannot be closed in metal.
+     - medium
+     - The specification lists how a spare flip-flop is connected in a fix: ``CLK`` to a leaf net of its neighbours' clock tree, ``RESET_B`` to the domain's synchronized reset, ``SCE`` to ``scan_en``, and ``SCD`` into the nearest link of a chain on its own tree, with one more flip-flop in that chain in every partition copy for a partition fix. It states that a hold shortfall above about 0.2 ns at fast cannot be closed with the group's ``buf_2`` and inverters.
+     - specification, Spare cells
+   * - SP5. Stitching by location runs after the spares exist
+     - The groups are placed before global placement and the chains are stitched by location after it, when the partition already holds 44 spare ``sg13g2_sdfrbpq_1`` beside its 1,417 flip-flops and the top 124. A stitcher that takes every scan flip-flop chains the spares, against "in no scan chain", and has to move ``SCE`` and ``SCD`` off the ``dont_touch`` tie net. If it skips them, a CI chain check that expects every flip-flop on a chain finds 44 and 124 that are not.
+     - medium
+     - The stitcher (``flow/lib/scan.tcl``) and the chain check (``scripts/check_floorplan.tcl``) skip instances named ``spare_*``, and the chain check prints how many spare flip-flops it left out.
+     - ``make stream_partition-check`` in CI, and the chain reports of run D1
+   * - SP6. Checks that must accept the spares, and no check of a group's content
+     - OpenSTA on one group with the PDK's slow Liberty reports "There are 2 unclocked register/latch pins" in ``check_setup`` (both ``CLK``), which means 44 in the partition and 124 in the top. Equivalence sees the same flip-flops as registers with no RTL counterpart. The layout report fails only when a level has no groups, a cell lies beyond 200 um, or the share is outside 1% to 4%. The flip-flops are the only spare cells without ``dont_touch``, and if every one were lost or resized, 22 x 114.3 = 2,515 um² (1.1%) would remain in the partition and the report would pass.
+     - low
+     - The layout report checks that every group holds its 15 cells. The specification states that the spare flip-flops are unclocked and how sign-off handles them.
+     - layout report, spare section, and sign-off of run D1
+   * - SP7. Nothing checks that a fix left the base layers alone
+     - The route stage repairs antennas with ``sg13g2_antennanp``, a base-layer cell (Activ and implant). With the PDK's cumulative metal ratio of 200, a spare ``nand2_1`` input (0.2418 um² of gate) takes 48.4 um² of metal not yet joined to a driver, which is 242 um of 0.2 um wire. A leg from a net at the worst point is up to 195 um Manhattan, about 235 um as routed, and reaches ratio 194 if it meets its driver's net only on a higher layer. A fix run through the normal route repair can therefore add a diode, and no check would catch it.
+     - medium
+     - A later metal-only fix repairs antennas by layer changes and jumpers only, never with a diode, and its sign-off compares the base layers with release 1.2's database in sign-off's frozen check (``keep = ["base_layers"]``).
+     - specification, Spare cells, for the next change
+   * - SP8. Two figures do not reproduce
+     - The 62 groups (14,962 um²) are 3.3% of the top on the Floorplan's 437,000 um² of placed cells, not 2.2%, which needs about 680,000 um². The Floorplan still names the ``sg13g2_buf_16`` (12 um) as the west column's widest cell, but the spare flip-flop (16.8 um) is wider. On a 22 um row it leaves 5.2 um, enough for a port buffer and diode (under 4 um) but not for a ``buf_8`` (6.24 um).
+     - low
+     - The top's share is taken against its final standard-cell area (668,634 um² in release 1.1, run C4), not the floorplan estimate. The west column paragraph of the Floorplan names the spare flip-flop (16.8 um) as the column's widest cell and states that the ``clk_fe`` stem repeaters share no row with a spare flip-flop, because the groups are placed before global placement and are FIRM, and the placer puts no cell over them.
+     - specification

@@ -314,13 +314,13 @@ Clock relations
 Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
 
 - Paths between ``clk_fe`` and ``clk_core`` get one core period (8.332 ns).
-  Their edges coincide, so their hold checks see the full offset between
-  the two trees. This is why ``clk_fe`` must arrive within 0.3 ns of
-  ``clk_core`` at the partitions' registers. In run T6 it arrives 0.557 ns
-  earlier, and hold from ``clk_fe`` to ``clk_core`` at fast is +0.035 ns in
-  sign-off, at the scheduler's ``first_seen``. The project's flat report,
-  which reads the PDK's later copy of the cell library, misses it there by
-  0.058 ns.
+  Their edges coincide, so the offset between the two trees goes straight
+  into their slack. An early ``clk_fe`` takes it from hold and a late one
+  from setup. ``clk_fe`` must therefore arrive at the partitions'
+  registers no more than 0.6 ns before ``clk_core`` and no more than 0.2 ns
+  after it, counted as the mean register arrival of each clock. The layout report judges this
+  at slow. The figure rests on the slack of these paths in run C5, given
+  below.
 - Paths from ``clk_core`` to ``clk_link`` get 4.166 ns, from the core edge
   at 8.332 ns to the link edge at 12.498 ns. Only the one-bit
   ``frame_ready`` uses this pair, register to register with the two
@@ -336,6 +336,53 @@ Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
 - There is no functional path from ``clk_link`` to ``clk_core``. The scan
   link from the lockup latch to the next core flip-flop is timed in ``func``
   as well, since the scan data pins stay timed while ``scan_en`` is 0.
+
+Every path between ``clk_fe`` and ``clk_core`` runs from ``clk_fe`` to
+``clk_core``. No ``clk_fe`` register takes an input from a ``clk_core``
+register, and flat timing of run C5 finds no path from ``clk_core`` to
+``clk_fe`` at any corner, for setup or for hold. In run C5
+``clk_fe`` arrives 0.511 ns before ``clk_core`` at the partitions'
+registers at slow, and the paths from ``clk_fe`` to ``clk_core`` (156
+endpoints) have these worst slacks in ``func`` (flat timing on sign-off's
+netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Setup path
+     - Hold (ns)
+     - Hold path
+   * - slow
+     - +0.717
+     - ``u_config.stream_enable[5]`` to the enable of the scheduler's clock gate for ``grid_set`` and ``next_block``
+     - +0.262
+     - ``u_config.stream_enable[0]`` to ``u_scheduler.dropped[0]``
+   * - typical
+     - +3.664
+     - the same
+     - +0.126
+     - ``u_config.window[42]`` to ``u_partition_2/u_window_b.stubs_out[47]``
+   * - fast
+     - +5.279
+     - the same
+     - +0.041
+     - the same
+
+An earlier ``clk_fe`` is limited by hold at fast, where the trees and their
+offset are shorter. Measured as the layout report measures it at slow, on
+the same netlists and parasitics, run C5's offset is 0.358 ns at typical
+and 0.251 ns at fast. The +0.041 ns of hold at fast therefore runs out when
+the offset at slow reaches about 0.6 ns, which sets the early bound. A
+later ``clk_fe`` is limited by setup at slow instead. Run C5 has +0.717 ns
+there, which from 0.511 ns early covers ``clk_fe`` up to about 0.2 ns late,
+which sets the late bound. The plan's earlier figure of 0.3 ns either way
+assumed trees of equal depth. The ``clk_fe`` trunk in the west column is
+shallower than the ``clk_core`` trunk in the east strip. Delay cells on the
+``clk_fe`` trunk could close the gap, but every path between the two clocks
+meets setup and hold at every corner with the trees as built, so the
+specification takes the offset that the layout gives and bounds it.
 
 The 4.166 ns pair leaves little room because the two trees share no path
 and each gets its own 5% derate. With the launch on a 5.1 ns ``clk_core``
@@ -397,7 +444,7 @@ Targets at the slow corner:
    * - ``clk_fe``
      - west edge, mid-height
      - trunk in the west column, balanced to the four partition pins on their west edges. Inside, the input registers, receivers and four SRAM ``A_CLK`` pins, and the top's ``fe_command`` register
-     - at most 5.1 ns, within 0.3 ns of ``clk_core`` at the partitions' registers
+     - at most 5.1 ns, from 0.6 ns before to 0.2 ns after ``clk_core`` at the partitions' registers
      - 0.6 ns in a partition
    * - ``clk_link``
      - east edge, mid-height
@@ -607,9 +654,10 @@ pins leave it to the east.
      clk_fe, rst_fe_n                     done_, cfg_, clk_core
 
 Utilization is the area of the standard cells (logic, scan, tree, repair
-and hold buffers, without fill) plus the SRAMs, over the partition core.
-This is the quantity that sign-off reports as ``utilisation_pct``, measured
-on the final routed partition. It must be 52%.
+and hold buffers, spare cells, without fill) plus the SRAMs, over the
+partition core. This is the quantity that sign-off reports as ``utilisation_pct``, measured
+on the final routed partition. It must be 52% within 0.5 points, which is
+how the layout report judges it.
 
 The sizes follow from the SRAMs and an estimate of the cell area:
 
@@ -669,13 +717,18 @@ which the widest use is about a dozen east-west nets at mid-height
 
 West column. A column of top rows about 25 um wide runs along the west edge
 of the die. It holds the ``clk_fe`` trunk, the ``fe_command`` capture
-register, and the port buffer and antenna diode of each of the 512
-``fe_word`` nets, each pin level with its partition pin. Its width is set
-by the cells and not by their area. The widest cell is a trunk buffer
-(``sg13g2_buf_16``, 12 um wide), and a port buffer with its diode is under
-4 um wide, so a trunk buffer and a port pair fit side by side with room
-left for legalization. The 520 port pairs take about 7,500 um² of the
-column's 125,000 um².
+register, the port buffer and antenna diode of each of the 512
+``fe_word`` nets, each pin level with its partition pin, and 14 spare
+groups. Its width is set by the cells and not by their area. The widest
+cell is the spare flip-flop (``sg13g2_sdfrbpq_1``, 16.8 um wide), which
+leaves about 5 um of its 22 um row. That is room for a port buffer with its
+diode (under 4 um) but not for a ``clk_fe`` stem repeater
+(``sg13g2_buf_8``, 6.24 um). The groups are placed before global placement
+and are FIRM, so the placer puts no cell over them, and the stem repeaters
+share no row with a spare flip-flop. A trunk buffer (``sg13g2_buf_16``,
+12 um) and a port pair still fit side by side. The 520 port pairs take
+about 7,500 um² and the spare groups about 3,400 um² of the column's
+125,000 um².
 
 East strip. The top's logic is a strip along the east side. The first merges
 sit beside the inner partitions (P0 and P1 beside P1, P2 and P3 beside P2),
@@ -746,6 +799,207 @@ drops add:
 The top's share is the smaller one because its path is short and runs on
 the two thick top metals. The partition's share covers the Metal1 rails
 and the SRAM supply pins, where the current is drawn.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry groups of spare cells, so that a later
+functional fix can be made in metal only, on the base layers of release
+1.2. A fix is sized at about ten gates and two flip-flops, and it must find
+them within 200 um of any standard cell of either level.
+
+Every group at both levels holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area each (um²)
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 63.50
+     - the design's register type, a scan flip-flop with active-low reset
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 7.26
+     - the basic gate of a small fix
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 7.26
+     - the basic gate of a small fix
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - an AND into an OR in one stage, such as a new term in an enable
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - an OR into an AND in one stage
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - a compare or parity bit in one cell instead of four
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - a select, or a register that holds its value
+   * - ``sg13g2_inv_1``
+     - 2
+     - 5.44
+     - a polarity change
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+     - a longer wire or a larger load
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 7.26
+     - the group's own tie-off
+   * - group
+     - 15
+     - 241.3 in all
+     - 11 gates, 2 flip-flops, 2 tie cells
+
+The instances are named ``spare_<group>_<role>`` (for example
+``spare_12_flop_0``, ``spare_12_nand_1``, ``spare_12_tie_lo``), and the tie
+nets ``spare_<group>_lo`` and ``spare_<group>_hi``. Every input of a group
+is on its ``tielo`` net, except the flip-flops' ``RESET_B``, which is on its
+``tiehi`` net so that the reset stays inactive. ``D``, ``SCD``, ``SCE`` and
+``CLK`` of the flip-flops are therefore held low. Outputs are left open.
+The spare flip-flops are in no scan chain and on no clock tree. The scan
+stitcher and the chain check in the floorplan check skip every instance
+named ``spare_*``, and the chain check prints how many spare flip-flops it
+left out. OpenSTA's ``check_setup`` in the flow lists the two ``CLK``
+pins of every group as unclocked register pins (44 in the partition, 124
+in the top), which is expected. Sign-off takes the tie cells' outputs as
+constants, so its structure and constrained checks need no entry for the
+spares. A spare flip-flop whose ``CLK`` is left open fails both (run D1's
+first partition, where the flow left ``CLK`` unconnected: 44 undriven pins
+and 44 register clock pins without a clock).
+
+One kind of group is used everywhere, so the 200 um reach can be checked
+against group centres alone. Smaller groups of different kinds would need
+more of them within reach, and how far a fix has to go would then depend
+on which cells it needs.
+
+Pattern. The groups are put down in the placement stage, after the tie
+cells are split and before global placement. The flow finds the
+standard-cell areas from the rows (rows with the same x extent form one
+area): the partition's logic band between its SRAM rows, and the top's
+east strip and west column. In each area it lays the groups on a regular
+lattice, in rows of groups, with odd rows offset by half a pitch where that
+needs fewer groups. It takes the lattice with the fewest groups that brings
+every row position within 180 um (Manhattan) of a group centre. The other
+20 um of the 200 um are left for moving each group to the nearest free
+sites. A group takes two adjacent rows, at most 36 um wide, with the
+flip-flops and one NAND gate on one row and the other cells on the next. In
+the top's west column, which is narrower than a group, it takes four rows.
+The groups are FIRM, so the placer never moves them. Repair is kept off
+them by ``dont_touch`` on the gates, the tie cells and the spare nets. The
+flip-flops are left without ``dont_touch``, because the tree builder stops
+on a flip-flop marked so (ODB-0370). Their supplies are connected with the
+rest of the level.
+
+Targets. Every standard cell of a level, that is every core cell but fill,
+decap and tap cells, must lie within 200 um (Manhattan, cell centre to
+group centre) of a group. The channels between the partitions and the
+partition's channel between its SRAMs hold no rows and no cells (the
+layout report counts 0 cells in each in runs C4 and C5), so every standard
+cell stands in one of the areas that the lattice covers. The spares must be
+1% to 4% of the level's standard-cell area, the spares included in that
+area.
+
+The partition's outline does not change. Its core is still sized from the
+synthesized area by the formula in Floorplan, which leaves the spares out,
+so the outline is that of release 1.1 and the spares are counted in the
+utilization on it.
+
+A trial of both levels gave the figures below. They are placement-stage
+figures, and the release figures are in the release run's record. The
+distance is the flow's own, from sampled row positions to the nearest
+group centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Lattice
+     - Spare area (um²)
+     - Farthest row position from a group centre (um)
+   * - ``stream_partition``
+     - 22
+     - 5 x 4, staggered
+     - 5,309
+     - 172.8
+   * - ``concentrator``
+     - 62
+     - 14 in the west column (four rows per group) and 48 in the east strip, staggered
+     - 14,962
+     - 185.8
+
+In the partition the trial's 5,309 um² add 0.34 points of utilization on
+the 1,411.20 x 1,118.88 um core. With run C5's 51.99% without spares and
+0.07 points for the 190 ``sg13g2_antennanp`` in front of the SRAM inputs,
+the final partition's budget is 51.99 + 0.34 + 0.07 = 52.39% before any
+change in hold buffering, which leaves about 1,700 um² below 52.5%.
+
+The shares are taken against each level's final standard-cell area of run
+C4 (release 1.1), not against the floorplan estimate. The spares are
+5,309 / (218,329 + 5,309) = 2.4% of the partition and 14,962 / (668,634 +
+14,962) = 2.2% of the top. Measured over every standard cell, as the
+layout report measures it, the spare script on run C5's top database put
+the farthest standard cell 188.0 um from a group centre.
+
+Layers. A metal-only change may use only the routing layers of its level
+and their vias. Activ, GatPoly, the implants and Cont are base layers and
+never change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers a metal-only change may use
+     - Left as they are
+   * - ``stream_partition``
+     - Metal1 to Metal5, Via1 to Via4
+     - TopMetal1, which carries the partition's supply pins
+   * - ``concentrator``
+     - Metal1 to TopMetal1, Via1 to TopVia1
+     - TopMetal2, the chip grid
+
+A later fix therefore repairs antennas by layer changes and jumpers only,
+never with a diode, since ``sg13g2_antennanp`` is drawn in Activ and the
+implants. Its sign-off compares the base layers with the database of
+release 1.2 in sign-off's frozen check (``keep = ["base_layers"]``).
+
+Fixes. One group covers a fix that needs no more of each kind of cell than
+the table lists, for example a new enable term with a compare bit and a
+select. A fix that needs more of one function takes a second group. A fix
+of ten gates with three XOR or three multiplexer functions is one, and so
+is a fix with two new flip-flops with an enable, because each needs a
+multiplexer to hold its value and the group has no clock gate. The second
+group can be about 330 um away in the partition and about 510 um at the
+ends of the west column. Drive a leg that long through the group's
+``sg13g2_buf_2``, because a spare gate of size 1 is slow into the load of
+such a wire.
+
+A spare flip-flop that a fix takes into use is connected like its
+neighbours:
+
+- ``CLK`` to a leaf net of the clock tree that clocks its neighbours, after
+  the same clock gate.
+- ``RESET_B`` to the domain's synchronized reset, so that it is not unknown
+  after reset.
+- ``SCE`` to ``scan_en``, and ``SCD`` into the nearest link of a chain on
+  its own tree. In a partition fix that chain gains one flip-flop in every
+  copy of the partition, and the scan shift simulation must follow.
+
+The group has no delay cell. Its ``sg13g2_buf_2`` and both inverters give
+about 0.2 ns at fast, so a hold shortfall above about 0.2 ns at fast on a
+new flip-flop cannot be closed with the group's own cells.
 
 Timing budgets
 --------------
@@ -923,6 +1177,15 @@ Timing and layout runs
      - no control output is unknown after reset
    * - gate simulation from random starts
      - no never-written SRAM word reaches a frame
+
+Spare cells are checked in three places. The placement stage stops with an
+error when, after the groups are placed, a row position lies more than
+200 um from the nearest group centre. The layout report has a spare
+section for each level. It counts the groups and their cells, and fails
+when a level has none, when a group does not hold its 15 cells, when a
+standard cell lies more than 200 um from its nearest group centre, or when
+the spares are outside 1% to 4% of the standard-cell area. Sign-off checks the spare cells as it checks every
+other cell, in DRC, LVS and the placement and power-grid checks.
 
 References
 ----------
