@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels for later metal-only fixes,
+and it takes up the three items left open in release 1.1. Its trial build
+is run D1. Against release 1.1 it changes the following:
+
+- Both levels carry groups of spare cells, each of two scan flip-flops with
+  reset, eleven gates and its own tie cells (22 groups in the partition, 62
+  in the top). They are placed before global placement, fixed, tied off,
+  kept from repair and left out of the scan chains. The partition's outline
+  is unchanged. The integration notes give the map of each level and the
+  layers that a metal-only change may use.
+- A diode is placed in front of every SRAM input that logic drives (190 in
+  the partition), because the SRAM's LEF gives no gate area. ``make
+  signoff`` now runs the kit's stricter antenna deck on the final GDS of
+  both levels and fails on a ratio above 200, where run C5's layouts gave
+  240.2 in the partition and 200.5 in the top.
+- ``repair_design`` runs again in the top's third ECO pass. RSZ-0074 had
+  come from ``repair_timing``, which switches the parasitics source to
+  detailed routing once every net has its wire. ``repair_design`` then
+  built buffer trees from the global router, which holds no route for a
+  database read from disk. The source is set back to placement before the
+  second repair.
+- The specification lets ``clk_fe`` arrive at the partitions' registers
+  within 0.6 ns of ``clk_core``, earlier or later, from the slack of the
+  paths between the two clocks in runs C5 and D1. The layout report judges
+  this offset at slow, where release 1.1 only reported it against the
+  plan's 0.3 ns.
+- The layout report has a spare section at each level: the groups and
+  their cells, the standard-cell area with and without spares, the
+  farthest standard cell from a group centre against 200 um, and the
+  spares' share of the standard-cell area against 1% to 4%.
+- Flat timing gives the worst setup and hold from ``clk_fe`` to
+  ``clk_core`` at each corner, and it fails when that clock pair has no
+  path.
+
+The sums below are those of run D1's files. The release run, from an
+empty build folder at the pinned thread counts (4 for the partition, 12 for
+the top), must give the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in the build folder
+     - sha256
+   * - ``stream_partition/6_final.odb``
+     - 46efe4ffadc7bdff496011481d8b9726395948b0e7b7ef00a29dd11aacbc0d16
+   * - ``stream_partition/6_final.gds``
+     - 9ac4ca59379541e73c2f3936920c9ec9895e936a67e1df41fa3d158ae20e27c2
+   * - ``concentrator/6_final.odb``
+     - 44b8c31e3f17da3af5dd5e2e9d5bad38c1af8522d2fdcb96b0be2ab4c63db62d
+   * - ``concentrator/6_final.gds``
+     - 863942cf9679c9307a32ed89a75730b771d33445b644a0d0ff64fb25c0c881f9
+
 Release 1.1
 -----------
 
@@ -51,7 +106,8 @@ Open in release 1.1:
   meets timing.
 - The kit's stricter antenna deck marks one gate in the partition (240
   against 200) and one in the top (200.5).
-- The third ECO pass leaves out ``repair_design`` after RSZ-0074.
+- The third ECO pass leaves out ``repair_design`` after RSZ-0074. Release
+  1.2 fixed this, and ``repair_design`` runs in that pass again.
 
 Release 1.0
 -----------

@@ -317,10 +317,10 @@ Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
   Their edges coincide, so the offset between the two trees goes straight
   into their slack. An early ``clk_fe`` takes it from hold and a late one
   from setup. ``clk_fe`` must therefore arrive at the partitions'
-  registers no more than 0.6 ns before ``clk_core`` and no more than 0.2 ns
-  after it, counted as the mean register arrival of each clock. The layout report judges this
-  at slow. The figure rests on the slack of these paths in run C5, given
-  below.
+  registers within 0.6 ns of ``clk_core``, earlier or later, counted as
+  the mean register arrival of each clock. The layout report judges this
+  at slow. The figure rests on the slack of these paths in runs C5 and D1,
+  given below.
 - Paths from ``clk_core`` to ``clk_link`` get 4.166 ns, from the core edge
   at 8.332 ns to the link edge at 12.498 ns. Only the one-bit
   ``frame_ready`` uses this pair, register to register with the two
@@ -339,50 +339,61 @@ Every ``clk_fe`` edge is also a ``clk_core`` and a ``clk_link`` edge.
 
 Every path between ``clk_fe`` and ``clk_core`` runs from ``clk_fe`` to
 ``clk_core``. No ``clk_fe`` register takes an input from a ``clk_core``
-register, and flat timing of run C5 finds no path from ``clk_core`` to
-``clk_fe`` at any corner, for setup or for hold. In run C5
-``clk_fe`` arrives 0.511 ns before ``clk_core`` at the partitions'
-registers at slow, and the paths from ``clk_fe`` to ``clk_core`` (156
-endpoints) have these worst slacks in ``func`` (flat timing on sign-off's
-netlists and parasitics):
+register, and flat timing finds no path from ``clk_core`` to ``clk_fe`` at
+any corner, for setup or for hold. The 156 endpoints from ``clk_fe`` to
+``clk_core`` have these worst slacks in ``func`` (flat timing on sign-off's
+netlists and parasitics). In run C5 ``clk_fe`` arrives 0.511 ns before
+``clk_core`` at the partitions' registers at slow, and in run D1 0.228 ns
+after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup (ns)
-     - Setup path
-     - Hold (ns)
-     - Hold path
+     - Setup, C5 (ns)
+     - Setup, D1 (ns)
+     - Hold, C5 (ns)
+     - Hold, D1 (ns)
    * - slow
      - +0.717
-     - ``u_config.stream_enable[5]`` to the enable of the scheduler's clock gate for ``grid_set`` and ``next_block``
+     - +0.439
      - +0.262
-     - ``u_config.stream_enable[0]`` to ``u_scheduler.dropped[0]``
+     - +0.420
    * - typical
      - +3.664
-     - the same
+     - +3.481
      - +0.126
-     - ``u_config.window[42]`` to ``u_partition_2/u_window_b.stubs_out[47]``
+     - +0.270
    * - fast
      - +5.279
-     - the same
+     - +5.163
      - +0.041
-     - the same
+     - +0.171
+
+The worst setup path in both runs is ``u_config.stream_enable[5]`` to the
+enable of the scheduler's clock gate for ``grid_set`` and ``next_block``.
+The worst hold path at fast is ``u_config.window[42]`` to
+``u_partition_2/u_window_b.stubs_out[47]`` in run C5 and
+``u_config.stream_enable[7]`` to ``u_scheduler.dropped[7]`` in run D1.
 
 An earlier ``clk_fe`` is limited by hold at fast, where the trees and their
 offset are shorter. Measured as the layout report measures it at slow, on
 the same netlists and parasitics, run C5's offset is 0.358 ns at typical
-and 0.251 ns at fast. The +0.041 ns of hold at fast therefore runs out when
-the offset at slow reaches about 0.6 ns, which sets the early bound. A
-later ``clk_fe`` is limited by setup at slow instead. Run C5 has +0.717 ns
-there, which from 0.511 ns early covers ``clk_fe`` up to about 0.2 ns late,
-which sets the late bound. The plan's earlier figure of 0.3 ns either way
-assumed trees of equal depth. The ``clk_fe`` trunk in the west column is
-shallower than the ``clk_core`` trunk in the east strip. Delay cells on the
-``clk_fe`` trunk could close the gap, but every path between the two clocks
-meets setup and hold at every corner with the trees as built, so the
-specification takes the offset that the layout gives and bounds it.
+and 0.251 ns at fast. Its +0.041 ns of hold at fast therefore runs out when
+the offset at slow reaches about 0.6 ns early. A later ``clk_fe`` is
+limited by setup at slow instead. Run D1 has +0.439 ns there with
+``clk_fe`` 0.228 ns late, which runs out at about 0.65 ns late. The bound
+of 0.6 ns either way lies inside both. A first bound of 0.2 ns late, taken
+from run C5 alone, was missed by run D1, whose setup slack showed that the
+late side has more room than run C5's extrapolation gave.
+
+The plan's earlier figure of 0.3 ns either way assumed that the flow
+controls the offset. It does not: the top's clock trees are built again in
+every run, and the offset moved from 0.511 ns early to 0.228 ns late
+between runs C5 and D1 with the same clock settings. Delay cells on either
+trunk could hold it nearer zero, but every path between the two clocks
+meets setup and hold at every corner in both runs, so the specification
+bounds the offset and leaves the paths to sign-off and flat timing.
 
 The 4.166 ns pair leaves little room because the two trees share no path
 and each gets its own 5% derate. With the launch on a 5.1 ns ``clk_core``
@@ -444,7 +455,7 @@ Targets at the slow corner:
    * - ``clk_fe``
      - west edge, mid-height
      - trunk in the west column, balanced to the four partition pins on their west edges. Inside, the input registers, receivers and four SRAM ``A_CLK`` pins, and the top's ``fe_command`` register
-     - at most 5.1 ns, from 0.6 ns before to 0.2 ns after ``clk_core`` at the partitions' registers
+     - at most 5.1 ns, within 0.6 ns of ``clk_core`` at the partitions' registers, earlier or later
      - 0.6 ns in a partition
    * - ``clk_link``
      - east edge, mid-height

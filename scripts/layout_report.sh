@@ -192,9 +192,9 @@ if final and len(sram_sinks) != 8 * max(1, len([o for o in owners if o.startswit
     problems.append(f"{len(sram_sinks)} SRAM clock pins with an arrival")
 
 # Compare the clk_fe and clk_core arrivals at the partitions' registers:
-# clk_fe may lead by up to 0.6 ns and lag by up to 0.2 ns
+# clk_fe may lead or lag by up to 0.6 ns
 fe_core_offset_early = 0.6
-fe_core_offset_late = 0.2
+fe_core_offset_late = 0.6
 core = [float(r[4]) for r in sinks if r[1] == "clk_core" and r[2] in partitions and r[3] == "register"]
 fe = [float(r[4]) for r in sinks if r[1] == "clk_fe" and r[2] in partitions and r[3] == "register"]
 if core and fe:
