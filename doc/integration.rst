@@ -11,24 +11,22 @@ along the east side. The words, frames, commands and reset behaviour are
 specified on the *Interface* page. This page gives what you need to place,
 clock, power, reset and test the block in the chip.
 
-The figures come from run C4, ``make signoff`` of commit 09146a0 from an
-empty build folder. Unlike run C2, the four-way merge of the top registers
-the partitions' lists at its inputs (1,236 flip-flops more, with the
-latency unchanged at 31.5 core cycles), and the partitions' clock pins are
-balanced to the top's registers. The Liberty views are now written without
-port driving cells. The partition's layout
-is byte for byte that of run C2, so its figures equal C2's. Release 1.1
-(tag v1.1, commit 721fe6b) holds the layouts of run C4. Release 1.0
-(commit 8720e1f) holds those of run C2.
+The figures come from run D1, whose layouts release 1.2 (commit 4e0ea03)
+holds. Both levels now carry spare cells (see Spare cells), and a diode is
+placed in front of every SRAM input that logic drives. Run D1 built the
+partition from its placement stage and the top from its floorplan, on the
+synthesis and partition floorplan of run C5, whose inputs are unchanged. It
+was not a build from an empty folder. Such a rebuild must give the same
+files, whose checksums the *Release notes* list under Release 1.2. Release
+1.1 (tag v1.1, commit 721fe6b) holds the layouts of run C4, and release 1.0
+(commit 8720e1f) those of run C2.
 
 Each table names its source. Figures called flat were timed in OpenSTA on
-sign-off's own netlists and parasitics of both levels from run C4, with
+sign-off's own netlists and parasitics of both levels from run D1, with
 the partitions as netlists and with sign-off's cell library, one corner a
-session, as the project's layout and hold reports do. Run C5, ``make
-signoff`` of commit 721fe6b from an empty build folder, rebuilt both
-layouts byte for byte and signs off both levels (see Sign-off state). If a later run changes the layout, update
-every table from that run's sign-off report, its run record and the same
-flat sessions.
+session, as the project's layout and hold reports do. If a later run
+changes the layout, update every table from that run's sign-off report,
+its run record and the same flat sessions.
 
 Ports and budgets
 -----------------
@@ -125,7 +123,7 @@ The budgets assume a ``sg13g2_buf_4`` driving each input and 10 fF of load
 outside each port (20 fF on ``link_word`` and ``link_strobe``). With a weaker
 driver or a heavier load, time the ports with the Liberty views instead.
 The worst slack at the ports in ``func``, from the endpoint slacks of
-run C4's sign-off:
+run D1's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -136,23 +134,23 @@ run C4's sign-off:
      - Hold (ns)
    * - ``fe_word``
      - slow / typical / fast
-     - +12.061 / +12.484 / +12.719
-     - +0.824 / +0.929 / +0.966
+     - +11.991 / +12.449 / +12.699
+     - +0.842 / +0.932 / +0.964
    * - ``fe_command``
      - slow / typical / fast
-     - +11.505 / +12.145 / +12.522
-     - +0.617 / +0.807 / +0.886
+     - +11.306 / +11.969 / +12.370
+     - +0.673 / +0.829 / +0.891
    * - ``link_word``, ``link_strobe``
      - slow / typical / fast
-     - +2.869 / +4.143 / +4.825
-     - +1.717 / +0.808 / +0.341
+     - +2.718 / +4.053 / +4.771
+     - +1.696 / +0.844 / +0.363
 
 Sign-off counts each budget from the reference that the hand-off SDC
 carries, and it times ``fe_word`` at the partition pins by the partition's
 view. In the flat sessions the mean behind each budget also takes in the
-partitions' registers and SRAM clock pins, which in run C4 puts the
-``clk_fe`` reference later than sign-off's (3.501 ns against 3.344 ns at
-slow). Flat timing therefore gives ``fe_command`` +11.341 ns of setup at
+partitions' registers and SRAM clock pins, which in run D1 puts the
+``clk_fe`` reference later than sign-off's (3.702 ns against 3.584 ns at
+slow). Flat timing therefore gives ``fe_command`` +11.199 ns of setup at
 slow. On ``link_word`` it gives the same setup as sign-off at typical and
 fast.
 
@@ -165,7 +163,7 @@ tree by treating each clock pin as one sink whose insertion is the mean at
 the top's registers, the budget reference in the table below. The front
 ends' launching edge and the serializer's capturing edge should then
 coincide with the pin edge plus that mean, which is what the port budgets
-assume. The reference means are sign-off's clock figures of run C4:
+assume. The reference means are sign-off's clock figures of run D1:
 
 .. list-table::
    :header-rows: 1
@@ -175,26 +173,26 @@ assume. The reference means are sign-off's clock figures of run C4:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 3.859
-     - 2.472
-     - 1.695
+     - 3.358
+     - 2.131
+     - 1.454
    * - ``clk_fe``
-     - 3.344
-     - 2.169
-     - 1.515
+     - 3.584
+     - 2.319
+     - 1.612
    * - ``clk_link``
-     - 2.596
-     - 1.632
-     - 1.091
+     - 2.557
+     - 1.609
+     - 1.077
    * - ``clk_scan`` in ``shift``
-     - 4.054
-     - 2.598
-     - 1.783
+     - 3.588
+     - 2.287
+     - 1.564
 
 The spread from the earliest to the latest sink is inside the block's own
 timing and needs nothing from you. It was reported flat at slow only, with
 the partitions' registers and the SRAM clock pins included (layout report
-of run C4):
+of run D1):
 
 .. list-table::
    :header-rows: 1
@@ -207,27 +205,28 @@ of run C4):
      - Skew (ns)
    * - ``clk_core``
      - 8,973 (4,129 registers of the top, 4,828 of the partitions and 16 SRAM ``B_CLK`` pins)
-     - 3.580
-     - 3.961
-     - 4.208
-     - 0.629
+     - 2.981
+     - 3.435
+     - 3.684
+     - 0.703
    * - ``clk_fe``
      - 1,040 (184, 840 and 16 ``A_CLK`` pins)
-     - 1.719
-     - 3.501
-     - 3.795
-     - 2.076
+     - 3.422
+     - 3.702
+     - 3.876
+     - 0.454
    * - ``clk_link``
      - 341, all in the top
-     - 2.570
-     - 2.596
-     - 2.650
-     - 0.080
+     - 2.525
+     - 2.557
+     - 2.586
+     - 0.061
 
 The partitions' clock pins are balanced to the top's registers, so the
-partitions' ``clk_core`` registers arrive at 3.90 to 4.20 ns, inside the
-top's 3.58 to 4.21 ns. The ``clk_core`` skew over the block, SRAM pins
-included, meets the specification's 0.8 ns. The insertion targets at slow
+partitions' ``clk_core`` registers and SRAM pins arrive at 3.300 to
+3.684 ns, and the top's own registers at 2.981 to 3.679 ns. The
+``clk_core`` skew over the block, SRAM pins included, meets the
+specification's 0.8 ns. The insertion targets at slow
 (at most 5.1 ns on ``clk_core`` and ``clk_fe``, 2.5 to 2.7 ns on
 ``clk_link``) are met as well.
 
@@ -236,8 +235,8 @@ clock pin. The top's views cover only the top's own registers and come from
 the flow's own extraction at the view's corner, with the partitions timed
 by their own views, so take them as estimates and use the tables above.
 Since the views are written without port driving cells, each path starts
-at the clock pin. The partition's slow view, for example, gives 1.108 to
-1.360 ns on the rising ``clk_core`` edge.
+at the clock pin. The partition's slow view of run D1, for example, gives
+1.048 to 1.337 ns on the rising ``clk_core`` edge.
 
 Related clocks
 --------------
@@ -259,27 +258,27 @@ between the pins adds directly to the paths between the domains:
      - An offset at the pins
    * - ``clk_fe`` to ``clk_core``
      - configuration, block counts and resync into the core logic
-     - not reported for run C4 (+0.452 in run C2, at a clock gate's enable)
-     - +0.041 (``u_partition_2/u_window_b.stubs_out[47]``)
+     - +0.439 (at a clock gate's enable)
+     - +0.171 (``u_scheduler.dropped[7]``)
      - ``clk_core`` later than ``clk_fe`` takes from hold, earlier from setup
    * - ``clk_core`` to ``clk_link``
      - ``frame_ready``, and the frame copy over two link cycles
-     - +0.970 (``u_serializer.frame_copy``)
-     - +0.576
+     - +1.235 (``u_serializer.frame_copy``)
+     - +0.294 (``u_serializer.link_frame[263]``)
      - ``clk_link`` earlier than ``clk_core`` takes from setup, later from hold
    * - ``clk_link`` to ``clk_core``
      - the scan link out of the lockup latch, timed in ``func`` too
-     - +1.890
-     - +1.533
+     - +1.305
+     - +1.888
      - as above, reversed
 
-The hold slacks come from the flat hold report of run C4 and the setup
+The hold slacks come from the flat hold report of run D1 and the setup
 slacks from its flat timing, except ``clk_link`` to ``clk_core`` at slow,
 which is sign-off's. On that path sign-off and the flat hold report give
-the same hold slack at slow (+1.129 ns). Between ``clk_fe`` and
-``clk_core`` the block has only 41 ps of hold for an offset, and between
-``clk_core`` and ``clk_link`` 576 ps of hold and 970 ps of setup, so
-deliver the three edges to their pins together.
+the same hold slack at slow (+1.766 ns). Between ``clk_fe`` and
+``clk_core`` the block has 171 ps of hold and 439 ps of setup for an
+offset, and between ``clk_core`` and ``clk_link`` 294 ps of hold and
+1,235 ps of setup, so deliver the three edges to their pins together.
 
 Test pins in operation
 ----------------------
@@ -340,7 +339,7 @@ Scan
 
 The block has 25 scan chains, all with their ``scan_in`` and ``scan_out``
 pins at mid-height on the east edge. The lengths are those of the final
-netlists of run C4, through which the project's scan shift simulation
+netlists of run D1, through which the project's scan shift simulation
 passes a pattern on every chain.
 
 .. list-table::
@@ -421,25 +420,25 @@ part of it. Sign-off solves each level with ideal supplies at its own pins.
    * - ``concentrator``, TopMetal2 pins to the partition pins
      - 1.0%
      - 12 mV
-     - 0.072% (0.863 mV)
-     - 0.100% (1.196 mV)
-     - C4
+     - 0.058% (0.691 mV)
+     - 0.064% (0.768 mV)
+     - D1
    * - ``stream_partition``, from its TopMetal1 pins
      - 2.0%
      - 24 mV
-     - 0.069% (0.823 mV)
-     - 0.077% (0.919 mV)
-     - C4, the layout of run C2 with the same figures
+     - 0.065% (0.779 mV)
+     - 0.090% (1.080 mV)
+     - D1
    * - both
      - 3.0%
      - 36 mV
-     - 0.141%
-     - 0.176%
+     - 0.123%
+     - 0.154%
      -
 
-At the sustained workload the block takes 88.8 mW at the typical corner,
-74.0 mA from 1.20 V (sign-off of run C4). Each partition counts with the
-17.00 mW of its own sign-off, which leaves 20.8 mW for the top's own logic.
+At the sustained workload the block takes 89.1 mW at the typical corner,
+74.2 mA from 1.20 V (sign-off of run D1). Each partition counts with the
+17.06 mW of its own sign-off, which leaves 20.8 mW for the top's own logic.
 This is an estimate. It is computed at the typical corner only, and its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -450,14 +449,15 @@ Routing over the block
 Route no chip signal over the block. Its LEF obstructs Metal1 to TopMetal2
 over the whole width, from y = 10.71 to 4,646.25 um. The block routes its
 own signals on Metal2 to TopMetal1 and uses TopMetal2 only for its supply
-straps (run C4 sign-off, no wire above TopMetal1).
+straps (run D1 sign-off, no wire above TopMetal1).
 
 Antenna at the inputs
 ---------------------
 
 The LEF carries no antenna figures, so your router and antenna check see
 no gate behind the block's input pins. Each input pin drives one gate
-inside the block:
+inside the block. The table was taken from the netlist of run C4 and has
+not been checked again on run D1:
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +481,10 @@ inside the block:
      - ``sg13g2_buf_8`` (chains 0 to 4), ``sg13g2_dlygate4sd3_1`` (22 and 23) or ``sg13g2_buf_1`` (the others), with diodes on 7 of the 25 nets
      - 0.7254, 0.1092 or 0.1807
 
-The block's own diodes (2,505 ``sg13g2_antennanp`` in run C4) protect its
-inner wires, for example one on each ``fe_word`` net at the partition pin.
-None sits on the ``fe_word``, ``fe_command``, clock or reset input nets.
+The block's own diodes protect its inner wires, for example one on each
+``fe_word`` net at the partition pin. Run C4 had 2,505
+``sg13g2_antennanp``, none of them on the ``fe_word``, ``fe_command``,
+clock or reset input nets. They were not counted again on run D1.
 Check your wires to these pins against the gate areas above, or put a diode
 at each input pin on your side. The outputs are driven by cells, whose
 drain diffusion protects your wires.
@@ -520,7 +521,7 @@ change.
 The maps below give the centre of every group in the level's own
 coordinates, in um from the lower left corner of its die. They are
 generated by ``scripts/spare_map.tcl`` from the final database of run D1,
-the trial build of release 1.2. In each picture the groups are highlighted
+whose layouts release 1.2 holds. In each picture the groups are highlighted
 and numbered, and the outlines are those of the die and its macros.
 
 The partition has 22 groups in four staggered rows across its logic band
@@ -570,13 +571,12 @@ these only, and the partition outlines in its picture are left empty:
 Sign-off state
 --------------
 
-Run C5 signs off both levels in one ``make signoff`` from an empty build
-folder, on layouts byte for byte those of run C4, and the project's flat
-timing, hold, layout, four-state and scan shift scripts pass on the same
-run. In run C4 the top's sign-off passed every check except ``record``,
-which held its figures to run C2's. They were recorded again from C4's
-layout before run C5 (see the run record *C4: a clean build of both
-levels*).
+Run D1 signs off both levels, and the project's flat timing, hold,
+layout, four-state, scan shift and stricter antenna scripts pass on its
+files. Sign-off ran with ``--record`` at each level, which writes the
+run's figures in place of the recorded ones, so its ``record`` check is not
+applicable in this run. Run D1's sign-off was not run under
+``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -586,36 +586,36 @@ levels*).
      - Sign-off
      - Checks
    * - ``stream_partition``
-     - C5, the layout of runs C2 and C4
-     - SIGNOFF PASS, and under ``--release`` (release 1.1)
-     - 30 pass, 4 not applicable
+     - D1
+     - SIGNOFF PASS
+     - 29 pass, 5 not applicable (``frozen``, ``rebuilt``, ``levels``, ``faults``, ``record``)
    * - ``concentrator``
-     - C5, the layout of run C4
-     - SIGNOFF PASS, and under ``--release`` (release 1.1)
-     - 31 pass, 3 not applicable
+     - D1
+     - SIGNOFF PASS
+     - 30 pass, 4 not applicable (``frozen``, ``rebuilt``, ``faults``, ``record``)
 
-The items that the top's sign-off missed in run T6 pass in run C4:
+The items that the top's sign-off missed in run T6 still pass in run D1:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run C4
+     - Run D1
      - Limit
    * - setup in ``func`` at slow
-     - +0.282 ns
+     - +0.138 ns
      - 0
    * - output hold in ``shift`` at fast
-     - +0.234 ns
+     - +0.210 ns
      - 0
    * - slew at slow
-     - 2.403 ns, no pin over
+     - 2.404 ns, no pin over
      - 2.507 ns
    * - capacitance at slow
      - 297.6 fF, no pin over
      - 300 fF
    * - parasitics, nets that the extractor reads in pieces or not at all
-     - 0 of 42,309 nets
+     - 0 of 41,875 nets
      - 0
 
 The project's layout report judges one figure that sign-off does not, the
@@ -641,32 +641,31 @@ the flow, since the top's trees are built again in every run. The 156
 paths from ``clk_fe`` to ``clk_core`` meet timing in run D1's flat timing,
 with +0.439 ns of setup at slow and +0.171 ns of hold at fast.
 
-On the layout of run C4, flat timing passes in both modes at every corner,
-with its worst setup +0.282 ns (``func``, slow) and its worst hold
-+0.026 ns (``func`` and ``shift``, fast, at an SRAM data pin in partition
-3, which the partition's own sign-off gives +0.023 ns). The hold report
-passes every clock pair, SRAM pin group and scan link, with hold buffers at
-3.41% of the partition's standard-cell area and 2.23% of the top's, against
-10%.
+On the layout of run D1, flat timing passes in both modes at every corner,
+with its worst setup +0.138 ns (``func``, slow) and its worst hold
++0.050 ns (``func`` and ``shift``, fast, at an SRAM address pin in
+partition 3, which the partition's own sign-off gives +0.046 ns). The hold
+report passes every clock pair, SRAM pin group and scan link, with hold
+buffers at 3.52% of the partition's standard-cell area and 0.83% of the
+top's, against 10%.
 
 The flat figures and the project's flat reports read sign-off's cell
 library, like this page. The PDK's own copy of that library is a later
 revision. On the layout of run T6 the run record *T6 flat trace* showed
 that the revision alone changes the slack, and that sign-off itself, run
 with the later revision, missed setup by 0.415 ns. That trace was not
-repeated on run C2 or run C4, and which revision describes the cells
-better has not been checked.
+repeated on a later layout, run D1's included, and which revision
+describes the cells better has not been checked.
 
 Neither sign-off nor a project script checks these yet: the metal density
 in DRC, the antenna rules at the partitions' input pins (their LEF
 has no gate area), equivalence with ``scan_en`` at 1, and the clock domain
 crossings in ``shift``. Sign-off's IR drop and power count each partition
-from its own run. The kit's stricter antenna deck was run by hand on
-run C4's GDS of both levels. It marks one gate on the ``A_ADDR[2]`` pin of
-``u_sram_a_lo`` in the partition at a cumulative ratio of 240 against 200,
-and in the top one gate of the scan flip-flop
-``u_merge.u_merge_upper.middle_q[1][29]`` at 200.5. The kit's own deck and
-sign-off pass both.
+from its own run. ``make signoff`` now runs the kit's stricter antenna
+deck on the final GDS of both levels. On run D1 it passes, with a worst
+cumulative ratio of 196.87 in the partition and 199.87 in the top against
+200, where release 1.1's layouts gave 240.2 and 200.5. Sign-off's own
+antenna check passes at both levels.
 
 Views
 -----
@@ -715,13 +714,13 @@ The SDC copies in the hand-off carry the reference pins written out, so
 you can read them without the sign-off tool's ``sdc.tcl``. The constraints
 in the checkout source that file and need a built clock tree.
 
-``make signoff`` does not collect the hand-off. On the build of run C4,
+``make signoff`` does not collect the hand-off. On the build of run D1,
 ``make check-views`` and ``make handoff`` were run after it.
-``make check-views`` passes at every corner. The views' setup and hold
-arcs match the block's own timing to 0.0 ps, and their clock-to-output
-arcs to 1.2 ps (``link_word[19]``), against a limit of 20 ps.
+``make check-views`` passed at every corner. The views' setup and hold
+arcs matched the block's own timing to 0.0 ps, and their clock-to-output
+arcs to 1.8 ps (``link_word[18]``), against a limit of 20 ps.
 ``make handoff`` collected its 20 files, the SPEF of each corner included.
-The Liberty views of run C4 were timed on the flow's own extraction at each
+The Liberty views of run D1 were timed on the flow's own extraction at each
 view's corner, with the partitions by their own views, so they are
 estimates beside sign-off's figures.
 
@@ -734,7 +733,8 @@ Note these limits of the Liberty views:
 * The partition's views omit the partition's internal output wire, from
   each output's driving cell to its pin.
 * The views carry no OCV derate, and ``make check-views`` compares them
-  with the block's timing without derates. With the SDC's derates, the
-  block's own timing at slow moves 228.3 ps away from the view on the
-  ``fe_command`` setup and hold arcs and 284.4 ps on the ``link_word``
-  clock-to-output.
+  with the block's timing without derates. In run C4's ``make
+  check-views``, the block's own timing at slow with the SDC's derates
+  lay 228.3 ps away from the view on the ``fe_command`` setup and hold
+  arcs and 284.4 ps on the ``link_word`` clock-to-output. This was not
+  measured on run D1.

@@ -252,3 +252,14 @@ stages.
      - 0
      - 668,634 / 218,329
      - c5_signoff_run.rst
+   * - D1
+     - both
+     - 4e0ea03 (release 1.2)
+     - spare cells at both levels; both levels built and signed off with --record (PASS, 29 and 30 checks); flat timing, hold, layout, four-state, scan shift and stricter antenna scripts pass; the first partition, with the spare flip-flops' clock pins open, failed structure and constrained
+     - +0.138 (top), +0.586 (partition)
+     - 0
+     - +0.046 (partition, fast)
+     - 0
+     - 0
+     - 675,100 / 225,632
+     - d1_spare_base.rst
