@@ -11,15 +11,17 @@ along the east side. The words, frames, commands and reset behaviour are
 specified on the *Interface* page. This page gives what you need to place,
 clock, power, reset and test the block in the chip.
 
-The figures come from run D1, whose layouts release 1.2 (commit 4e0ea03)
-holds. Both levels now carry spare cells (see Spare cells), and a diode is
-placed in front of every SRAM input that logic drives. Run D1 built the
-partition from its placement stage and the top from its floorplan, on the
-synthesis and partition floorplan of run C5, whose inputs are unchanged. It
-was not a build from an empty folder. Such a rebuild must give the same
-files, whose checksums the *Release notes* list under Release 1.2. Release
-1.1 (tag v1.1, commit 721fe6b) holds the layouts of run C4, and release 1.0
-(commit 8720e1f) those of run C2.
+Release 1.2 (tag v1.2, commit 4e0ea03) holds the layouts of run D2, a
+``make signoff`` from an empty build folder of that commit. Both levels now
+carry spare cells (see Spare cells), and a diode is placed in front of
+every SRAM input that logic drives. The figures on this page come from run
+D1, the trial build of the same flow. The top of run D2 is byte for byte
+that of run D1. Its partition differs by the placement of one mirrored
+cell, and its sign-off figures lie within 1 ps of run D1's (setup
++0.585 ns against +0.586 ns, hold +0.045 ns against +0.046 ns). The
+checksums of run D2's databases and GDS are in the *Release notes* under
+Release 1.2. Release 1.1 (tag v1.1, commit 721fe6b) holds the layouts of
+run C4, and release 1.0 (commit 8720e1f) those of run C2.
 
 Each table names its source. Figures called flat were timed in OpenSTA on
 sign-off's own netlists and parasitics of both levels from run D1, with
@@ -571,12 +573,10 @@ these only, and the partition outlines in its picture are left empty:
 Sign-off state
 --------------
 
-Run D1 signs off both levels, and the project's flat timing, hold,
-layout, four-state, scan shift and stricter antenna scripts pass on its
-files. Sign-off ran with ``--record`` at each level, which writes the
-run's figures in place of the recorded ones, so its ``record`` check is not
-applicable in this run. Run D1's sign-off was not run under
-``--release``.
+Run D2 signs off both levels from an empty build folder of commit 4e0ea03,
+and the project's flat timing, hold, layout, four-state, scan shift and
+stricter antenna scripts pass on the same run. ``signoff run --release``
+passes at both levels on its build.
 
 .. list-table::
    :header-rows: 1
@@ -586,13 +586,13 @@ applicable in this run. Run D1's sign-off was not run under
      - Sign-off
      - Checks
    * - ``stream_partition``
-     - D1
-     - SIGNOFF PASS
-     - 29 pass, 5 not applicable (``frozen``, ``rebuilt``, ``levels``, ``faults``, ``record``)
+     - D2
+     - SIGNOFF PASS, and under ``--release``
+     - 30 pass, 4 not applicable (``frozen``, ``rebuilt``, ``levels``, ``faults``)
    * - ``concentrator``
-     - D1
-     - SIGNOFF PASS
-     - 30 pass, 4 not applicable (``frozen``, ``rebuilt``, ``faults``, ``record``)
+     - D2
+     - SIGNOFF PASS, and under ``--release``
+     - 31 pass, 3 not applicable (``frozen``, ``rebuilt``, ``faults``)
 
 The items that the top's sign-off missed in run T6 still pass in run D1:
 
@@ -714,7 +714,7 @@ The SDC copies in the hand-off carry the reference pins written out, so
 you can read them without the sign-off tool's ``sdc.tcl``. The constraints
 in the checkout source that file and need a built clock tree.
 
-``make signoff`` does not collect the hand-off. On the build of run D1,
+``make signoff`` does not collect the hand-off. On the builds of runs D1 and D2,
 ``make check-views`` and ``make handoff`` were run after it.
 ``make check-views`` passed at every corner. The views' setup and hold
 arcs matched the block's own timing to 0.0 ps, and their clock-to-output

@@ -4,9 +4,13 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 adds spare cells to both levels for later metal-only fixes,
-and it takes up the three items left open in release 1.1. Its trial build
-is run D1. Against release 1.1 it changes the following:
+Release 1.2 is commit 4e0ea03 (tag ``v1.2``). It adds spare cells to both
+levels for later metal-only fixes, and it takes up the three items left
+open in release 1.1. Its trial build is run D1 and its release run is run
+D2, ``make signoff`` from an empty build folder, which passes every step
+(SIGNOFF PASS at both levels, 30 and 31 checks), and ``signoff run
+--release`` passes at both levels on D2's build. Against release 1.1 it
+changes the following:
 
 - Both levels carry groups of spare cells, each of two scan flip-flops with
   reset, eleven gates and its own tie cells (22 groups in the partition, 62
@@ -38,9 +42,10 @@ is run D1. Against release 1.1 it changes the following:
   ``clk_core`` at each corner, and it fails when that clock pair has no
   path.
 
-The sums below are those of run D1's files. The release run, from an
-empty build folder at the pinned thread counts (4 for the partition, 12 for
-the top), must give the same files.
+Run D2 is the release run: ``make signoff`` from an empty build folder of
+commit 4e0ea03 at the pinned thread counts (4 for the partition, 12 for
+the top). Its final files are release 1.2's base, and the next change
+starts from its databases, which its ``[frozen]`` check compares with:
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +53,26 @@ the top), must give the same files.
    * - File in the build folder
      - sha256
    * - ``stream_partition/6_final.odb``
-     - 46efe4ffadc7bdff496011481d8b9726395948b0e7b7ef00a29dd11aacbc0d16
+     - 4dfc5d890b2af3d289b5d69d61651d3ffbd369dfef4b6701a2c7e38c7a561887
    * - ``stream_partition/6_final.gds``
-     - 9ac4ca59379541e73c2f3936920c9ec9895e936a67e1df41fa3d158ae20e27c2
+     - 1f542b40a1a01d491b8b5126bbb60e6f12ee5696cc9be9ef044b2d5bed635d1c
    * - ``concentrator/6_final.odb``
      - 44b8c31e3f17da3af5dd5e2e9d5bad38c1af8522d2fdcb96b0be2ab4c63db62d
    * - ``concentrator/6_final.gds``
-     - 863942cf9679c9307a32ed89a75730b771d33445b644a0d0ff64fb25c0c881f9
+     - 010b9f492aba8007fa93ef322aeb52b16f6e27abb3402f6b8d56c83158952707
+
+The rebuild does not repeat the trial build byte for byte. Run D2's
+partition differs from run D1's from the placement stage on, where
+``optimize_mirroring`` mirrored 4,248 cells against D1's 4,247. Two more
+placement runs from the same floorplan database gave 4,247 and 4,248,
+and three runs without ``optimize_mirroring`` gave the same database each
+time, so that command, not the thread count, is what varies. The top's
+netlist, DEF and database are the same as run D1's, and its GDS differs
+only by the partition merged into it. The flow still runs
+``optimize_mirroring`` in the placement and clock-tree stages, so a
+rebuild of commit 4e0ea03 can give other files than these. The databases
+and GDS above are kept outside the repository, since they are not
+committed.
 
 Release 1.1
 -----------

@@ -263,3 +263,14 @@ stages.
      - 0
      - 675,100 / 225,632
      - d1_spare_base.rst
+   * - D2
+     - both
+     - 4e0ea03 (release 1.2)
+     - make signoff from an empty folder: SIGNOFF PASS at both levels (30 and 31 checks); flat timing, hold, layout, four-state, scan shift and stricter antenna scripts pass; --release at both levels on this build (PASS); top byte for byte D1's, partition differs by optimize_mirroring
+     - +0.138 (top), +0.585 (partition)
+     - 0
+     - +0.045 (partition, fast)
+     - 0
+     - 0
+     - 675,100 / 225,632
+     - d2_release_run.rst

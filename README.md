@@ -10,82 +10,100 @@ hardened `stream_partition` (two streams, four SRAMs) placed four times, and
 the top `concentrator` with the fast-command decoder, configuration,
 scheduler, four-way merge, packer and serializer.
 
-<img src="runs/images/concentrator_routed_c4.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_r2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+Both levels carry spare cells for later metal-only fixes: groups of two
+scan flip-flops, eleven gates and their own tie cells, within 200 um of
+every standard cell (22 groups in the partition, 62 in the top).
+
+<img src="runs/images/concentrator_routed_d2.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_d2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
-Figures from run C5, whose record is
-[runs/c5_signoff_run.rst](runs/c5_signoff_run.rst); every run is in
+Figures from run D2, the release run, whose record is
+[runs/d2_release_run.rst](runs/d2_release_run.rst); every run is in
 [runs/](runs/runs.rst) with its commit. **Both levels are signed off:**
-`make signoff` in a fresh clone of commit 721fe6b with an empty build
+`make signoff` in a fresh clone of commit 4e0ea03 with an empty build
 folder gives SIGNOFF PASS at `stream_partition` (30 checks) and at
 `concentrator` (31 checks), and the flat timing, hold report, layout
-report, four-state and scan shift scripts pass on the same run. Run C4,
-the same build at commit 09146a0, gave the same layouts and figures. Its
-top failed only the `record` check, since `runs/signoff.csv` still held
-run C2's figures, and `signoff run --record` on C4's layout wrote the new
-ones that commit 721fe6b carries. `signoff run --release` at each level on
-commit 721fe6b, on C4's layouts, gives SIGNOFF PASS at both levels under
-the release bars: commit 721fe6b is **release 1.1**, tagged `v1.1`
-([doc/release_notes.rst](doc/release_notes.rst)). Release 1.0 (commit
-8720e1f) holds run C2's earlier layout.
+report, stricter antenna, four-state and scan shift scripts pass on the
+same run. `signoff run --release` at each level on that build gives
+SIGNOFF PASS at both levels: commit 4e0ea03 is **release 1.2**, tagged
+`v1.2` ([doc/release_notes.rst](doc/release_notes.rst), which gives the
+sha256 of the release databases and GDS). Run D1, the trial build of the
+same flow ([runs/d1_spare_base.rst](runs/d1_spare_base.rst)), recorded
+the figures that `record` compares. Release 1.1 is commit 721fe6b.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Frame period | 24 core cycles | 24 | signoff bench, C5 | met |
-| Stubs accepted per crossing | 24 | 24 | signoff bench, C5 | met |
-| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, C5 | met |
-| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, C5 | met |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 100%; by each level's own bench alone, as a release counts them, 90% at each level | C5 | met; survivors listed below |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | C5 | met |
-| Partition setup, slow, extracted | slack at least 0 | +0.439 ns | C5 | met |
-| Partition hold, every corner and mode | slack at least 0 | +0.023 ns (fast) | C5 | met |
-| Partition utilization | 52% on the routed partition | 51.99% | C5 (layout report) | met |
-| Plain channels | at most 45 um | 40.22 um (SRAMs), 22.68 um (partitions) | C5 (layout reports) | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.252 ns, clk_fe 0.148 ns alone and 0.144 ns in place | C5 (layout reports) | met |
-| Partition hold buffers | at most 10% of cell area | 3.41% | C5 (hold report) | met |
-| Partition static IR drop | 2.0% share | 0.077% | C5 | met |
-| Partition DRC and LVS | no marker, match | clean, match | C5 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C5 | closed |
-| Top's own cells | 28,000 planned | 28,048 after synthesis (sign-off's bar 42,000), 43,022 placed | C5 | within the bar, see review R12 |
-| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.208, clk_fe 3.795, clk_link 2.570 to 2.650 ns | C5 (layout report, flat) | met |
-| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 0.629 ns (C2 1.347) | C5 (layout report, flat) | met |
-| clk_fe against clk_core at the partitions' registers | plan: within 0.3 ns | clk_fe 0.511 ns earlier | C5 (layout report, flat) | not judged |
-| Top setup, slow, extracted | slack at least 0 | +0.282 ns | C5 | met |
-| Top hold, func | slack at least 0 | +0.052 ns (fast) | C5 | met |
-| Top hold, shift | slack at least 0 | +0.044 ns (slow) | C5 | met |
-| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.282 ns, hold +0.026 ns (fast, inside partition 3) | C5 (flat timing) | met |
-| Flow against sign-off, final slack | within about 20 ps | under 1 ps at the top (setup and hold), 14 ps at the partition | C5 | met |
-| Top port skew and clock-pin slew at typical | sign-off limits; at most 150 ps | within the limits; 122.9 ps | C5 | met |
-| Top hold buffers | at most 10% of cell area | 2.23% | C5 (hold report) | met |
-| Top static IR drop | 1.0% share | 0.100% | C5 | met |
-| Top DRC, routing, LVS, parasitics | clean, no open | clean, no open, match | C5 | met |
-| Top slew, capacitance and fanout limits | within Liberty and SDC limits | within | C5 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | C5 | closed |
-| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 31 checks) | C4 layouts, commit 721fe6b | closed |
+| Frame period | 24 core cycles | 24 | signoff bench, D2 | met |
+| Stubs accepted per crossing | 24 | 24 | signoff bench, D2 | met |
+| Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, D2 | met |
+| Latency spread over blocks and resyncs | 0 | 0 | signoff bench, D2 | met |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 100% | D2 | met; survivors listed below |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | D2 | met |
+| Partition setup, slow, extracted | slack at least 0 | +0.585 ns | D2 | met |
+| Partition hold, every corner and mode | slack at least 0 | +0.045 ns (fast) | D2 | met |
+| Partition utilization, spares counted | 52% on the routed partition, within 0.5 points | 52.45% | D2 (layout report) | met |
+| Plain channels | at most 45 um | 40.22 um (SRAMs), 22.68 um (partitions) | D2 (layout reports) | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.292 ns, clk_fe 0.143 ns | D2 (layout report) | met |
+| Partition hold buffers | at most 10% of cell area | 3.52% | D2 (hold report) | met |
+| Partition static IR drop | 2.0% share | 0.090% | D2 | met |
+| Partition DRC, LVS, stricter antenna deck | no marker, match, ratio at most 200 | clean, match, 196.9 | D2 | met |
+| Partition spares: reach, share | every cell within 200 um of a group; 1% to 4% of cell area | 171.5 um; 22 groups, 5,309 um2, 2.35% | D2 (layout report) | met |
+| Partition standard cells, with / without spares | | 225,632 / 220,323 um2 (14,896 / 14,566 cells) | D2 (layout report) | |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks with `--record`) | D2 | closed |
+| Top's own cells | 28,000 planned | 28,048 after synthesis (sign-off's bar 42,000), 43,405 placed | D2 | within the bar, see review R12 |
+| Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.684, clk_fe 3.876, clk_link 2.525 to 2.586 ns | D2 (layout report, flat) | met |
+| clk_core skew over the block, SRAM pins included | at most 0.8 ns | 0.703 ns | D2 (layout report, flat) | met |
+| clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | clk_fe 0.228 ns later | D2 (layout report, flat) | met |
+| Top setup, slow, extracted | slack at least 0 | +0.138 ns | D2 | met |
+| Top hold, func | slack at least 0 | +0.054 ns (fast) | D2 | met |
+| Top hold, shift | slack at least 0 | +0.054 ns (fast), +0.059 ns (slow) | D2 | met |
+| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.138 ns, hold +0.049 ns (fast) | D2 (flat timing) | met |
+| Top hold buffers | at most 10% of cell area | 0.83% | D2 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.064% | D2 | met |
+| Top DRC, routing, LVS, parasitics, stricter antenna deck | clean, no open, match, ratio at most 200 | clean, no open, match, 199.9 | D2 | met |
+| Top spares: reach, share | every cell within 200 um of a group; 1% to 4% of cell area | 187.7 um; 62 groups, 14,962 um2, 2.22% | D2 (layout report) | met |
+| Top standard cells, with / without spares | | 675,100 / 660,139 um2 (43,405 / 42,475 cells) | D2 (layout report) | |
+| Top slew, capacitance and fanout limits | within Liberty and SDC limits | within | D2 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks with `--record`) | D2 | closed |
+| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 31 checks) | D2 layouts, commit 4e0ea03 | closed |
 
 ## Closed and open
 
-Closed: the specification and interface ([doc/](doc/)), the review table, the
-reference model and its directed cases, the RTL of both levels at full size
-and its RTL freeze, the self-checking testbenches, the mutant and coverage
-bars, synthesis with clock gates and scan flip-flops, constraints for `func`
-and `shift` at both levels, both floorplans, scan chains stitched by
-location, clock trees, routing and ECO at both levels, GDS, hand-off views
-and sign-off of both levels in one clean `make signoff`. The flow times both levels as sign-off does
-(the platform's cell Liberty, extraction per corner) and its final slack
-equals sign-off's within 1 ps at the top. Setup and hold pass in both modes
-at every corner in sign-off and in flat timing, and the flat layout report
-meets every clock target, `clk_core` skew over the block included. The
+Closed: the specification and interface ([doc/](doc/)), the review table
+(with the spare plan's own review, rows SP1 to SP8), the reference model
+and its directed cases, the RTL of both levels at full size and its RTL
+freeze, the self-checking testbenches, the mutant and coverage bars,
+synthesis with clock gates and scan flip-flops, constraints for `func` and
+`shift` at both levels, both floorplans, spare cells at both levels, scan
+chains stitched by location, clock trees, routing and ECO at both levels,
+GDS, hand-off views and sign-off of both levels. Setup and hold pass in
+both modes at every corner in sign-off and in flat timing, and the flat
+layout report meets every clock target. The stricter copy of the kit's
+antenna deck runs in `make signoff` on both levels' final GDS and finds no
+ratio above 200. The top's third ECO pass runs `repair_design` again: the
+cause of RSZ-0074 was found (the parasitics source that `repair_timing`
+leaves set to detailed routing) and fixed. The `clk_fe` offset at the
+partitions' registers has a bound in the specification, from the slack of
+the paths between the two clocks, and the layout report judges it. The
 scan shift simulation passes a pattern through all 25 chains of the final
-netlists. The hand-off views are built and checked by `make handoff` and
-`make check-views`, the hold report is a hand-off page
+netlists. The hold report is a hand-off page
 ([doc/hold_report.rst](doc/hold_report.rst)), and the
-[integration notes](doc/integration.rst) are written for the chip team.
-[signoff/pending](signoff/pending) is empty.
+[integration notes](doc/integration.rst) give the spare maps and the
+layers that a metal-only fix may use. [signoff/pending](signoff/pending)
+is empty.
 
 Open:
 
+- **Placement is not repeatable.** `optimize_mirroring` in the placement
+  stage mirrored 4,247 or 4,248 cells of the partition in runs from the
+  same floorplan database at the same thread count, so run D2's partition
+  differs from run D1's, with sign-off figures within 1 ps. Without that
+  command three placement runs gave the same database. The flow still
+  runs it in the placement and clock-tree stages, so a rebuild of the
+  release commit is not sure to give the release files. The release
+  databases and GDS are kept outside the repository, and the release
+  notes give their sha256.
 - **Top mutants.** Two of the draw survive at the top (8 and 12). The fault
   bench (`tb/concentrator_fault_tb.sv`), which damages stored words inside
   the SRAMs, catches mutant 28. Reading of the RTL and simulation probes
@@ -93,22 +111,16 @@ Open:
   `clk_core`, and mutant 12 only with clocks outside the specification.
   That rests on reading and simulation, not on a proof. At a release only
   each level's own bench counts, which gives 90% at both levels.
-- **`clk_fe` against `clk_core` at the partitions' registers**, 0.511 ns
-  apart against the plan's 0.3 ns, with `clk_fe` earlier. The layout
-  report prints it and does not judge it. Every path between the two
-  clocks meets setup and hold, the thinnest being hold at fast (+0.041 ns).
-- **Third ECO pass without design-rule repair.** `repair_design` stops
-  there with RSZ-0074 on a net that the pass did not change, and is left
-  out of that pass. The pass's own extraction and sign-off find no slew,
-  capacitance or fanout miss. Why it estimates that net from global routes
-  was not found.
-- **Stricter antenna deck.** The stricter copy of the kit's antenna deck
-  was run on the partition's GDS, where it marks one gate on the
-  `A_ADDR[2]` pin of `u_sram_a_lo` at a cumulative ratio of 240 against
-  200. The kit's own deck and sign-off pass it. On the top's GDS
-  (run C4's layout, partitions merged) it marks the partition's gate in
-  each copy and one gate of the scan flip-flop
-  `u_merge.u_merge_upper.middle_q[1][29]` at 200.5 against 200.
+- **Thin margins.** The partition's utilization is 52.45%, 0.05 points
+  inside the layout report's 0.5, and the top's worst ratio in the
+  stricter antenna deck is 199.9 against 200. Both pass, but a rebuild
+  with other settings can cross either.
+- **`clk_fe` offset is not held by the flow.** It moved from 0.511 ns early
+  (C5) to 0.228 ns late (D1) with the same clock settings, since the top's
+  trees are built again in every run. The layout report judges it against
+  the specification's 0.6 ns either way. A first bound of 0.2 ns late,
+  taken from run C5 alone, was missed by run D1 and widened from both
+  runs' slack.
 - **Limits of the Liberty views.** They are written with an ideal edge at
   each clock port (no input slew axis on the clock), and the partition's
   views leave out its internal output wire. The
@@ -129,10 +141,10 @@ clock-to-output to the block's own timing at each corner within 20 ps.
 
 | Exit criterion of the requirements | Shown by | State |
 | --- | --- | --- |
-| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of C5 at both levels, C5's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.41% and 2.23%) | met |
-| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in C5 (testbench runs in tb/) | met |
-| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from C4's layouts), `make check-views` (passes at every corner on C4), [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered |
-| Partition and top both signed off | C5: SIGNOFF PASS at both levels in one clean `make signoff` | met |
+| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of D2 at both levels, D2's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.52% and 0.83%) | met |
+| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in D2 (testbench runs in tb/) | met |
+| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from D2's layouts), `make check-views` (passes at every corner on D2, worst 1.8 ps), [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered |
+| Partition and top both signed off | D2: SIGNOFF PASS at both levels in one clean `make signoff`, and under `--release` | met |
 
 ## RTL freeze
 
@@ -189,11 +201,13 @@ partition's clock-tree stage.
 hand-off views, runs `signoff` in full on the partition and then on the top,
 runs the four-state and scan shift simulations on the final netlists, and
 writes the flat timing, hold and layout reports from sign-off's own
-netlists and parasitics (`make reports REPORT_SOURCE=signoff`). Every step
-runs even when an earlier one fails, and the target fails if any did. From a
-clean checkout it takes about 2 h 26 min with `make -j2 signoff
-THREADS_concentrator=12 SIGNOFF_JOBS=12` (run C4: the partition on four
-threads, the top on twelve, on a 15-core machine). `THREADS_<level>` sets
+netlists and parasitics (`make reports REPORT_SOURCE=signoff`). It also
+runs the stricter antenna deck on both levels' GDS (`make strict-antenna`)
+beside sign-off. Every step runs even when an earlier one fails, and the
+target fails if any did. From a clean checkout it took 1 h 34 min to
+3 h 17 min with `make -j2 signoff THREADS_concentrator=12 SIGNOFF_JOBS=12`
+on 15-core machines (runs C4, C5, a later repeat of C5 and D2: the
+partition on four threads, the top on twelve). Run D2 of release 1.2 took 94 min. `THREADS_<level>` sets
 a level's thread count, which its stamps record. The partition stays at
 four, where its layout repeats run R3's byte for byte. Sign-off's
 `record` check compares each level's figures with `runs/signoff.csv`, which
