@@ -84,6 +84,7 @@ proc hold_buffer_report {earlier} {
 set corners {slow fast}
 read_libs $corners
 read_db $out/3_place.odb
+mirror_cells
 read_constraints $sdc_file
 set_parasitics
 set_dont_use $dont_use_cells
@@ -150,7 +151,6 @@ repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 20 -ski
 
 # Legalize
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 
@@ -159,7 +159,7 @@ connect_supplies
 
 # Save
 write_db $out/4_cts.odb
-write_sdc $out/4_cts.sdc
+write_sdc -no_timestamp $out/4_cts.sdc
 
 # Report
 estimate_parasitics -placement

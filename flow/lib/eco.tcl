@@ -610,7 +610,7 @@ connect_supplies
 
 # Save before extraction, which drops the router's patches
 write_db $out/$eco_stage.odb
-write_sdc $out/$eco_stage.sdc
+write_sdc -no_timestamp $out/$eco_stage.sdc
 
 # Extract each corner as sign-off does
 extract_corners $out/$eco_stage $corners

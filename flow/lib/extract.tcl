@@ -44,6 +44,14 @@ proc extract_corners {stem corners} {
   set handle [open $stem.spef]
   set text [read $handle]
   close $handle
+  # The extractor writes the time of day into the header. Write a fixed
+  # date, so that the same layout gives the same file.
+  if {![regsub {\n\*DATE "[^"\n]*"} $text "\n*DATE \"not recorded\"" text]} {
+    utl::error FLW 62 "$stem.spef has no *DATE line"
+  }
+  set handle [open $stem.spef w]
+  puts -nonewline $handle $text
+  close $handle
   set unit [string first "*C_UNIT 1 PF" $text]
   if {$unit < 0} {
     utl::error FLW 61 "$stem.spef has no capacitance unit of 1 PF"

@@ -20,7 +20,7 @@ pdngen
 
 # Save
 write_db $out/2_floorplan.odb
-write_sdc $out/2_floorplan.sdc
+write_sdc -no_timestamp $out/2_floorplan.sdc
 
 # Report
 set_parasitics

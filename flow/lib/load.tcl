@@ -43,6 +43,20 @@ proc read_lefs {} {
   }
 }
 
+# Mirror cells where that shortens the wires. optimize_mirroring gave 4,247
+# or 4,248 mirrored cells when it ran at the end of the placement session,
+# after the multi-threaded global placement and repair, though the database
+# it started from was the same each time. Run on that database in sessions
+# that had only read it (and the Liberty files), it gave the same database
+# eleven times out of eleven, at 1 and 4 threads and with address
+# randomization off (run G1). Its result
+# depends on the session's memory, not only on its input, so each stage that
+# mirrors does so first, straight after read_db, before any multi-threaded
+# command has run.
+proc mirror_cells {} {
+  optimize_mirroring
+}
+
 proc read_libs {corners} {
   define_corners {*}$corners
   foreach corner $corners {

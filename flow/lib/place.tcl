@@ -68,9 +68,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 
-# Legalize
+# Legalize. The cells are mirrored at the start of the clock-tree stage, in
+# a session that has only read the database (see mirror_cells).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 
@@ -82,7 +82,7 @@ foreach net {VDD VSS} {
 
 # Save
 write_db $out/3_place.odb
-write_sdc $out/3_place.sdc
+write_sdc -no_timestamp $out/3_place.sdc
 
 # Report
 estimate_parasitics -placement

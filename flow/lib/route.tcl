@@ -26,6 +26,7 @@ proc corner_timing_report {corners} {
 set corners {slow fast}
 read_libs $corners
 read_db $out/4_cts.odb
+mirror_cells
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitics
@@ -175,7 +176,7 @@ connect_supplies
 
 # Save before extraction, which drops the router's patches
 write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
+write_sdc -no_timestamp $out/5_route.sdc
 
 # Extract each corner as sign-off does
 extract_corners $out/5_route $corners
