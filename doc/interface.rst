@@ -73,12 +73,12 @@ Top-level ports
      - out
      - 20
      - ``clk_link``
-     - frame word or idle word
+     - frame word, or the idle code ``0xA5A5A`` when no frame is sent
    * - ``link_strobe``
      - out
      - 1
      - ``clk_link``
-     - high with the first word of each frame
+     - high with the first word of each frame, low on every other word
    * - ``scan_en``
      - in
      - 1
@@ -469,11 +469,16 @@ grid crossing *n*. The serializer samples ``frame_ready`` at the next
 ``clk_link`` edge (3\ *n* + 28.5), copies the core frame register at the
 following one (3\ *n* + 30) and presents word 0 with ``link_strobe`` high at
 3\ *n* + 31.5, then words 1 to 15 at one word per ``clk_link`` cycle with
-``link_strobe`` low. With no frame to send it presents idle words: ``link_word``
-0 and ``link_strobe`` low. A ``frame_ready`` that arrives while a frame is
-being sent is ignored. The grid makes this impossible in operation, and after
-a core reset the first new ``frame_ready`` comes more than 24 core cycles
-after the reset was asserted.
+``link_strobe`` low. With no frame to send it presents idle words:
+``link_word`` carries the idle code and ``link_strobe`` is low. A
+``frame_ready`` that arrives while a frame is being sent is ignored. The grid
+makes this impossible in operation, and after a core reset the first new
+``frame_ready`` comes more than 24 core cycles after the reset was asserted.
+
+The idle code is sent from release 1.3. Earlier releases sent idle words of
+0, so the back end could not tell a link that is up and has no frame to send
+from one whose data lines are stuck at 0. Frames, their timing,
+``link_strobe`` and the latency did not change.
 
 The core frame register is written only by the packer, so it is stable from
 the edge that raises ``frame_ready`` to the copy edge. The copy is a
@@ -568,13 +573,20 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - every stream reports no block, so the grid stays and each slot gives a frame with every enabled stream missing, until a resync after the release
    * - ``rst_core_n``
      - scheduler, read, sort, merge and packer cleared; ``frame_ready`` low; the core frame register keeps its value
-     - the link finishes a frame it has started; the receivers keep running; after the release the grid is set again from the next completions, with the normal latency
+     - the link finishes a frame it has started and then sends idle words; the receivers keep running; after the release the grid is set again from the next completions, with the normal latency
    * - ``rst_link_n``
-     - serializer cleared, idle words at the pins
-     - the core goes on; a frame in progress is cut; after the release the link starts on the next ``frame_ready``
+     - serializer cleared, ``link_word`` and ``link_strobe`` 0 at the pins
+     - the core goes on; a frame in progress is cut; after the release the link sends idle words and starts on the next ``frame_ready``
 
 The receivers leave idle only at a resync, so a resync must follow the
 release of ``rst_fe_n``.
+
+While the reset of ``clk_link`` is asserted in its domain, ``link_word`` and
+``link_strobe`` are 0, which is the reset value of their output register.
+From the first ``clk_link`` edge after that reset ends, ``link_word``
+carries the idle code until the first frame. That frame starts at the third
+edge after the reset ends at the earliest, because the serializer samples
+``frame_ready`` at the first edge and copies the frame at the second.
 
 Where requests meet
 -------------------

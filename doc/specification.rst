@@ -87,7 +87,9 @@ cycle of every step is in the section Latency of the *Interface* page.
    cycle.
 9. **Link** (top, ``clk_link``). The serializer samples ``frame_ready``,
    copies the core frame register one link cycle later and sends the 16
-   words. With no frame it sends idle words (Link).
+   words. With no frame it sends idle words, which from release 1.3 carry a
+   fixed idle code with ``link_strobe`` low, so that the back end can tell
+   an idle link from data lines stuck at 0 (Link).
 
 A valid bit travels with every burst through the reader, the sort, both
 merge levels and the packer. The resync clears it at every stage at core
@@ -166,7 +168,7 @@ routed top holds 39,383 cells (run T6):
      - truncation, header, bit-packing crossbar, core frame register
    * - ``link_serializer``
      - ``clk_link``
-     - ``frame_ready`` register, link frame register, word counter, output register of ``link_word`` and ``link_strobe``
+     - ``frame_ready`` register, link frame register, word counter, idle code, output register of ``link_word`` and ``link_strobe``
 
 SRAMs, clock gates (``sg13g2_slgcp_1``), clock multiplexers and
 synchronizers are instantiated only behind wrappers. The SRAM wrapper ties
@@ -1109,10 +1111,13 @@ Verification
 The self-checking testbench ``concentrator_tb`` drives the eight streams and
 the fast-command byte at the periods above, compares every frame bit for bit
 with the reference model, and checks in every run that every frame sent whole
-has a latency of 31.5 core cycles and that the core frame register is stable from
-the ``frame_ready`` edge to the copy edge. Each run prints its progress and
-ends with BENCH PASS or BENCH FAIL. The workload run prints the lines
-``FIGURE frame_cycles``, ``FIGURE stubs_per_crossing``, ``FIGURE
+has a latency of 31.5 core cycles and that the core frame register is stable
+from the ``frame_ready`` edge to the copy edge. Every word outside a frame is
+checked too. Both pins must be 0 while the link's reset is asserted, and
+from the first ``clk_link`` edge after that reset ends every word outside a
+frame must be the idle code with ``link_strobe`` low. Each run prints its
+progress and ends with BENCH PASS or BENCH FAIL. The workload run prints the
+lines ``FIGURE frame_cycles``, ``FIGURE stubs_per_crossing``, ``FIGURE
 latency_cycles`` and ``FIGURE latency_spread_cycles`` with their values,
 which sign-off holds to 24, at least 24, at most 40 and 0.
 
@@ -1130,7 +1135,7 @@ Testbench runs
      - one frame per 24 core cycles, 24 stubs per crossing in, constant latency, no block flagged across two epoch periods. Gives the activity for power
    * - ``resync_phase``
      - resyncs at every phase of a block, with the new tag 0 sent at each crossing from *r* + 1 to *r* + 8
-     - latency spread 0, frames before the resync sent whole, idle words until the first new frame
+     - latency spread 0, frames before the resync sent whole, the idle code until the first new frame
    * - ``resync_burst``
      - resyncs at random core cycles inside a burst and along the pipeline
      - no part of a cut block reaches a frame, and the frames match the model
@@ -1138,14 +1143,14 @@ Testbench runs
      - resync at the tag wrap, so the new tag 0 continues the old sequence
      - every stream locks by crossing *r* + 8, block 0 crossings before the first tag are empty and flagged
    * - ``reset_fe``
-     - ``rst_fe_n`` alone in mid-traffic, a word and a command in the first crossing after release, then a resync
-     - frames with every enabled stream missing while the receivers are idle, nothing accepted in reset, normal frames after the resync
+     - ``rst_fe_n`` alone in mid-traffic, a word and a command in the first crossing after release, then a resync; ``rst_fe_n`` alone while the link is idle after a resync
+     - frames with every enabled stream missing while the receivers are idle, nothing accepted in reset, normal frames after the resync, the idle code until a resync sets a new grid
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-traffic, including between ``frame_ready`` and the copy, and a block completing in the first crossing after release
-     - the link finishes or skips whole frames only, the grid is set again with the normal latency
+     - the link finishes or skips whole frames only and sends the idle code in their place, the grid is set again with the normal latency
    * - ``reset_link``
-     - ``rst_link_n`` alone in mid-traffic
-     - idle words in reset, the next frame starts on ``frame_ready`` with the normal latency
+     - ``rst_link_n`` alone in mid-traffic, and alone while the link is idle before the first frame
+     - a frame cut, ``link_word`` and ``link_strobe`` 0 in reset, the idle code from the first ``clk_link`` edge after it, the next frame starts on ``frame_ready`` with the normal latency
    * - ``errors``
      - parity errors on the first tag-0 word after a resync, old-sequence words in flight across it, reserved bits set, wrong tags, eight bad words in a row
      - tag lock on the next good word, error words in place, no skipped slot written, the error flag in the header, a lost stream until the next resync
