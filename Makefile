@@ -152,13 +152,13 @@ view_names_of = $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fas
 # extracts
 corner_spefs = $(1).spef $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef
 
-# Clock tree, routing, ECO and the final layout of a level. Arguments are
-# the level and the extra inputs of every stage (the top's partition views).
+# Clock tree, routing and ECO passes of a level. Arguments are the level and
+# the extra inputs of every stage (the top's partition views).
 # ECO_SPEF names a folder of sign-off's parasitics (one SPEF a corner), which
 # the ECO then times on; without it the route stage's extraction serves.
 ECO_SPEF ?=
 define layout_rules
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3
 $(1)-cts: $(1)-place
 	$$(call stage,$(BUILD)/$(1)/4_cts.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/lib/clocks.tcl flow/$(1)/clock.tcl \
@@ -204,21 +204,85 @@ $(1)-eco3: $(1)-eco2
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/5_3_eco.log,$(call level_threads,$(1)))
 
-# The GDS merge runs in KLayout's Python, called from final.tcl
-$(1)-final: $(1)-$(6)
+endef
+
+# The final layout of a level from its last stage (arguments: the level,
+# the extra inputs of every stage, the top's partition GDS, the last stage's
+# target and its output). The GDS merge runs in KLayout's Python, called
+# from final.tcl.
+define final_rules
+.PHONY: $(1)-final
+$(1)-final: $(1)-$(4)
 	$$(call stage,$(BUILD)/$(1)/6_final.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/final.tcl \
-	    $(BUILD)/$(1)/$(7).odb $$(call corner_spefs,$(BUILD)/$(1)/$(7)) $(2) $(3),\
+	    $(BUILD)/$(1)/$(5).odb $$(call corner_spefs,$(BUILD)/$(1)/$(5)) $(2) $(3),\
 	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $$(call corner_spefs,$(BUILD)/$(1)/6_final) $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png,\
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) FINAL_SOURCE=$(7) QT_QPA_PLATFORM=offscreen $(call openroad_of,$(1)) flow/lib/final.tcl 2>&1 \
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) FINAL_SOURCE=$(5) QT_QPA_PLATFORM=offscreen $(call openroad_of,$(1)) flow/lib/final.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/6_final.log,$(call level_threads,$(1)))
 endef
 
-$(eval $(call layout_rules,stream_partition,,,,,eco2,5_2_eco))
-$(eval $(call view_rules,stream_partition,))
+$(eval $(call layout_rules,stream_partition,,,,))
+$(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),))
 $(eval $(call view_rules,concentrator,$(handoff_views)))
-$(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),,eco3,5_3_eco))
+
+# Release 1.3 is release 1.2.1's layout with a metal-only change at the top
+# (REVISION=metal, the default). The base is built from its own commit in
+# $(BUILD)/base by that commit's Makefile, at the thread counts of its
+# release run, and must match the sha256 that the release notes give for
+# its final databases and GDS. The partition's files are then the base's,
+# and the top's final layout is the base with the change made on spare
+# cells. REVISION=full builds both levels from the RTL, as for an
+# all-layer revision.
+REVISION ?= metal
+BASE_COMMIT := c4e212f9e5c3a44bffe02a72aaa3d877acf7e875
+BASE_DIR := $(BUILD)/base
+
+ifeq ($(REVISION),full)
+$(eval $(call final_rules,stream_partition,,,eco2,5_2_eco))
+$(eval $(call view_rules,stream_partition,))
+$(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,eco3,5_3_eco))
 concentrator-final: stream_partition-final
+else ifeq ($(REVISION),metal)
+
+# Build the base and check it against the release notes. The base's own
+# make skips what its stamps show as built.
+.PHONY: base
+base:
+	@if [ "$$(cat $(BASE_DIR)/.base_commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  echo "base: unpacking commit $(BASE_COMMIT) into $(BASE_DIR)"; \
+	  rm -rf $(BASE_DIR); \
+	  mkdir -p $(BASE_DIR); \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
+	  echo $(BASE_COMMIT) > $(BASE_DIR)/.base_commit; \
+	fi
+	$(MAKE) -C $(BASE_DIR) BUILD=build THREADS=4 THREADS_concentrator=12 stream_partition-views concentrator-views
+	scripts/check_base.sh --notes doc/release_notes.rst --build $(BASE_DIR)/build
+
+# Take the partition's layout, views and stage files from the base
+.PHONY: stream_partition-final stream_partition-views
+stream_partition-final stream_partition-views: base
+	mkdir -p $(partition)
+	cp -a $(BASE_DIR)/build/stream_partition/. $(partition)/
+
+# Make the change on the base's top with spare cells only
+.PHONY: concentrator-metal-eco
+concentrator-metal-eco: base stream_partition-views
+	$(call stage,$(BUILD)/concentrator/7_metal_eco.stamp,\
+	  $(call flow_files,concentrator) flow/concentrator/metal_eco.tcl flow/lib/extract.tcl \
+	    $(call sdc_files,concentrator) $(BASE_DIR)/build/concentrator/6_final.odb $(handoff_views),\
+	  $(BUILD)/concentrator/7_metal_eco.odb $(call corner_spefs,$(BUILD)/concentrator/7_metal_eco),\
+	  LEVEL=concentrator OUT=$(BUILD)/concentrator BASE=$(BASE_DIR)/build/concentrator SDC=$(SDC) $(call openroad_of,concentrator) flow/concentrator/metal_eco.tcl 2>&1 \
+	    | tee $(BUILD)/concentrator/7_metal_eco.log,$(call level_threads,concentrator))
+
+$(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,metal-eco,7_metal_eco))
+
+# Sign-off's equivalence check reads the top's netlist synthesized from the
+# changed RTL
+signoff: concentrator-synth
+
+else
+$(error REVISION is $(REVISION), not metal or full)
+endif
 
 # Four-state reset simulation of both levels in Icarus
 .PHONY: four-state
@@ -280,6 +344,7 @@ reports:
 # Continuous integration
 check:
 	cd model && python3 -m unittest test_model
+	tests/cases/check_base_changed_file.sh
 	python3 model/generate_cases.py --check
 	$(MAKE) four-state
 	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)

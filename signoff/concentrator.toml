@@ -9,11 +9,19 @@ related_clocks = [["clk_core", "clk_fe", "clk_link"]]
 [vars]
 build = "build"
 partition = "$build/stream_partition"
+base = "$build/base/build"
 
 [files]
 synth = "$build/concentrator/1_synth.v"
 odb = "$build/concentrator/6_final.odb"
 gds = "$build/concentrator/6_final.gds"
+
+# Release 1.3 changes release 1.2.1's top in metal only, on spare cells
+[frozen]
+start = "$base/concentrator/6_final.odb"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the idle code on link_word is made with the top's spare gates and new wiring on the layers that the specification allows a metal-only change of the top, TopMetal2 and the base layers unchanged"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -8,11 +8,19 @@ related_clocks = [["clk_core", "clk_fe"]]
 # The flow's output folder, as make's BUILD
 [vars]
 build = "build"
+base = "$build/base/build"
 
 [files]
 synth = "$build/stream_partition/1_synth.v"
 odb = "$build/stream_partition/6_final.odb"
 gds = "$build/stream_partition/6_final.gds"
+
+# Release 1.3 leaves release 1.2.1's partition as it is
+[frozen]
+start = "$base/stream_partition/6_final.odb"
+keep = ["netlist", "placement", "base_layers", "pins"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "release 1.3 takes the partition's layout from release 1.2.1 unchanged; the layers are those that the specification allows a metal-only change of the partition"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
