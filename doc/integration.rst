@@ -11,7 +11,7 @@ along the east side. The words, frames, commands and reset behaviour are
 specified on the *Interface* page. This page gives what you need to place,
 clock, power, reset and test the block in the chip.
 
-Release 1.2 (tag v1.2, commit 4e0ea03) holds the layouts of run D2, a
+Release 1.2 (commit 4e0ea03) holds the layouts of run D2, a
 ``make signoff`` from an empty build folder of that commit. Both levels now
 carry spare cells (see Spare cells), and a diode is placed in front of
 every SRAM input that logic drives. The figures on this page come from run
@@ -20,7 +20,7 @@ that of run D1. Its partition differs by the placement of one mirrored
 cell, and its sign-off figures lie within 1 ps of run D1's (setup
 +0.585 ns against +0.586 ns, hold +0.045 ns against +0.046 ns). The
 checksums of run D2's databases and GDS are in the *Release notes* under
-Release 1.2. Release 1.1 (tag v1.1, commit 721fe6b) holds the layouts of
+Release 1.2. Release 1.1 (commit 721fe6b) holds the layouts of
 run C4, and release 1.0 (commit 8720e1f) those of run C2.
 
 Each table names its source. Figures called flat were timed in OpenSTA on

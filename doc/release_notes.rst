@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit 4e0ea03 (tag ``v1.2``). It adds spare cells to both
+Release 1.2 is commit 4e0ea03. It adds spare cells to both
 levels for later metal-only fixes, and it takes up the three items left
 open in release 1.1. Its trial build is run D1 and its release run is run
 D2, ``make signoff`` from an empty build folder, which passes every step
@@ -77,7 +77,7 @@ committed.
 Release 1.1
 -----------
 
-Release 1.1 is commit 721fe6b, tagged ``v1.1``. It holds the layouts of run
+Release 1.1 is commit 721fe6b. It holds the layouts of run
 C4 (``runs/c4_clean_run.rst``), built by ``make signoff`` from an empty
 folder at commit 09146a0. Commit 721fe6b adds to it only run records, the
 figures that ``signoff run --record`` wrote and the hold report page, and
@@ -130,7 +130,7 @@ Open in release 1.1:
 Release 1.0
 -----------
 
-Release 1.0 is commit 8720e1f, tagged ``v1.0``. The concentrator is the digital core of a
+Release 1.0 is commit 8720e1f. The concentrator is the digital core of a
 tracker module's concentrator ASIC in IHP SG13G2. It aligns eight front-end
 stub streams by crossing tag in sixteen 512x32 two-port SRAMs, keeps the 16
 stubs of smallest absolute bend of every eight-crossing block, and sends each

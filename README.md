@@ -26,8 +26,8 @@ folder gives SIGNOFF PASS at `stream_partition` (30 checks) and at
 `concentrator` (31 checks), and the flat timing, hold report, layout
 report, stricter antenna, four-state and scan shift scripts pass on the
 same run. `signoff run --release` at each level on that build gives
-SIGNOFF PASS at both levels: commit 4e0ea03 is **release 1.2**, tagged
-`v1.2` ([doc/release_notes.rst](doc/release_notes.rst), which gives the
+SIGNOFF PASS at both levels: commit 4e0ea03 is **release 1.2**
+([doc/release_notes.rst](doc/release_notes.rst), which gives the
 sha256 of the release databases and GDS). Run D1, the trial build of the
 same flow ([runs/d1_spare_base.rst](runs/d1_spare_base.rst)), recorded
 the figures that `record` compares. Release 1.1 is commit 721fe6b.
