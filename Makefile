@@ -280,6 +280,7 @@ reports:
 # Continuous integration
 check:
 	cd model && python3 -m unittest test_model
+	tests/cases/compare_builds_changed_file.sh
 	python3 model/generate_cases.py --check
 	$(MAKE) four-state
 	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
