@@ -24,7 +24,7 @@ done
 
 # List the stage outputs of both builds
 pattern='\.(v|odb|def|gds|spef|sdc|lib|lef|png)$'
-names=$( (cd "$first" && find . -type f | grep -E "$pattern"; cd "$second" && find . -type f | grep -E "$pattern") \
+names=$( (cd "$first" && find . -type f | grep -E "$pattern"); (cd "$second" && find . -type f | grep -E "$pattern") \
   | grep -v -E '^\./(signoff|reports|four_state|check_views)/|/scan_shift/obj_dir/' | sed 's|^\./||' | sort -u)
 count=$(printf '%s\n' "$names" | grep -c . || true)
 echo "compare_builds: $count stage outputs in $first and $second"
