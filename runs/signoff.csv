@@ -4,7 +4,6 @@ concentrator,bench_latency_cycles,31.5
 concentrator,bench_latency_spread_cycles,0
 concentrator,bench_stubs_per_crossing,24
 concentrator,cell_area_um2,675100
-concentrator,cell_area_without_spares_um2,660139
 concentrator,core_area_um2,8.55525e+06
 concentrator,die_area_um2,8.69101e+06
 concentrator,excepted_endpoints,1376
@@ -15,10 +14,6 @@ concentrator,multicycles,3
 concentrator,period_ns,8.332
 concentrator,power_mw,89.0672
 concentrator,setup_slack_ns,0.138361
-concentrator,spare_area_um2,14962
-concentrator,spare_cells,930
-concentrator,standard_cells,43405
-concentrator,standard_cells_without_spares,42475
 concentrator,synth_cells,28075
 concentrator,timed_endpoints,20778
 concentrator,wire_length_um,3.51487e+06
@@ -27,7 +22,6 @@ stream_partition,bench_latency_cycles,31.5
 stream_partition,bench_latency_spread_cycles,0
 stream_partition,bench_stubs_per_crossing,24
 stream_partition,cell_area_um2,225632
-stream_partition,cell_area_without_spares_um2,220323
 stream_partition,core_area_um2,1.57896e+06
 stream_partition,die_area_um2,1.63398e+06
 stream_partition,excepted_endpoints,0
@@ -36,10 +30,6 @@ stream_partition,hold_slack_ns,0.046214
 stream_partition,period_ns,8.332
 stream_partition,power_mw,17.0552
 stream_partition,setup_slack_ns,0.585823
-stream_partition,spare_area_um2,5309
-stream_partition,spare_cells,330
-stream_partition,standard_cells,14896
-stream_partition,standard_cells_without_spares,14566
 stream_partition,synth_cells,9585
 stream_partition,timed_endpoints,8334
 stream_partition,wire_length_um,973338

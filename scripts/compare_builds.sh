@@ -55,7 +55,11 @@ while read -r name; do
   printf '%s %s %s %s\n' "$name" "${hashes[0]}" "${hashes[1]}" "$verdict" >> "$rows"
 done <<< "$names"
 
-[ -z "$table" ] || { mkdir -p "$(dirname "$table")"; cp "$rows" "$table"; }
+# Write the table with a line that names its generator
+if [ -n "$table" ]; then
+  mkdir -p "$(dirname "$table")"
+  { echo "# Written by scripts/compare_builds.sh from $first and $second: file, sha256 in each, verdict"; cat "$rows"; } > "$table"
+fi
 if [ $status -eq 0 ]; then
   echo "compare_builds: PASS, all $count files are the same"
 else
