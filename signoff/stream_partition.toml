@@ -15,12 +15,13 @@ synth = "$build/stream_partition/1_synth.v"
 odb = "$build/stream_partition/6_final.odb"
 gds = "$build/stream_partition/6_final.gds"
 
-# Release 1.3 leaves release 1.2.1's partition as it is
+# Release 1.3 takes release 1.2.1's partition unchanged, so no layer may
+# change
 [frozen]
 start = "$base/stream_partition/6_final.odb"
 keep = ["netlist", "placement", "base_layers", "pins"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "release 1.3 takes the partition's layout from release 1.2.1 unchanged; the layers are those that the specification allows a metal-only change of the partition"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 changes only the top, and the partition's files are copied from the base"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -6,28 +6,47 @@ set base $::env(BASE)
 set stage 7_metal_eco
 file mkdir $out
 
-# Find first, in a probe run of this stage, the held nets that a changed
-# net cannot be routed clean beside, so that this run routes them with the
-# changed nets from the start. A second detailed route in one session
-# stops with DRT-0053.
+# Find first, in probe runs of this stage, the held nets that a changed
+# net cannot be routed clean beside, and the changed nets that break the
+# antenna rule, so that this run routes those held nets with the change
+# from the start and gives those nets more gate area. A second detailed
+# route in one session stops with DRT-0053, so each probe is a session of
+# its own. A probe reads what the earlier ones found and adds to it.
 set move_file $out/$stage.moved_nets
-if {![info exists ::env(ECO_PROBE)]} {
-  file delete -force $move_file
-  puts "metal_eco: probe run for held nets that must be routed again"
-  set probe [list env ECO_PROBE=1 openroad -exit -no_init -threads $threads flow/concentrator/metal_eco.tcl]
-  if {[catch {exec {*}$probe >@ stdout 2>@ stderr} message]} {
-    utl::error FLW 89 "the probe run failed: $message"
+set load_file $out/$stage.antenna_loads
+proc read_list {path} {
+  if {![file exists $path]} {
+    return {}
   }
-  if {![file exists $move_file]} {
-    utl::error FLW 90 "the probe run wrote no $move_file"
-  }
-  set handle [open $move_file]
-  set moved [string trim [read $handle]]
+  set handle [open $path]
+  set items [string trim [read $handle]]
   close $handle
-  puts "metal_eco: [llength $moved] held nets are routed again with the change: $moved"
-} else {
-  set moved {}
+  return $items
 }
+if {![info exists ::env(ECO_PROBE)]} {
+  file delete -force $move_file $load_file
+  for {set round 1} {$round <= 3} {incr round} {
+    puts "metal_eco: probe run $round"
+    set before [list [read_list $move_file] [read_list $load_file]]
+    set probe [list env ECO_PROBE=$round openroad -exit -no_init -threads $threads flow/concentrator/metal_eco.tcl]
+    if {[catch {exec {*}$probe >@ stdout 2>@ stderr} message]} {
+      utl::error FLW 89 "probe run $round failed: $message"
+    }
+    if {![file exists $move_file] || ![file exists $load_file]} {
+      utl::error FLW 90 "probe run $round wrote no $move_file or $load_file"
+    }
+    if {[list [read_list $move_file] [read_list $load_file]] eq $before} {
+      break
+    }
+  }
+  if {$round > 3} {
+    utl::error FLW 93 "three probe runs still found new markers or antenna violations"
+  }
+}
+set moved [read_list $move_file]
+set antenna_loads [read_list $load_file]
+puts "metal_eco: [llength $moved] held nets routed again with the change: $moved"
+puts "metal_eco: [llength $antenna_loads] changed nets given more gate area: $antenna_loads"
 
 # Read the routed top at both repair corners
 set corners {slow fast}
@@ -563,8 +582,8 @@ proc tie_net {group level} {
 set kept [dict create]
 dict for {key served} $used {
   lassign $key group role
-  foreach level {lo hi} {
-    [tie_net $group $level] setDoNotTouch 0
+  foreach tie {lo hi} {
+    [tie_net $group $tie] setDoNotTouch 0
   }
   set inst [dict get $groups $group $role]
   dict set kept [$inst getName] [$inst isDoNotTouch]
@@ -660,13 +679,62 @@ foreach bit $idle_bits {
   }
 }
 
+# Give each net that broke the antenna rule in a probe the inputs of two
+# free spare gates in the group nearest its violating pin. Their outputs
+# stay open and their other inputs tied. The rule limits wire area against
+# gate area, and a diode would change the base layers.
+set load_roles {inv_0 inv_1 nand_0 nand_1 nor_0 nor_1 xor aoi oai}
+set load_lines {}
+set load_groups {}
+foreach item $antenna_loads {
+  lassign $item name pin_inst
+  set net [$block findNet $name]
+  set sink [$block findInst $pin_inst]
+  if {$net eq "NULL" || $sink eq "NULL"} {
+    utl::error FLW 94 "antenna load for $name at $pin_inst: net or instance not found"
+  }
+  set taken 0
+  foreach group [nearest_groups $sink] {
+    foreach role $load_roles {
+      if {$taken == 2} {
+        break
+      }
+      if {![dict exists $groups $group $role] || [dict exists $used "$group $role"]} {
+        continue
+      }
+      set inst [dict get $groups $group $role]
+      set input [pin_of $inst [expr {$role in {aoi oai} ? "A1" : "A"}]]
+      foreach tie {lo hi} {
+        [tie_net $group $tie] setDoNotTouch 0
+      }
+      lappend load_groups $group
+      dict set kept [$inst getName] [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $input disconnect
+      $input connect $net
+      dict set used "$group $role" "antenna load of $name"
+      lappend load_lines [format "%-18s %-16s antenna load of %s, %.1f um from %s" [$inst getName] [[$inst getMaster] getName] $name [group_distance $group $sink] $pin_inst]
+      incr taken
+    }
+    if {$taken == 2} {
+      break
+    }
+  }
+  if {$taken < 2} {
+    utl::error FLW 95 "no two free spare inputs for the antenna load of $name"
+  }
+}
+foreach line $load_lines {
+  puts "metal_eco: $line"
+}
+
 # Restore dont_touch on the spares, now in use
 dict for {name flag} $kept {
   [$block findInst $name] setDoNotTouch $flag
 }
-foreach group [dict keys $idle_of] {
-  foreach level {lo hi} {
-    [tie_net $group $level] setDoNotTouch 1
+foreach group [lsort -unique [concat [dict keys $idle_of] $load_groups]] {
+  foreach tie {lo hi} {
+    [tie_net $group $tie] setDoNotTouch 1
   }
 }
 
@@ -708,6 +776,11 @@ foreach name $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
+
+# Give the long new wires layer jumpers where the global routes break the
+# antenna rule. A diode would change the base layers, and a second detailed
+# route in this session stops with DRT-0053, so this is the only repair.
+repair_antennas -jumper_only -iterations 3 -ratio_margin 30
 
 # Hold every other net's wire as special wiring while the router runs. The
 # detailed router reroutes neighbours of a change, clock nets included, and
@@ -847,34 +920,74 @@ set held_markers [llength $blocking]
 set markers [check_markers $out/$stage.check.rpt $routed]
 puts "metal_eco: the held route left markers against $held_markers held nets ($blocking), the check of the restored wiring finds $markers"
 
-# In the probe run, write the held nets named in the markers and stop
+# Nets that the antenna check names
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set net {}
+  foreach line [split $text \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+    } elseif {[string match *(VIOLATED)* $line] && $net ne {}} {
+      lappend names $net
+    }
+  }
+  lsort -unique $names
+}
+
+# Changed nets that break the antenna rule, each with the first pin where
+# it does
+proc antenna_pins {report} {
+  check_antennas -report_file $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set found [dict create]
+  set net {}
+  set pin {}
+  foreach line [split $text \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/[^/\s]+\s} $line -> inst]} {
+      set pin $inst
+    } elseif {[string match *(VIOLATED)* $line] && $net ne {} && $pin ne {} && ![dict exists $found $net]} {
+      dict set found $net $pin
+    }
+  }
+  set items {}
+  dict for {net inst} $found {
+    lappend items [list $net $inst]
+  }
+  return $items
+}
+
+# In a probe run, add the held nets named in the markers and the changed
+# nets that break the antenna rule, with the pin where they do, and stop
 if {[info exists ::env(ECO_PROBE)]} {
   set named [expr {$markers > 0 ? [marker_nets $out/$stage.check.rpt] : {}}]
   set found [lmap name $named {expr {$name in $routed ? [continue] : $name}}]
   set handle [open $move_file w]
-  puts $handle $found
+  puts $handle [lsort -unique [concat $moved $found]]
   close $handle
-  puts "metal_eco: probe found [llength $found] held nets in the markers: $found"
+  set loads $antenna_loads
+  foreach item [antenna_pins $out/$stage.probe_antenna.rpt] {
+    if {[lindex $item 0] ni [lmap load $loads {lindex $load 0}]} {
+      lappend loads $item
+    }
+  }
+  set handle [open $load_file w]
+  puts $handle $loads
+  close $handle
+  puts "metal_eco: probe $::env(ECO_PROBE) found [llength $found] held nets in markers ($found) and [expr {[llength $loads] - [llength $antenna_loads]}] more nets over the antenna limit"
   exit 0
 }
 if {$markers > 0} {
   write_db $out/$stage.failed.odb
   utl::error FLW 87 "$markers design rule marker(s) around the change, see $out/$stage.check.rpt and $out/$stage.drc.rpt"
-}
-
-# Nets that the antenna check names
-proc antenna_nets {} {
-  utl::teeStringBegin
-  check_antennas -report_violating_nets
-  set log [utl::teeStringEnd]
-  set names {}
-  foreach {- name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $log] {
-    lappend names $name
-  }
-  foreach {- name} [regexp -all -inline -line {^\s*Net\s+(\S+)\s+violat} $log] {
-    lappend names $name
-  }
-  lsort -unique $names
 }
 
 # Stop if any net but the touched ones has another wire than in the base,
@@ -911,26 +1024,11 @@ if {[llength $open_nets]} {
 }
 puts "metal_eco: [llength $rerouted] nets rerouted, [expr {[dict size $end_wires] - [llength $rerouted]}] wires as in the base"
 
-# Repair antennas by wiring alone. A diode would change the base layers,
-# so the global router lifts the wire or adds jumpers, and the nets it
-# changed are routed again.
-set antenna_count [check_antennas]
-for {set round 1} {$antenna_count > 0 && $round <= 3} {incr round} {
-  set violating [antenna_nets]
+# Stop on an antenna that the jumpers did not clear
+set violating [antenna_nets $out/$stage.antenna.rpt]
+if {[llength $violating]} {
   set foreign [lmap name $violating {expr {$name in $routed ? [continue] : $name}}]
-  if {[llength $foreign]} {
-    utl::error FLW 78 "antenna violations on nets the ECO left: $foreign"
-  }
-  puts "metal_eco: antenna round $round on $antenna_count nets: $violating"
-  repair_antennas -jumper_only -iterations 1 -ratio_margin 20
-  foreach name $violating {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_held $routed $out/$stage.drc.rpt
-  set antenna_count [check_antennas]
+  puts "metal_eco: [llength $violating] nets break the antenna rule after routing: $violating ([llength $foreign] outside the change)"
 }
 
 # Save before extraction, which changes the cut resistances
@@ -941,7 +1039,7 @@ write_sdc -no_timestamp $out/$stage.sdc
 # the antenna violations
 extract_corners $out/$stage $corners
 set markers [check_markers $out/$stage.check.rpt $routed]
-set antenna_count [check_antennas -report_file $out/$stage.antenna.rpt]
+set antenna_count [llength [antenna_nets $out/$stage.antenna.rpt]]
 set after [timing_rows $corners $timing_groups]
 set limits_after [limit_violators]
 
@@ -955,9 +1053,11 @@ foreach {name database stem} [list base $base/6_final.odb $base/6_final eco $out
     }
   }
 }
-for {set first 0} {$first < [llength $sessions]} {incr first $threads} {
+# Four sessions at a time, since each holds the whole top and its extraction
+set parallel [expr {min($threads, 4)}]
+for {set first 0} {$first < [llength $sessions]} {incr first $parallel} {
   set pipes {}
-  foreach session [lrange $sessions $first [expr {$first + $threads - 1}]] {
+  foreach session [lrange $sessions $first [expr {$first + $parallel - 1}]] {
     lassign $session name mode corner database spef
     set command [list env LEVEL=$level OUT=$out THREADS=1 CORNER=$corner DATABASE=$database PARASITICS=$spef \
       SDC=constraints/$level.$mode.sdc openroad -exit -no_init -threads 1 flow/lib/mode_timing.tcl 2>@1]

@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $d_pins] != 20} {
-  utl::error FLW 90 "found [llength $d_pins] link_word D pins, not 20"
+  utl::error FLW 92 "found [llength $d_pins] link_word D pins, not 20"
 }
 
 proc worst_slack {delay {pins {}}} {
