@@ -22,10 +22,11 @@ for build in "$first" "$second"; do
   [ -d "$build" ] || { echo "compare_builds: FAIL, no build folder $build"; exit 1; }
 done
 
-# List the stage outputs of both builds
+# List the stage outputs of both builds. Sign-off's and the reports' own
+# files and the scan simulation's copies are not stage outputs.
 pattern='\.(v|odb|def|gds|spef|sdc|lib|lef|png)$'
-names=$( (cd "$first" && find . -type f | grep -E "$pattern"); (cd "$second" && find . -type f | grep -E "$pattern") \
-  | grep -v -E '^\./(signoff|reports|four_state|check_views)/|/scan_shift/obj_dir/' | sed 's|^\./||' | sort -u)
+names=$( { (cd "$first" && find . -type f); (cd "$second" && find . -type f); } | grep -E "$pattern" \
+  | grep -v -E '^\./(signoff|reports|four_state|check_views)/|/scan_shift/' | sed 's|^\./||' | sort -u)
 count=$(printf '%s\n' "$names" | grep -c . || true)
 echo "compare_builds: $count stage outputs in $first and $second"
 [ "$count" -gt 0 ] || { echo "compare_builds: FAIL, no stage outputs found"; exit 1; }
