@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Releases are named by their commit. The repository holds no tags.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit a474f54, the base for metal-only changes. Its
+final databases and GDS are release 1.2's byte for byte, and they now
+follow from the committed files: two builds of the commit from empty
+build folders, side by side at the pinned thread counts (4 for the
+partition, 12 for the top), gave the same sha256 for every stage output
+and hand-off view (run G2). Against release 1.2 it changes the following:
+
+- ``optimize_mirroring`` runs at the start of the clock-tree and routing
+  stages, straight after ``read_db``, instead of at the end of the
+  placement and clock-tree stages. At the end of a stage its result
+  depended on the memory left by the earlier multi-threaded commands (run
+  G1: 4,247 or 4,248 cells mirrored from one database), while in a session
+  that has only read the database it gave the same result every time. The
+  command still runs at the same two points of the flow, so the layouts
+  are unchanged. Only the placement stage's database, which is no longer
+  mirrored, differs from release 1.2's.
+- Every SDC is written without the time of day, and every SPEF carries
+  ``*DATE "not recorded"``, so that one layout gives one file.
+
+A build of release 1.2.1 gives these files, which any later metal-only
+change starts from and its sign-off compares with. In a build folder you
+can check them with ``sha256sum -c``:
+
+.. code-block:: text
+
+   4dfc5d890b2af3d289b5d69d61651d3ffbd369dfef4b6701a2c7e38c7a561887  stream_partition/6_final.odb
+   1f542b40a1a01d491b8b5126bbb60e6f12ee5696cc9be9ef044b2d5bed635d1c  stream_partition/6_final.gds
+   44b8c31e3f17da3af5dd5e2e9d5bad38c1af8522d2fdcb96b0be2ab4c63db62d  concentrator/6_final.odb
+   010b9f492aba8007fa93ef322aeb52b16f6e27abb3402f6b8d56c83158952707  concentrator/6_final.gds
+
+Release 1.2.1's sign-off and figures are in run G2's record
+(``runs/g2_repeatable_base.rst``).
+
 Release 1.2
 -----------
 
