@@ -25,7 +25,7 @@ proc read_list {path} {
 }
 if {![info exists ::env(ECO_PROBE)]} {
   file delete -force $move_file $load_file
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
     puts "metal_eco: probe run $round"
     set before [list [read_list $move_file] [read_list $load_file]]
     set probe [list env ECO_PROBE=$round openroad -exit -no_init -threads $threads flow/concentrator/metal_eco.tcl]
@@ -39,8 +39,8 @@ if {![info exists ::env(ECO_PROBE)]} {
       break
     }
   }
-  if {$round > 3} {
-    utl::error FLW 93 "three probe runs still found new markers or antenna violations"
+  if {$round > 5} {
+    utl::error FLW 93 "five probe runs still found new markers or antenna violations"
   }
 }
 set moved [read_list $move_file]
@@ -680,7 +680,8 @@ foreach bit $idle_bits {
 }
 
 # Give each net that broke the antenna rule in a probe the inputs of two
-# free spare gates in the group nearest its violating pin. Their outputs
+# free spare gates in the group nearest its violating pin, and two more for
+# each later probe in which it broke the rule again. Their outputs
 # stay open and their other inputs tied. The rule limits wire area against
 # gate area, and a diode would change the base layers.
 set load_roles {inv_0 inv_1 nand_0 nand_1 nor_0 nor_1 xor aoi oai}
@@ -975,9 +976,7 @@ if {[info exists ::env(ECO_PROBE)]} {
   close $handle
   set loads $antenna_loads
   foreach item [antenna_pins $out/$stage.probe_antenna.rpt] {
-    if {[lindex $item 0] ni [lmap load $loads {lindex $load 0}]} {
-      lappend loads $item
-    }
+    lappend loads $item
   }
   set handle [open $load_file w]
   puts $handle $loads
