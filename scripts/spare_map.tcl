@@ -51,11 +51,41 @@ dict for {extent ys} $extents {
   lappend areas [list $name $x0 [expr {[tcl::mathfunc::min {*}$ys] * $to_um}] $x1 [expr {[tcl::mathfunc::max {*}$ys] * $to_um}]]
 }
 
-# Gather the groups, instances spare_<group>_<role>
+# Gather the groups, instances spare_<group>_<role>, and the cells in use.
+# A cell is in use when an input is off the group's tie nets or an output
+# drives a net. A tie cell is in use when its net reaches a cell outside
+# its group.
 set groups [dict create]
+set in_use [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+  if {![regexp {^spare_([^_]+)_(.+)$} [$inst getName] -> group role]} {
     continue
+  }
+  set ties [list spare_${group}_lo spare_${group}_hi]
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[$mterm getIoType] eq "INPUT" && $net_name ni $ties} {
+      set used 1
+    } elseif {[$mterm getIoType] eq "OUTPUT" && $net_name ne ""} {
+      if {$net_name ni $ties} {
+        set used 1
+      } else {
+        foreach load [$net getITerms] {
+          if {![string match spare_${group}_* [[$load getInst] getName]]} {
+            set used 1
+          }
+        }
+      }
+    }
+  }
+  if {$used} {
+    dict lappend in_use $group $role
   }
   set box [$inst getBBox]
   set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [list [$inst getName]]]
@@ -71,6 +101,17 @@ if {[dict size $groups] == 0} {
   puts "spare_map: FAIL, no instance named spare_<group>_<role>"
   exit 1
 }
+if {[dict size $in_use] == 0} {
+  set in_use_note "none"
+} else {
+  set cells_in_use [llength [concat {*}[dict values $in_use]]]
+  set in_use_note [format "%d %s in %d %s" $cells_in_use [expr {$cells_in_use == 1 ? "cell" : "cells"}] \
+    [dict size $in_use] [expr {[dict size $in_use] == 1 ? "group" : "groups"}]]
+}
+puts "spare_map: in use: $in_use_note"
+foreach group [lsort -dictionary [dict keys $in_use]] {
+  puts "spare_map: group $group in use: [lsort -dictionary [dict get $in_use $group]]"
+}
 
 # Write the table
 set handle [open $map.rst w]
@@ -79,7 +120,13 @@ puts $handle ""
 puts $handle ".. list-table:: Spare groups of ``$level``"
 puts $handle "   :header-rows: 1"
 puts $handle ""
-foreach heading {Group "Centre x (um)" "Centre y (um)" Region Cells} {
+# Add the columns of cells in use only when there are any, so that the map
+# of an unchanged release keeps its form
+set headings {Group "Centre x (um)" "Centre y (um)" Region Cells}
+if {[dict size $in_use] > 0} {
+  lappend headings "In use" Free
+}
+foreach heading $headings {
   puts $handle "   [expr {$heading eq "Group" ? "* -" : "  -"}] $heading"
 }
 set centres {}
@@ -99,8 +146,18 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   puts $handle [format "     - %.1f" $y]
   puts $handle "     - $region"
   puts $handle "     - [llength $names]"
-  lappend centres $group $x $y $names
+  set roles {}
+  if {[dict exists $in_use $group]} {
+    set roles [lsort -dictionary [dict get $in_use $group]]
+  }
+  if {[dict size $in_use] > 0} {
+    puts $handle "     - [expr {[llength $roles] > 0 ? [join $roles ", "] : "none"}]"
+    puts $handle "     - [expr {[llength $names] - [llength $roles]}]"
+  }
+  lappend centres $group $x $y $names [llength $roles]
 }
+puts $handle ""
+puts $handle "Spare cells in use: $in_use_note."
 close $handle
 puts "spare_map: wrote $map.rst"
 
@@ -109,21 +166,29 @@ foreach control {Layers/* Nets/* Instances/StdCells/* Instances/Physical/* Track
   gui::set_display_controls $control visible false
 }
 gui::set_display_controls Misc/Labels visible true
-foreach {group x y names} $centres {
+foreach {group x y names used} $centres {
   foreach name $names {
-    gui::highlight_inst $name 0
+    gui::highlight_inst $name [expr {$used > 0 ? 4 : 0}]
   }
-  gui::add_label $x [expr {$y + 8.0}] $group "bottom center" yellow 9
+  gui::add_label $x [expr {$y + 8.0}] $group "bottom center" [expr {$used > 0 ? "red" : "yellow"}] 9
+}
+
+# Add the legend below the die when cells are in use
+set die [$block getDieArea]
+set legend 0.0
+if {[dict size $in_use] > 0} {
+  set legend 100.0
+  gui::add_label [expr {[$die xMin] * $to_um}] [expr {[$die yMin] * $to_um - 30.0}] \
+    "red: spare cells in use" "top left" red 9
 }
 
 # Save about 800 pixels on the longer side, with a margin for the labels of
 # groups at the die edge. save_image needs the area in an offscreen session,
 # which has no window to fit.
-set die [$block getDieArea]
 set margin 60.0
-set area [list [expr {[$die xMin] * $to_um - $margin}] [expr {[$die yMin] * $to_um - $margin}] \
+set area [list [expr {[$die xMin] * $to_um - $margin}] [expr {[$die yMin] * $to_um - $margin - $legend}] \
   [expr {[$die xMax] * $to_um + $margin}] [expr {[$die yMax] * $to_um + $margin}]]
-set pixels [expr {int(800 * min(1.0, ([$die dx] * $to_um + 2 * $margin) / ([$die dy] * $to_um + 2 * $margin)))}]
+set pixels [expr {int(800 * min(1.0, ([$die dx] * $to_um + 2 * $margin) / ([$die dy] * $to_um + 2 * $margin + $legend)))}]
 save_image -area $area -width $pixels $map.png
 puts "spare_map: wrote $map.png, [file size $map.png] bytes"
 exit
