@@ -1014,6 +1014,75 @@ The group has no delay cell. Its ``sg13g2_buf_2`` and both inverters give
 about 0.2 ns at fast, so a hold shortfall above about 0.2 ns at fast on a
 new flip-flop cannot be closed with the group's own cells.
 
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 sends the idle code on the link (see Link in the interface)
+with the same masks as release 1.2.1 below Metal1 and for TopMetal2. The
+change is made on the top's spare cells. The partition is not changed.
+
+Base. The change starts from release 1.2.1, whose final databases and GDS
+are those of release 1.2 byte for byte, and which two builds from empty
+folders repeated byte for byte in every stage output. ``make signoff``
+builds the base from its commit (``git archive`` into ``build/base``, that
+commit's own Makefile, four threads for the partition and twelve for the
+top) and stops unless the four sha256 of the final databases and GDS equal
+those in the release notes. The partition's files are then copied from the
+base.
+
+Logic. The serializer's next word is word 0 of the copied frame in the
+cycle after the copy, the word that ``word_index`` selects while a frame is
+sent, and otherwise the idle code, where it was 0 before. For the ten bits
+that are 1 in the code (19, 17, 14, 12, 11, 9, 6, 4, 3 and 1), the next
+state of ``link_word`` is therefore the old next state OR ``idle``, with
+``idle`` = NOT (``frame_loaded`` OR ``sending``). This holds in every state,
+so sign-off's equivalence check can prove it register by register. The
+output registers and their reset are not touched: while the reset of
+``clk_link`` is asserted the pins are 0, and at the first edge after it
+``frame_loaded`` and ``sending`` are 0, so the registers load the code.
+
+Gates. One spare NOR2 makes ``idle`` from the outputs of ``frame_loaded``
+and ``sending``, and the same group's ``sg13g2_buf_2`` drives it to the
+other groups used. Each of the ten bits takes a spare ``sg13g2_mux2_1``
+(select ``idle``, ``A1`` on the group's tie-high net, ``A0`` the old next
+state) or a NOR2 and an inverter. An ``a21oi``, ``o21ai``, ``nand2`` or
+``xor2`` serves as NOR or inverter with its spare input on the group's own
+tie net. No cell is added, removed, resized, moved or turned, and the fill
+is unchanged. The stage takes spares by query of the base, nearest to each
+register first.
+
+Routing. The changed nets are routed by an incremental global route, then
+a detailed route in which every other net is held as special wiring, since
+the detailed router otherwise moves neighbours of the change (ten nets,
+three of them clock nets, in a trial without that hold). After the route,
+every net's wiring is compared with the base, and the stage stops on any
+other net that changed. Three cases let the stage route a few held signal
+nets again with the change, and it reports each one:
+
+- A spare output in a group within 200 um of a link register is covered by
+  another net's Metal2, so that no via can reach it. The spare outputs were
+  left open in release 1.2, and the router ran wires over them. The
+  stage takes such an output when at most two signal nets cover it, and
+  routes those nets again.
+- A changed net cannot be routed clean beside a held wire (one Metal2
+  spacing marker at a flip-flop's ``D`` pin in a trial).
+- A changed net breaks the antenna rule. It is given the inputs of two
+  free spare gates in the group nearest the gate concerned, since a diode
+  would change the base layers, and the detailed router can run only once
+  in a session (DRT-0053).
+
+The last two are found in probe runs of the stage, each a session of its
+own, before the run that writes the layout.
+
+Sign-off. The top's frozen check starts from the base's database and keeps
+the base layers, the clock tree, pins, pin order, outline and ports, and
+the layers ``TopVia2`` and ``TopMetal2``. Sign-off reads ``layers`` as the
+layers that must not change, so the Metal1 to TopMetal1 layers that the
+change may use are left out of that list. The partition's frozen check keeps
+its netlist, placement, base layers, pins and every routing layer. The
+equivalence check compares the final netlist with the netlist synthesized
+from the changed RTL, and the RTL check compares it with the changed RTL.
+
 Timing budgets
 --------------
 

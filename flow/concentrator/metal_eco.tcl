@@ -14,6 +14,7 @@ file mkdir $out
 # its own. A probe reads what the earlier ones found and adds to it.
 set move_file $out/$stage.moved_nets
 set load_file $out/$stage.antenna_loads
+set avoid_file $out/$stage.avoided_spares
 proc read_list {path} {
   if {![file exists $path]} {
     return {}
@@ -24,18 +25,18 @@ proc read_list {path} {
   return $items
 }
 if {![info exists ::env(ECO_PROBE)]} {
-  file delete -force $move_file $load_file
+  file delete -force $move_file $load_file $avoid_file
   for {set round 1} {$round <= 5} {incr round} {
     puts "metal_eco: probe run $round"
-    set before [list [read_list $move_file] [read_list $load_file]]
+    set before [list [read_list $move_file] [read_list $load_file] [read_list $avoid_file]]
     set probe [list env ECO_PROBE=$round openroad -exit -no_init -threads $threads flow/concentrator/metal_eco.tcl]
     if {[catch {exec {*}$probe >@ stdout 2>@ stderr} message]} {
       utl::error FLW 89 "probe run $round failed: $message"
     }
-    if {![file exists $move_file] || ![file exists $load_file]} {
-      utl::error FLW 90 "probe run $round wrote no $move_file or $load_file"
+    if {![file exists $move_file] || ![file exists $load_file] || ![file exists $avoid_file]} {
+      utl::error FLW 90 "probe run $round wrote no $move_file, $load_file or $avoid_file"
     }
-    if {[list [read_list $move_file] [read_list $load_file]] eq $before} {
+    if {[list [read_list $move_file] [read_list $load_file] [read_list $avoid_file]] eq $before} {
       break
     }
   }
@@ -45,6 +46,8 @@ if {![info exists ::env(ECO_PROBE)]} {
 }
 set moved [read_list $move_file]
 set antenna_loads [read_list $load_file]
+set avoided [read_list $avoid_file]
+puts "metal_eco: [llength $avoided] spares left out after a marker against a clock net: $avoided"
 puts "metal_eco: [llength $moved] held nets routed again with the change: $moved"
 puts "metal_eco: [llength $antenna_loads] changed nets given more gate area: $antenna_loads"
 
@@ -271,6 +274,19 @@ dict for {group cells} $groups {
 }
 puts "metal_eco: [dict size $groups] spare groups"
 
+# Groups within 200 um (the specification's reach) of a link register
+set groups_in_reach [dict create]
+dict for {group centre} $group_centres {
+  foreach register [concat [dict values $word_registers] [dict values $control_registers]] {
+    lassign $centre x0 y0
+    lassign [centre $register] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= 200.0} {
+      dict set groups_in_reach $group 1
+    }
+  }
+}
+puts "metal_eco: [dict size $groups_in_reach] spare groups within 200 um of a link register: [lsort -integer [dict keys $groups_in_reach]]"
+
 # Find the Metal2 shapes of every wire that comes near a spare group. A
 # spare's output is left open, so the router has run other nets over some
 # outputs, and with those wires held an output covered on Metal2 has no way
@@ -348,7 +364,7 @@ foreach net [$block getNets] {
     }
     foreach group $near {
       if {[overlap [list $x0 $y0 $x1 $y1] [dict get $group_boxes $group]]} {
-        dict lappend metal2_near $group [list $x0 $y0 $x1 $y1]
+        dict lappend metal2_near $group [list $x0 $y0 $x1 $y1 [$net getName] [$net getSigType]]
       }
     }
   }
@@ -376,6 +392,7 @@ set metal2_spacing [$metal2 getSpacing]
 # each of two trials).
 set metal2_tracks [lsort -integer [[$block findTrackGrid $metal2] getGridX]]
 set output_free [dict create]
+set output_blockers [dict create]
 proc output_is_free {group role} {
   if {[dict exists $::output_free "$group $role"]} {
     return [dict get $::output_free "$group $role"]
@@ -384,6 +401,7 @@ proc output_is_free {group role} {
   set blockers [expr {[dict exists $::metal2_near $group] ? [dict get $::metal2_near $group] : {}}]
   set reach [expr {$::pad / 2 + $::metal2_spacing}]
   set free 0
+  set fewest {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -398,15 +416,31 @@ proc output_is_free {group role} {
           continue
         }
         set column [list [expr {$x - $reach}] [expr {[$box yMin] - $reach}] [expr {$x + $reach}] [expr {[$box yMax] + $reach}]]
-        set free 1
+        set nets {}
+        set clock 0
         foreach blocker $blockers {
           if {[overlap $column $blocker]} {
-            set free 0
-            break
+            lappend nets [lindex $blocker 4]
+            if {[lindex $blocker 5] eq "CLOCK"} {
+              set clock 1
+            }
           }
+        }
+        set nets [lsort -unique $nets]
+        if {![llength $nets]} {
+          set free 1
+        } elseif {!$clock && (![llength $fewest] || [llength $nets] < [llength $fewest])} {
+          set fewest $nets
         }
       }
     }
+  }
+
+  # A covered output of a group within reach of the link registers is
+  # taken too, and the signal nets over it are routed again with the change
+  if {!$free && [dict exists $::groups_in_reach $group] && [llength $fewest] && [llength $fewest] <= 2} {
+    dict set ::output_blockers "$group $role" $fewest
+    set free 1
   }
   dict set ::output_free "$group $role" $free
   return $free
@@ -422,7 +456,7 @@ set used [dict create]
 proc free_roles {group roles} {
   set free {}
   foreach role $roles {
-    if {[dict exists $::groups $group $role] && ![dict exists $::used "$group $role"] && [output_is_free $group $role]} {
+    if {[dict exists $::groups $group $role] && ![dict exists $::used "$group $role"] && "$group $role" ni $::avoided && [output_is_free $group $role]} {
       lappend free $role
     }
   }
@@ -578,10 +612,15 @@ proc tie_net {group level} {
 }
 
 # Free the spares to be used and their groups' tie nets, and take the
-# spares' inputs off the tie nets
+# spares' inputs off the tie nets. The nets over a covered output are
+# routed again with the change.
 set kept [dict create]
+set freed {}
 dict for {key served} $used {
   lassign $key group role
+  if {[dict exists $output_blockers $key]} {
+    lappend freed {*}[dict get $output_blockers $key]
+  }
   foreach tie {lo hi} {
     [tie_net $group $tie] setDoNotTouch 0
   }
@@ -594,6 +633,10 @@ dict for {key served} $used {
     }
   }
 }
+
+set freed [lsort -unique $freed]
+puts "metal_eco: [llength $freed] nets over the outputs taken are routed again: $freed"
+set moved [lsort -unique [concat $moved $freed]]
 
 proc connect {inst pin net} {
   [pin_of $inst $pin] connect $net
@@ -916,6 +959,24 @@ proc marker_nets {report} {
   }
   lsort -unique $names
 }
+# Nets of each marker. A held clock net is never routed again: the spares
+# on the changed net beside it are left out in the next probe instead.
+proc marker_pairs {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pairs {}
+  foreach line [split $text \n] {
+    if {[string match *srcs:* $line]} {
+      set names {}
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+      lappend pairs $names
+    }
+  }
+  return $pairs
+}
 set blocking [lmap name $marked {expr {$name in $routed ? [continue] : $name}}]
 set held_markers [llength $blocking]
 set markers [check_markers $out/$stage.check.rpt $routed]
@@ -969,10 +1030,33 @@ proc antenna_pins {report} {
 # In a probe run, add the held nets named in the markers and the changed
 # nets that break the antenna rule, with the pin where they do, and stop
 if {[info exists ::env(ECO_PROBE)]} {
-  set named [expr {$markers > 0 ? [marker_nets $out/$stage.check.rpt] : {}}]
-  set found [lmap name $named {expr {$name in $routed ? [continue] : $name}}]
+  set found {}
+  set avoid $avoided
+  foreach pair [marker_pairs $out/$stage.check.rpt] {
+    set clocked 0
+    foreach name $pair {
+      if {$name ni $routed && [[$block findNet $name] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    foreach name $pair {
+      if {$clocked && $name in $routed} {
+        foreach iterm [[$block findNet $name] getITerms] {
+          if {[regexp {^spare_(\d+)_(.+)$} [[$iterm getInst] getName] - group role]} {
+            lappend avoid "$group $role"
+          }
+        }
+      } elseif {!$clocked && $name ni $routed} {
+        lappend found $name
+      }
+    }
+  }
+  set found [lsort -unique $found]
   set handle [open $move_file w]
   puts $handle [lsort -unique [concat $moved $found]]
+  close $handle
+  set handle [open $avoid_file w]
+  puts $handle [lsort -unique $avoid]
   close $handle
   set loads $antenna_loads
   foreach item [antenna_pins $out/$stage.probe_antenna.rpt] {
@@ -981,7 +1065,7 @@ if {[info exists ::env(ECO_PROBE)]} {
   set handle [open $load_file w]
   puts $handle $loads
   close $handle
-  puts "metal_eco: probe $::env(ECO_PROBE) found [llength $found] held nets in markers ($found) and [expr {[llength $loads] - [llength $antenna_loads]}] more nets over the antenna limit"
+  puts "metal_eco: probe $::env(ECO_PROBE) found [llength $found] held nets in markers ($found), [expr {[llength [lsort -unique $avoid]] - [llength $avoided]}] spares to leave out and [expr {[llength $loads] - [llength $antenna_loads]}] more nets over the antenna limit"
   exit 0
 }
 if {$markers > 0} {
