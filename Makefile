@@ -277,31 +277,83 @@ concentrator-metal-eco: base stream_partition-views
 $(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,metal-eco,7_metal_eco))
 
 # Sign-off's equivalence check reads the top's netlist synthesized from the
-# changed RTL
-signoff: concentrator-synth
+# patched RTL
+signoff: concentrator-eco-synth
 
 else
 $(error REVISION is $(REVISION), not metal or full)
 endif
+
+# The ECO's tree. The RTL, testbenches, model and cases of the frozen
+# design stay as they are, so that make rebuilds its layouts; the ECO's
+# changes to them are patches in eco/, applied to a copy in $(BUILD)/eco.
+# The copy also gets a design file with its own paths, which the ECO's
+# sign-off configuration reads.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-tree concentrator-eco-synth
+eco-tree:
+	rm -rf $(ECO_DIR).part
+	mkdir -p $(ECO_DIR).part
+	cp -a rtl tb model tests designs flow scripts constraints $(ECO_DIR).part/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-tree: applying $$patch"; \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_DIR).part < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  prefix = sys.argv[1] + "/"; \
+	  design = json.load(open("designs/concentrator.json")); \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[1] + ".part/concentrator.json", "w"), indent=2)' $(ECO_DIR)
+	rm -rf $(ECO_DIR).keep
+	[ ! -d $(ECO_DIR)/concentrator ] || mv $(ECO_DIR)/concentrator $(ECO_DIR).keep
+	rm -rf $(ECO_DIR)
+	mv $(ECO_DIR).part $(ECO_DIR)
+	[ ! -d $(ECO_DIR).keep ] || mv $(ECO_DIR).keep $(ECO_DIR)/concentrator
+
+# Synthesis of the patched RTL, for sign-off's equivalence check
+concentrator-eco-synth: eco-tree
+	$(call stage,$(ECO_DIR)/concentrator/1_synth.stamp,\
+	  flow/synth.tcl designs/concentrator.json $(call rtl_files,concentrator) $(ECO_PATCHES),\
+	  $(ECO_DIR)/concentrator/1_synth.v,\
+	  (cd $(ECO_DIR) && LEVEL=concentrator OUT=concentrator yosys -q -c flow/synth.tcl 2>&1 \
+	    | tee concentrator/1_synth.log))
 
 # Four-state reset simulation of both levels in Icarus
 .PHONY: four-state
 four-state:
 	scripts/four_state.sh --out $(BUILD)/four_state
 
+# Four-state simulation of the ECO's tree
+.PHONY: eco-four-state
+eco-four-state: eco-tree
+	cd $(ECO_DIR) && scripts/four_state.sh --out four_state
+
 # Sign-off of both levels from their final layouts, the partition first,
 # since the top's run needs the partition's run to have passed, then the
 # project's own scripts on sign-off's netlists and parasitics. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= $(THREADS)
+ifeq ($(REVISION),metal)
+signoff_config_stream_partition := signoff/stream_partition_eco.toml
+signoff_config_concentrator := signoff/concentrator_eco.toml
+four_state_target := four-state eco-four-state
+else
+signoff_config_stream_partition := signoff/stream_partition.toml
+signoff_config_concentrator := signoff/concentrator.toml
+four_state_target := four-state
+endif
 .PHONY: signoff
 signoff: stream_partition-views concentrator-views
 	status=0; \
 	mkdir -p $(BUILD)/reports; \
 	$(MAKE) strict-antenna > $(BUILD)/reports/strict_antenna.log 2>&1 & antenna=$$!; \
-	signoff run signoff/stream_partition.toml -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/concentrator.toml -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) four-state || status=1; \
+	signoff run $(signoff_config_stream_partition) -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(signoff_config_concentrator) -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) $(four_state_target) || status=1; \
 	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) reports REPORT_SOURCE=signoff || status=1; \
 	wait $$antenna || status=1; \
@@ -350,6 +402,10 @@ check:
 	$(MAKE) four-state
 	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	signoff run signoff/concentrator.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(MAKE) eco-tree
+	cd $(ECO_DIR)/model && python3 -m unittest test_model
+	python3 $(ECO_DIR)/model/generate_cases.py --check
+	signoff run signoff/concentrator_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/concentrator_eco.check
 	$(MAKE) stream_partition-place
 	$(MAKE) stream_partition-check
 	$(MAKE) stream_partition-early

@@ -18,18 +18,9 @@ RECORDS_PS = 14
 MERGE_DEPTH = 16
 LOST_RUN = 8
 
-# Link words. With no frame to send the link presents the idle code with
-# link_strobe low, and 0 while its reset is asserted.
-WORD_BITS = 20
-FRAME_WORDS = FRAME_BITS // WORD_BITS
-IDLE_CODE = 0xA5A5A
-
 # Core cycles from a grid crossing's clk_fe edge
 SLOT_CYCLE = 5
 READY_CYCLE = 28
-
-# clk_link edges from the clk_fe edge that samples a grid crossing to word 0 (31.5 core cycles)
-WORD_ZERO_EDGES = 21
 
 # Crossings after a grid crossing that a frame's processing and transmission span
 TRANSMIT_SPAN = 19
@@ -718,31 +709,6 @@ def expected_frames(stimulus, list_depth=None):
             raise ModelAmbiguity(f"frame {reference}: timing-dependent outside every reset window")
         result.append(frame)
     return result, notes
-
-
-# Link words at the pins
-
-def frame_words(frame_bits):
-    mask = (1 << WORD_BITS) - 1
-    return [frame_bits >> (FRAME_BITS - WORD_BITS * (index + 1)) & mask for index in range(FRAME_WORDS)]
-
-
-def link_words(frames, stimulus):
-    # Give the word and strobe after every clk_link edge, two edges a crossing
-    # from time 0, or None where an optional frame or a link reset decides
-    words = [(IDLE_CODE, 0)] * (2 * len(stimulus))
-    for frame in frames:
-        first = 2 * (frame.reference + 1) + WORD_ZERO_EDGES
-        for index, word in enumerate(frame_words(frame.frame)):
-            if first + index < len(words):
-                words[first + index] = None if frame.optional else (word, int(index == 0))
-
-    # Leave the words around every rst_link_n pulse, power-up included, to the testbench
-    for name, low, high in reset_windows(stimulus):
-        if name == PIN_NAMES[PIN_LINK]:
-            for edge in range(max(2 * low, 0), min(2 * high, len(words))):
-                words[edge] = None
-    return words
 
 
 def frames_text(frames):

@@ -363,7 +363,7 @@ def check_resync_wrap(case, frames, depth):
 # 5. rst_fe_n alone
 
 def reset_fe(depth):
-    case = CaseBuilder("reset_fe", 330, seed=505)
+    case = CaseBuilder("reset_fe", 270, seed=505)
     case.resync(10)
     grid = case.grid_start(10)
 
@@ -380,17 +380,10 @@ def reset_fe(depth):
     release = start + 14
     case.pulse("fe", start, release, case.rng.randint(0, 2), case.rng.randint(0, 2))
     case.resync(release + 40, [case.rng.randint(1, 8) for _ in range(8)])
-
-    # Reset while the link is idle after a resync, so that no grid is set until the next one
-    resync = release + 96
-    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
-    case.pulse("fe", resync + 2, resync + 4, 2, 1)
-    restart = resync + 24
-    case.resync(restart, [case.rng.randint(1, 8) for _ in range(8)])
-    return case, {"first_access": first_access, "long_release": release, "idle_reset": (resync, restart)}
+    return case, {"first_access": first_access, "long_release": release}
 
 
-def check_reset_fe(case, frames, depth, first_access, long_release, idle_reset):
+def check_reset_fe(case, frames, depth, first_access, long_release):
     references = by_reference(frames)
     first = case.grid_start(first_access, case.resyncs[1][1])
     later = [frame for frame in exact(frames) if frame.reference > first]
@@ -401,13 +394,6 @@ def check_reset_fe(case, frames, depth, first_access, long_release, idle_reset):
     require(all(frame.details["missing"] and frame.details["records"] == 0 for frame in empty),
             "empty frame not marked missing")
     require(any(frame.optional for frame in frames), "no optional frame")
-
-    # Nothing is sent from the blocks dropped at the idle reset's resync to the next grid
-    resync, restart = idle_reset
-    grid = case.grid_start(restart, case.resyncs[-1][1])
-    quiet = [frame for frame in frames if resync - 8 < frame.reference < grid]
-    require(not quiet, "frame while the receivers are idle")
-    require(grid in references and not references[grid].optional, f"no exact frame at {grid}")
 
 
 # 6. rst_core_n alone
@@ -478,9 +464,6 @@ def reset_link(depth):
     case.resync(10)
     grid = case.grid_start(10)
 
-    # Reset while the link is idle before the first frame, asserted late in a crossing
-    case.pulse("link", 4, 6, 2, 2)
-
     # Cut a frame in mid-transmission, with the next one due right after the release
     frame = grid + 8 * 3
     case.pulse("link", frame + 13, frame + 16, 0, 1)
@@ -496,7 +479,6 @@ def reset_link(depth):
 
 
 def check_reset_link(case, frames, depth, phase):
-    require(not frames[0].optional, "first frame optional after the idle reset")
     require(all(frame.reference % 8 == phase for frame in frames), "grid moved")
     references = [frame.reference for frame in frames]
     require(all(later - earlier == 8 for earlier, later in zip(references, references[1:])),

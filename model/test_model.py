@@ -7,8 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from concentrator_model import (
-    IDLE_CODE, SEEK, LOCKED, Receiver, Stimulus, expected_frames, frame_words, link_words,
-    make_stub, make_word, pack_frame, parse_frames, frames_text, rank_key, record_bits,
+    SEEK, LOCKED, Receiver, Stimulus, expected_frames, make_stub, make_word,
+    pack_frame, parse_frames, frames_text, rank_key, record_bits,
 )
 from front_end import CaseBuilder
 
@@ -155,48 +155,6 @@ class Timeout(unittest.TestCase):
         self.assertEqual(first, 30 + 1 + 15)
         self.assertEqual(frames[first].details["mask"], [0])
         self.assertEqual(len(notes), 1)
-
-
-class LinkWords(unittest.TestCase):
-    def build(self, link_pulse=None):
-        case = CaseBuilder("link", 120, seed=5)
-        case.resync(10, [1] * 8)
-        case.resync(50, [8] * 8)
-        if link_pulse is not None:
-            case.pulse("link", link_pulse, link_pulse + 1, 2, 1)
-        stimulus = case.build()
-        frames, _ = expected_frames(stimulus, DEPTH)
-        return {frame.reference: frame for frame in frames}, link_words(frames, stimulus)
-
-    def test_frame_words(self):
-        words = frame_words(pack_frame(9, [0x2BA7E, 0x00010], False, 0, True, False, True))
-        self.assertEqual(words[:3], [0x2445A, 0xE9F80, 0x01000])
-        self.assertEqual(words[3:], [0] * 13)
-
-    def test_idle_code_between_frames(self):
-        frames, words = self.build()
-        first = 10 + 1 + 7
-        self.assertEqual(min(frames), first)
-        self.assertEqual(words[2 * (first + 1) + 20], (IDLE_CODE, 0))
-        self.assertEqual(words[2 * (first + 1) + 21], (frame_words(frames[first].frame)[0], 1))
-        self.assertEqual(words[2 * (first + 1) + 36], (frame_words(frames[first].frame)[15], 0))
-
-        # Idle from the last frame before the second resync to the first after it
-        old = max(reference for reference in frames if reference < 50)
-        new = min(reference for reference in frames if reference > 50)
-        self.assertEqual((old, new), (42, 65))
-        self.assertEqual(words[2 * 43 + 36], (frame_words(frames[old].frame)[15], 0))
-        self.assertTrue(all(words[edge] == (IDLE_CODE, 0) for edge in range(2 * 43 + 37, 2 * 66 + 21)))
-        self.assertEqual(words[2 * 66 + 21], (frame_words(frames[new].frame)[0], 1))
-
-    def test_link_reset_left_open(self):
-        frames, words = self.build(link_pulse=64)
-        self.assertTrue(all(words[edge] is None for edge in range(0, 14)))
-        self.assertEqual(words[2 * 62 - 1], (IDLE_CODE, 0))
-        self.assertTrue(all(words[edge] is None for edge in range(2 * 62, 2 * 69)))
-        self.assertTrue(all(words[edge] == (IDLE_CODE, 0) for edge in range(2 * 69, 2 * 66 + 21)))
-        self.assertTrue(frames[65].optional)
-        self.assertIsNone(words[2 * 66 + 21])
 
 
 class Files(unittest.TestCase):

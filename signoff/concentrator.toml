@@ -9,22 +9,11 @@ related_clocks = [["clk_core", "clk_fe", "clk_link"]]
 [vars]
 build = "build"
 partition = "$build/stream_partition"
-base = "$build/base/build"
 
 [files]
 synth = "$build/concentrator/1_synth.v"
 odb = "$build/concentrator/6_final.odb"
 gds = "$build/concentrator/6_final.gds"
-
-# Release 1.3 changes release 1.2.1's top in metal only, on spare cells.
-# The layers listed are those that must not change: the specification lets
-# a metal-only change of the top use Metal1 to TopMetal1 and their vias,
-# and keeps TopMetal2, the chip grid.
-[frozen]
-start = "$base/concentrator/6_final.odb"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "the idle code on link_word is made with the top's spare gates and new wiring on Metal1 to TopMetal1; cells, fill, clock tree, pins and the chip grid stay as in the base"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -8,20 +8,11 @@ related_clocks = [["clk_core", "clk_fe"]]
 # The flow's output folder, as make's BUILD
 [vars]
 build = "build"
-base = "$build/base/build"
 
 [files]
 synth = "$build/stream_partition/1_synth.v"
 odb = "$build/stream_partition/6_final.odb"
 gds = "$build/stream_partition/6_final.gds"
-
-# Release 1.3 takes release 1.2.1's partition unchanged, so no layer may
-# change
-[frozen]
-start = "$base/stream_partition/6_final.odb"
-keep = ["netlist", "placement", "base_layers", "pins"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 changes only the top, and the partition's files are copied from the base"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

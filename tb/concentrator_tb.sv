@@ -28,18 +28,6 @@ module concentrator_tb;
   localparam int FRAME_WORDS = FRAME_BITS / WORD_BITS;
   localparam int MAX_FAILURES = 10;
 
-  // Idle word of the link, sent with link_strobe low while no frame is due
-  localparam logic [WORD_BITS-1:0] IDLE_CODE = 20'hA5A5A;
-
-  // Last event before a stretch of idle words
-  localparam int EVENT_START = 0;
-  localparam int EVENT_RESYNC = 1;
-  localparam int EVENT_FE_RESET = 2;
-  localparam int EVENT_FE_RESYNC = 3;
-  localparam int EVENT_CORE_RESET = 4;
-  localparam int EVENT_LINK_RESET = 5;
-  localparam int EVENTS = 6;
-
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;
   logic clk_link = 1'b0;
@@ -131,14 +119,6 @@ module concentrator_tb;
   longint stubs_offered = 0;
   longint crossings_offered = 0;
 
-  // Idle words checked, by the last event before their stretch
-  int last_event = EVENT_START;
-  int last_event_crossing = 0;
-  longint idle_words [EVENTS] = '{default: 0};
-  longint idle_between_frames = 0;
-  longint reset_words_total = 0;
-  int link_releases = 0;
-
   // Copy $realtime into a real first, because Verilator truncates it to whole nanoseconds inside an expression
   function automatic longint now_ps();
     real now_ns;
@@ -171,31 +151,10 @@ module concentrator_tb;
     return (start_ps - (expected_ref[k] + 1) * FE_PS) / HALF_CORE_PS;
   endfunction
 
-  function automatic string event_name(input int kind);
-    case (kind)
-      EVENT_START: return "power-up";
-      EVENT_RESYNC: return "resync";
-      EVENT_FE_RESET: return "rst_fe_n";
-      EVENT_FE_RESYNC: return "the resync after rst_fe_n";
-      EVENT_CORE_RESET: return "rst_core_n";
-      default: return "rst_link_n";
-    endcase
-  endfunction
-
-  function automatic int crossing_now();
-    return int'(now_ps() / FE_PS);
-  endfunction
-
   task automatic finish_run();
     if (finished)
       return;
     finished = 1'b1;
-    end_idle_stretch(1'b0);
-    $display("bench: idle words checked: %0d after power-up, %0d after a resync, %0d after rst_fe_n, %0d after the resync that follows it, %0d after rst_core_n, %0d after rst_link_n, %0d of them between frames",
-             idle_words[EVENT_START], idle_words[EVENT_RESYNC], idle_words[EVENT_FE_RESET], idle_words[EVENT_FE_RESYNC],
-             idle_words[EVENT_CORE_RESET], idle_words[EVENT_LINK_RESET], idle_between_frames);
-    $display("bench: %0d words checked in link reset, %0d first words after rst_link_n ends",
-             reset_words_total, link_releases);
     if (frames_matched > 0) begin
       $display("FIGURE latency_cycles %s", half_cycles(latency_max_half));
       $display("FIGURE latency_spread_cycles %s", half_cycles(latency_max_half - latency_min_half));
@@ -317,10 +276,6 @@ module concentrator_tb;
       fe_command <= stim[stim_index(n, 0)][7:0];
       for (int s = 0; s < STREAMS; s++)
         fe_word[s] <= stim[stim_index(n, 2 + s)];
-      if (stim[stim_index(n, 0)][7:0] == 8'hA1) begin
-        last_event = (last_event == EVENT_FE_RESET) ? EVENT_FE_RESYNC : EVENT_RESYNC;
-        last_event_crossing = n;
-      end
       if (n % 256 == 255)
         $display("bench: crossing %0d of %0d", n + 1, crossings);
     end
@@ -334,28 +289,10 @@ module concentrator_tb;
     for (int n = 0; n < crossings; n++) begin
       control = stim[stim_index(n, 1)][7:0];
       wait_until((3 * longint'(n + 1) + longint'(control[5:4])) * CORE_PS + QUARTER_CORE_PS);
-
-      // Note a reset of the fe or core domain for the idle-word lines
-      if (rst_fe_n && !control[0]) begin
-        last_event = EVENT_FE_RESET;
-        last_event_crossing = n;
-      end
-      if (rst_core_n && !control[1]) begin
-        last_event = EVENT_CORE_RESET;
-        last_event_crossing = n;
-      end
       rst_fe_n <= control[0];
       rst_core_n <= control[1];
       rst_link_n <= control[2];
     end
-  endtask
-
-  // Check that every frame sent whole left at the same latency
-  task automatic check_latency();
-    if (frames_matched > 0 && (latency_min_half != LATENCY_HALF_CYCLES || latency_max_half != LATENCY_HALF_CYCLES))
-      report_failure($sformatf("latency from %s to %s core cycles, expected %s for every frame",
-                               half_cycles(latency_min_half), half_cycles(latency_max_half),
-                               half_cycles(LATENCY_HALF_CYCLES)));
   endtask
 
   initial begin
@@ -380,7 +317,6 @@ module concentrator_tb;
           report_failure($sformatf("frame %0d (REF %0d) never received", k, expected_ref[k]));
         else
           optional_absent++;
-      check_latency();
       finish_run();
     end
   end
@@ -498,56 +434,6 @@ module concentrator_tb;
   int link_low_edges = 0;
   bit link_reset_seen = 1'b0;
   bit link_known = 1'b0;
-  bit frame_seen = 1'b0;
-
-  // rst_link_n at the last four clk_link edges, the newest in bit 0
-  logic [3:0] link_pin = '0;
-
-  // Current stretch of idle words, and the words of the current link reset
-  int stretch_words = 0;
-  int stretch_wrong = 0;
-  int stretch_event = EVENT_START;
-  int stretch_event_crossing = 0;
-  bit stretch_after_frame = 1'b0;
-  longint stretch_start_ps = 0;
-  int reset_words = 0;
-
-  // End the stretch of idle words, with between_frames set when a frame ends it
-  task automatic end_idle_stretch(input bit between_frames);
-    string notes;
-    if (stretch_words == 0)
-      return;
-    notes = "";
-    if (between_frames && stretch_after_frame) begin
-      idle_between_frames += stretch_words;
-      notes = ", between frames";
-    end
-    if (stretch_wrong > 0)
-      notes = {notes, $sformatf(", %0d of them wrong", stretch_wrong)};
-    $display("bench: %0d idle words from %0d ps, after %s at crossing %0d%s", stretch_words, stretch_start_ps,
-             event_name(stretch_event), stretch_event_crossing, notes);
-    stretch_words = 0;
-    stretch_wrong = 0;
-  endtask
-
-  // Check one idle word against the code
-  task automatic check_idle_word();
-    if (stretch_words == 0) begin
-      stretch_event = last_event;
-      stretch_event_crossing = last_event_crossing;
-      stretch_after_frame = frame_seen;
-      stretch_start_ps = now_ps() - HALF_LINK_PS;
-    end
-    stretch_words++;
-    idle_words[stretch_event]++;
-    if (link_word !== IDLE_CODE || link_strobe !== 1'b0) begin
-      if (stretch_wrong == 0)
-        report_failure($sformatf("idle word %h with link_strobe %b, expected %h with link_strobe 0, word %0d after %s at crossing %0d",
-                                 link_word, link_strobe, IDLE_CODE, stretch_words, event_name(stretch_event),
-                                 stretch_event_crossing));
-      stretch_wrong++;
-    end
-  endtask
 
   // Trust the link outputs from the edge after rst_link_n is seen low at two edges
   always @(posedge clk_link) begin
@@ -556,65 +442,32 @@ module concentrator_tb;
     link_low_edges = rst_link_n ? 0 : link_low_edges + 1;
     if (link_low_edges >= 2)
       link_reset_seen = 1'b1;
-    link_pin = {link_pin[2:0], rst_link_n};
   end
 
-  // Sample the pins half a link cycle after each rising edge. The
-  // synchronizer passes a change of rst_link_n on at the second edge after
-  // it, so the outputs are 0 from the second edge after the fall, still 0 at
-  // the second edge after the rise, and idle from the edge after that.
+  // Sample the pins half a link cycle after each rising edge
   always @(negedge clk_link) begin
     if (link_known) begin
       if ($isunknown(link_word) || $isunknown(link_strobe))
         report_failure($sformatf("link_word %h, link_strobe %b unknown", link_word, link_strobe));
 
-      if (!link_pin[1] || !link_pin[2]) begin
-        end_idle_stretch(1'b0);
-        if (words_collected != 0) begin
-          $display("bench: frame cut by rst_link_n after %0d words", words_collected);
-          frame_seen = 1'b1;
-        end
+      if (!rst_link_n) begin
         words_collected = 0;
-        reset_words++;
-        reset_words_total++;
-        if (link_word !== '0 || link_strobe !== 1'b0)
-          report_failure($sformatf("link_word %h, link_strobe %b in link reset, expected 0 and 0", link_word, link_strobe));
-
-      end else if (!link_pin[3]) begin
-        if (link_releases > 0) begin
-          last_event = EVENT_LINK_RESET;
-          last_event_crossing = crossing_now();
-        end
-        link_releases++;
-        $display("bench: rst_link_n ended after %0d words in reset, first word %h with link_strobe %b at %0d ps",
-                 reset_words, link_word, link_strobe, now_ps() - HALF_LINK_PS);
-        reset_words = 0;
-        if (link_word !== IDLE_CODE || link_strobe !== 1'b0)
-          report_failure($sformatf("first word after rst_link_n %h with link_strobe %b, expected %h with link_strobe 0",
-                                   link_word, link_strobe, IDLE_CODE));
-        else
-          check_idle_word();
-
       end else if (link_strobe === 1'b1) begin
-        end_idle_stretch(1'b1);
         if (words_collected != 0)
           report_failure($sformatf("link_strobe high on word %0d", words_collected));
         collected[FRAME_BITS - 1 -: WORD_BITS] = link_word;
         frame_start_ps = now_ps() - HALF_LINK_PS;
         words_collected = 1;
-
       end else if (words_collected != 0) begin
         collected[FRAME_BITS - 1 - WORD_BITS * words_collected -: WORD_BITS] = link_word;
         words_collected++;
         if (words_collected == FRAME_WORDS) begin
           words_collected = 0;
-          frame_seen = 1'b1;
           if (frame_start_ps <= compare_end_ps)
             compare_frame(collected, frame_start_ps);
         end
-
-      end else begin
-        check_idle_word();
+      end else if (link_word !== '0) begin
+        report_failure($sformatf("idle word %h", link_word));
       end
     end
   end
