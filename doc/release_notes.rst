@@ -6,7 +6,7 @@ Releases are named by their commit. The repository holds no tags.
 Release 1.2.1
 -------------
 
-Release 1.2.1 is commit a474f54, the base for metal-only changes. Its
+Release 1.2.1 is commit c4e212f, the base for metal-only changes. Its
 final databases and GDS are release 1.2's byte for byte, and they now
 follow from the committed files: two builds of the commit from empty
 build folders, side by side at the pinned thread counts (4 for the
@@ -36,8 +36,13 @@ can check them with ``sha256sum -c``:
    44b8c31e3f17da3af5dd5e2e9d5bad38c1af8522d2fdcb96b0be2ab4c63db62d  concentrator/6_final.odb
    010b9f492aba8007fa93ef322aeb52b16f6e27abb3402f6b8d56c83158952707  concentrator/6_final.gds
 
-Release 1.2.1's sign-off and figures are in run G2's record
-(``runs/g2_repeatable_base.rst``).
+Commit c4e212f is release 1.2.1. It changes only ``runs/signoff.csv`` and
+scripts and documents outside the flow against a474f54, the commit that
+run G2 built twice. ``make signoff`` of c4e212f on run G2b's build, which
+skipped every stage as unchanged, gives SIGNOFF PASS at both levels (30
+and 31 checks) with every script passing, and ``signoff run --release``
+passes at both levels. The figures are release 1.2's (run G2's record,
+``runs/g2_repeatable_base.rst``).
 
 Release 1.2
 -----------

@@ -274,3 +274,25 @@ stages.
      - 0
      - 675,100 / 225,632
      - d2_release_run.rst
+   * - G1
+     - partition
+     - 4e0ea03 flow
+     - optimize_mirroring on one database in eleven fresh sessions (1 and 4 threads, address randomization on and off): the same database each time; it varied only at the end of the placement session
+     -
+     -
+     -
+     -
+     -
+     -
+     - g1_mirroring.rst
+   * - G2
+     - both
+     - a474f54, c4e212f (release 1.2.1)
+     - two builds from empty folders side by side: all 104 stage outputs and hand-off views identical, final databases and GDS release 1.2's; make signoff of c4e212f on G2b's build: SIGNOFF PASS at both levels (30 and 31 checks), every script passes; G2a at a474f54 failed record on ten project rows of signoff.csv, since removed; --release at both levels on G2b's build (PASS)
+     - +0.138 (top), +0.585 (partition)
+     - 0
+     - +0.045 (partition, fast)
+     - 0
+     - 0
+     - 675,100 / 225,632
+     - g2_repeatable_base.rst

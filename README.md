@@ -18,19 +18,20 @@ every standard cell (22 groups in the partition, 62 in the top).
 
 ## Targets and results
 
-Figures from run D2, the release run, whose record is
-[runs/d2_release_run.rst](runs/d2_release_run.rst); every run is in
-[runs/](runs/runs.rst) with its commit. **Both levels are signed off:**
-`make signoff` in a fresh clone of commit 4e0ea03 with an empty build
-folder gives SIGNOFF PASS at `stream_partition` (30 checks) and at
-`concentrator` (31 checks), and the flat timing, hold report, layout
-report, stricter antenna, four-state and scan shift scripts pass on the
-same run. `signoff run --release` at each level on that build gives
-SIGNOFF PASS at both levels: commit 4e0ea03 is **release 1.2**
-([doc/release_notes.rst](doc/release_notes.rst), which gives the
-sha256 of the release databases and GDS). Run D1, the trial build of the
-same flow ([runs/d1_spare_base.rst](runs/d1_spare_base.rst)), recorded
-the figures that `record` compares. Release 1.1 is commit 721fe6b.
+Figures from runs G2 and D2. **Release 1.2.1 is commit c4e212f**, the
+base for metal-only changes: two `make` builds of its flow from empty
+build folders (run G2, at commit a474f54, whose stage inputs c4e212f
+keeps) gave the same sha256 for all 104 stage outputs and hand-off views,
+and its final databases and GDS are release 1.2's (run D2) byte for byte
+([runs/g2_repeatable_base.rst](runs/g2_repeatable_base.rst),
+[doc/release_notes.rst](doc/release_notes.rst)). `make signoff` of
+c4e212f on run G2b's build gives SIGNOFF PASS at `stream_partition` (30
+checks) and at `concentrator` (31 checks), and the flat timing, hold
+report, layout report, stricter antenna, four-state and scan shift
+scripts pass. Every figure below is therefore also that of run D2 (record
+[runs/d2_release_run.rst](runs/d2_release_run.rst)); every run is in
+[runs/](runs/runs.rst) with its commit. Release 1.2 is commit 4e0ea03 and
+release 1.1 is commit 721fe6b.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -90,20 +91,14 @@ scan shift simulation passes a pattern through all 25 chains of the final
 netlists. The hold report is a hand-off page
 ([doc/hold_report.rst](doc/hold_report.rst)), and the
 [integration notes](doc/integration.rst) give the spare maps and the
-layers that a metal-only fix may use. [signoff/pending](signoff/pending)
-is empty.
+layers that a metal-only fix may use. The flow rebuilds its layouts byte
+for byte: `optimize_mirroring`, whose result had depended on the memory of
+the session it ran in (run G1), now runs straight after `read_db`, and SDC
+and SPEF files carry no time of day (run G2).
+[signoff/pending](signoff/pending) is empty.
 
 Open:
 
-- **Placement is not repeatable.** `optimize_mirroring` in the placement
-  stage mirrored 4,247 or 4,248 cells of the partition in runs from the
-  same floorplan database at the same thread count, so run D2's partition
-  differs from run D1's, with sign-off figures within 1 ps. Without that
-  command three placement runs gave the same database. The flow still
-  runs it in the placement and clock-tree stages, so a rebuild of the
-  release commit is not sure to give the release files. The release
-  databases and GDS are kept outside the repository, and the release
-  notes give their sha256.
 - **Top mutants.** Two of the draw survive at the top (8 and 12). The fault
   bench (`tb/concentrator_fault_tb.sv`), which damages stored words inside
   the SRAMs, catches mutant 28. Reading of the RTL and simulation probes
