@@ -8,10 +8,10 @@ Release 1.2.1
 
 Release 1.2.1 is commit c4e212f, the base for metal-only changes. Its
 final databases and GDS are release 1.2's byte for byte, and they now
-follow from the committed files: two builds of the commit from empty
-build folders, side by side at the pinned thread counts (4 for the
-partition, 12 for the top), gave the same sha256 for every stage output
-and hand-off view (run G2). Against release 1.2 it changes the following:
+follow from the committed files: two builds of its flow (commit a474f54,
+whose stage inputs it keeps) from empty build folders, side by side at the
+pinned thread counts (4 for the partition, 12 for the top), gave the same
+sha256 for every stage output and hand-off view (run G2). Against release 1.2 it changes the following:
 
 - ``optimize_mirroring`` runs at the start of the clock-tree and routing
   stages, straight after ``read_db``, instead of at the end of the
