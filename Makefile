@@ -327,6 +327,19 @@ concentrator-eco-synth: eco-tree
 four-state:
 	scripts/four_state.sh --out $(BUILD)/four_state
 
+# Mask layers that the ECO changed, from the base's GDS and the final GDS
+# of each level. The partition may change no layer, the top only Metal1 to
+# TopMetal1 and their vias.
+.PHONY: eco-layers
+eco-layers:
+	mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/gds_layers.py --base $(BASE_DIR)/build/stream_partition/6_final.gds \
+	  --changed $(partition)/6_final.gds --top stream_partition --allowed '' \
+	  --out $(BUILD)/reports/gds_layers_stream_partition.txt
+	$(PYTHON_EXE) scripts/gds_layers.py --base $(BASE_DIR)/build/concentrator/6_final.gds \
+	  --changed $(BUILD)/concentrator/6_final.gds --top concentrator \
+	  --out $(BUILD)/reports/gds_layers_concentrator.txt
+
 # Four-state simulation of the ECO's tree
 .PHONY: eco-four-state
 eco-four-state: eco-tree
@@ -356,6 +369,7 @@ signoff: stream_partition-views concentrator-views
 	$(MAKE) $(four_state_target) || status=1; \
 	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) reports REPORT_SOURCE=signoff || status=1; \
+	$(if $(filter metal,$(REVISION)),$(MAKE) eco-layers || status=1;) \
 	wait $$antenna || status=1; \
 	cat $(BUILD)/reports/strict_antenna.log; \
 	exit $$status

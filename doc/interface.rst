@@ -470,7 +470,9 @@ grid crossing *n*. The serializer samples ``frame_ready`` at the next
 following one (3\ *n* + 30) and presents word 0 with ``link_strobe`` high at
 3\ *n* + 31.5, then words 1 to 15 at one word per ``clk_link`` cycle with
 ``link_strobe`` low. With no frame to send it presents idle words:
-``link_word`` carries the idle code and ``link_strobe`` is low. A
+``link_word`` carries the idle code and ``link_strobe`` is low. A data word
+can equal the idle code, so a word is idle only when it is not one of the 16
+words that begin at a ``link_strobe``. A
 ``frame_ready`` that arrives while a frame is being sent is ignored. The grid
 makes this impossible in operation, and after a core reset the first new
 ``frame_ready`` comes more than 24 core cycles after the reset was asserted.
@@ -581,12 +583,40 @@ While a domain is in reset, no port of that domain accepts a transfer.
 The receivers leave idle only at a resync, so a resync must follow the
 release of ``rst_fe_n``.
 
-While the reset of ``clk_link`` is asserted in its domain, ``link_word`` and
-``link_strobe`` are 0, which is the reset value of their output register.
-From the first ``clk_link`` edge after that reset ends, ``link_word``
-carries the idle code until the first frame. That frame starts at the third
-edge after the reset ends at the earliest, because the serializer samples
-``frame_ready`` at the first edge and copies the frame at the second.
+At the pins, the reset of ``clk_link`` acts as follows. Edges are counted
+from the change of ``rst_link_n``, the first ``clk_link`` edge after it being
+edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_link_n``
+     - Edges
+     - ``link_word``, ``link_strobe``
+   * - falls
+     - 1
+     - unchanged, a frame in progress goes on
+   * - falls
+     - 2 and later, while the pin is low
+     - 0 and 0, the reset value of the output register
+   * - rises
+     - 1 and 2
+     - 0 and 0
+   * - rises
+     - 3 and later
+     - the idle code with ``link_strobe`` low, until the first frame
+
+Edge 3 after the rise is the first edge after the reset ends. A frame starts
+at the fifth edge after the rise at the earliest, because the serializer
+samples ``frame_ready`` at edge 3 and copies the frame at edge 4. When
+``frame_ready`` is sampled at edge 3, you therefore see the idle code at
+edges 3 and 4 and word 0 with ``link_strobe`` high at edge 5, which is the
+normal latency. A ``frame_ready`` sampled at edge 2 or earlier is lost.
+
+A frame is sent whole only when the serializer is out of reset at every edge
+from its ``frame_ready`` sample to its word 15. A reset at the sample or the
+copy edge, or at word 0, sends no word of the frame. A reset at a later word
+cuts the frame, and the words before it have been sent.
 
 Where requests meet
 -------------------
@@ -608,6 +638,10 @@ Where requests meet
      - the receivers enter seek; the scheduler leaves reset waiting for the first completions after the resync
    * - ``rst_core_n`` between ``frame_ready`` and the copy
      - the frame register has no reset, so the link copies the whole frame; if the reset clears ``frame_ready`` before the link samples it, no frame is sent
+   * - ``rst_link_n`` falls between the edge that samples ``frame_ready`` and the copy edge
+     - the reset reaches the serializer at the edge of word 0, so no word of the frame is sent: ``link_word`` and ``link_strobe`` are 0 from that edge, and after the release the link sends the idle code until the next ``frame_ready``
+   * - ``rst_link_n`` rises so that ``frame_ready`` is sampled at the first edge after the reset ends
+     - the frame is sent with the normal latency: the idle code at the sample and copy edges, word 0 with ``link_strobe`` at the next edge
    * - read and write of one SRAM
      - always different addresses, see Stored word
    * - two streams completing a block at the same crossing
