@@ -1217,6 +1217,31 @@ puts ""
 puts "Flow constraints, slew, capacitance and fanout violators: before [join $limits_before /], after [join $limits_after /]"
 utl::teeFileEnd
 
+# Stop on a negative slack or on more limit violators than the base has
+set misses {}
+foreach row $mode_rows {
+  lassign $row name mode corner setup hold d_setup d_hold port_setup port_hold slew cap fanout
+  if {$name ne "eco"} {
+    continue
+  }
+  foreach {label value} [list setup $setup hold $hold] {
+    if {$value ne "Inf" && $value < 0} {
+      lappend misses "$mode $corner $label [format %.3f $value] ns"
+    }
+  }
+  foreach base_item [lsearch -all -inline -exact -index 0 $mode_rows base] {
+    if {[lindex $base_item 1] eq $mode && [lindex $base_item 2] eq $corner} {
+      lassign [lrange $base_item 9 11] base_slew base_cap base_fanout
+      if {$slew > $base_slew || $cap > $base_cap || $fanout > $base_fanout} {
+        lappend misses "$mode $corner limit violators $slew/$cap/$fanout against the base's $base_slew/$base_cap/$base_fanout"
+      }
+    }
+  }
+}
+if {[llength $misses]} {
+  utl::error FLW 96 "the change misses timing or limits: [join $misses {; }], see $out/$stage.rpt"
+}
+
 # Stop on a marker the router left or an antenna it could not repair
 if {$markers > 0} {
   utl::error FLW 83 "detailed routing left $markers marker(s), see $out/$stage.drc.rpt"
