@@ -151,3 +151,69 @@ findings are rows SP1 to SP8.
      - low
      - The top's share is taken against its final standard-cell area (668,634 um² in release 1.1, run C4), not the floorplan estimate. The west column paragraph of the Floorplan names the spare flip-flop (16.8 um) as the column's widest cell and states that the ``clk_fe`` stem repeaters share no row with a spare flip-flop, because the groups are placed before global placement and are FIRM, and the placer puts no cell over them.
      - specification
+
+Idle code change of release 1.3
+-------------------------------
+
+The change of release 1.3 (idle code on the link, made in metal only on
+the top's spare cells) was reviewed from the requirements, the
+specification and its change plan alone. The plan then held the first two
+development runs of the ECO stage: one that used only spare outputs free of
+other wiring (137 to 715 um from the registers) and one that also took
+covered outputs of the groups within 200 um. The findings are rows IC1 to
+IC9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IC1. The layout to be built has not been timed
+     - The only timed trial used spares up to 715 um away and missed setup at the ``link_word`` D pins by 0.535 ns at slow, with one fanout and one capacitance violation. The rule that takes near groups had no timing, no typical corner was given, and the short path from ``frame_loaded`` through the new gates was not shown at fast.
+     - high
+     - The stage times the base and the result in ``func`` and ``shift`` at slow and fast, one corner a session, and stops on a negative slack or on more slew, capacitance or fanout violators than the base. It takes covered outputs of groups within 200 um (at most two covering signal nets routed again), so the gates lie 18 to 273 um from their registers. Sign-off times all three corners.
+     - stage report and sign-off of the release run (D setup +1.291 ns at slow in the development run, hold unchanged)
+   * - IC2. Port nets and crossing nets can be rerouted
+     - The first trial routed ``link_word[19]`` again to clear a spacing marker at ``link_word[14]``'s D pin. Its port hold in ``shift`` at fast has 0.210 ns.
+     - medium
+     - Clock nets are never routed again, and a marker against one leaves out the spares beside it. A port net may be routed again only beside a marker, and the stage reports the port slack before and after in both modes; the stage stops on any negative slack. ``link_word[19]`` is the only port net routed again, and port slacks move by at most 6 ps.
+     - stage report, port columns; sign-off port budgets
+   * - IC3. The change does not follow the requirements' rule for ECOs
+     - The RTL and testbench were edited in place, so the frozen design's tree no longer rebuilt its own layouts from its files, and the ECO had no configuration of its own.
+     - high
+     - The tree keeps release 1.2.1's RTL, testbenches, model and cases. The change to them is ``eco/link_idle_code.patch``, which ``make eco-tree`` applies to a copy in ``build/eco``. ``signoff/concentrator_eco.toml`` and ``signoff/stream_partition_eco.toml`` hold the same limits, a ``[frozen]`` table and the targets of no cell added, removed, resized or moved. CI runs the copy's model, cases, bench, mutants and coverage.
+     - ``make check``; ``make signoff`` of the release run
+   * - IC4. No test starts a frame right after the link reset
+     - No case samples ``frame_ready`` at the first ``clk_link`` edge after the reset ends, and none asserts ``rst_link_n`` between the sample and the copy.
+     - medium
+     - ``reset_link`` has both: a frame sampled at the first edge after release (idle code at that edge and the next, word 0 with the strobe at the third) and a reset between sample and copy (no word of that frame, idle code until the next ``frame_ready``). The interface gives both outcomes under Where requests meet.
+     - testbench run ``reset_link`` on the patched RTL
+   * - IC5. The link reset is not given at the pins
+     - The interface says "asserted in its domain", while the testbench drives the pin.
+     - low
+     - The interface gives, by ``clk_link`` edge after ``rst_link_n`` falls and rises, when ``link_word`` is 0 and when it carries the code.
+     - ``reset_link``
+   * - IC6. The base check covers four files
+     - Only the final databases and GDS are hashed. The partition's views, which the top is timed against, are copied without a check, and no tool version is recorded.
+     - low
+     - Left as it is. The partition's views are written from its final database and extraction by the base's own flow, and run G2 showed that one flow gives the same views; a tool update changes the four files too, which stops the build. Recording tool versions is open.
+     - run G2 (all 104 files the same)
+   * - IC7. The top's frozen check does not keep placement
+     - Without ``placement``, a moved cell would be caught only by the base-layer comparison.
+     - low
+     - ``keep`` includes ``placement``.
+     - ``[frozen]`` of the release run
+   * - IC8. The specification and the plan disagree in places
+     - Clock nets, the antenna repair by spare inputs, the count of changed nets, and D-pin slack in shift were stated differently.
+     - low
+     - The specification's section on the change states each of them, and the release notes list the spares, the nets routed again and the antenna loads from the stage report.
+     - stage report of the release run
+   * - IC9. A data word can equal the code
+     - A frame word of 0xA5A5A is not an idle word.
+     - low
+     - The interface states that a word is idle only outside the 16 words that start at a strobe.
+     - interface, Link

@@ -1072,7 +1072,12 @@ nets again with the change, and it reports each one:
   in a session (DRT-0053).
 
 The last two are found in probe runs of the stage, each a session of its
-own, before the run that writes the layout.
+own, before the run that writes the layout. A clock net is never routed
+again: a marker against one leaves the spares on the changed net beside it
+out of the next probe's choice. After the route, the stage times the base
+and the result in ``func`` and ``shift`` at slow and fast and stops on a
+negative slack or on more slew, capacitance or fanout violators than the
+base has.
 
 Sign-off. The top's frozen check starts from the base's database and keeps
 the base layers, the clock tree, pins, pin order, outline and ports, and
