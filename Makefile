@@ -351,7 +351,10 @@ eco-four-state: eco-tree
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= $(THREADS)
 ifeq ($(REVISION),metal)
-signoff_config_stream_partition := signoff/stream_partition_eco.toml
+# The partition is release 1.2.1's, file for file, so it is signed off with
+# its own configuration. Sign-off refuses a frozen check whose start is the
+# final layout itself; check_base.sh holds its files to the base instead.
+signoff_config_stream_partition := signoff/stream_partition.toml
 signoff_config_concentrator := signoff/concentrator_eco.toml
 four_state_target := four-state eco-four-state
 else
