@@ -3,6 +3,177 @@ Release notes
 
 Releases are named by their commit. The repository holds no tags.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 1a4e961. From it, with no frame to send,
+``link_word`` carries the idle code ``0xA5A5A`` and ``link_strobe`` stays
+low, so that the back end can tell a link that is up and idle from data
+lines stuck at 0. While the reset of ``clk_link`` is asserted the pins are
+0, as before, and from the first ``clk_link`` edge after it ends they carry
+the code until the first frame. Frames, their timing, the strobe and the
+latency (31.5 core cycles) are unchanged. The interface gives the pins
+edge by edge.
+
+The change is a metal-only ECO of release 1.2.1 (commit c4e212f). The
+frozen design's RTL, testbenches, model and cases stay those of release
+1.2.1, and ``eco/link_idle_code.patch`` holds the change to them (the
+hand-written change of ``link_serializer`` and the testbench checks).
+``make signoff`` builds the base from commit c4e212f in ``build/base``,
+stops unless its final databases and GDS have the sha256 given under
+Release 1.2.1, copies the partition from it, and runs the stage
+``flow/concentrator/metal_eco.tcl`` on the top. Sign-off reads
+``signoff/concentrator_eco.toml`` for the top and the partition's own
+configuration, since the partition is release 1.2.1's file for file.
+The release run is run H1 (``runs/h1_release_1_3.rst``).
+
+Spare cells used, from the stage's report (distance from the cell centre
+to the register it serves):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - Distance (um)
+   * - ``spare_43_nor_0``
+     - ``sg13g2_nor2_1``
+     - idle
+     - 50.7 (frame_loaded), 35.6 (sending)
+   * - ``spare_43_buf``
+     - ``sg13g2_buf_2``
+     - idle to far groups
+     - 30.3 (frame_loaded), 15.2 (sending)
+   * - ``spare_43_oai``
+     - ``sg13g2_o21ai_1``
+     - link_word[19]
+     - 58.9 (link_word[19])
+   * - ``spare_43_nand_0``
+     - ``sg13g2_nand2_1``
+     - link_word[19]
+     - 53.3 (link_word[19])
+   * - ``spare_46_nor_0``
+     - ``sg13g2_nor2_1``
+     - link_word[17]
+     - 265.2 (link_word[17])
+   * - ``spare_46_xor``
+     - ``sg13g2_xor2_1``
+     - link_word[17]
+     - 255.6 (link_word[17])
+   * - ``spare_46_mux``
+     - ``sg13g2_mux2_1``
+     - link_word[14]
+     - 243.7 (link_word[14])
+   * - ``spare_43_mux``
+     - ``sg13g2_mux2_1``
+     - link_word[12]
+     - 17.9 (link_word[12])
+   * - ``spare_43_nor_1``
+     - ``sg13g2_nor2_1``
+     - link_word[11]
+     - 45.0 (link_word[11])
+   * - ``spare_43_inv_0``
+     - ``sg13g2_inv_1``
+     - link_word[11]
+     - 29.9 (link_word[11])
+   * - ``spare_40_nor_1``
+     - ``sg13g2_nor2_1``
+     - link_word[9]
+     - 260.5 (link_word[9])
+   * - ``spare_40_inv_1``
+     - ``sg13g2_inv_1``
+     - link_word[9]
+     - 243.9 (link_word[9])
+   * - ``spare_43_aoi``
+     - ``sg13g2_a21oi_1``
+     - link_word[6]
+     - 61.7 (link_word[6])
+   * - ``spare_43_inv_1``
+     - ``sg13g2_inv_1``
+     - link_word[6]
+     - 47.3 (link_word[6])
+   * - ``spare_40_aoi``
+     - ``sg13g2_a21oi_1``
+     - link_word[4]
+     - 267.2 (link_word[4])
+   * - ``spare_40_nand_1``
+     - ``sg13g2_nand2_1``
+     - link_word[4]
+     - 273.2 (link_word[4])
+   * - ``spare_40_nor_0``
+     - ``sg13g2_nor2_1``
+     - link_word[3]
+     - 159.8 (link_word[3])
+   * - ``spare_40_inv_0``
+     - ``sg13g2_inv_1``
+     - link_word[3]
+     - 142.7 (link_word[3])
+   * - ``spare_40_mux``
+     - ``sg13g2_mux2_1``
+     - link_word[1]
+     - 133.1 (link_word[1])
+
+No cell was added, removed, resized, moved or turned, and the fill is
+unchanged (sign-off's frozen check: cells added 0, removed 0, resized 0,
+moved 0; base layers, placement, clock tree, pins, outline and ports
+unchanged).
+
+Nets. The change connects 37 nets: the tie nets of groups 40, 43 and 46,
+the outputs of ``frame_loaded`` and ``sending``, ``link_idle`` and its
+buffered copy ``link_idle_far``, the old next-state nets of the ten bits
+(``next_word[b]``), and the new nets ``link_word_next_b`` (and
+``link_word_next_b_n`` between a NOR and its inverter). The stage routed 45
+nets: those that changed and eight held nets that it routed again beside
+them, ``_18079_``, ``_19898_``, ``_19917_``, ``net16992``, ``net18066``,
+``net18509``, ``link_frame[123]`` and the port net ``link_word[19]``. Four of
+these covered a spare output that the change takes, and the others stood
+beside a new wire at a spacing marker in a probe run. No clock net was
+routed again. Every other net's wiring is the base's, which the stage
+checks net by net. NETS_FIGURE
+
+Mask layers. Comparing the base's GDS with release 1.3's layer by layer
+(``scripts/gds_layers.py``), the top's shapes changed on Metal1 to Metal5,
+Via1 to Via4, TopVia1 and TopMetal1, 11 layers, all of which the
+specification lets a metal-only change of the top use. Activ, GatPoly,
+Cont, the implants, TopVia2 and TopMetal2 are unchanged, and so is every
+layer of the partition.
+
+Views rebuilt for the top: GDS, LEF, Liberty at slow, typical and fast,
+netlist, SPEF at each corner and the SDC copies (``make handoff``). The
+partition's views are release 1.2.1's.
+
+Run H1 is the release run: ``make signoff`` in a fresh clone with an
+empty build folder, which rebuilt the base, checked its sha256, made the
+change and signed off both levels (SIGNOFF PASS, 30 checks at the
+partition and 32 at the top, with the top's frozen check and its targets
+of no cell added, removed, resized or moved). The flat timing, hold and layout reports, the four-state
+simulation of both trees, the scan shift simulation, the stricter antenna
+deck (worst ratios 196.87 and 199.87, as before) and the mask-layer
+comparison pass on the same run, and ``signoff run
+--release`` passes at both levels on its build (30 and 32 checks). At the
+top, equivalence proves all 4,653 registers' next states equal to the
+netlist synthesized from the patched RTL, and the RTL check all 4,871
+registers equal to the patched RTL. Against release 1.2.1 every worst
+slack is unchanged (top setup +0.138 ns at slow, hold +0.054 ns at fast),
+the ``link_word`` D pins have +1.291 ns of setup at slow (+2.018 ns
+before), and the ``link_word`` and ``link_strobe`` ports move by at most
+6 ps. IR drop (0.064%) and power (89.1 mW) are unchanged. At the release
+bar the top's own bench catches 90% of the mutants, as in release 1.2.1.
+
+Release 1.3's final files, which a later metal-only change would start
+from:
+
+.. code-block:: text
+
+   4dfc5d890b2af3d289b5d69d61651d3ffbd369dfef4b6701a2c7e38c7a561887  stream_partition/6_final.odb
+   1f542b40a1a01d491b8b5126bbb60e6f12ee5696cc9be9ef044b2d5bed635d1c  stream_partition/6_final.gds
+   0e3cb617470d2aa56530d8e1435b1d4f4219181a8493f202c596fa6bc7f4d9c9  concentrator/6_final.odb
+   1e92f26353f14ac006c036f9e64ecbba50d5b1ed8c7b8277681b1b8d988fa39f  concentrator/6_final.gds
+
+The stage gave the same files in its development run (run E2) from release
+1.2's top, byte for byte.
+
 Release 1.2.1
 -------------
 

@@ -296,3 +296,25 @@ stages.
      - 0
      - 675,100 / 225,632
      - g2_repeatable_base.rst
+   * - E2
+     - top
+     - release 1.3 branch, 7bc7b6c to d1f4921
+     - metal-only ECO stage brought up on release 1.2's top: plain route moved ten other nets (three clock nets); held route with far spares clean but D setup -0.535 ns at slow; held route with near spares and probe runs clean, 45 nets rerouted, D setup +1.291 ns; frozen, equiv, rtl and structure pass on it
+     - +0.138 (top)
+     - 0
+     - +0.054 (top, fast)
+     - 0
+     - 0
+     - 675,100 (top, unchanged)
+     - e2_metal_eco_development.rst
+   * - H1
+     - both
+     - 1a4e961 (release 1.3)
+     - make signoff from a clean clone: base rebuilt from c4e212f and matched the release notes' sha256 (third build of release 1.2.1), metal-only ECO on 19 spares (0 cells added, removed, resized or moved; 45 nets rerouted), SIGNOFF PASS at both levels (30 and 32 checks), every script passes; --release at both levels (PASS)
+     - +0.138 (top), +0.585 (partition)
+     - 0
+     - +0.045 (partition, fast)
+     - 0
+     - 0
+     - 675,100 / 225,632
+     - h1_release_1_3.rst

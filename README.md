@@ -12,26 +12,36 @@ scheduler, four-way merge, packer and serializer.
 
 Both levels carry spare cells for later metal-only fixes: groups of two
 scan flip-flops, eleven gates and their own tie cells, within 200 um of
-every standard cell (22 groups in the partition, 62 in the top).
+every standard cell (22 groups in the partition, 62 in the top). Release
+1.3 uses 19 of the top's spare cells, in metal only, to send the idle code
+`0xA5A5A` on the link when no frame is sent.
 
-<img src="runs/images/concentrator_routed_d2.png" width="110" alt="Routed top: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_d2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_h1.png" width="110" alt="Routed top of release 1.3: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_d2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Targets and results
 
-Figures from runs G2 and D2. **Release 1.2.1 is commit c4e212f**, the
-base for metal-only changes: two `make` builds of its flow from empty
-build folders (run G2, at commit a474f54, whose stage inputs c4e212f
-keeps) gave the same sha256 for all 104 stage outputs and hand-off views,
-and its final databases and GDS are release 1.2's (run D2) byte for byte
-([runs/g2_repeatable_base.rst](runs/g2_repeatable_base.rst),
-[doc/release_notes.rst](doc/release_notes.rst)). `make signoff` of
-c4e212f on run G2b's build gives SIGNOFF PASS at `stream_partition` (30
-checks) and at `concentrator` (31 checks), and the flat timing, hold
-report, layout report, stricter antenna, four-state and scan shift
-scripts pass. Every figure below is therefore also that of run D2 (record
-[runs/d2_release_run.rst](runs/d2_release_run.rst)); every run is in
-[runs/](runs/runs.rst) with its commit. Release 1.2 is commit 4e0ea03 and
-release 1.1 is commit 721fe6b.
+**Release 1.3 is commit 1a4e961**, and its release run is run H1
+([runs/h1_release_1_3.rst](runs/h1_release_1_3.rst),
+[doc/release_notes.rst](doc/release_notes.rst)). `make signoff` in a fresh
+clone with an empty build folder built release 1.2.1 from its commit
+(c4e212f) and found its final databases and GDS equal to the release
+notes' sha256, then made the idle-code change on the top's spare cells in
+metal only. It gives SIGNOFF PASS at `stream_partition` (30 checks) and
+at `concentrator` (32 checks, the frozen check and the change's targets
+included), and the flat timing, hold report, layout report, four-state (on
+the frozen tree and the ECO's), scan shift, stricter antenna and
+mask-layer comparison scripts pass on the same run. `signoff run
+--release` passes at both levels on its build. The partition is release 1.2.1's, file for file.
+
+Release 1.2.1 (commit c4e212f) is the base: two builds of its flow from
+empty folders gave the same sha256 for all 104 stage outputs and hand-off
+views, and its final files are release 1.2's byte for byte
+([runs/g2_repeatable_base.rst](runs/g2_repeatable_base.rst)); it passed
+`signoff run --release` at both levels. Figures marked H1 come from release
+1.3's run; the others are the partition's and the unchanged top's, whose
+run D2 ([runs/d2_release_run.rst](runs/d2_release_run.rst)) and G2 gave the
+same figures. Every run is in [runs/](runs/runs.rst) with its commit.
+Release 1.2 is commit 4e0ea03 and release 1.1 is commit 721fe6b.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -39,7 +49,7 @@ release 1.1 is commit 721fe6b.
 | Stubs accepted per crossing | 24 | 24 | signoff bench, D2 | met |
 | Latency, last crossing to first word | at most 40 core cycles | 31.5 | signoff bench, D2 | met |
 | Latency spread over blocks and resyncs | 0 | 0 | signoff bench, D2 | met |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 100% | D2 | met; survivors listed below |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 100% (patched tree) | H1 | met; survivors listed below |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | D2 | met |
 | Partition setup, slow, extracted | slack at least 0 | +0.585 ns | D2 | met |
 | Partition hold, every corner and mode | slack at least 0 | +0.045 ns (fast) | D2 | met |
@@ -56,18 +66,21 @@ release 1.1 is commit 721fe6b.
 | Top clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.684, clk_fe 3.876, clk_link 2.525 to 2.586 ns | D2 (layout report, flat) | met |
 | clk_core skew over the block, SRAM pins included | at most 0.8 ns | 0.703 ns | D2 (layout report, flat) | met |
 | clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | clk_fe 0.228 ns later | D2 (layout report, flat) | met |
-| Top setup, slow, extracted | slack at least 0 | +0.138 ns | D2 | met |
-| Top hold, func | slack at least 0 | +0.054 ns (fast) | D2 | met |
-| Top hold, shift | slack at least 0 | +0.054 ns (fast), +0.059 ns (slow) | D2 | met |
-| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.138 ns, hold +0.049 ns (fast) | D2 (flat timing) | met |
-| Top hold buffers | at most 10% of cell area | 0.83% | D2 (hold report) | met |
-| Top static IR drop | 1.0% share | 0.064% | D2 | met |
-| Top DRC, routing, LVS, parasitics, stricter antenna deck | clean, no open, match, ratio at most 200 | clean, no open, match, 199.9 | D2 | met |
+| Top setup, slow, extracted | slack at least 0 | +0.138 ns; `link_word` D pins +1.291 ns (+2.018 before the change) | H1 | met |
+| Top hold, func | slack at least 0 | +0.054 ns (fast) | H1 | met |
+| Top hold, shift | slack at least 0 | +0.054 ns (fast), +0.059 ns (slow) | H1 | met |
+| Flat timing, both modes, slow, typical, fast | slack at least 0 | setup +0.138 ns, hold +0.049 ns (fast) | H1 (flat timing) | met |
+| Top hold buffers | at most 10% of cell area | 0.83% | H1 (hold report) | met |
+| Top static IR drop | 1.0% share | 0.064% | H1 | met |
+| Top DRC, routing, LVS, parasitics, stricter antenna deck | clean, no open, match, ratio at most 200 | clean, no open, match, 199.9 | H1 | met |
 | Top spares: reach, share | every cell within 200 um of a group; 1% to 4% of cell area | 187.7 um; 62 groups, 14,962 um2, 2.22% | D2 (layout report) | met |
 | Top standard cells, with / without spares | | 675,100 / 660,139 um2 (43,405 / 42,475 cells) | D2 (layout report) | |
 | Top slew, capacitance and fanout limits | within Liberty and SDC limits | within | D2 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks with `--record`) | D2 | closed |
-| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 31 checks) | D2 layouts, commit 4e0ea03 | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (32 checks, frozen and the change's targets included) | H1 | closed |
+| Idle code on the link (release 1.3) | `0xA5A5A` on every word outside a frame, 0 while the link reset is asserted | every idle word checked in all 12 bench runs, through each domain's reset and resyncs | signoff bench, H1 | met |
+| Metal-only change | no cell added, removed, resized or moved; base layers, clock tree, pins and TopMetal2 unchanged | 0 / 0 / 0 / 0; shapes changed on Metal1 to TopMetal1 and Via1 to TopVia1 only | H1 (frozen check, layer comparison) | met |
+| Nets routed by the change | the changed nets only | 45: the 37 changed nets and 8 held signal nets beside them, no clock net | H1 (stage report) | open, see below |
+| Release bars | `signoff run --release` at each level | SIGNOFF PASS at both levels (30 and 32 checks) | H1, commit 1a4e961 | closed |
 
 ## Closed and open
 
@@ -95,9 +108,37 @@ layers that a metal-only fix may use. The flow rebuilds its layouts byte
 for byte: `optimize_mirroring`, whose result had depended on the memory of
 the session it ran in (run G1), now runs straight after `read_db`, and SDC
 and SPEF files carry no time of day (run G2).
+Release 1.3's change is closed as a metal-only ECO: the idle code is in
+the interface, the specification and the model, the testbench checks every
+idle word through every reset (review rows IC1 to IC9), and the scripted
+stage `flow/concentrator/metal_eco.tcl` makes it on the base's top with
+spare cells only, routes the changed nets with every other net held,
+stops on any other net whose wiring changed, on a marker, an antenna
+violation or a timing miss, and repeats byte for byte (runs E2 and H1).
+The RTL, testbench, model and case changes are `eco/link_idle_code.patch`,
+applied by make to a copy, as the requirements ask of an ECO.
 [signoff/pending](signoff/pending) is empty.
 
 Open:
+
+- **Nets routed again beside the change.** Besides the 37 nets that the
+  change connects, the stage routed eight held signal nets again: four
+  that covered a spare output it takes (release 1.2 left spare outputs
+  open, and other nets' Metal2 runs over most of them near busy logic) and
+  four beside a spacing marker of a new wire, one of them the port net
+  `link_word[19]` (port slack within 6 ps of the base). No clock net was
+  routed again. Without those, the spares lay 137 to 715 um away and the
+  `link_word` D pins missed setup by 0.535 ns at slow (run E2).
+- **No frozen check of the partition.** Sign-off stops a frozen check whose
+  start is the final layout itself, and release 1.3's partition is the
+  base's, file for file. The build's sha256 check of the base and the
+  layer comparison of the partition's GDS (no layer changed) stand in.
+- **Full flow not signed off in this release.** `make signoff
+  REVISION=full` still builds both levels from the tree's RTL, which is
+  release 1.2.1's. An all-layer revision would first apply
+  `eco/link_idle_code.patch` to the tree. It was not run for release 1.3.
+- **Tool versions are not recorded** with the base's sha256, so a tool
+  update would stop the base check without naming its cause.
 
 - **Top mutants.** Two of the draw survive at the top (8 and 12). The fault
   bench (`tb/concentrator_fault_tb.sv`), which damages stored words inside
@@ -133,13 +174,18 @@ flow stage. `make check-views` holds the LEF, GDS and floorplan to one
 another and the Liberty's `fe_*` setup and hold and `link_*`
 clock-to-output to the block's own timing at each corner within 20 ps.
 `make hold-report` writes the hold report page from sign-off's files.
+In the metal revision, `make eco-layers` compares each level's final GDS
+with the base's layer by layer (`scripts/gds_layers.py`) and fails on a
+change outside the layers that a metal-only change may use; the release
+notes list the spare cells used, the nets routed again and the changed
+mask layers.
 
 | Exit criterion of the requirements | Shown by | State |
 | --- | --- | --- |
-| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of D2 at both levels, D2's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.52% and 0.83%) | met |
-| Constant latency across resyncs and random stream skews | signoff bench, latency 31.5 cycles, spread 0, in D2 (testbench runs in tb/) | met |
+| Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of H1 at both levels, H1's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.52% and 0.83%) | met |
+| Constant latency across resyncs and random stream skews | signoff bench on the patched tree, latency 31.5 cycles, spread 0, in H1 (testbench runs in tb/, changes in eco/) | met |
 | GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from D2's layouts), `make check-views` (passes at every corner on D2, worst 1.8 ps), [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered |
-| Partition and top both signed off | D2: SIGNOFF PASS at both levels in one clean `make signoff`, and under `--release` | met |
+| Partition and top both signed off | H1: SIGNOFF PASS at both levels in one clean `make signoff`, and under `--release` | met |
 
 ## RTL freeze
 
@@ -174,6 +220,13 @@ partitions' registers. With the register, the first merge stage is no
 longer clocked late. The top's bench, coverage and mutant checks pass on
 the changed RTL (`signoff run --only lock,design,bench,mutants,coverage`).
 
+Release 1.3's change of `link_serializer` (the idle code) is the third
+RTL change since the freeze. Its reason is the back end's request to tell
+an idle link from data lines stuck at 0. It is made as an ECO, so `rtl/`
+keeps release 1.2.1's RTL and the change is in `eco/link_idle_code.patch`,
+which `make eco-tree` applies to a copy in `build/eco` together with the
+testbench, model and case changes.
+
 ## Use
 
 The project needs the machine's `signoff` command, Yosys (with `read_slang`),
@@ -187,13 +240,21 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test and a check that the committed cases are what
 the generator writes, the four-state reset simulation, `signoff` on lock,
-design, bench, mutants and coverage at both levels, the partition flow
+design, bench, mutants and coverage at both levels and on the ECO's tree
+(the same checks of the patched copy, with its model and cases), the
+cases that fail the base check and the build comparison, the partition flow
 through global placement, the floorplan check, and `signoff run --early` on
 the placed partition and on the synthesized top with the views of the
 partition's clock-tree stage.
 
-`make signoff` (outside CI) builds both levels from the checkout to GDS and
-hand-off views, runs `signoff` in full on the partition and then on the top,
+`make signoff` (outside CI) builds release 1.3: it unpacks the base
+commit into `build/base`, builds it there with that commit's own Makefile,
+stops unless `scripts/check_base.sh` finds the sha256 that the release
+notes give, copies the partition, runs the metal-only ECO stage on the
+top and writes the top's final GDS and views. `make signoff REVISION=full`
+builds both levels from the checkout's RTL instead. Either way it then
+runs `signoff` in full on the partition and then on the top (the top with
+`signoff/concentrator_eco.toml` in the metal revision),
 runs the four-state and scan shift simulations on the final netlists, and
 writes the flat timing, hold and layout reports from sign-off's own
 netlists and parasitics (`make reports REPORT_SOURCE=signoff`). It also
@@ -202,7 +263,8 @@ beside sign-off. Every step runs even when an earlier one fails, and the
 target fails if any did. From a clean checkout it took 1 h 34 min to
 3 h 17 min with `make -j2 signoff THREADS_concentrator=12 SIGNOFF_JOBS=12`
 on 15-core machines (runs C4, C5, a later repeat of C5 and D2: the
-partition on four threads, the top on twelve). Run D2 of release 1.2 took 94 min. `THREADS_<level>` sets
+partition on four threads, the top on twelve). Run D2 of release 1.2 took 94 min;
+the base of release 1.3 took 87 min and its ECO stage about 20 min in run H1. `THREADS_<level>` sets
 a level's thread count, which its stamps record. The partition stays at
 four, where its layout repeats run R3's byte for byte. Sign-off's
 `record` check compares each level's figures with `runs/signoff.csv`, which
