@@ -1083,8 +1083,10 @@ Sign-off. The top's frozen check starts from the base's database and keeps
 the base layers, the clock tree, pins, pin order, outline and ports, and
 the layers ``TopVia2`` and ``TopMetal2``. Sign-off reads ``layers`` as the
 layers that must not change, so the Metal1 to TopMetal1 layers that the
-change may use are left out of that list. The partition's frozen check keeps
-its netlist, placement, base layers, pins and every routing layer. The
+change may use are left out of that list. The partition has no frozen
+check: its files are copies of the base's, whose sha256 the build checks,
+and sign-off stops a frozen check whose start is the final layout itself.
+The
 equivalence check compares the final netlist with the netlist synthesized
 from the changed RTL, and the RTL check compares it with the changed RTL.
 
