@@ -133,6 +133,12 @@ Sign-off figures of the top, release 1.2.1 (run G2) against release 1.3:
      - 199.87
      - 199.87
 
+``make handoff`` on the same build collected 20 files, the top's GDS, LEF,
+Liberty views, netlist and SPEF written from the changed layout, and
+``make check-views`` passes at every corner (worst clock-to-output
+difference 1.8 ps at ``link_word[18]``). ``make hold-report`` regenerated
+the hold report page from this run's sign-off files: every row meets.
+
 The partition's figures are release 1.2.1's, since its files are. Not run
 here: ``make signoff REVISION=full``, which would rebuild both levels from
 the frozen tree's RTL.

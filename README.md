@@ -184,7 +184,7 @@ mask layers.
 | --- | --- | --- |
 | Setup and hold met in both modes at every corner, within the hold-buffer budget | sign-off slack items of H1 at both levels, H1's flat timing, [hold report](doc/hold_report.rst) (hold buffers 3.52% and 0.83%) | met |
 | Constant latency across resyncs and random stream skews | signoff bench on the patched tree, latency 31.5 cycles, spread 0, in H1 (testbench runs in tb/, changes in eco/) | met |
-| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from D2's layouts), `make check-views` (passes at every corner on D2, worst 1.8 ps), [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered |
+| GDS, abstract, constraints and the hold report handed to the chip top | `make handoff` (20 files from H1's layouts, top views rebuilt after the change), `make check-views` (passes at every corner on H1, worst 1.8 ps), [hold report](doc/hold_report.rst), [integration notes](doc/integration.rst) | delivered |
 | Partition and top both signed off | H1: SIGNOFF PASS at both levels in one clean `make signoff`, and under `--release` | met |
 
 ## RTL freeze
