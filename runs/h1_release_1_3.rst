@@ -139,6 +139,11 @@ Liberty views, netlist and SPEF written from the changed layout, and
 difference 1.8 ps at ``link_word[18]``). ``make hold-report`` regenerated
 the hold report page from this run's sign-off files: every row meets.
 
+Sign-off's ``record`` check passed: every main figure of the changed top
+lies within 2% of the figures in ``runs/signoff.csv``, which are still
+those recorded for release 1.2's layouts (the same as 1.2.1's). The file
+was not recorded again from run H1.
+
 The partition's figures are release 1.2.1's, since its files are. Not run
 here: ``make signoff REVISION=full``, which would rebuild both levels from
 the frozen tree's RTL.
