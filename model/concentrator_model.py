@@ -18,9 +18,20 @@ RECORDS_PS = 14
 MERGE_DEPTH = 16
 LOST_RUN = 8
 
+# Link words. With no frame to send the link presents the idle code with
+# link_strobe low, and 0 while its reset is asserted.
+WORD_BITS = 20
+FRAME_WORDS = FRAME_BITS // WORD_BITS
+IDLE_CODE = 0xA5A5A
+
 # Core cycles from a grid crossing's clk_fe edge
 SLOT_CYCLE = 5
 READY_CYCLE = 28
+
+# clk_link edges from the clk_fe edge that samples a grid crossing to word 0
+# (31.5 core cycles), and from the frame_ready sample to word 0
+WORD_ZERO_EDGES = 21
+SAMPLE_EDGES = 2
 
 # Crossings after a grid crossing that a frame's processing and transmission span
 TRANSMIT_SPAN = 19
@@ -568,6 +579,11 @@ class Frame:
         self.details = details
         self.configuration = configuration
         self.optional = False
+        self.stopped = False
+
+    @property
+    def flags(self):
+        return int(self.optional) | int(self.stopped) << 1
 
     @property
     def slot_cycle(self):
@@ -674,10 +690,36 @@ def simulate(stimulus, list_depth, core_delay=CORE_DELAY, extra=10):
 def reset_windows(stimulus):
     pins = ResetPins(stimulus)
     windows = []
-    for pin in (PIN_FE, PIN_CORE, PIN_LINK):
+    for pin in (PIN_FE, PIN_CORE):
         for start, release in pins.pulses(pin, len(stimulus)):
             windows.append((PIN_NAMES[pin], start - RESET_MARGIN, release + 2 + RESET_MARGIN))
     return windows
+
+
+def link_reset_edges(stimulus):
+    # Mark the clk_link edges, numbered from time 0, at which the serializer
+    # is held in reset: the synchronizer acts on the pin's level at an edge
+    # at each of the next two edges. Edge e lies at 1.5 e - 3 core cycles of
+    # the model's time, where crossing n starts at 3 n. None marks the two
+    # power-up edges before the reset has reached the outputs.
+    pins = ResetPins(stimulus)
+    levels = []
+    row = -1
+    for edge in range(2 * len(stimulus)):
+        time = 1.5 * edge - 3
+        while row + 1 < len(pins.changes) and pins.changes[row + 1] < time:
+            row += 1
+        levels.append(pins.level(PIN_LINK, row))
+    held = [None, None]
+    for edge in range(2, len(levels)):
+        held.append(levels[edge - 1] == 0 or levels[edge - 2] == 0)
+    return held
+
+
+def frame_edges(reference):
+    # Give the frame_ready sample edge and the last word's edge of a frame
+    first = 2 * (reference + 1) + WORD_ZERO_EDGES
+    return first - SAMPLE_EDGES, first + FRAME_WORDS - 1
 
 
 def affected(frame, windows):
@@ -690,6 +732,7 @@ def expected_frames(stimulus, list_depth=None):
     if list_depth is None:
         list_depth = read_list_depth()
     windows = reset_windows(stimulus)
+    held = link_reset_edges(stimulus)
     runs = {delay: simulate(stimulus, list_depth, delay) for delay in CORE_DELAYS}
     notes = sorted({note for _, run_notes, _ in runs.values() for note in run_notes})
 
@@ -707,14 +750,50 @@ def expected_frames(stimulus, list_depth=None):
         frame.optional = len(present) < len(versions) or bool(affected(frame, windows))
         if len(present) < len(versions) and not affected(frame, windows):
             raise ModelAmbiguity(f"frame {reference}: timing-dependent outside every reset window")
+
+        # A link reset at any edge from the frame_ready sample to the last word stops the frame
+        sample, last = frame_edges(reference)
+        frame.stopped = any(held[edge] for edge in range(sample, min(last + 1, len(held))))
         result.append(frame)
     return result, notes
+
+
+# Link words at the pins
+
+def frame_words(frame_bits):
+    mask = (1 << WORD_BITS) - 1
+    return [frame_bits >> (FRAME_BITS - WORD_BITS * (index + 1)) & mask for index in range(FRAME_WORDS)]
+
+
+def link_words(frames, stimulus):
+    # Give the word and strobe after every clk_link edge, two edges a crossing
+    # from time 0, or None where an optional frame decides
+    held = link_reset_edges(stimulus)
+    words = [(IDLE_CODE, 0)] * len(held)
+    for frame in frames:
+        sample, last = frame_edges(frame.reference)
+        first = sample + SAMPLE_EDGES
+
+        # Send the words up to the first edge in reset, if that comes after word 0
+        end = min(last + 1, len(words))
+        cut = next((edge for edge in range(sample, end) if held[edge]), end)
+        for index, word in enumerate(frame_words(frame.frame)):
+            if first <= first + index < cut:
+                words[first + index] = None if frame.optional else (word, int(index == 0))
+
+    # Clear the words while the serializer is in reset, which also cuts a frame
+    for edge, state in enumerate(held):
+        if state is None:
+            words[edge] = None
+        elif state:
+            words[edge] = (0, 0)
+    return words
 
 
 def frames_text(frames):
     lines = [f"{len(frames):x}"]
     for frame in frames:
-        lines.append(f"{frame.reference:x} {int(frame.optional):x} {frame.frame:080x}")
+        lines.append(f"{frame.reference:x} {frame.flags:x} {frame.frame:080x}")
     return "\n".join(lines) + "\n"
 
 
@@ -742,13 +821,13 @@ def main(arguments):
         print(f"note: {note}")
     if len(arguments) == 1:
         for frame in frames:
-            flag = "optional" if frame.optional else "exact"
+            flag = "stopped" if frame.stopped else "optional" if frame.optional else "exact"
             print(f"{frame.reference:5d} {flag:8s} {describe(frame.frame)}")
         return 0
 
     # Compare with a frame file
     listed = parse_frames(Path(arguments[1]).read_text())
-    derived = [(frame.reference, int(frame.optional), frame.frame) for frame in frames]
+    derived = [(frame.reference, frame.flags, frame.frame) for frame in frames]
     if listed != derived:
         print(f"FAIL: {arguments[1]} differs from the model ({len(listed)} listed, {len(derived)} derived)")
         return 1

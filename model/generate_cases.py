@@ -11,7 +11,8 @@ import sys
 from pathlib import Path
 
 from concentrator_model import (
-    ROOT, ModelAmbiguity, expected_frames, frames_text, read_list_depth, signed4,
+    IDLE_CODE, ROOT, WORD_ZERO_EDGES, ModelAmbiguity, expected_frames, frame_words, frames_text, link_words,
+    read_list_depth, signed4,
 )
 from front_end import CaseBuilder
 
@@ -28,7 +29,7 @@ def require(condition, message):
 
 
 def exact(frames):
-    return [frame for frame in frames if not frame.optional]
+    return [frame for frame in frames if not frame.optional and not frame.stopped]
 
 
 def by_reference(frames):
@@ -363,7 +364,7 @@ def check_resync_wrap(case, frames, depth):
 # 5. rst_fe_n alone
 
 def reset_fe(depth):
-    case = CaseBuilder("reset_fe", 270, seed=505)
+    case = CaseBuilder("reset_fe", 330, seed=505)
     case.resync(10)
     grid = case.grid_start(10)
 
@@ -380,10 +381,17 @@ def reset_fe(depth):
     release = start + 14
     case.pulse("fe", start, release, case.rng.randint(0, 2), case.rng.randint(0, 2))
     case.resync(release + 40, [case.rng.randint(1, 8) for _ in range(8)])
-    return case, {"first_access": first_access, "long_release": release}
+
+    # Reset while the link is idle after a resync, so that no grid is set until the next one
+    resync = release + 96
+    case.resync(resync, [case.rng.randint(1, 8) for _ in range(8)])
+    case.pulse("fe", resync + 2, resync + 4, 2, 1)
+    restart = resync + 24
+    case.resync(restart, [case.rng.randint(1, 8) for _ in range(8)])
+    return case, {"first_access": first_access, "long_release": release, "idle_reset": (resync, restart)}
 
 
-def check_reset_fe(case, frames, depth, first_access, long_release):
+def check_reset_fe(case, frames, depth, first_access, long_release, idle_reset):
     references = by_reference(frames)
     first = case.grid_start(first_access, case.resyncs[1][1])
     later = [frame for frame in exact(frames) if frame.reference > first]
@@ -394,6 +402,13 @@ def check_reset_fe(case, frames, depth, first_access, long_release):
     require(all(frame.details["missing"] and frame.details["records"] == 0 for frame in empty),
             "empty frame not marked missing")
     require(any(frame.optional for frame in frames), "no optional frame")
+
+    # Nothing is sent from the blocks dropped at the idle reset's resync to the next grid
+    resync, restart = idle_reset
+    grid = case.grid_start(restart, case.resyncs[-1][1])
+    quiet = [frame for frame in frames if resync - 8 < frame.reference < grid]
+    require(not quiet, "frame while the receivers are idle")
+    require(grid in references and not references[grid].optional, f"no exact frame at {grid}")
 
 
 # 6. rst_core_n alone
@@ -464,6 +479,9 @@ def reset_link(depth):
     case.resync(10)
     grid = case.grid_start(10)
 
+    # Reset while the link is idle before the first frame, asserted late in a crossing
+    case.pulse("link", 4, 6, 2, 2)
+
     # Cut a frame in mid-transmission, with the next one due right after the release
     frame = grid + 8 * 3
     case.pulse("link", frame + 13, frame + 16, 0, 1)
@@ -475,16 +493,47 @@ def reset_link(depth):
     # Short reset over a frame_ready sample
     frame += 8 * 10
     case.pulse("link", frame + 9, frame + 10, 0, 0)
-    return case, {"phase": grid % 8}
+
+    # Assert between a frame_ready sample and the copy edge
+    between = frame + 8 * 3
+    case.pulse("link", between + 9, between + 10, 2, 0)
+
+    # Release so that the next frame_ready is sampled at the first edge after the reset
+    first_sample = between + 8 * 2
+    case.pulse("link", first_sample + 5, first_sample + 8, 0, 1)
+
+    # Release one edge later, so that the sample falls in the reset
+    late_sample = first_sample + 8 * 4
+    case.pulse("link", late_sample + 5, late_sample + 8, 0, 2)
+    return case, {"phase": grid % 8, "between": between, "first_sample": first_sample, "late_sample": late_sample}
 
 
-def check_reset_link(case, frames, depth, phase):
+def check_reset_link(case, frames, depth, phase, between, first_sample, late_sample):
+    require(not frames[0].optional and not frames[0].stopped, "first frame not exact after the idle reset")
     require(all(frame.reference % 8 == phase for frame in frames), "grid moved")
     references = [frame.reference for frame in frames]
     require(all(later - earlier == 8 for earlier, later in zip(references, references[1:])),
             "a slot gave no frame")
     require_exact_between(case, frames, 2)
-    require(any(frame.optional for frame in frames), "no optional frame")
+    require(not any(frame.optional for frame in frames), "optional frame, although rst_link_n alone leaves none open")
+    require(sum(frame.stopped for frame in frames) >= 6, "fewer than six frames stopped")
+
+    # Check the pins around the three new resets against the model's words
+    frames_by_reference = by_reference(frames)
+    words = link_words(frames, case.build())
+    for reference, stopped in ((between, True), (first_sample, False), (late_sample, True)):
+        require(frames_by_reference[reference].stopped == stopped, f"frame {reference} stopped is not {stopped}")
+    require(not frames_by_reference[late_sample + 8].stopped, "frame after the late release stopped")
+    sample = 2 * (between + 1) + WORD_ZERO_EDGES - 2
+    require(words[sample + 2:sample + 4] == [(0, 0)] * 2 and words[sample + 4] == (IDLE_CODE, 0),
+            "link not reset from the word 0 edge")
+    sample = 2 * (first_sample + 1) + WORD_ZERO_EDGES - 2
+    word_zero = frame_words(frames_by_reference[first_sample].frame)[0]
+    require(words[sample - 1:sample + 3] == [(0, 0), (IDLE_CODE, 0), (IDLE_CODE, 0), (word_zero, 1)],
+            "frame not started at the third edge after the release")
+    sample = 2 * (late_sample + 1) + WORD_ZERO_EDGES - 2
+    require(words[sample] == (0, 0) and words[sample + 1:sample + 3] == [(IDLE_CODE, 0)] * 2,
+            "sample not in the reset")
 
 
 # 8. Word errors
@@ -835,7 +884,8 @@ def main(arguments):
             continue
 
         optional = sum(frame.optional for frame in frames)
-        summary = f"{name}: {len(stimulus)} crossings, {len(frames)} frames, {optional} optional"
+        stopped = sum(frame.stopped for frame in frames)
+        summary = f"{name}: {len(stimulus)} crossings, {len(frames)} frames, {optional} optional, {stopped} stopped"
         stim_path = options.out / f"{name}.stim"
         frames_path = options.out / f"{name}.frames"
         if options.check:

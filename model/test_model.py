@@ -7,8 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from concentrator_model import (
-    SEEK, LOCKED, Receiver, Stimulus, expected_frames, make_stub, make_word,
-    pack_frame, parse_frames, frames_text, rank_key, record_bits,
+    IDLE_CODE, SEEK, LOCKED, Receiver, Stimulus, expected_frames, frame_words, link_words,
+    make_stub, make_word, pack_frame, parse_frames, frames_text, rank_key, record_bits,
 )
 from front_end import CaseBuilder
 
@@ -155,6 +155,68 @@ class Timeout(unittest.TestCase):
         self.assertEqual(first, 30 + 1 + 15)
         self.assertEqual(frames[first].details["mask"], [0])
         self.assertEqual(len(notes), 1)
+
+
+class LinkWords(unittest.TestCase):
+    def build(self, link_pulse=None):
+        case = CaseBuilder("link", 120, seed=5)
+        case.resync(10, [1] * 8)
+        case.resync(50, [8] * 8)
+        if link_pulse is not None:
+            case.pulse("link", link_pulse, link_pulse + 1, 2, 1)
+        stimulus = case.build()
+        frames, _ = expected_frames(stimulus, DEPTH)
+        return {frame.reference: frame for frame in frames}, link_words(frames, stimulus)
+
+    def test_frame_words(self):
+        words = frame_words(pack_frame(9, [0x2BA7E, 0x00010], False, 0, True, False, True))
+        self.assertEqual(words[:3], [0x2445A, 0xE9F80, 0x01000])
+        self.assertEqual(words[3:], [0] * 13)
+
+    def test_idle_code_between_frames(self):
+        frames, words = self.build()
+        first = 10 + 1 + 7
+        self.assertEqual(min(frames), first)
+        self.assertEqual(words[2 * (first + 1) + 20], (IDLE_CODE, 0))
+        self.assertEqual(words[2 * (first + 1) + 21], (frame_words(frames[first].frame)[0], 1))
+        self.assertEqual(words[2 * (first + 1) + 36], (frame_words(frames[first].frame)[15], 0))
+
+        # Idle from the last frame before the second resync to the first after it
+        old = max(reference for reference in frames if reference < 50)
+        new = min(reference for reference in frames if reference > 50)
+        self.assertEqual((old, new), (42, 65))
+        self.assertEqual(words[2 * 43 + 36], (frame_words(frames[old].frame)[15], 0))
+        self.assertTrue(all(words[edge] == (IDLE_CODE, 0) for edge in range(2 * 43 + 37, 2 * 66 + 21)))
+        self.assertEqual(words[2 * 66 + 21], (frame_words(frames[new].frame)[0], 1))
+
+    def test_link_reset_edges(self):
+        frames, words = self.build(link_pulse=64)
+        self.assertEqual(words[:2], [None, None])
+        self.assertTrue(all(words[edge] == (0, 0) for edge in range(2, 11)))
+        self.assertEqual(words[11], (IDLE_CODE, 0))
+
+        # Pin low at edge 132 alone: 0 at the next two edges and the idle code from the third
+        self.assertEqual(words[132], (IDLE_CODE, 0))
+        self.assertEqual(words[133:135], [(0, 0)] * 2)
+        self.assertTrue(all(words[edge] == (IDLE_CODE, 0) for edge in range(135, 2 * 66 + 21)))
+        self.assertFalse(frames[65].optional or frames[65].stopped)
+        self.assertEqual(words[2 * 66 + 21], (frame_words(frames[65].frame)[0], 1))
+
+    def test_sample_at_first_edge_after_reset(self):
+        # Pin low at edge 148 alone, so that the sample at edge 151 is the first after the reset
+        frames, words = self.build(link_pulse=72)
+        self.assertEqual(words[149:151], [(0, 0)] * 2)
+        self.assertEqual(words[151:153], [(IDLE_CODE, 0)] * 2)
+        self.assertFalse(frames[65].optional or frames[65].stopped)
+        self.assertEqual(words[153], (frame_words(frames[65].frame)[0], 1))
+
+    def test_reset_between_sample_and_copy(self):
+        # Pin falls between the sample at edge 151 and the copy at edge 152
+        frames, words = self.build(link_pulse=74)
+        self.assertEqual(words[151:153], [(IDLE_CODE, 0)] * 2)
+        self.assertEqual(words[153:155], [(0, 0)] * 2)
+        self.assertTrue(frames[65].stopped)
+        self.assertTrue(all(words[edge] == (IDLE_CODE, 0) for edge in range(155, 2 * 74 + 21)))
 
 
 class Files(unittest.TestCase):

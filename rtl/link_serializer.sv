@@ -19,6 +19,9 @@ module link_serializer
 
   localparam int WORDS = FRAME_BITS / WORD_BITS;
 
+  // Word on the pins with no frame to send (from release 1.3; before, 0)
+  localparam logic [WORD_BITS-1:0] IDLE_CODE = 20'hA5A5A;
+
   logic [FRAME_BITS-1:0] link_frame;
   logic                  frame_loaded;
   logic                  sending;
@@ -57,7 +60,9 @@ module link_serializer
     end
   end
 
-  // Pick the next word, most significant first
+  // Pick the next word, most significant first. With no frame to send the
+  // pins carry the idle code, so that the back end can tell a link that is
+  // up and idle from data lines stuck at 0 (release 1.3).
   always_comb begin
     next_word = '0;
     if (frame_loaded) begin
@@ -68,6 +73,8 @@ module link_serializer
           next_word = link_frame[FRAME_BITS-1-WORD_BITS*w -: WORD_BITS];
         end
       end
+    end else begin
+      next_word = IDLE_CODE;
     end
   end
 

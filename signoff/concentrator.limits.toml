@@ -79,3 +79,10 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 8692000
+
+# Power of the block at the sustained workload (typical corner, the
+# workload run of the bench, each partition at its own figure): at most
+# 80.0 mW, about a tenth under the 89.07 mW of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 80.0

@@ -43,3 +43,10 @@ min = 602600
 [[goal]]
 figure = "die_area_um2"
 max = 1634000
+
+# Power at the sustained workload (typical corner, the workload run of the
+# bench): at most 16.0 mW. Release 1.3 took 17.06 mW, of which the four
+# SRAMs' writes and reads are about 12.5 mW by their Liberty.
+[[goal]]
+figure = "power_mw"
+max = 16.0

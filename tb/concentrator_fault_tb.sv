@@ -80,6 +80,9 @@ module concentrator_fault_tb;
   localparam int FRAME_WORDS = FRAME_BITS / WORD_BITS;
   localparam int RECORD_BITS = 18;
 
+  // Idle word of the link, sent with link_strobe low while no frame is due
+  localparam logic [WORD_BITS-1:0] IDLE_CODE = 20'hA5A5A;
+
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;
   logic clk_link = 1'b0;
@@ -150,6 +153,8 @@ module concentrator_fault_tb;
   int frames_received = 0;
   int frames_matched = 0;
   int faults_requested = 0;
+  int idle_words = 0;
+  int reset_words = 0;
 
   // Copy $realtime into a real first, because Verilator truncates it to whole nanoseconds inside an expression
   function automatic longint now_ps();
@@ -169,6 +174,7 @@ module concentrator_fault_tb;
     if (finished)
       return;
     finished = 1'b1;
+    $display("bench: %0d idle words and %0d words in link reset checked", idle_words, reset_words);
     $display("bench: %0d frames received, %0d matched, %0d faults applied, %0d failures",
              frames_received, frames_matched, applied_count, failures);
     if (failures == 0)
@@ -535,6 +541,9 @@ module concentrator_fault_tb;
   bit link_reset_seen = 1'b0;
   bit link_known = 1'b0;
 
+  // rst_link_n at the last four clk_link edges, the newest in bit 0
+  logic [3:0] link_pin = '0;
+
   // Trust the link outputs from the edge after rst_link_n is seen low at two edges
   always @(posedge clk_link) begin
     if (link_reset_seen)
@@ -542,14 +551,28 @@ module concentrator_fault_tb;
     link_low_edges = rst_link_n ? 0 : link_low_edges + 1;
     if (link_low_edges >= 2)
       link_reset_seen = 1'b1;
+    link_pin = {link_pin[2:0], rst_link_n};
   end
 
-  // Sample the pins half a link cycle after each rising edge
+  // Sample the pins half a link cycle after each rising edge. The outputs
+  // are 0 until the second edge after rst_link_n rises and idle from the
+  // edge after that until the first frame.
   always @(negedge clk_link) begin
     if (link_known) begin
       if ($isunknown(link_word) || $isunknown(link_strobe))
         report_failure($sformatf("link_word %h, link_strobe %b unknown", link_word, link_strobe));
-      if (link_strobe === 1'b1) begin
+      if (!link_pin[1] || !link_pin[2]) begin
+        reset_words++;
+        if (link_word !== '0 || link_strobe !== 1'b0)
+          report_failure($sformatf("link_word %h, link_strobe %b in link reset, expected 0 and 0", link_word, link_strobe));
+      end else if (!link_pin[3]) begin
+        $display("bench: rst_link_n ended, first word %h with link_strobe %b at %0d ps",
+                 link_word, link_strobe, now_ps() - HALF_LINK_PS);
+        if (link_word !== IDLE_CODE || link_strobe !== 1'b0)
+          report_failure($sformatf("first word after rst_link_n %h with link_strobe %b, expected %h with link_strobe 0",
+                                   link_word, link_strobe, IDLE_CODE));
+        idle_words++;
+      end else if (link_strobe === 1'b1) begin
         if (words_collected != 0)
           report_failure($sformatf("link_strobe high on word %0d", words_collected));
         collected[FRAME_BITS - 1 -: WORD_BITS] = link_word;
@@ -563,8 +586,10 @@ module concentrator_fault_tb;
           if (frame_start_ps <= compare_end_ps)
             compare_frame(collected, frame_start_ps);
         end
-      end else if (link_word !== '0) begin
-        report_failure($sformatf("idle word %h", link_word));
+      end else begin
+        idle_words++;
+        if (link_word !== IDLE_CODE)
+          report_failure($sformatf("idle word %h, expected %h", link_word, IDLE_CODE));
       end
     end
   end
