@@ -217,3 +217,47 @@ IC9.
      - low
      - The interface states that a word is idle only outside the 16 words that start at a strobe.
      - interface, Link
+
+Power changes of release 1.4
+----------------------------
+
+The RTL changes of release 1.4 (load enables on the merge's input
+registers, the scheduler's sampled counts and the reader's read-data
+registers, and SRAM reads only for the streams in the mask) were planned
+from sign-off's power report of release 1.3 and had a review of their own,
+by a reviewer given only the requirements, the specification and the
+change plan. The reviewer worked each new enable through func and shift,
+scan capture, a reset of each domain alone and the first cycle after it,
+a resync at every phase of a burst, a stream outside the mask and a dead
+stream, and found no port that changes in any cycle. The findings are rows
+PR1 to PR4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1. New timed paths not measured
+     - The plan names no timing run. The scheduler's new enable is a ``clk_fe`` to ``clk_core`` path through a compare of the counts, one enable from partition 0's ``list_valid`` would gate the input registers of all four partitions across the block's height, and the read enables of the SRAMs move to two nets.
+     - medium
+     - Each partition's input registers load on that partition's own ``list_valid``, so each group has a clock gate beside its partition. Sign-off, flat timing and the hold report judge the rest.
+     - sign-off timing at both levels, flat timing, hold report and scan shift of the release run
+   * - PR2. The masked read has a reason the plan does not give
+     - The workload has every stream in every mask, so reading only masked streams saves nothing there. A stream outside the mask because it missed its slot can still write the block that the burst reads, and release 1.3 then read and wrote one address of an SRAM on one edge.
+     - low
+     - The change stays, with that collision as its reason. The wrapper asserts that a read and a write never meet on one address (``read_write_apart``).
+     - the assertion fails on release 1.3's read enables in the ``skew_timeout`` run and passes on release 1.4 in every run
+   * - PR3. The plan's reset row was wrong
+     - It gave the merge's first-stage registers a reset. They have none; only the valid bits are reset, which is what keeps them unread until a list is captured.
+     - low
+     - Wording corrected in the plan. No design change.
+     - four-state simulation
+   * - PR4. Comments and counts left stale
+     - The reader's and the merge's comments still said that the registers load every cycle, and the specification still described a read of all four SRAMs.
+     - low
+     - Comments, the specification's data flow and the interface's reading rule updated; the load enables are tabled in the specification.
+     - synthesis counts: partition 13 gates with 1,228 of 1,417 flops gated, top 32 gates

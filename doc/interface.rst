@@ -360,7 +360,8 @@ Processing a block
 ------------------
 
 **Reading.** A burst reads the block's eight crossings in eight core cycles,
-on the B ports of the partition's four SRAMs at once. For each stream and
+on the B ports of the SRAMs of the streams in the burst's mask, both
+streams' SRAMs in the same cycles. For each stream and
 crossing the stubs are kept or cleared as follows, in this order.
 
 .. list-table::

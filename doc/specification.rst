@@ -64,8 +64,9 @@ cycle of every step is in the section Latency of the *Interface* page.
    The command passes one more register on its way to the partitions (Burst
    command register).
 3. **Burst read** (partition, ``clk_core``). Eight B-port reads, one
-   crossing per cycle, on the four SRAMs at once. The SRAM output goes into a
-   register with no logic in front of it. The stubs of streams outside the
+   crossing per cycle, on the SRAMs of the streams in the burst's mask. The
+   SRAM output goes into a register with no logic in front of it, which
+   loads only in the cycle after a read. The stubs of streams outside the
    mask, of unwritten first-block crossings and of words that fail their
    stored checks are cleared (Processing a block, Reading).
 4. **Window and sort** (partition). Each stream's bend window, then a
@@ -176,6 +177,63 @@ the BIST inputs off, the delay inputs high and the bit masks to all ones.
 Every register group with an enable has a clock gate. The sort and merge
 registers carry most of the gated load because they are busy for only 8 of
 every 24 core cycles.
+
+Load enables
+~~~~~~~~~~~~
+
+A wide register loads only in the cycles whose value is used, and holds
+otherwise, so that its clock gate stays off between bursts. Release 1.4
+added the enables below, because sign-off's power report of release 1.3
+showed these groups loading in cycles whose value was not used or did not
+change. The value at every use is the same as before, and no register,
+cycle or latency changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Loads when
+   * - ``four_way_merge``
+     - ``list_entries_q``, ``list_count_q``
+     - 1,236
+     - the ``list_valid`` of the list's partition is high, so each partition's registers have a clock gate of their own
+   * - ``block_scheduler``
+     - ``sample_block``
+     - 56
+     - some stream's ``done_block`` differs from its sample, and ``clear`` is low
+   * - ``burst_reader``
+     - ``data_a_lo``, ``data_a_hi``, ``data_b_lo``, ``data_b_hi``
+     - 102
+     - ``read_valid`` is high, in the cycle after a read
+
+The merge's input registers and the read-data registers have no reset.
+After a core reset they hold unknown values until the first list or the
+first read, which no stage reads before its valid bit rises.
+
+The read-data registers must keep their enable as a clock gate. A hold
+multiplexer would sit between ``B_DOUT`` and the register, in the SRAM read
+path of Timing budgets.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+Port A writes once per crossing while the receiver is locked, and once on
+the word that locks it. Its ``A_MEN`` and ``A_WEN`` follow the write
+enable, and ``A_REN`` is tied low. Port B reads with ``B_MEN`` and ``B_REN``
+together and ``B_WEN`` tied low. A stream's two SRAMs are read only in the
+eight cycles of a burst whose mask holds the stream, because a stream
+outside the mask adds nothing to the list. A stream outside the mask can
+also still be writing the block, since it missed the slot, and reading it
+then read and wrote one address on one edge (the ``skew_timeout`` run of
+release 1.3), for which the macro gives no defined read data. The wrapper
+asserts that a read and a write of one SRAM never meet on one address
+(``read_write_apart``), and that assertion fails on release 1.3's read
+enables in the ``skew_timeout`` run. One read remains in the cycle of
+``burst_clear``, since the clear stops the address counter on the next edge.
+It is discarded. Gating the read enable with ``burst_clear`` would bring a
+partition input to the SRAM pins, which need about 1.0 ns of hold.
 
 Burst command register
 ~~~~~~~~~~~~~~~~~~~~~~

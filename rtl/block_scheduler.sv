@@ -35,6 +35,7 @@ module block_scheduler
 
   logic [STREAMS-1:0]       sample_valid;
   logic [6:0]               sample_block [STREAMS];
+  logic [STREAMS-1:0]       block_moved;
   logic [STREAMS-1:0]       completion;
   logic                     sample_primed;
 
@@ -90,6 +91,13 @@ module block_scheduler
     end
   end
 
+  // Compare each count with its sample
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      block_moved[s] = done_block[7*s +: 7] != sample_block[s];
+    end
+  end
+
   // Sample the block counts and flag the streams whose count moved.
   // The first sample after a reset only primes the registers, because the
   // counts it sees were not completed after the reset.
@@ -98,9 +106,6 @@ module block_scheduler
       sample_valid <= '0;
       completion <= '0;
       sample_primed <= 1'b0;
-      for (int s = 0; s < STREAMS; s++) begin
-        sample_block[s] <= 7'd0;
-      end
     end else if (clear) begin
       sample_valid <= '0;
       completion <= '0;
@@ -108,8 +113,21 @@ module block_scheduler
       sample_valid <= done_valid;
       sample_primed <= 1'b1;
       for (int s = 0; s < STREAMS; s++) begin
+        completion[s] <= sample_primed && done_valid[s] && (!sample_valid[s] || block_moved[s]);
+      end
+    end
+  end
+
+  // Load the samples only when a count moves, once per stream in 24 cycles,
+  // so that their clock gate is mostly off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        sample_block[s] <= 7'd0;
+      end
+    end else if (!clear && |block_moved) begin
+      for (int s = 0; s < STREAMS; s++) begin
         sample_block[s] <= done_block[7*s +: 7];
-        completion[s] <= sample_primed && done_valid[s] && (!sample_valid[s] || done_block[7*s +: 7] != sample_block[s]);
       end
     end
   end

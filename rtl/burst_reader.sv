@@ -13,7 +13,8 @@ module burst_reader (
   input  logic             first_pass_b,
   input  logic [2:0]       first_tag_b,
 
-  output logic             read_enable,
+  output logic             read_enable_a,
+  output logic             read_enable_b,
   output logic [8:0]       read_address,
   input  logic [31:0]      read_data_a_lo,
   input  logic [31:0]      read_data_b_lo,
@@ -62,7 +63,9 @@ module burst_reader (
     end
   end
 
-  assign read_enable = active;
+  // Read only the streams in the mask, whose data is the only data used
+  assign read_enable_a = active & mask[0];
+  assign read_enable_b = active & mask[1];
   assign read_address = {block[5:0], address_crossing};
 
   // Follow each read through the SRAM
@@ -88,18 +91,21 @@ module burst_reader (
     end
   end
 
-  // Capture the SRAM outputs with nothing in front of the registers. They
-  // load every cycle because an enable would put a multiplexer after DOUT.
+  // Capture the SRAM outputs with nothing in front of the registers. The
+  // load enable must stay a clock gate, since a hold multiplexer would sit
+  // after DOUT in the SRAM read path.
   logic [31:0] data_a_lo;
   logic [18:0] data_a_hi;
   logic [31:0] data_b_lo;
   logic [18:0] data_b_hi;
 
   always_ff @(posedge clk) begin
-    data_a_lo <= read_data_a_lo;
-    data_a_hi <= read_data_a_hi[18:0];
-    data_b_lo <= read_data_b_lo;
-    data_b_hi <= read_data_b_hi[18:0];
+    if (read_valid) begin
+      data_a_lo <= read_data_a_lo;
+      data_a_hi <= read_data_a_hi[18:0];
+      data_b_lo <= read_data_b_lo;
+      data_b_hi <= read_data_b_hi[18:0];
+    end
   end
 
   // Check the stored words in the order of precedence: mask, crossings

@@ -52,17 +52,21 @@ module four_way_merge
     end
   end
 
-  // Register the lists at the merge inputs, every cycle. A partition loads
-  // its list on the edge that raises list_valid and holds it until the next
-  // block, so in the capture cycle these registers hold the same list as the
-  // partition outputs: the merge's cycles and the block's latency are those
-  // of a merge that reads the outputs in place. The paths from the
-  // partitions end here, and the ranking and the first compare levels run
-  // from registers inside the top, so the merge needs no clock skew against
-  // the partitions.
-  always_ff @(posedge clk) begin
-    list_entries_q <= list_entries;
-    list_count_q <= list_count;
+  // Register each partition's list at the merge inputs in the cycle that
+  // its list_valid is high. A partition loads its list on the edge that
+  // raises list_valid and holds it until the next block, so the merge sees
+  // the same list as the partition outputs, and the paths from the
+  // partitions end here with no clock skew against them. Each partition's
+  // registers take their own enable, so that synthesis gives each group a
+  // clock gate beside its partition. After a core reset the registers hold
+  // X until the first list, which nothing reads before capture_valid.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_capture
+    always_ff @(posedge clk) begin
+      if (list_valid[p]) begin
+        list_entries_q[LIST_BITS*p +: LIST_BITS] <= list_entries[LIST_BITS*p +: LIST_BITS];
+        list_count_q[5*p +: 5] <= list_count[5*p +: 5];
+      end
+    end
   end
 
   // Build a ranked entry. From the top bit down it holds the magnitude of the

@@ -49,4 +49,13 @@ module sram_2p_512x32 (
     .B_BIST_BM(32'd0)
   );
 
+  // Flag a read and a write of one address on one edge
+  // Every clk_fe edge is also a clk_core edge, and the macro gives no
+  // defined read data for such a collision.
+  always_ff @(posedge write_clk) begin
+    if (write_enable && read_enable) begin
+      read_write_apart: assert (write_address != read_address);
+    end
+  end
+
 endmodule

@@ -89,7 +89,8 @@ module stream_partition
   );
 
   // Alignment SRAMs
-  logic        read_enable;
+  logic        read_enable_a;
+  logic        read_enable_b;
   logic [8:0]  read_address;
   logic [31:0] read_data_a_lo;
   logic [31:0] read_data_a_hi;
@@ -102,7 +103,7 @@ module stream_partition
     .write_address(write_address_a),
     .write_data(write_data_a_lo),
     .read_clk(clk_core),
-    .read_enable(read_enable),
+    .read_enable(read_enable_a),
     .read_address(read_address),
     .read_data(read_data_a_lo)
   );
@@ -113,7 +114,7 @@ module stream_partition
     .write_address(write_address_a),
     .write_data(write_data_a_hi),
     .read_clk(clk_core),
-    .read_enable(read_enable),
+    .read_enable(read_enable_a),
     .read_address(read_address),
     .read_data(read_data_a_hi)
   );
@@ -124,7 +125,7 @@ module stream_partition
     .write_address(write_address_b),
     .write_data(write_data_b_lo),
     .read_clk(clk_core),
-    .read_enable(read_enable),
+    .read_enable(read_enable_b),
     .read_address(read_address),
     .read_data(read_data_b_lo)
   );
@@ -135,7 +136,7 @@ module stream_partition
     .write_address(write_address_b),
     .write_data(write_data_b_hi),
     .read_clk(clk_core),
-    .read_enable(read_enable),
+    .read_enable(read_enable_b),
     .read_address(read_address),
     .read_data(read_data_b_hi)
   );
@@ -161,7 +162,8 @@ module stream_partition
     .first_tag_a(first_tag_a),
     .first_pass_b(first_pass_b),
     .first_tag_b(first_tag_b),
-    .read_enable(read_enable),
+    .read_enable_a(read_enable_a),
+    .read_enable_b(read_enable_b),
     .read_address(read_address),
     .read_data_a_lo(read_data_a_lo),
     .read_data_b_lo(read_data_b_lo),
