@@ -12,11 +12,13 @@ set_max_fanout 8 [current_design]
 #
 # The tree buffers are sized for power. With buf_16 at every level (release
 # 1.3) the trees took 4.7 mW of the partition's 17.1 mW at the workload. A
-# buf_8 trunk and buf_4 leaves took 2.8 mW at the tree stage, with clk_core
-# skew 0.40 ns against the 0.6 ns target and insertion 1.5 ns.
+# buf_8 trunk and buf_4 leaves under a buf_16 root took 3.3 mW at the tree
+# stage with clk_core skew 0.33 ns. A buf_8 root as well took 2.8 mW but
+# 0.40 ns of skew, which the block's 0.8 ns over the partitions' and the
+# top's registers together could not spare.
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
