@@ -1,0 +1,141 @@
+J1: clock trees sized for power
+===============================
+
+Run I1 found the clock trees built of ``sg13g2_buf_16`` at every level,
+4.67 mW of the partition's 17.06 mW and 12.71 mW of the top's own 20.86 mW.
+This run rebuilt only the clock-tree stage, on release 1.2.1's placed
+databases (run G2a's ``3_place.odb`` of both levels, commit a8b0b03's flow
+with the tree settings changed), and judged each tree by the stage's own
+report and by a power estimate. The estimate reads the stage database at
+typical with placement parasitics, sets run H1's workload activity on every
+pin that keeps its name, and gives each new tree cell the highest activity
+among the clock pins below it. On release 1.2.1's own tree stage it gave
+17.11 mW for the partition, against sign-off's 17.06 mW on the routed
+layout, and 20.43 mW for the top's own cells, against 20.86 mW.
+
+Partition
+---------
+
+.. list-table:: Partition tree stage, slow corner for arrivals, typical for slew and power
+   :header-rows: 1
+
+   * - Variant
+     - Root, trunk, leaf
+     - Tree (mW)
+     - Partition (mW)
+     - clk_core skew (ns)
+     - clk_core mean (ns)
+     - SRAM clock slew (ps)
+     - Hold buffers
+   * - release 1.2.1
+     - buf_16, buf_16, buf_16
+     - 4.74
+     - 17.11
+     - 0.287
+     - 1.503
+     - 106
+     - 3.41%
+   * - A (taken)
+     - buf_16, buf_8, buf_4
+     - 3.27
+     - 15.62
+     - 0.326
+     - 1.594
+     - 112
+     - 3.39%
+   * - B
+     - buf_8, buf_4, buf_2
+     - 2.15
+     - 14.49
+     - 0.553
+     - 1.799
+     -
+     - 3.43%
+   * - C
+     - buf_16, buf_4, buf_4
+     - 2.78
+     - 15.13
+     - 0.529
+     - 1.891
+     -
+     - 3.54%
+   * - D
+     - buf_8, buf_8, buf_2
+     - 2.72
+     - 15.06
+     - 0.406
+     - 1.539
+     - 148
+     - 3.45%
+   * - E
+     - buf_8, buf_8, buf_4
+     - 2.76
+     - 15.12
+     - 0.404
+     - 1.506
+     - 146
+     - 3.78%
+
+Setup and hold were met at both corners in every variant. A buf_4 trunk
+(B, C) saved nothing against a buf_8 trunk and spread the arrivals to 0.53
+to 0.55 ns, near the partition's 0.6 ns. The leaf size hardly counts (D
+against E): the 292 trunk buffers carry most of the power, not the 94
+leaves. A buf_8 root (D, E) saved another 0.5 mW but brought skew to
+0.40 ns. The block's clk_core skew of 0.8 ns spans the partitions' and the
+top's registers together, and in run D2 it was 0.703 ns with the partitions'
+registers inside the top's spread, so 0.4 ns inside each partition would
+leave the block too little. Variant A is taken. Where the SRAM clock pins
+were driven by ``buf_8`` delay buffers (D, E) their slew at typical reached
+146 to 148 ps against sign-off's 150 ps, so the stage resizes any buffer
+that drives an SRAM clock pin to ``buf_16`` (with E's settings: 111 ps).
+
+Top
+---
+
+.. list-table:: Top tree stage
+   :header-rows: 1
+
+   * - Variant
+     - Root, trunk, leaf
+     - Tree (mW)
+     - Top's own cells (mW)
+     - clk_core spread of the top's registers (ns)
+     - Setup WNS at slow (ns)
+   * - release 1.2.1
+     - buf_16, buf_16, buf_16
+     - 12.03
+     - 20.43
+     - 0.734
+     - +0.049
+   * - T1
+     - buf_16, buf_8, buf_4
+     - 8.11
+     - 16.41
+     - 0.961
+     - 
+   * - T2
+     - buf_16, buf_8, buf_8
+     - 8.78
+     - 17.12
+     - 0.805
+     - +0.005
+
+In T1 the stage's own repair of slow clock pins (a pin over 0.12 ns at slow
+gets its driver resized to ``buf_16``) resized some 70 ``buf_4`` leaves and
+left 214 pins over the limit, since the larger leaves loaded the trunk, and
+the top's registers spread to 0.961 ns. T2 kept ``buf_8`` leaves, which the
+repair left alone (5 drivers, as in release 1.2.1), but still spread the
+top's registers 0.07 ns wider and left 5 ps of setup slack at the stage.
+Neither is taken in this release. The top's registers alone set the block's
+0.703 ns of clk_core skew in run D2, and the partitions' wider spread of
+variant A takes part of what is left of the 0.8 ns. The top's own power is
+cut instead at its cause, the 1,236 input registers of the merge, which
+loaded in every cycle (run I1) and now load once a block behind four clock
+gates.
+
+Not checked
+-----------
+
+The trials were not routed, and the estimate leaves out the change of the
+partition's insertion on the top's balance. Sign-off's figures of the full
+build are the measure.
