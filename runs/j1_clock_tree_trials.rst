@@ -112,7 +112,7 @@ Top
      - 8.11
      - 16.41
      - 0.961
-     - +0.012
+     - +0.047
    * - T2
      - buf_16, buf_8, buf_8
      - 8.78
