@@ -841,6 +841,90 @@ strip) and 4 x 1,141.56 + 3 x 22.68 um high (partitions and channels), with
 52% utilization gives, since their width is fixed by the SRAM rows. The
 outline is set at RTL freeze from the measured areas.
 
+Power
+-----
+
+Sign-off measures power at the typical corner (1.20 V, 25 C, typical
+parasitics) over the workload run of the testbench, 3,600 crossings in
+90,485 ns at 24 stubs per crossing, with the activity of every pin taken
+from that run on the final netlist. The block's figure counts each
+partition at the partition's own figure. The goals are at most 16.0 mW for
+``stream_partition`` and at most 80.0 mW for ``concentrator``, about a
+tenth under release 1.3.
+
+Release 1.3 (run H1) took 17.06 mW in each partition and 89.09 mW for the
+block. Run I1 broke that down by kind of cell:
+
+.. list-table:: Power of release 1.3 by kind of cell (run I1, from run H1)
+   :header-rows: 1
+
+   * - Kind
+     - ``stream_partition`` (mW)
+     - ``concentrator``, own cells (mW)
+   * - SRAMs
+     - 7.92
+     -
+   * - clock trees and clock gates
+     - 4.70
+     - 12.76
+   * - flip-flops and latches
+     - 3.23
+     - 6.85
+   * - logic
+     - 0.53
+     - 0.59
+   * - repair, port and hold buffers
+     - 0.68
+     - 0.66
+   * - total
+     - 17.06
+     - 20.86, and 68.22 for the four partitions
+
+Every SRAM access is one that the function uses, one write and one read
+per crossing, so the SRAMs' figure can only fall with fewer accesses. The
+trees were built of ``sg13g2_buf_16`` at every level. At the top, the
+merge's 1,236 input registers loaded in every cycle with no clock gate
+(5.16 mW, and their leaf buffers on top), though the lists change once a
+block.
+
+Note that sign-off's SRAM figure is low. Its timer weighs each access
+energy of the macro's Liberty by the product of the enable pins'
+probabilities, and ``A_MEN`` with ``A_WEN``, and ``B_MEN`` with ``B_REN``,
+are one net each, so it counts about 94% of the writes and 31% of the
+reads. From the counted accesses and the Liberty's energies (42.3 pJ a
+write, 36.0 pJ a read at typical) the four SRAMs take about 11.95 mW, not
+7.92 mW. That is an estimate from the typical Liberty, and the goals are
+judged on sign-off's figure.
+
+The changes of release 1.4, each at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Saving expected at the tree stage
+   * - partition trees with a ``buf_8`` trunk and ``buf_4`` leaves under a ``buf_16`` root, ``buf_16`` at the SRAM clock pins (run J1)
+     - trees of ``buf_16`` at every level
+     - 1.5 mW a partition
+   * - the merge's input registers load on their partition's ``list_valid``, behind four clock gates
+     - 1,236 registers loaded every cycle
+     - about 5 mW at the top, with their leaf buffers
+   * - the reader's read-data registers load in the cycle after a read
+     - 102 registers loaded every cycle
+     - about 0.5 mW a partition
+   * - the scheduler's sampled counts load when a count moves
+     - 56 registers loaded every cycle
+     - 0.2 mW at the top
+   * - a stream's SRAMs are read only when the burst's mask holds it
+     - reads of streams whose data is cleared
+     - none in the workload, where every stream is in every mask
+
+The top's trees keep their ``buf_16`` cells in this release. Smaller trunk
+and leaf buffers cut the top's own power by 3.3 mW at the tree stage but
+spread its registers' clock arrivals 0.07 ns wider (run J1), and the top's
+registers set most of the block's 0.8 ns of ``clk_core`` skew.
+
 Power grid and IR drop
 ----------------------
 
