@@ -514,6 +514,15 @@ group are tied off and its outputs are open. The spare flip-flops are on no
 clock tree and in no scan chain, so the chain lengths under Scan do not
 count them.
 
+From release 1.4 each output of a spare gate or flip-flop lies under a
+routing obstruction on Metal2, 0.20 um wide and inside the cell, so that
+no wire covers it and a via from the pin always fits. The tie cells'
+outputs have none. The obstructions are part of the level's database and
+DEF, not drawn shapes. If you make a metal fix, remove the obstruction
+over each spare output that you connect before you route, and keep the
+others for the next fix. The layout report prints how many spare outputs
+have a free access and fails on any without one.
+
 A metal-only change may use only the routing layers of its level and their
 vias. Activ, GatPoly, the implants and Cont are base layers and never
 change.

@@ -1022,7 +1022,9 @@ The instances are named ``spare_<group>_<role>`` (for example
 nets ``spare_<group>_lo`` and ``spare_<group>_hi``. Every input of a group
 is on its ``tielo`` net, except the flip-flops' ``RESET_B``, which is on its
 ``tiehi`` net so that the reset stays inactive. ``D``, ``SCD``, ``SCE`` and
-``CLK`` of the flip-flops are therefore held low. Outputs are left open.
+``CLK`` of the flip-flops are therefore held low. Outputs are left open,
+each under a routing obstruction that keeps its access free (see Access
+below).
 The spare flip-flops are in no scan chain and on no clock tree. The scan
 stitcher and the chain check in the floorplan check skip every instance
 named ``spare_*``, and the chain check prints how many spare flip-flops it
@@ -1057,6 +1059,40 @@ flip-flops are left without ``dont_touch``, because the tree builder stops
 on a flip-flop marked so (ODB-0370). Their supplies are connected with the
 rest of the level.
 
+Access. From release 1.4 every spare output keeps a Metal2 access that the
+router leaves free. In release 1.2 the outputs were open and the router ran
+Metal2 over most of them in busy logic, so release 1.3's change had to
+route held nets again where another net's Metal2 covered a spare output
+that it took (run E2). The placement stage therefore puts a
+routing obstruction (``dbObstruction``) on Metal2 over each output of a
+gate or flip-flop, 13 in a group, as it creates the group. The tie cells'
+outputs drive the group's tie nets and get none. An obstruction was chosen
+because it adds no cell area and no site, and a fix can remove it exactly
+where it takes an output.
+
+The obstruction lies on the Metal2 track that crosses the tallest Metal1
+shape of the output. It is 0.20 um wide, the Metal2 wire width and the
+width of the ``Via1_XY`` pad, and as long as that shape, but at least
+0.72 um, the length at which a wire of that width meets the Metal2
+minimum area of 0.144 um². It stays inside the cell's outline. A via from
+the pin and a short Metal2 wire therefore fit on every output, and on a
+tall output shape the wire crosses several Metal3 tracks. Metal3 is
+left open, because the outputs that release 1.3 could not reach were
+covered on Metal2 (run E2), and an obstruction on Metal3 would cut a
+horizontal track through every spare. The global router takes the obstructions out of the Metal2
+capacity of their gcells, and the detailed router keeps every wire a
+Metal2 spacing (0.21 um) away from them. A narrow obstruction also leaves
+the pins beside it reachable: the detailed router's pin-access step, run on
+release 1.2.1's placed partition with the obstructions added, found an
+access point on each of the 1,071 connected pins of the spares and of the
+cells within 1 um of them.
+
+The spares are FIRM and are neither moved nor mirrored after placement, so
+the obstructions made in the placement stage stay over their pins through
+routing and the ECO stages. A metal fix must remove the obstruction over
+each output that it takes before it routes, and leave the others in place
+for the next fix.
+
 Targets. Every standard cell of a level, that is every core cell but fill,
 decap and tap cells, must lie within 200 um (Manhattan, cell centre to
 group centre) of a group. The channels between the partitions and the
@@ -1064,7 +1100,11 @@ partition's channel between its SRAMs hold no rows and no cells (the
 layout report counts 0 cells in each in runs C4 and C5), so every standard
 cell stands in one of the areas that the lattice covers. The spares must be
 1% to 4% of the level's standard-cell area, the spares included in that
-area.
+area. Every spare output of a gate or flip-flop must have a free access:
+an obstruction on Metal2 over one of its Metal1 shapes, at least a wire
+wide and of the minimum area, with no Metal2 wire, via pad, patch or
+special wire of another net within 0.21 um of it. That is 286 outputs in
+the partition (22 groups) and 806 in the top (62 groups).
 
 The partition's outline does not change. Its core is still sized from the
 synthesized area by the formula in Floorplan, which leaves the spares out,
@@ -1418,7 +1458,11 @@ error when, after the groups are placed, a row position lies more than
 section for each level. It counts the groups and their cells, and fails
 when a level has none, when a group does not hold its 15 cells, when a
 standard cell lies more than 200 um from its nearest group centre, or when
-the spares are outside 1% to 4% of the standard-cell area. Sign-off checks the spare cells as it checks every
+the spares are outside 1% to 4% of the standard-cell area. It prints
+``spare outputs with a free access N of M`` and fails unless every spare
+output has one, and when it finds no spare output at all. The case
+``tests/cases/spare_access_bad_input.sh`` removes one obstruction from a
+routed partition and passes only if the report then fails. Sign-off checks the spare cells as it checks every
 other cell, in DRC, LVS and the placement and power-grid checks.
 
 References

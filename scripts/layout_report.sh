@@ -146,6 +146,23 @@ if spares:
                  + judge(1.0 <= share <= 4.0, f"spares are {share:.2f}% of the standard-cell area"))
 else:
     problems.append("no spare figures")
+
+# Spare outputs that keep a free Metal2 access, the tie cells' outputs apart
+access = [r for r in rows if r[0] == "access"]
+if access:
+    total, free = int(access[0][2]), int(access[0][3])
+    if total == 0:
+        lines.append("  no spare output pin found  every output with a free access " + judge(False, "no spare output pin found"))
+    else:
+        lines.append(f"  spare outputs with a free access {free} of {total}  every output "
+                     + judge(free == total, f"{total - free} spare outputs without a free access"))
+    missing = [r for r in rows if r[0] == "access_missing"]
+    for r in missing[:20]:
+        lines.append(f"    {r[2]}: {r[3]}")
+    if len(missing) > 20:
+        lines.append(f"    and {len(missing) - 20} more")
+else:
+    problems.append("no spare access figures")
 lines.append("")
 
 # Clock trees, SRAM clock pins counted as sinks

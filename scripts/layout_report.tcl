@@ -32,6 +32,212 @@ proc farthest_cell {cells groups} {
   return $farthest
 }
 
+# Metal2 boxes of a via placed at x y
+proc via_boxes {via x y layer} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+# Indices of the access boxes whose buckets a box touches
+proc nearby_accesses {box buckets} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  for {set i [expr {$x0 / $::bucket_size}]} {$i <= $x1 / $::bucket_size} {incr i} {
+    for {set j [expr {$y0 / $::bucket_size}]} {$j <= $y1 / $::bucket_size} {incr j} {
+      if {[dict exists $buckets "$i $j"]} {
+        lappend found {*}[dict get $buckets "$i $j"]
+      }
+    }
+  }
+  lsort -unique -integer $found
+}
+
+# Count the spare outputs (gates and flip-flops, the tie cells' outputs are
+# in use) that keep a Metal2 obstruction over one of their Metal1 shapes,
+# at least a wire wide and of the minimum area, with no Metal2 shape of
+# another net within a spacing of it. Shapes of the output's own net, once
+# a metal fix has taken the spare, do not count against it.
+proc check_spare_access {block handle} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set spacing [$metal2 getSpacing]
+  set min_width [$metal2 getWidth]
+  set min_area [expr {double([$metal2 getArea]) * [$block getDbUnitsPerMicron] ** 2}]
+  set ::bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
+
+  # Collect the obstructions on Metal2
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $metal2} {
+      lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Match each spare output with the obstructions over its pin
+  set outputs {}
+  set accesses {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set own [expr {$net eq "NULL" ? "" : [$net getName]}]
+      set found {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer pin
+        if {[$layer getName] ne "Metal1"} {
+          continue
+        }
+        foreach box $obstructions {
+          lassign $box x0 y0 x1 y1
+          if {$x0 < [$pin xMax] && [$pin xMin] < $x1 && $y0 < [$pin yMax] && [$pin yMin] < $y1
+              && min($x1 - $x0, $y1 - $y0) >= $min_width && double($x1 - $x0) * ($y1 - $y0) >= $min_area
+              && [lsearch -exact $found $box] < 0} {
+            lappend found $box
+          }
+        }
+      }
+      set indices {}
+      foreach box $found {
+        lappend indices [llength $accesses]
+        lappend accesses [list {*}$box $own]
+      }
+      lappend outputs [list [$iterm getName] $indices]
+    }
+  }
+
+  # File the accesses, grown by the spacing, in buckets
+  set buckets [dict create]
+  set index 0
+  foreach access $accesses {
+    lassign $access x0 y0 x1 y1
+    for {set i [expr {($x0 - $spacing) / $::bucket_size}]} {$i <= ($x1 + $spacing) / $::bucket_size} {incr i} {
+      for {set j [expr {($y0 - $spacing) / $::bucket_size}]} {$j <= ($y1 + $spacing) / $::bucket_size} {incr j} {
+        dict lappend buckets "$i $j" $index
+      }
+    }
+    incr index
+  }
+
+  # Mark the accesses that another net's Metal2 comes within a spacing of
+  set blocked [dict create]
+  set layers_by_id [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    dict set layers_by_id [$layer getId] $layer
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set boxes {}
+
+    # Gather the net's Metal2 wires, via pads and patches
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {![llength [nearby_accesses $box $buckets]]} {
+            continue
+          }
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set point [$path_shape cget -point]
+            lappend boxes {*}[via_boxes $via [$point getX] [$point getY] $metal2]
+          } elseif {[$shape getTechLayer] eq $metal2} {
+            lappend boxes $box
+          }
+        }
+      }
+      set layer ""
+      for {set i 0} {$i < [$wire length]} {incr i} {
+        switch [expr {[$wire getOpcode $i] & 31}] {
+          0 {
+            set layer [dict get $layers_by_id [$wire getData $i]]
+          }
+          4 {
+            set x [$wire getData $i]
+          }
+          5 {
+            set y [$wire getData $i]
+          }
+          14 {
+            lassign [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}] dx0 dy0 dx1 dy1
+            if {$layer eq $metal2} {
+              lappend boxes [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+                [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+            }
+            incr i 3
+          }
+        }
+      }
+    }
+
+    # Add its special wiring
+    foreach special [$net getSWires] {
+      foreach sbox [$special getWires] {
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if {![llength [nearby_accesses $box $buckets]]} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          lappend boxes {*}[via_boxes $via $x $y $metal2]
+        } elseif {[$sbox getTechLayer] eq $metal2} {
+          lappend boxes $box
+        }
+      }
+    }
+
+    # Compare them with the accesses nearby
+    foreach box $boxes {
+      lassign $box a0 b0 a1 b1
+      foreach index [nearby_accesses $box $buckets] {
+        lassign [lindex $accesses $index] x0 y0 x1 y1 own
+        if {$name ne $own && $a0 < $x1 + $spacing && $x0 - $spacing < $a1 && $b0 < $y1 + $spacing && $y0 - $spacing < $b1
+            && ![dict exists $blocked $index]} {
+          dict set blocked $index $name
+        }
+      }
+    }
+  }
+
+  # Count the outputs with at least one free access
+  set free 0
+  foreach output $outputs {
+    lassign $output pin indices
+    set clear [lmap index $indices {expr {[dict exists $blocked $index] ? [continue] : $index}}]
+    if {[llength $clear]} {
+      incr free
+    } elseif {![llength $indices]} {
+      row $handle access_missing $::level $pin "no Metal2 obstruction over the pin"
+    } else {
+      row $handle access_missing $::level $pin "Metal2 of [lsort -unique [lmap index $indices {dict get $blocked $index}]] within spacing"
+    }
+  }
+  puts "layout: spare outputs with a free access $free of [llength $outputs]"
+  row $handle access $::level [llength $outputs] $free [llength $obstructions]
+}
+
 # Measure utilization, channels and spares on the database
 if {$part eq "floorplan"} {
   source flow/lib/load.tcl
@@ -113,6 +319,9 @@ if {$part eq "floorplan"} {
     [dict size $groups] $spare_count $spare_area $cell_count $cell_area]
   row $handle spares $level [dict size $groups] $spare_count [format %.1f $spare_area] $cell_count \
     [format %.1f $cell_area] [lindex $sizes 0] [lindex $sizes end]
+
+  # Check the free access over every spare output
+  check_spare_access $block $handle
 
   # Find the standard cell farthest from its nearest group centre
   if {[dict size $groups] > 0 && [llength $centres] > 0} {

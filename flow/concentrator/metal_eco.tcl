@@ -594,6 +594,33 @@ set timing_groups [dict create all {} link_word_D $word_d_pins link_ports [get_p
 set before [timing_rows $corners $timing_groups]
 set limits_before [limit_violators]
 
+# Open the Metal2 access over each spare output taken. From release 1.4
+# the flow keeps an obstruction there so that no other net covers the
+# output, and the router would keep the new net off it as well.
+set opened [dict create]
+dict for {key served} $used {
+  lassign $key group role
+  foreach iterm [[dict get $groups $group $role] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer pin
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $metal2 && [overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]} {
+          dict set opened $obstruction [$iterm getName]
+        }
+      }
+    }
+  }
+}
+foreach obstruction [dict keys $opened] {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "metal_eco: [dict size $opened] Metal2 obstructions removed over the spare outputs taken"
+
 # Note the start, then open the global routing for changes
 set start_cells [cell_states]
 set start_nets [net_connections]

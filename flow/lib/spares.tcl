@@ -249,6 +249,66 @@ dict for {extent rows} $areas {
   }
 }
 
+# Keep a Metal2 access free over every spare output. In busy logic the
+# router runs other nets' Metal2 over an open output, and a later metal fix
+# then has no via to the pin. Each output of a gate or flip-flop gets an
+# obstruction one Metal2 wire wide on the track over its tallest Metal1
+# shape, at least a minimum-area wire long and inside the cell, so that a
+# via and a short wire fit and the other pins keep their access. The tie
+# cells' outputs are in use and get none.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set track_grid [$block findTrackGrid $metal2]
+if {$track_grid eq "NULL" || [$track_grid getNumGridPatternsX] != 1} {
+  utl::error FLW 63 "Metal2 has no single pattern of tracks for the spare outputs"
+}
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set half_width [expr {[$metal2 getWidth] / 2}]
+set stub_length [expr {int(ceil(double([$metal2 getArea]) * $dbu * $dbu / [$metal2 getWidth]))}]
+set accesses 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+
+    # Choose the track over the tallest Metal1 shape of the pin
+    set best {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      if {[$layer getName] ne "Metal1"} {
+        continue
+      }
+      set index [expr {int(ceil(double([$box xMin] - $track_origin) / $track_step))}]
+      for {set x [expr {$track_origin + $index * $track_step}]} {$x <= [$box xMax]} {incr x $track_step} {
+        if {$x - $half_width < [$outline xMin] || $x + $half_width > [$outline xMax]} {
+          continue
+        }
+        if {![llength $best] || [$box dy] > [lindex $best 0]} {
+          set best [list [$box dy] $x [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    if {![llength $best]} {
+      utl::error FLW 64 "no Metal2 track crosses the output [$iterm getName] inside its cell"
+    }
+
+    # Lengthen a short shape's access to a minimum-area wire inside the cell
+    lassign $best - x y0 y1
+    if {$y1 - $y0 < $stub_length} {
+      set y0 [expr {max([$outline yMin], ($y0 + $y1 - $stub_length) / 2)}]
+      set y1 [expr {min([$outline yMax], $y0 + $stub_length)}]
+      set y0 [expr {$y1 - $stub_length}]
+    }
+    odb::dbObstruction_create $block $metal2 [expr {$x - $half_width}] $y0 [expr {$x + $half_width}] $y1
+    incr accesses
+  }
+}
+puts "spares: $accesses outputs with a Metal2 access kept free"
+
 # Connect their supplies and keep repair off them. The flip-flops stay
 # free, since the tree builder stops on a flip-flop marked do not touch.
 connect_supplies
