@@ -11,20 +11,21 @@ set_max_fanout 8 [current_design]
 # the band's edge and the trunks run straight into it.
 #
 # The tree buffers are sized for power. With buf_16 at every level (release
-# 1.3) the trees took 4.7 mW of the partition's 17.1 mW at the workload. A
-# buf_8 trunk and buf_4 leaves under a buf_16 root took 3.3 mW at the tree
-# stage with clk_core skew 0.33 ns. A buf_8 root as well took 2.8 mW but
-# 0.40 ns of skew, which the block's 0.8 ns over the partitions' and the
-# top's registers together could not spare.
+# 1.3) the trees took 4.7 mW of the partition's 17.1 mW at the workload.
+# The builder takes its root buffer for the delay buffers and the first
+# buffer below each gate too, so buf_16 stays out of the list and the root.
+# A buf_8 root and trunk and buf_4 leaves, with buffers 200 um apart, took
+# 2.6 mW at the tree stage, and clk_core reached the registers 1.62 to
+# 1.93 ns after the pin (run J1).
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 200 \
   -macro_clustering_size 4 \
   -apply_ndr none
 
