@@ -89,6 +89,63 @@ were driven by ``buf_8`` delay buffers (D, E) their slew at typical reached
 146 to 148 ps against sign-off's 150 ps, so the stage resizes any buffer
 that drives an SRAM clock pin to ``buf_16`` (with E's settings: 111 ps).
 
+On release 1.4's RTL
+--------------------
+
+With release 1.4's load enables the partition was synthesized and placed
+again (the full build of run K1), and variant A was tried on that placement.
+The reader's read-data registers now sit behind a gate of their own, so the
+ungated registers of ``clk_core`` fell from 127 to 25, and the builder
+balanced them and the SRAM pins against the gated branches with 59 delay
+buffers, where 31 had served. It builds every delay buffer, and the first
+buffer below each clock gate (the ``__f_`` buffers), from its root buffer, so
+with a ``buf_16`` root the tree kept 137 ``buf_16`` trunk buffers and 59
+``buf_16`` delay buffers whatever the buffer list held. The estimate here
+still uses release 1.3's activity, in which the read-data registers load
+every cycle, so it is high by their share.
+
+.. list-table:: Partition tree stage on release 1.4's placement
+   :header-rows: 1
+
+   * - Variant
+     - Root, trunk, leaf, spacing
+     - Tree (mW)
+     - Partition (mW)
+     - clk_core registers (ns)
+     - with SRAM pins (ns)
+   * - A
+     - buf_16, buf_8, buf_4, 100 um
+     - 3.78
+     - 16.06
+     - 1.935 to 2.233
+     - 0.312
+   * - H2
+     - buf_16, buf_8, buf_4, 200 um
+     - 3.74
+     - 16.03
+     - 1.695 to 1.982
+     - 0.320
+   * - H7
+     - buf_8, buf_8, buf_4, 100 um
+     - 2.86
+     - 15.13
+     - 1.745 to 2.173
+     - 0.428
+   * - H6 (taken)
+     - buf_8, buf_8, buf_4, 200 um
+     - 2.62
+     - 14.89
+     - 1.620 to 1.926
+     - 0.419
+
+A ``buf_16`` missing from the buffer list (H4) or half the delay buffers
+(``-delay_buffer_derate 0.5``, H5) changed nothing, since the root buffer
+decides both. H6 is taken: 1.2 mW less than A, clk_core 0.3 ns earlier,
+setup and hold met at both corners, hold buffers 3.75%, the slowest clock
+pin 112 ps at typical and the SRAM clock pins 102 ps. Its SRAM pins arrive
+up to 0.11 ns after the latest register, which leaves 0.18 ns of the
+partition's 0.6 ns.
+
 Top
 ---
 
