@@ -177,18 +177,39 @@ Top
      - 0.805
      - +0.005
 
+   * - release 1.4's RTL, ``buf_16`` (run K1's placement)
+     - buf_16, buf_16, buf_16
+     - 12.45
+     - 21.00
+     - 0.672
+     - +0.062
+   * - T3 (taken), release 1.4's RTL
+     - buf_8, buf_8, buf_8
+     - 7.81
+     - 16.15
+     - 0.636
+     - +0.048
+
 In T1 the stage's own repair of slow clock pins (a pin over 0.12 ns at slow
 gets its driver resized to ``buf_16``) resized some 70 ``buf_4`` leaves and
 left 214 pins over the limit, since the larger leaves loaded the trunk, and
 the top's registers spread to 0.961 ns. T2 kept ``buf_8`` leaves, which the
 repair left alone (5 drivers, as in release 1.2.1), but still spread the
 top's registers 0.07 ns wider and left 5 ps of setup slack at the stage.
-Neither is taken in this release. The top's registers alone set the block's
-0.703 ns of clk_core skew in run D2, and the partitions' wider spread of
-variant A takes part of what is left of the 0.8 ns. The top's own power is
-cut instead at its cause, the 1,236 input registers of the merge, which
-loaded in every cycle (run I1) and now load once a block behind four clock
-gates.
+Neither was taken on release 1.3's RTL, where the top's registers alone set
+the block's 0.703 ns of clk_core skew in run D2.
+
+With release 1.4's load enables the merge's 1,236 input registers sit
+behind four clock gates, and on that placement (run K1's) the ``buf_16``
+tree spread the top's clk_core registers over 0.672 ns. T3 builds every
+tree buffer as a ``buf_8``, the root and so the delay buffers included: the
+tree took 7.81 mW against 12.45 mW, the registers spread over 0.636 ns, and
+setup and hold were met at both corners with 0.69% of hold buffers. The
+stage's repair of slow clock pins resized 12 drivers to ``buf_16`` and left
+48 pins over its 0.12 ns at slow, none near sign-off's 150 ps at typical.
+T3 is taken. The top's estimates here use release 1.3's activity, in which
+the merge's input registers and their leaf buffers run every cycle, so
+both rows on release 1.4's RTL are high by that share.
 
 Not checked
 -----------

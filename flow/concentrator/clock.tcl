@@ -81,9 +81,18 @@ create_clock -name clk_fe_east -period 24.996 [get_pins clk_fe_east/Y]
 # only. The partitions' views give their insertion (min and max clock tree
 # path), which the builder takes into the balance, so the top's registers
 # wait for the partitions'.
+#
+# Every tree buffer is a buf_8, for power. The builder also takes its root
+# buffer for each delay buffer, so buf_16 stays out of the root too. With
+# buf_16 throughout (release 1.3) the trees took 12.7 mW of the top's own
+# 20.9 mW at the workload. On release 1.4's placement a buf_8 tree took
+# 7.8 mW against 12.5 mW at the tree stage, and the top's clk_core registers
+# spread over 0.64 ns against 0.67 ns (run J1).
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
