@@ -225,17 +225,17 @@ $(eval $(call layout_rules,stream_partition,,,,))
 $(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),))
 $(eval $(call view_rules,concentrator,$(handoff_views)))
 
-# Release 1.3 is release 1.2.1's layout with a metal-only change at the top
-# (REVISION=metal, the default). The base is built from its own commit in
-# $(BUILD)/base by that commit's Makefile, at the thread counts of its
-# release run, and must match the sha256 that the release notes give for
-# its final databases and GDS. The partition's files are then the base's,
-# and the top's final layout is the base with the change made on spare
-# cells. REVISION=full builds both levels from the RTL, as for an
-# all-layer revision.
-REVISION ?= metal
-BASE_COMMIT := c4e212f9e5c3a44bffe02a72aaa3d877acf7e875
+# Both levels are built from the tree's RTL by default. REVISION=metal makes
+# a metal-only change on an earlier release instead: the base is built from
+# BASE_COMMIT in $(BUILD)/base by that commit's Makefile, at the thread
+# counts of its release run, and must match the sha256 that the release
+# notes give under Release BASE_RELEASE for its final databases and GDS.
+# The partition's files are then the base's, and the top's final layout is
+# the base with the change made on spare cells by
+# flow/concentrator/metal_eco.tcl.
+REVISION ?= full
 BASE_DIR := $(BUILD)/base
+BASE_OPTIONS ?= BUILD=build THREADS=4 THREADS_concentrator=12
 
 ifeq ($(REVISION),full)
 $(eval $(call final_rules,stream_partition,,,eco2,5_2_eco))
@@ -243,10 +243,18 @@ $(eval $(call view_rules,stream_partition,))
 $(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,eco3,5_3_eco))
 concentrator-final: stream_partition-final
 else ifeq ($(REVISION),metal)
+ifeq ($(and $(BASE_COMMIT),$(BASE_RELEASE)),)
+$(error REVISION=metal needs BASE_COMMIT, the commit of the release that the change starts from, and BASE_RELEASE, that release as the release notes name it)
+endif
 
 # Build the base and check it against the release notes. The base's own
-# make skips what its stamps show as built.
+# make skips what its stamps show as built. An earlier metal revision's
+# Makefile runs git archive in its folder, which is no checkout, so the
+# sub-make is given this repository's git folder. The sub-make inherits no
+# variable from this command line, because one such as BASE_COMMIT would
+# override the base's own.
 .PHONY: base
+base: MAKEOVERRIDES :=
 base:
 	@if [ "$$(cat $(BASE_DIR)/.base_commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
 	  echo "base: unpacking commit $(BASE_COMMIT) into $(BASE_DIR)"; \
@@ -255,8 +263,8 @@ base:
 	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
 	  echo $(BASE_COMMIT) > $(BASE_DIR)/.base_commit; \
 	fi
-	$(MAKE) -C $(BASE_DIR) BUILD=build THREADS=4 THREADS_concentrator=12 stream_partition-views concentrator-views
-	scripts/check_base.sh --notes doc/release_notes.rst --build $(BASE_DIR)/build
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(BASE_DIR) $(BASE_OPTIONS) stream_partition-views concentrator-views
+	scripts/check_base.sh --notes doc/release_notes.rst --build $(BASE_DIR)/build --release $(BASE_RELEASE)
 
 # Take the partition's layout, views and stage files from the base
 .PHONY: stream_partition-final stream_partition-views
@@ -277,59 +285,44 @@ concentrator-metal-eco: base stream_partition-views
 $(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,metal-eco,7_metal_eco))
 
 # Sign-off's equivalence check reads the top's netlist synthesized from the
-# patched RTL
-signoff: concentrator-eco-synth
+# tree's RTL, which the metal path does not otherwise build
+signoff: concentrator-synth
 
 else
-$(error REVISION is $(REVISION), not metal or full)
+$(error REVISION is $(REVISION), not full or metal)
 endif
 
-# The ECO's tree. The RTL, testbenches, model and cases of the frozen
-# design stay as they are, so that make rebuilds its layouts; the ECO's
-# changes to them are patches in eco/, applied to a copy in $(BUILD)/eco.
-# The copy also gets a design file with its own paths, which the ECO's
-# sign-off configuration reads.
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-tree concentrator-eco-synth
-eco-tree:
-	rm -rf $(ECO_DIR).part
-	mkdir -p $(ECO_DIR).part
-	cp -a rtl tb model tests designs flow scripts constraints $(ECO_DIR).part/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco-tree: applying $$patch"; \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_DIR).part < $$patch || exit 1; \
-	done
-	python3 -c 'import json, sys; \
-	  prefix = sys.argv[1] + "/"; \
-	  design = json.load(open("designs/concentrator.json")); \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[1] + ".part/concentrator.json", "w"), indent=2)' $(ECO_DIR)
-	rm -rf $(ECO_DIR).keep
-	[ ! -d $(ECO_DIR)/concentrator ] || mv $(ECO_DIR)/concentrator $(ECO_DIR).keep
-	rm -rf $(ECO_DIR)
-	mv $(ECO_DIR).part $(ECO_DIR)
-	[ ! -d $(ECO_DIR).keep ] || mv $(ECO_DIR).keep $(ECO_DIR)/concentrator
-
-# Synthesis of the patched RTL, for sign-off's equivalence check
-concentrator-eco-synth: eco-tree
-	$(call stage,$(ECO_DIR)/concentrator/1_synth.stamp,\
-	  flow/synth.tcl designs/concentrator.json $(call rtl_files,concentrator) $(ECO_PATCHES),\
-	  $(ECO_DIR)/concentrator/1_synth.v,\
-	  (cd $(ECO_DIR) && LEVEL=concentrator OUT=concentrator yosys -q -c flow/synth.tcl 2>&1 \
-	    | tee concentrator/1_synth.log))
+# Rebuild release 1.3's layout from its own commit with that commit's
+# Makefile, and check its final files against the release notes. Its base
+# rule runs git archive in the unpacked folder, which is no checkout, so the
+# sub-make is given this repository's git folder and none of this command
+# line's variables. The base inside it is built at the thread counts that
+# its Makefile sets.
+RELEASE_1_3_COMMIT := 1a4e961c65520f0c00c906883ffc09448a3f878e
+RELEASE_1_3_DIR := $(BUILD)/release_1_3
+.PHONY: release-1.3
+release-1.3: MAKEOVERRIDES :=
+release-1.3:
+	@if [ "$$(cat $(RELEASE_1_3_DIR)/.release_commit 2>/dev/null)" != "$(RELEASE_1_3_COMMIT)" ]; then \
+	  echo "release-1.3: unpacking commit $(RELEASE_1_3_COMMIT) into $(RELEASE_1_3_DIR)"; \
+	  rm -rf $(RELEASE_1_3_DIR); \
+	  mkdir -p $(RELEASE_1_3_DIR); \
+	  git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3_DIR); \
+	  echo $(RELEASE_1_3_COMMIT) > $(RELEASE_1_3_DIR)/.release_commit; \
+	fi
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_1_3_DIR) REVISION=metal BUILD=build \
+	  THREADS=$(THREADS) THREADS_concentrator=$(or $(THREADS_concentrator),12) \
+	  stream_partition-final concentrator-final
+	scripts/check_base.sh --notes doc/release_notes.rst --build $(RELEASE_1_3_DIR)/build --release 1.3
 
 # Four-state reset simulation of both levels in Icarus
 .PHONY: four-state
 four-state:
 	scripts/four_state.sh --out $(BUILD)/four_state
 
-# Mask layers that the ECO changed, from the base's GDS and the final GDS
-# of each level. The partition may change no layer, the top only Metal1 to
-# TopMetal1 and their vias.
+# Mask layers that a metal-only change made, from the base's GDS and the
+# final GDS of each level. The partition may change no layer, the top only
+# Metal1 to TopMetal1 and their vias.
 .PHONY: eco-layers
 eco-layers:
 	mkdir -p $(BUILD)/reports
@@ -340,39 +333,33 @@ eco-layers:
 	  --changed $(BUILD)/concentrator/6_final.gds --top concentrator \
 	  --out $(BUILD)/reports/gds_layers_concentrator.txt
 
-# Four-state simulation of the ECO's tree
-.PHONY: eco-four-state
-eco-four-state: eco-tree
-	cd $(ECO_DIR) && scripts/four_state.sh --out four_state
-
 # Sign-off of both levels from their final layouts, the partition first,
 # since the top's run needs the partition's run to have passed, then the
 # project's own scripts on sign-off's netlists and parasitics. Every step
 # runs even when an earlier one fails, and the target fails if any did.
+# A metal-only change signs the top off with a configuration of its own,
+# which holds a [frozen] table on the base (SIGNOFF_CONFIG_concentrator).
+# The partition keeps its own, since sign-off refuses a frozen check whose
+# start is the final layout itself and check_base.sh holds its files to
+# the base.
 SIGNOFF_JOBS ?= $(THREADS)
-ifeq ($(REVISION),metal)
-# The partition is release 1.2.1's, file for file, so it is signed off with
-# its own configuration. Sign-off refuses a frozen check whose start is the
-# final layout itself; check_base.sh holds its files to the base instead.
-signoff_config_stream_partition := signoff/stream_partition.toml
-signoff_config_concentrator := signoff/concentrator_eco.toml
-four_state_target := four-state eco-four-state
-else
-signoff_config_stream_partition := signoff/stream_partition.toml
-signoff_config_concentrator := signoff/concentrator.toml
-four_state_target := four-state
-endif
+SIGNOFF_CONFIG_stream_partition ?= signoff/stream_partition.toml
+SIGNOFF_CONFIG_concentrator ?= signoff/concentrator.toml
+
+# Call make through a variable here, since make -n runs every recipe line
+# that names $(MAKE) and would start sign-off itself
+signoff_make = $(MAKE)
 .PHONY: signoff
 signoff: stream_partition-views concentrator-views
 	status=0; \
 	mkdir -p $(BUILD)/reports; \
-	$(MAKE) strict-antenna > $(BUILD)/reports/strict_antenna.log 2>&1 & antenna=$$!; \
-	signoff run $(signoff_config_stream_partition) -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(signoff_config_concentrator) -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) $(four_state_target) || status=1; \
-	$(MAKE) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
-	$(MAKE) reports REPORT_SOURCE=signoff || status=1; \
-	$(if $(filter metal,$(REVISION)),$(MAKE) eco-layers || status=1;) \
+	$(signoff_make) strict-antenna > $(BUILD)/reports/strict_antenna.log 2>&1 & antenna=$$!; \
+	signoff run $(SIGNOFF_CONFIG_stream_partition) -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_concentrator) -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
+	$(signoff_make) four-state || status=1; \
+	$(signoff_make) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
+	$(signoff_make) reports REPORT_SOURCE=signoff || status=1; \
+	$(if $(filter metal,$(REVISION)),$(signoff_make) eco-layers || status=1;) \
 	wait $$antenna || status=1; \
 	cat $(BUILD)/reports/strict_antenna.log; \
 	exit $$status
@@ -419,12 +406,9 @@ check:
 	$(MAKE) four-state
 	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	signoff run signoff/concentrator.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-	$(MAKE) eco-tree
-	cd $(ECO_DIR)/model && python3 -m unittest test_model
-	python3 $(ECO_DIR)/model/generate_cases.py --check
-	signoff run signoff/concentrator_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/concentrator_eco.check
 	$(MAKE) stream_partition-place
 	$(MAKE) stream_partition-check
+	tests/cases/spare_access_bad_input.sh $(BUILD) $(BUILD)/cases/spare_access 3_place
 	$(MAKE) stream_partition-early
 	$(MAKE) concentrator-early
 

@@ -15,17 +15,18 @@ the code until the first frame. Frames, their timing, the strobe and the
 latency (31.5 core cycles) are unchanged. The interface gives the pins
 edge by edge.
 
-The change is a metal-only ECO of release 1.2.1 (commit c4e212f). The
-frozen design's RTL, testbenches, model and cases stay those of release
-1.2.1, and ``eco/link_idle_code.patch`` holds the change to them (the
-hand-written change of ``link_serializer`` and the testbench checks).
-``make signoff`` builds the base from commit c4e212f in ``build/base``,
-stops unless its final databases and GDS have the sha256 given under
-Release 1.2.1, copies the partition from it, and runs the stage
-``flow/concentrator/metal_eco.tcl`` on the top. Sign-off reads
-``signoff/concentrator_eco.toml`` for the top and the partition's own
+The change is a metal-only ECO of release 1.2.1 (commit c4e212f). At
+commit 1a4e961 the tree keeps release 1.2.1's RTL, testbenches, model and
+cases, and the change to them (the hand-written change of
+``link_serializer`` and the testbench checks) is a patch that make applies
+to a copy. Its ``make signoff`` builds the base from commit c4e212f in
+``build/base``, stops unless its final databases and GDS have the sha256
+given under Release 1.2.1, copies the partition from it, and runs the
+stage ``flow/concentrator/metal_eco.tcl`` on the top. Sign-off reads an
+ECO configuration of its own for the top, and the partition's own
 configuration, since the partition is release 1.2.1's file for file.
-The release run is run H1 (``runs/h1_release_1_3.rst``).
+Later commits carry the change in the tree itself. The release run is
+run H1.
 
 Spare cells used, from the stage's report (distance from the cell centre
 to the register it serves):
@@ -161,8 +162,15 @@ before), and the ``link_word`` and ``link_strobe`` ports move by at most
 6 ps. IR drop (0.064%) and power (89.1 mW) are unchanged. At the release
 bar the top's own bench catches 90% of the mutants, as in release 1.2.1.
 
-Release 1.3's final files, which a later metal-only change would start
-from:
+Release 1.3's final files are listed below. You can rebuild them with
+``make release-1.3``, which unpacks commit 1a4e961 into
+``$(BUILD)/release_1_3``, runs that commit's own Makefile there up to the
+final layout of both levels, and then checks the final databases and GDS
+against these sha256. That Makefile builds the base from commit c4e212f
+and checks it against Release 1.2.1 on the way. The rebuild takes about an
+hour and a half and does not run sign-off again, since run H1 is release
+1.3's sign-off. A later metal-only change can start from release 1.3 with
+``REVISION=metal BASE_COMMIT=1a4e961 BASE_RELEASE=1.3``.
 
 .. code-block:: text
 

@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
-# Base layout check
+# Release layout check
 set -euo pipefail
 
 usage() {
-  echo "usage: scripts/check_base.sh --notes FILE --build DIR [--release NAME]"
+  echo "usage: scripts/check_base.sh --notes FILE --build DIR --release NAME"
   exit 2
 }
 
 notes=
 build=
-release=1.2.1
+release=
 while [ $# -gt 0 ]; do
   case $1 in
     --notes) notes=$2; shift 2 ;;
@@ -18,7 +18,7 @@ while [ $# -gt 0 ]; do
     *) usage ;;
   esac
 done
-[ -n "$notes" ] && [ -n "$build" ] || usage
+[ -n "$notes" ] && [ -n "$build" ] && [ -n "$release" ] || usage
 [ -f "$notes" ] || { echo "check_base: FAIL, no release notes at $notes"; exit 1; }
 
 # Take the hash lines of the release's section
@@ -54,8 +54,8 @@ while read -r expected name; do
 done <<< "$(printf '%s\n' "$listed" | sed 's/^ *//')"
 
 if [ $status -eq 0 ]; then
-  echo "check_base: PASS, the base is release $release"
+  echo "check_base: PASS, the files in $build are release $release's"
 else
-  echo "check_base: FAIL, the base differs from release $release"
+  echo "check_base: FAIL, the files in $build differ from release $release"
 fi
 exit $status

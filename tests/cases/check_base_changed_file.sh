@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Base check on a changed file
+# Release check on a changed file
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Make a base of four files and list their hashes
+# Make a build of four files and list their hashes
 for level in stream_partition concentrator; do
   mkdir -p "$work/build/$level"
   for kind in odb gds; do
@@ -21,13 +21,27 @@ done
 } > "$work/notes.rst"
 
 # Expect a pass on the listed files
-echo "check_base_changed_file: unchanged base"
-scripts/check_base.sh --notes "$work/notes.rst" --build "$work/build"
+echo "check_base_changed_file: unchanged files"
+scripts/check_base.sh --notes "$work/notes.rst" --build "$work/build" --release 1.2.1
+
+# Expect a failure without a release to check against
+echo "check_base_changed_file: no release named"
+if scripts/check_base.sh --notes "$work/notes.rst" --build "$work/build"; then
+  echo "check_base_changed_file: FAIL, a check without a release passed"
+  exit 1
+fi
+
+# Expect a failure on a release that lists one file only
+echo "check_base_changed_file: release with one hash"
+if scripts/check_base.sh --notes "$work/notes.rst" --build "$work/build" --release 1.2; then
+  echo "check_base_changed_file: FAIL, a release with one hash passed"
+  exit 1
+fi
 
 # Expect a failure once the top's GDS changes
 echo "check_base_changed_file: top GDS changed"
 echo changed >> "$work/build/concentrator/6_final.gds"
-if scripts/check_base.sh --notes "$work/notes.rst" --build "$work/build"; then
+if scripts/check_base.sh --notes "$work/notes.rst" --build "$work/build" --release 1.2.1; then
   echo "check_base_changed_file: FAIL, a changed GDS passed"
   exit 1
 fi

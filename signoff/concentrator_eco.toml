@@ -1,136 +1,0 @@
-include = "signoff/concentrator.limits.toml"
-name = "concentrator"
-
-# Release 1.3: the link's idle code, made on release 1.2.1's top in metal
-# only. make applies eco/link_idle_code.patch to a copy of the RTL,
-# testbenches, model and cases in $build/eco and writes this design file
-# there with the copy's paths.
-design = "$build/eco/concentrator.json"
-
-# The three functional clocks come edge-aligned from one board source
-related_clocks = [["clk_core", "clk_fe", "clk_link"]]
-
-# The flow's output folder, as make's BUILD, and the routed partition's
-# hand-off views in it
-[vars]
-build = "build"
-partition = "$build/stream_partition"
-base = "$build/base/build"
-
-[files]
-synth = "$build/eco/concentrator/1_synth.v"
-odb = "$build/concentrator/6_final.odb"
-gds = "$build/concentrator/6_final.gds"
-
-# The layers listed are those that must not change: the specification lets
-# a metal-only change of the top use Metal1 to TopMetal1 and their vias,
-# and keeps TopMetal2, the chip grid.
-[frozen]
-start = "$base/concentrator/6_final.odb"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "the idle code on link_word is made with the top's spare gates and new wiring on Metal1 to TopMetal1; cells, fill, clock tree, pins and the chip grid stay as in the base"
-
-# Targets of the change: spare cells and wiring only
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Hardened partition, placed four times
-[[macro]]
-name = "stream_partition"
-lef = "$partition/stream_partition.lef"
-gds = "$partition/6_final.gds"
-lib = { slow = "$partition/stream_partition_slow.lib", typical = "$partition/stream_partition_typ.lib", fast = "$partition/stream_partition_fast.lib" }
-
-# Timing modes
-[[mode]]
-name = "func"
-sdc = ["constraints/concentrator.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/concentrator.shift.sdc"]
-
-# Drivers and loads of the ports that the specification leaves open
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.1, 1.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [-0.2, 1.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [1.0, 10.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [-0.5, 10.0]
-
-[[timing.port]]
-name = "fe_*"
-modes = ["shift"]
-input_ns = [1.0, 11.0]
-
-[[timing.port]]
-name = "link_*"
-modes = ["shift"]
-output_ns = [-0.5, 6.0]
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fe_n", "rst_link_n"]
-modes = ["func"]
-reason = "each pin enters a two-stage synchronizer on its own clock, which releases and asserts the domain's reset on a clock edge"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fe_n", "rst_link_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the synchronizers so that the tester drives the resets directly, and it holds them still while the chains shift"
-
-# Scan
-[[allow]]
-what = "latch"
-names = ["u_scan_lockup"]
-reason = "lockup latch where a top clk_core chain leaves the clk_link flops. It is clocked by the link tree and passes the data half a shift period after the link edge, so the later core tree never captures it one cycle early."
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
-
-# Stored words damaged inside the SRAMs, which no stimulus at the pins can
-# produce: the parity, epoch and error checks on read, in every stream
-[[extra_bench]]
-top = "concentrator_fault_tb"
-files = ["$build/eco/tb/concentrator_fault_tb.sv"]
-plusargs = ["+test=stored_error", "+test=stored_good"]
