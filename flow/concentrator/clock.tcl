@@ -82,17 +82,17 @@ create_clock -name clk_fe_east -period 24.996 [get_pins clk_fe_east/Y]
 # path), which the builder takes into the balance, so the top's registers
 # wait for the partitions'.
 #
-# Every tree buffer is a buf_8, for power. The builder also takes its root
-# buffer for each delay buffer, so buf_16 stays out of the root too. With
-# buf_16 throughout (release 1.3) the trees took 12.7 mW of the top's own
-# 20.9 mW at the workload. On release 1.4's placement a buf_8 tree took
-# 7.8 mW against 12.5 mW at the tree stage, and the top's clk_core registers
-# spread over 0.64 ns against 0.67 ns (run J1).
+# The top's trees keep release 1.3's buf_16 root and buffer list. A tree of
+# buf_8 only took 7.8 mW against 12.5 mW at the tree stage on release 1.4's
+# placement (run J1), but once routed, in release 1.4's first release
+# build, the top's clk_core registers spread from 3.60 to 4.65 ns at slow
+# (block skew 1.057 ns against 0.8 ns) and clk_link reached 2.59 to
+# 2.71 ns (2.5 to 2.7 ns), where release 1.3's trees routed to 0.70 ns of
+# skew and 2.53 to 2.59 ns. The block's power goal holds without that
+# saving (run K3).
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -tree_buf sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_8 \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -511,6 +511,114 @@ set_case_analysis 0 [get_ports clk_scan]
 # The delay cells are not marked do not touch, since global connection
 # would then skip their supplies. Func holds clk_scan at 0, so repair sees
 # no path through them.
+
+# Bring late list capture gates nearer the top's registers
+# Each partition's list capture registers in the merge (304 a partition)
+# sit behind a clock gate of their own, fed from the end of a chain of the
+# builder's delay buffers. In the release build of release 1.4's RTL the
+# tree stage clocked partition 1's gate 0.32 ns after the top's mean
+# register arrival, and once routed that group reached 4.65 ns at slow
+# against the top's mean of 3.93 ns: the block's clk_core skew read 1.057 ns
+# against 0.8 ns and sign-off's port register window (0.5 ns) failed on it.
+# A gate whose registers' mean lies more than 0.1 ns after the top's mean
+# register arrival is moved, one buffer at a time, to the input net of the
+# buffer that feeds it, which that buffer's delay ahead. A buffer left with
+# no load is removed.
+proc list_gate_of {register} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $register] findITerm CLK]
+  while {1} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf_\d+|dlygate\S+)$} $master]} {
+      utl::error FLW 62 "$register is clocked through [$driver getName] ($master), not a clock gate"
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+proc input_loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+}
+proc remove_unloaded {inst} {
+  set block [ord::get_db_block]
+  while {[regexp {^sg13g2_(buf_\d+|dlygate\S+)$} [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [input_loads $output] > 0} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "clock: [$inst getName] drives nothing now, removed"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+  }
+}
+set list_gates {}
+foreach partition {0 1 2 3} {
+  # The database keeps the brackets of a register's name escaped
+  set register "u_merge.list_entries_q\\\[[expr {$partition * 304}]\\\]\$_DFF_P_"
+  if {[[ord::get_db_block] findInst $register] eq "NULL"} {
+    utl::error FLW 63 "no list capture register $register"
+  }
+  dict set list_gates $partition [list_gate_of $register]
+}
+for {set round 1} {1} {incr round} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sums [dict create]
+  set all {}
+  foreach item [dict get [clock_arrivals slow] clk_core,flop] {
+    lappend all [lindex $item 1]
+    if {[regexp {u_merge\.list_entries_q\\?\[(\d+)\\?\]} [lindex $item 0] - index]} {
+      dict lappend sums [expr {$index / 304}] [lindex $item 1]
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set moved 0
+  dict for {partition values} $sums {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set gate [dict get $list_gates $partition]
+    puts [format "clock: partition %d list registers at %.3f ns behind %s, top's registers at %.3f ns" \
+      $partition $mean [$gate getName] $top_mean]
+    if {$mean - $top_mean <= 0.1} {
+      continue
+    }
+    if {$round > 12} {
+      utl::error FLW 64 [format "partition %d's list registers still %.3f ns late after 12 moves" $partition [expr {$mean - $top_mean}]]
+    }
+    set clock_pin [$gate findITerm CLK]
+    set feeder [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf_\d+|dlygate\S+)$} [[$feeder getMaster] getName]]} {
+      puts "clock: [$gate getName] is fed by [$feeder getName], no buffer to pass"
+      continue
+    }
+    set upstream [[$feeder findITerm A] getNet]
+    if {[input_loads $upstream] >= 8} {
+      puts "clock: [$upstream getName] has no room for [$gate getName]"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    puts "clock: [$gate getName] moved ahead of [$feeder getName] onto [$upstream getName]"
+    remove_unloaded $feeder
+    set moved 1
+  }
+  if {!$moved} {
+    break
+  }
+}
 
 # Clock the merge's first stage with its input registers
 # The tree builder balances a gated branch only coarsely. In the first trial

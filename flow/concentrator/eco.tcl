@@ -16,7 +16,10 @@ set eco_setup_margin 0.3
 # repaired again after timing repair, whose buffers are sized on estimated
 # wires.
 set eco_slew_margin 10
-set eco_cap_margin 10
+# Capacitance at 20%: in release 1.4's first release build a repair buffer
+# that the ECO's extraction read under its limit read 300.9 fF against
+# 300 fF in sign-off's own extraction
+set eco_cap_margin 20
 set eco_repair_design_again 1
 
 # Clock pins over 0.18 ns of slew at slow get a buffer of their own, which

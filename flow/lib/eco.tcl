@@ -574,7 +574,7 @@ detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
 set antenna_nets [check_antennas]
 for {set round 1} {$antenna_nets > 0 && $round <= $eco_antenna_rounds} {incr round} {
   puts "eco: antenna round $round on $antenna_nets nets"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   check_placement -verbose
   connect_supplies
   detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1

@@ -148,8 +148,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_route.incremental.rpt
 
-# Protect long nets with diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Protect long nets with diodes. A margin of 30% takes nets from 70% of the
+# checker's limit: with 20%, release 1.4's first release build left one net
+# at 200.8 in the partition and one at 202.2 in the top in the stricter
+# antenna deck, against 200, where the router's checker found none.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 connect_supplies
 
@@ -162,7 +165,7 @@ set round 0
 while {[check_antennas] > 0 && $round < 3} {
   incr round
   puts "route: antenna round $round"
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   check_placement -verbose
   connect_supplies
   detailed_route -output_drc $out/5_route.drc.rpt -verbose 1

@@ -29,6 +29,83 @@ clock_tree_synthesis \
   -macro_clustering_size 4 \
   -apply_ndr none
 
+# Hold every tree buffer to the fanout limit of 8
+# The builder leaves a few branching buffers over the limit: in the release
+# build of release 1.4's RTL the root buffer of one gated branch drove 32
+# buffers and two clk_fe trunk buffers 16 each, which sign-off's fanout
+# check failed. Those sinks were the latest of clk_core (2.01 to 2.06 ns at
+# slow, against at most 2.07 ns). Each such buffer is cloned until every copy drives
+# at most 8 of its loads, the copies on the same input net, so that no
+# level is added and the split branch gets no later. The loads are split
+# into runs along the longer side of their bounding box.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_\d+$} $master]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || !([$net getSigType] eq "CLOCK" || [string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]])} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+      continue
+    }
+    set copies [expr {($count + $limit - 1) / $limit}]
+    set input [[$inst findITerm A] getNet]
+    set input_loads [llength [lmap iterm [$input getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    if {$input_loads + $copies - 1 > $limit} {
+      utl::error FLW 70 "[$inst getName] drives $count clock loads, and its input net [$input getName] has no room for [expr {$copies - 1}] copies"
+    }
+    set xs [lmap iterm $loads {[$iterm getInst] getLocation}]
+    set xmin [tcl::mathfunc::min {*}[lmap p $xs {lindex $p 0}]]
+    set xmax [tcl::mathfunc::max {*}[lmap p $xs {lindex $p 0}]]
+    set ymin [tcl::mathfunc::min {*}[lmap p $xs {lindex $p 1}]]
+    set ymax [tcl::mathfunc::max {*}[lmap p $xs {lindex $p 1}]]
+    set axis [expr {$xmax - $xmin >= $ymax - $ymin ? 0 : 1}]
+    set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set size [expr {($count + $copies - 1) / $copies}]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+      set run [lrange $sorted [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+      set name [$inst getName]_copy$copy
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set clone_net [odb::dbNet_create $block ${name}_net]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm X] connect $clone_net
+      set x 0
+      set y 0
+      foreach iterm $run {
+        set location [[$iterm getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+      $clone setPlacementStatus PLACED
+    }
+    puts "clock: [$inst getName] ($master) drove $count clock loads, now $copies copies of at most $size"
+    incr split
+  }
+  puts "clock: $split tree buffers over the fanout limit split"
+}
+split_clock_fanout 8
+
 # Drive the SRAM clock pins from buf_16
 # Each SRAM clock pin loads its driver like several flops, and with buf_8
 # drivers their slew at typical reached 148 ps against sign-off's 150 ps.
