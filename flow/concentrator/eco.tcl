@@ -16,10 +16,12 @@ set eco_setup_margin 0.3
 # repaired again after timing repair, whose buffers are sized on estimated
 # wires.
 set eco_slew_margin 10
-# Capacitance at 20%: in release 1.4's first release build a repair buffer
-# that the ECO's extraction read under its limit read 300.9 fF against
-# 300 fF in sign-off's own extraction
-set eco_cap_margin 20
+# In release 1.4's first release build (run K2) a repair buffer that the
+# ECO's extraction read under its limit read 300.9 fF against 300 fF in
+# sign-off's own extraction. A margin of 20% there stopped the third pass
+# in its first repair_design with RSZ-0074 (a net whose global route
+# reached one of its pins) in run K3, so the margin stays at 10%.
+set eco_cap_margin 10
 set eco_repair_design_again 1
 
 # Clock pins over 0.18 ns of slew at slow get a buffer of their own, which
