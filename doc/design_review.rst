@@ -185,7 +185,7 @@ IC9.
    * - IC3. The change does not follow the requirements' rule for ECOs
      - The RTL and testbench were edited in place, so the frozen design's tree no longer rebuilt its own layouts from its files, and the ECO had no configuration of its own.
      - high
-     - The tree keeps release 1.2.1's RTL, testbenches, model and cases. The change to them is ``eco/link_idle_code.patch``, which ``make eco-tree`` applies to a copy in ``build/eco``. ``signoff/concentrator_eco.toml`` holds the same limits, a ``[frozen]`` table and the targets of no cell added, removed, resized or moved. The partition is unchanged and keeps its own configuration, since sign-off stops a frozen check whose start is the final layout itself. CI runs the copy's model, cases, bench, mutants and coverage.
+     - The tree keeps release 1.2.1's RTL, testbenches, model and cases. The change to them is ``eco/link_idle_code.patch``, which ``make eco-tree`` applies to a copy in ``build/eco``. ``signoff/concentrator_eco.toml`` holds the same limits, a ``[frozen]`` table and the targets of no cell added, removed, resized or moved. The partition is unchanged and keeps its own configuration, since sign-off stops a frozen check whose start is the final layout itself. CI runs the copy's model, cases, bench, mutants and coverage. In release 1.4, an all-layer revision, the tree holds the change in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` (commit a8b0b03), the patch, the copy and ``signoff/concentrator_eco.toml`` are gone, and ``make release-1.3`` rebuilds release 1.3 from its own commit.
      - ``make check``; ``make signoff`` of the release run
    * - IC4. No test starts a frame right after the link reset
      - No case samples ``frame_ready`` at the first ``clk_link`` edge after the reset ends, and none asserts ``rst_link_n`` between the sample and the copy.

@@ -11,6 +11,13 @@ along the east side. The words, frames, commands and reset behaviour are
 specified on the *Interface* page. This page gives what you need to place,
 clock, power, reset and test the block in the chip.
 
+Release 1.4 is an all-layer revision of release 1.3 with the same
+function, pins, outline, clocks and constraints, and the block's power at
+the sustained workload cut by its RTL load enables and smaller partition
+clock trees (see Power). Every layer changes, so release 1.4's GDS,
+abstract and timing views replace release 1.3's as a whole. Its release
+run is run K3; where this page gives an earlier run's figure it says so.
+
 Release 1.3 (commit 1a4e961) sends the idle code ``0xA5A5A`` on
 ``link_word`` when no frame is sent, where earlier releases sent 0. It is a
 metal-only change of release 1.2.1 (commit c4e212f, whose layouts are
@@ -449,9 +456,14 @@ part of it. Sign-off solves each level with ideal supplies at its own pins.
      - 0.154%
      -
 
-At the sustained workload the block takes 89.1 mW at the typical corner,
-74.2 mA from 1.20 V (sign-off of run D1). Each partition counts with the
-17.06 mW of its own sign-off, which leaves 20.8 mW for the top's own logic.
+At the sustained workload release 1.3 took 89.1 mW at the typical corner
+(sign-off of run H1), each partition 17.06 mW. In release 1.4 each
+partition takes 14.086 mW by its own sign-off (run K3) and the block
+65.849 mW. Sign-off counts the SRAMs' accesses low, since it treats
+the SRAMs' shared enable nets as independent pins: by the SRAM Liberty's
+energies each partition's four SRAMs take about 4 mW more than sign-off
+gives (run I1), so allow about 16 mW more for the block in your supply
+budget.
 This is an estimate. It is computed at the typical corner only, and its
 activity comes from a simulation without cell delays, so glitch power is
 left out.

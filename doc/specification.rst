@@ -904,9 +904,12 @@ The changes of release 1.4, each at its cause:
    * - Change
      - Cause
      - Saving expected at the tree stage
-   * - partition trees with a ``buf_8`` trunk and ``buf_4`` leaves under a ``buf_16`` root, ``buf_16`` at the SRAM clock pins (run J1)
+   * - partition trees with a ``buf_8`` root and trunk, ``buf_4`` leaves, buffers 200 um apart, ``buf_16`` only at the SRAM clock pins (run J1, H6)
      - trees of ``buf_16`` at every level
-     - 1.5 mW a partition
+     - 1.2 mW a partition against a ``buf_16`` root on release 1.4's placement, 2.1 mW against release 1.3's trees
+   * - top trees of ``buf_8`` at root, trunk, leaves and delay buffers (run J1, T3)
+     - trees of ``buf_16`` at every level
+     - 4.6 mW at the top
    * - the merge's input registers load on their partition's ``list_valid``, behind four clock gates
      - 1,236 registers loaded every cycle
      - about 5 mW at the top, with their leaf buffers
@@ -920,10 +923,25 @@ The changes of release 1.4, each at its cause:
      - reads of streams whose data is cleared
      - none in the workload, where every stream is in every mask
 
-The top's trees keep their ``buf_16`` cells in this release. Smaller trunk
-and leaf buffers cut the top's own power by 3.3 mW at the tree stage but
-spread its registers' clock arrivals 0.07 ns wider (run J1), and the top's
-registers set most of the block's 0.8 ns of ``clk_core`` skew.
+On release 1.3's RTL the top's trees kept their ``buf_16`` cells, since
+smaller trunk and leaf buffers spread the top's registers' clock arrivals
+0.07 ns wider (run J1, T1 and T2) and the top's registers set most of the
+block's 0.8 ns of ``clk_core`` skew. On release 1.4's RTL, with the
+merge's input registers behind their own gates, ``buf_8`` throughout spread
+them 0.636 ns against 0.672 ns with ``buf_16`` (run J1, T3), so the top's
+trees are ``buf_8`` in this release. The tree builder takes its root
+buffer for every delay buffer and for the first buffer below each clock
+gate, whatever its buffer list holds, so the root's size sets most of the
+tree's power.
+
+Results. In run K2, the first release build with ``buf_8`` trees at both
+levels, sign-off gave 14.052 mW for ``stream_partition`` and 63.746 mW for
+the block. The top's ``buf_8`` trees missed the block's ``clk_core`` skew
+and the ``clk_link`` insertion once routed, so release 1.4 keeps release
+1.3's ``buf_16`` trees at the top. In run K3, the release run,
+``stream_partition`` takes 14.086 mW against the goal of 16.0 mW, and
+the block 65.849 mW against 80.0 mW. The SRAM figure in both stays
+sign-off's, which counts their accesses low as noted above.
 
 Power grid and IR drop
 ----------------------
@@ -1205,12 +1223,18 @@ change is made on the top's spare cells. The partition is not changed.
 
 Base. The change starts from release 1.2.1, whose final databases and GDS
 are those of release 1.2 byte for byte, and which two builds from empty
-folders repeated byte for byte in every stage output. ``make signoff``
-builds the base from its commit (``git archive`` into ``build/base``, that
-commit's own Makefile, four threads for the partition and twelve for the
-top) and stops unless the four sha256 of the final databases and GDS equal
-those in the release notes. The partition's files are then copied from the
-base.
+folders repeated byte for byte in every stage output. In release 1.3,
+``make signoff`` built the base from its commit (``git archive`` into
+``build/base``, that commit's own Makefile, four threads for the partition
+and twelve for the top) and stopped unless the four sha256 of the final
+databases and GDS equalled those in the release notes. The partition's
+files were then copied from the base. From release 1.4 the tree holds this
+change in its RTL and ``make signoff`` builds both levels from it; the
+metal-only path stays for the next metal fix as ``make signoff
+REVISION=metal BASE_COMMIT=... BASE_RELEASE=...``, and ``make release-1.3``
+rebuilds release 1.3's own layout from commit 1a4e961 with that commit's
+Makefile and checks its final databases and GDS against the sha256 of run
+H1 in the release notes.
 
 Logic. The serializer's next word is word 0 of the copied frame in the
 cycle after the copy, the word that ``word_index`` selects while a frame is

@@ -318,3 +318,47 @@ stages.
      - 0
      - 675,100 / 225,632
      - h1_release_1_3.rst
+   * - I1
+     - both
+     - 6f67009 (run H1's files)
+     - power breakdown of release 1.3 from sign-off's power and activity files: partition 17.055 mW (SRAMs 7.92, clock tree 4.67 of buf_16, flip-flops 3.23), top's own cells 20.86 mW (clock tree 12.71, 1,216 ungated list capture registers of the merge 5.16); every SRAM access one the function uses; sign-off counts the SRAMs' shared enable pins as independent (about 11.95 mW by the Liberty against 7.92)
+     -
+     -
+     -
+     -
+     -
+     -
+     - i1_power_breakdown.rst
+   * - J1
+     - both
+     - a8b0b03 to df930a6
+     - clock-tree stage trials for power on release 1.2.1's placement and on run K1's (release 1.4's RTL built through placement): partition buf_8 root and trunk, buf_4 leaves, buffers 200 um apart, buf_16 only at the SRAM clock pins (trees 2.62 against 3.78 mW); top buf_8 throughout (trees 7.81 against 12.45 mW, top's clk_core registers 0.636 ns apart against 0.672)
+     - +0.048 (top, tree stage)
+     -
+     - met at both corners
+     -
+     -
+     -
+     - j1_clock_tree_trials.rst
+   * - K2
+     - both
+     - ddb2f7e
+     - first release build of release 1.4, two fresh clones side by side with the same figures: power 14.052 mW (partition) and 63.746 mW (block), both goals met; SIGNOFF FAIL at both levels (partition fanout of three tree buffers, top's port register window and one capacitance), block clk_core skew 1.057 ns, clk_link 2.592 to 2.713 ns, stricter antenna 200.8 and 202.2; causes and changes in the record
+     - +0.153 (top), +0.303 (partition)
+     - 0
+     - +0.016 (partition, fast)
+     - 0
+     - 0
+     - 645,910 / 215,442
+     - k2_first_release_build.rst
+   * - K3
+     - both
+     - 4bb025b, continued at 5fb7b20
+     - release run of release 1.4: partition SIGNOFF PASS (14.086 mW), top SIGNOFF FAIL on one capacitance pin (300.1 fF against 300), power 65.849 mW, both goals met; block clk_core skew 1.033 ns missed; flat timing, hold report and the top's antenna deck not finished
+     - +0.253 (top), +0.337 (partition)
+     - 0
+     - +0.022 (partition)
+     - 0
+     - 0
+     - 672,980 / 216,389
+     - k3_release_run.rst
