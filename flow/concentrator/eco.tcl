@@ -33,6 +33,10 @@ set eco_max_buffer_percent 5
 
 # Antenna repair after the reroute, each round with its own detailed route
 set eco_antenna_rounds 3
+# and a diode beside each gate at 85% or more of a cumulative limit in the
+# checker, since the stricter antenna deck read 202.24 at Metal4 on the top
+# in run K2 where the checker found no violation
+set eco_near_antenna_fraction 0.85
 
 # Hold delay cells, at most 0.35 ns at the slow corner
 set eco_delay_cell sg13g2_dlygate4sd1_1
@@ -65,6 +69,10 @@ set eco_output_pin_buffer sg13g2_buf_4
 # slew or capacitance limit
 set eco_split_overloaded 1
 set eco_split_buffer sg13g2_buf_4
+# and each net within 3% of a capacitance limit on the ECO's extraction,
+# since sign-off's extraction read one such pin 0.1 fF over its limit in
+# run K3
+set eco_near_cap_percent 3
 
 # Bring the partitions' clk_core registers to the top's own on the
 # extraction. The clock tree stage balances the partitions' clock pins on
@@ -131,6 +139,247 @@ proc eco_balance_partitions {} {
     }
     if {$done} {
       break
+    }
+  }
+}
+
+# Bring the top's own clk_core registers into the block's skew window on
+# the extraction, after the partitions' pins. The tree stage balances on
+# placement wires, and routing spreads the top's registers again: in run K3
+# they reached 3.103 to 4.136 ns at slow once extracted, and the block's
+# clk_core skew, partitions' registers and SRAM clock pins included, read
+# 1.033 ns against 0.8 ns. The window is set once from the partitions'
+# registers as their views give them (each pin's arrival plus the view's
+# earliest and latest clock tree path) and the 0.8 ns of the block, less a
+# margin at each end for the later passes and sign-off's own extraction.
+# A top register that lies early gets a delay cell in front of the highest
+# tree cell above it whose registers can all take the delay and stay in the
+# window, and that drives no partition pin. A register that lies late has
+# the highest tree cell above it whose registers can all move earlier taken
+# ahead of the buffer that feeds it, onto that buffer's input net, which
+# gains that buffer's delay; a buffer left with no load is removed.
+set eco_window_skew 0.8
+set eco_window_margin 0.07
+proc partition_insertion_range {corner clock} {
+  set handle [open [lindex [dict get $::macro_libs $corner] 0]]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    utl::error FLW 66 "no pin $clock in the partition view at $corner"
+  }
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set section [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \x7b\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $section -> value]} {
+      utl::error FLW 67 "no $type for $clock in the partition view at $corner"
+    }
+    lappend values $value
+  }
+  return $values
+}
+proc tree_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf_\d+|dlygate\S+|inv_\d+)$} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match *gcp* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+# The tree cells above a clock pin, nearest first, up to the root mux
+proc tree_chain {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 68 "[$iterm getName] has no net"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 69 "[$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match u_clock_mux_* [$inst getName]]} {
+      return $chain
+    }
+    set iterm [tree_input $inst]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 70 "the clock reaches [$inst getName] ([[$inst getMaster] getName]), no buffer, inverter or clock gate"
+    }
+    lappend chain [$inst getName]
+  }
+}
+# The timing pin of a database pin, whose instance name may hold escaped
+# brackets
+proc timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 1} {
+      return $pins
+    }
+  }
+  utl::error FLW 73 "no single timing pin for $name"
+}
+proc pin_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+        lappend values [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $values]} {
+    utl::error FLW 71 "no clk_core arrival at $pin"
+  }
+  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e9}
+}
+proc eco_balance_groups {} {
+  set block [ord::get_db_block]
+  lassign [partition_insertion_range slow clk_core] inside_min inside_max
+  for {set round 1} {1} {incr round} {
+    set arrivals [clock_arrivals slow]
+    set partition_low Inf
+    set partition_high -Inf
+    set forbidden [dict create]
+    foreach item [dict get $arrivals clk_core,partition] {
+      set partition_low [expr {min($partition_low, [lindex $item 1] + $inside_min)}]
+      set partition_high [expr {max($partition_high, [lindex $item 1] + $inside_max)}]
+      foreach name [tree_chain [sta::sta_to_db_pin [get_pins [lindex $item 0]]]] {
+        dict set forbidden $name 1
+      }
+    }
+    if {$round == 1} {
+      set low [expr {$partition_high - $::eco_window_skew + $::eco_window_margin}]
+      set high [expr {$partition_low + $::eco_window_skew - $::eco_window_margin}]
+    }
+    # Each tree cell's registers, and each register's chain
+    set below [dict create]
+    set chains [dict create]
+    set top {}
+    foreach item [dict get $arrivals clk_core,flop] {
+      lassign $item pin arrival
+      lappend top $arrival
+      set chain [tree_chain [sta::sta_to_db_pin [get_pins $pin]]]
+      dict set chains $pin [list $arrival $chain]
+      foreach name $chain {
+        dict lappend below $name $arrival
+      }
+    }
+    puts [format "eco: round %d, partitions' clk_core registers %.3f to %.3f ns, window %.3f to %.3f ns, top registers %.3f to %.3f ns" \
+      $round $partition_low $partition_high $low $high [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
+    set early [dict create]
+    set late [dict create]
+    dict for {pin entry} $chains {
+      lassign $entry arrival chain
+      if {$arrival < $low - 0.02} {
+        # The highest cell whose registers can all take the delay
+        foreach name [lreverse $chain] {
+          if {[dict exists $forbidden $name]} {
+            continue
+          }
+          set values [dict get $below $name]
+          set need [expr {$low - [tcl::mathfunc::min {*}$values]}]
+          if {[tcl::mathfunc::max {*}$values] + $need <= $high} {
+            dict set early $name $need
+            break
+          }
+        }
+      } elseif {$arrival > $high + 0.02} {
+        # The highest cell fed by a buffer whose delay its registers can
+        # all give up
+        foreach name [lreverse $chain] {
+          if {[dict exists $forbidden $name]} {
+            continue
+          }
+          set inst [$block findInst $name]
+          set feeder [[[tree_input $inst] getNet] getFirstOutput]
+          if {$feeder eq "NULL"} {
+            continue
+          }
+          set feeder [$feeder getInst]
+          if {![regexp {^sg13g2_(buf_\d+|dlygate\S+)$} [[$feeder getMaster] getName]]} {
+            continue
+          }
+          set upstream [[$feeder findITerm A] getNet]
+          if {[llength [lmap iterm [$upstream getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]] >= 8} {
+            continue
+          }
+          set gain [expr {[pin_clock_arrival [timing_pin [$feeder findITerm X]]] - [pin_clock_arrival [timing_pin [$feeder findITerm A]]]}]
+          set values [dict get $below $name]
+          if {[tcl::mathfunc::min {*}$values] - $gain >= $low} {
+            dict set late $name [$feeder getName]
+            break
+          }
+        }
+      }
+    }
+    # Keep only the highest of the cells chosen on one path
+    foreach group {early late} {
+      set chosen [set $group]
+      dict for {name -} $chosen {
+        set inst [$block findInst $name]
+        foreach above [tree_chain [tree_input $inst]] {
+          if {[dict exists $chosen $above]} {
+            dict unset $group $name
+            break
+          }
+        }
+      }
+    }
+    if {![dict size $early] && ![dict size $late]} {
+      set count_early 0
+      set count_late 0
+      dict for {pin entry} $chains {
+        set arrival [lindex $entry 0]
+        if {$arrival < $low - 0.02} {incr count_early}
+        if {$arrival > $high + 0.02} {incr count_late}
+      }
+      if {$count_early || $count_late} {
+        puts "eco: $count_early early and $count_late late top registers left, with no tree cell that can move them"
+      }
+      break
+    }
+    if {$round > 8} {
+      utl::error FLW 72 "top clk_core registers still outside the window after 8 rounds"
+    }
+    dict for {name need} $early {
+      set inst [$block findInst $name]
+      set input [tree_input $inst]
+      set cell [expr {$need > 0.6 ? "sg13g2_dlygate4sd3_1" : $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      set box [$inst getBBox]
+      puts [format "eco: %s in front of %s, its registers %.3f ns early" $cell $name $need]
+      insert_buffer -load_pins [timing_pin $input] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name window_delay -net_name window_delay_net
+    }
+    dict for {name feeder_name} $late {
+      set inst [$block findInst $name]
+      set input [tree_input $inst]
+      set feeder [$block findInst $feeder_name]
+      set upstream [[$feeder findITerm A] getNet]
+      if {[llength [lmap iterm [$upstream getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]] >= 8} {
+        puts "eco: [$upstream getName] has no room left for $name"
+        continue
+      }
+      $input disconnect
+      $input connect $upstream
+      puts "eco: $name moved ahead of $feeder_name onto [$upstream getName]"
+      if {![llength [lmap iterm [[[$feeder findITerm X] getNet] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]} {
+        set output [[$feeder findITerm X] getNet]
+        puts "eco: $feeder_name drives nothing now, removed"
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $output
+      }
     }
   }
 }

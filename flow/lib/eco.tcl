@@ -271,6 +271,34 @@ foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ 
 }
 puts "eco: [llength $overloaded] drivers of nets over a slew or capacitance limit: $overloaded"
 
+# Add the drivers of nets within the level's margin of a capacitance limit,
+# in the passes that split nets. The ECO's extraction and sign-off's differ
+# a little: in run K3 a pin that the third pass read under its limit read
+# 300.1 fF against 300 fF in sign-off. The report lists the pins nearest
+# their limit first, with their limit, load and slack in picofarads.
+if {[info exists eco_near_cap_percent] && $eco_source ne "5_route"} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 2000
+  set near_report [sta::redirect_string_end]
+  set rows [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)} $near_report]
+  if {![llength $rows]} {
+    utl::error FLW 65 "cannot read the capacitance checks from report_check_types"
+  }
+  set near 0
+  foreach {- name limit load slack -} $rows {
+    if {$slack >= $limit * $eco_near_cap_percent / 100.0} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getName] ni $overloaded} {
+      lappend overloaded [[$driver getInst] getName]
+      puts [format "eco: %s at %.1f fF, within %s%% of its %.1f fF limit" $name [expr {$load * 1000}] $eco_near_cap_percent [expr {$limit * 1000}]]
+      incr near
+    }
+  }
+  puts "eco: $near drivers of nets within $eco_near_cap_percent% of a capacitance limit added"
+}
+
 # Find the nets that have no wire, or that the extraction reads in pieces.
 # In run T7 one new net of the second pass was left without a wire. The
 # router can also write a branch that starts at a point which a later path
@@ -334,6 +362,9 @@ foreach name $split_nets {
 # 4.146 ns over three passes).
 if {$eco_source eq "5_route" && [llength [info procs eco_balance_partitions]]} {
   eco_balance_partitions
+}
+if {$eco_source eq "5_route" && [llength [info procs eco_balance_groups]]} {
+  eco_balance_groups
 }
 
 # Drive each far output port from a buffer beside its pin in a second pass,
@@ -569,6 +600,129 @@ puts "eco: [llength $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file $out/$eco_stage.congestion.rpt
 connect_supplies
 detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
+
+# Where the level asks for it, repair the nets within 30% of the antenna
+# limit once after the ECO's route, and route again if a diode was placed.
+# The rounds below start only on a net over the checker's limit, so a net
+# that the ECO made was never repaired with the margin.
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+if {[info exists eco_antenna_margin_pass] && $eco_antenna_margin_pass} {
+  set diodes_before [diode_count]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  set margin_diodes [expr {[diode_count] - $diodes_before}]
+  puts "eco: $margin_diodes diodes on nets within 30% of the antenna limit"
+  if {$margin_diodes > 0} {
+    check_placement -verbose
+    connect_supplies
+    detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
+  }
+}
+
+# Protect the gates near the antenna limit with a diode of their own, and
+# route their nets again. The rounds below start only on a net over the
+# checker's limit, and repair_antennas's ratio margin reaches no net whose
+# cumulative ratio is near its limit: in runs K2 and K3 a hold cell's input
+# in the partition read 196.93 at Metal2 against 200 in the checker, and
+# 200.80 in the stricter antenna deck, which adds Metal1; the repair at a
+# 30% margin found no violation on it. Each signal net's routed pins are
+# read from the checker's verbose report, and a gate whose cumulative ratio
+# on any layer reaches the level's share of a limit of at most 400 (limits
+# with a diffusion credit are far higher) gets a diode beside it.
+proc near_antenna_pins {fraction} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    utl::redirectStringBegin
+    check_antennas -net [$net getName] -verbose
+    set text [utl::redirectStringEnd]
+    set pin ""
+    set ratio ""
+    set read 0
+    foreach line [split $text \n] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+        continue
+      }
+      if {[regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> limit]} {
+        incr read
+        if {$limit > 0 && $limit <= 400 && $ratio >= $fraction * $limit && $pin ne ""} {
+          dict set pins $pin [$net getName]
+        }
+      }
+    }
+    if {[regexp {Pin:} $text] && !$read} {
+      utl::error FLW 76 "cannot read the antenna checker's report on [$net getName]"
+    }
+  }
+  return $pins
+}
+set near_pins [expr {[info exists eco_near_antenna_fraction] ? [near_antenna_pins $eco_near_antenna_fraction] : {}}]
+puts "eco: [dict size $near_pins] gates near a cumulative antenna limit"
+if {[dict size $near_pins]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set near_nets {}
+  set near_diodes {}
+  dict for {pin name} $near_pins {
+    set net [$block findNet $name]
+    set gate NULL
+    foreach iterm [$net getITerms] {
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $pin} {
+        set gate $iterm
+      }
+    }
+    if {$gate eq "NULL"} {
+      utl::error FLW 77 "no pin $pin on net $name"
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] antenna_${eco_stage}_[llength $near_diodes]]
+    set location [[$gate getInst] getLocation]
+    $diode setLocation [lindex $location 0] [lindex $location 1]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend near_diodes $diode
+    if {$name ni $near_nets} {
+      lappend near_nets $name
+    }
+    puts "eco: diode beside $pin on $name"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $near_diodes && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name $near_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
+  }
+  global_route -end_incremental
+  connect_supplies
+  detailed_route -output_drc $out/$eco_stage.drc.rpt -verbose 1
+}
 
 # Protect the rerouted nets with diodes, and route again after each round
 set antenna_nets [check_antennas]

@@ -119,3 +119,65 @@ foreach sram [get_cells -filter "ref_name == $::sram_name" -hierarchical *] {
     }
   }
 }
+
+# Delay clk_fe at its pin until its registers lie within 0.45 ns of the
+# clk_core registers' mean arrival
+# The clock gates of release 1.4 lengthened the clk_core tree: with both
+# pins ideal and together, the partition's clk_fe registers arrived 0.785 ns
+# before its clk_core registers at slow once routed (run K3), against the
+# 0.6 ns either way at the partitions' registers, where release 1.3's
+# partition gave 0.34 to 0.40 ns. Every clk_fe sink lies below the pin, so
+# clk_fe to clk_fe paths and the SRAMs' write ports keep their timing, and
+# only the paths between the two clocks move: clk_fe to clk_core paths have
+# a full core period and kept 2.75 ns of setup slack at slow, and there is
+# no path from clk_core to clk_fe. Delay cells go between the pin and the
+# root buffer, the coarse ones first. The target leaves 0.15 ns for
+# routing, which moved the offset by up to 0.1 ns from the tree stage.
+# One sg13g2_dlygate4sd1_1 moved clk_fe by 0.81 ns at slow in a first
+# trial, so buffers take the steps under 0.9 ns.
+set fe_offset_target -0.45
+proc fe_core_offset {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals [clock_arrivals slow]
+  expr {[mean_arrival $arrivals clk_fe flop] - [mean_arrival $arrivals clk_core flop]}
+}
+# The cells sit beside the root buffer, so that the pin's wire to them is
+# driven from outside: a first trial with one cell beside the pin drove
+# that wire itself and moved clk_fe by 0.74 ns.
+set fe_pin_net [[[ord::get_db_block] findBTerm clk_fe] getNet]
+set fe_loads [lmap iterm [$fe_pin_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+if {![llength $fe_loads]} {
+  utl::error FLW 75 "the clk_fe pin drives no cell"
+}
+puts "clock: the clk_fe pin drives [join [lmap iterm $fe_loads {[$iterm getInst] getName}] {, }]"
+set x 0
+set y 0
+foreach iterm $fe_loads {
+  set box [[$iterm getInst] getBBox]
+  incr x [$box xMin]
+  incr y [$box yMin]
+}
+set fe_delay_location [list [ord::dbu_to_microns [expr {$x / [llength $fe_loads]}]] [ord::dbu_to_microns [expr {$y / [llength $fe_loads]}]]]
+for {set step 1} {1} {incr step} {
+  set offset [fe_core_offset]
+  set need [expr {$fe_offset_target - $offset}]
+  puts [format "clock: clk_fe registers %.3f ns from the clk_core registers' mean" $offset]
+  if {$need <= 0.04} {
+    break
+  }
+  if {$step > 8} {
+    utl::error FLW 74 [format "clk_fe registers still %.3f ns early after 8 delay cells" $need]
+  }
+  set cell [expr {$need > 0.9 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  set loads [lmap iterm [$fe_pin_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  insert_buffer -load_pins $loads -buffer_cell $cell -location $fe_delay_location \
+    -buffer_name clk_fe_pin_delay -net_name clk_fe_pin_delay_net
+  puts "clock: $cell between the clk_fe pin and its tree"
+}
