@@ -669,6 +669,7 @@ proc near_antenna_pins {fraction} {
   }
   return $pins
 }
+set eco_near_antenna_fanout 8
 set near_pins [expr {[info exists eco_near_antenna_fraction] ? [near_antenna_pins $eco_near_antenna_fraction] : {}}]
 puts "eco: [dict size $near_pins] gates near a cumulative antenna limit"
 if {[dict size $near_pins]} {
@@ -686,6 +687,13 @@ if {[dict size $near_pins]} {
     }
     if {$gate eq "NULL"} {
       utl::error FLW 77 "no pin $pin on net $name"
+    }
+    # A diode is a load of the net, and Liberty's fanout limit of 8 holds:
+    # in a trial on the partition, one net took its ninth load so
+    set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+    if {$loads >= $eco_near_antenna_fanout} {
+      puts "eco: no diode beside $pin, since $name has $loads loads"
+      continue
     }
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] antenna_${eco_stage}_[llength $near_diodes]]
     set location [[$gate getInst] getLocation]
