@@ -6,7 +6,7 @@ concentrator,bench_stubs_per_crossing,24
 concentrator,cell_area_um2,672979
 concentrator,core_area_um2,8.55525e+06
 concentrator,die_area_um2,8.69101e+06
-concentrator,excepted_endpoints,1402
+concentrator,excepted_endpoints,1404
 concentrator,exceptions,11
 concentrator,hold_slack_ns,0.053344
 concentrator,max_delays_ns,24
