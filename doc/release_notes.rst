@@ -3,6 +3,96 @@ Release notes
 
 Releases are named by their commit. The repository holds no tags.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 5b14307, an all-layer revision of release 1.3 with
+the same function, pins, outline, clocks, constraints and spare plan. The
+commit after it adds the run records and documents of its release run
+and the figures that ``signoff run --record`` wrote; no stage reads them.
+
+Against release 1.3 it changes:
+
+- The RTL carries release 1.3's idle-code change (review rows IC1 to IC9),
+  and the load enables and masked reads of review rows PR1 to PR4: the
+  merge's list capture registers behind four clock gates, the scheduler's
+  sampled counts, the reader's read-data registers, and SRAM reads only for
+  the streams in a burst's mask. The locked bench passes at both levels.
+- The partition's clock trees: a ``buf_8`` root and trunk, ``buf_4``
+  leaves, buffers 200 um apart, ``buf_16`` only at the SRAM clock pins, no
+  tree buffer over 8 loads, and a ``buf_2`` between the ``clk_fe`` pin and
+  its tree, which brings its ``clk_fe`` registers within 0.45 ns of its
+  ``clk_core`` registers at the tree stage. The views carry the longer
+  ``clk_fe`` insertion: the slow view's ``clk_fe`` clock tree paths are
+  1.275 to 1.423 ns (run K3's view: 0.775 to 0.909 ns), its ``clk_core``
+  paths 1.370 to 1.871 ns.
+- The top's ECO: its own ``clk_core`` registers held in the block's window,
+  splits of nets within 3% of a capacitance limit, and a diode beside each
+  gate at 85% of a cumulative antenna limit.
+- Each spare output keeps a free Metal2 access, which the layout report
+  counts at each level.
+
+Power at the sustained workload, by sign-off at typical: 14.081 mW a
+partition (release 1.3: 17.06 mW) and 65.352 mW for the block (89.07 mW).
+The block's pins, outline, supply straps and port budgets' references are
+as before; its clock insertion is later (see the integration notes), and
+every layer's shapes change, so release 1.4's GDS, LEF and Liberty views
+replace release 1.3's as a whole.
+
+Run L2 is the release run: ``make signoff THREADS=4
+THREADS_concentrator=10 SIGNOFF_JOBS=12`` in a fresh clone with an empty
+build folder, with SIGNOFF PASS at both levels there and with ``signoff
+run --release`` (30 checks at the partition, 31 at the top). Two commits
+were pulled into the clone while it ran, and the record says which and
+when. The four-state, scan shift, layout, flat timing and hold reports
+pass on it. One item is open: the stricter antenna deck reads 200.80 on
+one partition net (``tb/pending``). A second build of the same commit in
+another clone, side by side, was not finished when these notes were
+first written; run L2's record gives its comparison.
+
+Release 1.4's final files. A later metal-only change can start from them
+with ``REVISION=metal BASE_COMMIT=5b14307 BASE_RELEASE=1.4
+BASE_OPTIONS='BUILD=build THREADS=4 THREADS_concentrator=10'``, the
+thread counts of run L2 (the Makefile's default ``BASE_OPTIONS`` hold
+release 1.3's 12), which checks the base against these sha256. Commit
+5b14307 has not yet been built from an empty folder without the pulls that
+run L2 took in:
+
+.. code-block:: text
+
+   e025412914cda1496d73f672e2a9b4ee37d581b76df5c2a50c9a8354ab8517d5  stream_partition/6_final.odb
+   c2464785e9ecd01a37ff38e656dd3e9ea4fb2e8893dda815d76ecf9666290ba6  stream_partition/6_final.gds
+   e6f28b47c6c6e944437127cd3fe6593df6c583e4d2e9e0972133163c8bb49cf1  concentrator/6_final.odb
+   fce8e95287a005e0babee734650bffaf35829348ef47d15d27615a8f70382e59  concentrator/6_final.gds
+
+The tools that built them (``scripts/tool_versions.sh``):
+
+.. code-block:: text
+
+   Tools
+   openroad     26Q2 
+   yosys        Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+   klayout      KLayout 0.30.8
+   klayout-py   klayout module 0.30.12
+   iverilog     Icarus Verilog version 13.0 (stable) (v13_0)
+   verilator    Verilator 5.046 2026-02-28 rev conda-forge build 0
+   signoff      signoff 1.6d
+   python3      Python 3.11.7
+
+   Kit and platform files (sha256)
+   a12fecdead5721dc3bd14fb75bd0915c61afba064e38af8c7b69d59d9da05080  ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+   c9bbc02d0c2cba3b15cd89a208750d25de882f02a2927ae78ba6422109fb01d0  ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+   be365f4b96dc27b1591b8fcc92f144cb7b74f72a399fd6df5adc92e63f44cae3  ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+   5672945f5dc90a7e202ca1635f8f06f81adf72a6c53512ad8939ddc1c6681832  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+   e876e2d0ad1a1a70edc8229783d699453d281d29478ba0ddb05daadad6eeb83d  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+   f1c9e0d65758dc1239a76286134c502e5671ec6f68ae21fedfba0f461ea3b863  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+   a85e0219887fe7b09c569d37a3e180697ef93615e467fb2e208c754a19f3ba42  ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+   6ee92931ad70eeb8f79ca89fe0d4f38892d9e7e14d1a1b21bfb7118e55bf232f  ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+   ed1cff6e4d66d89d200e94c2213b8926a71c451218ca2df9b1157c98460e4b1d  $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   968b0cfdcefc49a88d9a5c48874769eaad9aba3509e1240b5e14a821bb07a3c4  $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+   547c5fb3ef0eabe0362de7fb361ff736f6791987996b4b1af39b70deb569a72e  $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+   65e6eb8bdedcfe31eb289d0d367ca5e46802aa627d8670b5a00fa6608a50b45e  $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
+
 Release 1.3
 -----------
 

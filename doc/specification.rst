@@ -609,6 +609,18 @@ them:
   delay cells in front of the early pins' drivers, until each partition
   reaches the top's mean ``clk_core`` register arrival, or the latest
   partition where that is later. ``clk_fe`` is left as built.
+- Routing spreads the top's own ``clk_core`` registers too: in run K3 they
+  lay at 3.103 to 4.136 ns at slow once extracted, and the block's skew
+  read 1.033 ns. The same pass then sets a window from the partitions'
+  ``clk_core`` pins on the extraction and the views' earliest and latest
+  clock tree paths (1.370 and 1.871 ns at slow in release 1.4): a top register may lie
+  from the partitions' latest register less 0.8 ns to their earliest
+  register plus 0.8 ns, each bound 0.07 ns inside for the later passes and
+  sign-off's own extraction. A top register outside it moves with its
+  group: a delay cell in front of the highest tree cell above it whose
+  registers can all take the delay, or, when late, the highest tree cell
+  whose registers can all move earlier goes ahead of the buffer that feeds
+  it. A tree cell that drives a partition pin is left alone.
 - In ``shift`` the link registers would shift about 1 ns ahead of the
   others, since their tree is short. Delay cells in front of the link
   multiplexer's ``clk_scan`` input, which ``func`` does not use, bring
@@ -620,6 +632,18 @@ them:
   early and the first merge stage late (an ``sg13g2_dlygate4sd2_1`` in
   front of its clock gate): that useful skew put the block's ``clk_core``
   skew at 1.347 ns. The merge now registers the lists at its inputs.
+
+Inside the partition, a ``sg13g2_buf_2`` stands between the ``clk_fe``
+pin and its tree. Release 1.4's clock gates put most of the partition's
+``clk_core`` registers a gate and a buffer level deeper, and with both pins
+ideal its ``clk_fe`` registers came 0.785 ns ahead of its ``clk_core``
+registers once routed (run K3), against 0.34 to 0.40 ns in release 1.3.
+The tree stage adds buffers there until the offset is 0.45 ns or less at
+slow; one ``buf_2`` brought it to 0.332 ns at the tree stage and 0.413 ns
+routed (run L1). Every ``clk_fe`` sink lies below the pin, so only the
+paths between the two clocks move, and their ``clk_fe`` to ``clk_core``
+paths have a full core period. The views carry the longer ``clk_fe``
+insertion to the top.
 
 Each partition output is buffered by an ``sg13g2_buf_8`` fixed on a row
 beside its pin, since the partitions' own port buffers are small. Repair is
@@ -938,10 +962,47 @@ Results. In run K2, the first release build with ``buf_8`` trees at both
 levels, sign-off gave 14.052 mW for ``stream_partition`` and 63.746 mW for
 the block. The top's ``buf_8`` trees missed the block's ``clk_core`` skew
 and the ``clk_link`` insertion once routed, so release 1.4 keeps release
-1.3's ``buf_16`` trees at the top. In run K3, the release run,
-``stream_partition`` takes 14.086 mW against the goal of 16.0 mW, and
-the block 65.849 mW against 80.0 mW. The SRAM figure in both stays
-sign-off's, which counts their accesses low as noted above.
+1.3's ``buf_16`` trees at the top. In run L2, the release run,
+``stream_partition`` takes 14.081 mW against the goal of 16.0 mW, and
+the block 65.352 mW against 80.0 mW (run K3: 14.086 and 65.849 mW). The
+SRAM figure stays sign-off's, which counts their accesses low as noted
+above. By kind of cell, from the same files as run I1's table
+(``runs/l2_power_breakdown_*.txt``, written by
+``scripts/power_breakdown.py``):
+
+.. list-table:: Power of release 1.4 by kind of cell (run L2), against release 1.3 (run I1)
+   :header-rows: 1
+
+   * - Kind
+     - ``stream_partition`` (mW)
+     - ``concentrator``, own cells (mW)
+   * - SRAMs
+     - 7.83 (7.92)
+     -
+   * - clock trees and clock gates
+     - 2.10 (4.70)
+     - 5.95 (12.76)
+   * - flip-flops and latches
+     - 2.93 (3.23)
+     - 1.85 (6.85)
+   * - logic
+     - 0.53 (0.53)
+     - 0.57 (0.59)
+   * - repair, port and hold buffers
+     - 0.69 (0.68)
+     - 0.66 (0.66)
+   * - total
+     - 14.08 (17.06)
+     - 9.03 (20.86), and 56.33 (68.22) for the four partitions
+
+The partition's trees fell by 2.6 mW and its flip-flops by 0.3 mW. At
+the top the trees fell by 6.8 mW: the leaf buffers from 4.65 to 0.79 mW
+and the other ``clkbuf`` cells from 5.25 to 2.05 mW, since the merge's
+input registers and the branches below their gates now stop between
+lists; the top's flip-flops fell by 5.0 mW. 4,581 of the top's 4,654
+registers and 1,228 of the partition's 1,417 sit behind a clock gate. The
+SRAMs' figure moved by 0.1 mW, since every access was already one that
+the function uses.
 
 Power grid and IR drop
 ----------------------

@@ -362,3 +362,25 @@ stages.
      - 0
      - 672,980 / 216,389
      - k3_release_run.rst
+   * - L1
+     - both
+     - b294221 to 0535216
+     - development build in the working folder for run K3's open items: a buffer at the partition's clk_fe pin (clk_fe 0.413 ns before clk_core with ideal pins, partition SIGNOFF PASS at 14.081 mW), the top's ECO window for its clk_core registers, splits within 3% of a capacitance limit and a diode beside each gate at 85% of a cumulative antenna limit; on the near-limit diodes the partition's stricter antenna deck fell from 200.80 to 169.34 in a trial copy, not taken into the release
+     - +0.236 (top), +0.325 (partition)
+     - 0
+     - +0.002 (top, shift at slow)
+     - 0
+     - 0
+     - 671,716 / 215,591
+     - l1_development_build.rst
+   * - L2
+     - both
+     - 5dd633c, with 0535216 and 5b14307 before the top's ECO and sign-off
+     - release run of release 1.4: SIGNOFF PASS at both levels in ``make signoff`` and with ``--release``; power 14.081 mW (partition) and 65.352 mW (block); layout reports PASS (block clk_core skew 0.718 ns, clk_fe offset +0.343 ns); open: one partition net at 200.80 in the stricter antenna deck
+     - +0.236 (top), +0.325 (partition)
+     - 0
+     - +0.002 (top, shift at slow)
+     - 0
+     - 0
+     - 671,716 / 215,591
+     - l2_release_run.rst

@@ -3,33 +3,33 @@ concentrator,bench_frame_cycles,24
 concentrator,bench_latency_cycles,31.5
 concentrator,bench_latency_spread_cycles,0
 concentrator,bench_stubs_per_crossing,24
-concentrator,cell_area_um2,672979
+concentrator,cell_area_um2,671716
 concentrator,core_area_um2,8.55525e+06
 concentrator,die_area_um2,8.69101e+06
 concentrator,excepted_endpoints,1404
 concentrator,exceptions,11
-concentrator,hold_slack_ns,0.053344
+concentrator,hold_slack_ns,0.002203
 concentrator,max_delays_ns,24
 concentrator,multicycles,3
 concentrator,period_ns,8.332
-concentrator,power_mw,65.8485
-concentrator,setup_slack_ns,0.253278
+concentrator,power_mw,65.3516
+concentrator,setup_slack_ns,0.235835
 concentrator,synth_cells,27771
-concentrator,timed_endpoints,20801
-concentrator,wire_length_um,3.50079e+06
+concentrator,timed_endpoints,20802
+concentrator,wire_length_um,3.50449e+06
 stream_partition,bench_frame_cycles,24
 stream_partition,bench_latency_cycles,31.5
 stream_partition,bench_latency_spread_cycles,0
 stream_partition,bench_stubs_per_crossing,24
-stream_partition,cell_area_um2,216389
+stream_partition,cell_area_um2,215591
 stream_partition,core_area_um2,1.57896e+06
 stream_partition,die_area_um2,1.63398e+06
 stream_partition,excepted_endpoints,0
 stream_partition,exceptions,2
-stream_partition,hold_slack_ns,0.02234
+stream_partition,hold_slack_ns,0.024081
 stream_partition,period_ns,8.332
-stream_partition,power_mw,14.0857
-stream_partition,setup_slack_ns,0.336968
+stream_partition,power_mw,14.0814
+stream_partition,setup_slack_ns,0.32473
 stream_partition,synth_cells,9673
 stream_partition,timed_endpoints,8336
-stream_partition,wire_length_um,960428
+stream_partition,wire_length_um,960691

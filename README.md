@@ -12,46 +12,53 @@ absolute bend of every eight-crossing block, and sends each block as one
 four-way merge, packer and serializer. Both levels carry spare cells for
 later metal-only fixes, each spare output with a routing access kept free.
 
-<img src="runs/images/concentrator_routed_k3.png" width="110" alt="Routed top of release 1.4: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_k3.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_l2.png" width="110" alt="Routed top of release 1.4: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_l2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
 
 ## Release 1.4: state
 
 Release 1.4 is the all-layer revision that follows release 1.3 (the
 metal-only idle-code change, commit 1a4e961, run H1). It carries release
 1.3's function in the RTL and cuts the block's power at the sustained
-workload. The figures below come from run K3
-([runs/k3_release_run.rst](runs/k3_release_run.rst)), `make signoff` from a
-fresh clone of commit 5fb7b20 (the build began at 4bb025b; see the run record) with an empty build folder. Every run is in
-[runs/](runs/runs.rst) with its commit.
+workload. The figures below come from run L2
+([runs/l2_release_run.rst](runs/l2_release_run.rst)), `make signoff
+THREADS=4 THREADS_concentrator=10 SIGNOFF_JOBS=12` from a fresh clone with
+an empty build folder, built from commit 5dd633c with commits 0535216 and
+5b14307 taken into the clone before the top's ECO and sign-off stages
+(see the run record), and a second clone built side by side. Every run is
+in [runs/](runs/runs.rst) with its commit.
 
-**Not signed off.** Run K3 gives SIGNOFF PASS at `stream_partition` and
-SIGNOFF FAIL at `concentrator` on one item, and the top's layout report
-misses the block's clk_core skew (1.033 ns against 0.8 ns): one pin, `_25811_/Y`, at
-300.1 fF against its 300 fF limit at slow. Every other sign-off check of
-the top passes, both power goals among them. Open items stand in
-[tb/pending](tb/pending) with their reasons; see Closed and open.
+**Signed off at both levels, with one item open.** Run L2 gives SIGNOFF
+PASS at `stream_partition` and at `concentrator` in `make signoff` and with
+`signoff run --release`, both power goals among the checks. The project's
+own checks pass (four-state, scan shift, layout reports, flat timing, hold
+report) except the stricter antenna deck, which finds one partition net
+at 200.80 against 200 (in the partition's GDS and in each of its copies in
+the top's); that item stands in [tb/pending](tb/pending). The second
+build L2b was not finished when this was written; its comparison is in
+the run record.
 
-| Target | Specification | Measured (run K3 unless named) | State |
+| Target | Specification | Measured (run L2 unless named) | State |
 | --- | --- | --- | --- |
-| Power at the workload, `stream_partition` | at most 16.0 mW | 14.086 mW (release 1.3: 17.06 mW) | met |
-| Power at the workload, `concentrator` | at most 80.0 mW | 65.849 mW (release 1.3: 89.07 mW) | met |
+| Power at the workload, `stream_partition` | at most 16.0 mW | 14.081 mW (release 1.3: 17.06 mW) | met |
+| Power at the workload, `concentrator` | at most 80.0 mW | 65.352 mW (release 1.3: 89.07 mW) | met |
 | Frame period, stubs per crossing | 24 core cycles, 24 | 24, 24 (signoff bench) | met |
 | Latency, last crossing to first word; spread | at most 40 core cycles; 0 | 31.5; 0 (signoff bench) | met |
 | Idle code on the link | `0xA5A5A` outside a frame, 0 in link reset | checked on every idle word in all bench runs | met |
-| Mutants caught, all / control (own bench) | 85% / 70% | partition 93.3% / 100%, top 90.0% / 100% (K2) | met; survivors listed below |
+| Mutants caught, all / control (own bench) | 85% / 70% | partition 93.3% / 100%, top 90.0% / 100% | met; survivors listed below |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | met |
-| Partition setup, slow, extracted / hold, every corner and mode | slack at least 0 | +0.337 ns / +0.022 ns | met |
-| Top setup, slow / hold, both modes | slack at least 0 | +0.253 ns / +0.053 ns | met |
-| Flat timing, both modes, three corners | slack at least 0 | not run on K3 (K2: PASS, worst hold +0.016 ns at fast) | open: not run |
-| Partition utilization, spares counted | 52%, within 0.5 points | 51.87% | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.566 ns, clk_fe 0.134 ns | met |
-| clk_core skew over the block | at most 0.8 ns | 1.033 ns (3.103 to 4.136 ns; K2: 1.057 ns) | missed, in tb/pending |
-| Clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.136 ns, clk_fe 3.670 ns, clk_link 2.571 to 2.649 ns | met |
-| clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | block (flat) -0.252 ns; partition alone -0.785 ns | partition alone missed, in tb/pending |
-| Hold buffers | at most 10% of cell area | not run on K3 | open: not run |
-| Spares: reach, share, free output access | within 200 um; 1% to 4%; every output | partition 173.7 um, 2.45%, 286 of 286; top in K2: 187.9 um, 2.32%, 806 of 806 | met |
-| DRC, LVS, IR drop, stricter antenna deck | clean, match, 2% + 1%, ratio at most 200 | clean, match, IR pass at both levels; stricter antenna: partition 200.80 (one net) | antenna open, in tb/pending |
-| Sign-off | SIGNOFF PASS at each level | partition SIGNOFF PASS; top SIGNOFF FAIL (electrical, one capacitance pin) | partition closed, top open |
+| Partition setup, slow, extracted / hold, every corner and mode | slack at least 0 | +0.325 ns / +0.024 ns | met |
+| Top setup, slow / hold, both modes | slack at least 0 | +0.236 ns / +0.002 ns (`shift` at slow; `func` +0.063 ns) | met |
+| Flat timing, both modes, three corners | slack at least 0 | setup +0.236 ns, hold +0.024 ns (fast) | met |
+| Partition utilization, spares counted | 52%, within 0.5 points | 51.82% | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.502 ns, clk_fe 0.148 ns | met |
+| clk_core skew over the block | at most 0.8 ns | 0.718 ns (3.298 to 4.016 ns; K3: 1.033 ns) | met |
+| Clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.016 ns, clk_fe 4.223 ns, clk_link 2.598 to 2.652 ns | met |
+| clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | block (flat) +0.343 ns; partition alone -0.413 ns (K3: -0.785 ns) | met |
+| Hold buffers | at most 10% of cell area | partition 3.93%, top 0.86% | met |
+| Spares: reach, share, free output access | within 200 um; 1% to 4%; every output | partition 173.7 um, 2.46%, 286 of 286; top 187.9 um, 2.23%, 806 of 806 | met |
+| DRC, LVS, IR drop | clean, match, 2% + 1% | clean, match, 0.032% and 0.076% | met |
+| Stricter antenna deck | ratio at most 200 | partition 200.80 (one net); the top's own nets 169.74 (K2: 202.24) | partition open, in tb/pending |
+| Sign-off | SIGNOFF PASS at each level | SIGNOFF PASS at both, also with `--release` | met |
 
 ### Where the power went
 
@@ -67,15 +74,25 @@ the merge's 1,216 ungated list capture registers 5.16 mW of the top's own
   after a read; a stream's SRAMs are read only when the burst's mask holds
   it. The locked bench passes at both levels (review rows PR1 to PR4).
 - The partition's trees: `buf_8` root and trunk, `buf_4` leaves, buffers
-  200 um apart, `buf_16` only at the SRAM clock pins (run J1).
+  200 um apart, `buf_16` only at the SRAM clock pins (run J1), and a
+  `buf_2` at the `clk_fe` pin that keeps its `clk_fe` registers within
+  0.6 ns of its gated `clk_core` registers (run L1).
 - The top's trees keep release 1.3's `buf_16` root: a `buf_8` tree saved
   4.6 mW at the tree stage but missed the block skew and `clk_link`
   insertion once routed (run K2).
 
-| Level | Release 1.3 (H1) | K2 (buf_8 trees at both levels) | Release 1.4 (K3) | Goal |
-| --- | --- | --- | --- | --- |
-| `stream_partition` | 17.055 mW | 14.052 mW | 14.086 mW | 16.0 mW |
-| `concentrator` | 89.067 mW | 63.746 mW | 65.849 mW | 80.0 mW |
+| Level | Release 1.3 (H1) | K2 (buf_8 trees at both levels) | K3 | Release 1.4 (L2) | Goal |
+| --- | --- | --- | --- | --- | --- |
+| `stream_partition` | 17.055 mW | 14.052 mW | 14.086 mW | 14.081 mW | 16.0 mW |
+| `concentrator` | 89.067 mW | 63.746 mW | 65.849 mW | 65.352 mW | 80.0 mW |
+
+By kind of cell (`scripts/power_breakdown.py` on sign-off's own files) the
+partition's clock trees and gates fell from 4.70 to 2.10 mW and the top's own from
+12.76 to 5.95 mW, the top's flip-flops from 6.85 to 1.85 mW; the SRAMs'
+figure barely moved (7.92 to 7.83 mW a partition), since every access was
+already one that the function uses. The tables are in the
+specification's Power section and in
+[runs/l2_power_breakdown_concentrator.txt](runs/l2_power_breakdown_concentrator.txt).
 
 Note that sign-off's power undercounts the SRAMs. Its timer weighs each
 access energy of the macro's Liberty by the product of the enable pins'
@@ -90,8 +107,9 @@ section and is no sign-off figure.
 
 Closed: release 1.3's function in the tree (the idle-code change folded
 into `rtl/`, `tb/`, `model/` and `tests/cases/`; `signoff lock` passes on
-the locked bench and cases); the power breakdown (run I1) and the RTL,
-clock-tree and repair changes above; spare outputs reachable at both
+the locked bench and cases); the power breakdown before (run I1) and after
+(run L2, specification's Power section) and the RTL, clock-tree and repair
+changes above, with both power goals met; spare outputs reachable at both
 levels (a Metal2 obstruction over each spare output, counted by the layout
 report); `make release-1.3`, which rebuilds release 1.3 from commit
 1a4e961 and checks its final databases and GDS against the release notes'
@@ -99,35 +117,32 @@ sha256 (all four matched, about 100 minutes); `scripts/tool_versions.sh`,
 whose output the release notes carry beside the hashes. The metal-only
 path (`REVISION=metal` with `BASE_COMMIT` and `BASE_RELEASE`: base build
 and sha256 check, `flow/concentrator/metal_eco.tcl`, layer comparison)
-stays for the next metal fix. [tb/pending](tb/pending) lists the open items with their reasons.
+stays for the next metal fix. Run K3's open items that run L2 closes: the
+block's `clk_core` skew (the top's first ECO pass holds its registers in
+the block's window), the top's capacitance pin (later passes split nets
+within 3% of a limit), the partition's `clk_fe` offset with ideal pins (a
+buffer at its `clk_fe` pin), and the top's own nets in the stricter
+antenna deck (a diode beside each gate at 85% of a cumulative limit).
+[tb/pending](tb/pending) lists what is open, with its reason.
 
 Open:
 
-- **Block clk_core skew.** 1.033 ns against 0.8 ns in the top's layout
-  report (flat, K3), though sign-off's port register windows now pass; the
-  cause was not traced in the session. In tb/pending.
-- **Top capacitance, one pin.** `_25811_/Y` reads 300.1 fF against
-  300 fF at slow in sign-off's extraction (run K3); run K2 had another such
-  pin at 300.9 fF. The flow's ECO extraction reads both under the limit.
-  A 20% margin in the ECO's repair stopped its third pass (RSZ-0074) and
-  was set back to 10%. A scripted ECO on the routed top to split the net
-  was not run.
-- **Release run not unbroken.** Run K3 began at commit 4bb025b, stopped in
-  the top's third ECO pass, and was continued at 5fb7b20 from the top's
-  first ECO pass in the same folder; sign-off, the layout report and the
-  stricter antenna deck were run one by one. The flat timing, hold report,
-  four-state and scan shift scripts and the top's stricter antenna deck
-  did not finish on K3 within the session; on run K2 they passed except
-  the antenna deck. Release notes give no Release 1.4 sha256 yet for that
-  reason.
-- **Partition `clk_fe` offset alone.** With ideal clock pins the
-  partition's `clk_fe` reaches its registers 0.785 ns before `clk_core`
-  (K3); the bound of 0.6 ns either way is the block's, which the top's
-  flat layout report met in run K2 (0.380 ns early). In tb/pending.
-- **Stricter antenna deck, partition.** One net at 200.80 against 200, the
-  same in K2 and K3. The signoff's own antenna check passes. In tb/pending.
-- **Thin margins.** Partition `clk_core` skew 0.566 ns against 0.6 ns.
-
+- **Stricter antenna deck, partition.** One net, a hold cell's input on a
+  receiver word register's output, at 200.80 against 200 (Metal1 3.9,
+  Metal2 196.9), the same in K2, K3 and L2; sign-off's antenna check and
+  the router's checker (196.93 at Metal2) pass it. The top's diode beside
+  each gate at 85% of a cumulative limit closed it on a trial copy of the
+  partition (worst 169.34, run L1), but it changes the partition's input
+  pins and views, from which the top is built again, and there was no time
+  for that third top build before the release run. In tb/pending.
+- **Release run not unbroken.** Two commits were pulled into the release
+  clones while they ran (a guard in the top's ECO before its ECO stages,
+  and the top's recorded excepted endpoints before sign-off), and the
+  partition's first ECO pass ran a second time, with the same output
+  files, inside `make signoff` (run L2 record).
+- **Thin margins.** The top's hold slack in `shift` at slow is +0.002 ns in
+  sign-off (flat timing: +0.162 ns); the block's `clk_fe` offset is
+  +0.343 ns of 0.6; the block's `clk_core` skew 0.718 of 0.8 ns.
 - **Top mutants.** Two of the draw survive at the top (8 and 12), as in
   release 1.3. The fault bench (`tb/concentrator_fault_tb.sv`), which
   damages stored words inside the SRAMs, catches mutant 28. Reading of the
@@ -144,7 +159,11 @@ Open:
   views leave out its internal output wire. The
   [integration notes](doc/integration.rst) say how to allow for both.
 - **`clk_fe` offset is not held by the flow.** The top's trees are built
-  again in every run; the layout report judges the offset in every build.
+  again in every run, and the top's own `clk_fe` registers arrive where the
+  tree builder balances the east branch's clock gates (4.32 ns at the tree
+  stage in L1 and L2, where run K3's routed mean was 3.41 ns); the
+  partitions' `clk_fe` pins follow them. The layout report judges the
+  offset in every build.
 - `tests/cases/power_breakdown_bad_input.sh` needs a sign-off folder and
   is not part of `make check`; it was seen to fail on its bad inputs on run
   H1's files.
@@ -195,8 +214,8 @@ design, bench, mutants and coverage at both levels, the partition flow
 through global placement, the floorplan check, the spare access case on
 the placed partition, and `signoff run --early` on the placed partition
 and on the synthesized top with the views of the partition's clock-tree
-stage. A fresh clone with an empty `HOME` passed `.ci/run` in 6 min 33 s
-at commit 4bb025b.
+stage. A fresh clone with an empty `HOME` passed `.ci/run` in 9 min 19 s
+at commit 0535216, beside two release builds on the same machine.
 
 `make signoff` (outside CI) builds release 1.4 from the checkout: both
 levels through floorplan, placement, clock trees, routing, ECO passes and
@@ -205,9 +224,10 @@ top, the four-state and scan shift simulations on the final netlists, the
 flat timing, hold and layout reports from sign-off's own netlists and
 parasitics, and the stricter antenna deck on both levels' GDS (beside
 sign-off). Every step runs even when an earlier one fails, and the target
-fails if any did. Run K3 took 17 minutes for the partition and about 50 for the top with the top on 12 threads, sign-off 9 and 18 minutes with
-`make signoff THREADS=4 THREADS_concentrator=12 SIGNOFF_JOBS=12` on a
-15-core machine. `THREADS_<level>` sets a level's thread count, which its
+fails if any did. Run L2 took 22 minutes for the partition and 103 for
+the top, sign-off 9 and 16 minutes, with `make signoff THREADS=4
+THREADS_concentrator=10 SIGNOFF_JOBS=12` on a 15-core machine shared with
+a second build; the release's files come from those thread counts. `THREADS_<level>` sets a level's thread count, which its
 stage stamps record; a stage runs again when the content of its inputs
 changes. Sign-off's `record` check compares each level's figures with
 `runs/signoff.csv`, which `signoff run --record` writes.
