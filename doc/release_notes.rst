@@ -47,8 +47,8 @@ were pulled into the clone while it ran, and the record says which and
 when. The four-state, scan shift, layout, flat timing and hold reports
 pass on it. One item is open: the stricter antenna deck reads 200.80 on
 one partition net (``tb/pending``). A second build of the same commit in
-another clone, side by side, was not finished when these notes were
-first written; run L2's record gives its comparison.
+another clone, side by side, gave the same 84 stage outputs byte for byte
+(``scripts/compare_builds.sh``).
 
 Release 1.4's final files. A later metal-only change can start from them
 with ``REVISION=metal BASE_COMMIT=5b14307 BASE_RELEASE=1.4

@@ -102,7 +102,16 @@ it on a trial copy and why it was not taken in.
 Second build
 ------------
 
-L2b was not finished when this record was first written.
+L2b, in its own clone with the same two pulls at the same stages, gave
+the same results: SIGNOFF PASS at both levels with the same figures line
+for line, the same layout reports and stricter antenna markers, and the
+same rerun of the partition's first ECO pass. ``scripts/compare_builds.sh``
+on the two build folders: all 84 stage outputs the same, byte for byte,
+from each level's synthesis to its final database, GDS, netlist, SPEF and
+views (``l2_build_comparison.txt``). The folders of the ``--release`` and
+``--record`` runs were moved out of L2a's build folder first, since the
+script takes any file outside ``signoff/`` and ``reports/`` as a stage
+output.
 
 Final files
 -----------

@@ -376,7 +376,7 @@ stages.
    * - L2
      - both
      - 5dd633c, with 0535216 and 5b14307 before the top's ECO and sign-off
-     - release run of release 1.4: SIGNOFF PASS at both levels in ``make signoff`` and with ``--release``; power 14.081 mW (partition) and 65.352 mW (block); layout reports PASS (block clk_core skew 0.718 ns, clk_fe offset +0.343 ns); open: one partition net at 200.80 in the stricter antenna deck
+     - release run of release 1.4: SIGNOFF PASS at both levels in ``make signoff`` and with ``--release``; a second build (L2b) side by side gave the same 84 stage outputs byte for byte; power 14.081 mW (partition) and 65.352 mW (block); layout reports PASS (block clk_core skew 0.718 ns, clk_fe offset +0.343 ns); open: one partition net at 200.80 in the stricter antenna deck
      - +0.236 (top), +0.325 (partition)
      - 0
      - +0.002 (top, shift at slow)

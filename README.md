@@ -34,8 +34,8 @@ own checks pass (four-state, scan shift, layout reports, flat timing, hold
 report) except the stricter antenna deck, which finds one partition net
 at 200.80 against 200 (in the partition's GDS and in each of its copies in
 the top's); that item stands in [tb/pending](tb/pending). The second
-build L2b was not finished when this was written; its comparison is in
-the run record.
+build L2b, side by side in another clone, gave the same 84 stage outputs
+byte for byte (`scripts/compare_builds.sh`) and the same figures.
 
 | Target | Specification | Measured (run L2 unless named) | State |
 | --- | --- | --- | --- |
