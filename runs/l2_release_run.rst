@@ -83,6 +83,10 @@ worst slacks: ``func`` setup +0.236 ns at slow, hold +0.024 ns at fast in
 both modes. Flat hold in ``shift`` at slow reads +0.162 ns where sign-off's top
 run, with the partitions' views, reads +0.002 ns.
 
+``make handoff`` and ``make check-views`` pass on L2a's files: the views
+hold to the block's own timing within 20 ps at each corner (worst
+-1.6 ps, a ``link_word`` clock-to-output at fast).
+
 Layout reports: the block's ``clk_core`` skew 0.718 ns (3.298 to 4.016 ns,
 SRAM pins included) against 0.8 ns; the partition's 0.502 ns against 0.6;
 ``clk_link`` 2.598 to 2.652 ns; ``clk_fe`` 0.343 ns after ``clk_core`` at
