@@ -636,11 +636,20 @@ if {[info exists eco_antenna_margin_pass] && $eco_antenna_margin_pass} {
 # read from the checker's verbose report, and a gate whose cumulative ratio
 # on any layer reaches the level's share of a limit of at most 400 (limits
 # with a diffusion credit are far higher) gets a diode beside it.
-proc near_antenna_pins {fraction} {
+#
+# A level may leave its input port nets out (eco_near_antenna_ports 0): the top
+# puts a diode beside each of a partition's input pins, so a gate on a
+# partition's input net is protected in the top's layout, and a diode inside
+# the partition would change the pin's capacitance in the views that the top
+# is built from.
+proc near_antenna_pins {fraction ports} {
   set block [ord::get_db_block]
   set pins {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {!$ports && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] >= 0} {
       continue
     }
     utl::redirectStringBegin
@@ -670,7 +679,10 @@ proc near_antenna_pins {fraction} {
   return $pins
 }
 set eco_near_antenna_fanout 8
-set near_pins [expr {[info exists eco_near_antenna_fraction] ? [near_antenna_pins $eco_near_antenna_fraction] : {}}]
+if {![info exists eco_near_antenna_ports]} {
+  set eco_near_antenna_ports 1
+}
+set near_pins [expr {[info exists eco_near_antenna_fraction] ? [near_antenna_pins $eco_near_antenna_fraction $eco_near_antenna_ports] : {}}]
 puts "eco: [dict size $near_pins] gates near a cumulative antenna limit"
 if {[dict size $near_pins]} {
   set block [ord::get_db_block]

@@ -21,3 +21,12 @@ set eco_delay_setup_floor 0.5
 # No hold fix by name: the flow SDC gives scan_out shift mode's hold budget
 # against clk_core, so repair sees it. The clock tree stage buffers the
 # scan inputs, so no port buffer is named either.
+
+# A diode beside each gate at 85% or more of a cumulative limit in the
+# checker. The stricter antenna deck read 200.80 on a hold cell's input
+# (Metal1 3.9, Metal2 196.9) in runs K2, K3 and L2, where the checker read
+# 196.93 at Metal2 and found no violation. Input port nets are left out: the top
+# puts a diode beside each of the partition's input pins, and a diode here
+# would change the pins' capacitance in the views that the top is built from.
+set eco_near_antenna_fraction 0.85
+set eco_near_antenna_ports 0
