@@ -1550,6 +1550,30 @@ output has one, and when it finds no spare output at all. The case
 routed partition and passes only if the report then fails. Sign-off checks the spare cells as it checks every
 other cell, in DRC, LVS and the placement and power-grid checks.
 
+Antennas are judged twice: by sign-off's antenna check, and by
+``make strict-antenna``, which runs a stricter copy of the kit's antenna
+deck on each level's GDS (the top's with the partitions merged) and fails
+on any net whose cumulative ratio exceeds 200. The stricter deck adds
+Metal1 and every layer below the one that joins a driver, which the
+router's checker does not, so the flow protects gates near a limit before
+sign-off:
+
+- The route stage puts a diode beside each partition input pin, beside
+  each gate that a partition output drives and in front of each SRAM input
+  that logic drives, since the partition's abstract and the SRAM's LEF give
+  the checker no gate area.
+- Each ECO pass repairs the nets over the checker's limit, and the
+  partition's first pass also those within 30% of it.
+- After its route, each ECO pass reads the checker's cumulative ratio at
+  every routed gate and puts a diode beside each gate at 85% or more of a
+  cumulative limit, except on a net that already has 8 loads (Liberty's
+  fanout limit). The partition leaves out its input port nets: the top's
+  diode beside each partition input pin covers them, and a diode inside
+  would change the pin's capacitance in the views that the top is built
+  from. In runs K2, K3 and L2, without this step in the partition, a hold
+  cell's input there read 200.80 in the stricter deck (Metal1 3.9, Metal2
+  196.9) where the checker read 196.93 at Metal2.
+
 References
 ----------
 

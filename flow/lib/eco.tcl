@@ -483,11 +483,22 @@ if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
 # Split each net that the extraction read over a slew or capacitance limit,
 # where the level asks for it. Repair judges a net that it has changed with
 # no wire, so in run T7 two such nets passed its check in both passes and
-# stayed over the limit once extracted. A buffer at the centre of the
-# farther half of the loads takes them over. A buffer that drives the net is
-# upsized instead: in run C3 four sg13g2_buf_1 drove 1 mm to a partition
-# pin and its diode, both at the far end, where a split left the driver's
-# load as it was.
+# stayed over the limit once extracted. A buffer halfway between the driver
+# and the centre of the farther half of the loads takes them over, so that
+# the driver and the buffer each drive about half of the wire: in run M2 a
+# configuration register drove a scan input 1 mm away, and a buffer beside
+# that input would have left the driver's wire as long. A buffer that
+# drives the net is upsized instead: in run C3 four sg13g2_buf_1 drove 1 mm
+# to a partition pin and its diode, both at the far end, where a split left
+# the driver's load as it was.
+#
+# The database's names carry escaped brackets (written_window\[27\]), which
+# are taken out before the brackets are escaped for the timer. In run M2
+# they were escaped twice, the timer found no load pin, and insert_buffer
+# with no load pins added nothing in two passes.
+proc timer_pattern {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
 if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source ne "5_route"} {
   foreach name $overloaded {
     set inst [[ord::get_db_block] findInst $name]
@@ -498,7 +509,11 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
     if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master - size]} {
       set larger sg13g2_buf_[dict get {1 4 2 4 4 8 8 16} $size]
       puts "eco: $name resized from $master to $larger"
-      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $larger
+      set cells [get_cells [timer_pattern $name]]
+      if {[llength $cells] != 1} {
+        utl::error FLW 78 "the timer finds no cell $name"
+      }
+      replace_cell $cells $larger
       continue
     }
     set output [lindex [lmap iterm [$inst getITerms] {
@@ -528,8 +543,14 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
       set load_box [[$iterm getInst] getBBox]
       set x [expr {$x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / [llength $far]}]
       set y [expr {$y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / [llength $far]}]
-      lappend pins [get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      set pin [get_pins -quiet "[timer_pattern [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 79 "the timer finds no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend pins $pin
     }
+    set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
+    set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
     puts "eco: $eco_split_buffer for [llength $pins] of [llength $loads] loads of $name"
     insert_buffer -load_pins $pins -buffer_cell $eco_split_buffer \
       -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
