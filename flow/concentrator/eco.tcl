@@ -85,12 +85,21 @@ set eco_near_cap_percent 3
 # arrival or the latest partition as extracted, whichever is later. Only
 # clk_core is moved: clk_fe reaches the partitions after clk_core, and
 # bringing clk_core later takes them closer together.
+#
+# Each pin's need is read once, on the extraction, and each round counts
+# against it the delay of the cells put in front of the pin, from their own
+# input to output. Repair times a net that it changes with no wire, and the
+# net into a delay cell is the tree's wire to the pin's driver: in run M2
+# the rounds read partition 3 0.013 ns earlier after its first buf_2, gave
+# it three for a need of 0.163 ns, and its registers came 0.28 ns later
+# than the pass had read, which put the block's clk_core skew at 0.817 ns.
 set eco_balance_clock clk_core
 set eco_balance_tolerance 0.04
 proc eco_balance_partitions {} {
   set clock $::eco_balance_clock
   set block [ord::get_db_block]
   set insertion [partition_insertion slow $clock]
+  set added [dict create]
   for {set round 1} {1} {incr round} {
     set arrivals [clock_arrivals slow]
     set top [lmap item [dict get $arrivals $clock,flop] {lindex $item 1}]
@@ -106,13 +115,21 @@ proc eco_balance_partitions {} {
     # move it for the others
     if {$round == 1} {
       set target [tcl::mathfunc::max $top_mean {*}[dict values $partitions]]
+      set needs [dict map {pin arrival} $partitions {expr {$target - $arrival}}]
     }
     puts [format "eco: %s top registers %.3f to %.3f ns, mean %.3f ns; partition target %.3f ns" \
       $clock [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $top_mean $target]
     set done 1
     dict for {pin arrival} $partitions {
-      set need [expr {$target - $arrival}]
-      puts [format "eco: %s registers at %.3f ns, %.3f ns early" $pin $arrival $need]
+      set gained 0.0
+      if {[dict exists $added $pin]} {
+        foreach name [dict get $added $pin] {
+          set cell [$block findInst $name]
+          set gained [expr {$gained + [pin_clock_arrival [timing_pin [$cell findITerm X]]] - [pin_clock_arrival [timing_pin [$cell findITerm A]]]}]
+        }
+      }
+      set need [expr {[dict get $needs $pin] - $gained}]
+      puts [format "eco: %s registers at %.3f ns as timed, %.3f ns in its delay cells, %.3f ns early" $pin $arrival $gained $need]
       if {$need <= $::eco_balance_tolerance} {
         continue
       }
@@ -136,6 +153,11 @@ proc eco_balance_partitions {} {
       insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
         -buffer_name ${tag}_eco_delay -net_name ${tag}_eco_delay_net
+      set delay_cell [[[$input getNet] getFirstOutput] getInst]
+      if {[[$delay_cell getMaster] getName] ne $cell} {
+        utl::error FLW 80 "no $cell in front of [$inst getName]"
+      }
+      dict lappend added $pin [$delay_cell getName]
     }
     if {$done} {
       break
