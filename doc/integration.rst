@@ -145,10 +145,13 @@ The budgets assume a ``sg13g2_buf_4`` driving each input and 10 fF of load
 outside each port (20 fF on ``link_word`` and ``link_strobe``). With a weaker
 driver or a heavier load, time the ports with the Liberty views instead.
 The worst slack at the ports in ``func``, from the endpoint slacks of
-run D1's sign-off. They were not tabulated again for release 1.4, whose
-sign-off (run L2) passes setup and hold at every port in both modes at
-every corner, against references that moved with its trees (see Clock
-insertion):
+run M4's sign-off (``scripts/port_slacks.py --signoff
+build/signoff/concentrator --mode func``, which writes this table), against
+references that moved with its trees (see Clock insertion). Run M4 is a
+development build of release 1.4's flow, not its release run. Sign-off
+reports no hold path from the reset inputs ("none"). Run D1's table, which releases 1.2 and 1.3 carried, gave
+``fe_word`` +11.991 / +0.842 ns and ``link_word`` +2.718 / +1.696 ns (setup
+/ hold at slow).
 
 .. list-table::
    :header-rows: 1
@@ -157,18 +160,42 @@ insertion):
      - Corner
      - Setup (ns)
      - Hold (ns)
-   * - ``fe_word``
-     - slow / typical / fast
-     - +11.991 / +12.449 / +12.699
-     - +0.842 / +0.932 / +0.964
    * - ``fe_command``
      - slow / typical / fast
-     - +11.306 / +11.969 / +12.370
-     - +0.673 / +0.829 / +0.891
-   * - ``link_word``, ``link_strobe``
+     - +10.642 / +11.646 / +12.243
+     - +0.676 / +0.880 / +0.952
+   * - ``fe_word``
      - slow / typical / fast
-     - +2.718 / +4.053 / +4.771
-     - +1.696 / +0.844 / +0.363
+     - +11.967 / +12.336 / +12.543
+     - +0.897 / +1.054 / +1.116
+   * - ``link_strobe``
+     - slow / typical / fast
+     - +3.585 / +4.557 / +5.071
+     - +1.663 / +0.824 / +0.385
+   * - ``link_word``
+     - slow / typical / fast
+     - +2.677 / +4.032 / +4.760
+     - +1.680 / +0.839 / +0.360
+   * - ``rst_core_n``
+     - slow / typical / fast
+     - +3.441 / +3.664 / +3.786
+     - none / none / none
+   * - ``rst_fe_n``
+     - slow / typical / fast
+     - +3.517 / +3.702 / +3.811
+     - none / none / none
+   * - ``rst_link_n``
+     - slow / typical / fast
+     - +3.506 / +3.696 / +3.807
+     - none / none / none
+   * - ``scan_in``
+     - slow / typical / fast
+     - +4.219 / +5.389 / +6.025
+     - +0.475 / +0.324 / +0.222
+   * - ``scan_out``
+     - slow / typical / fast
+     - +3.035 / +4.600 / +5.483
+     - +1.238 / +0.683 / +0.334
 
 Sign-off counts each budget from the reference that the hand-off SDC
 carries, and it times ``fe_word`` at the partition pins by the partition's

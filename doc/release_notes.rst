@@ -6,7 +6,33 @@ Releases are named by their commit. The repository holds no tags.
 Release 1.4
 -----------
 
-Release 1.4 is commit 5b14307, an all-layer revision of release 1.3 with
+Since run L2 (below), the flow has changed in its ECO passes only, and
+release 1.4 is to be made again from the newer commit; until a release run
+of it passes, run L2's files below stand as the last complete build, with
+the open item that run L2 left:
+
+- The partition's ECO puts a diode beside each gate at 85% or more of a
+  cumulative antenna limit, input port nets left out (commit 3407a23). The
+  stricter antenna deck then reads 191.78 on the partition (run L2:
+  200.80) and 177.58 on the top's GDS (run M2).
+- The top's ECO adds its split buffers halfway between driver and far
+  loads, and finds load pins whose names hold brackets (commit e7bdee0);
+  in run M2 one register drove 308.3 fF against 300 fF since the split
+  had added nothing.
+- The top's ECO balances the partitions' ``clk_core`` pins by the delay of
+  their own delay cells (commit 7e2f84d); in run M2 the block's
+  ``clk_core`` skew read 0.817 ns against 0.8.
+
+The run records M1, M2 and M4 in ``runs/`` give the state of each
+attempt. Run M4, a development build of commit 7e2f84d's ECO passes on run
+M2's routed layout, is the latest state of the flow; no release run of
+commit 7e2f84d or later from an empty build folder has yet run to its end,
+so no sha256 are given for it.
+
+Run L2's build
+~~~~~~~~~~~~~~
+
+Run L2's build is commit 5b14307, an all-layer revision of release 1.3 with
 the same function, pins, outline, clocks, constraints and spare plan. The
 commit after it adds the run records and documents of its release run
 and the figures that ``signoff run --record`` wrote; no stage reads them.

@@ -608,7 +608,11 @@ them:
   ``clk_core`` register arrival on the route stage's extraction and puts
   delay cells in front of the early pins' drivers, until each partition
   reaches the top's mean ``clk_core`` register arrival, or the latest
-  partition where that is later. ``clk_fe`` is left as built.
+  partition where that is later. Each pin's need is read once, and each
+  cell counts by its own delay from input to output: the timer drops the
+  wire into the driver once that net is changed, and in run M2 re-timing
+  after each cell gave one partition three cells for a need of 0.163 ns
+  and put the block's skew at 0.817 ns. ``clk_fe`` is left as built.
 - Routing spreads the top's own ``clk_core`` registers too: in run K3 they
   lay at 3.103 to 4.136 ns at slow once extracted, and the block's skew
   read 1.033 ns. The same pass then sets a window from the partitions'

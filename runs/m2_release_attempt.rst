@@ -8,7 +8,7 @@ a lower scheduling priority. No commit was pulled into them. Run M1's top
 ran beside them until 03:24.
 
 M2b was stopped in the top's third ECO pass once M2a's sign-off had failed.
-M2a's ``make signoff`` was stopped at 05:16 by the command that stopped
+M2a's ``make signoff`` was stopped at about 05:20 by the command that stopped
 run M3's two clones (its command line was the same), after sign-off and the
 layout reports and while flat timing ran; the sub-make of the reports ran
 on to the end of flat timing and the hold report, both PASS.

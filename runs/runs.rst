@@ -384,3 +384,58 @@ stages.
      - 0
      - 671,716 / 215,591
      - l2_release_run.rst
+   * - M1
+     - partition
+     - 61cda81 with the partition's near-limit diodes (3407a23)
+     - development build from run L2's routed partition: a diode beside each gate at 85% of a cumulative antenna limit, input port nets left out; stricter antenna deck 191.78 (L2: 200.80), partition SIGNOFF PASS at 14.081 mW; the views changed, so the top is built again
+     - +0.325 (partition)
+     - 0
+     - +0.024 (partition, fast)
+     - 0
+     - 0
+     - 215,640
+     - m1_development_build.rst
+   * - M2
+     - both
+     - 3407a23
+     - release attempt, two fresh clones: partition SIGNOFF PASS (same files as M1); top SIGNOFF FAIL on one capacitance pin (308.3 fF, a split buffer that was never added) and on the record's setup slack (+0.005 against +0.236), layout report FAIL on the block's clk_core skew (0.817 ns); stricter antenna PASS at both levels (177.58 on the top's GDS), flat timing and hold report PASS
+     - +0.005 (top), +0.325 (partition)
+     - 0
+     - +0.002 (top, shift at slow)
+     - 0
+     - 0
+     - 671,591 / 215,640
+     - m2_release_attempt.rst
+   * - M3
+     - both
+     - e7bdee0
+     - two fresh clones with the split fix, started 04:58, stopped at about 05:20 in the partition's stages once run M2 showed the skew miss, which their first ECO pass would have repeated; nothing recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - m2_release_attempt.rst
+   * - M4
+     - top
+     - 7e2f84d (flow files), on run M2's build through the top's route
+     - development build of the top's three ECO passes with the split and balance fixes: block clk_core skew 0.696 ns (M2: 0.817), clk_fe offset +0.402 ns, no capacitance miss, layout report, flat timing, hold report, scan shift and stricter antenna deck (176.06) PASS; top sign-off: 25 checks passed and none failed when recorded, DRC and LVS still running
+     - +0.039 (top)
+     - 0
+     - +0.014 (top, shift at slow)
+     - 0
+     - 0
+     - 671,602
+     - m4_development_build.rst
+   * - M5
+     - both
+     - 7e2f84d
+     - two fresh clones for the release run, started 05:31 at lower priority beside run M4, stopped at 06:54 in the top's route stage, when the flow's report of run M4's third ECO pass showed a net at 9 loads that the same passes would have left in them; sign-off then passed that net in run M4 (it reads at most 8); nothing recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - m4_development_build.rst

@@ -1,0 +1,86 @@
+M4: development build of commit 7e2f84d's ECO passes
+=====================================================
+
+Run M4 takes run M2a's build (commit 3407a23) through the top's route
+stage and runs the top's three ECO passes, its final stage and views with
+the flow files of commit 7e2f84d: the split buffer halfway between driver
+and far loads, with load names found by the timer (commit e7bdee0), and
+the partitions' ``clk_core`` balance by the delay of their own delay cells
+(commit 7e2f84d). ``make concentrator-views THREADS=4
+THREADS_concentrator=10`` in a frozen copy of the working tree under
+``/var/cache``, from 05:23 to 06:53 UTC.
+
+What was carried over, and why it stands for a build of commit 7e2f84d:
+the commits after 3407a23 change only ``flow/lib/eco.tcl`` and
+``flow/concentrator/eco.tcl``. The partition runs neither the split nor the
+balance, so its two ECO stages' stamps were written again by hand for the
+new file contents, and its final database, GDS, views and sign-off are run
+M2's (partition SIGNOFF PASS, 30 checks). The top's stages through the
+route read neither file. The top's three ECO passes, final stage and
+views ran in full.
+
+First ECO pass
+--------------
+
+.. code-block:: text
+
+   eco: u_partition_1/clk_core registers at 3.468 ns as timed, 0.000 ns in its delay cells, 0.119 ns early
+   eco: u_partition_3/clk_core registers at 3.424 ns as timed, 0.000 ns in its delay cells, 0.163 ns early
+   ...
+   eco: u_partition_1/clk_core registers at 3.496 ns as timed, 0.174 ns in its delay cells, -0.054 ns early
+   eco: u_partition_2/clk_core registers at 3.624 ns as timed, 0.124 ns in its delay cells, -0.022 ns early
+   eco: u_partition_3/clk_core registers at 3.411 ns as timed, 0.195 ns in its delay cells, -0.032 ns early
+
+One ``buf_2`` a partition for partitions 1 to 3 (run M2: two, one and
+three). Partition 3 reads 0.013 ns earlier after its ``buf_2`` though the
+cell itself adds 0.195 ns: the wire into its driver that the timer drops
+once the net is changed. On the pass's own extraction the partitions'
+mean registers lie at 3.545 to 3.643 ns (run M2's third pass: 3.568 to
+3.777 ns); sign-off's flat arrivals came 0.097 to 0.103 ns later than
+that estimate at every partition, in both runs, from the view's insertion
+against the partition's own extracted tree.
+
+Second pass: the nets over a capacitance limit split, the register of run
+M2 among them (``sg13g2_buf_4 for 1 of 2 loads of
+u_config.written_window[37]``); no capacitance miss is left.
+
+Results
+-------
+
+Layout report of the top on sign-off's netlists and parasitics (flat, slow,
+``func``): PASS.
+
+.. code-block:: text
+
+   clk_core  concentrator register                4129   3.237   3.461   3.933   0.696
+   clk_core  u_partition_0 register+sram          1211   3.328   3.648   3.826   0.498  skew 0.6 met
+   clk_core  u_partition_1 register+sram          1211   3.347   3.667   3.845   0.498  skew 0.6 met
+   clk_core  u_partition_2 register+sram          1211   3.426   3.746   3.924   0.498  skew 0.6 met
+   clk_core  u_partition_3 register+sram          1211   3.326   3.647   3.824   0.498  skew 0.6 met
+   clk_core  whole block register+sram            8973   3.237   3.578   3.933   0.696  skew 0.8 met, insertion 5.1 met
+   clk_fe    whole block register+sram            1040   3.815   4.069   4.273   0.459  insertion 5.1 met
+   clk_link  concentrator register                 341   2.574   2.596   2.648   0.074  insertion 2.5 to 2.7 met
+   clk_fe mean minus clk_core mean at the partitions' registers: +0.402 ns  within -0.6 to +0.6 ns met
+   spare outputs with a free access 806 of 806  every output met
+
+The block's ``clk_core`` skew is 0.696 ns (run M2: 0.817, run L2: 0.718);
+the top's own registers now set both ends of it.
+
+Scan shift through the top's 25 chains on the final netlist: PASS.
+
+Flat timing on sign-off's netlists and parasitics: PASS, worst setup
++0.039 ns (``func`` at slow, ``u_merge.u_merge_lower.middle_q[0][131]``),
+worst hold +0.024 ns (fast). Hold report: PASS, hold buffers 0.78% of the
+top's cell area. Stricter antenna deck on the top's GDS with the
+partitions: PASS, worst 176.06 inside a partition copy.
+
+Top sign-off (``signoff run signoff/concentrator.toml``, ``-j 8``, from
+06:54): when this record was written, 25 checks had passed and none had
+failed, ``electrical`` (no capacitance, slew or fanout miss), ``slack``,
+``power``, ``ir`` and ``clocks`` among them; DRC and LVS were still
+running. Sign-off's endpoint slacks (its ``sta.tsv`` at each mode and
+corner) give setup +0.039 ns at slow and hold +0.014 ns in ``shift`` at
+slow (``func``: +0.055 ns at fast). ``record`` will fail: the top's setup
+slack lies 0.197 ns from run L2's recorded +0.236 ns, beyond 2% of the
+period, and ``runs/signoff.csv`` is to be renewed from this build before
+the release run.

@@ -19,46 +19,65 @@ later metal-only fixes, each spare output with a routing access kept free.
 Release 1.4 is the all-layer revision that follows release 1.3 (the
 metal-only idle-code change, commit 1a4e961, run H1). It carries release
 1.3's function in the RTL and cuts the block's power at the sustained
-workload. The figures below come from run L2
-([runs/l2_release_run.rst](runs/l2_release_run.rst)), `make signoff
-THREADS=4 THREADS_concentrator=10 SIGNOFF_JOBS=12` from a fresh clone with
-an empty build folder, built from commit 5dd633c with commits 0535216 and
-5b14307 taken into the clone before the top's ECO and sign-off stages
-(see the run record), and a second clone built side by side. Every run is
-in [runs/](runs/runs.rst) with its commit.
+workload. Every run is in [runs/](runs/runs.rst) with its commit.
 
-**Signed off at both levels, with one item open.** Run L2 gives SIGNOFF
-PASS at `stream_partition` and at `concentrator` in `make signoff` and with
-`signoff run --release`, both power goals among the checks. The project's
-own checks pass (four-state, scan shift, layout reports, flat timing, hold
-report) except the stricter antenna deck, which finds one partition net
-at 200.80 against 200 (in the partition's GDS and in each of its copies in
-the top's); that item stands in [tb/pending](tb/pending). The second
-build L2b, side by side in another clone, gave the same 84 stage outputs
-byte for byte (`scripts/compare_builds.sh`) and the same figures.
+**Not yet released from the current commit.** The last complete release
+run is L2 ([runs/l2_release_run.rst](runs/l2_release_run.rst), commit
+5b14307): SIGNOFF PASS at both levels in `make signoff` and with
+`--release`, with one project check failing (the stricter antenna deck,
+200.80 on one partition net). Since then the ECO passes changed three
+times, each at a cause that a run found:
 
-| Target | Specification | Measured (run L2 unless named) | State |
+- Run M1 ([runs/m1_development_build.rst](runs/m1_development_build.rst)):
+  the partition's near-limit diodes (commit 3407a23) close the antenna
+  net: 191.78 on the partition, 177.58 on the top in run M2.
+- Run M2 ([runs/m2_release_attempt.rst](runs/m2_release_attempt.rst)), two
+  fresh clones of 3407a23 with no pulls: partition SIGNOFF PASS; top
+  SIGNOFF FAIL on one capacitance pin (308.3 fF, a split buffer that was
+  never added) and on the `record` check's setup slack, and the block's
+  `clk_core` skew at 0.817 ns. Both causes are fixed in commits e7bdee0
+  and 7e2f84d.
+- Run M4 ([runs/m4_development_build.rst](runs/m4_development_build.rst)):
+  run M2's layout through the top's route stage, with the top's ECO
+  passes, final stage and views of commit 7e2f84d. Every project check passes on it: layout reports (the block's skew
+  0.696 ns), flat timing, hold report, scan shift, stricter antenna deck.
+  Its top sign-off had passed 25 checks and failed none when this was
+  written (electrical, slack, power, IR drop and clocks among them), with
+  DRC and LVS still running; `record` will fail on the setup slack (below).
+
+The figures below are run M4's for the top and run M2's for the partition
+(the same partition files as run M1's), unless named. A release run of
+the current commit from an empty build folder, and its second build, have
+not been made: run M5, two clones of 7e2f84d, was stopped in the top's
+route stage when run M4's flow report showed a fanout miss that sign-off
+then did not find (see Open). Sign-off's `record`
+check will need `runs/signoff.csv` renewed from run M4 (`--record`) before
+that release run, since the top's setup slack moved from L2's +0.236 ns to
++0.039 ns.
+
+| Target | Specification | Measured (M4 top, M2 partition, unless named) | State |
 | --- | --- | --- | --- |
 | Power at the workload, `stream_partition` | at most 16.0 mW | 14.081 mW (release 1.3: 17.06 mW) | met |
-| Power at the workload, `concentrator` | at most 80.0 mW | 65.352 mW (release 1.3: 89.07 mW) | met |
+| Power at the workload, `concentrator` | at most 80.0 mW | 65.393 mW (M2; release 1.3: 89.07 mW) | met |
 | Frame period, stubs per crossing | 24 core cycles, 24 | 24, 24 (signoff bench) | met |
 | Latency, last crossing to first word; spread | at most 40 core cycles; 0 | 31.5; 0 (signoff bench) | met |
 | Idle code on the link | `0xA5A5A` outside a frame, 0 in link reset | checked on every idle word in all bench runs | met |
 | Mutants caught, all / control (own bench) | 85% / 70% | partition 93.3% / 100%, top 90.0% / 100% | met; survivors listed below |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | met |
 | Partition setup, slow, extracted / hold, every corner and mode | slack at least 0 | +0.325 ns / +0.024 ns | met |
-| Top setup, slow / hold, both modes | slack at least 0 | +0.236 ns / +0.002 ns (`shift` at slow; `func` +0.063 ns) | met |
-| Flat timing, both modes, three corners | slack at least 0 | setup +0.236 ns, hold +0.024 ns (fast) | met |
+| Top setup, slow / hold, both modes | slack at least 0 | +0.039 ns / +0.014 ns (`shift` at slow; `func` +0.055 ns at fast) | met |
+| Flat timing, both modes, three corners | slack at least 0 | setup +0.039 ns (slow), hold +0.024 ns (fast) | met |
 | Partition utilization, spares counted | 52%, within 0.5 points | 51.82% | met |
-| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.502 ns, clk_fe 0.148 ns | met |
-| clk_core skew over the block | at most 0.8 ns | 0.718 ns (3.298 to 4.016 ns; K3: 1.033 ns) | met |
-| Clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 4.016 ns, clk_fe 4.223 ns, clk_link 2.598 to 2.652 ns | met |
-| clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | block (flat) +0.343 ns; partition alone -0.413 ns (K3: -0.785 ns) | met |
-| Hold buffers | at most 10% of cell area | partition 3.93%, top 0.86% | met |
+| Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.498 ns, clk_fe 0.147 ns | met |
+| clk_core skew over the block | at most 0.8 ns | 0.696 ns (3.237 to 3.933 ns; M2: 0.817, L2: 0.718) | met |
+| Clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.933 ns, clk_fe 4.273 ns, clk_link 2.574 to 2.648 ns | met |
+| clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | block (flat) +0.402 ns; partition alone -0.411 ns | met |
+| Hold buffers | at most 10% of cell area | partition 3.93%, top 0.78% | met |
 | Spares: reach, share, free output access | within 200 um; 1% to 4%; every output | partition 173.7 um, 2.46%, 286 of 286; top 187.9 um, 2.23%, 806 of 806 | met |
-| DRC, LVS, IR drop | clean, match, 2% + 1% | clean, match, 0.032% and 0.076% | met |
-| Stricter antenna deck | ratio at most 200 | partition 200.80 (one net); the top's own nets 169.74 (K2: 202.24) | partition open, in tb/pending |
-| Sign-off | SIGNOFF PASS at each level | SIGNOFF PASS at both, also with `--release` | met |
+| DRC, LVS, IR drop | clean, match, 2% + 1% | IR drop 0.032% (partition, M2); top DRC and LVS still running in M4 (M2: clean and match at both levels) | open for M4 |
+| Stricter antenna deck | ratio at most 200 | partition 191.78 (L2: 200.80); top with partitions 176.06 | met |
+| Sign-off | SIGNOFF PASS at each level | partition PASS (M2); top 25 checks passed, none failed, DRC and LVS running, `record` to be renewed (M4) | open |
+| Release run of the current commit, second build the same | one unbroken `make signoff`, `--release`, `compare_builds.sh` | not made in this state (last: L2, commit 5b14307) | open |
 
 ### Where the power went
 
@@ -125,24 +144,40 @@ buffer at its `clk_fe` pin), and the top's own nets in the stricter
 antenna deck (a diode beside each gate at 85% of a cumulative limit).
 [tb/pending](tb/pending) lists what is open, with its reason.
 
+Closed since run L2: the partition's antenna net (run M1), the top's
+split buffers that added nothing (run M2's capacitance pin), and the
+partitions' `clk_core` balance that overshot (run M2's skew); runs M2 and
+M4 show each.
+
 Open:
 
-- **Stricter antenna deck, partition.** One net, a hold cell's input on a
-  receiver word register's output, at 200.80 against 200 (Metal1 3.9,
-  Metal2 196.9), the same in K2, K3 and L2; sign-off's antenna check and
-  the router's checker (196.93 at Metal2) pass it. The top's diode beside
-  each gate at 85% of a cumulative limit closed it on a trial copy of the
-  partition (worst 169.34, run L1), but it changes the partition's input
-  pins and views, from which the top is built again, and there was no time
-  for that third top build before the release run. In tb/pending.
-- **Release run not unbroken.** Two commits were pulled into the release
-  clones while they ran (a guard in the top's ECO before its ECO stages,
-  and the top's recorded excepted endpoints before sign-off), and the
-  partition's first ECO pass ran a second time, with the same output
-  files, inside `make signoff` (run L2 record).
-- **Thin margins.** The top's hold slack in `shift` at slow is +0.002 ns in
-  sign-off (flat timing: +0.162 ns); the block's `clk_fe` offset is
-  +0.343 ns of 0.6; the block's `clk_core` skew 0.718 of 0.8 ns.
+- **Release run of the current commit.** No `make signoff` of commit
+  7e2f84d or later from an empty build folder has run to its end, nor its
+  second build. Run M4, which stands for it, reused run M2's stages
+  through the top's route, with the partition's ECO stamps written again
+  by hand (the partition runs none of the changed lines). Before the
+  release run, `runs/signoff.csv` must be renewed from run M4 with
+  `--record`, since the top's setup slack lies beyond the record check's
+  tolerance of run L2's figure.
+- **Thin margins.** The top's setup slack at slow is +0.039 ns in
+  sign-off and +0.039 ns in flat timing (run M2: +0.005; L2: +0.236), on
+  `u_merge.u_merge_lower.middle_q[0][131]`, and the third ECO pass's
+  reroute takes slack from it; the top's hold in `shift` at slow is
+  +0.014 ns in sign-off. The block's `clk_fe` offset is +0.402 ns of
+  0.6 and its `clk_core` skew 0.696 of 0.8 ns (run M4).
+- **The skew window reads the views.** The top's first ECO pass places its
+  window from the partitions' views, and in runs M2 and M4 sign-off's flat
+  arrivals at each partition's registers came 0.097 to 0.103 ns later than
+  the pass's estimate, more than the window's margin of 0.07 ns. Run M4
+  passes since the top's own registers set both ends of its skew; the flow
+  does not allow for the difference.
+- **The flow's fanout count includes antenna diodes.** The top's third ECO
+  pass in run M4 ends with one net at 9 loads in the flow's own report, a
+  diode of its antenna round among them; sign-off's fanout check on the
+  same layout reads at most 8 (worst `_20852_/Y`), and why the two counts
+  differ was not traced. A fix (a split beside the driver in the last
+  pass) was written and not taken, since sign-off passes the net and the
+  fix would have changed the layout that run M4 checked.
 - **Top mutants.** Two of the draw survive at the top (8 and 12), as in
   release 1.3. The fault bench (`tb/concentrator_fault_tb.sv`), which
   damages stored words inside the SRAMs, catches mutant 28. Reading of the
@@ -214,8 +249,8 @@ design, bench, mutants and coverage at both levels, the partition flow
 through global placement, the floorplan check, the spare access case on
 the placed partition, and `signoff run --early` on the placed partition
 and on the synthesized top with the views of the partition's clock-tree
-stage. A fresh clone with an empty `HOME` passed `.ci/run` in 9 min 19 s
-at commit 0535216, beside two release builds on the same machine.
+stage. A fresh clone with an empty `HOME` passed `.ci/run` in 5 min 45 s
+at commit 7e2f84d, beside run M4's sign-off on the same machine.
 
 `make signoff` (outside CI) builds release 1.4 from the checkout: both
 levels through floorplan, placement, clock trees, routing, ECO passes and
