@@ -74,13 +74,29 @@ worst hold +0.024 ns (fast). Hold report: PASS, hold buffers 0.78% of the
 top's cell area. Stricter antenna deck on the top's GDS with the
 partitions: PASS, worst 176.06 inside a partition copy.
 
-Top sign-off (``signoff run signoff/concentrator.toml``, ``-j 8``, from
-06:54): when this record was written, 25 checks had passed and none had
-failed, ``electrical`` (no capacitance, slew or fanout miss), ``slack``,
-``power``, ``ir`` and ``clocks`` among them; DRC and LVS were still
-running. Sign-off's endpoint slacks (its ``sta.tsv`` at each mode and
-corner) give setup +0.039 ns at slow and hold +0.014 ns in ``shift`` at
-slow (``func``: +0.055 ns at fast). ``record`` will fail: the top's setup
-slack lies 0.197 ns from run L2's recorded +0.236 ns, beyond 2% of the
-period, and ``runs/signoff.csv`` is to be renewed from this build before
-the release run.
+Top sign-off (``signoff run signoff/concentrator.toml``, ``-j 8``, 06:54
+to 09:05; DRC alone took 7,265 s at this job count): SIGNOFF FAIL, 27
+checks passed (``drc``, ``electrical`` with no capacitance, slew or fanout
+miss, ``slack``, ``power``, ``ir``, ``clocks``, ``goals`` among them), three
+failed:
+
+.. code-block:: text
+
+   ERROR lvs          10 of 11 items passed
+         error inside/stream_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed
+         fail stream_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       18 of 20 items passed
+         fail power_mw: 9.0534, recorded as 65.352 (within 1.31)
+         fail setup_slack_ns: 0.039313, recorded as 0.23583 (within 0.167)
+
+``lvs`` and ``levels`` fail because the partition's sign-off folder in this
+build was copied from run M2a's, which judged the same GDS byte for byte
+in another folder; sign-off does not tie that run to this folder's file.
+Without the tie the top's power figure counts its own cells only
+(9.053 mW; with four partitions at 14.081 mW, 65.38 mW). The partition's
+sign-off was not run again here for lack of time. The setup slack lies
+0.197 ns from run L2's recorded +0.236 ns, beyond 2% of the period, and
+``runs/signoff.csv`` is to be renewed from a build of this flow before the
+release run. Sign-off's endpoint slacks give hold +0.014 ns in ``shift``
+at slow (``func``: +0.055 ns at fast).

@@ -420,7 +420,7 @@ stages.
    * - M4
      - top
      - 7e2f84d (flow files), on run M2's build through the top's route
-     - development build of the top's three ECO passes with the split and balance fixes: block clk_core skew 0.696 ns (M2: 0.817), clk_fe offset +0.402 ns, no capacitance miss, layout report, flat timing, hold report, scan shift and stricter antenna deck (176.06) PASS; top sign-off: 25 checks passed and none failed when recorded, DRC and LVS still running
+     - development build of the top's three ECO passes with the split and balance fixes: block clk_core skew 0.696 ns (M2: 0.817), clk_fe offset +0.402 ns, no capacitance miss, layout report, flat timing, hold report, scan shift and stricter antenna deck (176.06) PASS; top SIGNOFF FAIL: 27 checks passed (DRC among them), lvs and levels failed since the partition sign-off folder was copied from M2a, record failed (setup slack)
      - +0.039 (top)
      - 0
      - +0.014 (top, shift at slow)

@@ -41,9 +41,14 @@ times, each at a cause that a run found:
   run M2's layout through the top's route stage, with the top's ECO
   passes, final stage and views of commit 7e2f84d. Every project check passes on it: layout reports (the block's skew
   0.696 ns), flat timing, hold report, scan shift, stricter antenna deck.
-  Its top sign-off had passed 25 checks and failed none when this was
-  written (electrical, slack, power, IR drop and clocks among them), with
-  DRC and LVS still running; `record` will fail on the setup slack (below).
+  Its top sign-off gives SIGNOFF FAIL with 27 checks passed (DRC,
+  electrical, slack, power, IR drop, clocks, goals among them) and three
+  failed: `lvs` and `levels`, since the partition's sign-off folder was
+  copied from run M2a's build and sign-off could not tie it to this
+  folder's partition GDS (the same files, byte for byte, that passed both
+  checks in run M2), and `record` (setup slack, below; and the power
+  figure, which without that tie counts the top's own cells only). The
+  partition's sign-off was not run again in this folder for lack of time.
 
 The figures below are run M4's for the top and run M2's for the partition
 (the same partition files as run M1's), unless named. A release run of
@@ -74,9 +79,9 @@ that release run, since the top's setup slack moved from L2's +0.236 ns to
 | clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | block (flat) +0.402 ns; partition alone -0.411 ns | met |
 | Hold buffers | at most 10% of cell area | partition 3.93%, top 0.78% | met |
 | Spares: reach, share, free output access | within 200 um; 1% to 4%; every output | partition 173.7 um, 2.46%, 286 of 286; top 187.9 um, 2.23%, 806 of 806 | met |
-| DRC, LVS, IR drop | clean, match, 2% + 1% | IR drop 0.032% (partition, M2); top DRC and LVS still running in M4 (M2: clean and match at both levels) | open for M4 |
+| DRC, LVS, IR drop | clean, match, 2% + 1% | DRC clean at both levels (M4 top, M2 partition); LVS match in M2 at both levels, M4 top LVS not judged (partition folder copied); IR drop 0.032% and 0.071% (M2) | open for M4 |
 | Stricter antenna deck | ratio at most 200 | partition 191.78 (L2: 200.80); top with partitions 176.06 | met |
-| Sign-off | SIGNOFF PASS at each level | partition PASS (M2); top 25 checks passed, none failed, DRC and LVS running, `record` to be renewed (M4) | open |
+| Sign-off | SIGNOFF PASS at each level | partition PASS (M2); top FAIL in M4 on `lvs` and `levels` (copied partition folder) and `record` (to be renewed); M2 top FAIL | open |
 | Release run of the current commit, second build the same | one unbroken `make signoff`, `--release`, `compare_builds.sh` | not made in this state (last: L2, commit 5b14307) | open |
 
 ### Where the power went
