@@ -343,6 +343,8 @@ eco-layers:
 # start is the final layout itself and check_base.sh holds its files to
 # the base.
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_FLAGS=--release applies the release bars in the same run
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG_stream_partition ?= signoff/stream_partition.toml
 SIGNOFF_CONFIG_concentrator ?= signoff/concentrator.toml
 
@@ -354,8 +356,8 @@ signoff: stream_partition-views concentrator-views
 	status=0; \
 	mkdir -p $(BUILD)/reports; \
 	$(signoff_make) strict-antenna > $(BUILD)/reports/strict_antenna.log 2>&1 & antenna=$$!; \
-	signoff run $(SIGNOFF_CONFIG_stream_partition) -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_concentrator) -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_stream_partition) -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_concentrator) -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(signoff_make) four-state || status=1; \
 	$(signoff_make) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
 	$(signoff_make) reports REPORT_SOURCE=signoff || status=1; \

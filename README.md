@@ -271,6 +271,8 @@ a second build; the release's files come from those thread counts. `THREADS_<lev
 stage stamps record; a stage runs again when the content of its inputs
 changes. Sign-off's `record` check compares each level's figures with
 `runs/signoff.csv`, which `signoff run --record` writes.
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars in the
+same sign-off runs.
 `make release-1.3` rebuilds release 1.3 and checks its sha256.
 `make <level>-final` builds a level through GDS, `make <level>-views`
 writes its LEF and one Liberty file a corner, and `make <level>-scan-sim
