@@ -100,3 +100,48 @@ sign-off was not run again here for lack of time. The setup slack lies
 ``runs/signoff.csv`` is to be renewed from a build of this flow before the
 release run. Sign-off's endpoint slacks give hold +0.014 ns in ``shift``
 at slow (``func``: +0.055 ns at fast).
+
+Partition sign-off and record, in the same folder
+--------------------------------------------------
+
+On 2026-12-23 the partition's sign-off ran again in run M4's folder
+(``signoff run signoff/stream_partition.toml -D build=build --out
+build/signoff/stream_partition -j 4``, 09:14 to 09:23 UTC): SIGNOFF PASS,
+29 checks passed (``lock`` not applicable outside the checkout's
+folder), the same figures as run M2 (14.081 mW, setup +0.325 ns, hold
++0.024 ns). The top's run with ``--only
+bench,size,placement,routing,power,slack,exceptions,levels,lvs --record``
+(09:24 to 09:38) passed all nine checks, ``lvs`` and ``levels`` among
+them, and wrote 17 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 213 s
+           note: each stream_partition counts with the 14.08 mW of its own run
+   PASS  lvs          10 of 10 items passed, 383 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6.716e+05 wire_length_um=3.5196e+06 power_mw=65.379
+            period_ns=8.332 setup_slack_ns=0.039313 hold_slack_ns=0.013844 ...
+
+So the ``lvs`` and ``levels`` failures of the top's full run above were
+the copied folder's, and the block's power with four partitions at their
+own figure is 65.379 mW. ``timed_endpoints`` is not among the renewed
+figures (the ``constrained`` check gives it) and keeps run L2's 20802.
+
+The fanout count of the third pass
+----------------------------------
+
+The third pass's report read ``fanout19843/X`` at 9 loads against 8,
+where sign-off's ``max_fanout`` reports read at most 8
+(``_20852_/Y``) in both modes at all three corners. On the final database
+the net of ``fanout19843/X`` drives eight scan-enable pins (``SCE`` of
+seven scan flops and one clock gate) and the diode ``ANTENNA_474``. The
+flow's timing constraints release the case analysis on ``scan_en``
+(``constraints/concentrator.flow.sdc``), so that the flow builds and
+repairs the scan-enable tree; both of sign-off's modes hold ``scan_en``
+at a constant (``func`` 0, ``shift`` 1), and a net at a constant is not
+among the reported fanout pins. The net is the scan-enable tree, which
+does switch between shift and capture; its slew and capacitance met
+their limits in the flow's own report, which times it. It stays listed
+as a weakness: nine pins against a fanout limit of 8, the ninth a diode.
