@@ -127,7 +127,7 @@ them, and wrote 17 figures to ``runs/signoff.csv``:
 So the ``lvs`` and ``levels`` failures of the top's full run above were
 the copied folder's, and the block's power with four partitions at their
 own figure is 65.379 mW. ``timed_endpoints`` is not among the renewed
-figures (the ``constrained`` check gives it) and keeps run L2's 20802.
+figures (none of the nine checks gave it) and keeps run L2's 20802.
 
 The fanout count of the third pass
 ----------------------------------
