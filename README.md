@@ -176,13 +176,16 @@ Open:
   the pass's estimate, more than the window's margin of 0.07 ns. Run M4
   passes since the top's own registers set both ends of its skew; the flow
   does not allow for the difference.
-- **The flow's fanout count includes antenna diodes.** The top's third ECO
-  pass in run M4 ends with one net at 9 loads in the flow's own report, a
-  diode of its antenna round among them; sign-off's fanout check on the
-  same layout reads at most 8 (worst `_20852_/Y`), and why the two counts
-  differ was not traced. A fix (a split beside the driver in the last
-  pass) was written and not taken, since sign-off passes the net and the
-  fix would have changed the layout that run M4 checked.
+- **A scan-enable net at 9 pins against a fanout limit of 8.** The top's
+  third ECO pass in run M4 ends with `fanout19843/X` driving eight
+  scan-enable pins and a diode of its antenna round. The flow's
+  constraints release the case analysis on `scan_en`, so the flow times
+  and repairs that tree (its slew and capacitance met); both of
+  sign-off's modes hold `scan_en` at a constant, and its fanout reports
+  (worst `_20852_/Y` at 8) leave a constant net out. A fix (a split beside
+  the driver in the last pass) was written and not taken, since it would
+  have changed the layout that run M4 checked
+  ([run M4](runs/m4_development_build.rst)).
 - **Top mutants.** Two of the draw survive at the top (8 and 12), as in
   release 1.3. The fault bench (`tb/concentrator_fault_tb.sv`), which
   damages stored words inside the SRAMs, catches mutant 28. Reading of the
