@@ -16,7 +16,9 @@ function, pins, outline, clocks and constraints, and the block's power at
 the sustained workload cut by its RTL load enables and smaller partition
 clock trees (see Power). Every layer changes, so release 1.4's GDS,
 abstract and timing views replace release 1.3's as a whole. Its release
-run is run L2; where this page gives an earlier run's figure it says so.
+run is run N1 (run L2 built an earlier commit of the same release, with
+the same function and a different last ECO at both levels); where this
+page gives an earlier run's figure it says so.
 Its clock insertion is later than release 1.3's, most of all on
 ``clk_fe`` (see Clock insertion).
 
@@ -145,10 +147,10 @@ The budgets assume a ``sg13g2_buf_4`` driving each input and 10 fF of load
 outside each port (20 fF on ``link_word`` and ``link_strobe``). With a weaker
 driver or a heavier load, time the ports with the Liberty views instead.
 The worst slack at the ports in ``func``, from the endpoint slacks of
-run M4's sign-off (``scripts/port_slacks.py --signoff
-build/signoff/concentrator --mode func``, which writes this table), against
-references that moved with its trees (see Clock insertion). Run M4 is a
-development build of release 1.4's flow, not its release run. Sign-off
+release run N1's sign-off (``scripts/port_slacks.py --signoff
+build/signoff/concentrator --mode func``, which writes this table; run M4,
+a development build of the same layout, gave the same table), against
+references that moved with its trees (see Clock insertion). Sign-off
 reports no hold path from the reset inputs ("none"). Run D1's table, which releases 1.2 and 1.3 carried, gave
 ``fe_word`` +11.991 / +0.842 ns and ``link_word`` +2.718 / +1.696 ns (setup
 / hold at slow).
@@ -215,8 +217,8 @@ tree by treating each clock pin as one sink whose insertion is the mean at
 the top's registers, the budget reference in the table below. The front
 ends' launching edge and the serializer's capturing edge should then
 coincide with the pin edge plus that mean, which is what the port budgets
-assume. The reference means are sign-off's clock figures of run L2
-(release 1.4; release 1.3's, from run D1's layout, were 3.358, 3.584,
+assume. The reference means are sign-off's clock figures of run N1
+(release 1.4; run L2's were 3.477, 3.978, 2.621 and 3.690 ns at slow; release 1.3's, from run D1's layout, were 3.358, 3.584,
 2.557 and 3.588 ns at slow):
 
 .. list-table::
@@ -227,26 +229,26 @@ assume. The reference means are sign-off's clock figures of run L2
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 3.477
-     - 2.225
-     - 1.525
+     - 3.461
+     - 2.214
+     - 1.518
    * - ``clk_fe``
-     - 3.978
-     - 2.602
-     - 1.826
+     - 4.025
+     - 2.639
+     - 1.855
    * - ``clk_link``
-     - 2.621
-     - 1.648
-     - 1.103
+     - 2.596
+     - 1.635
+     - 1.096
    * - ``clk_scan`` in ``shift``
-     - 3.690
-     - 2.358
-     - 1.616
+     - 3.681
+     - 2.351
+     - 1.612
 
 The spread from the earliest to the latest sink is inside the block's own
 timing and needs nothing from you. It was reported flat at slow only, with
 the partitions' registers and the SRAM clock pins included (layout report
-of run L2):
+of run N1):
 
 .. list-table::
    :header-rows: 1
@@ -259,28 +261,28 @@ of run L2):
      - Skew (ns)
    * - ``clk_core``
      - 8,973 (4,129 registers of the top, 4,828 of the partitions and 16 SRAM ``B_CLK`` pins)
-     - 3.298
-     - 3.616
-     - 4.016
-     - 0.718
+     - 3.237
+     - 3.578
+     - 3.933
+     - 0.696
    * - ``clk_fe``
      - 1,040 (184, 840 and 16 ``A_CLK`` pins)
-     - 3.692
-     - 4.059
-     - 4.223
-     - 0.532
+     - 3.815
+     - 4.069
+     - 4.273
+     - 0.459
    * - ``clk_link``
      - 341, all in the top
-     - 2.598
-     - 2.621
-     - 2.652
-     - 0.054
+     - 2.574
+     - 2.596
+     - 2.648
+     - 0.074
 
 The partitions' clock pins are balanced to the top's registers, so the
-partitions' ``clk_core`` registers and SRAM pins arrive at 3.335 to
-4.016 ns, and the top's own registers at 3.298 to 3.782 ns. The
-partitions' ``clk_fe`` registers arrive 0.343 ns after their ``clk_core``
-registers. The
+partitions' ``clk_core`` registers and SRAM pins arrive at 3.326 to
+3.924 ns, and the top's own registers at 3.237 to 3.933 ns. The
+partitions' ``clk_fe`` registers arrive 0.402 ns after their ``clk_core``
+registers (mean against mean). The
 ``clk_core`` skew over the block, SRAM pins included, meets the
 specification's 0.8 ns. The insertion targets at slow
 (at most 5.1 ns on ``clk_core`` and ``clk_fe``, 2.5 to 2.7 ns on
@@ -291,8 +293,8 @@ clock pin. The top's views cover only the top's own registers and come from
 the flow's own extraction at the view's corner, with the partitions timed
 by their own views, so take them as estimates and use the tables above.
 Since the views are written without port driving cells, each path starts
-at the clock pin. The partition's slow view of run L2, for example, gives
-1.370 to 1.871 ns on the rising ``clk_core`` edge and 1.275 to 1.423 ns on
+at the clock pin. The partition's slow view of run N1, for example, gives
+1.370 to 1.868 ns on the rising ``clk_core`` edge and 1.275 to 1.422 ns on
 ``clk_fe``.
 
 Related clocks
@@ -495,8 +497,8 @@ part of it. Sign-off solves each level with ideal supplies at its own pins.
 
 At the sustained workload release 1.3 took 89.1 mW at the typical corner
 (sign-off of run H1), each partition 17.06 mW. In release 1.4 each
-partition takes 14.081 mW by its own sign-off (run L2) and the block
-65.352 mW. Sign-off counts the SRAMs' accesses low, since it treats
+partition takes 14.081 mW by its own sign-off (run N1) and the block
+65.379 mW. Sign-off counts the SRAMs' accesses low, since it treats
 the SRAMs' shared enable nets as independent pins: by the SRAM Liberty's
 energies each partition's four SRAMs take about 4 mW more than sign-off
 gives (run I1), so allow about 16 mW more for the block in your supply

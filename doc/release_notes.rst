@@ -6,28 +6,69 @@ Releases are named by their commit. The repository holds no tags.
 Release 1.4
 -----------
 
-Since run L2 (below), the flow has changed in its ECO passes only, and
-release 1.4 is to be made again from the newer commit; until a release run
-of it passes, run L2's files below stand as the last complete build, with
-the open item that run L2 left:
+Release 1.4 is commit cdd2df5, built by run N1 from empty build folders
+(the build at commit 0c648d2, whose stage inputs are the same files) and
+signed off there with ``--release``. It is an all-layer revision of
+release 1.3 with the same function, pins, outline, clocks, constraints and
+spare plan.
+
+Since run L2 (below), an earlier build of release 1.4, the flow has
+changed in its ECO passes only, each at a cause that a run found:
 
 - The partition's ECO puts a diode beside each gate at 85% or more of a
   cumulative antenna limit, input port nets left out (commit 3407a23). The
-  stricter antenna deck then reads 191.78 on the partition (run L2:
-  200.80) and 177.58 on the top's GDS (run M2).
+  stricter antenna deck reads 191.78 on the partition (run L2: 200.80,
+  its one open item) and 176.06 on the top's GDS.
 - The top's ECO adds its split buffers halfway between driver and far
   loads, and finds load pins whose names hold brackets (commit e7bdee0);
   in run M2 one register drove 308.3 fF against 300 fF since the split
   had added nothing.
 - The top's ECO balances the partitions' ``clk_core`` pins by the delay of
   their own delay cells (commit 7e2f84d); in run M2 the block's
-  ``clk_core`` skew read 0.817 ns against 0.8.
+  ``clk_core`` skew read 0.817 ns against 0.8 (run N1: 0.696).
 
-The run records M1, M2 and M4 in ``runs/`` give the state of each
-attempt. Run M4, a development build of commit 7e2f84d's ECO passes on run
-M2's routed layout, is the latest state of the flow; no release run of
-commit 7e2f84d or later from an empty build folder has yet run to its end,
-so no sha256 are given for it.
+The run records M1, M2 and M4 in ``runs/`` give each step.
+
+Run N1
+~~~~~~
+
+Two fresh clones of commit 0c648d2 built both levels' views side by side
+from empty build folders (``make stream_partition-views
+concentrator-views THREADS=4 THREADS_concentrator=10``). Both then took,
+by ``git pull``, commits that change no stage input (``SIGNOFF_FLAGS`` in
+the Makefile, ``runs/signoff.csv`` renewed from run M4 with ``--record``,
+run records), to commit cdd2df5, and ``make signoff THREADS=4
+THREADS_concentrator=10 SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--release`` in the
+first clone skipped every stage and gave SIGNOFF PASS at both levels with
+the release bars (30 checks at the partition, 31 at the top, ``record``
+among them), with the four-state, scan shift, layout, flat timing, hold
+and stricter antenna reports passing on it. The second build gave the
+same 84 stage outputs byte for byte (``scripts/compare_builds.sh``).
+``make handoff`` and ``make check-views`` ran on the release build (see
+``runs/n1_release_run.rst``). ``tb/pending`` is empty.
+
+Power at the sustained workload, by sign-off at typical: 14.081 mW a
+partition (release 1.3: 17.06 mW) and 65.379 mW for the block (89.07 mW).
+Top setup slack at slow +0.039 ns, hold +0.014 ns (``shift`` at slow);
+the block's ``clk_core`` skew 0.696 ns of 0.8, its ``clk_fe`` offset
++0.402 ns of 0.6.
+
+Release 1.4's final files. A later metal-only change can start from them
+with ``REVISION=metal BASE_COMMIT=cdd2df5 BASE_RELEASE=1.4
+BASE_OPTIONS='BUILD=build THREADS=4 THREADS_concentrator=10'``, the
+thread counts of run N1 (the Makefile's default ``BASE_OPTIONS`` hold
+release 1.3's 12), which checks the base against these sha256:
+
+.. code-block:: text
+
+   a250064398ae23606710a74bd6524b74215c69028aa81d7d371d958bfe946280  stream_partition/6_final.odb
+   923c53b3d44059d55971c37a07d4c75beeeaf2a270f14b4234eb06b9b427d6b8  stream_partition/6_final.gds
+   4b794012b4b4a01538bbc3d7a3d5fd186cc1412bd14d897396930be7716f4ab2  concentrator/6_final.odb
+   8b80ca745faaafcbb2ff23c046bca0a8a99414e2facf0b9862e1eb56c1c0a787  concentrator/6_final.gds
+
+The tools that built them are those listed below, under run L2's build
+(``scripts/tool_versions.sh`` printed the same lines, kit hashes
+included, on the day of run N1).
 
 Run L2's build
 ~~~~~~~~~~~~~~
@@ -65,7 +106,7 @@ as before; its clock insertion is later (see the integration notes), and
 every layer's shapes change, so release 1.4's GDS, LEF and Liberty views
 replace release 1.3's as a whole.
 
-Run L2 is the release run: ``make signoff THREADS=4
+Run L2 was release 1.4's first release run: ``make signoff THREADS=4
 THREADS_concentrator=10 SIGNOFF_JOBS=12`` in a fresh clone with an empty
 build folder, with SIGNOFF PASS at both levels there and with ``signoff
 run --release`` (30 checks at the partition, 31 at the top). Two commits
@@ -76,20 +117,9 @@ one partition net (``tb/pending``). A second build of the same commit in
 another clone, side by side, gave the same 84 stage outputs byte for byte
 (``scripts/compare_builds.sh``).
 
-Release 1.4's final files. A later metal-only change can start from them
-with ``REVISION=metal BASE_COMMIT=5b14307 BASE_RELEASE=1.4
-BASE_OPTIONS='BUILD=build THREADS=4 THREADS_concentrator=10'``, the
-thread counts of run L2 (the Makefile's default ``BASE_OPTIONS`` hold
-release 1.3's 12), which checks the base against these sha256. Commit
-5b14307 has not yet been built from an empty folder without the pulls that
-run L2 took in:
-
-.. code-block:: text
-
-   e025412914cda1496d73f672e2a9b4ee37d581b76df5c2a50c9a8354ab8517d5  stream_partition/6_final.odb
-   c2464785e9ecd01a37ff38e656dd3e9ea4fb2e8893dda815d76ecf9666290ba6  stream_partition/6_final.gds
-   e6f28b47c6c6e944437127cd3fe6593df6c583e4d2e9e0972133163c8bb49cf1  concentrator/6_final.odb
-   fce8e95287a005e0babee734650bffaf35829348ef47d15d27615a8f70382e59  concentrator/6_final.gds
+Run L2's final files are no longer release 1.4's; their sha256 are in
+the run's record (``runs/l2_release_run.rst``) and are not listed here,
+since the metal-only path reads the hashes of this section.
 
 The tools that built them (``scripts/tool_versions.sh``):
 

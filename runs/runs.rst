@@ -420,7 +420,7 @@ stages.
    * - M4
      - top
      - 7e2f84d (flow files), on run M2's build through the top's route
-     - development build of the top's three ECO passes with the split and balance fixes: block clk_core skew 0.696 ns (M2: 0.817), clk_fe offset +0.402 ns, no capacitance miss, layout report, flat timing, hold report, scan shift and stricter antenna deck (176.06) PASS; top SIGNOFF FAIL: 27 checks passed (DRC among them), lvs and levels failed since the partition sign-off folder was copied from M2a, record failed (setup slack)
+     - development build of the top's three ECO passes with the split and balance fixes: block clk_core skew 0.696 ns (M2: 0.817), clk_fe offset +0.402 ns, no capacitance miss, layout report, flat timing, hold report, scan shift and stricter antenna deck (176.06) PASS; top SIGNOFF FAIL: 27 checks passed (DRC among them), lvs and levels failed since the partition sign-off folder was copied from M2a, record failed (setup slack); on 2026-12-23 the partition's sign-off ran again in its folder (PASS) and the top's lvs, levels, power and the rest of a --record run passed, which renewed runs/signoff.csv (power 65.379 mW)
      - +0.039 (top)
      - 0
      - +0.014 (top, shift at slow)
@@ -439,3 +439,14 @@ stages.
      -
      -
      - m4_development_build.rst
+   * - N1
+     - both
+     - 0c648d2 built; cdd2df5 (no stage input changed) signed off
+     - release run of release 1.4: two fresh clones, views built side by side, then make signoff SIGNOFF_FLAGS=--release in N1a with every stage skipped: SIGNOFF PASS at both levels with the release bars (30 and 31 checks, record among them), four-state, scan shift, layout reports, flat timing, hold report and stricter antenna deck (191.78, 176.06) PASS; N1b gave the same 84 stage outputs byte for byte; power 14.081 mW (partition) and 65.379 mW (block); block clk_core skew 0.696 ns, clk_fe offset +0.402 ns; final GDS byte for byte run M4's
+     - +0.039 (top), +0.325 (partition)
+     - 0
+     - +0.014 (top, shift at slow)
+     - 0
+     - 0
+     - 671,602 / 215,640
+     - n1_release_run.rst

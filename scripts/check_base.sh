@@ -21,13 +21,15 @@ done
 [ -n "$notes" ] && [ -n "$build" ] && [ -n "$release" ] || usage
 [ -f "$notes" ] || { echo "check_base: FAIL, no release notes at $notes"; exit 1; }
 
-# Take the hash lines of the release's section
+# Take the hash lines of the release's section that name a level's final
+# database or GDS; the tools' kit file hashes in the same section are not
+# the layout's
 listed=$(awk -v title="Release $release" '
   $0 == title { inside = 1; next }
   inside && /^(-+|=+)$/ && previous != "" && previous != title { exit }
   inside { print }
   { previous = $0 }
-' "$notes" | grep -E '^ +[0-9a-f]{64}  [^ ]+$' || true)
+' "$notes" | grep -E '^ +[0-9a-f]{64}  [A-Za-z0-9_]+/6_final\.(odb|gds)$' || true)
 count=$(printf '%s\n' "$listed" | grep -c . || true)
 echo "check_base: $count files listed for release $release in $notes"
 if [ "$count" -ne 4 ]; then

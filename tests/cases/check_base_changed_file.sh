@@ -17,6 +17,8 @@ done
   printf 'Release notes\n=============\n\nRelease 1.2.1\n-------------\n\n.. code-block:: text\n\n'
   (cd "$work/build" && sha256sum stream_partition/6_final.odb stream_partition/6_final.gds \
     concentrator/6_final.odb concentrator/6_final.gds | sed 's/^/   /')
+  # The tools' kit file hashes stand in the same section and are not counted
+  printf '\nThe tools that built them\n\n   %s  ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef\n' "$(printf 'a%.0s' {1..64})"
   printf '\nRelease 1.2\n-----------\n\n   %s  concentrator/6_final.odb\n' "$(printf '0%.0s' {1..64})"
 } > "$work/notes.rst"
 

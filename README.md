@@ -12,7 +12,7 @@ absolute bend of every eight-crossing block, and sends each block as one
 four-way merge, packer and serializer. Both levels carry spare cells for
 later metal-only fixes, each spare output with a routing access kept free.
 
-<img src="runs/images/concentrator_routed_l2.png" width="110" alt="Routed top of release 1.4: four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_l2.png" width="260" alt="Routed partition: four SRAMs at the north and south edges, the logic band between them">
+<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition (run N1): four SRAMs at the north and south edges, the logic band between them">
 
 ## Release 1.4: state
 
@@ -21,68 +21,50 @@ metal-only idle-code change, commit 1a4e961, run H1). It carries release
 1.3's function in the RTL and cuts the block's power at the sustained
 workload. Every run is in [runs/](runs/runs.rst) with its commit.
 
-**Not yet released from the current commit.** The last complete release
-run is L2 ([runs/l2_release_run.rst](runs/l2_release_run.rst), commit
-5b14307): SIGNOFF PASS at both levels in `make signoff` and with
-`--release`, with one project check failing (the stricter antenna deck,
-200.80 on one partition net). Since then the ECO passes changed three
-times, each at a cause that a run found:
+**Released from run N1** ([runs/n1_release_run.rst](runs/n1_release_run.rst)):
+two fresh clones of commit 0c648d2 built both levels side by side from
+empty build folders; after a pull of commits that change no stage input
+(to cdd2df5, which adds `SIGNOFF_FLAGS` and the renewed
+`runs/signoff.csv`), `make signoff SIGNOFF_FLAGS=--release` in the first
+clone skipped every stage and gave SIGNOFF PASS at both levels with the
+release bars (30 checks at the partition, 31 at the top), and its own
+checks (four-state, scan shift, layout reports, flat timing, hold
+report, stricter antenna deck) passed. The second build gave the same 84
+stage outputs byte for byte. `tb/pending` is empty. The figures below are
+run N1's unless named; they equal run M4's, whose final GDS are the same
+files.
 
-- Run M1 ([runs/m1_development_build.rst](runs/m1_development_build.rst)):
-  the partition's near-limit diodes (commit 3407a23) close the antenna
-  net: 191.78 on the partition, 177.58 on the top in run M2.
-- Run M2 ([runs/m2_release_attempt.rst](runs/m2_release_attempt.rst)), two
-  fresh clones of 3407a23 with no pulls: partition SIGNOFF PASS; top
-  SIGNOFF FAIL on one capacitance pin (308.3 fF, a split buffer that was
-  never added) and on the `record` check's setup slack, and the block's
-  `clk_core` skew at 0.817 ns. Both causes are fixed in commits e7bdee0
-  and 7e2f84d.
-- Run M4 ([runs/m4_development_build.rst](runs/m4_development_build.rst)):
-  run M2's layout through the top's route stage, with the top's ECO
-  passes, final stage and views of commit 7e2f84d. Every project check passes on it: layout reports (the block's skew
-  0.696 ns), flat timing, hold report, scan shift, stricter antenna deck.
-  Its top sign-off gives SIGNOFF FAIL with 27 checks passed (DRC,
-  electrical, slack, power, IR drop, clocks, goals among them) and three
-  failed: `lvs` and `levels`, since the partition's sign-off folder was
-  copied from run M2a's build and sign-off could not tie it to this
-  folder's partition GDS (the same files, byte for byte, that passed both
-  checks in run M2), and `record` (setup slack, below; and the power
-  figure, which without that tie counts the top's own cells only). The
-  partition's sign-off was not run again in this folder for lack of time.
+Since the previous release run (L2, commit 5b14307, with one project
+check failing on an antenna net) the ECO passes changed three times, each
+at a cause that a run found: the partition's near-limit diodes (run M1,
+commit 3407a23), the top's split buffers that added nothing (run M2,
+commit e7bdee0), and the partitions' `clk_core` balance that overshot
+(run M2, commit 7e2f84d); run M4 checked the result before the release
+run.
 
-The figures below are run M4's for the top and run M2's for the partition
-(the same partition files as run M1's), unless named. A release run of
-the current commit from an empty build folder, and its second build, have
-not been made: run M5, two clones of 7e2f84d, was stopped in the top's
-route stage when run M4's flow report showed a fanout miss that sign-off
-then did not find (see Open). Sign-off's `record`
-check will need `runs/signoff.csv` renewed from run M4 (`--record`) before
-that release run, since the top's setup slack moved from L2's +0.236 ns to
-+0.039 ns.
-
-| Target | Specification | Measured (M4 top, M2 partition, unless named) | State |
+| Target | Specification | Measured (run N1) | State |
 | --- | --- | --- | --- |
 | Power at the workload, `stream_partition` | at most 16.0 mW | 14.081 mW (release 1.3: 17.06 mW) | met |
-| Power at the workload, `concentrator` | at most 80.0 mW | 65.393 mW (M2; release 1.3: 89.07 mW) | met |
+| Power at the workload, `concentrator` | at most 80.0 mW | 65.379 mW (release 1.3: 89.07 mW) | met |
 | Frame period, stubs per crossing | 24 core cycles, 24 | 24, 24 (signoff bench) | met |
 | Latency, last crossing to first word; spread | at most 40 core cycles; 0 | 31.5; 0 (signoff bench) | met |
 | Idle code on the link | `0xA5A5A` outside a frame, 0 in link reset | checked on every idle word in all bench runs | met |
-| Mutants caught, all / control (own bench) | 85% / 70% | partition 93.3% / 100%, top 90.0% / 100% | met; survivors listed below |
+| Mutants caught, all / control (own bench, as a release counts) | 85% / 70% | partition 93.3% / 100%, top 90.0% / 100% | met; survivors listed below |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.5% | met |
 | Partition setup, slow, extracted / hold, every corner and mode | slack at least 0 | +0.325 ns / +0.024 ns | met |
-| Top setup, slow / hold, both modes | slack at least 0 | +0.039 ns / +0.014 ns (`shift` at slow; `func` +0.055 ns at fast) | met |
+| Top setup, slow / hold, both modes | slack at least 0 | +0.039 ns / +0.014 ns (`shift` at slow; `func` +0.055 ns at fast) | met, thin |
 | Flat timing, both modes, three corners | slack at least 0 | setup +0.039 ns (slow), hold +0.024 ns (fast) | met |
 | Partition utilization, spares counted | 52%, within 0.5 points | 51.82% | met |
 | Partition skew, SRAM pins included | 0.6 ns per domain | clk_core 0.498 ns, clk_fe 0.147 ns | met |
-| clk_core skew over the block | at most 0.8 ns | 0.696 ns (3.237 to 3.933 ns; M2: 0.817, L2: 0.718) | met |
+| clk_core skew over the block | at most 0.8 ns | 0.696 ns (3.237 to 3.933 ns; L2: 0.718) | met |
 | Clock insertion, slow | at most 5.1 ns; clk_link 2.5 to 2.7 ns | clk_core 3.933 ns, clk_fe 4.273 ns, clk_link 2.574 to 2.648 ns | met |
 | clk_fe against clk_core at the partitions' registers | within 0.6 ns either way | block (flat) +0.402 ns; partition alone -0.411 ns | met |
 | Hold buffers | at most 10% of cell area | partition 3.93%, top 0.78% | met |
 | Spares: reach, share, free output access | within 200 um; 1% to 4%; every output | partition 173.7 um, 2.46%, 286 of 286; top 187.9 um, 2.23%, 806 of 806 | met |
-| DRC, LVS, IR drop | clean, match, 2% + 1% | DRC clean at both levels (M4 top, M2 partition); LVS match in M2 at both levels, M4 top LVS not judged (partition folder copied); IR drop 0.032% and 0.071% (M2) | open for M4 |
+| DRC, LVS, IR drop | clean, match, 2% + 1% | clean, match at both levels; IR drop 0.032% and 0.071% | met |
 | Stricter antenna deck | ratio at most 200 | partition 191.78 (L2: 200.80); top with partitions 176.06 | met |
-| Sign-off | SIGNOFF PASS at each level | partition PASS (M2); top FAIL in M4 on `lvs` and `levels` (copied partition folder) and `record` (to be renewed); M2 top FAIL | open |
-| Release run of the current commit, second build the same | one unbroken `make signoff`, `--release`, `compare_builds.sh` | not made in this state (last: L2, commit 5b14307) | open |
+| Sign-off | SIGNOFF PASS at each level | PASS at both levels with `--release` | met |
+| Release run, second build the same | one `make signoff` from empty folders, `--release`, `compare_builds.sh` | N1: PASS; 84 of 84 stage outputs the same (one pull that changed no stage input, as in L2) | met |
 
 ### Where the power went
 
@@ -105,12 +87,12 @@ the merge's 1,216 ungated list capture registers 5.16 mW of the top's own
   4.6 mW at the tree stage but missed the block skew and `clk_link`
   insertion once routed (run K2).
 
-| Level | Release 1.3 (H1) | K2 (buf_8 trees at both levels) | K3 | Release 1.4 (L2) | Goal |
-| --- | --- | --- | --- | --- | --- |
-| `stream_partition` | 17.055 mW | 14.052 mW | 14.086 mW | 14.081 mW | 16.0 mW |
-| `concentrator` | 89.067 mW | 63.746 mW | 65.849 mW | 65.352 mW | 80.0 mW |
+| Level | Release 1.3 (H1) | K2 (buf_8 trees at both levels) | K3 | L2 | Release 1.4 (N1) | Goal |
+| --- | --- | --- | --- | --- | --- | --- |
+| `stream_partition` | 17.055 mW | 14.052 mW | 14.086 mW | 14.081 mW | 14.081 mW | 16.0 mW |
+| `concentrator` | 89.067 mW | 63.746 mW | 65.849 mW | 65.352 mW | 65.379 mW | 80.0 mW |
 
-By kind of cell (`scripts/power_breakdown.py` on sign-off's own files) the
+By kind of cell (`scripts/power_breakdown.py` on run L2's sign-off files) the
 partition's clock trees and gates fell from 4.70 to 2.10 mW and the top's own from
 12.76 to 5.95 mW, the top's flip-flops from 6.85 to 1.85 mW; the SRAMs'
 figure barely moved (7.92 to 7.83 mW a partition), since every access was
@@ -150,34 +132,26 @@ antenna deck (a diode beside each gate at 85% of a cumulative limit).
 [tb/pending](tb/pending) lists what is open, with its reason.
 
 Closed since run L2: the partition's antenna net (run M1), the top's
-split buffers that added nothing (run M2's capacitance pin), and the
-partitions' `clk_core` balance that overshot (run M2's skew); runs M2 and
-M4 show each.
+split buffers that added nothing (run M2's capacitance pin), the
+partitions' `clk_core` balance that overshot (run M2's skew), and the
+release run of the current flow with its second build (run N1).
 
-Open:
+Open, each a weakness that passes its check:
 
-- **Release run of the current commit.** No `make signoff` of commit
-  7e2f84d or later from an empty build folder has run to its end, nor its
-  second build. Run M4, which stands for it, reused run M2's stages
-  through the top's route, with the partition's ECO stamps written again
-  by hand (the partition runs none of the changed lines). Before the
-  release run, `runs/signoff.csv` must be renewed from run M4 with
-  `--record`, since the top's setup slack lies beyond the record check's
-  tolerance of run L2's figure.
 - **Thin margins.** The top's setup slack at slow is +0.039 ns in
-  sign-off and +0.039 ns in flat timing (run M2: +0.005; L2: +0.236), on
+  sign-off and in flat timing (run N1; M2: +0.005; L2: +0.236), on
   `u_merge.u_merge_lower.middle_q[0][131]`, and the third ECO pass's
   reroute takes slack from it; the top's hold in `shift` at slow is
   +0.014 ns in sign-off. The block's `clk_fe` offset is +0.402 ns of
-  0.6 and its `clk_core` skew 0.696 of 0.8 ns (run M4).
+  0.6 and its `clk_core` skew 0.696 of 0.8 ns (run N1).
 - **The skew window reads the views.** The top's first ECO pass places its
   window from the partitions' views, and in runs M2 and M4 sign-off's flat
   arrivals at each partition's registers came 0.097 to 0.103 ns later than
-  the pass's estimate, more than the window's margin of 0.07 ns. Run M4
-  passes since the top's own registers set both ends of its skew; the flow
+  the pass's estimate, more than the window's margin of 0.07 ns. Runs M4
+  and N1 pass since the top's own registers set both ends of its skew; the flow
   does not allow for the difference.
 - **A scan-enable net at 9 pins against a fanout limit of 8.** The top's
-  third ECO pass in run M4 ends with `fanout19843/X` driving eight
+  third ECO pass (runs M4 and N1) ends with `fanout19843/X` driving eight
   scan-enable pins and a diode of its antenna round. The flow's
   constraints release the case analysis on `scan_en`, so the flow times
   and repairs that tree (its slew and capacitance met); both of
@@ -186,10 +160,15 @@ Open:
   the driver in the last pass) was written and not taken, since it would
   have changed the layout that run M4 checked
   ([run M4](runs/m4_development_build.rst)).
-- **Top mutants.** Two of the draw survive at the top (8 and 12), as in
-  release 1.3. The fault bench (`tb/concentrator_fault_tb.sv`), which
-  damages stored words inside the SRAMs, catches mutant 28. Reading of the
-  RTL and simulation probes found that mutant 8 changes the ports only if
+- **Surviving mutants.** A release counts each level's own bench
+  alone, and run N1's sign-off lists survivors 1 and 22 at the partition
+  and 8, 12 and 29 at the top. The bench is locked, so they are answered
+  by the extra benches in the sign-off configurations, which catch 1
+  (`stream_partition_tb`, `+test=clear_sweep`), 22 (`+test=stored_checks`)
+  and 29 (`concentrator_fault_tb`, `+test=stored_error`, which damages
+  stored words inside the SRAMs) in run M4's sign-off without
+  `--release`. No test catches the top's 8 and 12: reading of the RTL and
+  simulation probes found that mutant 8 changes the ports only if
   `clk_link` ran faster than `clk_core`, and mutant 12 only with clocks
   outside the specification; that rests on reading and simulation, not on
   a proof.
@@ -267,10 +246,11 @@ top, the four-state and scan shift simulations on the final netlists, the
 flat timing, hold and layout reports from sign-off's own netlists and
 parasitics, and the stricter antenna deck on both levels' GDS (beside
 sign-off). Every step runs even when an earlier one fails, and the target
-fails if any did. Run L2 took 22 minutes for the partition and 103 for
-the top, sign-off 9 and 16 minutes, with `make signoff THREADS=4
-THREADS_concentrator=10 SIGNOFF_JOBS=12` on a 15-core machine shared with
-a second build; the release's files come from those thread counts. `THREADS_<level>` sets a level's thread count, which its
+fails if any did. In run N1 the partition took 25 minutes and the top 102
+to build, at `THREADS=4 THREADS_concentrator=10` on a 15-core machine
+shared with a second build, and `make signoff SIGNOFF_JOBS=13` 28 minutes
+(sign-off 2 and 8 minutes); the release's files come from those thread
+counts. `THREADS_<level>` sets a level's thread count, which its
 stage stamps record; a stage runs again when the content of its inputs
 changes. Sign-off's `record` check compares each level's figures with
 `runs/signoff.csv`, which `signoff run --record` writes.
