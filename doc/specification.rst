@@ -966,9 +966,10 @@ Results. In run K2, the first release build with ``buf_8`` trees at both
 levels, sign-off gave 14.052 mW for ``stream_partition`` and 63.746 mW for
 the block. The top's ``buf_8`` trees missed the block's ``clk_core`` skew
 and the ``clk_link`` insertion once routed, so release 1.4 keeps release
-1.3's ``buf_16`` trees at the top. In run L2, the release run,
+1.3's ``buf_16`` trees at the top. In run N1, the release run,
 ``stream_partition`` takes 14.081 mW against the goal of 16.0 mW, and
-the block 65.352 mW against 80.0 mW (run K3: 14.086 and 65.849 mW). The
+the block 65.379 mW against 80.0 mW (run L2, release 1.4's first release
+run: 14.081 and 65.352 mW; run K3: 14.086 and 65.849 mW). The
 SRAM figure stays sign-off's, which counts their accesses low as noted
 above. By kind of cell, from the same files as run I1's table
 (``runs/l2_power_breakdown_*.txt``, written by

@@ -64,7 +64,7 @@ run.
 | DRC, LVS, IR drop | clean, match, 2% + 1% | clean, match at both levels; IR drop 0.032% and 0.071% | met |
 | Stricter antenna deck | ratio at most 200 | partition 191.78 (L2: 200.80); top with partitions 176.06 | met |
 | Sign-off | SIGNOFF PASS at each level | PASS at both levels with `--release` | met |
-| Release run, second build the same | one `make signoff` from empty folders, `--release`, `compare_builds.sh` | N1: PASS; 84 of 84 stage outputs the same (one pull that changed no stage input, as in L2) | met |
+| Release run, second build the same | one `make signoff` from empty folders, `--release`, `compare_builds.sh` | N1: PASS; 84 of 84 stage outputs the same (sign-off after a pull that changed no stage input) | met |
 
 ### Where the power went
 
