@@ -236,8 +236,8 @@ design, bench, mutants and coverage at both levels, the partition flow
 through global placement, the floorplan check, the spare access case on
 the placed partition, and `signoff run --early` on the placed partition
 and on the synthesized top with the views of the partition's clock-tree
-stage. A fresh clone with an empty `HOME` passed `.ci/run` in 5 min 45 s
-at commit 7e2f84d, beside run M4's sign-off on the same machine.
+stage. A fresh clone with an empty `HOME` passed `.ci/run` in 5 min 28 s
+at commit f7b0c73.
 
 `make signoff` (outside CI) builds release 1.4 from the checkout: both
 levels through floorplan, placement, clock trees, routing, ECO passes and
