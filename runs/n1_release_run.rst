@@ -103,6 +103,17 @@ run M2's routed layout), to the last digit (run M4's sign-off figures as
 recorded with its partition's run in the same folder), and the final GDS of both
 levels are byte for byte run M4's.
 
+Record
+------
+
+After the release docs were committed, each level ran once more in N1a's
+folder with ``--record`` (``signoff run ... --out build/signoff_record/LEVEL
+-j 13 --record``, 13:15 to 13:35): SIGNOFF PASS, 29 checks at the
+partition and 30 at the top, ``record`` not compared. It wrote
+``runs/signoff.csv`` from run N1's own figures: the top's equal those
+that run M4's ``--record`` had written; the partition's replace run L2's
+(cell area 215,640 um2, hold +0.024 ns, setup +0.325 ns, power 14.0815 mW).
+
 Second build
 ------------
 

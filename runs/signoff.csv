@@ -21,15 +21,15 @@ stream_partition,bench_frame_cycles,24
 stream_partition,bench_latency_cycles,31.5
 stream_partition,bench_latency_spread_cycles,0
 stream_partition,bench_stubs_per_crossing,24
-stream_partition,cell_area_um2,215591
+stream_partition,cell_area_um2,215640
 stream_partition,core_area_um2,1.57896e+06
 stream_partition,die_area_um2,1.63398e+06
 stream_partition,excepted_endpoints,0
 stream_partition,exceptions,2
-stream_partition,hold_slack_ns,0.024081
+stream_partition,hold_slack_ns,0.023777
 stream_partition,period_ns,8.332
-stream_partition,power_mw,14.0814
-stream_partition,setup_slack_ns,0.32473
+stream_partition,power_mw,14.0815
+stream_partition,setup_slack_ns,0.3252
 stream_partition,synth_cells,9673
 stream_partition,timed_endpoints,8336
-stream_partition,wire_length_um,960691
+stream_partition,wire_length_um,960727
