@@ -2,6 +2,7 @@
   "top": "stream_partition",
   "files": [
     "rtl/concentrator_pkg.sv",
+    "rtl/alignment_pkg_512.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/stream_receiver.sv",
     "rtl/burst_reader.sv",

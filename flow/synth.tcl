@@ -10,8 +10,6 @@ puts "synth: $level into $out"
 # Kit views at the slow corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-set stat_libs [list -liberty $cell_lib -liberty $sram_lib]
 
 # Pads, delay cells and the clock gates stay out of the logic. The scan
 # clock gate is placed only by clockgate below.
@@ -20,22 +18,33 @@ foreach cell {sg13g2_IOPad* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_
   lappend dont_use -dont_use $cell
 }
 
-# Read kit cells and the SRAM as blackboxes
-read_liberty -lib $cell_lib
-read_liberty -lib $sram_lib
-
 # Read the file list
 set handle [open designs/$level.json]
 set design [json::json2dict [read $handle]]
 close $handle
+set top [dict get $design top]
 
-set slang_args [list --top $level]
+# The design's SRAM, the kit macro among its macros, and the hardened
+# partition where the level holds one
+set srams [lsearch -all -inline -glob [dict get $design macros] RM_IHPSG13_*]
+if {[llength $srams] != 1} {
+  error "synth: designs/$level.json names [llength $srams] SRAM macros, not one"
+}
+set sram_lib $kit/sg13g2_sram/lib/[lindex $srams 0]_slow_1p08V_125C.lib
+set stat_libs [list -liberty $cell_lib -liberty $sram_lib]
+set has_partition [expr {"stream_partition" in [dict get $design macros]}]
+
+# Read kit cells and the SRAM as blackboxes
+read_liberty -lib $cell_lib
+read_liberty -lib $sram_lib
+
+set slang_args [list --top $top]
 foreach dir [dict get $design inc] {
   lappend slang_args -I $dir
 }
 
 # Keep the hardened partition as an instance at the top
-if {$level eq "concentrator"} {
+if {$has_partition} {
   lappend slang_args --blackboxed-module stream_partition
 }
 
@@ -44,17 +53,17 @@ read_slang {*}$slang_args {*}[dict get $design files]
 # The partition stays a blackbox with its RTL ports, so that the top's
 # netlist does not wait for the partition's layout. Its LEF, checked against
 # the RTL at sign-off, carries the same ports.
-if {$level eq "concentrator"} {
+if {$has_partition} {
   puts "synth: stream_partition as a blackbox from its RTL ports"
 }
 
-hierarchy -check -top $level
+hierarchy -check -top $top
 
 # Drop the RTL's assertions, which only the testbench checks
 chformal -remove
 
 # Run the generic passes
-synth -top $level -flatten -run :fine
+synth -top $top -flatten -run :fine
 opt -fast -full
 memory_map
 opt -full
@@ -99,14 +108,14 @@ set gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
 puts "synth: [llength $flops] flops to scan, [llength $gates] clock gates"
 
 chtype -map sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 t:sg13g2_dfrbpq_1
-yosys cd $level
+yosys cd $top
 foreach path $flops {
-  set name [string range $path [string length $level/] end]
+  set name [string range $path [string length $top/] end]
   connect -port $name SCE scan_en
   connect -port $name SCD 1'b0
 }
 foreach path $gates {
-  set name [string range $path [string length $level/] end]
+  set name [string range $path [string length $top/] end]
   connect -port $name SCE scan_en
 }
 yosys cd ..

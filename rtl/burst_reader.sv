@@ -1,5 +1,7 @@
 // Burst reader
-module burst_reader (
+module burst_reader
+  import alignment_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -15,10 +17,10 @@ module burst_reader (
 
   output logic             read_enable_a,
   output logic             read_enable_b,
-  output logic [8:0]       read_address,
+  output logic [ADDRESS_BITS-1:0] read_address,
   input  logic [31:0]      read_data_a_lo,
   input  logic [31:0]      read_data_b_lo,
-  // Bits 31 to 19 of the hi words are written as zeros and never read
+  // The hi words' bits above the parity are written as zeros and never read
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      read_data_a_hi,
   input  logic [31:0]      read_data_b_hi,
@@ -66,7 +68,7 @@ module burst_reader (
   // Read only the streams in the mask, whose data is the only data used
   assign read_enable_a = active & mask[0];
   assign read_enable_b = active & mask[1];
-  assign read_address = {block[5:0], address_crossing};
+  assign read_address = {block[ADDRESS_BITS-4:0], address_crossing};
 
   // Follow each read through the SRAM
   logic       read_valid;
@@ -94,34 +96,40 @@ module burst_reader (
   // Capture the SRAM outputs with nothing in front of the registers. The
   // load enable must stay a clock gate, since a hold multiplexer would sit
   // after DOUT in the SRAM read path.
-  logic [31:0] data_a_lo;
-  logic [18:0] data_a_hi;
-  logic [31:0] data_b_lo;
-  logic [18:0] data_b_hi;
+  // A word's age is its block's epoch, and where the SRAM has fewer than
+  // 512 entries also the tag's bit 8, the block's bit 5. The hi word holds
+  // the stubs, the error bit, the age and the parity.
+  localparam int AGE_BITS = ADDRESS_BITS < 9 ? 2 : 1;
+  localparam int HI_BITS = 18 + AGE_BITS;
+
+  logic [31:0]        data_a_lo;
+  logic [HI_BITS-1:0] data_a_hi;
+  logic [31:0]        data_b_lo;
+  logic [HI_BITS-1:0] data_b_hi;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
       data_a_lo <= read_data_a_lo;
-      data_a_hi <= read_data_a_hi[18:0];
+      data_a_hi <= read_data_a_hi[HI_BITS-1:0];
       data_b_lo <= read_data_b_lo;
-      data_b_hi <= read_data_b_hi[18:0];
+      data_b_hi <= read_data_b_hi[HI_BITS-1:0];
     end
   end
 
   // Check the stored words in the order of precedence: mask, crossings
-  // before the first tag, parity and epoch, error bit
+  // before the first tag, parity and age, error bit
   function automatic logic [2:0] judge(
-    input logic        in_mask,
-    input logic        before_first,
-    input logic        epoch,
-    input logic [31:0] data_lo,
-    input logic [18:0] data_hi
+    input logic                 in_mask,
+    input logic                 before_first,
+    input logic [AGE_BITS-1:0]  age,
+    input logic [31:0]          data_lo,
+    input logic [HI_BITS-1:0]   data_hi
   );
     logic damaged;
     logic keep;
     logic error;
     logic check;
-    damaged = (^{data_hi, data_lo}) | (data_hi[17] != epoch);
+    damaged = (^{data_hi, data_lo}) | (data_hi[HI_BITS-2:17] != age);
     keep = in_mask & ~before_first & ~damaged & ~data_hi[16];
     error = in_mask & (before_first | (~damaged & data_hi[16]));
     check = in_mask & ~before_first & damaged;
@@ -138,8 +146,8 @@ module burst_reader (
 
   assign first_block = block == 7'd0;
 
-  assign {keep_a, error_a, check_a} = judge(mask[0], first_pass_a & first_block & (data_crossing < first_tag_a), block[6], data_a_lo, data_a_hi);
-  assign {keep_b, error_b, check_b} = judge(mask[1], first_pass_b & first_block & (data_crossing < first_tag_b), block[6], data_b_lo, data_b_hi);
+  assign {keep_a, error_a, check_a} = judge(mask[0], first_pass_a & first_block & (data_crossing < first_tag_a), block[6 -: AGE_BITS], data_a_lo, data_a_hi);
+  assign {keep_b, error_b, check_b} = judge(mask[1], first_pass_b & first_block & (data_crossing < first_tag_b), block[6 -: AGE_BITS], data_b_lo, data_b_hi);
 
   // Unpack the stubs and clear those that fail
   logic [2:0][15:0] stored_a;

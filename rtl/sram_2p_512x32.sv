@@ -1,5 +1,8 @@
-// Two-port SRAM wrapper
-module sram_2p_512x32 (
+// Alignment SRAM wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist. Its twin for
+// the 256-entry derivative, rtl/sram_2p_256x32.sv, has the same module name
+// and ports but the address width, so that the partition instantiates the one in its design's file
+// list with no parameter at the hardened block's instance.
+module alignment_sram (
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [8:0]  write_address,

@@ -1,6 +1,7 @@
 // Stream partition
 module stream_partition
   import concentrator_pkg::*;
+  import alignment_pkg::*;
 (
   // Clocks and resets
   input  logic                             clk_core,
@@ -45,7 +46,7 @@ module stream_partition
 
   // Receivers
   logic        write_enable_a;
-  logic [8:0]  write_address_a;
+  logic [ADDRESS_BITS-1:0] write_address_a;
   logic [31:0] write_data_a_lo;
   logic [31:0] write_data_a_hi;
   logic        first_pass_a;
@@ -67,7 +68,7 @@ module stream_partition
   );
 
   logic        write_enable_b;
-  logic [8:0]  write_address_b;
+  logic [ADDRESS_BITS-1:0] write_address_b;
   logic [31:0] write_data_b_lo;
   logic [31:0] write_data_b_hi;
   logic        first_pass_b;
@@ -88,16 +89,16 @@ module stream_partition
     .first_tag(first_tag_b)
   );
 
-  // Alignment SRAMs
+  // Alignment SRAMs, of the depth that the design's file list gives
   logic        read_enable_a;
   logic        read_enable_b;
-  logic [8:0]  read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [31:0] read_data_a_lo;
   logic [31:0] read_data_a_hi;
   logic [31:0] read_data_b_lo;
   logic [31:0] read_data_b_hi;
 
-  sram_2p_512x32 u_sram_a_lo (
+  alignment_sram u_sram_a_lo (
     .write_clk(clk_fe),
     .write_enable(write_enable_a),
     .write_address(write_address_a),
@@ -108,7 +109,7 @@ module stream_partition
     .read_data(read_data_a_lo)
   );
 
-  sram_2p_512x32 u_sram_a_hi (
+  alignment_sram u_sram_a_hi (
     .write_clk(clk_fe),
     .write_enable(write_enable_a),
     .write_address(write_address_a),
@@ -119,7 +120,7 @@ module stream_partition
     .read_data(read_data_a_hi)
   );
 
-  sram_2p_512x32 u_sram_b_lo (
+  alignment_sram u_sram_b_lo (
     .write_clk(clk_fe),
     .write_enable(write_enable_b),
     .write_address(write_address_b),
@@ -130,7 +131,7 @@ module stream_partition
     .read_data(read_data_b_lo)
   );
 
-  sram_2p_512x32 u_sram_b_hi (
+  alignment_sram u_sram_b_hi (
     .write_clk(clk_fe),
     .write_enable(write_enable_b),
     .write_address(write_address_b),
@@ -240,5 +241,51 @@ module stream_partition
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;
+
+  // With fewer than 512 entries a tag and the tag 256 later share an
+  // address, and the design rests on the skew bound: a write never reaches
+  // an address of a block that a burst has still to read. Each stream keeps
+  // in a shadow the block of the last write to every address, and every
+  // word that a burst reads and uses must come from the burst's own block.
+  // The crossings before the first tag in block 0, which the reader marks
+  // as errors whatever they hold, are left out. Only the bench reads this
+  // logic; synthesis drops it with the assertions.
+  if (ADDRESS_BITS < 9) begin : g_shared_addresses
+    logic [6:0] written_a [1 << ADDRESS_BITS];
+    logic [6:0] written_b [1 << ADDRESS_BITS];
+    logic [6:0] reading_block;
+    logic       read_fresh_a;
+    logic       read_fresh_b;
+    logic       data_fresh_a;
+    logic       data_fresh_b;
+
+    // Block of each write: its age (epoch and the tag's bit 8) and the
+    // address's block
+    always_ff @(posedge clk_fe) begin
+      if (write_enable_a) begin
+        written_a[write_address_a] <= {write_data_a_hi[18:17], write_address_a[ADDRESS_BITS-1:3]};
+      end
+      if (write_enable_b) begin
+        written_b[write_address_b] <= {write_data_b_hi[18:17], write_address_b[ADDRESS_BITS-1:3]};
+      end
+    end
+
+    // Follow each read to the cycle where the reader uses its word
+    always_ff @(posedge clk_core) begin
+      if (burst_start) begin
+        reading_block <= burst_block;
+      end
+      read_fresh_a <= !read_enable_a || written_a[read_address] == reading_block
+        || (first_pass_a && reading_block == 7'd0 && read_address[2:0] < first_tag_a);
+      read_fresh_b <= !read_enable_b || written_b[read_address] == reading_block
+        || (first_pass_b && reading_block == 7'd0 && read_address[2:0] < first_tag_b);
+      data_fresh_a <= read_fresh_a;
+      data_fresh_b <= read_fresh_b;
+      if (data_valid && !burst_clear) begin
+        shared_address_a: assert (data_fresh_a);
+        shared_address_b: assert (data_fresh_b);
+      end
+    end
+  end
 
 endmodule

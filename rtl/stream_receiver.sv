@@ -1,5 +1,7 @@
 // Stream receiver
-module stream_receiver (
+module stream_receiver
+  import alignment_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -7,7 +9,7 @@ module stream_receiver (
   input  logic        resync,
 
   output logic        write_enable,
-  output logic [8:0]  write_address,
+  output logic [ADDRESS_BITS-1:0] write_address,
   output logic [31:0] write_data_lo,
   output logic [31:0] write_data_hi,
 
@@ -75,12 +77,27 @@ module stream_receiver (
   assign give_up = locked && !intact && bad_count == 3'd7;
   assign write_epoch = locked & epoch;
 
-  assign write_parity = (intact & ^word[47:0]) ^ write_epoch ^ ~intact;
+  // The hi word: parity, the word's age, the error bit and stubs. With 512
+  // entries the age is the epoch. With fewer, a tag and the tag 256 later
+  // share an address, and the age is the epoch and the tag's bit 8.
+  if (ADDRESS_BITS < 9) begin : g_shared_parity
+    assign write_parity = (intact & ^word[47:0]) ^ write_epoch ^ (locked ? address[8] : tag[8]) ^ ~intact;
+  end else begin : g_own_parity
+    assign write_parity = (intact & ^word[47:0]) ^ write_epoch ^ ~intact;
+  end
 
   assign write_enable = accept | (locked & ~give_up);
-  assign write_address = locked ? address : tag;
+  if (ADDRESS_BITS < 9) begin : g_shared_address
+    assign write_address = locked ? address[ADDRESS_BITS-1:0] : tag[ADDRESS_BITS-1:0];
+  end else begin : g_own_address
+    assign write_address = locked ? address : tag;
+  end
   assign write_data_lo = intact ? word[31:0] : 32'd0;
-  assign write_data_hi = {13'd0, write_parity, write_epoch, ~intact, intact ? word[47:32] : 16'd0};
+  if (ADDRESS_BITS < 9) begin : g_shared_word
+    assign write_data_hi = {12'd0, write_parity, write_epoch, locked ? address[8] : tag[8], ~intact, intact ? word[47:32] : 16'd0};
+  end else begin : g_own_word
+    assign write_data_hi = {13'd0, write_parity, write_epoch, ~intact, intact ? word[47:32] : 16'd0};
+  end
 
   // Track the tag sequence in every state
   always_ff @(posedge clk or negedge rst_n) begin

@@ -26,10 +26,13 @@ switch -- $source {
 }
 file mkdir $views
 
+# Name the view files after the level, the cell after the design
+set view_name $level
+
 # Write the LEF on its own
 if {$view eq "lef"} {
   read_db $database
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
   exit
 }
 
@@ -56,4 +59,4 @@ if {$source eq "final"} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+write_timing_model -library_name ${view_name}_$view -cell_name $design $views/${view_name}_$view.lib

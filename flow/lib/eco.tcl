@@ -271,6 +271,28 @@ foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ 
 }
 puts "eco: [llength $overloaded] drivers of nets over a slew or capacitance limit: $overloaded"
 
+# Add the drivers of nets over the fanout limit, diodes counted, where the
+# level asks for it. Antenna repair puts its diode on a net whatever its
+# load count, and a tree net of 8 loads then has 9.
+set fanout_drivers {}
+if {[info exists eco_split_fanout] && $eco_split_fanout && $eco_source ne "5_route"} {
+  set fanout_split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+    set driver [$net getFirstOutput]
+    if {$loads > $eco_split_fanout && $driver ne "NULL" && [[$driver getInst] getName] ni $overloaded} {
+      puts "eco: [$net getName] has $loads loads"
+      lappend overloaded [[$driver getInst] getName]
+      lappend fanout_drivers [[$driver getInst] getName]
+      incr fanout_split
+    }
+  }
+  puts "eco: $fanout_split drivers of nets over $eco_split_fanout loads added"
+}
+
 # Add the drivers of nets within the level's margin of a capacitance limit,
 # in the passes that split nets. The ECO's extraction and sign-off's differ
 # a little: in run K3 a pin that the third pass read under its limit read
@@ -365,6 +387,12 @@ if {$eco_source eq "5_route" && [llength [info procs eco_balance_partitions]]} {
 }
 if {$eco_source eq "5_route" && [llength [info procs eco_balance_groups]]} {
   eco_balance_groups
+}
+
+# Check the offset between the level's clocks at its partitions' registers
+# in every pass, where the level asks for it
+if {[llength [info procs eco_hold_clock_offset]]} {
+  eco_hold_clock_offset
 }
 
 # Drive each far output port from a buffer beside its pin in a second pass,
@@ -506,7 +534,7 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master - size]} {
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master - size] && $name ni $fanout_drivers} {
       set larger sg13g2_buf_[dict get {1 4 2 4 4 8 8 16} $size]
       puts "eco: $name resized from $master to $larger"
       set cells [get_cells [timer_pattern $name]]

@@ -8,6 +8,7 @@ set_thread_count $threads
 # Level settings
 set macro_lefs {}
 set macro_libs {}
+set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
 source flow/$level/setup.tcl
 if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
   set sdc_file $::env(SDC)
@@ -18,7 +19,6 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef $pdk/sg13g2_sram/lef/$sram_name.lef
 
 # Time the cells with the platform's Liberty, which sign-off reads. The

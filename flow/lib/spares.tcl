@@ -29,11 +29,24 @@ set spare_group_width 36.0
 set spare_reach 200.0
 set spare_design_reach 180.0
 
-# Find the standard-cell areas: rows of one x extent form an area
-set areas [dict create]
+# Find the standard-cell areas: rows of one x extent form an area, and
+# rows of one extent that a macro parts form one area for each run
+set extents [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict lappend areas "[$box xMin] [$box xMax]" [list [$box yMin] [$row getOrient]]
+  dict lappend extents "[$box xMin] [$box xMax]" [list [$box yMin] [$row getOrient]]
+}
+set areas [dict create]
+dict for {extent rows} $extents {
+  set run 0
+  set previous {}
+  foreach row [lsort -integer -index 0 $rows] {
+    if {[llength $previous] && [lindex $row 0] - $previous > round($row_height * $dbu)} {
+      incr run
+    }
+    set previous [lindex $row 0]
+    dict lappend areas "$extent $run" $row
+  }
 }
 
 # Collect what a group must not overlap

@@ -1,0 +1,38 @@
+# Derivative partition ECO settings
+
+# Repair margins. With sign-off's extraction read, the hold margin only has
+# to cover legalization and the rerouted wires.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_max_buffer_percent 5
+
+# Antenna repair after the reroute, each round with its own detailed route
+set eco_antenna_rounds 3
+# and one repair at a 30% margin first, which placed 8 diodes in the first
+# pass of this release's build
+set eco_antenna_margin_pass 1
+
+# Hold delay cells, at most 0.35 ns at the slow corner
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_delay_setup_floor 0.5
+
+# No hold fix by name: the flow SDC gives scan_out shift mode's hold budget
+# against clk_core, so repair sees it. The clock tree stage buffers the
+# scan inputs, so no port buffer is named either.
+
+# A diode beside each gate at 85% or more of a cumulative limit in the
+# checker. The stricter antenna deck read 200.80 on a hold cell's input
+# (Metal1 3.9, Metal2 196.9) in runs K2, K3 and L2, where the checker read
+# 196.93 at Metal2 and found no violation. Input port nets are left out: the top
+# puts a diode beside each of the partition's input pins, and a diode here
+# would change the pins' capacitance in the views that the top is built from.
+set eco_near_antenna_fraction 0.85
+set eco_near_antenna_ports 0
+
+# Split each net over the fanout limit of 8, a diode counted, in the second
+# pass. Antenna repair puts its diode on a net whatever its load count.
+set eco_split_overloaded 1
+set eco_split_buffer sg13g2_buf_4
+set eco_split_fanout 8

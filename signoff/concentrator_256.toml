@@ -1,0 +1,104 @@
+# The 256-entry derivative of concentrator, with four stream_partition_256
+include = "signoff/concentrator_256.limits.toml"
+design = "designs/concentrator_256.json"
+
+# The three functional clocks come edge-aligned from one board source
+related_clocks = [["clk_core", "clk_fe", "clk_link"]]
+
+# The flow's output folder, as make's BUILD, and the routed partition's
+# hand-off views in it
+[vars]
+build = "build"
+partition = "$build/stream_partition_256"
+
+[files]
+synth = "$build/concentrator_256/1_synth.v"
+odb = "$build/concentrator_256/6_final.odb"
+gds = "$build/concentrator_256/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened partition, placed four times
+[[macro]]
+name = "stream_partition"
+lef = "$partition/stream_partition_256.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/stream_partition_256_slow.lib", typical = "$partition/stream_partition_256_typ.lib", fast = "$partition/stream_partition_256_fast.lib" }
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/concentrator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/concentrator.shift.sdc"]
+
+# Drivers and loads of the ports that the specification leaves open
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.5, 10.0]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [1.0, 11.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_ns = [-0.5, 6.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n", "rst_link_n"]
+modes = ["func"]
+reason = "each pin enters a two-stage synchronizer on its own clock, which releases and asserts the domain's reset on a clock edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n", "rst_link_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers so that the tester drives the resets directly, and it holds them still while the chains shift"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup"]
+reason = "lockup latch where a top clk_core chain leaves the clk_link flops. It is clocked by the link tree and passes the data half a shift period after the link edge, so the later core tree never captures it one cycle early."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
+
+# Stored words damaged inside the SRAMs, which no stimulus at the pins can
+# produce: the parity, epoch and error checks on read, in every stream
+[[extra_bench]]
+top = "concentrator_fault_tb"
+files = ["tb/concentrator_fault_tb.sv"]
+plusargs = ["+test=stored_error", "+test=stored_good"]
