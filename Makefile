@@ -20,21 +20,37 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 level_threads = $(or $(THREADS_$(1)),$(THREADS))
 openroad_of = THREADS=$(call level_threads,$(1)) openroad -exit -no_init -threads $(call level_threads,$(1))
 SCAN_STAGE ?= 3_place
-LEVELS := stream_partition concentrator
+
+# Two designs share the RTL and the flow: release 1.4's (DESIGN=base) with
+# the 512x32 alignment SRAMs, and its derivative with the 256x32 ones
+# (DESIGN=256), whose levels carry the suffix _256. Every level has its own
+# targets; DESIGN picks the pair that signoff, reports and handoff take.
+DESIGN ?= 256
+ifeq ($(DESIGN),base)
+design_suffix :=
+else ifeq ($(DESIGN),256)
+design_suffix := _256
+else
+$(error DESIGN is $(DESIGN), not base or 256)
+endif
+PARTITION_LEVEL := stream_partition$(design_suffix)
+TOP_LEVEL := concentrator$(design_suffix)
+LEVELS := $(PARTITION_LEVEL) $(TOP_LEVEL)
+ALL_LEVELS := stream_partition concentrator stream_partition_256 concentrator_256
+partition_of = $(subst concentrator,stream_partition,$(1))
 
 # Files of a level
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-sdc_files = $(sort $(wildcard constraints/$(1).*.sdc) $(SDC))
+sdc_files = $(sort $(wildcard constraints/$(subst _256,,$(1)).*.sdc) $(SDC))
 flow_files = flow/lib/load.tcl flow/$(1)/setup.tcl
 
-# Partition views. The top's early sign-off reads those of the partition
-# with its clock tree; the top's flow and sign-off read the hand-off views of
-# the routed partition.
+# Partition views, named after the level. The top's early sign-off reads
+# those of the partition with its clock tree; the top's flow and sign-off
+# read the hand-off views of the routed partition.
+view_names_of = $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib
+abstract_views = $(call view_names_of,$(1),$(BUILD)/$(1)/views_cts)
+handoff_views = $(call view_names_of,$(1),$(BUILD)/$(1))
 partition := $(BUILD)/stream_partition
-view_names = $(1)/stream_partition.lef $(1)/stream_partition_slow.lib \
-  $(1)/stream_partition_typ.lib $(1)/stream_partition_fast.lib
-abstract_views := $(call view_names,$(partition)/views_cts)
-handoff_views := $(call view_names,$(partition))
 
 # Run a stage only when its inputs have changed. The checkout is laid anew in
 # every session while build/ is kept, so file dates cannot be trusted. Each
@@ -58,26 +74,21 @@ define stage
 endef
 
 .PHONY: check flow images
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-image $(level)-check $(level)-scan-sim $(level)-early)
-.PHONY: stream_partition-abstract
+.PHONY: $(foreach level,$(ALL_LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-image $(level)-check $(level)-scan-sim $(level)-early)
 
-flow: concentrator-place
-images: stream_partition-image concentrator-image
+flow: $(TOP_LEVEL)-place
+images: $(PARTITION_LEVEL)-image $(TOP_LEVEL)-image
 
 # Synthesis
-stream_partition-synth:
-	$(call stage,$(BUILD)/stream_partition/1_synth.stamp,\
-	  flow/synth.tcl designs/stream_partition.json $(call rtl_files,stream_partition),\
-	  $(BUILD)/stream_partition/1_synth.v,\
-	  LEVEL=stream_partition OUT=$(BUILD)/stream_partition yosys -q -c flow/synth.tcl 2>&1 \
-	    | tee $(BUILD)/stream_partition/1_synth.log)
-
-concentrator-synth:
-	$(call stage,$(BUILD)/concentrator/1_synth.stamp,\
-	  flow/synth.tcl designs/concentrator.json $(call rtl_files,concentrator),\
-	  $(BUILD)/concentrator/1_synth.v,\
-	  LEVEL=concentrator OUT=$(BUILD)/concentrator yosys -q -c flow/synth.tcl 2>&1 \
-	    | tee $(BUILD)/concentrator/1_synth.log)
+define synth_rules
+$(1)-synth:
+	$$(call stage,$(BUILD)/$(1)/1_synth.stamp,\
+	  flow/synth.tcl designs/$(1).json $$(call rtl_files,$(1)),\
+	  $(BUILD)/$(1)/1_synth.v,\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) yosys -q -c flow/synth.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/1_synth.log)
+endef
+$(foreach level,$(ALL_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Floorplan and placement of a level
 define level_rules
@@ -116,22 +127,30 @@ endef
 # The top's flow reads the routed partition's views. signoff's early run
 # takes the placed partition, and the synthesized top with the views of the
 # partition's clock-tree stage, since CI routes neither.
-$(eval $(call level_rules,stream_partition,,stream_partition-place,$(BUILD)/stream_partition/3_place.odb))
-$(eval $(call level_rules,concentrator,$(handoff_views),concentrator-synth stream_partition-abstract,$(BUILD)/concentrator/1_synth.v,-D partition=$(partition)/views_cts))
-concentrator-floorplan: stream_partition-views
+define partition_level_rules
+$$(eval $$(call level_rules,$(1),,$(1)-place,$(BUILD)/$(1)/3_place.odb))
 
 # Views of the partition, one session for the LEF and one a corner. With
 # several corners loaded every view gets the slow clock-to-output.
-.PHONY: stream_partition-abstract
-stream_partition-abstract: stream_partition-cts
-	$(call stage,$(partition)/views_cts/abstract.stamp,\
-	  $(call flow_files,stream_partition) flow/lib/abstract.tcl $(call sdc_files,stream_partition) \
-	    $(partition)/4_cts.odb,\
-	  $(abstract_views),\
+.PHONY: $(1)-abstract
+$(1)-abstract: $(1)-cts
+	$$(call stage,$(BUILD)/$(1)/views_cts/abstract.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/abstract.tcl $$(call sdc_files,$(1)) \
+	    $(BUILD)/$(1)/4_cts.odb,\
+	  $$(call abstract_views,$(1)),\
 	  for view in lef slow typ fast; do \
-	    LEVEL=stream_partition OUT=$(partition) SOURCE=cts VIEW=$$view SDC=$(SDC) $(call openroad_of,stream_partition) flow/lib/abstract.tcl 2>&1 \
-	      | tee $(partition)/views_cts/abstract_$$view.log; \
-	  done,$(call level_threads,stream_partition))
+	    LEVEL=$(1) OUT=$(BUILD)/$(1) SOURCE=cts VIEW=$$$$view SDC=$(SDC) $(call openroad_of,$(1)) flow/lib/abstract.tcl 2>&1 \
+	      | tee $(BUILD)/$(1)/views_cts/abstract_$$$$view.log; \
+	  done,$(call level_threads,$(1)))
+endef
+
+define top_level_rules
+$$(eval $$(call level_rules,$(1),$$(call handoff_views,$(2)),$(1)-synth $(2)-abstract,$(BUILD)/$(1)/1_synth.v,-D partition=$(BUILD)/$(2)/views_cts))
+$(1)-floorplan: $(2)-views
+endef
+
+$(foreach level,stream_partition stream_partition_256,$(eval $(call partition_level_rules,$(level))))
+$(foreach level,concentrator concentrator_256,$(eval $(call top_level_rules,$(level),$(call partition_of,$(level)))))
 
 # Hand-off views of a routed level, one session a corner
 define view_rules
@@ -221,9 +240,9 @@ $(1)-final: $(1)-$(4)
 	    | tee $(BUILD)/$(1)/6_final.log,$(call level_threads,$(1)))
 endef
 
-$(eval $(call layout_rules,stream_partition,,,,))
-$(eval $(call layout_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,$(handoff_views),))
-$(eval $(call view_rules,concentrator,$(handoff_views)))
+$(foreach level,stream_partition stream_partition_256,$(eval $(call layout_rules,$(level),,,,)))
+$(foreach level,concentrator concentrator_256,$(eval $(call layout_rules,$(level),$(call handoff_views,$(call partition_of,$(level))),,$(call handoff_views,$(call partition_of,$(level))),)))
+$(foreach level,concentrator concentrator_256,$(eval $(call view_rules,$(level),$(call handoff_views,$(call partition_of,$(level))))))
 
 # Both levels are built from the tree's RTL by default. REVISION=metal makes
 # a metal-only change on an earlier release instead: the base is built from
@@ -237,10 +256,16 @@ REVISION ?= full
 BASE_DIR := $(BUILD)/base
 BASE_OPTIONS ?= BUILD=build THREADS=4 THREADS_concentrator=12
 
+# The derivative is always built in full
+$(eval $(call final_rules,stream_partition_256,,,eco2,5_2_eco))
+$(eval $(call view_rules,stream_partition_256,))
+$(eval $(call final_rules,concentrator_256,$(call handoff_views,stream_partition_256),$(BUILD)/stream_partition_256/6_final.gds,eco3,5_3_eco))
+concentrator_256-final: stream_partition_256-final
+
 ifeq ($(REVISION),full)
 $(eval $(call final_rules,stream_partition,,,eco2,5_2_eco))
 $(eval $(call view_rules,stream_partition,))
-$(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,eco3,5_3_eco))
+$(eval $(call final_rules,concentrator,$(call handoff_views,stream_partition),$(partition)/6_final.gds,eco3,5_3_eco))
 concentrator-final: stream_partition-final
 else ifeq ($(REVISION),metal)
 ifeq ($(and $(BASE_COMMIT),$(BASE_RELEASE)),)
@@ -277,12 +302,12 @@ stream_partition-final stream_partition-views: base
 concentrator-metal-eco: base stream_partition-views
 	$(call stage,$(BUILD)/concentrator/7_metal_eco.stamp,\
 	  $(call flow_files,concentrator) flow/concentrator/metal_eco.tcl flow/lib/extract.tcl \
-	    $(call sdc_files,concentrator) $(BASE_DIR)/build/concentrator/6_final.odb $(handoff_views),\
+	    $(call sdc_files,concentrator) $(BASE_DIR)/build/concentrator/6_final.odb $(call handoff_views,stream_partition),\
 	  $(BUILD)/concentrator/7_metal_eco.odb $(call corner_spefs,$(BUILD)/concentrator/7_metal_eco),\
 	  LEVEL=concentrator OUT=$(BUILD)/concentrator BASE=$(BASE_DIR)/build/concentrator SDC=$(SDC) $(call openroad_of,concentrator) flow/concentrator/metal_eco.tcl 2>&1 \
 	    | tee $(BUILD)/concentrator/7_metal_eco.log,$(call level_threads,concentrator))
 
-$(eval $(call final_rules,concentrator,$(handoff_views),$(partition)/6_final.gds,metal-eco,7_metal_eco))
+$(eval $(call final_rules,concentrator,$(call handoff_views,stream_partition),$(partition)/6_final.gds,metal-eco,7_metal_eco))
 
 # Sign-off's equivalence check reads the top's netlist synthesized from the
 # tree's RTL, which the metal path does not otherwise build
@@ -315,10 +340,29 @@ release-1.3:
 	  stream_partition-final concentrator-final
 	scripts/check_base.sh --notes doc/release_notes.rst --build $(RELEASE_1_3_DIR)/build --release 1.3
 
+# Rebuild release 1.4's layout from its own commit in the same way, at the
+# thread counts of its release run (run N1). The commit is the one after
+# release 1.4 (cdd2df5), whose stage inputs are the same.
+RELEASE_1_4_COMMIT := 8c10fb50cbd23a1c4e11fdd487a4606b6df527c3
+RELEASE_1_4_DIR := $(BUILD)/release_1_4
+.PHONY: release-1.4
+release-1.4: MAKEOVERRIDES :=
+release-1.4:
+	@if [ "$$(cat $(RELEASE_1_4_DIR)/.release_commit 2>/dev/null)" != "$(RELEASE_1_4_COMMIT)" ]; then \
+	  echo "release-1.4: unpacking commit $(RELEASE_1_4_COMMIT) into $(RELEASE_1_4_DIR)"; \
+	  rm -rf $(RELEASE_1_4_DIR); \
+	  mkdir -p $(RELEASE_1_4_DIR); \
+	  git archive $(RELEASE_1_4_COMMIT) | tar -x -C $(RELEASE_1_4_DIR); \
+	  echo $(RELEASE_1_4_COMMIT) > $(RELEASE_1_4_DIR)/.release_commit; \
+	fi
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_1_4_DIR) BUILD=build THREADS=4 THREADS_concentrator=10 \
+	  stream_partition-views concentrator-views
+	scripts/check_base.sh --notes doc/release_notes.rst --build $(RELEASE_1_4_DIR)/build --release 1.4
+
 # Four-state reset simulation of both levels in Icarus
 .PHONY: four-state
 four-state:
-	scripts/four_state.sh --out $(BUILD)/four_state
+	scripts/four_state.sh $(foreach level,$(LEVELS),--level $(level)) --out $(BUILD)/four_state$(design_suffix)
 
 # Mask layers that a metal-only change made, from the base's GDS and the
 # final GDS of each level. The partition may change no layer, the top only
@@ -347,19 +391,21 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG_stream_partition ?= signoff/stream_partition.toml
 SIGNOFF_CONFIG_concentrator ?= signoff/concentrator.toml
+SIGNOFF_CONFIG_stream_partition_256 ?= signoff/stream_partition_256.toml
+SIGNOFF_CONFIG_concentrator_256 ?= signoff/concentrator_256.toml
 
 # Call make through a variable here, since make -n runs every recipe line
 # that names $(MAKE) and would start sign-off itself
 signoff_make = $(MAKE)
 .PHONY: signoff
-signoff: stream_partition-views concentrator-views
+signoff: $(PARTITION_LEVEL)-views $(TOP_LEVEL)-views
 	status=0; \
 	mkdir -p $(BUILD)/reports; \
 	$(signoff_make) strict-antenna > $(BUILD)/reports/strict_antenna.log 2>&1 & antenna=$$!; \
-	signoff run $(SIGNOFF_CONFIG_stream_partition) -D build=$(BUILD) --out $(BUILD)/signoff/stream_partition -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_concentrator) -D build=$(BUILD) --out $(BUILD)/signoff/concentrator -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_$(PARTITION_LEVEL)) -D build=$(BUILD) --out $(BUILD)/signoff/$(PARTITION_LEVEL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_$(TOP_LEVEL)) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP_LEVEL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(signoff_make) four-state || status=1; \
-	$(signoff_make) stream_partition-scan-sim concentrator-scan-sim SCAN_STAGE=6_final || status=1; \
+	$(signoff_make) $(PARTITION_LEVEL)-scan-sim $(TOP_LEVEL)-scan-sim SCAN_STAGE=6_final || status=1; \
 	$(signoff_make) reports REPORT_SOURCE=signoff || status=1; \
 	$(if $(filter metal,$(REVISION)),$(signoff_make) eco-layers || status=1;) \
 	wait $$antenna || status=1; \
@@ -392,11 +438,11 @@ REPORT_SOURCE ?= flow
 .PHONY: reports
 reports:
 	status=0; \
-	for level in stream_partition concentrator; do \
+	for level in $(LEVELS); do \
 	  scripts/layout_report.sh --level $$level --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
 	done; \
-	scripts/flat_timing.sh --level concentrator --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
-	scripts/hold_report.sh --level concentrator --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
+	scripts/flat_timing.sh --level $(TOP_LEVEL) --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
+	scripts/hold_report.sh --level $(TOP_LEVEL) --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -405,19 +451,27 @@ check:
 	tests/cases/check_base_changed_file.sh
 	tests/cases/compare_builds_changed_file.sh
 	python3 model/generate_cases.py --check
-	$(MAKE) four-state
-	signoff run signoff/stream_partition.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-	signoff run signoff/concentrator.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-	$(MAKE) stream_partition-place
-	$(MAKE) stream_partition-check
+	$(MAKE) four-state DESIGN=base
+	$(MAKE) four-state DESIGN=256
+	for level in $(ALL_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/$$level.function || exit 1; \
+	done
+	$(MAKE) stream_partition-place stream_partition_256-place
+	$(MAKE) stream_partition-check stream_partition_256-check
+	mkdir -p $(BUILD)/cases
+	if LEVEL=stream_partition OUT=$(BUILD)/stream_partition CASE=tests/cases/check_floorplan_sram_flipped.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/cases/check_floorplan_sram_flipped.log 2>&1 \
+	  || ! grep -q "FAIL: u_sram_a_hi pins on its north edge" $(BUILD)/cases/check_floorplan_sram_flipped.log; then \
+	  echo "check_floorplan passed a partition with an SRAM facing away from its band"; exit 1; \
+	fi
 	tests/cases/spare_access_bad_input.sh $(BUILD) $(BUILD)/cases/spare_access 3_place
-	$(MAKE) stream_partition-early
-	$(MAKE) concentrator-early
+	$(MAKE) stream_partition-early stream_partition_256-early
+	$(MAKE) concentrator-early concentrator_256-early
 
 # Hold report of the block on sign-off's files, as the hand-off page
 .PHONY: hold-report
 hold-report:
-	scripts/hold_report.sh --level concentrator --build $(BUILD) --source signoff --out $(BUILD)/reports --document doc/hold_report.rst
+	scripts/hold_report.sh --level $(TOP_LEVEL) --build $(BUILD) --source signoff --out $(BUILD)/reports --document doc/hold_report$(design_suffix).rst
 
 # Hand-off views and their check
 include flow/handoff.mk

@@ -10,7 +10,9 @@ top (run T1) found the plan's east strip too narrow. Rows S1 to S5 come from
 a second reading of the plan and are settled on the *Interface* page. The
 spare-cell plan of release 1.2 had a review of its own, by a reviewer given
 only the requirements, the specification and the spare plan, and its
-findings are rows SP1 to SP8.
+findings are rows SP1 to SP8. Rows D1 onwards come from a review of
+the 256-entry derivative's plan by a reviewer given only the requirements,
+the specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +152,41 @@ findings are rows SP1 to SP8.
      - The 62 groups (14,962 um²) are 3.3% of the top on the Floorplan's 437,000 um² of placed cells, not 2.2%, which needs about 680,000 um². The Floorplan still names the ``sg13g2_buf_16`` (12 um) as the west column's widest cell, but the spare flip-flop (16.8 um) is wider. On a 22 um row it leaves 5.2 um, enough for a port buffer and diode (under 4 um) but not for a ``buf_8`` (6.24 um).
      - low
      - The top's share is taken against its final standard-cell area (668,634 um² in release 1.1, run C4), not the floorplan estimate. The west column paragraph of the Floorplan names the spare flip-flop (16.8 um) as the column's widest cell and states that the ``clk_fe`` stem repeaters share no row with a spare flip-flop, because the groups are placed before global placement and are FIRM, and the placer puts no cell over them.
+     - specification
+   * - D1. The partition's clk_fe lead leaves the top 0.05 ns
+     - The derivative's partition delays ``clk_fe`` at its pin until its registers lie 0.45 ns ahead of its ``clk_core`` registers, and every ECO pass of the top stops when a partition's two arrivals lie more than 0.5 ns apart. Where the ``clk_core`` pins are the later ones, the top brings the ``clk_fe`` pins level with them, and its first ECO pass delays only ``clk_core`` pins, so the partition's lead reaches the top whole and each delay cell adds to it. In release 1.4 routing grew the lead from 0.332 ns at the tree stage to 0.413 ns (run L1). A partition that stops at 0.45 ns therefore reads about 0.53 ns once routed, and the first pass stops at once. Even release 1.4's 0.413 ns, with the 0.163 ns that run M2 put in front of one ``clk_core`` pin, gives 0.576 ns. No step of the plan moves ``clk_fe`` at the top.
+     - medium
+     - The partition's tree stage brings its ``clk_fe`` registers to 0.1 to 0.25 ns ahead of its ``clk_core`` registers, which routes to about 0.2 to 0.35 ns. After its ``clk_core`` balance, the top's first ECO pass puts delay cells in front of the ``clk_fe`` pin driver of any partition that is more than 0.3 ns ahead, and the 0.5 ns stop stays as a guard. The late side is limited by setup at slow near 0.65 ns (run D1), so this keeps room on both sides.
+     - clock report of the routed derivative partition, and the offset that each ECO pass of ``concentrator_256`` prints per partition (proposed run: derivative top through the first ECO pass); hold at fast between ``clk_fe`` and ``clk_core`` in flat timing
+   * - D2. Spares and diodes are left out of a smaller partition core
+     - The formula gives (385,067 + 217,829) / (0.52 x 1,050.24) = 1,103.95 um, rounded up to 293 rows (1,107.54 um), so the 1,163,183 um² core holds 51.83% before spares and diodes. Release 1.4's 22 spare groups (5,309 um²) weigh 0.46 point on this core and the 184 diodes at the SRAM inputs (1,001 um²) 0.09 point, which gives 52.37% against release 1.4's 52.39%. Release 1.1's final cells came 0.5% above the 1.175 estimate (218,329 against 217,258 um²), which here adds 0.09 point and leaves 52.47%, 0.03 point below the limit. Each further group adds 0.021 point, and the derivative's row areas (two bands 279.83 um high and the strip beside the SRAMs, 347.41 um wide) can need more groups than release 1.4's single 679.34 um band. The derivative section gives no budget line.
+     - medium
+     - The core height comes from the SRAMs, 1.175 x the synthesized cells, the spare groups of the derivative's lattice and the diodes at the SRAM inputs, and the section states the budget line as release 1.4 does. With 22 groups this gives 1,115.51 um, or 295 rows (1,115.10 um) at 52.02%, a partition die of 1,070.40 x 1,137.78 um (1,217,900 um²), and a block of 1,505.3 x 4,641.8 um (6,987,000 um², 3.08 to 1). Every limit still holds.
+     - utilization line of the layout report on the final routed ``stream_partition_256``, floorplan check in CI (proposed run: placement of the derivative partition with its spare groups, before the outline is fixed)
+   * - D3. No run reaches the cases where 256 and 512 entries differ
+     - The locked testbench was written for release 1.4, in which a search, a wrong tag or a wrap never reuses an address. With ``skew_timeout`` at 255 and one candidate that never locks, the others (skew 0) complete block 0 at crossing *x*, write tags 256 to 263 over block 0's addresses at *x* + 250 to *x* + 257, and set the grid on block 32 at *x* + 256. This is the case behind the plan's claim that blocks overwritten during a long search are never read, and the run table gives no timeout above the reset value of 8. A good-parity word whose tag is the address plus 256 must be stored as an error word in both designs. An RTL that compared only the eight address bits would store its stubs, and ``shared_address_a`` and ``shared_address_b`` would not see it, because the word lands at its own address from its own block. Random wrong tags in the ``errors`` run hit bit 8 alone about once in 511. The same holds in seek for a good word with a tag from 256 to 263.
+     - medium
+     - The derivative's benches add a skew timeout of 250 and of 255 crossings with a stream that never locks, and good-parity words whose tag differs from the address only in bit 8, locked and in seek. Both designs run them with the same seeds against the one reference model.
+     - proposed runs ``skew_timeout_long`` and ``errors_tag_bit8``, at both levels
+   * - D4. The clk_link aim puts the latest link register past 2.7 ns
+     - The plan lengthens ``clk_link`` until its registers' mean is 2.6 ns at slow on placement estimates. In run T6 that aim routed to a mean of 2.690 ns and a range of 2.653 to 2.752 ns, 0.052 ns over the limit, and no ECO step moves ``clk_link`` afterwards. The derivative keeps the tree and the serializer's place, so it inherits the miss. With a spread of 0.1 ns, the routed mean must lie between 2.55 and 2.65 ns.
+     - low
+     - The aim is a routed mean of 2.60 ns, about 2.51 ns on placement estimates after T6's growth of 0.09 ns, or the first ECO pass takes delay out of the ``clk_link`` root until the latest register is at most 2.68 ns. ``frame_ready`` then keeps about +0.97 ns at slow with ``clk_core`` at T6's 4.0 ns, and about +0.1 ns with ``clk_core`` at its 5.1 ns limit.
+     - clock report of ``concentrator_256``, ``clk_link`` insertion and setup at slow on ``clk_core`` to ``clk_link`` (proposed run: derivative top through routing)
+   * - D5. The derivative's parity span is not given, and an SRAM upset differs
+     - The Interface page still defines the stored parity as the XOR of ``hi`` bits 18 to 0 and all of ``lo``, and the derivative section moves it to bit 19 without giving its span. Data flow still names a 51-bit stored word, which is 52 bits in the derivative. Take block 32's word at address 5, written by tag 261. A flip of ``hi`` bit 19 alone is ignored by release 1.4, where the bit is 0 and unchecked, so the stubs are sent. The derivative fails the parity, clears the word and sets the check flag. A flip of bit 19 with one stub bit is flagged by release 1.4 and passes the derivative with a wrong stub. Flips of bits 17 and 18 are caught by both. The Stored age check row reads as if the two designs behaved the same.
+     - low
+     - The derivative's stored word gives the parity as the XOR of ``hi`` bits 19 to 0 and all of ``lo``, equal to 0, over 52 bits. Data flow gives both widths. Shared addresses states that the ports match release 1.4 for every input at the pins but not for an upset inside an SRAM, where bit 19 differs.
+     - proposed run ``stored_upset``, which flips ``hi`` bits 17, 18 and 19 of one stored word of block 32 in the SRAM model and checks the frame against the derivative's model
+   * - D6. rst_fe_n is placed on two edges
+     - The derivative's partition drawing puts ``rst_fe_n`` on the west edge, as release 1.4's drawing does, while the pin text places it on the east edge north of ``clk_core``. The Interface page puts every partition port other than the streams and ``clk_fe`` on the east. The floorplan check in CI holds pin sides, so one reading fails it.
+     - low
+     - ``rst_fe_n`` is on the west edge beside ``clk_fe`` at mid-height, since its synchronizer sits in the west column on the ``clk_fe`` trunk. The pin text and the Interface page's partition ports say so.
+     - floorplan check in CI, pin sides of ``stream_partition_256``
+   * - D7. Three derivative figures do not reproduce
+     - The east strip loses 1% of its area with the height, not 3% (389.76 um x 4,634.28 um against 4,588.92 um of core height, 17,700 um² less). The partition has 184 SRAM inputs needing a delay cell and a diode, 144 on the A ports and 40 on the B ports with 8 address bits, where the Timing budgets give release 1.4's 190. A receiver returns to a block's addresses 249 crossings after the block's last crossing (tag 8\ *k* + 7 to 8\ *k* + 256), not 248. None of them changes a result.
+     - low
+     - The derivative section gives 1%, 184 and 249.
      - specification
 
 Idle code change of release 1.3

@@ -1579,6 +1579,240 @@ sign-off:
   cell's input there read 200.80 in the stricter deck (Metal1 3.9, Metal2
   196.9) where the checker read 196.93 at Metal2.
 
+Derivative with 256-entry SRAMs
+-------------------------------
+
+Release 1.5 adds a derivative for a smaller die. Its levels are
+``stream_partition_256`` (placed four times) and ``concentrator_256``. They
+are the same RTL as ``stream_partition`` and ``concentrator``, port for port
+and cycle for cycle, with the sixteen alignment SRAMs
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um) in place of
+``RM_IHPSG13_2P_512x32_c2_bm_bist``. Every port, register, reset, frame,
+latency (31.5 core cycles, spread 0) and target of this page holds for the
+derivative unless this section says otherwise.
+
+Choosing the depth
+~~~~~~~~~~~~~~~~~~
+
+The depth is set by each design's file list and never at an instance. The
+package ``alignment_pkg`` comes in two files, one a depth, and gives
+``ADDRESS_BITS`` (9 or 8). The SRAM wrapper ``alignment_sram`` also comes in
+two files, ``sram_2p_512x32.sv`` and ``sram_2p_256x32.sv``, with the same
+ports but the address width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Package file
+     - Wrapper file
+     - Address bits
+   * - ``stream_partition``, ``concentrator``
+     - ``alignment_pkg_512.sv``
+     - ``sram_2p_512x32.sv``
+     - 9
+   * - ``stream_partition_256``, ``concentrator_256``
+     - ``alignment_pkg_256.sv``
+     - ``sram_2p_256x32.sv``
+     - 8
+
+Release 1.4's RTL with ``alignment_pkg_512.sv`` synthesizes to the same
+netlist as before, byte for byte, at both levels.
+
+Shared addresses
+~~~~~~~~~~~~~~~~
+
+The receivers still count 9-bit tags, the epoch and the seven-bit block
+numbers exactly as on the *Interface* page. The SRAM address is tag bits 7
+to 0, so a tag and the tag 256 later share an address, and so do blocks *b*
+and *b* + 32. Bit 17 of the ``hi`` word, which holds the epoch in release
+1.4, holds the tag's bit 8 in the derivative, and the epoch moves to bit 18
+and the parity to bit 19. Together the epoch and the tag's bit 8 are the
+word's *age*. A burst of seven-bit block *b* reads addresses
+{*b*\ [4:0], crossing} and judges a word damaged when its parity fails or
+its age differs from *b*\ [6:5].
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hi`` bits
+     - Release 1.4
+     - Derivative
+   * - 31 to 20
+     - 0
+     - 0
+   * - 19
+     - 0
+     - parity
+   * - 18
+     - parity
+     - epoch
+   * - 17
+     - epoch
+     - tag bit 8
+   * - 16 to 0
+     - error, stub 2
+     - error, stub 2
+
+The ports show exactly what release 1.4's show as long as every word that a
+burst reads and uses was written in the same lap of 256 tags as its block.
+The rules that read a stored word or its age behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What the derivative does
+     - Why the ports cannot tell
+   * - Block read
+     - A slot's burst reads its block when every stream in the mask has
+       completed it or the next one. The earliest stream is at most 7
+       crossings ahead of the latest, and the burst ends within 12 crossings
+       of the block's last crossing.
+     - A receiver comes back to the block's addresses only 248 crossings
+       after the block's last crossing, so every word read is the block's
+       own.
+   * - Stored age check
+     - Parity and age are checked on every word of a stream in the mask.
+     - In any input that the interface allows a word read is the block's
+       own, so the check fires only on a word damaged in the SRAM. A write
+       that never happened leaves the previous lap's word, 256 tags older
+       (release 1.4: 512), whose age differs in either design.
+   * - Crossings before the first tag
+     - The rule names block 0 of epoch 0 in the first burst after the lock,
+       as before. Block 32, which shares addresses 0 to 7, is written in
+       full (tags 256 to 263) before it is read, since the stream locked
+       before tag 8. ``first_pass`` still ends at the tag wrap from 511.
+     - The same crossings are flagged, and block 32 reads all eight, as
+       block 32 does in release 1.4.
+   * - Lost stream
+     - A lost stream writes nothing and reports no block, so it is in no
+       mask until the next resync.
+     - Its stale words are never read.
+   * - Skew timeout
+     - Dropped streams go on writing and are in no mask until the next
+       resync. The grid's first block is the block that every remaining
+       candidate has just completed, so the blocks overwritten during a long
+       search (up to 255 crossings, 32 blocks) are never read.
+     - The first burst reads a block completed within the last 8 crossings.
+   * - Resync during a burst
+     - ``burst_clear`` ends the burst a few core cycles after the resync. A
+       receiver may meanwhile accept a tag of block 0 and write addresses 0
+       to 7, which block 32 (and 64 and 96) also use.
+     - The cleared burst's data is discarded in both designs. The wrapper's
+       ``read_write_apart`` assertion holds in every run.
+   * - ``clk_fe`` or ``clk_core`` reset during a burst
+     - A ``clk_fe`` reset stops the writes until the next resync, and a
+       ``clk_core`` reset ends the burst and restarts the scheduler, whose
+       first grid reads a just-completed block.
+     - No write reaches a block that is still to be read.
+
+The argument rests on the skew bound, so the RTL checks it. In the
+derivative each partition keeps, for simulation only, the block of the last
+write to every address of each stream, and the assertions
+``shared_address_a`` and ``shared_address_b`` fail when a burst uses a word
+that a different block wrote. The crossings before the first tag in block 0
+are left out, since the reader flags them whatever they hold. The
+assertions run in every run of every testbench, and synthesis removes them
+with their shadow logic.
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+A 256x32 SRAM is wider and lower than a 512x32 one. Two side by side take
+1,405.66 um, which with the lower height makes a partition about 1,450 um
+wide and 830 um high, and a block under two to one. The derivative's
+partition is therefore about square, with its four SRAMs stacked in one
+column.
+
+::
+
+   +-------------------------------------+------------+
+   | [a.lo  R0, pins down]               |            |
+   |  band a: receive a, capture a       |            |
+   | [a.hi  MX, pins up]                 |   read,    |
+   | [b.lo  R0, pins down]               |   window,  |
+   |  band b: receive b, capture b       |   sort,    |
+   | [b.hi  MX, pins up]                 |   merge    |
+   +-------------------------------------+------------+
+     west: clk_fe, fe_word_a (band a),    east: list_, burst_, done_,
+     fe_word_b (band b)                   cfg_, rst_fe_n, clk_core
+
+Each stream's two SRAMs face one band, so the receiver's write data and the
+reader's capture registers of that stream sit between them. ``a.hi`` and
+``b.lo`` stand back to back at mid-height, with no channel between them.
+The SRAMs stand against the west core edge and the sort and merge logic
+takes the strip east of them. A second arrangement, the SRAM column centred
+between a west and an east logic strip, was placed in run U1 with the same
+netlist.
+
+.. list-table:: Partition arrangements at placement (run U1)
+   :header-rows: 1
+
+   * - Arrangement
+     - Global route overflow
+     - Wire length (um)
+     - Worst setup slack, clk_core (ns)
+     - Cell area (um²)
+   * - SRAMs against the west edge
+     - 0
+     - 1,185,163
+     - +0.896
+     - 195,852
+   * - SRAMs centred
+     - 3,508
+     - 1,427,803
+     - +0.676
+     - 197,978
+
+The centred column splits the sort logic between two strips and carries
+every list bit across the SRAMs, so it is kept only as the record.
+
+The core height follows from the synthesized area as for release 1.4:
+(385,067 + 1.175 x (162,989 + 22,397)) / (0.52 x 1,050.24) gives a core of
+1,050.24 x 1,107.54 um and a die of 1,070.40 x 1,130.22 um (1,209,800 um²,
+against the limit of 1,300,000 um²). The width was chosen for the block's
+height: four partitions of 1,130.22 um with three 22.68 um channels and the
+margins make the block 4,611.6 um high, and the west column (24.96 um), a
+partition and the east strip (389.76 um) make it 1,505.3 um wide, 3.06 times
+as high as wide and 6,942,000 um² (limit 7,400,000 um²).
+
+The west column and the east strip keep release 1.4's widths. The column's
+width is set by its widest cell, not its area, and at the new height it
+still holds the 512 port pairs and the spare groups. The strip's width was
+set by the vertical tracks of its busiest cut, and the nets that cross a
+cut (the lists, the scheduler and configuration nets, the clock trunk) are
+the same in the derivative. The strip loses 3% of its area with the height.
+
+Derivative pins and clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ports and their budgets are release 1.4's. Every west pin
+lies level with a band, since the SRAMs stand against the west edge.
+``clk_fe`` enters band a 10 um above its south end, nearest band b, and
+``fe_word_a`` enters band a above it and ``fe_word_b`` band b. ``clk_core``
+enters the east edge at mid-height. On the east edge the list lies within
+150 um of ``clk_core``, ``done_``, ``cfg_`` and ``rst_fe_n`` north of it,
+and ``burst_``, ``rst_core_n`` and the scan pins south of it. The trees are
+built as in release 1.4, with the same buffers, cluster size and fanout
+limit, and ``clk_fe`` is delayed at its pin until its registers lie 0.45 ns
+ahead of the ``clk_core`` registers' mean.
+
+At the top, three things that release 1.4 left to the layout report are
+held by the flow:
+
+- The partitions' registers are taken 0.10 ns later than their pin's
+  arrival and the view's insertion, in both clock balances of the first ECO
+  pass. Sign-off's flat arrivals came that much later in release 1.4's
+  runs M2 and M4, against a margin of 0.07 ns in the skew window.
+- Every ECO pass reads ``clk_fe`` against ``clk_core`` at each partition's
+  registers and stops when one lies more than 0.5 ns apart, 0.1 ns inside
+  the 0.6 ns limit.
+- The later passes split every net with more than 8 loads, a diode
+  counted, at both levels. Antenna repair puts its diode on a net whatever
+  its load count, and in release 1.4 a scan-enable net of 8 flip-flops
+  took a ninth load so.
+
 References
 ----------
 

@@ -1,5 +1,24 @@
 # Floorplan and scan targets
 source flow/lib/load.tcl
+source scripts/levels.tcl
+source scripts/macro_gaps.tcl
+read_level $level
+if {$sram_name ne $level_sram} {
+  puts "check_floorplan: FAIL, flow/$level/setup.tcl takes $sram_name, designs/$level.json names $level_sram"
+  exit 1
+}
+
+# Arrange the SRAMs of release 1.4's partition in two rows, two a row, and
+# those of any other partition in one column of back-to-back pairs at the
+# west edge, unless SRAM_ARRANGEMENT gives rows north to south, each a list
+# of SRAMs west to east with the edge that their pins lie on
+set sram_arrangement "u_sram_a_lo:south u_sram_b_lo:south / u_sram_a_hi:north u_sram_b_hi:north"
+if {$level ne "stream_partition"} {
+  set sram_arrangement "u_sram_a_lo:south / u_sram_a_hi:north / u_sram_b_lo:south / u_sram_b_hi:north"
+}
+if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) ne ""} {
+  set sram_arrangement $::env(SRAM_ARRANGEMENT)
+}
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 set database $out/$stage.odb
@@ -9,6 +28,12 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
+
+# Apply a test case, a Tcl file that changes the database before the checks
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  puts "check_floorplan: applying $::env(CASE)"
+  source $::env(CASE)
+}
 
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
@@ -288,7 +313,7 @@ proc check_scan {chain_clocks} {
       # The database escapes brackets in names, the timer does not
       set timer_name [string map {\\ ""} $name]
       set clocks [expr {[dict exists $clock_of $timer_name] ? [dict get $clock_of $timer_name] : "none"}]
-      if {$master eq "stream_partition"} {
+      if {$master eq $::partition_module} {
         regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> inner
         lappend elements [list partition $name {}]
         set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
@@ -385,7 +410,7 @@ proc chain_sinks {net end_name} {
       set master [[$inst getMaster] getName]
       if {([string match sg13g2_sdf* $master] && $pin eq "SCD") ||
           ([string match sg13g2_dllrq* $master] && $pin eq "D") ||
-          ($master eq "stream_partition" && [string match scan_in* $pin])} {
+          ($master eq $::partition_module && [string match scan_in* $pin])} {
         lappend sinks $iterm
       } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         foreach output [$inst getITerms] {
@@ -435,7 +460,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "  standard cells %.0f um2, macros %.0f um2, core %.0f um2: %.1f%%" \
   $cell_area $macro_area $core_area $utilization]
 
-if {$level eq "stream_partition"} {
+if {$level_role eq "partition"} {
   # The 52% holds on the routed partition. Before the tree and the repairs,
   # which add 15 to 20% to the cells, the placed figure must not exceed it.
   set target [expr {100.0 * $target_utilization}]
@@ -447,73 +472,124 @@ if {$level eq "stream_partition"} {
   }
 
   puts "check_floorplan: SRAMs"
+  puts "  SRAM arrangement, rows north to south, SRAMs west to east with their pin edge: $sram_arrangement"
   set srams [macros_of $sram_name]
   expect {[llength $srams] == 4} "four SRAMs ([llength $srams])"
-  set core_middle_x [expr {($core_left + $core_right) / 2}]
-  set core_middle_y [expr {($core_bottom + $core_top) / 2}]
+  set rows {}
+  set placed [dict create]
   set boxes [dict create]
-  foreach {name row column} {u_sram_a_lo north west u_sram_b_lo north east u_sram_a_hi south west u_sram_b_hi south east} {
-    set inst [lsearch -inline -glob -all [lmap sram $srams {$sram getName}] "*$name*"]
-    if {[llength $inst] != 1} {
-      fail "$name: [llength $inst] instances"
-      continue
+  set edges [dict create]
+  foreach row [split $sram_arrangement /] {
+    set members {}
+    foreach entry $row {
+      lassign [split $entry :] name edge
+      if {$edge ni {north south west east}} {
+        fail "SRAM arrangement entry $entry names no pin edge"
+        continue
+      }
+      set inst [lsearch -inline -glob -all [lmap sram $srams {$sram getName}] "*$name*"]
+      if {[llength $inst] != 1} {
+        fail "$name: [llength $inst] instances"
+        continue
+      }
+      set inst [$block findInst [lindex $inst 0]]
+      set box [box_um [$inst getBBox]]
+      set found [pin_edges $inst]
+      dict set placed $name $inst
+      dict set boxes $name $box
+      dict set edges $name $found
+      lappend members $name
+      expect {$found eq [list $edge]} "$name pins on its $edge edge, toward the logic ([$inst getOrient], pins on $found)"
+      expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed ([$inst getPlacementStatus])"
+      lassign $box x0 y0 x1 y1
+      expect {$x0 >= $core_left - 0.01 && $x1 <= $core_right + 0.01 && $y0 >= $core_bottom - 0.01 && $y1 <= $core_top + 0.01} \
+        "$name inside the core"
     }
-    set inst [$block findInst [lindex $inst 0]]
-    set box [box_um [$inst getBBox]]
-    dict set boxes $name $box
-    lassign $box x0 y0 x1 y1
-    set orientation [$inst getOrient]
-    set expected [expr {$row eq "north" ? "R0" : "MX"}]
-    set found_row [expr {($y0 + $y1) / 2 > $core_middle_y ? "north" : "south"}]
-    set found_column [expr {($x0 + $x1) / 2 > $core_middle_x ? "east" : "west"}]
-    expect {$found_row eq $row && $found_column eq $column} "$name in the $row-$column corner ($found_row-$found_column)"
-    expect {$orientation eq $expected} "$name placed $expected, pins toward the band ($orientation)"
-    expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed ([$inst getPlacementStatus])"
-    set edge [expr {$row eq "north" ? abs($y1 - $core_top) : abs($y0 - $core_bottom)}]
-    expect {$edge < 0.01 && $x0 >= $core_left - 0.01 && $x1 <= $core_right + 0.01} \
-      [format "$name inside the core against its $row edge (%.2f um off)" $edge]
+    lappend rows $members
+  }
+
+  # Hold the SRAMs to their rows and columns, the outer rows to the north
+  # and south core edges and each row's first SRAM to the west core edge
+  foreach members $rows {
+    foreach west [lrange $members 0 end-1] east [lrange $members 1 end] {
+      lassign [dict get $boxes $west] wx0 wy0 wx1 wy1
+      lassign [dict get $boxes $east] ex0 ey0 ex1 ey1
+      expect {$wx1 <= $ex0 && min($wy1, $ey1) > max($wy0, $ey0)} "$west west of $east in one row"
+    }
+    if {[llength $members] > 0} {
+      set edge [expr {[lindex [dict get $boxes [lindex $members 0]] 0] - $core_left}]
+      expect {abs($edge) < 0.01} [format "[lindex $members 0] against the west core edge (%.2f um off)" $edge]
+    }
+  }
+  foreach north [lrange $rows 0 end-1] south [lrange $rows 1 end] {
+    set lowest [tcl::mathfunc::min {*}[lmap name $north {lindex [dict get $boxes $name] 1}] Inf]
+    set highest [tcl::mathfunc::max {*}[lmap name $south {lindex [dict get $boxes $name] 3}] -Inf]
+    expect {$lowest >= $highest} "row $north north of row $south"
+  }
+  foreach members [list [lindex $rows 0] [lindex $rows end]] side {north south} {
+    foreach name $members {
+      lassign [dict get $boxes $name] x0 y0 x1 y1
+      set edge [expr {$side eq "north" ? abs($y1 - $core_top) : abs($y0 - $core_bottom)}]
+      expect {$edge < 0.01} [format "$name against the $side core edge (%.2f um off)" $edge]
+    }
   }
 
   puts "check_floorplan: channels and keep-outs"
-  expect {$sram_channel <= 45.0} "channel setting $sram_channel um at most 45 um"
-  foreach {west east} {u_sram_a_lo u_sram_b_lo u_sram_a_hi u_sram_b_hi} {
-    if {![dict exists $boxes $west] || ![dict exists $boxes $east]} {
-      fail "channel $west to $east: SRAM missing"
-      continue
-    }
-    lassign [dict get $boxes $west] wx0 wy0 wx1 wy1
-    lassign [dict get $boxes $east] ex0 ey0 ex1 ey1
-    set width [expr {$ex0 - $wx1}]
-    expect {$width > 0 && $width <= 45.0} [format "channel $west to $east %.2f um, at most 45 um" $width]
-    set count [cells_in [list $wx1 $wy0 $ex0 $wy1]]
-    expect {$count == 0} "channel $west to $east holds no cell ($count)"
+  if {[info exists sram_channel]} {
+    expect {$sram_channel <= 45.0} "channel setting $sram_channel um at most 45 um"
   }
+  set bands {}
+  if {[dict size $placed] > 1} {
+    foreach gap [macro_gaps [dict values $placed]] {
+      lassign $gap first second x0 y0 x1 y1 width faces
+      if {$faces == 0 && $width == 0} {
+        expect {1} "$first and $second abut back to back"
+      } elseif {$faces == 0} {
+        expect {$width > 0 && $width <= 45.0} [format "channel $first to $second %.2f um, at most 45 um" $width]
+        set count [cells_in [list $x0 $y0 $x1 $y1]]
+        expect {$count == 0} "channel $first to $second holds no cell ($count)"
+      } else {
+        expect {$faces == 2} [format "logic band $first to $second %.2f um, faced by both pin edges ($faces)" $width]
+        lappend bands [list $y0 $y1]
+      }
+    }
+  }
+  expect {[llength $bands] > 0} "at least one logic band between SRAMs ([llength $bands])"
   expect {$sram_halo > 0} "pin edge keep-out setting $sram_halo um"
   dict for {name box} $boxes {
     lassign $box x0 y0 x1 y1
-    if {[string match *_lo $name]} {
-      set keep_out [list $x0 [expr {$y0 - $sram_halo}] $x1 $y0]
-    } else {
-      set keep_out [list $x0 $y1 $x1 [expr {$y1 + $sram_halo}]]
+    foreach edge [dict get $edges $name] {
+      set keep_out [dict get [dict create \
+        south [list $x0 [expr {$y0 - $sram_halo}] $x1 $y0] north [list $x0 $y1 $x1 [expr {$y1 + $sram_halo}]] \
+        west [list [expr {$x0 - $sram_halo}] $y0 $x0 $y1] east [list $x1 $y0 [expr {$x1 + $sram_halo}] $y1]] $edge]
+      set count [cells_in $keep_out]
+      expect {$count == 0} "no cell within $sram_halo um of the $name pin edge ($count)"
     }
-    set count [cells_in $keep_out]
-    expect {$count == 0} "no cell within $sram_halo um of the $name pin edge ($count)"
   }
 
   puts "check_floorplan: pins"
   check_pin_sides {fe_word_* west clk_fe west * east}
-  set band_bottom [lindex [dict get $boxes u_sram_a_hi] 3]
-  set band_top [lindex [dict get $boxes u_sram_a_lo] 1]
+
+  # A pin on a side that SRAMs line must lie level with logic, not beside
+  # an SRAM. An SRAM lines a side when less than a plain channel's 45 um
+  # separates it from that core edge.
   set outside {}
   foreach bterm [signal_bterms] {
-    if {[llength [$bterm getBPins]] > 0} {
-      set y [pin_center_y $bterm]
-      if {$y < $band_bottom || $y > $band_top} {
+    if {[llength [$bterm getBPins]] == 0} {
+      continue
+    }
+    set side [pin_side $bterm]
+    set y [pin_center_y $bterm]
+    dict for {name box} $boxes {
+      lassign $box x0 y0 x1 y1
+      set lined [expr {($side eq "west" && $x0 - $core_left <= 45.0) || ($side eq "east" && $core_right - $x1 <= 45.0)}]
+      if {$lined && $y >= $y0 && $y <= $y1} {
         lappend outside [$bterm getName]
+        break
       }
     }
   }
-  expect {[llength $outside] == 0} "pins level with the logic band ([llength $outside] beside an SRAM)"
+  expect {[llength $outside] == 0} "pins level with a logic band ([llength $outside] beside an SRAM)"
   set clock_y [pin_center_y [$block findBTerm clk_fe]]
   set misplaced 0
   foreach bterm [signal_bterms] {
@@ -537,7 +613,7 @@ if {$level eq "stream_partition"} {
   puts "  note: the plan sets no utilization for the top"
 
   puts "check_floorplan: partitions"
-  set partitions [macros_of stream_partition]
+  set partitions [macros_of $partition_module]
   expect {[llength $partitions] == 4} "four partitions ([llength $partitions])"
   set previous ""
   set boxes [dict create]
@@ -573,8 +649,9 @@ if {$level eq "stream_partition"} {
     set strip [expr {$core_right - $x1}]
     expect {$column >= 20.0 && $column <= 30.0} [format "west column %.2f um, about 25 um" $column]
     # The strip was widened from the plan's 300 um to 390 um for the top's
-    # 25,000 cells, which overflowed global routing at 300 um
-    expect {$strip >= 350.0 && $strip <= 430.0} [format "east strip %.2f um, about 390 um" $strip]
+    # 25,000 cells, which overflowed global routing at 300 um. It must lie
+    # within 40 um of the setting.
+    expect {abs($strip - $east_strip) <= 40.0} [format "east strip %.2f um, about %.0f um" $strip $east_strip]
   }
 
   puts "check_floorplan: pins"

@@ -3,13 +3,16 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source scripts/levels.sh
 
 usage() {
-  echo "usage: scripts/check_views.sh [--build DIR] [--views DIR] [--out DIR] [--corners 'slow typ fast']"
+  echo "usage: scripts/check_views.sh [--level LEVEL] [--build DIR] [--views DIR] [--out DIR] [--corners 'slow typ fast']"
   echo "         [--spef corner|final] [--parts 'layout liberty'] [--case tests/cases/check_views_NAME.(lef|lib).sed]"
+  echo "       LEVEL: concentrator (the default), stream_partition, stream_partition_256 or concentrator_256"
   exit 1
 }
 
+level=concentrator
 build=${BUILD:-build}
 views=
 out=
@@ -22,6 +25,7 @@ session_seconds=${SESSION_SECONDS:-3600}
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage
   case $1 in
+    --level) level=$2 ;;
     --build) build=$2 ;;
     --views) views=$2 ;;
     --out) out=$2 ;;
@@ -37,10 +41,24 @@ case $spef_source in
   corner|final) ;;
   *) usage ;;
 esac
-out=${out:-$build/check_views}
-design=concentrator
-level=$build/$design
-views=${views:-$level}
+read_level check_views "$level" || exit 1
+out_name=check_views
+[ "$level" = concentrator ] || out_name=check_views_$level
+out=${out:-$build/$out_name}
+design=$level_module
+layout=$build/$level
+views=${views:-$layout}
+
+# Check the ports at the level's edges and its supply pins: the top's west
+# streams and east link on TopMetal2, a partition's west streams and east
+# lists on TopMetal1
+if [ "$level_role" = top ]; then
+  supply_layer=TopMetal2
+  ports='fe_.*|link_.*'
+else
+  supply_layer=TopMetal1
+  ports='fe_.*|list_.*|done_.*'
+fi
 
 # Tools and settings
 for tool in openroad timeout sed; do
@@ -54,13 +72,13 @@ if [ -n "$case_file" ] && [ ! -f "$case_file" ]; then
   exit 1
 fi
 mkdir -p "$out"
-echo "check_views: $design views in $views, layout in $level, corners $corners, SPEF by $spef_source, parts $parts, reports in $out"
+echo "check_views: $level views in $views, cell $design, layout in $layout, corners $corners, SPEF by $spef_source, parts $parts, reports in $out"
 
 # Take the views, or copies with the case applied
-lef=$views/$design.lef
+lef=$views/$level.lef
 declare -A liberty
 for corner in $corners; do
-  liberty[$corner]=$views/${design}_$corner.lib
+  liberty[$corner]=$views/${level}_$corner.lib
 done
 if [ -n "$case_file" ]; then
   echo "check_views: applying $case_file"
@@ -91,23 +109,23 @@ failed=()
 # Size, pins, obstructions and supply pins
 if [[ " $parts " == *" layout "* ]]; then
   echo "check_views: layout"
-  "$PYTHON_EXE" scripts/check_views.py layout --design $design --lef "$lef" --def "$level/6_final.def" \
-    --gds "$level/6_final.gds" --tech-lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef" \
-    || failed+=(layout)
+  "$PYTHON_EXE" scripts/check_views.py layout --design "$design" --lef "$lef" --def "$layout/6_final.def" \
+    --gds "$layout/6_final.gds" --tech-lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef" \
+    --supply-layer $supply_layer || failed+=(layout)
 fi
 
 # Port timing of each corner in a session of its own, then its Liberty
 if [[ " $parts " == *" liberty "* ]]; then
   for corner in $corners; do
-    spef=$level/6_final_$corner.spef
-    [ "$spef_source" = final ] && spef=$level/6_final.spef
+    spef=$layout/6_final_$corner.spef
+    [ "$spef_source" = final ] && spef=$layout/6_final.spef
     table=$out/timing_$corner.tsv
     log=$out/timing_$corner.log
     rm -f "$table"
     echo "check_views: timing $corner"
     start=$SECONDS
     status=0
-    PART=timing LEVEL=$design OUT=$level CORNER=$corner SPEF=$spef TABLE=$table THREADS=$threads \
+    PART=timing LEVEL=$level OUT=$layout CORNER=$corner SPEF=$spef TABLE=$table THREADS=$threads \
       CHECK_SDC=constraints/$design.func.sdc \
       timeout "$session_seconds" openroad -exit -no_init -threads "$threads" scripts/check_views.tcl > "$log" 2>&1 \
       || status=$?
@@ -118,8 +136,8 @@ if [[ " $parts " == *" liberty "* ]]; then
       failed+=("timing $corner")
       continue
     fi
-    "$PYTHON_EXE" scripts/check_views.py liberty --design $design --liberty "${liberty[$corner]}" \
-      --timing "$table" --corner $corner || failed+=("liberty $corner")
+    "$PYTHON_EXE" scripts/check_views.py liberty --design "$design" --liberty "${liberty[$corner]}" \
+      --timing "$table" --corner $corner --ports "$ports" || failed+=("liberty $corner")
   done
 fi
 

@@ -1,5 +1,7 @@
 # Port timing and constraints of the hand-off
 source flow/lib/load.tcl
+source scripts/levels.tcl
+read_level $level
 set part $::env(PART)
 
 # Write a row of the timing table
@@ -117,8 +119,16 @@ if {$part eq "timing"} {
   read_spef $spef
   set_clock_latency -source 0 [all_clocks]
 
-  set inputs [get_ports {fe_word_*[*] fe_command[*]}]
-  set outputs [get_ports {link_word[*] link_strobe}]
+  # Time the top's west streams and east link, or a partition's west
+  # streams and east lists
+  if {$level_role eq "top"} {
+    set inputs [get_ports {fe_word_*[*] fe_command[*]}]
+    set outputs [get_ports {link_word[*] link_strobe}]
+  } else {
+    set inputs [get_ports {fe_word_a[*] fe_word_b[*]}]
+    set outputs [get_ports {list_valid list_entries[*] list_count[*] list_overflow list_error list_check
+      done_valid_a done_valid_b done_block_a[*] done_block_b[*]}]
+  }
   set handle [open $table.part w]
   foreach port $outputs {
     row $handle load [get_full_name $port] [format %.5f [expr {[sta::port_ext_pin_cap $port max] * 1e12}]]
@@ -178,7 +188,7 @@ if {$part eq "sdc"} {
   close $handle
   regsub {^(#[^\n]*\n)+} $text {} text
   set handle [open $copy w]
-  puts $handle "# Concentrator, $mode mode"
+  puts $handle "# [string totitle $design][expr {$level eq $design ? "" : " of $level"}], $mode mode"
   puts $handle "# Written by OpenSTA from $sdc on the final layout, with clocks propagated."
   puts $handle [join $notes "\n"]
   puts -nonewline $handle $text

@@ -1,4 +1,5 @@
 # Flat session inputs
+source scripts/levels.sh
 
 # Read the common options
 parse_flat_arguments() {
@@ -29,10 +30,8 @@ parse_flat_arguments() {
     esac
     shift 2
   done
-  case $level in
-    stream_partition|concentrator) ;;
-    *) usage ;;
-  esac
+  [ -n "$level" ] || usage
+  read_level "$tool" "$level" || exit 1
   case $source_name in
     flow|signoff) ;;
     *) usage ;;
@@ -77,12 +76,12 @@ level_files() {
 flat_inputs() {
   local tool=$1 mode=$2 corner=$3
   export LEVEL=$level OUT=$build/$level MODE=$mode CORNER=$corner THREADS=$threads
-  export SDC=${sdc_override:-constraints/$level.$mode.sdc}
+  export SDC=${sdc_override:-constraints/$level_module.$mode.sdc}
   [ -f "$SDC" ] || { echo "$tool: FAIL, $SDC is missing"; return 1; }
   level_files "$tool" "$level" "$corner" || return 1
   export NETLIST=$level_netlist SPEF=$level_spef
-  if [ "$level" = concentrator ]; then
-    level_files "$tool" stream_partition "$corner" || return 1
+  if [ "$level_role" = top ]; then
+    level_files "$tool" "$level_partition" "$corner" || return 1
     export PARTITION_NETLIST=$level_netlist PARTITION_SPEF=$level_spef
   fi
 }

@@ -7,16 +7,22 @@ set sdc $::env(SDC)
 set netlist $::env(NETLIST)
 set spef $::env(SPEF)
 set unannotated_limit [expr {[info exists ::env(UNANNOTATED_LIMIT)] ? $::env(UNANNOTATED_LIMIT) : 10}]
-set partitions {}
-if {$level eq "concentrator"} {
-  set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
-  set partition_netlist $::env(PARTITION_NETLIST)
-  set partition_spef $::env(PARTITION_SPEF)
-}
 
 proc fail {message} {
   puts "flat: FAIL $message"
   exit 1
+}
+
+# Take the role, modules and SRAM from the level's design file
+source scripts/levels.tcl
+if {[catch {read_level $level} message]} {
+  fail $message
+}
+set partitions {}
+if {$level_role eq "top"} {
+  set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+  set partition_netlist $::env(PARTITION_NETLIST)
+  set partition_spef $::env(PARTITION_SPEF)
 }
 
 # Stop on a missing input
@@ -43,7 +49,7 @@ if {[llength $partitions] > 0} {
 # slack by up to 0.1 ns on paths that no partition touches.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_name RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_name $level_sram
 set libraries [dict create \
   slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_name}_slow_1p08V_125C.lib] \
   typ  [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_name}_typ_1p20V_25C.lib] \
@@ -82,9 +88,9 @@ if {[llength $partitions] > 0} {
   read_verilog $partition_netlist
 }
 read_verilog $netlist
-link_design $level
-if {[llength [get_lib_cells -quiet */stream_partition]] > 0} {
-  fail "a Liberty cell stream_partition is loaded"
+link_design $level_module
+if {[llength [get_lib_cells -quiet */$partition_module]] > 0} {
+  fail "a Liberty cell $partition_module is loaded"
 }
 set srams [get_cells -hierarchical -quiet -filter "ref_name == $sram_name"]
 set expected_srams [expr {4 * max(1, [llength $partitions])}]

@@ -6,8 +6,9 @@ cd "$(dirname "$0")/.."
 source scripts/flat_inputs.sh
 
 usage() {
-  echo "usage: scripts/flat_timing.sh --level stream_partition|concentrator [--build DIR] [--source flow|signoff]"
+  echo "usage: scripts/flat_timing.sh --level LEVEL [--build DIR] [--source flow|signoff]"
   echo "         [--signoff DIR] [--modes 'func shift'] [--corners 'slow typ fast'] [--sdc FILE] [--out DIR]"
+  echo "       LEVEL: stream_partition, concentrator, stream_partition_256 or concentrator_256"
   exit 1
 }
 parse_flat_arguments flat_timing "$@"

@@ -3,9 +3,11 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source scripts/levels.sh
 
 usage() {
-  echo "usage: scripts/four_state.sh [--level stream_partition|concentrator] [--case NAME] [--out DIR]"
+  echo "usage: scripts/four_state.sh [--level LEVEL]... [--case NAME] [--out DIR]"
+  echo "       LEVEL: stream_partition, concentrator (both by default), stream_partition_256 or concentrator_256"
   exit 1
 }
 
@@ -34,15 +36,14 @@ echo "four_state: $version"
 major=$(sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' <<< "$version")
 [ -n "$major" ] && [ "$major" -ge 13 ] || { echo "four_state: FAIL, Icarus Verilog 13 or later is needed"; exit 1; }
 
-# Kit models, read where they lie. FUNCTIONAL selects the SRAM's behavioural
-# core without the timing checks.
+# Kit models, read where they lie, the SRAM's by level below. FUNCTIONAL
+# selects the SRAM's behavioural core without the timing checks.
 [ -n "${PDK_ROOT:-}" ] || { echo "four_state: FAIL, PDK_ROOT is not set"; exit 1; }
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 )
 for file in "${models[@]}"; do
   [ -f "$file" ] || { echo "four_state: FAIL, $file is missing"; exit 1; }
@@ -67,8 +68,15 @@ for level in "${levels[@]}"; do
   work=$out/$level${case_name:+_$case_name}
   mkdir -p "$work"
   rm -f "$work/sim.vvp" "$work/compile.log" "$work/run.log"
-  bench=scripts/four_state_${level}_tb.sv
-  for file in designs/$level.json "$bench"; do
+  read_level four_state "$level" || exit 1
+
+  # Take the bench of the level's module and the model of its SRAM, whose
+  # depth the bench checks
+  bench=scripts/four_state_${level_module}_tb.sv
+  sram_model=$kit/sg13g2_sram/verilog/$level_sram.v
+  words=$(sed -n 's/^RM_IHPSG13_2P_\([0-9]*\)x.*/\1/p' <<< "$level_sram")
+  [ -n "$words" ] || { echo "four_state: FAIL, no depth in the SRAM name $level_sram"; exit 1; }
+  for file in designs/$level.json "$bench" "$sram_model"; do
     [ -f "$file" ] || { echo "four_state: FAIL, $file is missing"; exit 1; }
   done
   list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json) \
@@ -79,10 +87,10 @@ for level in "${levels[@]}"; do
   done
 
   # Compile
-  echo "four_state: $level: compiling ${#sources[@]} RTL files, the bench and the kit models into $work"
+  echo "four_state: $level: compiling ${#sources[@]} RTL files, the bench and the kit models with $level_sram into $work"
   status=0
-  timeout 120 iverilog -g2012 -DFUNCTIONAL -s four_state_${level}_tb -o "$work/sim.vvp" \
-    "${sources[@]}" "$bench" "${models[@]}" > "$work/compile.log" 2>&1 || status=$?
+  timeout 120 iverilog -g2012 -DFUNCTIONAL -DSRAM_WORDS=$words -s four_state_${level_module}_tb -o "$work/sim.vvp" \
+    "${sources[@]}" "$bench" "${models[@]}" "$sram_model" > "$work/compile.log" 2>&1 || status=$?
   if [ $status -ne 0 ]; then
     [ $status -eq 124 ] && echo "four_state: $level: compile timed out after 120 s"
     grep -E ': error: |error\(s\)|sorry: .*not supported yet' "$work/compile.log" | awk '!seen[$0]++' | sed -n 1,20p \
@@ -106,7 +114,7 @@ for level in "${levels[@]}"; do
   elif grep -q -E '^(ERROR|FATAL)' "$work/run.log"; then
     echo "four_state: FAIL $level, the simulation reported an error"
     failed+=("$level")
-  elif ! grep -q -x "four_state: PASS $level" "$work/run.log"; then
+  elif ! grep -q -x "four_state: PASS $level_module" "$work/run.log"; then
     echo "four_state: FAIL $level, no pass line in $work/run.log"
     failed+=("$level")
   fi

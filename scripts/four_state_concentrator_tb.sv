@@ -267,6 +267,19 @@ module four_state_concentrator_tb;
     end
   end
 
+  // Check that the linked SRAM model has the depth of the design's SRAM,
+  // since a model of another depth can still compile behind the wrapper
+  int sram_words;
+
+  initial begin
+    sram_words = $size(dut.u_partition_0.u_sram_a_lo.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr);
+    $display("four_state: SRAM model of %0d words, %0d expected", sram_words, `SRAM_WORDS);
+    if (sram_words != `SRAM_WORDS) begin
+      $display("four_state: FAIL, the SRAM model has %0d words, not %0d", sram_words, `SRAM_WORDS);
+      failures++;
+    end
+  end
+
   // Judge the run
   initial begin
     $display("four_state: concentrator, checks from rising edge %0d of each clock (clk_core %0.3f ns, clk_fe %0.3f ns, clk_link %0.3f ns)",

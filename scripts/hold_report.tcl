@@ -59,7 +59,7 @@ set handle [open $reports/$name.tsv w]
 # Record what the session read
 set libraries [lsort [lmap library [get_libs *] {get_property $library filename}]]
 set partition_files {- -}
-if {$level eq "concentrator"} {
+if {$level_role eq "top"} {
   set partition_files [list $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF)]
 }
 row $handle inputs $level $mode $corner $::env(SDC) [join $libraries " "] $::env(NETLIST) $::env(SPEF) {*}$partition_files
@@ -211,7 +211,7 @@ if {$mode eq "shift"} {
         lappend sides lockup
       } elseif {[regexp {^(u_partition_\d+)/} $pin -> partition]} {
         lappend sides $partition
-      } elseif {$level eq "stream_partition"} {
+      } elseif {$level_role eq "partition"} {
         lappend sides partition
       } else {
         lappend sides top

@@ -6,16 +6,19 @@ cd "$(dirname "$0")/.."
 source scripts/flat_inputs.sh
 
 usage() {
-  echo "usage: scripts/layout_report.sh --level stream_partition|concentrator [--build DIR] [--source flow|signoff]"
-  echo "         [--signoff DIR] [--stage NAME] [--case FILE] [--out DIR]"
+  echo "usage: scripts/layout_report.sh --level LEVEL [--build DIR] [--source flow|signoff]"
+  echo "         [--signoff DIR] [--stage NAME] [--case FILE] [--channels N] [--out DIR]"
+  echo "       LEVEL: stream_partition, concentrator, stream_partition_256 or concentrator_256"
   exit 1
 }
 
-# Take --stage and --case out of the common options. The case is a Tcl file
-# applied to the database before it is measured. A stage before 6_final has
-# no clock trees or parasitics, so only its database is measured.
+# Take --stage, --case and --channels out of the common options. The case
+# is a Tcl file applied to the database before it is measured. A stage
+# before 6_final has no clock trees or parasitics, so only its database is
+# measured. --channels sets how many plain channels the floorplan must have.
 case_file=
 stage=6_final
+channels=
 arguments=()
 while [ $# -gt 0 ]; do
   if [ "$1" = --case ] && [ $# -ge 2 ]; then
@@ -24,6 +27,9 @@ while [ $# -gt 0 ]; do
   elif [ "$1" = --stage ] && [ $# -ge 2 ]; then
     stage=$2
     shift 2
+  elif [ "$1" = --channels ] && [ $# -ge 2 ]; then
+    channels=$2
+    shift 2
   else
     arguments+=("$1")
     shift
@@ -31,6 +37,21 @@ while [ $# -gt 0 ]; do
 done
 parse_flat_arguments layout_report "${arguments[@]}" --modes func --corners slow
 command -v python3 >/dev/null || { echo "layout_report: FAIL, python3 is not installed"; exit 1; }
+
+# Expect the plain channels of the level's floorplan: release 1.4's
+# partition has one between the two SRAMs of each row, the derivative's one
+# between its back-to-back pair, and a top one between each two of its four
+# stacked partitions
+if [ -z "$channels" ]; then
+  channels=3
+  if [ "$level" = stream_partition ]; then
+    channels=2
+  elif [ "$level_role" = partition ]; then
+    channels=1
+  fi
+fi
+[[ $channels =~ ^[0-9]+$ ]] || usage
+echo "layout_report: $level must have $channels plain channels"
 if [ -n "$case_file" ] && [ ! -f "$case_file" ]; then
   echo "layout_report: FAIL, $case_file is missing"
   exit 1
@@ -64,10 +85,10 @@ fi
 
 # Compare with the targets and write the table
 status=0
-python3 - "$level" "$work" "$table" "$source_name" "$DATABASE" "$stage" "${failed[*]:-}" <<'PYTHON' || status=$?
+python3 - "$level" "$work" "$table" "$source_name" "$DATABASE" "$stage" "${failed[*]:-}" "$level_role" "$channels" <<'PYTHON' || status=$?
 import glob, sys
 
-level, work, table, source, database, stage, failed = sys.argv[1:]
+level, work, table, source, database, stage, failed, role, expected_channels = sys.argv[1:]
 final = stage == "6_final"
 rows = []
 for path in sorted(glob.glob(f"{work}/{level}.*.tsv")):
@@ -99,9 +120,9 @@ lines.append("Utilization (standard cells without fill or tap, spares included, 
 for r in [r for r in rows if r[0] == "utilization"]:
     value = float(r[2])
     text = f"  {value:.2f}%: cells {r[3]} um2, SRAMs {r[4]} um2, partitions {r[5]} um2, core {r[6]} um2"
-    if level == "stream_partition" and not final:
+    if role == "partition" and not final:
         text += f"  target 52% on the final layout, not judged at {stage}"
-    elif level == "stream_partition":
+    elif role == "partition":
         text += "  target 52% " + judge(abs(value - 52.0) < 0.5, f"utilization {value:.2f}% is not 52%")
     else:
         text += "  no target at the top"
@@ -117,8 +138,8 @@ for r in channels:
     width, cells = float(r[2]), int(r[3])
     verdict = judge(width <= 45.0 and cells == 0, f"channel {r[1]}: {width:.2f} um, {cells} cells")
     lines.append(f"  {r[1]:44} {width:8.2f} um  {cells:5d} cells  {int(r[4]):5d} fill  {verdict}")
-if len(channels) != (2 if level == "stream_partition" else 3):
-    problems.append(f"{len(channels)} channels measured")
+if len(channels) != int(expected_channels):
+    problems.append(f"{len(channels)} channels measured, {expected_channels} expected")
 lines.append("")
 
 # Spare groups, their reach and their share of the standard-cell area
@@ -169,7 +190,7 @@ lines.append("")
 sinks = [r for r in rows if r[0] == "sink"]
 clocks = sorted({r[1] for r in sinks})
 owners = sorted({r[2] for r in sinks})
-partitions = [o for o in owners if o.startswith("u_partition_")] or ([level] if level == "stream_partition" else [])
+partitions = [o for o in owners if o.startswith("u_partition_")] or ([level] if role == "partition" else [])
 lines.append("Clock arrival at slow (ns), SRAM clock pins included, each midway between early and late")
 if final:
     lines.append(f"  {'clock':10}{'sinks':34}{'count':>7}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}  target")
@@ -201,7 +222,7 @@ for clock in clocks:
                              f"clk_link insertion {low:.3f} to {high:.3f} ns"))
         kinds = "+".join(sorted({r[3] for r in selected}))
         lines.append(f"  {clock:10}{owner + ' ' + kinds:34}{count:7d}{low:8.3f}{mean:8.3f}{high:8.3f}{skew:8.3f}  {', '.join(notes)}")
-for clock in ("clk_core", "clk_fe") + (("clk_link",) if level == "concentrator" else ()):
+for clock in ("clk_core", "clk_fe") + (("clk_link",) if role == "top" else ()):
     if final and clock not in clocks:
         problems.append(f"no sink of {clock}")
 sram_sinks = [r for r in sinks if r[3] == "sram"]

@@ -241,6 +241,12 @@ proc check_spare_access {block handle} {
 # Measure utilization, channels and spares on the database
 if {$part eq "floorplan"} {
   source flow/lib/load.tcl
+  source scripts/levels.tcl
+  source scripts/macro_gaps.tcl
+  read_level $level
+  if {$sram_name ne $level_sram} {
+    utl::error FLW 82 "flow/$level/setup.tcl takes $sram_name, designs/$level.json names $level_sram"
+  }
   set database $::env(DATABASE)
   if {![file isfile $database]} {
     utl::error FLW 80 "$database is missing"
@@ -330,45 +336,32 @@ if {$part eq "floorplan"} {
     row $handle reach $level [format %.1f $distance] $name $group [format %.1f $x] [format %.1f $y]
   }
 
-  # Measure the gap between neighbouring macros: the SRAMs of one row in the
-  # partition, the stacked partitions at the top
+  # Find the plain channels between neighbouring macros, the SRAMs in a
+  # partition and the partitions at the top. A gap that a pin edge faces
+  # holds logic and is no channel.
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {($level eq "stream_partition" && [$master getName] eq $sram_name)
-        || ($level eq "concentrator" && [$master getName] eq "stream_partition")} {
-      set box [$inst getBBox]
-      lappend macros [list [$inst getName] [expr {[$box xMin] * $to_um}] [expr {[$box yMin] * $to_um}] \
-        [expr {[$box xMax] * $to_um}] [expr {[$box yMax] * $to_um}]]
+    if {($level_role eq "partition" && [$master getName] eq $sram_name)
+        || ($level_role eq "top" && [$master getName] eq $partition_module)} {
+      lappend macros $inst
     }
   }
   if {[llength $macros] != 4} {
     utl::error FLW 81 "[llength $macros] macros that bound channels, 4 expected"
   }
   set channels {}
-  if {$level eq "stream_partition"} {
-    set macros [lsort -real -index 2 $macros]
-    foreach pair [list [lrange $macros 0 1] [lrange $macros 2 3]] {
-      lassign [lsort -real -index 1 $pair] west east
-      lappend channels [list [lindex $west 0] [lindex $east 0] \
-        [lindex $west 3] [expr {max([lindex $west 2], [lindex $east 2])}] \
-        [lindex $east 1] [expr {min([lindex $west 4], [lindex $east 4])}]]
-    }
-  } else {
-    set macros [lsort -real -decreasing -index 2 $macros]
-    for {set index 1} {$index < 4} {incr index} {
-      set north [lindex $macros $index-1]
-      set south [lindex $macros $index]
-      lappend channels [list [lindex $north 0] [lindex $south 0] \
-        [expr {max([lindex $north 1], [lindex $south 1])}] [lindex $south 4] \
-        [expr {min([lindex $north 3], [lindex $south 3])}] [lindex $north 2]]
+  foreach gap [macro_gaps $macros] {
+    lassign $gap first second x0 y0 x1 y1 width faces
+    puts [format "layout: gap %s to %s %.2f um, faced by %d pin edges" $first $second $width $faces]
+    if {$faces == 0} {
+      lappend channels [list $first $second $x0 $y0 $x1 $y1 $width]
     }
   }
 
   # Count the cells in each channel, fill apart
   foreach channel $channels {
-    lassign $channel first second x0 y0 x1 y1
-    set width [expr {$level eq "stream_partition" ? $x1 - $x0 : $y1 - $y0}]
+    lassign $channel first second x0 y0 x1 y1 width
     set cells 0
     set fill 0
     foreach inst [$block getInsts] {

@@ -932,7 +932,11 @@ def main():
     graph = Graph(netlist, cells)
     clock_nets = find_clock_nets(graph, clock_ports(folder, netlist))
 
-    out = [f"Power breakdown of {report.get('name', os.path.basename(folder))} from {folder}"]
+    # Name the level by its folder where sign-off names it otherwise, since a
+    # derivative level can carry the base's module name
+    level = os.path.basename(os.path.normpath(folder))
+    name = report.get("name", level)
+    out = [f"Power breakdown of {name if name == level else f'{level} ({name})'} from {folder}"]
     classes = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw",
                "internal_power_mw", "switching_power_mw", "leakage_power_mw", "workload_ns", "workload_energy_nj"]
     total = figures["power_mw"]

@@ -6,7 +6,9 @@ level=${LEVEL:?}
 out=${OUT:?}
 stage=${STAGE:-3_place}
 threads=${THREADS:-4}
-work=$out/scan_shift
+# SCAN_WORK puts the simulation beside a build that must stay as it is
+out=$(realpath -m "$out")
+work=$(realpath -m "${SCAN_WORK:-$out/scan_shift}")
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 export TMPDIR=/tmp TERM=xterm
 mkdir -p "$work"
@@ -15,11 +17,14 @@ echo "scan_shift: $level from $out/$stage.odb into $work"
 for tool in openroad yosys verilator; do
   command -v $tool >/dev/null || { echo "scan_shift: FAIL, $tool is not installed"; exit 1; }
 done
+cd "$(dirname "$0")/.."
+source scripts/levels.sh
+read_level scan_shift "$level" || exit 1
 
 # The top's chains 0 to 19 run through the partition netlist
 designs=("$level:$out")
-if [ "$level" = concentrator ]; then
-  designs+=("stream_partition:${PARTITION:-$(dirname "$out")/stream_partition}")
+if [ "$level_role" = top ]; then
+  designs+=("$level_partition:${PARTITION:-$(dirname "$out")/$level_partition}")
 fi
 
 # Write each placed netlist and read its chain lengths
@@ -41,13 +46,13 @@ for entry in "${designs[@]}"; do
 done
 
 # Chain lengths by top-level chain number, a partition's own repeated for each copy
-python3 - "$level" "$work" <<'PYTHON'
+python3 - "$level" "$work" "$level_role" "$level_partition" <<'PYTHON'
 import sys
-level, work = sys.argv[1:]
+level, work, role, partition = sys.argv[1:]
 own = dict(tuple(map(int, line.split())) for line in open(f"{work}/{level}.lengths"))
 lengths = dict(own)
-if level == "concentrator":
-    inner = dict(tuple(map(int, line.split())) for line in open(f"{work}/stream_partition.lengths"))
+if role == "top":
+    inner = dict(tuple(map(int, line.split())) for line in open(f"{work}/{partition}.lengths"))
     for partition in range(4):
         for chain, length in inner.items():
             lengths[5 * partition + chain] = length
@@ -65,11 +70,11 @@ echo "scan_shift: $chains chains, longest $((cycles - 256)) flops"
 # Cell models from the kit's Liberty. The clock gate has no function there,
 # so its model is our own.
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
-yosys -q -p "read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib; write_verilog -noattr -blackboxes $work/sram.v"
+yosys -q -p "read_liberty -lib $kit/sg13g2_sram/lib/${level_sram}_typ_1p20V_25C.lib; write_verilog -noattr -blackboxes $work/sram.v"
 
 # Build and run
-defines=(-DCHAINS=$chains -DCYCLES=$cycles "-DLENGTHS=\"$work/lengths.hex\"")
-[ "$level" = concentrator ] && defines+=(-DTOP)
+defines=(-DCHAINS=$chains -DCYCLES=$cycles "-DLENGTHS=\"$work/lengths.hex\"" -DMODULE=$level_module)
+[ "$level_role" = top ] && defines+=(-DTOP)
 echo "scan_shift: building with Verilator"
 verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-UNOPTFLAT "${defines[@]}" --top-module scan_shift_tb \

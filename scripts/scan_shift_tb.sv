@@ -13,7 +13,7 @@ module scan_shift_tb;
   int failures = 0;
 
 `ifdef TOP
-  concentrator dut (
+  `MODULE dut (
     .clk_core(1'b0),
     .clk_fe(1'b0),
     .clk_link(1'b0),
@@ -27,7 +27,7 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 `else
-  stream_partition dut (
+  `MODULE dut (
     .clk_core(clock),
     .clk_fe(clock),
     .rst_core_n(1'b1),

@@ -1,6 +1,6 @@
 # Spare cell map
 if {![info exists ::env(DATABASE)] || ![info exists ::env(MAP)]} {
-  puts "usage: DATABASE=ODB MAP=PATH QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/spare_map.tcl"
+  puts "usage: DATABASE=ODB MAP=PATH \[LEVEL=NAME\] QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/spare_map.tcl"
   exit 1
 }
 set database $::env(DATABASE)
@@ -17,7 +17,12 @@ if {![file isfile $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
+# Name the map after the level where LEVEL gives one, since a derivative's
+# block carries the module's name
 set level [$block getName]
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level $::env(LEVEL)
+}
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
 # Find the standard-cell areas, rows of one x extent, and name each by its

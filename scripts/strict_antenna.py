@@ -10,7 +10,10 @@ VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 VIA_SHARES = ["v1_ratio", "v2_ratio", "v3_ratio", "v4_ratio", "tv1_ratio", "tv2_ratio"]
 GEOMETRY_RULES = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
 
-report_path, level, limit_text, watch_text, summary_path = sys.argv[1:]
+# The top cell is the level's module, which a derivative level shares with
+# the base
+report_path, level, limit_text, watch_text, summary_path = sys.argv[1:6]
+top_cell_name = sys.argv[6] if len(sys.argv) > 6 else level
 limit = float(limit_text)
 watch = float(watch_text)
 lines = []
@@ -43,8 +46,8 @@ if root.tag != "report-database":
     problems.append(f"{report_path} is no KLayout report database (root {root.tag})")
     finish()
 top_cell = (root.findtext("top-cell") or "").strip()
-if top_cell != level:
-    problems.append(f"report's top cell is '{top_cell}', not {level}")
+if top_cell != top_cell_name:
+    problems.append(f"report's top cell is '{top_cell}', not {top_cell_name}")
 
 # Check that the deck reached its last rules
 categories = {(category.findtext("name") or "").strip().strip("'"): (category.findtext("description") or "")

@@ -3,9 +3,11 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source scripts/levels.sh
 
 usage() {
-  echo "usage: scripts/strict_antenna.sh --level stream_partition|concentrator [--build DIR] [--out DIR] [--threads N]"
+  echo "usage: scripts/strict_antenna.sh --level LEVEL [--build DIR] [--out DIR] [--threads N]"
+  echo "         LEVEL: stream_partition, concentrator, stream_partition_256 or concentrator_256"
   exit 1
 }
 
@@ -26,10 +28,8 @@ while [ $# -gt 0 ]; do
   esac
   shift 2
 done
-case $level in
-  stream_partition|concentrator) ;;
-  *) usage ;;
-esac
+[ -n "$level" ] || usage
+read_level strict_antenna "$level" || exit 1
 out=${out:-$build/reports}
 
 summary=
@@ -58,7 +58,7 @@ report=$work/antenna_strict.lyrdb
 log=$work/antenna_strict.log
 summary=$work/summary.txt
 rm -f "$deck" "$deck.next" "$report" "$log" "$summary"
-echo "strict_antenna: $level from $gds, $threads thread(s), reports in $work"
+echo "strict_antenna: $level from $gds, top cell $level_module, $threads thread(s), reports in $work"
 
 # Derive the stricter deck, one edit at a time, and stop on an edit that
 # misses. The kit's deck lets a diode protect a gate even where only a
@@ -89,7 +89,7 @@ echo "strict_antenna: deck $deck, $(diff "$deck_dir/antenna.drc" "$deck" | grep 
 # Run the deck with a time limit and show its progress
 start=$SECONDS
 status=0
-timeout "$session_seconds" klayout -b -r "$deck" -rd input="$gds" -rd topcell="$level" \
+timeout "$session_seconds" klayout -b -r "$deck" -rd input="$gds" -rd topcell="$level_module" \
   -rd report="$report" -rd threads="$threads" > "$log" 2>&1 &
 session=$!
 tail --pid=$session -n +1 -f "$log" 2>/dev/null \
@@ -103,4 +103,4 @@ elif [ $status -ne 0 ]; then
 fi
 
 # Judge the markers
-python3 scripts/strict_antenna.py "$report" "$level" "$limit" "$watch" "$summary"
+python3 scripts/strict_antenna.py "$report" "$level" "$limit" "$watch" "$summary" "$level_module"

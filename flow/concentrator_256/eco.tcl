@@ -258,21 +258,21 @@ proc timing_pin {iterm} {
   }
   utl::error FLW 73 "no single timing pin for $name"
 }
-proc pin_clock_arrival {pin} {
+proc pin_clock_arrival {pin {clock clk_core}} {
   set vertex [lindex [$pin vertices] 0]
   set values {}
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ slow \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+      if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
         lappend values [$path arrival]
       }
     }
     $paths finish
   }
   if {![llength $values]} {
-    utl::error FLW 71 "no clk_core arrival at $pin"
+    utl::error FLW 71 "no $clock arrival at $pin"
   }
   expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e9}
 }
@@ -418,14 +418,19 @@ proc eco_balance_groups {} {
 }
 
 # Hold clk_fe at the partitions' registers within 0.6 ns of clk_core. The
-# partition's own flow puts its clk_fe registers ahead of its clk_core
-# registers, the clock stage sets the top's clk_fe pins after the clk_core
-# pins, and the first pass moves only clk_core. Each pass reads the offset
-# on its extraction and stops where a partition is over the limit less a
-# margin for sign-off's own extraction.
+# partition's own flow puts its clk_fe registers 0.45 ns ahead of its
+# clk_core registers, the clock stage sets the top's clk_fe pins 0.25 ns
+# after the clk_core pins, and routing moves both. In release 1.4 the
+# layout report read +0.402 ns (run N1), and the first pass's balance of
+# clk_core could have added 0.16 ns (run M2). The first pass therefore
+# brings each partition's offset within 0.3 ns before the balances, by
+# delay cells in front of the driver of the pin of the early clock, and
+# every pass reads the offset on its extraction and stops where a
+# partition lies more than 0.5 ns apart, 0.1 ns inside the limit.
 set eco_clock_offset_limit 0.6
 set eco_clock_offset_margin 0.1
-proc eco_hold_clock_offset {} {
+set eco_clock_offset_target 0.3
+proc partition_clock_offsets {} {
   set arrivals [clock_arrivals slow]
   set pins [dict create]
   foreach clock {clk_core clk_fe} {
@@ -438,13 +443,66 @@ proc eco_hold_clock_offset {} {
   if {[dict size $pins] != 4} {
     utl::error FLW 81 "[dict size $pins] partitions have clock arrivals, not 4"
   }
-  set bound [expr {$::eco_clock_offset_limit - $::eco_clock_offset_margin}]
-  set over 0
+  set offsets [dict create]
   dict for {partition clocks} $pins {
     if {![dict exists $clocks clk_fe] || ![dict exists $clocks clk_core]} {
       utl::error FLW 82 "$partition lacks a clk_fe or clk_core arrival"
     }
-    set offset [expr {[dict get $clocks clk_fe] - [dict get $clocks clk_core]}]
+    dict set offsets $partition [expr {[dict get $clocks clk_fe] - [dict get $clocks clk_core]}]
+  }
+  return $offsets
+}
+proc eco_correct_clock_offset {} {
+  set block [ord::get_db_block]
+  set offsets [partition_clock_offsets]
+  set added [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    set done 1
+    dict for {partition offset} $offsets {
+      set need [expr {abs($offset) - $::eco_clock_offset_target}]
+      set clock [expr {$offset > 0 ? "clk_core" : "clk_fe"}]
+      set pin $partition/$clock
+      set gained 0.0
+      if {[dict exists $added $pin]} {
+        foreach name [dict get $added $pin] {
+          set cell [$block findInst $name]
+          set gained [expr {$gained + [pin_clock_arrival [timing_pin [$cell findITerm X]] $clock] - [pin_clock_arrival [timing_pin [$cell findITerm A]] $clock]}]
+        }
+      }
+      set need [expr {$need - $gained}]
+      puts [format "eco: %s clk_fe %+.3f ns from clk_core as routed, %.3f ns in delay cells at %s, %.3f ns to go" $partition $offset $gained $clock $need]
+      if {$need <= 0.04} {
+        continue
+      }
+      set done 0
+      set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        utl::error FLW 84 "$pin has no driver"
+      }
+      set inst [$driver getInst]
+      set box [$inst getBBox]
+      regsub -all {[^A-Za-z0-9]} $pin _ tag
+      set cell [expr {$need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      puts "eco: $cell in front of [$inst getName]"
+      insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name ${tag}_offset_delay -net_name ${tag}_offset_delay_net
+      set delay_cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+      if {[[$delay_cell getMaster] getName] ne $cell} {
+        utl::error FLW 85 "no $cell in front of [$inst getName]"
+      }
+      dict lappend added $pin [$delay_cell getName]
+    }
+    if {$done} {
+      return
+    }
+  }
+  utl::error FLW 86 "partition clock offsets still over $::eco_clock_offset_target ns after 8 rounds"
+}
+proc eco_hold_clock_offset {} {
+  set bound [expr {$::eco_clock_offset_limit - $::eco_clock_offset_margin}]
+  set over 0
+  dict for {partition offset} [partition_clock_offsets] {
     puts [format "eco: %s clk_fe registers %+.3f ns from its clk_core registers (bound %.2f ns)" $partition $offset $bound]
     if {abs($offset) > $bound} {
       incr over

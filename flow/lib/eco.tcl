@@ -382,6 +382,9 @@ foreach name $split_nets {
 # for it. Later passes leave them, since each pass that balanced again
 # chased the last one's overshoot (run C3: the target rose from 4.013 to
 # 4.146 ns over three passes).
+if {$eco_source eq "5_route" && [llength [info procs eco_correct_clock_offset]]} {
+  eco_correct_clock_offset
+}
 if {$eco_source eq "5_route" && [llength [info procs eco_balance_partitions]]} {
   eco_balance_partitions
 }

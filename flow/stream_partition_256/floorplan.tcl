@@ -76,22 +76,28 @@ foreach {name y orientation} [list \
 # Keep cells away from the pin edges and the SRAMs' sides
 cut_rows -halo_width_x $sram_side_halo -halo_width_y $sram_halo
 
-# Place the west pins, stream a north of the middle and stream b south of it.
-# The clock pins sit at mid-height on a Metal3 track, since a pin off the
-# 0.42 um grid leaves its neighbours short of Metal3 spacing.
+# Place the west pins. The SRAMs stand against the west edge, so every west
+# pin lies level with a band: stream a and clk_fe in band a, clk_fe at its
+# south end nearest band b, and stream b in band b. The clock pins sit on a
+# Metal3 track, since a pin off the 0.42 um grid leaves its neighbours short
+# of Metal3 spacing.
 set band_north_bottom [expr {$middle_y + $sram_height + $sram_halo}]
 set band_north_top [expr {$core_top - $sram_height - $sram_halo}]
 set band_south_bottom [expr {$core_bottom + $sram_height + $sram_halo}]
 set band_south_top [expr {$middle_y - $sram_height - $sram_halo}]
 set pin_middle [expr {round($middle_y / 0.42) * 0.42}]
-place_pin -pin_name clk_fe -layer $pin_layer_horizontal -location [list 0 $pin_middle] -pin_size {0.3 0.3} -force_to_die_boundary
 if {$sram_arrangement eq "west"} {
-  set_io_pin_constraint -pin_names [port_names fe_word_a*] -region left:$band_north_bottom-$band_north_top
+  set fe_pin [expr {ceil(($band_north_bottom + 10) / 0.42) * 0.42}]
+  place_pin -pin_name clk_fe -layer $pin_layer_horizontal -location [list 0 $fe_pin] -pin_size {0.3 0.3} -force_to_die_boundary
+  set_io_pin_constraint -pin_names [port_names fe_word_a*] -region left:[expr {$fe_pin + 5}]-$band_north_top
   set_io_pin_constraint -pin_names [port_names fe_word_b*] -region left:$band_south_bottom-$band_south_top
 } else {
+  set fe_pin $pin_middle
+  place_pin -pin_name clk_fe -layer $pin_layer_horizontal -location [list 0 $fe_pin] -pin_size {0.3 0.3} -force_to_die_boundary
   set_io_pin_constraint -pin_names [port_names fe_word_a*] -region left:[expr {$pin_middle + 5}]-$band_north_top
   set_io_pin_constraint -pin_names [port_names fe_word_b*] -region left:$band_south_bottom-[expr {$pin_middle - 5}]
 }
+set fe_clear [list [expr {$fe_pin - 5}] [expr {$fe_pin + 5}]]
 
 # Place the east pins, the list in the middle beside the clock
 set list_span 150.0
@@ -104,7 +110,7 @@ set_io_pin_constraint -pin_names [port_names {burst_* rst_core_n scan_*}] \
   -region right:$band_south_bottom-[expr {$pin_middle - $list_span}]
 set clock_clear [list [expr {$pin_middle - 5}] [expr {$pin_middle + 5}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84 \
-  -exclude left:[join $clock_clear -] -exclude right:[join $clock_clear -]
+  -exclude left:[join $fe_clear -] -exclude right:[join $clock_clear -]
 
 # Define the grid: Metal1 rails to TopMetal1 straps, which are the supply
 # pins, and Metal5 straps across the SRAMs' upright Metal4 supply pins
