@@ -445,6 +445,14 @@ reports:
 	scripts/hold_report.sh --level $(TOP_LEVEL) --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
 	exit $$status
 
+# Extra testbenches of the 256-entry derivative in Verilator. The deliberate
+# faults of signoff/stream_partition_256.toml and signoff/concentrator_256.toml
+# run it on one level each.
+BENCH_LEVELS ?= stream_partition_256 concentrator_256
+.PHONY: benches-256
+benches-256:
+	tb/run_benches.sh $(BUILD)/benches $(BENCH_LEVELS)
+
 # Continuous integration
 check:
 	cd model && python3 -m unittest test_model

@@ -245,27 +245,32 @@ module stream_partition
   // With fewer than 512 entries a tag and the tag 256 later share an
   // address, and the design rests on the skew bound: a write never reaches
   // an address of a block that a burst has still to read. Each stream keeps
-  // in a shadow the block of the last write to every address, and every
-  // word that a burst reads and uses must come from the burst's own block.
-  // The crossings before the first tag in block 0, which the reader marks
-  // as errors whatever they hold, are left out. Only the bench reads this
-  // logic; synthesis drops it with the assertions.
+  // in a shadow the blocks of the last two writes to every address, and a
+  // burst must never use a word of its block that a later write replaced.
+  // A block that was never written there, such as one read in the wrong
+  // epoch, is left to the reader's age check, and so are the crossings
+  // before the first tag in block 0, which the reader flags whatever they
+  // hold. Only the bench reads this logic; synthesis drops it with the
+  // assertions.
   if (ADDRESS_BITS < 9) begin : g_shared_addresses
     logic [6:0] written_a [1 << ADDRESS_BITS];
     logic [6:0] written_b [1 << ADDRESS_BITS];
+    logic [6:0] replaced_a [1 << ADDRESS_BITS];
+    logic [6:0] replaced_b [1 << ADDRESS_BITS];
     logic [6:0] reading_block;
     logic       read_fresh_a;
     logic       read_fresh_b;
     logic       data_fresh_a;
     logic       data_fresh_b;
 
-    // Block of each write: its age (epoch and the tag's bit 8) and the
-    // address's block
+    // Record the block of each write: its age and the address's block
     always_ff @(posedge clk_fe) begin
       if (write_enable_a) begin
+        replaced_a[write_address_a] <= written_a[write_address_a];
         written_a[write_address_a] <= {write_data_a_hi[18:17], write_address_a[ADDRESS_BITS-1:3]};
       end
       if (write_enable_b) begin
+        replaced_b[write_address_b] <= written_b[write_address_b];
         written_b[write_address_b] <= {write_data_b_hi[18:17], write_address_b[ADDRESS_BITS-1:3]};
       end
     end
@@ -276,8 +281,10 @@ module stream_partition
         reading_block <= burst_block;
       end
       read_fresh_a <= !read_enable_a || written_a[read_address] == reading_block
+        || replaced_a[read_address] != reading_block
         || (first_pass_a && reading_block == 7'd0 && read_address[2:0] < first_tag_a);
       read_fresh_b <= !read_enable_b || written_b[read_address] == reading_block
+        || replaced_b[read_address] != reading_block
         || (first_pass_b && reading_block == 7'd0 && read_address[2:0] < first_tag_b);
       data_fresh_a <= read_fresh_a;
       data_fresh_b <= read_fresh_b;

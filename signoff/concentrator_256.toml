@@ -97,8 +97,50 @@ stage = "layout"
 reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
 
 # Stored words damaged inside the SRAMs, which no stimulus at the pins can
-# produce: the parity, epoch and error checks on read, in every stream
+# produce: the parity, age and error checks on read, in every stream, and
+# words at addresses that two tags share. It stands in for
+# tb/concentrator_fault_tb.sv, which binds to the 512-entry SRAM
+# (tb/pending).
 [[extra_bench]]
-top = "concentrator_fault_tb"
-files = ["tb/concentrator_fault_tb.sv"]
-plusargs = ["+test=stored_error", "+test=stored_good"]
+top = "concentrator_256_fault_tb"
+files = ["tb/concentrator_256_fault_tb.sv"]
+plusargs = ["+test=stored_error", "+test=stored_good", "+test=stored_shared"]
+
+# Eight streams through the tag wraps at 256 and 512: skews 0 to 7, a stream
+# timed out and streams lost across the wraps
+[[extra_bench]]
+top = "concentrator_256_tb"
+files = ["tb/concentrator_256_tb.sv"]
+plusargs = ["+test=wrap_skews", "+test=timeout_wrap", "+test=lost_wrap"]
+
+# Deliberate faults in the derivative's addressing and stored-word checks,
+# each caught by a named run of the extra testbenches
+[[fault]]
+patch = "tests/faults/write_address_tag_bits_8_to_1.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_256_fault_tb +test=stored_good: FAIL"
+
+[[fault]]
+patch = "tests/faults/read_address_tag_bits_8_to_1.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_256_fault_tb +test=stored_error: FAIL"
+
+[[fault]]
+patch = "tests/faults/age_check_without_tag_bit_8.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_256_fault_tb +test=stored_shared: FAIL"
+
+[[fault]]
+patch = "tests/faults/lock_word_tag_bit_from_old_address.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_256_tb +test=wrap_skews: FAIL"
+
+[[fault]]
+patch = "tests/faults/parity_without_tag_bit_8.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_256_tb +test=lost_wrap: FAIL"
+
+[[fault]]
+patch = "tests/faults/stored_age_from_tag_bit_7.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_256_tb +test=timeout_wrap: FAIL"

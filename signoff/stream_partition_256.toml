@@ -85,14 +85,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis gives scan flops with their scan data tied low, and the chains are stitched by location after placement; scan_en selects them only in shift"
 
-# The partition on its own, driven at phases that the top never produces: a
-# clear at any point of a burst and a list that overflows. Its stored_checks
-# run reads blocks in an epoch that was never written, which the shared
-# address assertion rejects here (tb/pending).
+# The partition on its own, driven at phases and with stored words that the
+# top never produces: a clear at any point of a burst, a block read in the
+# wrong epoch, and a list that overflows
 [[extra_bench]]
 top = "stream_partition_tb"
 files = ["tb/stream_partition_tb.sv"]
-plusargs = ["+test=overflow", "+test=clear_sweep"]
+plusargs = ["+test=stored_checks", "+test=overflow", "+test=clear_sweep"]
 
 # Tag wraps at 256 and 512 with skews 0 and 7, resyncs in each half of the
 # tags, lost streams across the wraps, and stored words damaged at addresses
@@ -102,3 +101,35 @@ top = "stream_partition_256_tb"
 files = ["tb/stream_partition_256_tb.sv"]
 plusargs = ["+test=wrap_skew0", "+test=wrap_skew7", "+test=resync_lower", "+test=resync_upper",
             "+test=lost_wrap", "+test=stored_shared"]
+
+# Deliberate faults in the derivative's addressing and stored-word checks,
+# each caught by a named run of the extra testbenches
+[[fault]]
+patch = "tests/faults/write_address_tag_bits_8_to_1.patch"
+command = "make benches-256 BENCH_LEVELS=stream_partition_256"
+says = "stream_partition_256_tb +test=wrap_skew7: FAIL"
+
+[[fault]]
+patch = "tests/faults/read_address_tag_bits_8_to_1.patch"
+command = "make benches-256 BENCH_LEVELS=stream_partition_256"
+says = "stream_partition_256_tb +test=resync_lower: FAIL"
+
+[[fault]]
+patch = "tests/faults/age_check_without_tag_bit_8.patch"
+command = "make benches-256 BENCH_LEVELS=stream_partition_256"
+says = "stream_partition_256_tb +test=stored_shared: FAIL"
+
+[[fault]]
+patch = "tests/faults/lock_word_tag_bit_from_old_address.patch"
+command = "make benches-256 BENCH_LEVELS=stream_partition_256"
+says = "stream_partition_256_tb +test=resync_upper: FAIL"
+
+[[fault]]
+patch = "tests/faults/parity_without_tag_bit_8.patch"
+command = "make benches-256 BENCH_LEVELS=stream_partition_256"
+says = "stream_partition_256_tb +test=lost_wrap: FAIL"
+
+[[fault]]
+patch = "tests/faults/stored_age_from_tag_bit_7.patch"
+command = "make benches-256 BENCH_LEVELS=stream_partition_256"
+says = "stream_partition_256_tb +test=wrap_skew0: FAIL"

@@ -273,24 +273,22 @@ puts "eco: [llength $overloaded] drivers of nets over a slew or capacitance limi
 
 # Add the drivers of nets over the fanout limit, diodes counted, where the
 # level asks for it. Antenna repair puts its diode on a net whatever its
-# load count, and a tree net of 8 loads then has 9.
+# load count, and a tree net of 8 loads then has 9. The timer's own check
+# is read, which leaves out the constant nets of the spare groups.
 set fanout_drivers {}
 if {[info exists eco_split_fanout] && $eco_split_fanout && $eco_source ne "5_route"} {
-  set fanout_split 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set fanout_report [sta::redirect_string_end]
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+\d+\s+\d+\s+\S*\s*\(VIOLATED\)} $fanout_report] {
+    set inst [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]] getInst]
+    puts "eco: [$inst getName] drives a net over the fanout limit"
+    if {[$inst getName] ni $overloaded} {
+      lappend overloaded [$inst getName]
     }
-    set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
-    set driver [$net getFirstOutput]
-    if {$loads > $eco_split_fanout && $driver ne "NULL" && [[$driver getInst] getName] ni $overloaded} {
-      puts "eco: [$net getName] has $loads loads"
-      lappend overloaded [[$driver getInst] getName]
-      lappend fanout_drivers [[$driver getInst] getName]
-      incr fanout_split
-    }
+    lappend fanout_drivers [$inst getName]
   }
-  puts "eco: $fanout_split drivers of nets over $eco_split_fanout loads added"
+  puts "eco: [llength $fanout_drivers] drivers of nets over the fanout limit added"
 }
 
 # Add the drivers of nets within the level's margin of a capacitance limit,
