@@ -473,6 +473,7 @@ check:
 	  echo "check_floorplan passed a partition with an SRAM facing away from its band"; exit 1; \
 	fi
 	tests/cases/spare_access_bad_input.sh $(BUILD) $(BUILD)/cases/spare_access 3_place
+	tests/cases/shared_address_late_burst.sh $(BUILD)/cases/shared_address_late_burst
 	$(MAKE) stream_partition-early stream_partition_256-early
 	$(MAKE) concentrator-early concentrator_256-early
 

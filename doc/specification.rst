@@ -1627,8 +1627,9 @@ numbers exactly as on the *Interface* page. The SRAM address is tag bits 7
 to 0, so a tag and the tag 256 later share an address, and so do blocks *b*
 and *b* + 32. Bit 17 of the ``hi`` word, which holds the epoch in release
 1.4, holds the tag's bit 8 in the derivative, and the epoch moves to bit 18
-and the parity to bit 19. Together the epoch and the tag's bit 8 are the
-word's *age*. A burst of seven-bit block *b* reads addresses
+and the parity to bit 19, so that the XOR of ``hi`` bits 19 to 0 and all of
+``lo`` is 0 over 52 stored bits (51 in release 1.4). Together the epoch and
+the tag's bit 8 are the word's *age*. A burst of seven-bit block *b* reads addresses
 {*b*\ [4:0], crossing} and judges a word damaged when its parity fails or
 its age differs from *b*\ [6:5].
 
@@ -1656,6 +1657,11 @@ its age differs from *b*\ [6:5].
 
 The ports show exactly what release 1.4's show as long as every word that a
 burst reads and uses was written in the same lap of 256 tags as its block.
+This holds for every input at the pins. It does not hold for an upset inside
+an SRAM that flips ``hi`` bit 19, which release 1.4 neither writes nor
+checks: alone it clears the word and sets the check flag in the derivative,
+and with one stub bit it passes the derivative's parity where release 1.4
+flags the word.
 The rules that read a stored word or its age behave as follows.
 
 .. list-table::
@@ -1669,9 +1675,9 @@ The rules that read a stored word or its age behave as follows.
        completed it or the next one. The earliest stream is at most 7
        crossings ahead of the latest, and the burst ends within 12 crossings
        of the block's last crossing.
-     - A receiver comes back to the block's addresses only 248 crossings
-       after the block's last crossing, so every word read is the block's
-       own.
+     - A receiver comes back to the block's addresses only 249 crossings
+       after the block's last crossing (tag 8\ *k* + 7 to 8\ *k* + 256), so
+       every word read is the block's own.
    * - Stored age check
      - Parity and age are checked on every word of a stream in the mask.
      - In any input that the interface allows a word read is the block's
@@ -1782,7 +1788,7 @@ width is set by its widest cell, not its area, and at the new height it
 still holds the 512 port pairs and the spare groups. The strip's width was
 set by the vertical tracks of its busiest cut, and the nets that cross a
 cut (the lists, the scheduler and configuration nets, the clock trunk) are
-the same in the derivative. The strip loses 3% of its area with the height.
+the same in the derivative. The strip loses 1% of its area with the height.
 
 Derivative pins and clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

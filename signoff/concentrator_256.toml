@@ -107,11 +107,14 @@ files = ["tb/concentrator_256_fault_tb.sv"]
 plusargs = ["+test=stored_error", "+test=stored_good", "+test=stored_shared"]
 
 # Eight streams through the tag wraps at 256 and 512: skews 0 to 7, a stream
-# timed out and streams lost across the wraps
+# timed out and streams lost across the wraps, skew timeouts of 250 and 255
+# crossings that set the grid on block 32, and tags that differ from the
+# address in bit 8 alone
 [[extra_bench]]
 top = "concentrator_256_tb"
 files = ["tb/concentrator_256_tb.sv"]
-plusargs = ["+test=wrap_skews", "+test=timeout_wrap", "+test=lost_wrap"]
+plusargs = ["+test=wrap_skews", "+test=timeout_wrap", "+test=lost_wrap", "+test=skew_timeout_long",
+            "+test=errors_tag_bit8"]
 
 # Deliberate faults in the derivative's addressing and stored-word checks,
 # each caught by a named run of the extra testbenches

@@ -94,13 +94,14 @@ files = ["tb/stream_partition_tb.sv"]
 plusargs = ["+test=stored_checks", "+test=overflow", "+test=clear_sweep"]
 
 # Tag wraps at 256 and 512 with skews 0 and 7, resyncs in each half of the
-# tags, lost streams across the wraps, and stored words damaged at addresses
-# that two tags share
+# tags, lost streams across the wraps, stored words damaged at addresses
+# that two tags share, skew timeouts of 250 and 255 crossings that set the
+# grid on block 32, and tags that differ from the address in bit 8 alone
 [[extra_bench]]
 top = "stream_partition_256_tb"
 files = ["tb/stream_partition_256_tb.sv"]
 plusargs = ["+test=wrap_skew0", "+test=wrap_skew7", "+test=resync_lower", "+test=resync_upper",
-            "+test=lost_wrap", "+test=stored_shared"]
+            "+test=lost_wrap", "+test=stored_shared", "+test=skew_timeout_long", "+test=errors_tag_bit8"]
 
 # Deliberate faults in the derivative's addressing and stored-word checks,
 # each caught by a named run of the extra testbenches

@@ -28,7 +28,8 @@ module concentrator_256_tb;
   localparam int MAX_STUBS = 3 * 8 * STREAMS;
   localparam int FRAME_WORDS = FRAME_BITS / WORD_BITS;
   localparam int RECORD_BITS = 18;
-  localparam int SKEW_TIMEOUT = 8;
+  localparam int SKEW_TIMEOUT_RESET = 8;
+  localparam logic [3:0] SKEW_TIMEOUT_ADDRESS = 4'd10;
   localparam int WATCHDOG_CYCLES = 3 * MAX_INDEX + 300;
 
   // Idle word of the link, sent with link_strobe low while no frame is due
@@ -152,13 +153,16 @@ module concentrator_256_tb;
   endtask
 
   // Plan of a run: resync bytes, the crossing of each stream's new tag 0
-  // after each, and bad words
+  // after each, bad words, tags with bit 8 turned and skew_timeout packets
   int index_count = 0;
   int resync_count = 0;
   int resync_index [MAX_RESYNCS];
   int new_sequence [STREAMS][MAX_RESYNCS];
   int start_tag [STREAMS];
   bit bad [STREAMS][MAX_INDEX];
+  bit tag_bit8 [STREAMS][MAX_INDEX];
+  logic [7:0] packet_byte [MAX_INDEX];
+  int timeout_written [MAX_INDEX];
 
   // A resync byte sent in crossing index applies to the words from index + 1
   // on, and each stream's new tag 0 follows after its delay (0 to 7)
@@ -174,10 +178,30 @@ module concentrator_256_tb;
       bad[stream][i] = 1'b1;
   endtask
 
+  // Send good words whose tag differs from the planned one in bit 8 alone
+  task automatic add_tag_bit8(input int stream, input int first, input int count);
+    for (int i = first; i < first + count; i++)
+      tag_bit8[stream][i] = 1'b1;
+  endtask
+
+  // Write skew_timeout with a packet in four crossings from index on. The
+  // written copy changes when the last data byte is sampled.
+  task automatic add_timeout(input int index, input logic [7:0] crossings);
+    packet_byte[index] = 8'hA2;
+    packet_byte[index + 1] = {4'h5, SKEW_TIMEOUT_ADDRESS};
+    packet_byte[index + 2] = {4'h5, crossings[7:4]};
+    packet_byte[index + 3] = {4'h5, crossings[3:0]};
+    timeout_written[index + 3] = int'(crossings);
+  endtask
+
   task automatic plan_run();
     int delays [STREAMS];
     for (int s = 0; s < STREAMS; s++)
       start_tag[s] = 64 + 41 * s;
+    foreach (packet_byte[i]) begin
+      packet_byte[i] = '0;
+      timeout_written[i] = -1;
+    end
     case (test_name)
 
       // Eight streams at skews 0 to 7 through tag 256, and after a resync
@@ -217,6 +241,44 @@ module concentrator_256_tb;
         add_bad(3, 569 + 7 + 255, LOST_RUN);
       end
 
+      // Stream 5 never locks, and the others, all at one skew, write tags
+      // 256 to 263 over block 0 before the timeout of 250 crossings drops
+      // it. The grid is set on block 32. After a resync stream 2 never
+      // locks with a timeout of 255, the largest.
+      "skew_timeout_long": begin
+        index_count = 940;
+        add_timeout(6, 250);
+        delays = '{3, 3, 3, 3, 3, 3, 3, 3};
+        add_resync(10, delays);
+        add_bad(5, 0, 580);
+        add_timeout(570, 255);
+        delays = '{6, 6, 6, 6, 6, 6, 6, 6};
+        add_resync(8 + 570, delays);
+        add_bad(2, 579, 940 - 579);
+      end
+
+      // Tags with bit 8 turned while locked: single words in streams 1 and
+      // 4, seven in a row across tag 256 in stream 3, and eight in a row,
+      // which lose stream 6. After a resync streams 0, 2 and 7 send new
+      // tags 256 and up before their first tag in block 0: stream 2 until
+      // it jumps to tag 2, and streams 0 and 7 until crossings r + 7 and
+      // r + 8. From r + 8 on, any tag of block 0 would be taken.
+      "errors_tag_bit8": begin
+        index_count = 720;
+        delays = '{1, 6, 0, 4, 7, 2, 5, 3};
+        add_resync(8, delays);
+        add_tag_bit8(1, 9 + 6 + 3, 1);
+        add_tag_bit8(4, 9 + 7 + 130, 1);
+        add_tag_bit8(3, 9 + 4 + 253, 7);
+        add_tag_bit8(6, 9 + 5 + 200, LOST_RUN);
+        add_tag_bit8(1, 9 + 6 + 258, 1);
+        delays = '{0, 3, 2, 5, 4, 6, 3, 1};
+        add_resync(8 + 300, delays);
+        add_tag_bit8(0, 309, 7);
+        add_tag_bit8(2, 309 + 2, 2);
+        add_tag_bit8(7, 309 + 1, 7);
+      end
+
       default: index_count = 0;
     endcase
   endtask
@@ -245,7 +307,7 @@ module concentrator_256_tb;
 
   function automatic logic [63:0] planned_word(input int stream, input int index);
     logic [63:0] word;
-    word = {1'b0, 6'd0, 9'(planned_tag(stream, index)), planned_stubs(stream, index)};
+    word = {1'b0, 6'd0, 9'(planned_tag(stream, index)) ^ (tag_bit8[stream][index] ? 9'h100 : 9'h000), planned_stubs(stream, index)};
     word[63] = ^word[62:0] ^ bad[stream][index];
     return word;
   endfunction
@@ -340,6 +402,8 @@ module concentrator_256_tb;
   bit [STREAMS-1:0] candidates;
   int first_completion;
   bit dropped;
+  int skew_timeout = SKEW_TIMEOUT_RESET;
+  int written_timeout = SKEW_TIMEOUT_RESET;
 
   task automatic clear_scheduler();
     grid_set = 1'b0;
@@ -382,13 +446,13 @@ module concentrator_256_tb;
     end
 
     // Drop the candidates without a block once the timeout has run out
-    if (first_completion < 0 || dropped || index < first_completion + SKEW_TIMEOUT)
+    if (first_completion < 0 || dropped || index < first_completion + skew_timeout)
       return;
     dropped = 1'b1;
     for (int s = 0; s < STREAMS; s++)
       if (candidates[s] && !done_valid(s)) begin
         candidates[s] = 1'b0;
-        $display("bench: stream %0d timed out at crossing %0d", s, index);
+        $display("bench: stream %0d timed out at crossing %0d, %0d after the first completion", s, index, index - first_completion);
       end
   endtask
 
@@ -534,7 +598,11 @@ module concentrator_256_tb;
     end
     for (int i = 0; i < index_count; i++) begin
       wait_until(longint'(i) * FE_PS + DRIVE_PS);
-      fe_command = 8'hA0;
+      fe_command = packet_byte[i] != '0 ? packet_byte[i] : 8'hA0;
+      if (timeout_written[i] >= 0) begin
+        written_timeout = timeout_written[i];
+        $display("bench: skew_timeout %0d written in crossing %0d", written_timeout, i);
+      end
       resync = 1'b0;
       for (int k = 0; k < resync_count; k++) begin
         if (i == resync_index[k]) begin
@@ -546,8 +614,10 @@ module concentrator_256_tb;
       for (int s = 0; s < STREAMS; s++)
         fe_word[s] = planned_word(s, i);
 
-      if (resync)
+      if (resync) begin
         clear_scheduler();
+        skew_timeout = written_timeout;
+      end
       for (int s = 0; s < STREAMS; s++)
         model_word(s, i, resync);
       sample_scheduler(i);

@@ -206,9 +206,11 @@ module stream_partition_256_tb;
   int index_count = 0;
   int resync_count = 0;
   int resync_index [MAX_RESYNCS];
+  int resync_timeout [MAX_RESYNCS];
   int start_tag [2];
   int new_sequence [2][MAX_RESYNCS];
   bit bad [2][MAX_INDEX];
+  bit tag_bit8 [2][MAX_INDEX];
 
   typedef struct {
     int stream;
@@ -222,6 +224,7 @@ module stream_partition_256_tb;
 
   task automatic add_resync(input int index, input int delay_a, input int delay_b);
     resync_index[resync_count] = index;
+    resync_timeout[resync_count] = -1;
     new_sequence[0][resync_count] = index - 1 + delay_a;
     new_sequence[1][resync_count] = index - 1 + delay_b;
     resync_count++;
@@ -230,6 +233,18 @@ module stream_partition_256_tb;
   task automatic add_bad(input int stream, input int first, input int count);
     for (int i = first; i < first + count; i++)
       bad[stream][i] = 1'b1;
+  endtask
+
+  // Give the last resync a skew timeout, which the scheduler model then
+  // applies as the top's scheduler does
+  task automatic add_timeout(input int crossings);
+    resync_timeout[resync_count - 1] = crossings;
+  endtask
+
+  // Send good words whose tag differs from the planned one in bit 8 alone
+  task automatic add_tag_bit8(input int stream, input int first, input int count);
+    for (int i = first; i < first + count; i++)
+      tag_bit8[stream][i] = 1'b1;
   endtask
 
   task automatic add_damage(input int stream, input int period, input int position, input int half, input logic [31:0] flip);
@@ -321,6 +336,39 @@ module stream_partition_256_tb;
           add_damage(0, 1, 8 * 37 + crossing, 1, HI_TAG8 | HI_PARITY);
       end
 
+      // Stream b never locks and stream a is alone when the timeout of 250
+      // crossings drops b, by then having written tags 256 to 263 over
+      // block 0. The grid is set on block 32. After a resync the streams
+      // change roles with a timeout of 255.
+      "skew_timeout_long": begin
+        index_count = 880;
+        add_resync(4, 1, 1);
+        add_timeout(250);
+        add_bad(1, 0, 4 + 555);
+        add_resync(4 + 556, 0, 0);
+        add_timeout(255);
+        add_bad(0, 4 + 555, 880 - 559);
+      end
+
+      // Tags with bit 8 turned while locked: single words, seven in a row
+      // across tag 256 and eight in a row, which lose stream b. After a
+      // resync both streams send new tags 256 and up before their first
+      // tag in block 0, stream a until it jumps to tag 3 and stream b past
+      // the crossing from which any tag of block 0 would be taken.
+      "errors_tag_bit8": begin
+        index_count = 700;
+        add_resync(4, 1, 3);
+        add_tag_bit8(0, 4 + 3, 1);
+        add_tag_bit8(0, 4 + 100, 1);
+        add_tag_bit8(0, 4 + 253, 7);
+        add_tag_bit8(1, 4 + 2 + 200, 1);
+        add_tag_bit8(1, 4 + 2 + 260, 1);
+        add_tag_bit8(1, 4 + 2 + 300, LOST_RUN);
+        add_resync(4 + 380, 1, 2);
+        add_tag_bit8(0, 4 + 380, 3);
+        add_tag_bit8(1, 4 + 381, 7);
+      end
+
       default: index_count = 0;
     endcase
   endtask
@@ -355,7 +403,7 @@ module stream_partition_256_tb;
   endfunction
 
   function automatic logic [63:0] planned_word(input int stream, input int index);
-    return make_word(planned_tag(stream, index), planned_stubs(stream, index), bad[stream][index]);
+    return make_word(planned_tag(stream, index) ^ (tag_bit8[stream][index] ? 256 : 0), planned_stubs(stream, index), bad[stream][index]);
   endfunction
 
   // Receiver model, one step per word as the specification's Receiving and
@@ -550,8 +598,9 @@ module stream_partition_256_tb;
   endfunction
 
   // Scheduler model: the grid is set at the first completion after which
-  // both streams report one block, and a burst follows every 8 crossings
-  // with the streams whose last block is that block or the next
+  // every candidate reports one block, and a burst follows every 8 crossings
+  // with the candidates whose last block is that block or the next. A skew
+  // timeout drops the candidates without a block, as in the top.
   typedef struct {
     longint core_edge;
     logic [6:0] block;
@@ -564,6 +613,10 @@ module stream_partition_256_tb;
   int grid_index = 0;
   logic [6:0] grid_block = '0;
   longint clear_edge = -1;
+  bit candidate [2] = '{1'b1, 1'b1};
+  int first_completion = -1;
+  int skew_timeout = -1;
+  bit dropped = 1'b0;
 
   // Bursts whose lists are due, in order
   list_t due_list [$];
@@ -581,15 +634,42 @@ module stream_partition_256_tb;
     logic [6:0] block;
     logic [1:0] mask;
     longint core_edge;
+    bit completion;
+    bit same;
+    bit found;
     if (!grid_set) begin
-      if ((completed_at[0][index] || completed_at[1][index]) && done_valid_after[0][index] && done_valid_after[1][index]
-          && done_block_after[0][index] == done_block_after[1][index]) begin
+      completion = 1'b0;
+      same = 1'b1;
+      found = 1'b0;
+      for (int stream = 0; stream < 2; stream++) begin
+        if (!candidate[stream])
+          continue;
+        completion |= completed_at[stream][index];
+        if (!done_valid_after[stream][index] || (found && done_block_after[stream][index] != block))
+          same = 1'b0;
+        block = done_block_after[stream][index];
+        found = 1'b1;
+      end
+      if (completion && first_completion < 0)
+        first_completion = index;
+      if (completion && same && found) begin
         grid_set = 1'b1;
         grid_index = index;
-        grid_block = done_block_after[0][index];
-        $display("bench: grid set by crossing %0d at block %0d", index, grid_block);
-      end else
+        grid_block = block;
+        $display("bench: grid set by crossing %0d at block %0d, streams %b%b", index, grid_block, candidate[1], candidate[0]);
+      end else begin
+        // Drop the candidates without a block once the timeout has run out
+        if (skew_timeout >= 0 && first_completion >= 0 && !dropped && index >= first_completion + skew_timeout) begin
+          dropped = 1'b1;
+          for (int stream = 0; stream < 2; stream++)
+            if (candidate[stream] && !done_valid_after[stream][index]) begin
+              candidate[stream] = 1'b0;
+              $display("bench: stream %0d timed out at crossing %0d, %0d after the first completion", stream, index,
+                       index - first_completion);
+            end
+        end
         return;
+      end
     end
     if ((index - grid_index) % 8 != 0)
       return;
@@ -601,7 +681,7 @@ module stream_partition_256_tb;
     if (clear_edge >= 0 && core_edge + LIST_CYCLES + 2 >= clear_edge)
       return;
     for (int stream = 0; stream < 2; stream++)
-      mask[stream] = done_valid_after[stream][index]
+      mask[stream] = candidate[stream] && done_valid_after[stream][index]
         && (done_block_after[stream][index] == block || done_block_after[stream][index] == 7'(block + 7'd1));
     commands.push_back('{core_edge, block, mask, 1'b0});
   endtask
@@ -627,8 +707,12 @@ module stream_partition_256_tb;
         cfg_resync = 1'b1;
         commands.push_back('{3 * longint'(i + 1), '0, '0, 1'b1});
         $display("bench: resync in crossing %0d", i);
-        next_resync++;
         grid_set = 1'b0;
+        candidate = '{1'b1, 1'b1};
+        first_completion = -1;
+        skew_timeout = resync_timeout[next_resync];
+        dropped = 1'b0;
+        next_resync++;
       end else
         cfg_resync = 1'b0;
       schedule(i);

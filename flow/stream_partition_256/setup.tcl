@@ -15,7 +15,11 @@ set target_utilization 0.52
 set cell_growth 1.175
 set core_width 1050.24
 set sram_halo 20.0
-set sram_side_halo 10.0
+# Every wire between the bands and the east strip turns at the SRAM
+# column's east edge. With 10 um there, global routing overflowed at the
+# corners of the middle pair once the tree and hold buffers were in, and
+# the incremental reroute after repair did not end in 20 minutes.
+set sram_side_halo 25.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 
