@@ -157,7 +157,7 @@ the specification and the plan.
      - The derivative's partition delays ``clk_fe`` at its pin until its registers lie 0.45 ns ahead of its ``clk_core`` registers, and every ECO pass of the top stops when a partition's two arrivals lie more than 0.5 ns apart. Where the ``clk_core`` pins are the later ones, the top brings the ``clk_fe`` pins level with them, and its first ECO pass delays only ``clk_core`` pins, so the partition's lead reaches the top whole and each delay cell adds to it. In release 1.4 routing grew the lead from 0.332 ns at the tree stage to 0.413 ns (run L1). A partition that stops at 0.45 ns therefore reads about 0.53 ns once routed, and the first pass stops at once. Even release 1.4's 0.413 ns, with the 0.163 ns that run M2 put in front of one ``clk_core`` pin, gives 0.576 ns. No step of the plan moves ``clk_fe`` at the top.
      - medium
      - The partition's tree stage brings its ``clk_fe`` registers to 0.1 to 0.25 ns ahead of its ``clk_core`` registers, which routes to about 0.2 to 0.35 ns. After its ``clk_core`` balance, the top's first ECO pass puts delay cells in front of the ``clk_fe`` pin driver of any partition that is more than 0.3 ns ahead, and the 0.5 ns stop stays as a guard. The late side is limited by setup at slow near 0.65 ns (run D1), so this keeps room on both sides.
-     - clock report of the routed derivative partition, and the offset that each ECO pass of ``concentrator_256`` prints per partition (proposed run: derivative top through the first ECO pass); hold at fast between ``clk_fe`` and ``clk_core`` in flat timing
+     - the first ECO pass of ``concentrator_256`` brings each partition within 0.3 ns by a delay cell at the early clock's pin and every pass stops beyond 0.5 ns (``eco_correct_clock_offset``, ``eco_hold_clock_offset``); run U2's offsets per partition, and flat timing of the derivative's release run
    * - D2. Spares and diodes are left out of a smaller partition core
      - The formula gives (385,067 + 217,829) / (0.52 x 1,050.24) = 1,103.95 um, rounded up to 293 rows (1,107.54 um), so the 1,163,183 um² core holds 51.83% before spares and diodes. Release 1.4's 22 spare groups (5,309 um²) weigh 0.46 point on this core and the 184 diodes at the SRAM inputs (1,001 um²) 0.09 point, which gives 52.37% against release 1.4's 52.39%. Release 1.1's final cells came 0.5% above the 1.175 estimate (218,329 against 217,258 um²), which here adds 0.09 point and leaves 52.47%, 0.03 point below the limit. Each further group adds 0.021 point, and the derivative's row areas (two bands 279.83 um high and the strip beside the SRAMs, 347.41 um wide) can need more groups than release 1.4's single 679.34 um band. The derivative section gives no budget line.
      - medium
@@ -167,7 +167,7 @@ the specification and the plan.
      - The locked testbench was written for release 1.4, in which a search, a wrong tag or a wrap never reuses an address. With ``skew_timeout`` at 255 and one candidate that never locks, the others (skew 0) complete block 0 at crossing *x*, write tags 256 to 263 over block 0's addresses at *x* + 250 to *x* + 257, and set the grid on block 32 at *x* + 256. This is the case behind the plan's claim that blocks overwritten during a long search are never read, and the run table gives no timeout above the reset value of 8. A good-parity word whose tag is the address plus 256 must be stored as an error word in both designs. An RTL that compared only the eight address bits would store its stubs, and ``shared_address_a`` and ``shared_address_b`` would not see it, because the word lands at its own address from its own block. Random wrong tags in the ``errors`` run hit bit 8 alone about once in 511. The same holds in seek for a good word with a tag from 256 to 263.
      - medium
      - The derivative's benches add a skew timeout of 250 and of 255 crossings with a stream that never locks, and good-parity words whose tag differs from the address only in bit 8, locked and in seek. Both designs run them with the same seeds against the one reference model.
-     - proposed runs ``skew_timeout_long`` and ``errors_tag_bit8``, at both levels
+     - runs ``skew_timeout_long`` and ``errors_tag_bit8`` of ``stream_partition_256_tb`` and ``concentrator_256_tb`` (derivative only, against each bench's own reference)
    * - D4. The clk_link aim puts the latest link register past 2.7 ns
      - The plan lengthens ``clk_link`` until its registers' mean is 2.6 ns at slow on placement estimates. In run T6 that aim routed to a mean of 2.690 ns and a range of 2.653 to 2.752 ns, 0.052 ns over the limit, and no ECO step moves ``clk_link`` afterwards. The derivative keeps the tree and the serializer's place, so it inherits the miss. With a spread of 0.1 ns, the routed mean must lie between 2.55 and 2.65 ns.
      - low
@@ -177,17 +177,17 @@ the specification and the plan.
      - The Interface page still defines the stored parity as the XOR of ``hi`` bits 18 to 0 and all of ``lo``, and the derivative section moves it to bit 19 without giving its span. Data flow still names a 51-bit stored word, which is 52 bits in the derivative. Take block 32's word at address 5, written by tag 261. A flip of ``hi`` bit 19 alone is ignored by release 1.4, where the bit is 0 and unchecked, so the stubs are sent. The derivative fails the parity, clears the word and sets the check flag. A flip of bit 19 with one stub bit is flagged by release 1.4 and passes the derivative with a wrong stub. Flips of bits 17 and 18 are caught by both. The Stored age check row reads as if the two designs behaved the same.
      - low
      - The derivative's stored word gives the parity as the XOR of ``hi`` bits 19 to 0 and all of ``lo``, equal to 0, over 52 bits. Data flow gives both widths. Shared addresses states that the ports match release 1.4 for every input at the pins but not for an upset inside an SRAM, where bit 19 differs.
-     - proposed run ``stored_upset``, which flips ``hi`` bits 17, 18 and 19 of one stored word of block 32 in the SRAM model and checks the frame against the derivative's model
+     - the specification's Shared addresses gives the 52-bit parity and the upset where the designs differ; runs ``stored_shared`` of ``stream_partition_256_tb`` and ``concentrator_256_fault_tb`` damage stored words of shared addresses, tag bit 8 with the parity among them
    * - D6. rst_fe_n is placed on two edges
      - The derivative's partition drawing puts ``rst_fe_n`` on the west edge, as release 1.4's drawing does, while the pin text places it on the east edge north of ``clk_core``. The Interface page puts every partition port other than the streams and ``clk_fe`` on the east. The floorplan check in CI holds pin sides, so one reading fails it.
      - low
      - ``rst_fe_n`` is on the west edge beside ``clk_fe`` at mid-height, since its synchronizer sits in the west column on the ``clk_fe`` trunk. The pin text and the Interface page's partition ports say so.
-     - floorplan check in CI, pin sides of ``stream_partition_256``
+     - the drawing is corrected: ``rst_fe_n`` is on the east edge, as the pin text and the Interface page have it; floorplan check in CI
    * - D7. Three derivative figures do not reproduce
      - The east strip loses 1% of its area with the height, not 3% (389.76 um x 4,634.28 um against 4,588.92 um of core height, 17,700 um² less). The partition has 184 SRAM inputs needing a delay cell and a diode, 144 on the A ports and 40 on the B ports with 8 address bits, where the Timing budgets give release 1.4's 190. A receiver returns to a block's addresses 249 crossings after the block's last crossing (tag 8\ *k* + 7 to 8\ *k* + 256), not 248. None of them changes a result.
      - low
      - The derivative section gives 1%, 184 and 249.
-     - specification
+     - specification (corrected)
 
 Idle code change of release 1.3
 -------------------------------

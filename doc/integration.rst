@@ -813,3 +813,43 @@ Note these limits of the Liberty views:
   lay 228.3 ps away from the view on the ``fe_command`` setup and hold
   arcs and 284.4 ps on the ``link_word`` clock-to-output. This was not
   measured on run D1.
+
+The 256-entry derivative
+------------------------
+
+``concentrator_256`` is the same block with its sixteen alignment SRAMs
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` in place of the 512x32 ones (see the
+specification's Derivative with 256-entry SRAMs). Its ports, their order
+and budgets, its clocks, resets, scan chains, words, frames, latency and
+the spare plan are release 1.4's, so a chip top that instantiates
+``concentrator`` instantiates the derivative unchanged. What differs for
+your chip is the outline, the pins' positions along the edges and the
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (``concentrator``)
+     - Derivative (``concentrator_256``)
+   * - Block outline
+     - 1,866.24 x 4,656.96 um
+     - about 1,505 x 4,600 um (from the routed partition's outline: four partitions, the 24.96 um west column and the 389.76 um east strip)
+   * - Partition outline
+     - 1,431.36 x 1,141.56 um
+     - 1,070.40 x 1,126.44 um (run U2)
+   * - ``fe_word`` pins
+     - level with each partition's band
+     - level with each partition's bands a and b, still on the west edge
+   * - Hand-off
+     - ``make handoff`` into ``build/handoff/``
+     - ``make handoff-256`` into ``build/handoff_256/``, every file named ``concentrator_256*`` or ``stream_partition_256*``
+
+The cells inside the views keep the module names ``concentrator`` and
+``stream_partition``, because the RTL is one for both designs. Note that
+the two releases' views must therefore never be read into one library or
+one GDS: keep the derivative's hand-off in a library of its own, and take
+the file names, not the cell names, as the release's mark.
+
+The derivative's power, timing and clock figures are given by its release
+run, which the release notes name once it is signed off.

@@ -3,6 +3,24 @@ Release notes
 
 Releases are named by their commit. The repository holds no tags.
 
+Release 1.5, in preparation
+---------------------------
+
+Release 1.5 will add the 256-entry derivative, ``stream_partition_256``
+and ``concentrator_256`` (specification, Derivative with 256-entry SRAMs),
+beside release 1.4's design, which stays in the tree. It has no release
+run yet, and no file of it is released.
+
+Release 1.4's RTL and flow scripts, as changed for the derivative, give
+release 1.4's synthesized netlists and its placed partition byte for byte
+(checked against run N1's build). ``make release-1.4`` rebuilds release
+1.4 from commit 8c10fb5 (a later commit than cdd2df5 with the same stage
+inputs) at run N1's thread counts and checks its final databases and GDS
+against the sha256 below, as ``make release-1.3`` does for release 1.3.
+It has not been run yet; the full build of release 1.4 from the current
+tree has not been run either, only its synthesis and the partition's
+placement.
+
 Release 1.4
 -----------
 

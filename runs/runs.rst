@@ -450,3 +450,25 @@ stages.
      - 0
      - 671,602 / 215,640
      - n1_release_run.rst
+   * - U1
+     - stream_partition_256
+     - 86f3acc
+     - placement of two SRAM arrangements of the derivative partition: the column against the west edge (no overflow, 1,185,163 um of wire) against the centred column (overflow 3,508, 1,427,803 um); the west arrangement kept
+     - +0.896 (west), +0.676 (centre)
+     - 0
+     -
+     - 0 (west), 3,508 (centre)
+     -
+     - 195,852 / 197,978
+     - u1_partition_arrangements.rst
+   * - U2
+     - stream_partition_256
+     - a62bfff
+     - derivative partition through GDS and sign-off: 29 checks passed (DRC, LVS, IR drop, power 12.641 mW, mutants, 6 faults); clocks failed on clock slew at typical (225.65 ps), record without a row; layout report: clk_core skew 0.776 ns and clk_fe offset -0.750 ns missed, both traced to the tree
+     - +0.646 (sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 216,282
+     - u2_derivative_partition.rst

@@ -17,6 +17,76 @@ set_max_fanout 8 [current_design]
 # A buf_8 root and trunk and buf_4 leaves, with buffers 200 um apart, took
 # 2.6 mW at the tree stage, and clk_core reached the registers 1.62 to
 # 1.93 ns after the pin (run J1).
+# Take the SRAM clock pins off the trees while they are built. With them on,
+# the builder gave the B_CLK pins of each SRAM pair a chain of nine to
+# eleven buffers, and the chain to the south pair crossed the middle SRAMs
+# on a wire that routing took round them: the pair's pins arrived 0.52 ns
+# after the north pair's and 0.06 ns after the latest register, for a
+# clk_core skew of 0.776 ns in the routed partition (run U2).
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# Give each clock gate whose registers lie in both bands a copy for the
+# south band. A gate's subtree otherwise joins its band a and band b
+# registers across the middle SRAMs on placement wires, and routing takes
+# the wire round them: in run U3 the reader's capture registers of stream
+# b, behind the one gate of read_valid, arrived 0.6 ns after the registers'
+# mean.
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_name] getWidth]]
+set band_x [ord::microns_to_dbu [expr {$core_margin_x + $sram_width + $sram_side_halo}]]
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set north {}
+  set south {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < $band_x} {
+      lappend [expr {$y > $middle ? "north" : "south"}] $iterm
+    }
+  }
+  if {![llength $north] || ![llength $south]} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_south]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$output getName]_south]
+  [$copy findITerm GCLK] connect $copy_net
+  set x 0
+  set y 0
+  foreach iterm $south {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x / [llength $south]}] [expr {$y / [llength $south]}]
+  $copy setPlacementStatus PLACED
+  puts "clock: [$inst getName] copied for [llength $south] south-band registers, [llength $north] stay north"
+  incr cloned
+}
+puts "clock: $cloned clock gates copied for the south band"
+
 clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
@@ -106,6 +176,142 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
+# Hang each SRAM clock pin on the register tree of its own clock, beside
+# the nearest register that no clock gate drives: a buf_16 beside the pin
+# takes the input of that register's leaf buffer, so that the pin arrives
+# with the registers around it.
+proc clock_root_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+set ungated_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set root [clock_root_of $clock_pin]
+  if {$root eq ""} {
+    continue
+  }
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  dict lappend ungated_leaves $root [list [$inst getLocation] $leaf]
+}
+# The leaf nets are full, so the driver may sit on a net higher up, with a
+# buf_8 for each level that it skips
+proc free_ancestor {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  set skipped 0
+  while {$net ne "NULL"} {
+    set loads [llength [lmap load [$net getITerms] {if {![$load isInputSignal]} continue; set load}]]
+    if {$loads < 8} {
+      return [list $net $skipped]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr skipped
+  }
+  return {}
+}
+foreach item $sram_clock_pins {
+  lassign $item iterm root
+  if {![dict exists $ungated_leaves $root]} {
+    utl::error FLW 87 "no ungated register on $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set box [$iterm getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set best {}
+  foreach entry [dict get $ungated_leaves $root] {
+    lassign $entry location leaf
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  set leaf [lindex $best 1]
+  set found [free_ancestor $leaf]
+  if {![llength $found]} {
+    utl::error FLW 88 "no net above [$leaf getName] with room for [[$iterm getInst] getName]"
+  }
+  lassign $found input skipped
+  set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set toward_band [expr {[[$iterm getInst] getOrient] eq "MX" ? 1 : -1}]
+  set y [expr {$pin_y + $toward_band * [ord::microns_to_dbu [expr {$sram_halo + 4.0}]]}]
+  for {set level 0} {$level <= $skipped} {incr level} {
+    set master [expr {$level == $skipped ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_driver_$level]
+    set net [odb::dbNet_create $block ${name}_net_$level]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $input
+    [$driver findITerm X] connect $net
+    $driver setLocation $pin_x $y
+    $driver setPlacementStatus PLACED
+    set input $net
+  }
+  $iterm connect $input
+  puts [format "clock: %s/%s beside %s (%.0f um), %d levels above its leaf" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] [ord::dbu_to_microns [lindex $best 0]] $skipped]
+}
+
+# Move each SRAM driver up the tree, one net at a time, while its pin
+# arrives more than 0.1 ns after its clock's registers' mean. The wire
+# from the tree to the pin is up to 300 um long, and on the first trial
+# the B_CLK pins arrived 0.42 ns after the clk_core registers' mean.
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [clock_arrivals slow]
+  set moved 0
+  foreach clock {clk_core clk_fe} {
+    set mean [mean_arrival $arrivals $clock flop]
+    foreach item [dict get $arrivals $clock,sram] {
+      lassign $item pin arrival
+      if {$arrival <= $mean + 0.1} {
+        continue
+      }
+      lassign [split $pin /] sram_path term
+      set first [$block findInst [string map {. _} $sram_path]_${term}_driver_0]
+      if {$first eq "NULL"} {
+        utl::error FLW 89 "no driver chain for $pin"
+      }
+      set input [[$first findITerm A] getNet]
+      set feeder [$input getFirstOutput]
+      if {$feeder eq "NULL" || [[$feeder getInst] findITerm A] eq "NULL"} {
+        continue
+      }
+      set above [[[$feeder getInst] findITerm A] getNet]
+      set loads [llength [lmap load [$above getITerms] {if {![$load isInputSignal]} continue; set load}]]
+      if {$loads >= 8} {
+        continue
+      }
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $above
+      puts [format "clock: %s %.3f ns against the registers' mean %.3f ns, driven from %s" $pin $arrival $mean [$above getName]]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+
 # Drive the SRAM clock pins from buf_16
 # Each SRAM clock pin loads its driver like several flops, and with buf_8
 # drivers their slew at typical reached 148 ps against sign-off's 150 ps.
@@ -120,8 +326,10 @@ foreach sram [get_cells -filter "ref_name == $::sram_name" -hierarchical *] {
   }
 }
 
-# Delay clk_fe at its pin until its registers lie within 0.45 ns of the
-# clk_core registers' mean arrival
+# Delay clk_fe at its pin until its registers lie within 0.15 ns of the
+# clk_core registers' mean arrival. Routing took the derivative's clk_core
+# registers 0.3 ns later than the tree stage estimated: with a target of
+# 0.45 ns the routed partition read -0.750 ns (run U2).
 # The clock gates of release 1.4 lengthened the clk_core tree: with both
 # pins ideal and together, the partition's clk_fe registers arrived 0.785 ns
 # before its clk_core registers at slow once routed (run K3), against the
@@ -135,7 +343,7 @@ foreach sram [get_cells -filter "ref_name == $::sram_name" -hierarchical *] {
 # routing, which moved the offset by up to 0.1 ns from the tree stage.
 # One sg13g2_dlygate4sd1_1 moved clk_fe by 0.81 ns at slow in a first
 # trial, so buffers take the steps under 0.9 ns.
-set fe_offset_target -0.45
+set fe_offset_target -0.15
 proc fe_core_offset {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

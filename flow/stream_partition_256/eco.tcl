@@ -36,3 +36,9 @@ set eco_near_antenna_ports 0
 set eco_split_overloaded 1
 set eco_split_buffer sg13g2_buf_4
 set eco_split_fanout 8
+
+# Clock pins over 0.18 ns of slew at slow get a buffer of their own, which
+# keeps them under sign-off's 150 ps at typical. In run U2 23 register clock
+# pins in the east strip read up to 226 ps at typical.
+set eco_clock_slew 0.18
+set eco_clock_buffer sg13g2_buf_8

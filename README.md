@@ -3,16 +3,97 @@
 The digital core of a tracker module's concentrator ASIC, in IHP SG13G2 at
 120 MHz. Eight front-end chips each send a 64-bit word of up to three stubs
 per 40 MHz bunch crossing. The block aligns the eight streams by crossing tag
-in sixteen 512x32 two-port SRAMs, keeps the 16 stubs with the smallest
-absolute bend of every eight-crossing block, and sends each block as one
-320-bit frame of 20-bit words on an 80 MHz link, with the idle code
-`0xA5A5A` between frames. It is built as two levels: a hardened
-`stream_partition` (two streams, four SRAMs) placed four times, and the top
-`concentrator` with the fast-command decoder, configuration, scheduler,
-four-way merge, packer and serializer. Both levels carry spare cells for
-later metal-only fixes, each spare output with a routing access kept free.
+in sixteen two-port SRAMs, keeps the 16 stubs with the smallest absolute
+bend of every eight-crossing block, and sends each block as one 320-bit
+frame of 20-bit words on an 80 MHz link, with the idle code `0xA5A5A`
+between frames. It is built as two levels: a hardened partition (two
+streams, four SRAMs) placed four times, and the top with the fast-command
+decoder, configuration, scheduler, four-way merge, packer and serializer.
+Both levels carry spare cells for later metal-only fixes, each spare output
+with a routing access kept free.
 
-<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition (run N1): four SRAMs at the north and south edges, the logic band between them">
+The tree holds two designs of one RTL, port for port and cycle for cycle:
+
+- **Release 1.4**, `stream_partition` and `concentrator`, with 512x32
+  alignment SRAMs: released and signed off (run N1).
+- **The 256-entry derivative** (release 1.5, in development),
+  `stream_partition_256` and `concentrator_256`, with 256x32 SRAMs, for a
+  smaller die, about three times as high as wide. Its design file list
+  chooses the depth; the specification's section Derivative with 256-entry
+  SRAMs gives what differs and why the ports cannot tell.
+
+<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_u2.png" width="200" alt="Routed partition of the derivative (run U2): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip">
+
+| Target | Specification | Release 1.4 (run N1) | Derivative (runs U1 to U4, development) |
+| --- | --- | --- | --- |
+| Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,205,700 um² (U2) |
+| Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,921,000 um², 3.05 (top's floorplan on U2's partition) |
+| SRAM area in a partition | 602,600 um²; derivative 385,000 to 390,000 um² | 602,601 um² | 385,067 um² |
+| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.641 mW (U2) / block not routed |
+| Latency, spread; frame period | at most 40, 0; 24 core cycles | 31.5, 0; 24 | 31.5, 0; 24 (locked bench on the derivative) |
+| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.88% (U2), 51.73% (U3) |
+| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.646 / +0.022 ns (U2) |
+| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | **0.776 ns (U2), 0.873 ns (U3): open** |
+| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | **-0.750 ns (U2)**, -0.088 ns (U3) |
+| Clock slew at typical | at most 150 ps | met | **225.65 ps at 23 pins (U2): open** |
+| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | top not yet signed off |
+| Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | 30/30, 20/20 partition; 29/30, 20/20 top; 100% lines |
+| IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.093%, clean, match (U2) |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | **partition FAIL on clocks (U2), top not run** |
+
+## Derivative: state
+
+The derivative's RTL, testbenches, sign-off configurations, flow settings
+and floorplans are in the tree, with the specification's derivative
+sections and review rows D1 to D7. The derivative has no release run
+yet; its figures above come from development builds of the commits that
+[runs/runs.rst](runs/runs.rst) names (U1 to U4), not from a release.
+
+Closed for the derivative:
+
+- One RTL for both designs: the file list chooses `alignment_pkg` and the
+  `alignment_sram` wrapper (`rtl/sram_2p_512x32.sv` or
+  `rtl/sram_2p_256x32.sv`), with no parameter at the partition's
+  instance. The derivative keeps the tag's bit 8 beside the epoch in each
+  stored word and checks both on read. Release 1.4's RTL gives run N1's
+  synthesized netlists byte for byte, and its partition placed by this
+  flow is run N1's byte for byte.
+- The locked bench passes unchanged on both derivative levels
+  (`signoff ... --only lock,design,bench`). The locked fault bench binds the
+  512x32 macro and is replaced there by `tb/concentrator_256_fault_tb.sv`
+  (a row in [tb/pending](tb/pending)). New benches cover tag wraps at 256
+  with skews 0 and 7, resyncs in each half of the tags, a lost and a
+  timed-out stream across the wraps (timeouts up to 255 crossings), tags
+  off the address only in bit 8, and stored words damaged at shared
+  addresses; six deliberate faults in `tests/faults/` are each caught, and
+  `tests/cases/shared_address_late_burst.sh` shows the shared-address
+  assertion failing on a late burst.
+- The partition's SRAM arrangement, chosen at placement from two (run U1:
+  the column against the west edge had no overflow and 17% less wire than
+  the centred one), and the block's outline at 3.05 to 1.
+- The top's flow now holds what release 1.4 left to the layout report: the
+  partitions' registers are taken 0.10 ns later than their views give in
+  both clock balances, every ECO pass checks `clk_fe` against `clk_core`
+  at each partition's registers (and the first pass brings it within
+  0.3 ns), and the later passes split every net over the fanout limit of 8
+  by the timer's own check, diodes counted.
+
+Open for the derivative, and why:
+
+- **Partition clocks.** Run U2's tree put the south SRAM pair's clock pins
+  0.52 ns after the north pair's, on a chain that crossed the middle SRAMs
+  and was routed round them; run U3 hangs the SRAM pins on the register
+  tree (pins within 0.05 ns of one another, `clk_fe` offset -0.088 ns) but
+  the reader's capture registers of both bands share one clock gate, whose
+  subtree crosses the same SRAMs (skew 0.873 ns). Run U4 gives such gates a
+  copy for the south band; its result is in the runs table if it landed.
+  U3's second ECO pass lost 1.1 ns of setup slack at slow (+0.366 to
+  -0.764 ns on the flow's extraction) with three hold delay cells of
+  `dlygate4sd3_1`, not yet traced to its endpoint.
+- **Top.** `concentrator_256` has been placed and clocked on run U2's
+  partition (tree stage: setup +0.006 ns), not signed off.
+- **Release 1.5.** No release run; `make release-1.4` and a full build of
+  release 1.4 from the current tree have not been run.
 
 ## Release 1.4: state
 
@@ -231,15 +312,28 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test and a check that the committed cases are
 what the generator writes, the cases that fail the base check and the
-build comparison, the four-state reset simulation, `signoff` on lock,
-design, bench, mutants and coverage at both levels, the partition flow
-through global placement, the floorplan check, the spare access case on
-the placed partition, and `signoff run --early` on the placed partition
-and on the synthesized top with the views of the partition's clock-tree
-stage. A fresh clone with an empty `HOME` passed `.ci/run` in 5 min 28 s
-at commit f7b0c73.
+build comparison, the four-state reset simulation of both designs,
+`signoff` on lock, design, bench, mutants and coverage at all four levels,
+both partitions' flows through global placement with their floorplan
+checks, the floorplan check's bad-input case, the spare access case, the
+shared-address assertion's case, and `signoff run --early` on both placed
+partitions and on both synthesized tops with the views of their
+partition's clock-tree stage. A fresh clone with an empty `HOME` passed
+`.ci/run` in 5 min 28 s at commit f7b0c73, before the derivative; it has
+not been run since.
 
-`make signoff` (outside CI) builds release 1.4 from the checkout: both
+`DESIGN` picks the design that `make signoff`, `reports`, `four-state`,
+`strict-antenna` and `hold-report` take: `DESIGN=256` (the default) for
+the derivative's levels, `DESIGN=base` for release 1.4's. Every level has
+its own targets (`make stream_partition_256-views`,
+`make concentrator-final` and so on). `make handoff` collects release
+1.4's views and `make handoff-256` the derivative's, into
+`build/handoff_256/` with every file named after its level.
+`make benches-256` runs every extra testbench of the derivative in
+Verilator. `make release-1.4` rebuilds release 1.4 from its own commit
+and checks its sha256.
+
+`make signoff DESIGN=base` (outside CI) builds release 1.4 from the checkout: both
 levels through floorplan, placement, clock trees, routing, ECO passes and
 GDS, with their views, then `signoff` in full on the partition and on the
 top, the four-state and scan shift simulations on the final netlists, the
