@@ -472,3 +472,14 @@ stages.
      - 0
      - 216,282
      - u2_derivative_partition.rst
+   * - U3
+     - stream_partition_256
+     - 3f9b58a (without the clock gate copies)
+     - SRAM clock pins hung on the register tree: SRAM pins within 0.05 ns, clk_fe offset -0.088 ns, clk_core skew 0.873 ns from the reader's shared capture clock gate; second ECO pass lost 1.1 ns of setup
+     - -0.764 (flow, after the second pass)
+     - 1.172
+     - +0.019
+     - 0
+     - 0
+     - 214,624
+     - u3_partition_sram_clocks.rst

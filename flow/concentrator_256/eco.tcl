@@ -457,6 +457,8 @@ proc eco_correct_clock_offset {} {
   set offsets [partition_clock_offsets]
   set added [dict create]
   for {set round 1} {$round <= 8} {incr round} {
+    # Bring the timer up to date with the cells that the last round added
+    sta::worst_slack_cmd max
     set done 1
     dict for {partition offset} $offsets {
       set need [expr {abs($offset) - $::eco_clock_offset_target}]
