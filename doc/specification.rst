@@ -1775,13 +1775,16 @@ The centred column splits the sort logic between two strips and carries
 every list bit across the SRAMs, so it is kept only as the record.
 
 The core height follows from the synthesized area as for release 1.4:
-(385,067 + 1.175 x (162,989 + 22,397)) / (0.52 x 1,050.24) gives a core of
-1,050.24 x 1,107.54 um and a die of 1,070.40 x 1,130.22 um (1,209,800 um²,
-against the limit of 1,300,000 um²). The width was chosen for the block's
-height: four partitions of 1,130.22 um with three 22.68 um channels and the
-margins make the block 4,611.6 um high, and the west column (24.96 um), a
-partition and the east strip (389.76 um) make it 1,505.3 um wide, 3.06 times
-as high as wide and 6,942,000 um² (limit 7,400,000 um²).
+(385,067 + 1.175 x (161,982 + 22,397)) / (0.52 x 1,050.24) gives a core of
+1,050.24 x 1,103.76 um and a die of 1,070.40 x 1,126.44 um (1,205,700 um²,
+against the limit of 1,300,000 um²), with the synthesized area of runs U2
+to U4. The width was chosen for the block's height: four partitions of
+1,126.44 um with three 22.68 um channels and the margins make the block
+4,596.48 um high, and the west column (24.96 um), a partition and the east
+strip (389.76 um) make it 1,505.76 um wide, 3.05 times as high as wide and
+6,921,200 um² (limit 7,400,000 um²), as the top's floorplan on run U2's
+partition gave. The routed partitions of runs U2 to U4 measured 51.70% to
+51.88%.
 
 The west column and the east strip keep release 1.4's widths. The column's
 width is set by its widest cell, not its area, and at the new height it
@@ -1800,9 +1803,21 @@ lies level with a band, since the SRAMs stand against the west edge.
 enters the east edge at mid-height. On the east edge the list lies within
 150 um of ``clk_core``, ``done_``, ``cfg_`` and ``rst_fe_n`` north of it,
 and ``burst_``, ``rst_core_n`` and the scan pins south of it. The trees are
-built as in release 1.4, with the same buffers, cluster size and fanout
-limit, and ``clk_fe`` is delayed at its pin until its registers lie 0.45 ns
-ahead of the ``clk_core`` registers' mean.
+built with release 1.4's buffers, cluster size and fanout limit, with
+three changes that the derivative's floorplan needs, since a tree net that
+joins band a and band b on placement wires crosses the middle SRAMs and is
+routed round them (runs U2 to U4):
+
+- The SRAM clock pins are taken off the trees while they are built. Each
+  is then driven by a ``buf_16`` beside it from the register tree of its
+  clock, moved up the tree until it arrives within 0.1 ns of the
+  registers' mean.
+- A clock gate whose registers lie in both bands gets a copy for the south
+  band.
+- ``clk_fe`` is delayed at its pin until its registers lie 0.15 ns ahead
+  of the ``clk_core`` registers' mean, since routing brings the
+  ``clk_core`` registers about 0.3 ns later than the tree stage
+  estimates.
 
 At the top, three things that release 1.4 left to the layout report are
 held by the flow:

@@ -483,3 +483,14 @@ stages.
      - 0
      - 214,624
      - u3_partition_sram_clocks.rst
+   * - U4
+     - stream_partition_256
+     - 3f9b58a
+     - clock gates with registers in both bands copied for the south band: clk_core skew 0.711 ns (the five latest registers behind the ECO's clock-slew buffers), clk_fe offset -0.168 ns; sign-off 30 checks passed, power 12.407 mW, record without a row
+     - +0.481 (sign-off)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 214,282
+     - u4_partition_gate_copies.rst
