@@ -486,6 +486,31 @@ if {[info exists eco_clock_slew]} {
     }
   }
   puts "eco: [llength $slow_pins] clock pins over $eco_clock_slew ns of slew"
+
+  # Resize the leaf driver of each such pin instead, where the level asks
+  # for it, so that its registers keep their place in the tree
+  if {[info exists eco_clock_slew_resize] && $eco_clock_slew_resize} {
+    set resized {}
+    foreach name $slow_pins {
+      set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        utl::error FLW 90 "$name has no driver"
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] in $resized} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(2|4|8)$} $master - size]} {
+        utl::error FLW 91 "$name is driven by [$inst getName] ($master), no buffer to resize"
+      }
+      set larger sg13g2_buf_[dict get {2 8 4 8 8 16} $size]
+      puts "eco: [$inst getName] resized from $master to $larger for $name"
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $larger
+      lappend resized [$inst getName]
+    }
+    set slow_pins {}
+  }
   foreach name $slow_pins {
     set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
     puts [format "eco: %s in front of %s, slew %.3f ns" $eco_clock_buffer $name [get_property [get_pins $name] slew_max]]

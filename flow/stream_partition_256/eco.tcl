@@ -37,8 +37,11 @@ set eco_split_overloaded 1
 set eco_split_buffer sg13g2_buf_4
 set eco_split_fanout 8
 
-# Clock pins over 0.18 ns of slew at slow get a buffer of their own, which
-# keeps them under sign-off's 150 ps at typical. In run U2 23 register clock
-# pins in the east strip read up to 226 ps at typical.
+# Clock pins over 0.18 ns of slew at slow have their leaf driver resized,
+# which keeps them under sign-off's 150 ps at typical. In run U2 23 register
+# clock pins in the east strip read up to 226 ps at typical; in run U4 a
+# buffer in front of each such pin brought five registers 0.23 ns after the
+# next latest and the partition's clk_core skew to 0.711 ns.
 set eco_clock_slew 0.18
 set eco_clock_buffer sg13g2_buf_8
+set eco_clock_slew_resize 1
