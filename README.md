@@ -22,24 +22,24 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
   chooses the depth; the specification's section Derivative with 256-entry
   SRAMs gives what differs and why the ports cannot tell.
 
-<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_u4.png" width="200" alt="Routed partition of the derivative (run U4): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip">
+<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_u5.png" width="200" alt="Routed partition of the derivative (run U5): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip">
 
-| Target | Specification | Release 1.4 (run N1) | Derivative (runs U1 to U4, development; partition figures U4's) |
+| Target | Specification | Release 1.4 (run N1) | Derivative (runs U1 to U5, development; partition figures U5's) |
 | --- | --- | --- | --- |
 | Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,205,700 um² |
 | Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,921,000 um², 3.05 (top's floorplan on U2's partition) |
 | SRAM area in a partition | 602,600 um²; derivative 385,000 to 390,000 um² | 602,601 um² | 385,067 um² |
-| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.407 mW / block not routed |
+| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.359 mW / block not routed |
 | Latency, spread; frame period | at most 40, 0; 24 core cycles | 31.5, 0; 24 | 31.5, 0; 24 (locked bench on the derivative) |
-| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.70% |
-| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.481 / +0.070 ns |
-| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | **0.711 ns: open** (U2 0.776, U3 0.873) |
-| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.168 ns (U2: -0.750) |
+| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.69% |
+| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.489 / +0.077 ns |
+| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | 0.470 ns (U2 0.776, U3 0.873, U4 0.711) |
+| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.170 ns (U2: -0.750) |
 | Clock slew at typical | at most 150 ps | met | met (U2: 225.65 ps at 23 pins) |
 | Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | top not yet signed off |
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | 30/30, 20/20 partition; 29/30, 20/20 top; 100% lines |
 | IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.099%, clean, match |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | **partition: 30 checks pass, `record` has no row yet (U4); top not run** |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | **partition: 30 checks pass, `record` had no row (U5); top not run** |
 
 ## Derivative: state
 
@@ -81,25 +81,25 @@ Closed for the derivative:
 
 Open for the derivative, and why:
 
-- **Partition clock skew.** The layout report reads 0.711 ns against
-  0.6 ns in run U4. Runs U2 to U4 found and fixed two causes (a tree chain
-  to the south SRAM pair that routing took round the middle SRAMs, and one
-  clock gate for both bands' capture registers); the remaining one is the
-  ECO's clock-slew step, which put a `buf_8` in front of five reader
-  registers' clock pins and made them 0.23 ns later than the next latest.
-  Run U3's second ECO pass lost 1.1 ns of setup on the flow's extraction
-  with three hold delay cells; U4's did not (+0.079 to +0.051 ns), and the
-  cause in U3 was not traced.
+- **Partition clocks, closed in run U5.** Runs U2 to U5 found and fixed
+  three causes of the partition's clk_core skew: a tree chain to the south
+  SRAM pair that routing took round the middle SRAMs (U2), one clock gate
+  for both bands' capture registers (U3), and the ECO's clock-slew buffers
+  in front of five clock pins (U4). U5's layout report passes (skew
+  0.470 ns, `clk_fe` offset -0.170 ns). Run U3's second ECO pass lost
+  1.1 ns of setup on the flow's extraction with three hold delay cells;
+  U4's and U5's did not, and the cause in U3 was not traced.
 - **Record.** `runs/signoff.csv` has no row for the derivative's levels;
   sign-off's `record` check fails until a `--record` run on the final
-  partition writes it.
+  partition writes it (a `--record` run on U5's build was started at the
+  end of this work; its result is in the runs table if it landed).
 - **Top.** `concentrator_256` has been placed and clocked on run U2's
   partition (tree stage: setup +0.006 ns) and not signed off. Its first ECO
   pass, run by hand on a copy of that build and stopped in its reroute,
   brought the four partitions' `clk_fe` offsets from -0.44 to -0.82 ns to
   within 0.3 ns and placed the skew window with the 0.10 ns allowance; the
   top's fanout split in the later passes has not run yet. The partition
-  that the top will be built on is U4's with its clock-slew fix.
+  that the top will be built on is U5's.
 - **Release 1.5.** No release run; `make release-1.4` and a full build of
   release 1.4 from the current tree have not been run.
 
