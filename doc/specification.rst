@@ -1818,6 +1818,9 @@ routed round them (runs U2 to U4):
   of the ``clk_core`` registers' mean, since routing brings the
   ``clk_core`` registers about 0.3 ns later than the tree stage
   estimates.
+- The ECO resizes the leaf driver of a clock pin over 0.18 ns of slew at
+  slow, where release 1.4's puts a buffer in front of the pin. In run U4
+  such buffers brought five registers 0.23 ns after the next latest.
 
 At the top, three things that release 1.4 left to the layout report are
 held by the flow:

@@ -497,7 +497,7 @@ stages.
    * - U5
      - stream_partition_256
      - e55e328
-     - U4's build with the ECO's clock-slew fix at the leaf driver: layout report PASS (clk_core skew 0.470 ns, clk_fe offset -0.170 ns, utilization 51.69%); sign-off 30 checks passed, power 12.359 mW, record without a row before the --record run
+     - U4's build with the ECO's clock-slew fix at the leaf driver: layout report PASS (clk_core skew 0.470 ns, clk_fe offset -0.170 ns, utilization 51.69%); sign-off 30 checks passed, power 12.359 mW, record without a row; then signoff --record on the same build: SIGNOFF PASS (30 checks), rows written to runs/signoff.csv
      - +0.489 (sign-off)
      - 0
      - +0.077

@@ -35,4 +35,9 @@ the pin. Synthesis, floorplan, placement, clock tree and routing are U4's
      - FAIL (skew)
      - PASS
 
-Sign-off of this build is in the runs table.
+``signoff run signoff/stream_partition_256.toml -j 8`` on this build
+passed 30 checks (setup +0.489 ns, hold +0.077 ns, power 12.359 mW at the
+workload, DRC, LVS, IR drop, mutants and the six faults among them) and
+failed ``record`` only, for want of a row. The same run with ``--record``
+then gave SIGNOFF PASS and wrote the level's rows in ``runs/signoff.csv``.
+The top has not been built on this partition.

@@ -39,7 +39,7 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
 | Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | top not yet signed off |
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | 30/30, 20/20 partition; 29/30, 20/20 top; 100% lines |
 | IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.099%, clean, match |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | **partition: 30 checks pass, `record` had no row (U5); top not run** |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition: SIGNOFF PASS on U5's build (with `--record`, which wrote its rows); **top not run** |
 
 ## Derivative: state
 
@@ -89,10 +89,10 @@ Open for the derivative, and why:
   0.470 ns, `clk_fe` offset -0.170 ns). Run U3's second ECO pass lost
   1.1 ns of setup on the flow's extraction with three hold delay cells;
   U4's and U5's did not, and the cause in U3 was not traced.
-- **Record.** `runs/signoff.csv` has no row for the derivative's levels;
-  sign-off's `record` check fails until a `--record` run on the final
-  partition writes it (a `--record` run on U5's build was started at the
-  end of this work; its result is in the runs table if it landed).
+- **Record.** `signoff run --record` on U5's build gave SIGNOFF PASS for
+  `stream_partition_256` (30 checks) and wrote its rows in
+  `runs/signoff.csv`; they are a development build's, and the release run
+  writes them again.
 - **Top.** `concentrator_256` has been placed and clocked on run U2's
   partition (tree stage: setup +0.006 ns) and not signed off. Its first ECO
   pass, run by hand on a copy of that build and stopped in its reroute,
