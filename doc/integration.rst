@@ -384,7 +384,7 @@ A reset of one domain alone has this effect at the ports:
    * - ``rst_core_n``
      - words and commands are taken as usual
      - a frame already started is sent whole, then idle words (``0xA5A5A``)
-     - the slot grid is set again from the next completions, with the normal latency and no resync
+     - the slot grid is set again from the completions, with the normal latency and no resync; a stream that locked an odd number of laps after the others is dropped again at the skew timeout (see *Interface*, Scheduling)
    * - ``rst_link_n``
      - no change
      - ``link_word`` and ``link_strobe`` 0, and a frame in progress is cut; from the third ``clk_link`` edge after the pin rises, idle words (the code ``0xA5A5A``, see *Interface*)

@@ -340,10 +340,19 @@ not matter which stream that is.
 
 **Skew timeout.** Let *x* be the first crossing at which a candidate
 completes a block. If the grid has not been set by crossing *x* + *T*, where
-*T* is ``skew_timeout``, the candidates that do not report a block at that
-crossing (not yet locked, or lost) are dropped until the next resync, and the grid is set, by the rule above, at
-the next crossing at which the remaining candidates complete a block. The
-first block is then that block, and the latency is the normal one.
+*T* is ``skew_timeout``, candidates are dropped at that crossing, until the
+next resync or core reset: those that do not report a block (not yet locked,
+locked without a completed block, or lost), and those out of step. Two
+blocks are *in step* when they differ by at most one (seven-bit numbers).
+The candidates that report a block are then in step, or they form two groups
+an epoch apart, because a stream that locked an odd number of laps after the
+others reports blocks of the other epoch. Let *a* be the lowest-numbered
+candidate that reports a block, and *b* the lowest-numbered one whose block
+is out of step with that of *a*. The candidates in step with *b* are kept
+when they outnumber those in step with *a*; otherwise those in step with *a*
+are kept. The grid is set, by the rule above, at the next crossing after
+*x* + *T* at which the remaining candidates complete a block. The first block
+is then that block, and the latency is the normal one.
 
 **Slots.** The slot of block *b* + *j* is at core cycle 3\ *n* + 5 + 24\ *j*.
 Its burst carries the block and a mask of the candidates whose last complete
@@ -354,7 +363,13 @@ enabled stream outside the mask is marked *missing* in the header. A stream
 that misses a slot never moves the grid.
 
 After a reset of ``clk_core`` the scheduler starts in the same way, with the
-enabled streams as candidates and the completions after the reset.
+enabled streams as candidates and the completions whose block count changes
+at or after the first ``clk_core`` edge after the reset ends (the third
+after ``rst_core_n`` rises). Streams dropped before the reset are candidates
+again. Where every candidate is in step the grid is set from the first
+completions after the reset; where one stream locked an odd number of laps
+after the others, the candidates never report one block, and the grid is set
+after the skew timeout, which drops the smaller group.
 
 Processing a block
 ------------------
@@ -576,7 +591,7 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - every stream reports no block, so the grid stays and each slot gives a frame with every enabled stream missing, until a resync after the release
    * - ``rst_core_n``
      - scheduler, read, sort, merge and packer cleared; ``frame_ready`` low; the core frame register keeps its value
-     - the link finishes a frame it has started and then sends idle words; the receivers keep running; after the release the grid is set again from the next completions, with the normal latency
+     - the link finishes a frame it has started and then sends idle words; the receivers keep running; after the release the grid is set again from the completions, by the rules of Scheduling, with the normal latency
    * - ``rst_link_n``
      - serializer cleared, ``link_word`` and ``link_strobe`` 0 at the pins
      - the core goes on; a frame in progress is cut; after the release the link sends idle words and starts on the next ``frame_ready``

@@ -1514,6 +1514,12 @@ Testbench runs
    * - ``bunched``
      - more than ``LIST_DEPTH`` passing stubs of one block in one partition
      - overflow and truncation flags, frames equal to the model
+   * - ``reset_core_lap_late`` (extra run of the same bench)
+     - one stream locked a lap late by bad words in block 0, skew 0; then ``rst_core_n`` alone for four core cycles
+     - frames again one per 24 core cycles after the skew timeout, with the normal latency, the late stream out of the mask and marked missing
+   * - ``reset_core_long_lap_late`` (extra run of the same bench)
+     - streams 0 and 1 locked a lap late, with skew; ``rst_core_n`` held low across their lock
+     - the larger group of candidates is kept at the skew timeout although the late streams are the lowest-numbered, frames as in ``reset_core_lap_late``
 
 Timing and layout runs
 ~~~~~~~~~~~~~~~~~~~~~~

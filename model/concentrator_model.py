@@ -449,6 +449,30 @@ class Scheduler:
         blocks = {receivers[stream].done_block for stream in streams}
         return blocks.pop() if len(blocks) == 1 else None
 
+    @staticmethod
+    def in_step(block, other):
+        return (block - other + 1) % BLOCKS <= 2
+
+    @classmethod
+    def kept(cls, receivers, candidates):
+        """Candidates kept at the skew timeout: those reporting a block in step
+        with the lowest-numbered reporting candidate (group a), or, when more
+        report blocks in step with the lowest-numbered one out of step with
+        it (group b), those."""
+        reporting = [stream for stream in candidates if receivers[stream].done_valid]
+        if not reporting:
+            return []
+        block_a = receivers[reporting[0]].done_block
+        group_a = [stream for stream in reporting
+                   if cls.in_step(receivers[stream].done_block, block_a)]
+        rest = [stream for stream in reporting if stream not in group_a]
+        if not rest:
+            return group_a
+        block_b = receivers[rest[0]].done_block
+        group_b = [stream for stream in reporting
+                   if cls.in_step(receivers[stream].done_block, block_b)]
+        return group_b if len(group_b) > len(group_a) else group_a
+
     def sample(self, crossing, receivers, configuration, notes):
         if not self.started:
             self.start(configuration)
@@ -470,7 +494,7 @@ class Scheduler:
         if crossing < self.first_completion + self.timeout:
             return
         self.dropped = True
-        self.candidates = [stream for stream in self.candidates if receivers[stream].done_valid]
+        self.candidates = self.kept(receivers, self.candidates)
         remaining = [stream for stream in self.candidates if receivers[stream].completed]
         if remaining and self.same_block(receivers, self.candidates) is not None:
             notes.append(f"crossing {crossing}: timeout drop and a completion in one crossing")

@@ -830,6 +830,57 @@ def check_bunched(case, frames, depth):
     require(rejected, "window rejection not seen")
 
 
+# 13. rst_core_n alone with a stream locked a lap late
+
+def lap_late(case, resync, streams):
+    # Spoil block 0 of the new sequence on the given streams, so that they
+    # lock on tag 0 of the next lap, in epoch 0 while the others are in epoch 1
+    for stream in streams:
+        start = resync + case.latencies[stream]
+        case.fronts[stream].fault_range(start, start + 7, "parity")
+
+
+def reset_core_lap_late(depth):
+    # Stream 7 locks a lap late, is dropped at the skew timeout, and then
+    # rst_core_n alone is pulsed for four core cycles
+    case = CaseBuilder("reset_core_lap_late", 1110, seed=1313)
+    resync = 10
+    case.resync(resync, [2] * 8)
+    lap_late(case, resync, [7])
+    release = resync + 524
+    case.pulse("core", resync + 523, release, 0, 1)
+    return case, {"resync": resync, "release": release, "late": [7]}
+
+
+def reset_core_long_lap_late(depth):
+    # Streams 0 and 1 lock a lap late while rst_core_n is held low across
+    # their lock, with skew between the streams; after the release every
+    # enabled stream is a candidate again
+    case = CaseBuilder("reset_core_long_lap_late", 1110, seed=1414)
+    resync = 10
+    case.resync(resync, [2, 5, 3, 8, 1, 4, 6, 7])
+    lap_late(case, resync, [0, 1])
+    release = resync + 540
+    case.pulse("core", resync + 490, release, 1, 2)
+    return case, {"resync": resync, "release": release, "late": [0, 1]}
+
+
+def check_lap_late(case, frames, depth, resync, release, late):
+    # Frames come back after the release, one a block, with the late streams
+    # left out of the mask and marked missing
+    after = sorted((frame for frame in exact(frames) if frame.reference > release),
+                   key=lambda frame: frame.reference)
+    require(len(after) >= 60, f"{len(after)} frames after the release")
+    steps = {b.reference - a.reference for a, b in zip(after, after[1:])}
+    require(steps == {8}, f"frame spacing {steps} after the release")
+    kept = [stream for stream in range(8) if stream not in late]
+    for frame in after:
+        require(frame.details["mask"] == kept and frame.details["missing"],
+                f"frame {frame.reference}: mask {frame.details['mask']}")
+    before = [frame for frame in exact(frames) if frame.reference < release]
+    require(before and all(frame.details["mask"] == kept for frame in before), "late streams not dropped before the reset")
+
+
 CASES = [
     ("workload", workload, check_workload),
     ("resync_phase", resync_phase, check_resync_phase),
@@ -843,11 +894,14 @@ CASES = [
     ("config", config, check_config),
     ("skew_timeout", skew_timeout, check_skew_timeout),
     ("bunched", bunched, check_bunched),
+    ("reset_core_lap_late", reset_core_lap_late, check_lap_late),
+    ("reset_core_long_lap_late", reset_core_long_lap_late, check_lap_late),
 ]
 
 # Model notes that a case is built to meet
 ALLOWED_NOTES = {
     "skew_timeout": ("timeout drop and a completion in one crossing",),
+    "reset_core_lap_late": ("timeout drop and a completion in one crossing",),
 }
 
 

@@ -157,6 +157,30 @@ class Timeout(unittest.TestCase):
         self.assertEqual(len(notes), 1)
 
 
+class StepGroups(unittest.TestCase):
+    class Count:
+        def __init__(self, block):
+            self.done_valid = block is not None
+            self.done_block = block
+
+    def kept(self, blocks):
+        from concentrator_model import Scheduler
+        receivers = [self.Count(block) for block in blocks]
+        return Scheduler.kept(receivers, list(range(len(blocks))))
+
+    def test_one_stream_an_epoch_late(self):
+        self.assertEqual(self.kept([65, 65, 65, 65, 65, 65, 65, 1]), list(range(7)))
+
+    def test_late_streams_lowest_numbered(self):
+        self.assertEqual(self.kept([1, 0, 64, 65, 64, 65, 64, 65]), [2, 3, 4, 5, 6, 7])
+
+    def test_tie_keeps_the_lowest_numbered_group(self):
+        self.assertEqual(self.kept([1, 1, 65, 65, 1, 65, 1, 65]), [0, 1, 4, 6])
+
+    def test_in_step_across_the_epoch_wrap(self):
+        self.assertEqual(self.kept([127, 0, 0, None, 127, 0, 63, 0]), [0, 1, 2, 4, 5, 7])
+
+
 class LinkWords(unittest.TestCase):
     def build(self, link_pulse=None):
         case = CaseBuilder("link", 120, seed=5)

@@ -51,6 +51,16 @@ module block_scheduler
   logic                     slot_due;
 
   logic [STREAMS-1:0]       dropped;
+  logic [STREAMS-1:0]       reporting;
+  logic [6:0]               step_block_a;
+  logic [6:0]               step_block_b;
+  logic [STREAMS-1:0]       step_a;
+  logic [STREAMS-1:0]       step_b;
+  logic [STREAMS-1:0]       group_a;
+  logic [STREAMS-1:0]       group_b;
+  logic [3:0]               group_a_size;
+  logic [3:0]               group_b_size;
+  logic [STREAMS-1:0]       kept;
   logic                     first_seen;
   logic                     timed_out;
   logic [9:0]               elapsed;
@@ -166,6 +176,50 @@ module block_scheduler
     end
   end
 
+  // At the timeout, keep only candidates whose blocks are in step, differing
+  // by at most one. A stream that locked an odd number of laps after the
+  // others reports blocks an epoch away from theirs, and would otherwise keep
+  // the candidates from ever agreeing. Group a is the candidates in step with
+  // the lowest-numbered one that reports a block, group b those in step with
+  // the lowest-numbered one out of step with it; b is kept only when larger.
+  function automatic logic in_step(logic [6:0] block, logic [6:0] other);
+    logic [6:0] offset;
+    offset = block - other + 7'd1;
+    return offset <= 7'd2;
+  endfunction
+
+  assign reporting = candidates & sample_valid;
+
+  always_comb begin
+    step_block_a = 7'd0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (reporting[s]) begin
+        step_block_a = sample_block[s];
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      step_a[s] = in_step(sample_block[s], step_block_a);
+    end
+    group_a = reporting & step_a;
+    step_block_b = 7'd0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (reporting[s] && !step_a[s]) begin
+        step_block_b = sample_block[s];
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      step_b[s] = in_step(sample_block[s], step_block_b);
+    end
+    group_b = (reporting & ~step_a) != '0 ? reporting & step_b : '0;
+    group_a_size = 4'd0;
+    group_b_size = 4'd0;
+    for (int s = 0; s < STREAMS; s++) begin
+      group_a_size = group_a_size + {3'd0, group_a[s]};
+      group_b_size = group_b_size + {3'd0, group_b[s]};
+    end
+    kept = group_b_size > group_a_size ? group_b : group_a;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_seen <= 1'b0;
@@ -186,7 +240,7 @@ module block_scheduler
       end
       if (timeout_now) begin
         timed_out <= 1'b1;
-        dropped <= candidates & ~sample_valid;
+        dropped <= candidates & ~kept;
       end
     end
   end

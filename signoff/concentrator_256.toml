@@ -101,6 +101,14 @@ reason = "synthesis gives scan flops with their scan data tied low, and the chai
 # words at addresses that two tags share. It stands in for
 # tb/concentrator_fault_tb.sv, which binds to the 512-entry SRAM
 # (tb/pending).
+# rst_core_n alone after streams locked a lap late: frames come back with the
+# late streams out of the mask (a stream an epoch out of step with the others
+# is dropped at the skew timeout); the main bench already has twelve runs
+[[extra_bench]]
+top = "concentrator_tb"
+files = ["tb/concentrator_tb.sv"]
+plusargs = ["+test=reset_core_lap_late", "+test=reset_core_long_lap_late"]
+
 [[extra_bench]]
 top = "concentrator_256_fault_tb"
 files = ["tb/concentrator_256_fault_tb.sv"]
