@@ -172,9 +172,9 @@ Configuration registers
 
 Every register has a written copy, loaded by a packet, and a working copy,
 which the design uses. The working copies are loaded from the written ones
-at each resync, so a write never changes a block in flight and one setting
-applies to the whole of every block. A reset of ``clk_fe`` sets both copies
-to their reset values.
+at each resync, so a write never changes a block in flight and, but for a
+reset of ``clk_fe``, one setting applies to the whole of every block. A reset
+of ``clk_fe`` sets both copies to their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +212,9 @@ to their reset values.
 
 The registers cannot be read back. Unused bits of ``module_type`` are ignored.
 A reset of ``clk_fe`` is the one event that changes a working copy outside a
-resync, so frames sent while it lasts may carry the reset value of
-``module_type``.
+resync. It acts at once, so a block in flight then may use the old windows
+for its first crossings and the reset windows for the rest, and its header
+may carry the old or the reset ``module_type`` and missing bit.
 
 Receiving and storing
 ---------------------
@@ -648,8 +649,8 @@ Where requests meet
      - the write is loaded into the working copy at that resync
    * - resync during a configuration packet
      - the packet ends without a write and the resync is executed
-   * - resync and ``rst_fe_n`` together
-     - the reset wins and the byte is not taken
+   * - resync and ``rst_fe_n`` together: the resync byte sampled at crossing *r*, the reset reaching the domain (the second ``clk_fe`` edge after the pin falls)
+     - at *r* + 1 or earlier, the reset wins and the byte is not taken; at *r* + 2, the receivers are left idle but the scheduler has taken the resync and drops its grid, so the link sends idle words, not frames with every stream missing, until a resync after the release
    * - resync and ``rst_core_n`` together
      - the receivers enter seek; the scheduler leaves reset waiting for the first completions after the resync
    * - ``rst_core_n`` between ``frame_ready`` and the copy
@@ -701,7 +702,7 @@ everything else.
      - in
      - 8 each
      - ``clk_fe``
-     - working bend windows, changed only at a resync
+     - working bend windows, changed only at a resync or a reset of ``clk_fe``
    * - ``burst_start``
      - in
      - 1
@@ -782,4 +783,4 @@ Sizing parameter
 
 ``LIST_DEPTH`` is a constant of the package ``concentrator_pkg``, between 10
 and 16. It sets the partition list and the width of ``list_entries``; the
-frame and the four-way merge always keep 16.
+frame and the four-way merge always keep 16. It is 16 in both designs.

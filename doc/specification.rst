@@ -1444,7 +1444,7 @@ Sizing parameter
 ----------------
 
 ``LIST_DEPTH`` is the depth of each partition's running list, a constant of
-``concentrator_pkg`` between 10 and 16, planned at 16. It is never
+``concentrator_pkg`` between 10 and 16, 16 in both designs. It is never
 overridden at an instance. Throughput and latency do not depend on it. A
 smaller depth shortens the merge loop but raises the truncation loss when
 the stubs of a block bunch in one partition, since one partition can then
