@@ -445,9 +445,9 @@ reports:
 	scripts/hold_report.sh --level $(TOP_LEVEL) --build $(BUILD) --source $(REPORT_SOURCE) --out $(BUILD)/reports || status=1; \
 	exit $$status
 
-# Extra testbenches of the 256-entry derivative in Verilator. The deliberate
-# faults of signoff/stream_partition_256.toml and signoff/concentrator_256.toml
-# run it on one level each.
+# Extra testbenches of levels in Verilator, the derivative's by default. The
+# deliberate faults of the sign-off configurations run it on one level each
+# (BENCH_LEVELS=concentrator for release 1.4's top).
 BENCH_LEVELS ?= stream_partition_256 concentrator_256
 .PHONY: benches-256
 benches-256:

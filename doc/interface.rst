@@ -345,14 +345,13 @@ completes a block. If the grid has not been set by crossing *x* + *T*, where
 next resync or core reset: those that do not report a block (not yet locked,
 locked without a completed block, or lost), and those out of step. Two
 blocks are *in step* when they differ by at most one (seven-bit numbers).
-The candidates that report a block are then in step, or they form two groups
-an epoch apart, because a stream that locked an odd number of laps after the
-others reports blocks of the other epoch. Let *a* be the lowest-numbered
-candidate that reports a block, and *b* the lowest-numbered one whose block
-is out of step with that of *a*. The candidates in step with *b* are kept
-when they outnumber those in step with *a*; otherwise those in step with *a*
-are kept. The grid is set, by the rule above, at the next crossing after
-*x* + *T* at which the remaining candidates complete a block. The first block
+The candidates that report a block are all in step, or form two groups an
+epoch apart, because a stream that locked an odd number of laps after the
+others reports blocks of the other epoch. Those in step with the
+lowest-numbered candidate that reports a block are kept, unless those out
+of step with it are more; then those are kept. The grid is set, by the rule
+above, at the next crossing after *x* + *T* at which the remaining
+candidates complete a block. The first block
 is then that block, and the latency is the normal one.
 
 **Slots.** The slot of block *b* + *j* is at core cycle 3\ *n* + 5 + 24\ *j*.

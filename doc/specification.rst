@@ -1519,7 +1519,7 @@ Testbench runs
      - frames again one per 24 core cycles after the skew timeout, with the normal latency, the late stream out of the mask and marked missing
    * - ``reset_core_long_lap_late`` (extra run of the same bench)
      - streams 0 and 1 locked a lap late, with skew; ``rst_core_n`` held low across their lock
-     - the larger group of candidates is kept at the skew timeout although the late streams are the lowest-numbered, frames as in ``reset_core_lap_late``
+     - the candidates out of step with the lowest-numbered one are kept at the skew timeout, being more, frames as in ``reset_core_lap_late``
 
 Timing and layout runs
 ~~~~~~~~~~~~~~~~~~~~~~

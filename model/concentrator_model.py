@@ -456,22 +456,16 @@ class Scheduler:
     @classmethod
     def kept(cls, receivers, candidates):
         """Candidates kept at the skew timeout: those reporting a block in step
-        with the lowest-numbered reporting candidate (group a), or, when more
-        report blocks in step with the lowest-numbered one out of step with
-        it (group b), those."""
+        with that of the lowest-numbered reporting candidate, or, when they
+        are more, those reporting a block out of step with it."""
         reporting = [stream for stream in candidates if receivers[stream].done_valid]
         if not reporting:
             return []
-        block_a = receivers[reporting[0]].done_block
-        group_a = [stream for stream in reporting
-                   if cls.in_step(receivers[stream].done_block, block_a)]
-        rest = [stream for stream in reporting if stream not in group_a]
-        if not rest:
-            return group_a
-        block_b = receivers[rest[0]].done_block
-        group_b = [stream for stream in reporting
-                   if cls.in_step(receivers[stream].done_block, block_b)]
-        return group_b if len(group_b) > len(group_a) else group_a
+        reference = receivers[reporting[0]].done_block
+        group_in = [stream for stream in reporting
+                    if cls.in_step(receivers[stream].done_block, reference)]
+        group_out = [stream for stream in reporting if stream not in group_in]
+        return group_out if len(group_out) > len(group_in) else group_in
 
     def sample(self, crossing, receivers, configuration, notes):
         if not self.started:

@@ -174,7 +174,7 @@ class StepGroups(unittest.TestCase):
     def test_late_streams_lowest_numbered(self):
         self.assertEqual(self.kept([1, 0, 64, 65, 64, 65, 64, 65]), [2, 3, 4, 5, 6, 7])
 
-    def test_tie_keeps_the_lowest_numbered_group(self):
+    def test_tie_keeps_the_group_of_the_lowest_numbered(self):
         self.assertEqual(self.kept([1, 1, 65, 65, 1, 65, 1, 65]), [0, 1, 4, 6])
 
     def test_in_step_across_the_epoch_wrap(self):

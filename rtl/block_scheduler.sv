@@ -52,15 +52,17 @@ module block_scheduler
 
   logic [STREAMS-1:0]       dropped;
   logic [STREAMS-1:0]       reporting;
-  logic [6:0]               step_block_a;
-  logic [6:0]               step_block_b;
-  logic [STREAMS-1:0]       step_a;
-  logic [STREAMS-1:0]       step_b;
-  logic [STREAMS-1:0]       group_a;
-  logic [STREAMS-1:0]       group_b;
-  logic [3:0]               group_a_size;
-  logic [3:0]               group_b_size;
+  logic [STREAMS-1:0]       reporting_q;
+  logic [6:0]               step_block;
+  logic [STREAMS-1:0]       step;
+  logic [STREAMS-1:0]       step_q;
+  logic [STREAMS-1:0]       group_in;
+  logic [STREAMS-1:0]       group_out;
+  logic [3:0]               group_in_size;
+  logic [3:0]               group_out_size;
   logic [STREAMS-1:0]       kept;
+  logic                     drop_due;
+  logic                     samples_held;
   logic                     first_seen;
   logic                     timed_out;
   logic [9:0]               elapsed;
@@ -179,9 +181,15 @@ module block_scheduler
   // At the timeout, keep only candidates whose blocks are in step, differing
   // by at most one. A stream that locked an odd number of laps after the
   // others reports blocks an epoch away from theirs, and would otherwise keep
-  // the candidates from ever agreeing. Group a is the candidates in step with
-  // the lowest-numbered one that reports a block, group b those in step with
-  // the lowest-numbered one out of step with it; b is kept only when larger.
+  // the candidates from ever agreeing. The candidates in step with the
+  // lowest-numbered one that reports a block are kept, unless those out of
+  // step with it are more.
+  //
+  // The groups take two cycles from the samples of the timeout's cycle: the
+  // step of each candidate, then the group sizes and the drop. The samples
+  // change only in the cycle after a clk_fe edge, once in three core cycles,
+  // so they hold still over the two, and the drop lands before the next
+  // crossing's completions.
   function automatic logic in_step(logic [6:0] block, logic [6:0] other);
     logic [6:0] offset;
     offset = block - other + 7'd1;
@@ -191,33 +199,48 @@ module block_scheduler
   assign reporting = candidates & sample_valid;
 
   always_comb begin
-    step_block_a = 7'd0;
+    step_block = 7'd0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
       if (reporting[s]) begin
-        step_block_a = sample_block[s];
+        step_block = sample_block[s];
       end
     end
     for (int s = 0; s < STREAMS; s++) begin
-      step_a[s] = in_step(sample_block[s], step_block_a);
+      step[s] = in_step(sample_block[s], step_block);
     end
-    group_a = reporting & step_a;
-    step_block_b = 7'd0;
-    for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (reporting[s] && !step_a[s]) begin
-        step_block_b = sample_block[s];
-      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reporting_q <= '0;
+      step_q <= '0;
+    end else begin
+      reporting_q <= reporting;
+      step_q <= step;
     end
+  end
+
+  always_comb begin
+    group_in = reporting_q & step_q;
+    group_out = reporting_q & ~step_q;
+    group_in_size = 4'd0;
+    group_out_size = 4'd0;
     for (int s = 0; s < STREAMS; s++) begin
-      step_b[s] = in_step(sample_block[s], step_block_b);
+      group_in_size = group_in_size + {3'd0, group_in[s]};
+      group_out_size = group_out_size + {3'd0, group_out[s]};
     end
-    group_b = (reporting & ~step_a) != '0 ? reporting & step_b : '0;
-    group_a_size = 4'd0;
-    group_b_size = 4'd0;
-    for (int s = 0; s < STREAMS; s++) begin
-      group_a_size = group_a_size + {3'd0, group_a[s]};
-      group_b_size = group_b_size + {3'd0, group_b[s]};
+    kept = group_out_size > group_in_size ? group_out : group_in;
+  end
+
+  // The samples hold still while the groups are computed: no completion
+  // and no change of the candidates that report a block, or of their steps.
+  // Only the bench reads this logic; synthesis drops it with the assertion.
+  assign samples_held = completion == '0 && reporting == reporting_q && step == step_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && drop_due) begin
+      samples_held_for_groups: assert (samples_held);
     end
-    kept = group_b_size > group_a_size ? group_b : group_a;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,11 +249,13 @@ module block_scheduler
       timed_out <= 1'b0;
       elapsed <= 10'd0;
       dropped <= '0;
+      drop_due <= 1'b0;
     end else if (clear) begin
       first_seen <= 1'b0;
       timed_out <= 1'b0;
       elapsed <= 10'd0;
       dropped <= '0;
+      drop_due <= 1'b0;
     end else begin
       if (|candidate_completion) begin
         first_seen <= 1'b1;
@@ -238,8 +263,11 @@ module block_scheduler
       if ((first_seen || |candidate_completion) && !grid_set && !timed_out) begin
         elapsed <= elapsed + 10'd1;
       end
+      drop_due <= timeout_now;
       if (timeout_now) begin
         timed_out <= 1'b1;
+      end
+      if (drop_due) begin
         dropped <= candidates & ~kept;
       end
     end

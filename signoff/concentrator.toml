@@ -109,3 +109,10 @@ plusargs = ["+test=reset_core_lap_late", "+test=reset_core_long_lap_late"]
 top = "concentrator_fault_tb"
 files = ["tb/concentrator_fault_tb.sv"]
 plusargs = ["+test=stored_error", "+test=stored_good"]
+
+# The skew timeout's drop two core cycles late, caught by the assertion that
+# the samples hold still while the groups are computed
+[[fault]]
+patch = "tests/faults/timeout_drop_two_cycles_late.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator"
+says = "concentrator_tb +test=reset_core_long_lap_late: FAIL"

@@ -155,3 +155,10 @@ says = "concentrator_256_tb +test=lost_wrap: FAIL"
 patch = "tests/faults/stored_age_from_tag_bit_7.patch"
 command = "make benches-256 BENCH_LEVELS=concentrator_256"
 says = "concentrator_256_tb +test=timeout_wrap: FAIL"
+
+# The skew timeout's drop two core cycles late, caught by the assertion that
+# the samples hold still while the groups are computed
+[[fault]]
+patch = "tests/faults/timeout_drop_two_cycles_late.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator_256"
+says = "concentrator_tb +test=reset_core_long_lap_late: FAIL"
