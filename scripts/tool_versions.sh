@@ -39,15 +39,20 @@ echo
 echo "Kit and platform files (sha256)"
 pdk=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2
-sram=RM_IHPSG13_2P_512x32_c2_bm_bist
+# The SRAMs of both designs: 512x32 for release 1.4's levels, 256x32 for
+# the derivative's
+sram_files=()
+for sram in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+  sram_files+=($pdk/sg13g2_sram/lef/$sram.lef
+    $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    $pdk/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
+    $pdk/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+    $pdk/sg13g2_sram/gds/$sram.gds)
+done
 for file in \
   $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $pdk/sg13g2_sram/lef/$sram.lef \
-  $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib \
-  $pdk/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib \
-  $pdk/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib \
-  $pdk/sg13g2_sram/gds/$sram.gds \
+  "${sram_files[@]}" \
   $pdk/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

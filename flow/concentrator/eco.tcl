@@ -24,6 +24,20 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_repair_design_again 1
 
+# Later passes repair timing by sizing and pin swaps alone. Their repair
+# runs inside the incremental global routing session, after repair_design
+# has changed nets whose global routes are not yet redone, and a buffer move
+# builds its tree from those routes: the third pass of run V1 stopped in
+# repair_timing with RSZ-0074 (net _09105_, a global route that reached one
+# of its two pins). Timing repair in V1's first and second passes inserted
+# no buffer, and the first pass keeps every move.
+if {$eco_source ne "5_route"} {
+  rename repair_timing eco_repair_timing_with_buffers
+  proc repair_timing {args} {
+    eco_repair_timing_with_buffers -skip_buffering {*}$args
+  }
+}
+
 # Clock pins over 0.18 ns of slew at slow get a buffer of their own, which
 # keeps them under sign-off's 150 ps at typical. One leaf net of four
 # registers far apart reached 332 ps there in run T5.
