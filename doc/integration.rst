@@ -22,6 +22,14 @@ page gives an earlier run's figure it says so.
 Its clock insertion is later than release 1.3's, most of all on
 ``clk_fe`` (see Clock insertion).
 
+After release 1.4 the top's scheduler changed at its skew timeout, which
+now also drops candidates whose blocks are out of step, so that
+``rst_core_n`` alone never stops the frames (*Interface*, Scheduling, and
+the reset table below). The change is in the tree's RTL for both designs;
+release 1.4's layout (run N1), which this page's release 1.4 figures
+describe, carries the earlier scheduler until its top, rebuilt from the
+tree, is signed off and released.
+
 Release 1.3 (commit 1a4e961) sends the idle code ``0xA5A5A`` on
 ``link_word`` when no frame is sent, where earlier releases sent 0. It is a
 metal-only change of release 1.2.1 (commit c4e212f, whose layouts are

@@ -8,18 +8,25 @@ Release 1.5, in preparation
 
 Release 1.5 will add the 256-entry derivative, ``stream_partition_256``
 and ``concentrator_256`` (specification, Derivative with 256-entry SRAMs),
-beside release 1.4's design, which stays in the tree. It has no release
-run yet, and no file of it is released.
+beside release 1.4's design, which stays in the tree. No file of it is
+released yet.
 
-Release 1.4's RTL and flow scripts, as changed for the derivative, give
-release 1.4's synthesized netlists and its placed partition byte for byte
-(checked against run N1's build). ``make release-1.4`` rebuilds release
-1.4 from commit 8c10fb5 (a later commit than cdd2df5 with the same stage
-inputs) at run N1's thread counts and checks its final databases and GDS
-against the sha256 below, as ``make release-1.3`` does for release 1.3.
-It has not been run yet; the full build of release 1.4 from the current
-tree has not been run either, only its synthesis and the partition's
-placement.
+Against release 1.4, both designs' tops carry the mended skew timeout: it
+drops candidates whose blocks are out of step as well as those that report
+none, so that after ``rst_core_n`` alone a stream locked an odd number of
+laps after the others no longer stops every frame until the next resync
+(*Interface*, Scheduling). Release 1.4's partition is unchanged: built from
+this tree at run N1's thread count (run V1) its final database and GDS have
+the sha256 listed under Release 1.4 below. Release 1.4's top changes in its
+RTL and is built again (run V1, in progress), with the top's later ECO
+passes repairing timing by sizing and pin swaps alone (commit 98217f9).
+
+The release run of the derivative (run V2: one ``make signoff
+SIGNOFF_FLAGS='--release --record'`` in a fresh clone of commit b588142,
+and a second build of the same commit) is in progress. ``make release-1.4``
+rebuilds release 1.4 from commit 8c10fb5 at run N1's thread counts and
+checks its final databases and GDS against the sha256 below; it has not
+been run.
 
 Release 1.4
 -----------

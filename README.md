@@ -15,7 +15,10 @@ with a routing access kept free.
 The tree holds two designs of one RTL, port for port and cycle for cycle:
 
 - **Release 1.4**, `stream_partition` and `concentrator`, with 512x32
-  alignment SRAMs: released and signed off (run N1).
+  alignment SRAMs: released and signed off (run N1). Since then the top's
+  scheduler drops, at the skew timeout, candidates whose blocks are out of
+  step (see Scheduler mend below); the partition is unchanged, and its
+  build from this tree is release 1.4's byte for byte.
 - **The 256-entry derivative** (release 1.5, in development),
   `stream_partition_256` and `concentrator_256`, with 256x32 SRAMs, for a
   smaller die, about three times as high as wide. Its design file list
@@ -40,6 +43,43 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | 30/30, 20/20 partition; 29/30, 20/20 top; 100% lines |
 | IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.099%, clean, match |
 | Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition: SIGNOFF PASS on U5's build (with `--record`, which wrote its rows); **top not run** |
+
+## Scheduler mend: state
+
+After `rst_core_n` alone, with one stream locked an odd number of laps
+after the others (for example by bad words all through block 0), release
+1.4's scheduler searched for a grid forever: every enabled stream was a
+candidate again, the late stream never reported the others' block, and the
+skew timeout dropped only candidates that reported none. The link sent idle
+words until the next resync. The skew timeout now also drops the
+candidates out of step, keeping the larger of the two groups (*Interface*,
+Scheduling, Skew timeout); the reference model states the same rule. The
+drop is computed over two pipelined core cycles, off the critical path.
+
+Closed:
+
+- RTL (`rtl/block_scheduler.sv`), model, and the interface's and
+  integration notes' reset tables. Two new cases,
+  `reset_core_lap_late` (the late stream 7, skew 0, `rst_core_n` for four
+  core cycles) and `reset_core_long_lap_late` (streams 0 and 1 late, with
+  skew, `rst_core_n` held low across their lock), run on the locked bench
+  as an extra bench at both tops. Both fail on release 1.4's scheduler at
+  both tops (no frame after the release) and pass on the mended one; the
+  twelve locked cases are unchanged and pass. Lock, design, bench,
+  mutants, coverage and faults pass at both tops (commit b588142). The
+  assertion `samples_held_for_groups` checks that the samples hold still
+  while the drop is computed, and `tests/faults/timeout_drop_two_cycles_late.patch`
+  shows it failing.
+
+Open:
+
+- **Release 1.4's top is being rebuilt** with the mended scheduler (run
+  V1, a development build in this tree); its partition is release 1.4's
+  byte for byte (sha256 of both final files equal those of release 1.4).
+  V1's first attempt stopped in its third ECO pass (RSZ-0074 in timing
+  repair), which commit 98217f9 fixes in the top's own ECO settings. Until
+  V1 is signed off, release 1.4's layout (run N1) carries the unmended
+  scheduler, and the figures of the table above are release 1.4's.
 
 ## Derivative: state
 
@@ -212,7 +252,10 @@ sha256 (all four matched, about 100 minutes); `scripts/tool_versions.sh`,
 whose output the release notes carry beside the hashes. The metal-only
 path (`REVISION=metal` with `BASE_COMMIT` and `BASE_RELEASE`: base build
 and sha256 check, `flow/concentrator/metal_eco.tcl`, layer comparison)
-stays for the next metal fix. Run K3's open items that run L2 closes: the
+stays for the next metal fix, outside the build and CI. Its
+`metal_eco.tcl` holds release 1.3's idle-code change on release 1.2's top,
+which runs at commit 1a4e961 (`make release-1.3`); the current layouts
+carry that change in their RTL and do not use it. Run K3's open items that run L2 closes: the
 block's `clk_core` skew (the top's first ECO pass holds its registers in
 the block's window), the top's capacitance pin (later passes split nets
 within 3% of a limit), the partition's `clk_fe` offset with ideal pins (a
@@ -305,7 +348,10 @@ follows it names that reason. Since the freeze: two changes of
 1.3's idle code in `link_serializer` (review rows IC1 to IC9), and release
 1.4's load enables and masked reads, each from run I1's power report
 (review rows PR1 to PR4), which keep the cycle behaviour at every port:
-the locked bench passes on them at both levels.
+the locked bench passes on them at both levels. After release 1.4, the
+scheduler's skew timeout, from a failing test (`reset_core_lap_late`, see
+Scheduler mend), which changes the frames only where release 1.4 sent
+none.
 
 ## Use
 
@@ -337,7 +383,7 @@ its own targets (`make stream_partition_256-views`,
 1.4's views and `make handoff-256` the derivative's, into
 `build/handoff_256/` with every file named after its level.
 `make benches-256` runs every extra testbench of the derivative in
-Verilator. `make release-1.4` rebuilds release 1.4 from its own commit
+Verilator (`BENCH_LEVELS=concentrator` runs release 1.4's top's). `make release-1.4` rebuilds release 1.4 from its own commit
 and checks its sha256.
 
 `make signoff DESIGN=base` (outside CI) builds release 1.4 from the checkout: both
