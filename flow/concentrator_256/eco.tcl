@@ -24,6 +24,20 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_repair_design_again 1
 
+# Later passes repair timing by sizing and pin swaps alone, as release 1.4's
+# top does (flow/concentrator/eco.tcl): both builds of run V2 stopped in the
+# third pass's repair_timing with RSZ-0074 (net _06533_, a global route that
+# reached two of its eight pins), after repair_design had changed nets in
+# the same incremental routing session. Run V3 ran that pass so on V2's
+# second-pass database: setup +0.124 ns at slow on its extraction, where the
+# pass started at -0.921 ns.
+if {$eco_source ne "5_route"} {
+  rename repair_timing eco_repair_timing_with_buffers
+  proc repair_timing {args} {
+    eco_repair_timing_with_buffers -skip_buffering {*}$args
+  }
+}
+
 # Clock pins over 0.18 ns of slew at slow get a buffer of their own, which
 # keeps them under sign-off's 150 ps at typical. One leaf net of four
 # registers far apart reached 332 ps there in run T5.
