@@ -250,28 +250,53 @@ module stream_partition
   // A block that was never written there, such as one read in the wrong
   // epoch, is left to the reader's age check, and so are the crossings
   // before the first tag in block 0, which the reader flags whatever they
-  // hold. Only the bench reads this logic; synthesis drops it with the
+  // hold. The shadow counts only writes since the last reset of clk_fe, and
+  // the check starts after the first reset of clk_core, so that a
+  // simulation that starts from random values judges none of them.
+  // Only the bench reads this logic; synthesis drops it with the
   // assertions.
   if (ADDRESS_BITS < 9) begin : g_shared_addresses
     logic [6:0] written_a [1 << ADDRESS_BITS];
     logic [6:0] written_b [1 << ADDRESS_BITS];
     logic [6:0] replaced_a [1 << ADDRESS_BITS];
     logic [6:0] replaced_b [1 << ADDRESS_BITS];
+    logic [(1 << ADDRESS_BITS)-1:0] written_since_reset_a;
+    logic [(1 << ADDRESS_BITS)-1:0] written_since_reset_b;
+    logic [(1 << ADDRESS_BITS)-1:0] replaced_since_reset_a;
+    logic [(1 << ADDRESS_BITS)-1:0] replaced_since_reset_b;
     logic [6:0] reading_block;
     logic       read_fresh_a;
     logic       read_fresh_b;
     logic       data_fresh_a;
     logic       data_fresh_b;
+    logic       reset_seen = 1'b0;
 
     // Record the block of each write: its age and the address's block
     always_ff @(posedge clk_fe) begin
-      if (write_enable_a) begin
-        replaced_a[write_address_a] <= written_a[write_address_a];
-        written_a[write_address_a] <= {write_data_a_hi[18:17], write_address_a[ADDRESS_BITS-1:3]};
+      if (!rst_fe_n) begin
+        written_since_reset_a <= '0;
+        written_since_reset_b <= '0;
+        replaced_since_reset_a <= '0;
+        replaced_since_reset_b <= '0;
+      end else begin
+        if (write_enable_a) begin
+          replaced_a[write_address_a] <= written_a[write_address_a];
+          written_a[write_address_a] <= {write_data_a_hi[18:17], write_address_a[ADDRESS_BITS-1:3]};
+          replaced_since_reset_a[write_address_a] <= written_since_reset_a[write_address_a];
+          written_since_reset_a[write_address_a] <= 1'b1;
+        end
+        if (write_enable_b) begin
+          replaced_b[write_address_b] <= written_b[write_address_b];
+          written_b[write_address_b] <= {write_data_b_hi[18:17], write_address_b[ADDRESS_BITS-1:3]};
+          replaced_since_reset_b[write_address_b] <= written_since_reset_b[write_address_b];
+          written_since_reset_b[write_address_b] <= 1'b1;
+        end
       end
-      if (write_enable_b) begin
-        replaced_b[write_address_b] <= written_b[write_address_b];
-        written_b[write_address_b] <= {write_data_b_hi[18:17], write_address_b[ADDRESS_BITS-1:3]};
+    end
+
+    always @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        reset_seen <= 1'b1;
       end
     end
 
@@ -281,14 +306,14 @@ module stream_partition
         reading_block <= burst_block;
       end
       read_fresh_a <= !read_enable_a || written_a[read_address] == reading_block
-        || replaced_a[read_address] != reading_block
+        || !replaced_since_reset_a[read_address] || replaced_a[read_address] != reading_block
         || (first_pass_a && reading_block == 7'd0 && read_address[2:0] < first_tag_a);
       read_fresh_b <= !read_enable_b || written_b[read_address] == reading_block
-        || replaced_b[read_address] != reading_block
+        || !replaced_since_reset_b[read_address] || replaced_b[read_address] != reading_block
         || (first_pass_b && reading_block == 7'd0 && read_address[2:0] < first_tag_b);
       data_fresh_a <= read_fresh_a;
       data_fresh_b <= read_fresh_b;
-      if (data_valid && !burst_clear) begin
+      if (reset_seen && rst_core_n && data_valid && !burst_clear) begin
         shared_address_a: assert (data_fresh_a);
         shared_address_b: assert (data_fresh_b);
       end
