@@ -27,8 +27,9 @@ now also drops candidates whose blocks are out of step, so that
 ``rst_core_n`` alone never stops the frames (*Interface*, Scheduling, and
 the reset table below). The change is in the tree's RTL for both designs;
 release 1.4's layout (run N1), which this page's release 1.4 figures
-describe, carries the earlier scheduler until its top, rebuilt from the
-tree, is signed off and released.
+describe, carries the earlier scheduler. The top rebuilt from the tree
+(run V1) is signed off but not released, and its figures are not this
+page's.
 
 Release 1.3 (commit 1a4e961) sends the idle code ``0xA5A5A`` on
 ``link_word`` when no frame is sent, where earlier releases sent 0. It is a

@@ -17,16 +17,21 @@ none, so that after ``rst_core_n`` alone a stream locked an odd number of
 laps after the others no longer stops every frame until the next resync
 (*Interface*, Scheduling). Release 1.4's partition is unchanged: built from
 this tree at run N1's thread count (run V1) its final database and GDS have
-the sha256 listed under Release 1.4 below. Release 1.4's top changes in its
-RTL and is built again (run V1, in progress), with the top's later ECO
-passes repairing timing by sizing and pin swaps alone (commit 98217f9).
+the sha256 listed under Release 1.4 below, and it signs off with
+``--release``. Release 1.4's top changes in its RTL and was built again in
+run V1 (a development build, commit b588142 with the top's later ECO passes
+repairing timing by sizing and pin swaps alone, commit 98217f9): SIGNOFF
+PASS, 31 checks, setup +0.115 ns, hold +0.031 ns, power 65.551 mW, without
+``--release`` and with no second build, so it is no release.
 
-The release run of the derivative (run V2: one ``make signoff
-SIGNOFF_FLAGS='--release --record'`` in a fresh clone of commit b588142,
-and a second build of the same commit) is in progress. ``make release-1.4``
-rebuilds release 1.4 from commit 8c10fb5 at run N1's thread counts and
-checks its final databases and GDS against the sha256 below; it has not
-been run.
+The derivative's release attempt (run V2, two fresh clones of commit
+b588142) stopped in the top's third ECO pass in both clones. Run V3
+finished that pass by hand and signed off 28 checks of the top; gatesim
+failed on the shared-address assertion from a random start, fixed in
+commit 0744e44, which changes the derivative partition's netlist. No file
+of the derivative is released. ``make release-1.4`` rebuilds release 1.4
+from commit 8c10fb5 at run N1's thread counts and checks its final
+databases and GDS against the sha256 below; it has not been run.
 
 Release 1.4
 -----------

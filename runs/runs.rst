@@ -505,3 +505,36 @@ stages.
      - 0
      - 214,177
      - u5_partition_clock_slew.rst
+   * - V1
+     - concentrator (release 1.4's top)
+     - b588142, ECO passes 98217f9
+     - the mended scheduler: placement -7.856 with the one-cycle drop (760d65b, stopped), +0.516 with the pipelined one; first attempt stopped in the third ECO pass (RSZ-0074); second attempt through views and sign-off; its partition is release 1.4's byte for byte (SIGNOFF PASS with --release, 30 checks)
+     - see record
+     -
+     - see record
+     -
+     -
+     -
+     - v1_base_top.rst
+   * - V2
+     - stream_partition_256, concentrator_256
+     - b588142
+     - release attempt, two clean clones: both stopped identically in the top's third ECO pass (RSZ-0074); partition builds the same (38 of 38 files); setup -0.921 before the third pass, from fanout buffers sized on wireless nets
+     - -0.921 (flow, before the third pass)
+     -
+     - +0.065 (fast, before the third pass)
+     - 0
+     - 0
+     -
+     - v2_release_attempt.rst
+   * - V3
+     - concentrator_256
+     - b588142 with 60d7c9a's ECO setting, by hand
+     - third ECO pass without buffer moves on V2a's database, final, views, sign-off: setup +0.124, hold +0.064, power 59.362 mW, 28 checks passed, gatesim (random-start assertion, fixed in 0744e44), levels and record failed; partition SIGNOFF PASS with --release
+     - +0.124 (sign-off)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 684,000
+     - v3_derivative_top_third_pass.rst

@@ -62,3 +62,46 @@ Top, second attempt (commit 98217f9)
 again from the routed database at the same thread counts (from 06:59);
 the first pass gave the same repair as before (90 cells resized, 32 pin
 swaps, +0.286 ns on its estimate).
+The second pass ended at 07:52 and the third at 08:10 (setup +0.086 ns
+before its repair, +0.253 ns on its estimate after, 2 cells resized and
+11 pin swaps), then the final stage and views.
+
+Sign-off
+--------
+
+``signoff run signoff/stream_partition.toml --release`` on the partition:
+SIGNOFF PASS, 30 checks, ``record`` among them (its figures are run N1's
+rows). ``signoff run signoff/concentrator.toml --record`` on the top:
+SIGNOFF PASS, 31 checks (``record`` written, not compared), which renewed
+the top's rows in ``runs/signoff.csv``. A first ``make signoff
+SIGNOFF_FLAGS='--release --record'`` stopped at once, since sign-off takes
+neither flag with the other; the top has no run with ``--release`` yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - V1
+     - Release 1.4 (run N1)
+   * - setup / hold slack, worst mode and corner
+     - +0.115 / +0.031 ns
+     - +0.039 / +0.014 ns
+   * - power at the workload, typical
+     - 65.551 mW
+     - 65.379 mW
+   * - cell area, synthesized cells
+     - 684,120 um2, 28,472
+     - 671,602 um2, 27,771
+   * - wire length
+     - 3,561,170 um
+     - 3,519,570 um
+
+Final files of the top::
+
+   18e07bc898f8bc062ea5bbb44cd7750425f86a89904e6b0a7bb8cc017f4a8ee7  concentrator/6_final.odb
+   4eed8e3e90c12a5c394e8b91cca711a68c32bbe9b602d529458aaa831c11113e  concentrator/6_final.gds
+
+Not run on V1: the layout report, flat timing and hold report (started
+after sign-off, see the README), ``make handoff``, ``make check-views``,
+the stricter antenna deck's partition run and a second build. Layout
+picture: ``images/concentrator_routed_v1.png``.

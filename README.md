@@ -25,24 +25,24 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
   chooses the depth; the specification's section Derivative with 256-entry
   SRAMs gives what differs and why the ports cannot tell.
 
-<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_u5.png" width="200" alt="Routed partition of the derivative (run U5): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip">
+<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_u5.png" width="200" alt="Routed partition of the derivative (run U5): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip"> <img src="runs/images/concentrator_256_routed_v3.png" width="90" alt="Routed derivative top (run V3): four partitions stacked on the west side, the top logic in the east strip">
 
-| Target | Specification | Release 1.4 (run N1) | Derivative (runs U1 to U5, development; partition figures U5's) |
+| Target | Specification | Release 1.4 (run N1) | Derivative (development: partition U5 and V2, top V3, commit b588142) |
 | --- | --- | --- | --- |
 | Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,205,700 um² |
-| Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,921,000 um², 3.05 (top's floorplan on U2's partition) |
+| Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,921,200 um², 3.05 (V3) |
 | SRAM area in a partition | 602,600 um²; derivative 385,000 to 390,000 um² | 602,601 um² | 385,067 um² |
-| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.359 mW / block not routed |
+| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.359 / 59.362 mW (V3) |
 | Latency, spread; frame period | at most 40, 0; 24 core cycles | 31.5, 0; 24 | 31.5, 0; 24 (locked bench on the derivative) |
 | Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.69% |
 | Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.489 / +0.077 ns |
 | Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | 0.470 ns (U2 0.776, U3 0.873, U4 0.711) |
 | clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.170 ns (U2: -0.750) |
 | Clock slew at typical | at most 150 ps | met | met (U2: 225.65 ps at 23 pins) |
-| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | top not yet signed off |
+| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | top setup +0.124 / hold +0.064 ns (V3 sign-off); block skew not measured (no layout report on V3) |
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | 30/30, 20/20 partition; 29/30, 20/20 top; 100% lines |
-| IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.099%, clean, match |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition: SIGNOFF PASS on U5's build (with `--record`, which wrote its rows); **top not run** |
+| IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.099%, clean, match; top passed (V3) |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition: SIGNOFF PASS with `--release` on V2a's clean build (30 checks); **top: 28 passed, gatesim, levels and record failed (V3), no release run** |
 
 ## Scheduler mend: state
 
@@ -71,15 +71,21 @@ Closed:
   while the drop is computed, and `tests/faults/timeout_drop_two_cycles_late.patch`
   shows it failing.
 
+- Release 1.4's top rebuilt with the mended scheduler (run V1,
+  [runs/v1_base_top.rst](runs/v1_base_top.rst), a development build of
+  commit b588142 with the ECO setting of commit 98217f9): SIGNOFF PASS at
+  the top (31 checks, setup +0.115 ns, hold +0.031 ns, power 65.551 mW)
+  and, with `--release`, at the partition (30 checks), whose final files
+  have release 1.4's sha256. Its `--record` run renewed the top's rows in
+  `runs/signoff.csv`.
+
 Open:
 
-- **Release 1.4's top is being rebuilt** with the mended scheduler (run
-  V1, a development build in this tree); its partition is release 1.4's
-  byte for byte (sha256 of both final files equal those of release 1.4).
-  V1's first attempt stopped in its third ECO pass (RSZ-0074 in timing
-  repair), which commit 98217f9 fixes in the top's own ECO settings. Until
-  V1 is signed off, release 1.4's layout (run N1) carries the unmended
-  scheduler, and the figures of the table above are release 1.4's.
+- V1 is no release: the top has no `--release` run (sign-off refuses
+  `--release` with `--record`), no second build, hand-off or view check,
+  and its layout report, flat timing and hold report were not finished in
+  this build. Until a release run, release 1.4's released layout (run N1)
+  carries the unmended scheduler and the table's release 1.4 column is N1's.
 
 ## Derivative: state
 
@@ -121,27 +127,34 @@ Closed for the derivative:
 
 Open for the derivative, and why:
 
-- **Partition clocks, closed in run U5.** Runs U2 to U5 found and fixed
-  three causes of the partition's clk_core skew: a tree chain to the south
-  SRAM pair that routing took round the middle SRAMs (U2), one clock gate
-  for both bands' capture registers (U3), and the ECO's clock-slew buffers
-  in front of five clock pins (U4). U5's layout report passes (skew
-  0.470 ns, `clk_fe` offset -0.170 ns). Run U3's second ECO pass lost
-  1.1 ns of setup on the flow's extraction with three hold delay cells;
-  U4's and U5's did not, and the cause in U3 was not traced.
-- **Record.** `signoff run --record` on U5's build gave SIGNOFF PASS for
-  `stream_partition_256` (30 checks) and wrote its rows in
-  `runs/signoff.csv`; they are a development build's, and the release run
-  writes them again.
-- **Top.** `concentrator_256` has been placed and clocked on run U2's
-  partition (tree stage: setup +0.006 ns) and not signed off. Its first ECO
-  pass, run by hand on a copy of that build and stopped in its reroute,
-  brought the four partitions' `clk_fe` offsets from -0.44 to -0.82 ns to
-  within 0.3 ns and placed the skew window with the 0.10 ns allowance; the
-  top's fanout split in the later passes has not run yet. The partition
-  that the top will be built on is U5's.
-- **Release 1.5.** No release run; `make release-1.4` and a full build of
-  release 1.4 from the current tree have not been run.
+- **No release run.** Run V2 (two clean clones of commit b588142, `make
+  signoff SIGNOFF_FLAGS='--release --record'` and a second build) stopped
+  in both clones at the same point, the top's third ECO pass, with
+  RSZ-0074 in timing repair ([runs/v2_release_attempt.rst](runs/v2_release_attempt.rst)).
+  The two builds were the same up to there (38 of 38 partition files, the
+  top's databases through the second pass). Commit 60d7c9a gives the
+  derivative top's later passes timing repair without buffer moves.
+- **Top sign-off, development only (run V3).** That third pass, run by hand
+  on V2a's database, read setup +0.124 ns at slow where it started at
+  -0.921 ns (the second pass had added `buf_1` fanout buffers on nets that
+  it timed with no wire). `signoff` on V3's top: 28 checks passed (setup
+  +0.124 ns, hold +0.064 ns, power 59.362 mW, die 6,921,200 um² at 3.05 to 1,
+  DRC, LVS, IR drop, clocks), and three failed: `gatesim` (the
+  shared-address assertion fired at time 0 from a random start; fixed in
+  commit 0744e44, with which sign-off's gatesim on V3's netlist passes 24 of
+  24), `levels` (the partition's RTL changed after its sign-off, for that
+  trial) and `record` (no row for `concentrator_256`). The partition on
+  V2a's build: SIGNOFF PASS with `--release` (30 checks).
+- **To do for release 1.5**: build both derivative levels again from commit
+  0744e44 or later (its partition netlist changes: 9,456 to 9,662 cells at
+  synthesis), one release run with `--release`, a `--record` run of its
+  own (sign-off refuses both flags in one run), the second build with
+  `scripts/compare_builds.sh`, `make handoff-256`, `make check-views-256`
+  and the hold report on it.
+- U3's second-pass setup loss (three hold delay cells) was not traced; V2's
+  second pass lost setup through the fanout buffers above.
+- `make release-1.4` (release 1.4 rebuilt from commit 8c10fb5) has not been
+  run; the partition built from this tree has release 1.4's sha256.
 
 ## Release 1.4: state
 
