@@ -101,7 +101,13 @@ Final files of the top::
    18e07bc898f8bc062ea5bbb44cd7750425f86a89904e6b0a7bb8cc017f4a8ee7  concentrator/6_final.odb
    4eed8e3e90c12a5c394e8b91cca711a68c32bbe9b602d529458aaa831c11113e  concentrator/6_final.gds
 
-Not run on V1: the layout report, flat timing and hold report (started
-after sign-off, see the README), ``make handoff``, ``make check-views``,
+Layout reports on sign-off's files (``make reports DESIGN=base
+REPORT_SOURCE=signoff``, excerpt ``v1_layout_report.txt``): PASS at both
+levels; the block's ``clk_core`` skew 0.687 ns of 0.8 (N1: 0.696), the
+``clk_fe`` offset at the partitions' registers +0.533 ns of 0.6 (N1:
++0.402, thinner now), ``clk_link`` 2.602 to 2.671 ns (2.5 to 2.7), spare
+outputs 806 of 806 with a free access. Flat timing and the hold report
+were started after it and did not finish before the build stopped.
+Not run on V1: ``make handoff``, ``make check-views``,
 the stricter antenna deck's partition run and a second build. Layout
 picture: ``images/concentrator_routed_v1.png``.

@@ -83,8 +83,9 @@ Open:
 
 - V1 is no release: the top has no `--release` run (sign-off refuses
   `--release` with `--record`), no second build, hand-off or view check,
-  and its layout report, flat timing and hold report were not finished in
-  this build. Until a release run, release 1.4's released layout (run N1)
+  and its flat timing and hold report were not finished in this build
+  (its layout reports pass: block `clk_core` skew 0.687 ns, `clk_fe`
+  offset +0.533 ns of 0.6, `clk_link` 2.602 to 2.671 ns). Until a release run, release 1.4's released layout (run N1)
   carries the unmended scheduler and the table's release 1.4 column is N1's.
 
 ## Derivative: state
