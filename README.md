@@ -387,7 +387,9 @@ checks, the floorplan check's bad-input case, the spare access case, the
 shared-address assertion's case, and `signoff run --early` on both placed
 partitions and on both synthesized tops with the views of their
 partition's clock-tree stage. A fresh clone with an empty `HOME` passed
-`.ci/run` in 14 min 33 s at commit 10f4be5.
+`.ci/run` in 15 min 17 s at commit 0fac2c9 (later commits change the
+derivative partition's simulation-only check, ECO settings and documents;
+their benches were run at both derivative levels, not the whole of CI).
 
 `DESIGN` picks the design that `make signoff`, `reports`, `four-state`,
 `strict-antenna` and `hold-report` take: `DESIGN=256` (the default) for
