@@ -349,10 +349,12 @@ The candidates that report a block are all in step, or form two groups an
 epoch apart, because a stream that locked an odd number of laps after the
 others reports blocks of the other epoch. Those in step with the
 lowest-numbered candidate that reports a block are kept, unless those out
-of step with it are more; then those are kept. The grid is set, by the rule
+of step with it are more; then those are kept. Until the grid is set, a
+candidate that stops reporting a block after crossing *x* + *T* (a stream
+that goes lost) is dropped at that crossing. The grid is set, by the rule
 above, at the next crossing after *x* + *T* at which the remaining
-candidates complete a block. The first block
-is then that block, and the latency is the normal one.
+candidates complete a block. The first block is then that block, and the
+latency is the normal one.
 
 **Slots.** The slot of block *b* + *j* is at core cycle 3\ *n* + 5 + 24\ *j*.
 Its burst carries the block and a mask of the candidates whose last complete

@@ -1520,6 +1520,12 @@ Testbench runs
    * - ``reset_core_long_lap_late`` (extra run of the same bench)
      - streams 0 and 1 locked a lap late, with skew; ``rst_core_n`` held low across their lock
      - the candidates out of step with the lowest-numbered one are kept at the skew timeout, being more, frames as in ``reset_core_lap_late``
+   * - ``timeout_kept_lost`` (extra run of the same bench)
+     - skew 0, timeout 8: stream 6 never locks, stream 5 sends bad words from five crossings after block 0, is kept at the timeout and goes lost before block 2; then timeout 2 below a skew of four, with stream 1 kept and lost before the next completion
+     - frames from the next completion of the streams that still report blocks (block 2, and block 1 after the second resync), one per 24 core cycles with the normal latency, the lost and dropped streams out of the mask and marked missing
+   * - ``reset_core_lap_late_lost`` (extra run of the same bench)
+     - stream 7 locked a lap late, timeout 4, skew 0; ``rst_core_n`` alone, then stream 3, kept at the timeout after the release, goes lost before the others' next completion
+     - frames from that completion, one per 24 core cycles with the normal latency, streams 3 and 7 out of the mask and marked missing
 
 Timing and layout runs
 ~~~~~~~~~~~~~~~~~~~~~~

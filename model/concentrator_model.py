@@ -482,8 +482,14 @@ class Scheduler:
             self.grid = (crossing, block)
             return
 
+        # After the timeout, drop each candidate that stops reporting a block,
+        # in time for the next crossing's completions
+        if self.dropped:
+            self.candidates = [stream for stream in self.candidates if receivers[stream].done_valid]
+            return
+
         # Drop the late candidates once the timeout has run out
-        if self.first_completion is None or self.dropped:
+        if self.first_completion is None:
             return
         if crossing < self.first_completion + self.timeout:
             return

@@ -881,6 +881,82 @@ def check_lap_late(case, frames, depth, resync, release, late):
     require(before and all(frame.details["mask"] == kept for frame in before), "late streams not dropped before the reset")
 
 
+# 14. A candidate kept at the skew timeout and lost before the grid is set
+
+def timeout_kept_lost(depth):
+    case = CaseBuilder("timeout_kept_lost", 300, seed=1515)
+
+    # Timeout 8 without skew: stream 6 never locks, and stream 5 stops after
+    # block 0, is kept at the timeout and goes lost before block 2
+    first = 30
+    case.packet(20, 10, 8)
+    case.resync(first, [2] * 8)
+    done = first + 2 + 7
+    case.fronts[6].fault_range(first + 1, 159, "parity")
+    case.fronts[5].fault_range(done + 5, 159, "parity")
+
+    # Timeout 2 below a skew of four: streams 4 to 7 are dropped before their
+    # first block, and stream 1, kept, goes lost before the next completion
+    second = 160
+    case.packet(150, 10, 2)
+    case.resync(second, [2, 2, 2, 2, 6, 6, 6, 6])
+    case.fronts[1].fault_range(second + 6, 299, "parity")
+    return case, {"first": first, "second": second}
+
+
+def check_timeout_kept_lost(case, frames, depth, first, second):
+    # Frames from the next completion of the streams that still report
+    # blocks, one a block, with the lost streams out of the mask
+    expectations = [
+        (first, first + 2 + 7 + 16, 2, [0, 1, 2, 3, 4, 7], second),
+        (second, second + 2 + 7 + 8, 1, [0, 2, 3], case.crossings),
+    ]
+    for resync, reference, block, mask, end in expectations:
+        period = sorted((frame for frame in exact(frames) if resync < frame.reference < end),
+                        key=lambda frame: frame.reference)
+        require(len(period) >= 10, f"{len(period)} frames after the resync at {resync}")
+        require(period[0].reference == reference, f"first frame at {period[0].reference}, not {reference}")
+        require(period[0].details["block"] == block, f"first block {period[0].details['block']} after {resync}")
+        steps = {b.reference - a.reference for a, b in zip(period, period[1:])}
+        require(steps == {8}, f"frame spacing {steps} after the resync at {resync}")
+        for frame in period:
+            require(frame.details["mask"] == mask and frame.details["missing"],
+                    f"frame {frame.reference}: mask {frame.details['mask']}")
+
+
+def reset_core_lap_late_lost(depth):
+    # Stream 7 locks a lap late and rst_core_n alone is pulsed. After the
+    # release, with a timeout of 4, the timeout drops stream 7 and keeps
+    # stream 3, which goes lost before the next completion of the others.
+    case = CaseBuilder("reset_core_lap_late_lost", 1110, seed=1616)
+    resync = 10
+    case.packet(6, 10, 4)
+    case.resync(resync, [2] * 8)
+    lap_late(case, resync, [7])
+    release = resync + 524
+    case.pulse("core", resync + 523, release, 0, 1)
+    done = release + 5
+    case.fronts[3].fault_range(done + 6 - 7, 1109, "parity")
+    return case, {"release": release, "done": done}
+
+
+def check_reset_core_lap_late_lost(case, frames, depth, release, done):
+    # The grid is set by the second completion after the release, one block
+    # after the first, with streams 3 and 7 out of the mask
+    after = sorted((frame for frame in exact(frames) if frame.reference > release),
+                   key=lambda frame: frame.reference)
+    require(len(after) >= 60, f"{len(after)} frames after the release")
+    require(after[0].reference == done + 8, f"first frame after the release at {after[0].reference}")
+    steps = {b.reference - a.reference for a, b in zip(after, after[1:])}
+    require(steps == {8}, f"frame spacing {steps} after the release")
+    for frame in after:
+        require(frame.details["mask"] == [0, 1, 2, 4, 5, 6] and frame.details["missing"],
+                f"frame {frame.reference}: mask {frame.details['mask']}")
+    before = [frame for frame in exact(frames) if frame.reference < release]
+    require(before and all(frame.details["mask"] == list(range(7)) for frame in before),
+            "stream 7 not dropped before the reset")
+
+
 CASES = [
     ("workload", workload, check_workload),
     ("resync_phase", resync_phase, check_resync_phase),
@@ -896,12 +972,15 @@ CASES = [
     ("bunched", bunched, check_bunched),
     ("reset_core_lap_late", reset_core_lap_late, check_lap_late),
     ("reset_core_long_lap_late", reset_core_long_lap_late, check_lap_late),
+    ("timeout_kept_lost", timeout_kept_lost, check_timeout_kept_lost),
+    ("reset_core_lap_late_lost", reset_core_lap_late_lost, check_reset_core_lap_late_lost),
 ]
 
 # Model notes that a case is built to meet
 ALLOWED_NOTES = {
     "skew_timeout": ("timeout drop and a completion in one crossing",),
     "reset_core_lap_late": ("timeout drop and a completion in one crossing",),
+    "timeout_kept_lost": ("timeout drop and a completion in one crossing",),
 }
 
 

@@ -157,6 +157,24 @@ class Timeout(unittest.TestCase):
         self.assertEqual(len(notes), 1)
 
 
+class KeptLost(unittest.TestCase):
+    # A stream kept at the skew timeout and lost before the grid is set is
+    # dropped at the crossing at which it goes lost
+    def test_lost_between_timeout_and_next_completion(self):
+        case = CaseBuilder("kept_lost", 120, seed=13)
+        case.packet(20, 10, 8)
+        case.resync(30, [2] * 8)
+        case.fronts[6].fault_range(31, 119, "parity")
+        case.fronts[5].fault_range(30 + 9 + 5, 119, "parity")
+        frames, _ = frames_by_reference(case)
+        first = min(frames)
+        self.assertEqual(first, 30 + 9 + 16)
+        self.assertEqual(frames[first].details["block"], 2)
+        self.assertEqual(frames[first].details["mask"], [0, 1, 2, 3, 4, 7])
+        self.assertTrue(frames[first].details["missing"])
+        self.assertIn(first + 8, frames)
+
+
 class StepGroups(unittest.TestCase):
     class Count:
         def __init__(self, block):

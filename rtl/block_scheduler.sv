@@ -243,6 +243,11 @@ module block_scheduler
     end
   end
 
+  // Drop the candidates outside the kept group at the timeout. After it, and
+  // until the grid is set, drop in the next cycle each candidate that reports
+  // no block, before the next crossing's completions: a stream that goes lost
+  // reports none until the next resync, and would otherwise keep the
+  // candidates from ever agreeing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_seen <= 1'b0;
@@ -269,6 +274,8 @@ module block_scheduler
       end
       if (drop_due) begin
         dropped <= candidates & ~kept;
+      end else if (timed_out && !grid_set) begin
+        dropped <= dropped | (stream_enable & ~sample_valid);
       end
     end
   end

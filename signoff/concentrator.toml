@@ -99,11 +99,16 @@ reason = "synthesis gives scan flops with their scan data tied low, and the chai
 # produce: the parity, epoch and error checks on read, in every stream
 # rst_core_n alone after streams locked a lap late: frames come back with the
 # late streams out of the mask (a stream an epoch out of step with the others
-# is dropped at the skew timeout); the main bench already has twelve runs
+# is dropped at the skew timeout). A stream kept at the skew timeout and lost
+# before the grid is set, after a resync (without skew, and with a timeout
+# below the skew) and after rst_core_n alone with a stream a lap late: frames
+# come back from the next completion of the others. The main bench already
+# has twelve runs.
 [[extra_bench]]
 top = "concentrator_tb"
 files = ["tb/concentrator_tb.sv"]
-plusargs = ["+test=reset_core_lap_late", "+test=reset_core_long_lap_late"]
+plusargs = ["+test=reset_core_lap_late", "+test=reset_core_long_lap_late", "+test=timeout_kept_lost",
+            "+test=reset_core_lap_late_lost"]
 
 [[extra_bench]]
 top = "concentrator_fault_tb"
@@ -116,3 +121,10 @@ plusargs = ["+test=stored_error", "+test=stored_good"]
 patch = "tests/faults/timeout_drop_two_cycles_late.patch"
 command = "make benches-256 BENCH_LEVELS=concentrator"
 says = "concentrator_tb +test=reset_core_long_lap_late: FAIL"
+
+# A candidate that goes lost after the skew timeout left among the
+# candidates, so that the grid is never set
+[[fault]]
+patch = "tests/faults/kept_lost_not_dropped.patch"
+command = "make benches-256 BENCH_LEVELS=concentrator"
+says = "concentrator_tb +test=timeout_kept_lost: FAIL"
