@@ -117,6 +117,35 @@ proc lattice {x0 y0 width height nx ny margin stagger half_width} {
   return $centres
 }
 
+# Put a group centred near (cx, cy) on the nearest free rows of the area:
+# its first row, left edge and box, or an empty list. Reads the area's rows
+# and group shape from the caller.
+proc snap_group {cx cy blocked} {
+  upvar rows rows layout layout group_height group_height group_width group_width \
+    y0 y0 x0 x0 x_min x_min width width
+  global row_height site_width dbu
+  set base_row [expr {round(($cy - $group_height / 2 - $y0) / $row_height)}]
+  set base_x [expr {round(($cx - $group_width / 2 - $x0) / $site_width)}]
+  set width_limit [expr {int(($width - $group_width) / $site_width)}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach {row_shift site_shift} [list 0 $step 0 -$step [expr {$step / 4 + 1}] 0 [expr {-$step / 4 - 1}] 0] {
+      set row [expr {min(max($base_row + $row_shift, 0), [llength $rows] - [llength $layout])}]
+      set site [expr {min(max($base_x + $site_shift, 0), $width_limit)}]
+      set left [expr {$x_min + round($site * $site_width * $dbu)}]
+      set bottom [lindex $rows $row 0]
+      set top [lindex $rows [expr {$row + [llength $layout] - 1}] 0]
+      if {$top - $bottom != round(([llength $layout] - 1) * $row_height * $dbu)} {
+        continue
+      }
+      set box [list $left $bottom [expr {$left + round($group_width * $dbu)}] [expr {$bottom + round($group_height * $dbu)}]]
+      if {![overlaps $box $blocked]} {
+        return [list $row $left $box]
+      }
+    }
+  }
+  return {}
+}
+
 # Place the groups area by area
 set group 0
 set spare_area 0.0
@@ -183,48 +212,50 @@ dict for {extent rows} $areas {
       }
     }
   }
+  # Take the first lattice, by the fewest groups, that reaches every point
+  # within the design reach and, once each group is put on the nearest free
+  # rows, within the limit from the groups where they land
   set chosen {}
   foreach config [lsort -integer -index 0 $configs] {
     lassign $config count nx ny stagger margin
     set centres [lattice $x0 $y0 $width $height $nx $ny [expr {max($margin, $group_height / 2)}] $stagger [expr {$group_width / 2}]]
     set reach [reach_of $points $centres $spare_design_reach]
-    if {$reach >= 0} {
-      set chosen $centres
+    if {$reach < 0} {
+      continue
+    }
+    set trial_blocked $blocked
+    set trial {}
+    set landed {}
+    foreach {cx cy} $centres {
+      set found [snap_group $cx $cy $trial_blocked]
+      if {![llength $found]} {
+        break
+      }
+      lassign $found row left box
+      lappend trial_blocked $box
+      lappend trial $found
+      lappend landed [expr {double([lindex $box 0] + [lindex $box 2]) / 2 / $dbu}] \
+        [expr {double([lindex $box 1] + [lindex $box 3]) / 2 / $dbu}]
+    }
+    if {[llength $trial] < [llength $centres] / 2} {
+      continue
+    }
+    set landed_reach [reach_of $points $landed $spare_reach]
+    if {$landed_reach >= 0} {
+      set chosen $trial
       break
     }
   }
   if {![llength $chosen]} {
-    utl::error FLW 60 [format "no spare pattern reaches the area at x %.1f within %.0f um" $x0 $spare_design_reach]
+    utl::error FLW 60 [format "no spare pattern reaches the area at x %.1f within %.0f um, placed within %.0f um" \
+      $x0 $spare_design_reach $spare_reach]
   }
-  puts [format "spares: area x %.1f-%.1f y %.1f-%.1f um, %d groups of %d rows (%d x %d%s, %.1f um at most)" \
-    $x0 [expr {$x0 + $width}] $y0 [expr {$y0 + $height}] [expr {[llength $chosen] / 2}] [llength $layout] \
-    $nx $ny [expr {$stagger ? ", staggered" : ""}] $reach]
+  puts [format "spares: area x %.1f-%.1f y %.1f-%.1f um, %d groups of %d rows (%d x %d%s, %.1f um at most, %.1f um placed)" \
+    $x0 [expr {$x0 + $width}] $y0 [expr {$y0 + $height}] [llength $chosen] [llength $layout] \
+    $nx $ny [expr {$stagger ? ", staggered" : ""}] $reach $landed_reach]
 
-  # Put each group on the nearest free rows
-  foreach {cx cy} $chosen {
-    set placed 0
-    set base_row [expr {round(($cy - $group_height / 2 - $y0) / $row_height)}]
-    set base_x [expr {round(($cx - $group_width / 2 - $x0) / $site_width)}]
-    for {set step 0} {$step < 200 && !$placed} {incr step} {
-      foreach {row_shift site_shift} [list 0 $step 0 -$step [expr {$step / 4 + 1}] 0 [expr {-$step / 4 - 1}] 0] {
-        set row [expr {min(max($base_row + $row_shift, 0), [llength $rows] - [llength $layout])}]
-        set site [expr {min(max($base_x + $site_shift, 0), int(($width - $group_width) / $site_width))}]
-        set left [expr {$x_min + round($site * $site_width * $dbu)}]
-        set bottom [lindex $rows $row 0]
-        set top [lindex $rows [expr {$row + [llength $layout] - 1}] 0]
-        if {$top - $bottom != round(([llength $layout] - 1) * $row_height * $dbu)} {
-          continue
-        }
-        set box [list $left $bottom [expr {$left + round($group_width * $dbu)}] [expr {$bottom + round($group_height * $dbu)}]]
-        if {![overlaps $box $blocked]} {
-          set placed 1
-          break
-        }
-      }
-    }
-    if {!$placed} {
-      utl::error FLW 61 [format "no free rows for a spare group near (%.1f, %.1f)" $cx $cy]
-    }
+  foreach found $chosen {
+    lassign $found row left box
     lappend blocked $box
 
     # Create the cells and tie every input
