@@ -553,6 +553,29 @@ if {[info exists eco_repair_design_again] && $eco_repair_design_again} {
 proc timer_pattern {name} {
   return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
 }
+#
+# Where the level asks for it, a diode among the loads goes with its nearest
+# gate rather than count as a load of its own, and a halfway point over a
+# macro is taken back towards the driver. In the derivative partition's
+# second pass (release 1.5's first build) the farthest load of a 2-pin net
+# across the SRAM column was its diode, 4 um past the register, so the
+# buffer took the diode alone; and the halfway points of nets across the
+# column lay over an SRAM, so legalization put the buffers at the column's
+# east edge. Eight pins stayed over the slew limit, up to 4.24 ns at slow.
+set split_diodes_follow [expr {[info exists eco_split_diodes_follow] && $eco_split_diodes_follow}]
+set split_clear_macros [expr {[info exists eco_split_clear_macros] && $eco_split_clear_macros}]
+proc over_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source ne "5_route"} {
   foreach name $overloaded {
     set inst [[ord::get_db_block] findInst $name]
@@ -576,8 +599,13 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
     }] 0]
     set box [$inst getBBox]
     set loads {}
+    set diodes {}
     foreach iterm [[$output getNet] getITerms] {
       if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$split_diodes_follow && [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $iterm
         continue
       }
       set load_box [[$iterm getInst] getBBox]
@@ -589,6 +617,22 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
     }
     set loads [lsort -integer -index 0 -decreasing $loads]
     set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    # A diode goes with its nearest gate, so that no wire to it stays on
+    # the driver
+    foreach diode $diodes {
+      set diode_box [[$diode getInst] getBBox]
+      set nearest {}
+      foreach item $loads {
+        set load_box [[[lindex $item 1] getInst] getBBox]
+        set distance [expr {abs([$load_box xMin] - [$diode_box xMin]) + abs([$load_box yMin] - [$diode_box yMin])}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance [lindex $item 1]]
+        }
+      }
+      if {[lsearch -exact [lmap item $far {lindex $item 1}] [lindex $nearest 1]] >= 0} {
+        lappend far [list 0 $diode]
+      }
+    }
     set x 0.0
     set y 0.0
     set pins {}
@@ -605,6 +649,19 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
     }
     set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
     set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
+    # A point over a macro is taken back along the line to the driver until
+    # it clears every macro, since legalization would otherwise move the
+    # buffer to the macro's far side and leave the driver the longer wire
+    if {$split_clear_macros} {
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set start_x $x
+      set start_y $y
+      for {set step 0} {$step <= 20 && [over_macro $x $y]} {incr step} {
+        set x [expr {$start_x + ($driver_x - $start_x) * $step / 20.0}]
+        set y [expr {$start_y + ($driver_y - $start_y) * $step / 20.0}]
+      }
+    }
     puts "eco: $eco_split_buffer for [llength $pins] of [llength $loads] loads of $name"
     insert_buffer -load_pins $pins -buffer_cell $eco_split_buffer \
       -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \

@@ -36,6 +36,10 @@ set eco_near_antenna_ports 0
 set eco_split_overloaded 1
 set eco_split_buffer sg13g2_buf_4
 set eco_split_fanout 8
+# A split takes a diode with its nearest gate, and its buffer off the SRAMs:
+# nets from one logic band to the other run round the SRAM column
+set eco_split_diodes_follow 1
+set eco_split_clear_macros 1
 
 # Clock pins over 0.18 ns of slew at slow have their leaf driver resized,
 # which keeps them under sign-off's 150 ps at typical. In run U2 23 register
