@@ -86,6 +86,7 @@ set eco_split_buffer sg13g2_buf_4
 # with a diode taken with its nearest gate, and the buffer off the partitions
 set eco_split_diodes_follow 1
 set eco_split_clear_macros 1
+set eco_split_far_cluster 1
 # and each net over the fanout limit of 8, a diode counted. In release 1.4
 # antenna repair put a diode on a scan-enable net of 8 flops.
 set eco_split_fanout 8

@@ -562,8 +562,13 @@ proc timer_pattern {name} {
 # buffer took the diode alone; and the halfway points of nets across the
 # column lay over an SRAM, so legalization put the buffers at the column's
 # east edge. Eight pins stayed over the slew limit, up to 4.24 ns at slow.
+# The level may also have the buffer take every load farther from the
+# driver than half the farthest, in place of the farther half by count: a
+# read-data register in the south band with five loads, three in the north
+# band, kept one of those three and stayed at 310 fF against 300.
 set split_diodes_follow [expr {[info exists eco_split_diodes_follow] && $eco_split_diodes_follow}]
 set split_clear_macros [expr {[info exists eco_split_clear_macros] && $eco_split_clear_macros}]
+set split_far_cluster [expr {[info exists eco_split_far_cluster] && $eco_split_far_cluster}]
 proc over_macro {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -616,7 +621,18 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
       continue
     }
     set loads [lsort -integer -index 0 -decreasing $loads]
-    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    if {$split_far_cluster} {
+      # The loads farther from the driver than half the farthest one
+      set far [lmap item $loads {
+        if {2 * [lindex $item 0] <= [lindex $loads 0 0]} continue
+        set item
+      }]
+      if {![llength $far]} {
+        set far [lrange $loads 0 0]
+      }
+    } else {
+      set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    }
     # A diode goes with its nearest gate, so that no wire to it stays on
     # the driver
     foreach diode $diodes {

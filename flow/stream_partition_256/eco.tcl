@@ -40,6 +40,7 @@ set eco_split_fanout 8
 # nets from one logic band to the other run round the SRAM column
 set eco_split_diodes_follow 1
 set eco_split_clear_macros 1
+set eco_split_far_cluster 1
 
 # Clock pins over 0.18 ns of slew at slow have their leaf driver resized,
 # which keeps them under sign-off's 150 ps at typical. In run U2 23 register
