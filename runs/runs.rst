@@ -538,3 +538,14 @@ stages.
      - 0
      - 684,000
      - v3_derivative_top_third_pass.rst
+   * - W1
+     - concentrator
+     - d2473d1 to 74d394d
+     - release 1.4's top with the lost-candidate drop, from the routed partition of release 1.4 to views and sign-off: the second ECO pass lost setup (-0.172), the third repaired by sizing; SIGNOFF PASS at both levels (31 checks at the top, record renewed); layout report PASS (block clk_core skew 0.753, clk_fe offset -0.375)
+     - +0.267 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 679,970
+     - w1_base_top.rst

@@ -3,20 +3,20 @@ concentrator,bench_frame_cycles,24
 concentrator,bench_latency_cycles,31.5
 concentrator,bench_latency_spread_cycles,0
 concentrator,bench_stubs_per_crossing,24
-concentrator,cell_area_um2,684120
+concentrator,cell_area_um2,679970
 concentrator,core_area_um2,8.55525e+06
 concentrator,die_area_um2,8.69101e+06
-concentrator,excepted_endpoints,1414
+concentrator,excepted_endpoints,1410
 concentrator,exceptions,11
-concentrator,hold_slack_ns,0.031333
+concentrator,hold_slack_ns,0.028561
 concentrator,max_delays_ns,24
 concentrator,multicycles,3
 concentrator,period_ns,8.332
-concentrator,power_mw,65.5512
-concentrator,setup_slack_ns,0.115457
-concentrator,synth_cells,28472
-concentrator,timed_endpoints,20892
-concentrator,wire_length_um,3.56117e+06
+concentrator,power_mw,66.0553
+concentrator,setup_slack_ns,0.266797
+concentrator,synth_cells,28568
+concentrator,timed_endpoints,20890
+concentrator,wire_length_um,3.44751e+06
 stream_partition,bench_frame_cycles,24
 stream_partition,bench_latency_cycles,31.5
 stream_partition,bench_latency_spread_cycles,0
