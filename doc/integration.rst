@@ -23,13 +23,14 @@ Its clock insertion is later than release 1.3's, most of all on
 ``clk_fe`` (see Clock insertion).
 
 After release 1.4 the top's scheduler changed at its skew timeout, which
-now also drops candidates whose blocks are out of step, so that
-``rst_core_n`` alone never stops the frames (*Interface*, Scheduling, and
-the reset table below). The change is in the tree's RTL for both designs;
-release 1.4's layout (run N1), which this page's release 1.4 figures
-describe, carries the earlier scheduler. The top rebuilt from the tree
-(run V1) is signed off but not released, and its figures are not this
-page's.
+now also drops candidates whose blocks are out of step, and after it,
+until the grid is set, each candidate that goes lost, so that neither
+``rst_core_n`` alone nor a stream lost after the timeout stops the frames
+until the next resync (*Interface*, Scheduling, and the reset table
+below). The change is in the tree's RTL for both designs; release 1.4's
+layout (run N1), which this page's release 1.4 figures describe, carries
+the earlier scheduler. The top rebuilt from the tree (run W1) is signed
+off but not released, and its figures are not this page's.
 
 Release 1.3 (commit 1a4e961) sends the idle code ``0xA5A5A`` on
 ``link_word`` when no frame is sent, where earlier releases sent 0. It is a
@@ -843,10 +844,10 @@ views.
      - Derivative (``concentrator_256``)
    * - Block outline
      - 1,866.24 x 4,656.96 um
-     - about 1,505 x 4,600 um (from the routed partition's outline: four partitions, the 24.96 um west column and the 389.76 um east strip)
+     - 1,505.76 x 4,611.60 um (run W2, not released: four partitions, the 24.96 um west column and the 389.76 um east strip)
    * - Partition outline
      - 1,431.36 x 1,141.56 um
-     - 1,070.40 x 1,126.44 um (run U2)
+     - 1,070.40 x 1,130.22 um (run W2)
    * - ``fe_word`` pins
      - level with each partition's band
      - level with each partition's bands a and b, still on the west edge
@@ -861,4 +862,6 @@ one GDS: keep the derivative's hand-off in a library of its own, and take
 the file names, not the cell names, as the release's mark.
 
 The derivative's power, timing and clock figures are given by its release
-run, which the release notes name once it is signed off.
+run, which the release notes name once it is released. Run W2 signs off
+with the release bars but misses three clock targets (release notes,
+Release 1.5, in preparation), so its outline above may still change.

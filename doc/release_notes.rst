@@ -6,32 +6,109 @@ Releases are named by their commit. The repository holds no tags.
 Release 1.5, in preparation
 ---------------------------
 
-Release 1.5 will add the 256-entry derivative, ``stream_partition_256``
-and ``concentrator_256`` (specification, Derivative with 256-entry SRAMs),
-beside release 1.4's design, which stays in the tree. No file of it is
-released yet.
+Release 1.5 will add the 256-entry derivative,
+``stream_partition_256`` and ``concentrator_256`` (specification,
+Derivative with 256-entry SRAMs), beside release 1.4's design, which stays
+in the tree, and both designs' tops carry the scheduler's two rules at
+the skew timeout (*Interface*, Scheduling, Skew timeout): candidates out
+of step are dropped at the timeout, and after it, until the grid is set,
+each candidate that goes lost. With either rule missing, a core reset with
+a stream locked a lap late, or a stream lost after the timeout, stopped
+every frame until the next resync; elsewhere the frames are release 1.4's.
 
-Against release 1.4, both designs' tops carry the mended skew timeout: it
-drops candidates whose blocks are out of step as well as those that report
-none, so that after ``rst_core_n`` alone a stream locked an odd number of
-laps after the others no longer stops every frame until the next resync
-(*Interface*, Scheduling). Release 1.4's partition is unchanged: built from
-this tree at run N1's thread count (run V1) its final database and GDS have
-the sha256 listed under Release 1.4 below, and it signs off with
-``--release``. Release 1.4's top changes in its RTL and was built again in
-run V1 (a development build, commit b588142 with the top's later ECO passes
-repairing timing by sizing and pin swaps alone, commit 98217f9): SIGNOFF
-PASS, 31 checks, setup +0.115 ns, hold +0.031 ns, power 65.551 mW, without
-``--release`` and with no second build, so it is no release.
+No file of the derivative is released. Its release run (W2, below) signs
+off with the release bars at both levels, but the project's own layout
+report on the same files fails three of the specification's clock
+targets: the partition's ``clk_core`` skew is 0.809 ns (at most 0.6), the
+block's 0.918 ns (at most 0.8), and ``clk_link`` insertion 2.537 to
+2.760 ns (2.5 to 2.7), so ``make signoff`` fails. In the partition one
+SRAM clock pin arrives at 1.084 ns, 0.23 ns before the earliest register,
+and 25 registers of the reader and merge (``u_reader.crossing``,
+``u_merge.list_valid``) at 1.89 ns; without that SRAM pin the skew would
+read 0.579 ns. The files below are those of that run, for the record.
 
-The derivative's release attempt (run V2, two fresh clones of commit
-b588142) stopped in the top's third ECO pass in both clones. Run V3
-finished that pass by hand and signed off 28 checks of the top; gatesim
-failed on the shared-address assertion from a random start, fixed in
-commit 0744e44, which changes the derivative partition's netlist. No file
-of the derivative is released. ``make release-1.4`` rebuilds release 1.4
-from commit 8c10fb5 at run N1's thread counts and checks its final
-databases and GDS against the sha256 below; it has not been run.
+Run W2 (``runs/w2_release_1_5.rst``): two fresh clones built both
+derivative levels side by side from empty build folders at
+``THREADS=4 THREADS_concentrator_256=5``, the stages with the files of
+commit 74d394d (later commits add sign-off rows and records, which no
+stage reads). ``signoff run --record`` wrote the rows of both levels;
+then ``make signoff THREADS=4 THREADS_concentrator_256=5 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release`` in the second clone at commit 304f623 skipped
+every stage and gave SIGNOFF PASS with the release bars at both levels
+(31 checks at the partition, 32 at the top, ``lock`` and ``record`` among
+them). The second build gave the same 84 stage outputs byte for byte
+(``scripts/compare_builds.sh``). On the first clone's build (the same
+files) ``make handoff-256`` collected 20 files and ``make check-views-256``
+passed. Of the project's own checks in that ``make signoff``, the
+four-state and scan shift simulations passed; the layout report failed
+as above; flat timing failed one hold path at fast in ``func``
+(-0.011 ns, ``scan_in[20]`` to the scan input of
+``u_config.skew_timeout[0]``), as did the hold report on the same path;
+the stricter antenna deck passed the partition (185.10) and failed the
+top (474.90 on one Metal5 net beside the partitions' east edge, at
+x 1093 um, y 3834 um). ``tb/pending`` lists one row: the
+locked fault bench binds the 512x32 SRAM and does not run on the
+derivative, where ``tb/concentrator_256_fault_tb.sv`` runs its cases.
+
+Power at the sustained workload, by sign-off at typical: 12.286 mW a
+partition and 58.816 mW for the block (goals 16.0 and 80.0 mW). Top setup
+slack at slow +0.163 ns, hold +0.022 ns (``shift`` at fast); partition
+setup +0.177 ns, hold +0.016 ns. Die 1,505.76 x 4,611.60 um
+(6,943,960 um2, 3.06 to 1); partition 1,070.40 x 1,130.22 um.
+
+Run W2's final files:
+
+.. code-block:: text
+
+   c2644f998983518a414299d385e734d67c0d987d6e9cc5db5411deb91c237321  stream_partition_256/6_final.odb
+   265ff6e018aa67febab29990aadaff4b521a36584bb90cae8800e496dea834ca  stream_partition_256/6_final.gds
+   1af5810418178783cec3c6c3a4f4561befd89513c065d453eb6998809958953e  concentrator_256/6_final.odb
+   d3142c7e564c9ecfc092d6ae853c8305dba33aa556cdcdb2f1d2570c469c8426  concentrator_256/6_final.gds
+
+The tools that built them (``scripts/tool_versions.sh``, on the day of run
+W2):
+
+.. code-block:: text
+
+   Tools
+   openroad     26Q2 
+   yosys        Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+   klayout      KLayout 0.30.8
+   klayout-py   klayout module 0.30.12
+   iverilog     Icarus Verilog version 13.0 (stable) (v13_0)
+   verilator    Verilator 5.046 2026-02-28 rev conda-forge build 0
+   signoff      signoff 1.6d
+   python3      Python 3.11.7
+
+   Kit and platform files (sha256)
+   a12fecdead5721dc3bd14fb75bd0915c61afba064e38af8c7b69d59d9da05080  ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+   c9bbc02d0c2cba3b15cd89a208750d25de882f02a2927ae78ba6422109fb01d0  ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+   be365f4b96dc27b1591b8fcc92f144cb7b74f72a399fd6df5adc92e63f44cae3  ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+   5672945f5dc90a7e202ca1635f8f06f81adf72a6c53512ad8939ddc1c6681832  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+   e876e2d0ad1a1a70edc8229783d699453d281d29478ba0ddb05daadad6eeb83d  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+   f1c9e0d65758dc1239a76286134c502e5671ec6f68ae21fedfba0f461ea3b863  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+   a85e0219887fe7b09c569d37a3e180697ef93615e467fb2e208c754a19f3ba42  ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+   c9310ba8c66efe392c3554a079f3cf12819b08e50b7144f6f893ccb55a486979  ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+   a3ce6159425a082cd741af21af36a8f098f04d6921a41f383b55193fed67fc48  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   67b6fbd1ac03377513e68de93d1658a22a57bba14dc2a78d230109661b1d3960  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+   bb9a3e72015db1039128515f702375ec18f98b1301feb37d53d168857484df4f  ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+   ec11a5c6b29a0b515ecf6a7e21b30bd8a9178e038b317d381be0450bfd07a299  ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+   6ee92931ad70eeb8f79ca89fe0d4f38892d9e7e14d1a1b21bfb7118e55bf232f  ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+   ed1cff6e4d66d89d200e94c2213b8926a71c451218ca2df9b1157c98460e4b1d  $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   968b0cfdcefc49a88d9a5c48874769eaad9aba3509e1240b5e14a821bb07a3c4  $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+   547c5fb3ef0eabe0362de7fb361ff736f6791987996b4b1af39b70deb569a72e  $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+   65e6eb8bdedcfe31eb289d0d367ca5e46802aa627d8670b5a00fa6608a50b45e  $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
+
+Release 1.4's design in this tree: its partition is unchanged, and built
+from this tree its final files have the sha256 listed under Release 1.4.
+Its top changes in the scheduler and was built again in run W1 (a
+development build, ``runs/w1_base_top.rst``): SIGNOFF PASS at the top (31
+checks, setup +0.267 ns, hold +0.029 ns, power 66.055 mW) and at the
+partition, without ``--release`` and with no second build, so it is no
+release; release 1.4's released files remain those listed below.
+``make release-1.4`` rebuilds release 1.4 from commit 8c10fb5 at run N1's
+thread counts and checks its final databases and GDS against the sha256
+below; it has not been run.
 
 Release 1.4
 -----------

@@ -549,3 +549,14 @@ stages.
      - 0
      - 679,970
      - w1_base_top.rst
+   * - W2
+     - stream_partition_256, concentrator_256
+     - 74d394d (release run at 304f623)
+     - release run in two fresh clones, the same 84 stage outputs; partition electrical misses mended in the ECO split (2b53a1d, 74d394d), top spare reach (6c8995c); SIGNOFF PASS with --release at both levels; layout report fails partition clk_core skew 0.809, block 0.918, clk_link 2.537 to 2.760; flat hold -0.011 (scan_in[20]); stricter antenna 474.90 at the top
+     - +0.163 (sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 691,381
+     - w2_release_1_5.rst

@@ -17,84 +17,94 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
 - **Release 1.4**, `stream_partition` and `concentrator`, with 512x32
   alignment SRAMs: released and signed off (run N1). Since then the top's
   scheduler drops, at the skew timeout, candidates whose blocks are out of
-  step (see Scheduler mend below); the partition is unchanged, and its
-  build from this tree is release 1.4's byte for byte.
-- **The 256-entry derivative** (release 1.5, in development),
+  step, and after it each candidate that goes lost (see Scheduler after
+  release 1.4 below); the partition is unchanged, and its build from this
+  tree is release 1.4's byte for byte.
+- **The 256-entry derivative** (release 1.5, in preparation: signed off
+  with the release bars in run W2, three clock targets missed),
   `stream_partition_256` and `concentrator_256`, with 256x32 SRAMs, for a
   smaller die, about three times as high as wide. Its design file list
   chooses the depth; the specification's section Derivative with 256-entry
   SRAMs gives what differs and why the ports cannot tell.
 
-<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_u5.png" width="200" alt="Routed partition of the derivative (run U5): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip"> <img src="runs/images/concentrator_256_routed_v3.png" width="90" alt="Routed derivative top (run V3): four partitions stacked on the west side, the top logic in the east strip">
+<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_w2.png" width="200" alt="Routed partition of the derivative (run W2): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip"> <img src="runs/images/concentrator_256_routed_w2.png" width="90" alt="Routed derivative top (run W2): four partitions stacked on the west side, the top logic in the east strip">
 
-| Target | Specification | Release 1.4 (run N1) | Derivative (development: partition U5 and V2, top V3, commit b588142) |
+| Target | Specification | Release 1.4 (run N1) | Derivative (run W2, commit 304f623, built from 74d394d) |
 | --- | --- | --- | --- |
-| Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,205,700 um² |
-| Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,921,200 um², 3.05 (V3) |
+| Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,209,790 um² |
+| Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,943,960 um², 3.06 |
 | SRAM area in a partition | 602,600 um²; derivative 385,000 to 390,000 um² | 602,601 um² | 385,067 um² |
-| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.359 / 59.362 mW (V3) |
+| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.286 / 58.816 mW |
 | Latency, spread; frame period | at most 40, 0; 24 core cycles | 31.5, 0; 24 | 31.5, 0; 24 (locked bench on the derivative) |
-| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.69% |
-| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.489 / +0.077 ns |
-| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | 0.470 ns (U2 0.776, U3 0.873, U4 0.711) |
-| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.170 ns (U2: -0.750) |
-| Clock slew at typical | at most 150 ps | met | met (U2: 225.65 ps at 23 pins) |
-| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | top setup +0.124 / hold +0.064 ns (V3 sign-off); block skew not measured (no layout report on V3) |
-| Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | 30/30, 20/20 partition; 29/30, 20/20 top; 100% lines |
-| IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition 0.099%, clean, match; top passed (V3) |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition: SIGNOFF PASS with `--release` on V2a's clean build (30 checks); **top: 28 passed, gatesim, levels and record failed (V3), no release run** |
+| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.56% |
+| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.177 / +0.016 ns |
+| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | **0.809 ns, missed** (U5: 0.470) |
+| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.224 ns (partition), +0.110 ns (block) |
+| Clock slew at typical | at most 150 ps | met | met (partition 126.4 ps) |
+| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | **0.918 ns, missed**; +0.163 / +0.022 ns |
+| clk_link insertion, slow | 2.5 to 2.7 ns | 2.574 to 2.648 ns | **2.537 to 2.760 ns, missed** |
+| Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | partition 90.0% / 100%, top 93.3% / 100%; lines 100%, branches 100% and 99.1% |
+| IR drop, DRC, LVS | 2% + 1%, clean, match | met | clean, match at both levels; IR drop 0.089% and 0.047% |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | SIGNOFF PASS with `--release` at both levels (31 and 32 checks); second build the same (84 of 84 files); **`make signoff` fails on the layout report** |
 
-## Scheduler mend: state
+## Scheduler after release 1.4: state
 
-After `rst_core_n` alone, with one stream locked an odd number of laps
-after the others (for example by bad words all through block 0), release
-1.4's scheduler searched for a grid forever: every enabled stream was a
-candidate again, the late stream never reported the others' block, and the
-skew timeout dropped only candidates that reported none. The link sent idle
-words until the next resync. The skew timeout now also drops the
-candidates out of step, keeping the larger of the two groups (*Interface*,
-Scheduling, Skew timeout); the reference model states the same rule. The
-drop is computed over two pipelined core cycles, off the critical path.
+The top's scheduler differs from release 1.4's at its skew timeout, in two
+rules (`rtl/block_scheduler.sv`, the reference model, and *Interface*,
+Scheduling, Skew timeout):
 
-Closed:
+- At the timeout it drops the candidates that report no block and those
+  whose blocks are out of step (more than one apart), keeping those in
+  step with the lowest-numbered reporting candidate unless the others are
+  more. The groups take two pipelined core cycles; the assertion
+  `samples_held_for_groups` checks that the samples hold still meanwhile.
+- After the timeout and until the grid is set, a candidate that stops
+  reporting a block (a stream that goes lost) is dropped in the next core
+  cycle, before the next crossing's completions.
 
-- RTL (`rtl/block_scheduler.sv`), model, and the interface's and
-  integration notes' reset tables. Two new cases,
-  `reset_core_lap_late` (the late stream 7, skew 0, `rst_core_n` for four
-  core cycles) and `reset_core_long_lap_late` (streams 0 and 1 late, with
-  skew, `rst_core_n` held low across their lock), run on the locked bench
-  as an extra bench at both tops. Both fail on release 1.4's scheduler at
-  both tops (no frame after the release) and pass on the mended one; the
-  twelve locked cases are unchanged and pass. Lock, design, bench,
-  mutants, coverage and faults pass at both tops (commit b588142). The
-  assertion `samples_held_for_groups` checks that the samples hold still
-  while the drop is computed, and `tests/faults/timeout_drop_two_cycles_late.patch`
-  shows it failing.
+Without the first rule, after `rst_core_n` alone with one stream locked an
+odd number of laps after the others, the candidates never reported one
+block; without the second, a stream kept at the timeout and lost before
+the grid was set left the search waiting for it. In both cases no frame
+left until the next resync. The frames change only where release 1.4 sent
+none.
 
-- Release 1.4's top rebuilt with the mended scheduler (run V1,
-  [runs/v1_base_top.rst](runs/v1_base_top.rst), a development build of
-  commit b588142 with the ECO setting of commit 98217f9): SIGNOFF PASS at
-  the top (31 checks, setup +0.115 ns, hold +0.031 ns, power 65.551 mW)
-  and, with `--release`, at the partition (30 checks), whose final files
-  have release 1.4's sha256. Its `--record` run renewed the top's rows in
-  `runs/signoff.csv`.
+Tests, closed: four cases on the locked bench, run as an extra bench at
+both tops: `reset_core_lap_late` and `reset_core_long_lap_late` (a stream
+a lap late, then `rst_core_n` alone, once for four core cycles and once
+held across the late lock), `timeout_kept_lost` (all streams enabled, skew
+0, timeout 8, stream 6 never locks and stream 5 goes lost after the
+timeout; then a timeout of 2 below a skew of four with a kept stream lost)
+and `reset_core_lap_late_lost` (stream 7 a lap late, timeout 4,
+`rst_core_n` alone, then stream 3 kept and lost). Each fails on the
+scheduler without its rule at both tops (no frame after the release or
+the resync) and passes with both rules, with frames and latency checked
+against the model; the twelve locked cases are unchanged and pass. Two
+deliberate faults (`tests/faults/timeout_drop_two_cycles_late.patch`,
+`tests/faults/kept_lost_not_dropped.patch`) are caught at both tops.
 
-Open:
-
-- V1 is no release: the top has no `--release` run (sign-off refuses
-  `--release` with `--record`), no second build, hand-off or view check,
-  and its flat timing and hold report were not finished in this build
-  (its layout reports pass: block `clk_core` skew 0.687 ns, `clk_fe`
-  offset +0.533 ns of 0.6, `clk_link` 2.602 to 2.671 ns). Until a release run, release 1.4's released layout (run N1)
-  carries the unmended scheduler and the table's release 1.4 column is N1's.
+Layouts: release 1.4's top was built again with both rules (run W1,
+[runs/w1_base_top.rst](runs/w1_base_top.rst)): SIGNOFF PASS at the top (31
+checks, setup +0.267 ns, hold +0.029 ns, power 66.055 mW, rows renewed in
+`runs/signoff.csv`) and at the partition (30 checks; its files are release
+1.4's byte for byte), and its layout report passes (block `clk_core` skew
+0.753 ns, `clk_fe` offset -0.375 ns, `clk_link` 2.602 to 2.671 ns). W1 is a
+development build, not a release: no `--release` run and no second build
+at the top, no flat timing or hold report, and its placement and first
+ECO pass ran with the flow files of earlier commits whose changes do not
+act at this level (see its record). Release 1.4's released layout (run N1)
+carries release 1.4's scheduler, and the table's release 1.4 column is
+N1's. The derivative's top is built with both rules (run W2). The
+metal-only path's `flow/concentrator/metal_eco.tcl` is used by none of
+these layouts; it runs at commit 1a4e961 (`make release-1.3`).
 
 ## Derivative: state
 
 The derivative's RTL, testbenches, sign-off configurations, flow settings
 and floorplans are in the tree, with the specification's derivative
-sections and review rows D1 to D7. The derivative has no release run
-yet; its figures above come from development builds of the commits that
-[runs/runs.rst](runs/runs.rst) names (U1 to U4), not from a release.
+sections and review rows D1 to D7. Its figures above come from its
+release run W2 ([runs/w2_release_1_5.rst](runs/w2_release_1_5.rst)), which
+is not a release, since the layout report fails three clock targets.
 
 Closed for the derivative:
 
@@ -117,7 +127,7 @@ Closed for the derivative:
   assertion failing on a late burst.
 - The partition's SRAM arrangement, chosen at placement from two (run U1:
   the column against the west edge had no overflow and 17% less wire than
-  the centred one), and the block's outline at 3.05 to 1.
+  the centred one), and the block's outline at 3.06 to 1 (run W2).
 - The top's flow now holds what release 1.4 left to the layout report: the
   partitions' registers are taken 0.10 ns later than their views give in
   both clock balances, every ECO pass checks `clk_fe` against `clk_core`
@@ -126,34 +136,49 @@ Closed for the derivative:
   by the timer's own check, diodes counted (at the partition, runs U2 and
   U4 split one such net in the second pass and end with none).
 
+- Run W2: two fresh clones built both levels from empty folders, the same
+  84 stage outputs in both (`scripts/compare_builds.sh`,
+  [runs/w2_build_comparison.txt](runs/w2_build_comparison.txt)).
+  `signoff run --record` wrote both levels' rows; `make signoff
+  SIGNOFF_FLAGS=--release` at commit 304f623 skipped every stage and gave
+  SIGNOFF PASS with the release bars at both levels (31 checks at the
+  partition, 32 at the top). `make handoff-256` and `make check-views-256`
+  passed on the other clone's identical files. The four-state and scan
+  shift simulations pass.
+- On the way, three flow faults found by this build and mended
+  (commits 6c8995c, 2b53a1d, 74d394d; details in the run record): the spare
+  lattice is now judged where its groups land (FLW-0062 at 204.4 um on the
+  taller top), and the derivative levels' ECO split takes a diode with its
+  nearest gate, keeps its buffer off the SRAMs, and takes every load
+  farther than half the farthest (sign-off had read eight pins over the
+  slew limit, up to 4.24 ns, and two registers over 300 fF).
+
 Open for the derivative, and why:
 
-- **No release run.** Run V2 (two clean clones of commit b588142, `make
-  signoff SIGNOFF_FLAGS='--release --record'` and a second build) stopped
-  in both clones at the same point, the top's third ECO pass, with
-  RSZ-0074 in timing repair ([runs/v2_release_attempt.rst](runs/v2_release_attempt.rst)).
-  The two builds were the same up to there (38 of 38 partition files, the
-  top's databases through the second pass). Commit 60d7c9a gives the
-  derivative top's later passes timing repair without buffer moves.
-- **Top sign-off, development only (run V3).** That third pass, run by hand
-  on V2a's database, read setup +0.124 ns at slow where it started at
-  -0.921 ns (the second pass had added `buf_1` fanout buffers on nets that
-  it timed with no wire). `signoff` on V3's top: 28 checks passed (setup
-  +0.124 ns, hold +0.064 ns, power 59.362 mW, die 6,921,200 um² at 3.05 to 1,
-  DRC, LVS, IR drop, clocks), and three failed: `gatesim` (the
-  shared-address assertion fired at time 0 from a random start; fixed in
-  commit 0744e44, with which sign-off's gatesim on V3's netlist passes 24 of
-  24), `levels` (the partition's RTL changed after its sign-off, for that
-  trial) and `record` (no row for `concentrator_256`). The partition on
-  V2a's build: SIGNOFF PASS with `--release` (30 checks).
-- **To do for release 1.5**: build both derivative levels again from commit
-  0744e44 or later (its partition netlist changes: 9,456 to 9,662 cells at
-  synthesis), one release run with `--release`, a `--record` run of its
-  own (sign-off refuses both flags in one run), the second build with
-  `scripts/compare_builds.sh`, `make handoff-256`, `make check-views-256`
-  and the hold report on it.
-- U3's second-pass setup loss (three hold delay cells) was not traced; V2's
-  second pass lost setup through the fanout buffers above.
+- **Three clock targets missed, so no release.** The layout report on
+  W2's sign-off files reads the partition's `clk_core` skew 0.809 ns
+  (at most 0.6), the block's 0.918 ns (at most 0.8) and `clk_link`
+  insertion 2.537 to 2.760 ns (2.5 to 2.7); `make signoff` fails. In the
+  partition one SRAM clock pin (`u_sram_a_lo`) arrives at 1.084 ns, 0.23 ns
+  before the earliest register, and 25 registers of the reader and merge
+  at 1.89 ns, on a branch whose buffer the first ECO pass resized for
+  clock slew; without that SRAM pin the skew reads 0.579 ns. Neither end
+  was traced further, and the partition's tree, and then the top, must be
+  built again. Sign-off does not judge these targets.
+- **Flat hold and one antenna net at the top.** The same `make signoff`
+  read, in flat timing and the hold report, hold -0.011 ns at fast in
+  `func` from `scan_in[20]` to the scan input of `u_config.skew_timeout[0]`
+  (sign-off's modes pass it), and the stricter antenna deck 474.90 (limit
+  200) on one top net with 405.3 on Metal5 beside the partitions' east
+  edge (x 1093 um, y 3834 um). Neither was traced.
+- Thin margins: partition hold +0.016 ns at fast, on a read-data register
+  whose far loads the split moved, which then drives its near scan input
+  faster (the pass's hold repair runs before the split; +0.091 ns without
+  the third split setting); top hold +0.022 ns (`shift` at fast).
+- Synthesis depends on simulation-only RTL: the shared-address check of
+  commit 0744e44 moved the partition's netlist from 9,456 to 9,662 cells,
+  though the check is removed before mapping.
+- U3's second-pass setup loss (three hold delay cells) was not traced.
 - `make release-1.4` (release 1.4 rebuilt from commit 8c10fb5) has not been
   run; the partition built from this tree has release 1.4's sha256.
 
@@ -363,9 +388,9 @@ follows it names that reason. Since the freeze: two changes of
 1.4's load enables and masked reads, each from run I1's power report
 (review rows PR1 to PR4), which keep the cycle behaviour at every port:
 the locked bench passes on them at both levels. After release 1.4, the
-scheduler's skew timeout, from a failing test (`reset_core_lap_late`, see
-Scheduler mend), which changes the frames only where release 1.4 sent
-none.
+scheduler's skew timeout, from failing tests (`reset_core_lap_late`,
+`timeout_kept_lost`, see Scheduler after release 1.4), which change the
+frames only where release 1.4 sent none.
 
 ## Use
 
@@ -387,9 +412,8 @@ checks, the floorplan check's bad-input case, the spare access case, the
 shared-address assertion's case, and `signoff run --early` on both placed
 partitions and on both synthesized tops with the views of their
 partition's clock-tree stage. A fresh clone with an empty `HOME` passed
-`.ci/run` in 15 min 17 s at commit 0fac2c9 (later commits change the
-derivative partition's simulation-only check, ECO settings and documents;
-their benches were run at both derivative levels, not the whole of CI).
+`.ci/run` in 20 min 11 s at commit 79c3aaa (later commits change sign-off
+rows and documents only).
 
 `DESIGN` picks the design that `make signoff`, `reports`, `four-state`,
 `strict-antenna` and `hold-report` take: `DESIGN=256` (the default) for
