@@ -351,10 +351,11 @@ others reports blocks of the other epoch. Those in step with the
 lowest-numbered candidate that reports a block are kept, unless those out
 of step with it are more; then those are kept. Until the grid is set, a
 candidate that stops reporting a block after crossing *x* + *T* (a stream
-that goes lost) is dropped at that crossing. The grid is set, by the rule
-above, at the next crossing after *x* + *T* at which the remaining
-candidates complete a block. The first block is then that block, and the
-latency is the normal one.
+that goes lost) is dropped after that crossing, so a completion at that
+crossing does not set the grid. The grid is set, by the rule above, at the
+next crossing after *x* + *T* at which the remaining candidates complete a
+block. The first block is then that block, and the latency is the normal
+one.
 
 **Slots.** The slot of block *b* + *j* is at core cycle 3\ *n* + 5 + 24\ *j*.
 Its burst carries the block and a mask of the candidates whose last complete

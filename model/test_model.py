@@ -159,7 +159,7 @@ class Timeout(unittest.TestCase):
 
 class KeptLost(unittest.TestCase):
     # A stream kept at the skew timeout and lost before the grid is set is
-    # dropped at the crossing at which it goes lost
+    # dropped after the crossing at which it goes lost
     def test_lost_between_timeout_and_next_completion(self):
         case = CaseBuilder("kept_lost", 120, seed=13)
         case.packet(20, 10, 8)
