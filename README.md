@@ -412,8 +412,8 @@ checks, the floorplan check's bad-input case, the spare access case, the
 shared-address assertion's case, and `signoff run --early` on both placed
 partitions and on both synthesized tops with the views of their
 partition's clock-tree stage. A fresh clone with an empty `HOME` passed
-`.ci/run` in 20 min 11 s at commit 79c3aaa (later commits change sign-off
-rows and documents only).
+`.ci/run` in 18 min 3 s at commit bf50db7 (later commits change documents
+only).
 
 `DESIGN` picks the design that `make signoff`, `reports`, `four-state`,
 `strict-antenna` and `hold-report` take: `DESIGN=256` (the default) for
