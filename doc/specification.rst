@@ -1758,7 +1758,11 @@ column.
 
 Each stream's two SRAMs face one band, so the receiver's write data and the
 reader's capture registers of that stream sit between them. ``a.hi`` and
-``b.lo`` stand back to back at mid-height, with no channel between them.
+``b.lo`` stand back to back at mid-height, 2.1 um apart: the SRAM's NWell
+reaches its outline on the edge without pins and its Metal2 comes within
+0.03 um of it, so an abutted pair breaks the kit's rules NW.b and M2.b
+along the whole edge, and 2.1 um (five Metal3 tracks) clears NW.b1's
+1.8 um between NWells of different nets as well.
 The SRAMs stand against the west core edge and the sort and merge logic
 takes the strip east of them. A second arrangement, the SRAM column centred
 between a west and an east logic strip, was placed in run U1 with the same

@@ -542,8 +542,11 @@ if {$level_role eq "partition"} {
   if {[dict size $placed] > 1} {
     foreach gap [macro_gaps [dict values $placed]] {
       lassign $gap first second x0 y0 x1 y1 width faces
-      if {$faces == 0 && $width == 0} {
-        expect {1} "$first and $second abut back to back"
+      if {$faces == 0 && $width < 1.8} {
+        # The SRAMs' NWell reaches the outline on their edges without pins,
+        # so back to back they need the kit's NWell space between different
+        # nets (NW.b1, 1.8 um), which also clears NW.b and M2.b
+        fail [format "$first and $second back to back %.2f um apart, less than the 1.8 um of NW.b1" $width]
       } elseif {$faces == 0} {
         expect {$width > 0 && $width <= 45.0} [format "channel $first to $second %.2f um, at most 45 um" $width]
         set count [cells_in [list $x0 $y0 $x1 $y1]]

@@ -50,7 +50,8 @@ make_ihp_tracks
 
 # Place the SRAMs in one column, north to south a_lo, a_hi, b_lo, b_hi.
 # a_lo and a_hi face their pins to the north band, b_lo and b_hi to the
-# south band, and a_hi and b_lo stand back to back at mid-height.
+# south band, and a_hi and b_lo stand back to back at mid-height,
+# sram_pair_gap apart.
 switch -- $sram_arrangement {
   centre {
     set sram_x [expr {$core_left + round(($core_width - $sram_width) / 2 / $site_width) * $site_width}]
@@ -66,7 +67,7 @@ set middle_y [expr {$core_bottom + round($core_height / 2 / 0.005) * 0.005}]
 foreach {name y orientation} [list \
   u_sram_a_lo [expr {$core_top - $sram_height}] R0 \
   u_sram_a_hi $middle_y MX \
-  u_sram_b_lo [expr {$middle_y - $sram_height}] R0 \
+  u_sram_b_lo [expr {$middle_y - $sram_pair_gap - $sram_height}] R0 \
   u_sram_b_hi $core_bottom MX] {
   set found [find_macro $name $sram_name]
   place_macro -macro_name [$found getName] -location [list $sram_x $y] -orientation $orientation -exact
@@ -84,7 +85,7 @@ cut_rows -halo_width_x $sram_side_halo -halo_width_y $sram_halo
 set band_north_bottom [expr {$middle_y + $sram_height + $sram_halo}]
 set band_north_top [expr {$core_top - $sram_height - $sram_halo}]
 set band_south_bottom [expr {$core_bottom + $sram_height + $sram_halo}]
-set band_south_top [expr {$middle_y - $sram_height - $sram_halo}]
+set band_south_top [expr {$middle_y - $sram_pair_gap - $sram_height - $sram_halo}]
 set pin_middle [expr {round($middle_y / 0.42) * 0.42}]
 if {$sram_arrangement eq "west"} {
   set fe_pin [expr {ceil(($band_north_bottom + 10) / 0.42) * 0.42}]

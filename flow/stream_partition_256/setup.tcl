@@ -20,6 +20,13 @@ set sram_halo 20.0
 # corners of the middle pair once the tree and hold buffers were in, and
 # the incremental reroute after repair did not end in 20 minutes.
 set sram_side_halo 25.0
+# The SRAMs of a back-to-back pair stand this far apart. The macro's
+# NWell reaches its outline on the edge without pins and its Metal2 comes
+# within 0.03 um of it, so abutted pairs break the kit's rules NW.b (NWell
+# space of 0.62 um) and M2.b (Metal2 space of 0.21 um) along the whole
+# edge. 2.1 um, five Metal3 tracks, also clears NW.b1 (1.8 um between
+# NWells of different nets).
+set sram_pair_gap 2.1
 set core_margin_x 10.08
 set core_margin_y 11.34
 
