@@ -407,6 +407,7 @@ signoff: $(PARTITION_LEVEL)-views $(TOP_LEVEL)-views
 	$(signoff_make) four-state || status=1; \
 	$(signoff_make) $(PARTITION_LEVEL)-scan-sim $(TOP_LEVEL)-scan-sim SCAN_STAGE=6_final || status=1; \
 	$(signoff_make) reports REPORT_SOURCE=signoff || status=1; \
+	$(signoff_make) macro-gap-drc || status=1; \
 	$(if $(filter metal,$(REVISION)),$(signoff_make) eco-layers || status=1;) \
 	wait $$antenna || status=1; \
 	cat $(BUILD)/reports/strict_antenna.log; \
@@ -427,6 +428,17 @@ strict-antenna:
 	done; \
 	for run in $$runs; do wait $$run || status=1; done; \
 	cat $(foreach level,$(LEVELS),$(BUILD)/reports/strict_antenna_$(level).log); \
+	exit $$status
+
+# The kit's DRC decks in the gaps between neighbouring SRAMs, which
+# signoff's drc does not look into (see scripts/macro_gap_drc.sh)
+MACRO_GAP_DRC_THREADS ?= 2
+.PHONY: macro-gap-drc
+macro-gap-drc:
+	status=0; \
+	for level in $(LEVELS); do \
+	  scripts/macro_gap_drc.sh --level $$level --build $(BUILD) --out $(BUILD)/reports --threads $(MACRO_GAP_DRC_THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # Flat timing across both levels, the hold report and the layout report of
@@ -472,7 +484,13 @@ check:
 	  || ! grep -q "FAIL: u_sram_a_hi pins on its north edge" $(BUILD)/cases/check_floorplan_sram_flipped.log; then \
 	  echo "check_floorplan passed a partition with an SRAM facing away from its band"; exit 1; \
 	fi
+	if LEVEL=stream_partition_256 OUT=$(BUILD)/stream_partition_256 CASE=tests/cases/check_floorplan_sram_abutted.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/cases/check_floorplan_sram_abutted.log 2>&1 \
+	  || ! grep -q "FAIL: u_sram_a_hi.u_sram and u_sram_b_lo.u_sram back to back 0.00 um apart" $(BUILD)/cases/check_floorplan_sram_abutted.log; then \
+	  echo "check_floorplan passed a partition with its back-to-back SRAMs abutted"; exit 1; \
+	fi
 	tests/cases/spare_access_bad_input.sh $(BUILD) $(BUILD)/cases/spare_access 3_place
+	tests/cases/macro_gap_drc_abutted.sh $(BUILD)/cases/macro_gap_drc_abutted
 	tests/cases/shared_address_late_burst.sh $(BUILD)/cases/shared_address_late_burst
 	$(MAKE) stream_partition-early stream_partition_256-early
 	$(MAKE) concentrator-early concentrator_256-early
