@@ -87,9 +87,17 @@ set eco_split_buffer sg13g2_buf_4
 set eco_split_diodes_follow 1
 set eco_split_clear_macros 1
 set eco_split_far_cluster 1
+# and leaves the clock tree's nets alone
+set eco_split_skip_clock 1
 # and each net over the fanout limit of 8, a diode counted. In release 1.4
 # antenna repair put a diode on a scan-enable net of 8 flops.
 set eco_split_fanout 8
+
+# A diode within 30 um of each partition input pin and of each gate that a
+# partition output drives, on the pin's own net, at the end of each pass's
+# netlist changes (see flow/lib/eco.tcl)
+set eco_pin_diodes 1
+set eco_pin_diode_reach 30.0
 # and each net within 3% of a capacitance limit on the ECO's extraction,
 # since sign-off's extraction read one such pin 0.1 fF over its limit in
 # run K3

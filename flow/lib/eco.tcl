@@ -581,10 +581,26 @@ proc over_macro {x y} {
   }
   return 0
 }
+# Where the level asks for it, a clock tree net is left to the tree: in
+# run X1 the partition's second pass split clkbuf_2_2_0_clk_core_regs,
+# whose seven loads and two diodes read over the fanout limit, and a
+# sg13g2_buf_4 placed across the SRAM column brought six registers' clock
+# 0.75 ns late with 362 ps of slew at typical (sign-off's clock slew, port
+# skew and a hold miss at u_reader.burst_begin). Sign-off leaves antenna
+# diodes out of the fanout, and the clock nets' slew is repaired by the
+# clock slew step above.
+set split_skip_clock [expr {[info exists eco_split_skip_clock] && $eco_split_skip_clock}]
 if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source ne "5_route"} {
   foreach name $overloaded {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
+      continue
+    }
+    if {$split_skip_clock && [lsearch -exact [lmap iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          [$iterm getNet] getSigType
+        }] CLOCK] >= 0} {
+      puts "eco: $name drives a clock net, left to the tree"
       continue
     }
     set master [[$inst getMaster] getName]
@@ -683,6 +699,151 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
       -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
       -buffer_name split_load -net_name split_load_net
   }
+}
+
+# Where the level asks for it, give each input pin of a macro (a hardened
+# block, or an SRAM that logic drives) and each gate that a hardened
+# block's output drives a diode on its own net within
+# eco_pin_diode_reach um, after all of the pass's netlist changes. The
+# route stage puts one at each of them, since the abstracts carry no gate
+# area, but repair's buffers take loads onto new nets and a diode can end
+# on the other side: run W2's top GDS read a ratio of 478 on Metal5 at the
+# gate behind u_partition_0/scan_en (net net19193) in the stricter antenna
+# deck, which counts the metal and gates inside the partition, where the
+# router's checker sees neither. A new diode is placed where the net has
+# fewer than eco_split_fanout loads; otherwise a diode on the net that lies
+# beside none of its protected pins is moved to the pin.
+proc diode_guarded_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set is_sram [expr {[$master getName] eq $::sram_name}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        if {$is_sram && [string match *_CLK [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          lappend pins $iterm
+        }
+      } elseif {[$iterm isOutputSignal] && !$is_sram} {
+        foreach load [$net getITerms] {
+          set load_master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$load_master isBlock] && [$load_master getName] ne "sg13g2_antennanp"} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+# The place of a new diode for a pin: beside a hardened block's pin outside
+# its edge, in front of an SRAM pin in the logic band, or at the gate
+proc pin_diode_location {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set box [$iterm getBBox]
+  if {![$master isBlock]} {
+    return [$inst getLocation]
+  }
+  if {[$master getName] eq $::sram_name} {
+    set toward_band [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+    return [list [$box xCenter] [expr {[$box yCenter] + $toward_band * [ord::microns_to_dbu [expr {$::sram_halo + 1.0}]]}]]
+  }
+  set outline [$inst getBBox]
+  if {[$box xCenter] < ([$outline xMin] + [$outline xMax]) / 2} {
+    return [list [expr {[$outline xMin] - [ord::microns_to_dbu 4.0]}] [$box yCenter]]
+  }
+  return [list [expr {[$outline xMax] + [ord::microns_to_dbu 2.0]}] [$box yCenter]]
+}
+proc pin_distance {iterm inst} {
+  set box [$iterm getBBox]
+  set other [$inst getBBox]
+  expr {abs([$box xCenter] - ([$other xMin] + [$other xMax]) / 2) + abs([$box yCenter] - ([$other yMin] + [$other yMax]) / 2)}
+}
+if {[info exists eco_pin_diodes] && $eco_pin_diodes} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $eco_pin_diode_reach]
+  set guarded [diode_guarded_pins]
+  set by_net [dict create]
+  foreach iterm $guarded {
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set pin_diodes_moved 0
+  set pin_diodes_added 0
+  set pin_diodes_missing 0
+  dict for {name iterms} $by_net {
+    set net [$block findNet $name]
+    set diodes {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes [$iterm getInst]
+      }
+    }
+    # Diodes that lie beside none of the net's protected pins may move
+    set free [lmap diode $diodes {
+      set near 0
+      foreach iterm $iterms {
+        if {[pin_distance $iterm $diode] <= $reach} {
+          set near 1
+        }
+      }
+      if {$near} continue
+      set diode
+    }]
+    foreach iterm $iterms {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set near 0
+      foreach diode $diodes {
+        if {[pin_distance $iterm $diode] <= $reach} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      set location [pin_diode_location $iterm]
+      if {$loads < $eco_split_fanout} {
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] pin_diode_${eco_stage}_$pin_diodes_added]
+        [$diode findITerm A] connect $net
+        incr loads
+        puts "eco: diode [$diode getName] placed beside $pin on $name"
+        incr pin_diodes_added
+      } elseif {[llength $free]} {
+        set diode [lindex $free 0]
+        set free [lrange $free 1 end]
+        puts "eco: diode [$diode getName] moved beside $pin on $name"
+        incr pin_diodes_moved
+      } else {
+        puts "eco: no diode beside $pin, since $name has $loads loads"
+        incr pin_diodes_missing
+        continue
+      }
+      $diode setLocation [lindex $location 0] [lindex $location 1]
+      $diode setPlacementStatus PLACED
+      lappend diodes $diode
+    }
+  }
+  puts "eco: [llength $guarded] macro pins and gates behind hardened blocks, $pin_diodes_added diodes placed, $pin_diodes_moved moved, $pin_diodes_missing pins without"
 }
 
 # Lock every cell that kept its master and place, so that legalization
