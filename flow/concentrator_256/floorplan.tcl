@@ -145,6 +145,53 @@ foreach {mux pin} {u_clock_mux_core.u_mux clk_core u_clock_mux_fe.u_mux clk_fe u
   set_dont_touch [get_cells $mux]
 }
 
+# Fix the clk_fe port registers, each register whose D pin a fe_command or
+# rst_fe_n port drives, in the west column beside the pins, one a row from
+# the pin's row outwards. They are not marked do not touch, since the
+# clock tree builder could then not connect their clock pins (ODB-0370).
+# The clock stage balances the west column's clk_fe registers against the
+# east branch and stops where it finds none (FLW-0048). Left to the placer,
+# they lay in the west column until the partition's pair gap (run X1),
+# after which the placement, at 5 and at 10 threads alike, took all nine
+# into the east strip, 1.1 mm from their pins.
+set taken_rows {}
+foreach mux {u_clock_mux_core.u_mux u_clock_mux_fe.u_mux u_clock_mux_link.u_mux} {
+  set location [[$block findInst $mux] getLocation]
+  if {[lindex $location 0] < [ord::microns_to_dbu [expr {$core_left + $west_column}]]} {
+    lappend taken_rows [expr {int(round(([ord::dbu_to_microns [lindex $location 1]] - $core_bottom) / $row_height))}]
+  }
+}
+set port_registers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match {fe_command\[*\]} $port] && $port ne "rst_fe_n"} {
+    continue
+  }
+  set register NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq "NULL"} {
+    utl::error FLW 92 "$port drives no register's D pin"
+  }
+  set box [$bterm getBBox]
+  set pin_row [expr {int(([ord::dbu_to_microns [$box yMin]] - $core_bottom) / $row_height)}]
+  for {set step 0} {1} {incr step} {
+    set row [expr {$pin_row + ($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
+    if {$row ni $taken_rows} {
+      break
+    }
+  }
+  lappend taken_rows $row
+  set x [expr {$core_left + 2 * $site_width}]
+  set y [expr {$core_bottom + $row * $row_height}]
+  place_inst -name [$register getName] -location [list $x $y] -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+  incr port_registers
+}
+puts "floorplan: $port_registers clk_fe port registers fixed in the west column"
+
 # Buffer clk_scan beside its pin, on a row, where it drives the three root
 # muxes. Placement's port buffering skips an input held by case analysis,
 # and clk_scan is held at 0 in func.
