@@ -702,17 +702,21 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
 }
 
 # Where the level asks for it, give each input pin of a macro (a hardened
-# block, or an SRAM that logic drives) and each gate that a hardened
-# block's output drives a diode on its own net within
+# block, or an SRAM that logic drives) a diode on its own net within
 # eco_pin_diode_reach um, after all of the pass's netlist changes. The
-# route stage puts one at each of them, since the abstracts carry no gate
-# area, but repair's buffers take loads onto new nets and a diode can end
-# on the other side: run W2's top GDS read a ratio of 478 on Metal5 at the
+# route stage puts one at each, since the abstracts carry no gate area, but
+# repair's buffers take pins onto new nets and a diode can end on the
+# other side: run W2's top GDS read a ratio of 478 on Metal5 at the
 # gate behind u_partition_0/scan_en (net net19193) in the stricter antenna
 # deck, which counts the metal and gates inside the partition, where the
 # router's checker sees neither. A new diode is placed where the net has
 # fewer than eco_split_fanout loads; otherwise a diode on the net that lies
-# beside none of its protected pins is moved to the pin.
+# beside none of its protected pins is moved to the pin. The gates that a
+# partition's outputs drive are the top's kept output buffers, whose nets
+# repair does not change, so the route stage's diodes stay beside them: in
+# run X1 a check of those gates too placed 226 more diodes in each pass,
+# which legalization put over 30 um away among the kept buffers, and the
+# rerouted output nets took the first pass's setup from -0.701 to -1.206 ns.
 proc diode_guarded_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -739,27 +743,17 @@ proc diode_guarded_pins {} {
         if {!$tied} {
           lappend pins $iterm
         }
-      } elseif {[$iterm isOutputSignal] && !$is_sram} {
-        foreach load [$net getITerms] {
-          set load_master [[$load getInst] getMaster]
-          if {[$load isInputSignal] && ![$load_master isBlock] && [$load_master getName] ne "sg13g2_antennanp"} {
-            lappend pins $load
-          }
-        }
       }
     }
   }
   return $pins
 }
 # The place of a new diode for a pin: beside a hardened block's pin outside
-# its edge, in front of an SRAM pin in the logic band, or at the gate
+# its edge, or in front of an SRAM pin in the logic band
 proc pin_diode_location {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   set box [$iterm getBBox]
-  if {![$master isBlock]} {
-    return [$inst getLocation]
-  }
   if {[$master getName] eq $::sram_name} {
     set toward_band [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
     return [list [$box xCenter] [expr {[$box yCenter] + $toward_band * [ord::microns_to_dbu [expr {$::sram_halo + 1.0}]]}]]
@@ -843,7 +837,7 @@ if {[info exists eco_pin_diodes] && $eco_pin_diodes} {
       lappend diodes $diode
     }
   }
-  puts "eco: [llength $guarded] macro pins and gates behind hardened blocks, $pin_diodes_added diodes placed, $pin_diodes_moved moved, $pin_diodes_missing pins without"
+  puts "eco: [llength $guarded] macro input pins, $pin_diodes_added diodes placed, $pin_diodes_moved moved, $pin_diodes_missing pins without"
 }
 
 # Lock every cell that kept its master and place, so that legalization
