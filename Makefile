@@ -177,7 +177,7 @@ corner_spefs = $(1).spef $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef
 # the ECO then times on; without it the route stage's extraction serves.
 ECO_SPEF ?=
 define layout_rules
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-eco4
 $(1)-cts: $(1)-place
 	$$(call stage,$(BUILD)/$(1)/4_cts.stamp,\
 	  $$(call flow_files,$(1)) flow/lib/cts.tcl flow/lib/clocks.tcl flow/$(1)/clock.tcl \
@@ -222,6 +222,16 @@ $(1)-eco3: $(1)-eco2
 	  $(BUILD)/$(1)/5_3_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_3_eco),\
 	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/5_3_eco.log,$(call level_threads,$(1)))
+
+# A fourth pass, where the level takes one, repeats the third on its
+# extraction
+$(1)-eco4: $(1)-eco3
+	$$(call stage,$(BUILD)/$(1)/5_4_eco.stamp,\
+	  $$(call flow_files,$(1)) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clocks.tcl flow/$(1)/eco.tcl \
+	    $$(call sdc_files,$(1)) $(BUILD)/$(1)/5_3_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_3_eco) $(4),\
+	  $(BUILD)/$(1)/5_4_eco.odb $$(call corner_spefs,$(BUILD)/$(1)/5_4_eco),\
+	  LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco $(5) $(call openroad_of,$(1)) flow/lib/eco.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/5_4_eco.log,$(call level_threads,$(1)))
 
 endef
 

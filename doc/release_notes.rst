@@ -16,10 +16,15 @@ each candidate that goes lost. With either rule missing, a core reset with
 a stream locked a lap late, or a stream lost after the timeout, stopped
 every frame until the next resync; elsewhere the frames are release 1.4's.
 
-No file of the derivative is released. Its release run (W2, below) signs
-off with the release bars at both levels, but the project's own layout
-report on the same files fails three of the specification's clock
-targets: the partition's ``clk_core`` skew is 0.809 ns (at most 0.6), the
+No file of the derivative is released. Run W2's layout, below, also
+breaks the kit's rules NW.b and M2.b along the shared edge of the
+partition's back-to-back SRAMs, which stood abutted; sign-off takes the
+kit's SRAMs as black boxes and did not see it. The derivative is built
+since with the pair 2.1 um apart and a diode beside every macro input
+that logic drives (run X1, ``runs/x1_pair_gap_and_diodes.rst``), and
+W2's files are kept below only for the record. W2 signs off with the
+release bars at both levels, but the project's own layout report on the
+same files fails three of the specification's clock targets: the partition's ``clk_core`` skew is 0.809 ns (at most 0.6), the
 block's 0.918 ns (at most 0.8), and ``clk_link`` insertion 2.537 to
 2.760 ns (2.5 to 2.7), so ``make signoff`` fails. In the partition one
 SRAM clock pin arrives at 1.084 ns, 0.23 ns before the earliest register,

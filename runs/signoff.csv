@@ -55,15 +55,15 @@ stream_partition_256,bench_frame_cycles,24
 stream_partition_256,bench_latency_cycles,31.5
 stream_partition_256,bench_latency_spread_cycles,0
 stream_partition_256,bench_stubs_per_crossing,24
-stream_partition_256,cell_area_um2,214618
+stream_partition_256,cell_area_um2,216625
 stream_partition_256,core_area_um2,1.16318e+06
 stream_partition_256,die_area_um2,1.20979e+06
 stream_partition_256,excepted_endpoints,0
 stream_partition_256,exceptions,2
-stream_partition_256,hold_slack_ns,0.015609
+stream_partition_256,hold_slack_ns,0.050258
 stream_partition_256,period_ns,8.332
-stream_partition_256,power_mw,12.2863
-stream_partition_256,setup_slack_ns,0.176541
+stream_partition_256,power_mw,12.4615
+stream_partition_256,setup_slack_ns,0.247716
 stream_partition_256,synth_cells,9658
 stream_partition_256,timed_endpoints,8338
-stream_partition_256,wire_length_um,982342
+stream_partition_256,wire_length_um,998587

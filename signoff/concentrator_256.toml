@@ -25,6 +25,9 @@ name = "stream_partition"
 lef = "$partition/stream_partition_256.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/stream_partition_256_slow.lib", typical = "$partition/stream_partition_256_typ.lib", fast = "$partition/stream_partition_256_fast.lib" }
+# The partition's own sign-off, which shows its GDS clean for lvs and
+# levels; make signoff writes it there
+report = "$build/signoff/stream_partition_256/report.json"
 
 # Timing modes
 [[mode]]

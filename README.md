@@ -18,34 +18,38 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
   alignment SRAMs: released and signed off (run N1). Since then the top's
   scheduler drops, at the skew timeout, candidates whose blocks are out of
   step, and after it each candidate that goes lost (see Scheduler after
-  release 1.4 below); the partition is unchanged, and its build from this
-  tree is release 1.4's byte for byte.
-- **The 256-entry derivative** (release 1.5, in preparation: signed off
-  with the release bars in run W2, three clock targets missed),
+  release 1.4 below); the partition's RTL is unchanged, and its build
+  from this tree was release 1.4's byte for byte before the derivative's
+  ECO changes of run X1, which its settings leave off (not built again).
+- **The 256-entry derivative** (release 1.5, in preparation: rebuilt in
+  run X1 with its SRAM pair 2.1 um apart, after run W2's layout was found
+  to break the kit's rules NW.b and M2.b where sign-off does not look;
+  the partition signs off, the top is not signed off yet),
   `stream_partition_256` and `concentrator_256`, with 256x32 SRAMs, for a
   smaller die, about three times as high as wide. Its design file list
   chooses the depth; the specification's section Derivative with 256-entry
   SRAMs gives what differs and why the ports cannot tell.
 
-<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_w2.png" width="200" alt="Routed partition of the derivative (run W2): four 256x32 SRAMs stacked against the west edge in back-to-back pairs, the logic in two bands and the east strip"> <img src="runs/images/concentrator_256_routed_w2.png" width="90" alt="Routed derivative top (run W2): four partitions stacked on the west side, the top logic in the east strip">
+<img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_x1.png" width="200" alt="Routed partition of the derivative (run X1): four 256x32 SRAMs stacked against the west edge, the middle pair back to back 2.1 um apart, the logic in two bands and the east strip"> <img src="runs/images/concentrator_256_routed_x1.png" width="90" alt="Routed derivative top (run X1): four partitions stacked on the west side, the top logic in the east strip">
 
-| Target | Specification | Release 1.4 (run N1) | Derivative (run W2, commit 304f623, built from 74d394d) |
+| Target | Specification | Release 1.4 (run N1) | Derivative (run X1, built from commit 8ab3d2b) |
 | --- | --- | --- | --- |
 | Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,209,790 um² |
 | Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,943,960 um², 3.06 |
 | SRAM area in a partition | 602,600 um²; derivative 385,000 to 390,000 um² | 602,601 um² | 385,067 um² |
-| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.286 / 58.816 mW |
+| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.462 mW / top: power check passed, figure not read (its sign-off run was stopped in drc) |
 | Latency, spread; frame period | at most 40, 0; 24 core cycles | 31.5, 0; 24 | 31.5, 0; 24 (locked bench on the derivative) |
-| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.56% |
-| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.177 / +0.016 ns |
-| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | **0.809 ns, missed** (U5: 0.470) |
-| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.224 ns (partition), +0.110 ns (block) |
-| Clock slew at typical | at most 150 ps | met | met (partition 126.4 ps) |
-| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | **0.918 ns, missed**; +0.163 / +0.022 ns |
-| clk_link insertion, slow | 2.5 to 2.7 ns | 2.574 to 2.648 ns | **2.537 to 2.760 ns, missed** |
+| Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.73% |
+| Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.248 / +0.050 ns |
+| Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | 0.559 ns (W2: 0.809, missed) |
+| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.136 ns (partition), -0.057 ns (block) |
+| Clock slew at typical | at most 150 ps | met | met (sign-off at both levels) |
+| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | **0.835 ns, missed** (W2: 0.918); slack passed in sign-off (39 items; flat hold **-0.037 ns** at fast from `scan_in[20]`) |
+| clk_link insertion, slow | 2.5 to 2.7 ns | 2.574 to 2.648 ns | 2.576 to 2.657 ns (W2: 2.537 to 2.760, missed) |
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | partition 90.0% / 100%, top 93.3% / 100%; lines 100%, branches 100% and 99.1% |
-| IR drop, DRC, LVS | 2% + 1%, clean, match | met | clean, match at both levels; IR drop 0.089% and 0.047% |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | SIGNOFF PASS with `--release` at both levels (31 and 32 checks); second build the same (84 of 84 files); **`make signoff` fails on the layout report** |
+| IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition: sign-off drc and lvs pass, IR drop and antenna pass; top: see Sign-off; the kit's decks in the SRAM pair gaps clean at both levels (W2: NW.b, M2.b) |
+| Stricter antenna deck | ratio at most 200 | partition 191.78, top 176.06 | partition 188.23, top 189.57 (W2: 474.90) |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition SIGNOFF PASS (31 checks); top **not signed off**: electrical fails one pin (`fanout19106/X`, 340.4 fF against 300 at slow), lvs and levels could not read the partition's own run, drc was stopped unfinished; no `--release` run, no second build |
 
 ## Scheduler after release 1.4: state
 
@@ -102,9 +106,42 @@ these layouts; it runs at commit 1a4e961 (`make release-1.3`).
 
 The derivative's RTL, testbenches, sign-off configurations, flow settings
 and floorplans are in the tree, with the specification's derivative
-sections and review rows D1 to D7. Its figures above come from its
-release run W2 ([runs/w2_release_1_5.rst](runs/w2_release_1_5.rst)), which
-is not a release, since the layout report fails three clock targets.
+sections and review rows D1 to D7. Its figures above come from run X1
+([runs/x1_pair_gap_and_diodes.rst](runs/x1_pair_gap_and_diodes.rst)), a
+development build of both levels from empty folders, which is no release
+run (one build, no second build to compare, no `--release`).
+
+Run W2's layout (the release run before it,
+[runs/w2_release_1_5.rst](runs/w2_release_1_5.rst)) broke the kit's rules
+where sign-off did not look, and X1 builds it again without those faults:
+
+- **The SRAM pair stood abutted.** `u_sram_a_hi` and `u_sram_b_lo` stood
+  back to back with no gap, and the SRAM's NWell reaches its outline on
+  that edge and its Metal2 comes within 0.03 um of it: NW.b (NWell space,
+  0.62 um) and M2.b (Metal2 space, 0.21 um) broke along the whole edge, in
+  the partition and in each partition of the top. They now stand 2.1 um
+  apart (`sram_pair_gap`, also over NW.b1's 1.8 um), the floorplan check
+  fails a back-to-back gap under 1.8 um, and the specification's
+  derivative floorplan says so. Sign-off's drc takes the kit's SRAMs as
+  black boxes and passed W2's partition (rebuilt byte for byte in X1), so
+  `scripts/macro_gap_drc.sh` runs the kit's main and extra decks in every
+  gap under 5 um between two SRAMs (`make macro-gap-drc`, in `make
+  signoff`), and a `tool:` row in [tb/pending](tb/pending) says so. On
+  W2's partition it fails (NW.b 4, M2.b 1,034 markers in the gap); on X1's
+  it passes at both levels. The kit's full decks on X1's partition GDS
+  mark no NW.b or M2.b; they mark the density rules, which the block
+  does not meet without fill, and M2.c1 four times inside the SRAM's row
+  decoder in deep mode only (the record gives why that is taken as the
+  deck's, not the layout's).
+- **A partition input without its diode.** The top's route stage puts a
+  diode beside each partition input pin, but repair's buffers take pins
+  onto new nets and the diode stayed behind: W2's top read 474.90 in the
+  stricter antenna deck on the gate behind `u_partition_0/scan_en`. Each
+  ECO pass of both derivative levels now gives every macro input that
+  logic drives (SRAM clocks aside) a diode on its own net within reach,
+  after all of its netlist changes. In X1 the partition's first pass
+  placed 3 such diodes at SRAM inputs and the top's first pass 5 at
+  partition inputs (one at `u_partition_2/scan_en`).
 
 Closed for the derivative:
 
@@ -136,7 +173,8 @@ Closed for the derivative:
   by the timer's own check, diodes counted (at the partition, runs U2 and
   U4 split one such net in the second pass and end with none).
 
-- Run W2: two fresh clones built both levels from empty folders, the same
+- Run W2, whose layout X1 replaces since it breaks NW.b and M2.b: two
+  fresh clones built both levels from empty folders, the same
   84 stage outputs in both (`scripts/compare_builds.sh`,
   [runs/w2_build_comparison.txt](runs/w2_build_comparison.txt)).
   `signoff run --record` wrote both levels' rows; `make signoff
@@ -155,32 +193,48 @@ Closed for the derivative:
 
 Open for the derivative, and why:
 
-- **Three clock targets missed, so no release.** The layout report on
-  W2's sign-off files reads the partition's `clk_core` skew 0.809 ns
-  (at most 0.6), the block's 0.918 ns (at most 0.8) and `clk_link`
-  insertion 2.537 to 2.760 ns (2.5 to 2.7); `make signoff` fails. In the
-  partition one SRAM clock pin (`u_sram_a_lo`) arrives at 1.084 ns, 0.23 ns
-  before the earliest register, and 25 registers of the reader and merge
-  at 1.89 ns, on a branch whose buffer the first ECO pass resized for
-  clock slew; without that SRAM pin the skew reads 0.579 ns. Neither end
-  was traced further, and the partition's tree, and then the top, must be
-  built again. Sign-off does not judge these targets.
-- **Flat hold and one antenna net at the top.** The same `make signoff`
-  read, in flat timing and the hold report, hold -0.011 ns at fast in
-  `func` from `scan_in[20]` to the scan input of `u_config.skew_timeout[0]`
-  (sign-off's modes pass it), and the stricter antenna deck 474.90 (limit
-  200) on one top net with 405.3 on Metal5 beside the partitions' east
-  edge (x 1093 um, y 3834 um). Neither was traced.
-- Thin margins: partition hold +0.016 ns at fast, on a read-data register
-  whose far loads the split moved, which then drives its near scan input
-  faster (the pass's hold repair runs before the split; +0.091 ns without
-  the third split setting); top hold +0.022 ns (`shift` at fast).
+- **The top is not signed off.** Its sign-off run on X1's top read
+  every timing, power, IR drop, antenna, routing and clock check as
+  passing, and failed electrical on one net: `fanout19106`, a
+  `sg13g2_buf_1` that the ECO's fanout repair put 1.2 mm from its loads,
+  drives 340.4 fF at slow against 300 (the third pass's own extraction
+  still read it over). Its lvs and levels checks failed with "nothing
+  shows that this macro is clean": the partition's passing run lists the
+  files it read, and X1's build folder lay outside the checkout, so its
+  GDS was not among them (read from the report, not traced in sign-off);
+  the top's drc, with the extra rules, was stopped unfinished. A fourth ECO pass
+  (`make concentrator_256-eco4`, which resizes that buffer to
+  `sg13g2_buf_4`) was running at this commit and is not yet part of the
+  top's final stage.
+- **Clock target and flat hold at the top.** The layout report reads the
+  block's `clk_core` skew 0.835 ns against 0.8 (W2: 0.918); the partitions'
+  skew (0.557 ns each), `clk_link` insertion and the `clk_fe` offset are
+  met. Flat timing reads hold -0.037 ns at fast in `func` from
+  `scan_in[20]` to the scan input of `u_config.skew_timeout[2]` (W2:
+  -0.011 ns on `skew_timeout[0]`); sign-off's own modes pass it. Neither
+  was traced.
+- Thin margins: partition setup +0.248 ns and hold +0.050 ns at fast
+  (run X1; W2 +0.016 ns).
+- Pins left without their own diode where the net has eight loads: the
+  ECO's pin diode step does not raise a net over Liberty's fanout limit of
+  8, and in X1 it left `u_partition_1/rst_fe_n` (18 um from its driver)
+  without one; the stricter antenna deck judges the result (above).
+- The flow meets two tool stops by rule rather than cure: the top's
+  clk_fe port registers are fixed in the west column beside their pins,
+  and a repair_timing stop with RSZ-3009 on a kept partition output net is
+  noted and the stage goes on (hold is then left to the ECO's delay cells).
+- The kit's extra deck marks M2.c1 four times inside the SRAM's row
+  decoder in deep mode when the layout holds the SRAM both upright and
+  mirrored; a flat run of the same SRAM pair marks none. It is taken as
+  the deck's, from that comparison alone.
 - Synthesis depends on simulation-only RTL: the shared-address check of
   commit 0744e44 moved the partition's netlist from 9,456 to 9,662 cells,
   though the check is removed before mapping.
 - U3's second-pass setup loss (three hold delay cells) was not traced.
 - `make release-1.4` (release 1.4 rebuilt from commit 8c10fb5) has not been
-  run; the partition built from this tree has release 1.4's sha256.
+  run. Release 1.4's partition built from this tree had release 1.4's
+  sha256 before commit 27bdc65; the ECO changes since are set for the
+  derivative's levels alone, and release 1.4's levels were not built again.
 
 ## Release 1.4: state
 
@@ -408,12 +462,16 @@ what the generator writes, the cases that fail the base check and the
 build comparison, the four-state reset simulation of both designs,
 `signoff` on lock, design, bench, mutants and coverage at all four levels,
 both partitions' flows through global placement with their floorplan
-checks, the floorplan check's bad-input case, the spare access case, the
-shared-address assertion's case, and `signoff run --early` on both placed
+checks, the floorplan check's two bad-input cases (an SRAM facing away
+from its band, and the derivative's SRAM pair abutted), the spare access
+case, the shared-address assertion's case, the SRAM gap DRC's bad-input
+case (two of the kit's SRAMs abutted), and `signoff run --early` on both placed
 partitions and on both synthesized tops with the views of their
 partition's clock-tree stage. A fresh clone with an empty `HOME` passed
-`.ci/run` in 18 min 3 s at commit bf50db7 (later commits change documents
-only).
+`.ci/run` in 18 min 47 s at commit 8ab3d2b (later commits change
+documents, run records, the derivative top's sign-off configuration, whose
+changed key the early run was seen to pass with, and a make target that
+`make check` does not run).
 
 `DESIGN` picks the design that `make signoff`, `reports`, `four-state`,
 `strict-antenna` and `hold-report` take: `DESIGN=256` (the default) for
@@ -431,8 +489,10 @@ levels through floorplan, placement, clock trees, routing, ECO passes and
 GDS, with their views, then `signoff` in full on the partition and on the
 top, the four-state and scan shift simulations on the final netlists, the
 flat timing, hold and layout reports from sign-off's own netlists and
-parasitics, and the stricter antenna deck on both levels' GDS (beside
-sign-off). Every step runs even when an earlier one fails, and the target
+parasitics, the stricter antenna deck on both levels' GDS (beside
+sign-off), and the kit's decks in the gaps between SRAMs
+(`make macro-gap-drc`, `scripts/macro_gap_drc.sh`), which sign-off's drc
+does not look into. Every step runs even when an earlier one fails, and the target
 fails if any did. In run N1 the partition took 25 minutes and the top 102
 to build, at `THREADS=4 THREADS_concentrator=10` on a 15-core machine
 shared with a second build, and `make signoff SIGNOFF_JOBS=13` 28 minutes
