@@ -21,8 +21,11 @@ breaks the kit's rules NW.b and M2.b along the shared edge of the
 partition's back-to-back SRAMs, which stood abutted; sign-off takes the
 kit's SRAMs as black boxes and did not see it. The derivative is built
 since with the pair 2.1 um apart and a diode beside every macro input
-that logic drives (run X1, ``runs/x1_pair_gap_and_diodes.rst``), and
-W2's files are kept below only for the record. W2 signs off with the
+that logic drives (run X1, ``runs/x1_pair_gap_and_diodes.rst``): both
+levels sign off there, but the layout report misses the block's
+``clk_core`` skew (0.835 ns against 0.8) and flat timing reads one hold
+path at -0.037 ns, so release 1.5 is still not made. W2's files are kept
+below only for the record. W2 signs off with the
 release bars at both levels, but the project's own layout report on the
 same files fails three of the specification's clock targets: the partition's ``clk_core`` skew is 0.809 ns (at most 0.6), the
 block's 0.918 ns (at most 0.8), and ``clk_link`` insertion 2.537 to

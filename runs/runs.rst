@@ -562,12 +562,12 @@ stages.
      - w2_release_1_5.rst
    * - X1
      - stream_partition_256, concentrator_256
-     - 54482a6 to 8ab3d2b
-     - W2's partition rebuilt byte for byte and found to break NW.b and M2.b at its abutted SRAM pair, which sign-off's drc takes as black boxes; the pair 2.1 um apart, a diode at every macro input after each ECO pass, no ECO split on clock nets; partition SIGNOFF PASS (31 checks) and layout report PASS (clk_core skew 0.559); top: FLW-0048 and RSZ-3009 met by flow mends, pin diodes on inputs only after a first try at the output buffers; strict antenna 189.57 (W2 474.90), SRAM gap decks clean at both levels; sign-off fails electrical on one pin (fanout19106/X 340.4 fF), lvs and levels could not read the partition run, drc stopped; block clk_core skew 0.835 (missed); flat hold -0.037
-     - +0.050 (flow, third ECO pass)
+     - 54482a6 to b0a3796
+     - W2's partition rebuilt byte for byte and found to break NW.b and M2.b at its abutted SRAM pair, which sign-off's drc takes as black boxes; the pair 2.1 um apart, a diode at every macro input after each ECO pass, no ECO split on clock nets, the top's clk_fe port registers fixed west (FLW-0048), repair past RSZ-3009, a fourth ECO pass at the top (one capacitance pin); SIGNOFF PASS at both levels (31 checks each; partition also --release); strict antenna 189.57 (W2 474.90); SRAM gap decks clean at both levels; layout report misses the block clk_core skew (0.835); flat hold -0.037 (scan_in[20])
+     - +0.133 (sign-off)
      - 0
-     - +0.051 (flow)
+     - +0.051
      - 0
      - 0
-     - 
+     - 682,790
      - x1_pair_gap_and_diodes.rst

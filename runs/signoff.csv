@@ -21,20 +21,20 @@ concentrator_256,bench_frame_cycles,24
 concentrator_256,bench_latency_cycles,31.5
 concentrator_256,bench_latency_spread_cycles,0
 concentrator_256,bench_stubs_per_crossing,24
-concentrator_256,cell_area_um2,691381
+concentrator_256,cell_area_um2,682790
 concentrator_256,core_area_um2,6.8173e+06
 concentrator_256,die_area_um2,6.94396e+06
-concentrator_256,excepted_endpoints,1414
+concentrator_256,excepted_endpoints,1408
 concentrator_256,exceptions,11
-concentrator_256,hold_slack_ns,0.022088
+concentrator_256,hold_slack_ns,0.050798
 concentrator_256,max_delays_ns,24
 concentrator_256,multicycles,3
 concentrator_256,period_ns,8.332
-concentrator_256,power_mw,58.8156
-concentrator_256,setup_slack_ns,0.163123
+concentrator_256,power_mw,59.779
+concentrator_256,setup_slack_ns,0.133268
 concentrator_256,synth_cells,28568
-concentrator_256,timed_endpoints,20892
-concentrator_256,wire_length_um,3.69506e+06
+concentrator_256,timed_endpoints,20889
+concentrator_256,wire_length_um,3.69926e+06
 stream_partition,bench_frame_cycles,24
 stream_partition,bench_latency_cycles,31.5
 stream_partition,bench_latency_spread_cycles,0

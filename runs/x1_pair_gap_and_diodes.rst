@@ -126,7 +126,7 @@ route -0.701 / +0.036 ns; first pass -0.672 / -0.001 ns; second -0.054 /
 diode at a partition input after the first; each left
 ``u_partition_1/rst_fe_n`` without one (eight loads).
 
-Final files::
+Files after the third pass::
 
    5035463041bb08186fe08d7e985562f595e1070a322057893ac985c9249311ff  concentrator_256/6_final.odb
    5c20aa34aa66126eb5589a12dc73976e13a40054b5846d9bc6f83bd86472ac55  concentrator_256/6_final.gds
@@ -144,23 +144,49 @@ Final files::
   partition 0.557 ns; ``clk_link`` 2.576 to 2.657 ns, met (W2 2.537 to
   2.760, missed); ``clk_fe`` against ``clk_core`` at the partitions'
   registers -0.057 ns.
-- ``signoff run signoff/concentrator_256.toml`` (no ``--release``), on a
-  build folder outside the checkout: every timing, power, IR drop,
-  antenna, routing, clock and SDC check passed (slack 39 of 39 items);
-  electrical failed one pin, ``fanout19106/X`` at 340.4 fF (slow) and
-  306 fF (typical) against 300 fF, a ``sg13g2_buf_1`` 1.2 mm from its
-  loads; lvs and levels failed with "nothing shows that this macro is
-  clean" for the partition, whose passing run lists only the checkout's
-  files among its inputs; drc, which runs the extra rules on this top
-  outside a release run, was stopped unfinished after 15 minutes. The run
-  wrote no figures.
-- Flat timing on sign-off's netlists and parasitics: hold -0.037 ns at
-  fast in ``func``, from ``scan_in[20]`` to the scan input of
-  ``u_config.skew_timeout[2]`` (W2: -0.011 ns, ``skew_timeout[0]``); the
-  hold report fails on the same path. Not traced.
+- First sign-off of this top (no ``--release``), on a build folder outside
+  the checkout: every timing, power, IR drop, antenna, routing, clock and
+  SDC check passed; electrical failed one pin, ``fanout19106/X`` at
+  340.4 fF (slow) against 300 fF, a ``sg13g2_buf_1`` 1.2 mm from its
+  loads, which the third pass's own extraction also read over; lvs and
+  levels failed with "nothing shows that this macro is clean" for the
+  partition, whose passing run lists only the checkout's files among its
+  inputs (so ``build/`` must be the checkout's link to the build folder,
+  as ``make signoff`` has it); drc was stopped unfinished.
 
-State at this record: the partition signs off; the top does not yet. A
-fourth ECO pass (``make concentrator_256-eco4``) resizes ``fanout19106``
-to ``sg13g2_buf_4``; it, the final stage from it, the top's sign-off with
-the build folder inside the checkout, and the stricter antenna deck on its
-GDS had not finished.
+Fourth ECO pass and sign-off
+----------------------------
+
+Commit b0a3796 gives the top's final stage a fourth ECO pass, the third's
+settings on its extraction (``make concentrator_256-eco4``): it resized
+``fanout19106`` to ``sg13g2_buf_4``; setup +0.133 ns and hold +0.051 ns
+on its own extraction, no pin over a slew, capacitance or fanout limit,
+and again no diode at ``u_partition_1/rst_fe_n``. The final stage ran
+again from it::
+
+   d9326e2529274cf6a60ae4836d4d3b7950deeff63a3ddb6f9c401650450c3915  concentrator_256/6_final.odb
+   fded9758ee8cd99aba8ed57d2a8a572d6c038f78afbdbd2b73c40ae787ad1529  concentrator_256/6_final.gds
+
+With ``build`` linked to the build folder inside the checkout:
+
+- ``signoff run signoff/stream_partition_256.toml --record``: SIGNOFF
+  PASS, 30 checks (rows in ``runs/signoff.csv``), and with ``--release``:
+  SIGNOFF PASS, 31 checks.
+- ``signoff run signoff/concentrator_256.toml --record``: SIGNOFF PASS,
+  31 checks, drc with the extra rules among them (20 minutes; the
+  partition is judged by its own run); setup +0.133 ns, hold +0.051 ns,
+  59.779 mW, cell area 682,790 um2, die 6,944,000 um2. Rows in
+  ``runs/signoff.csv``.
+- With ``--release``: started after the record run, unfinished at this record.
+- ``scripts/strict_antenna.sh``: PASS, worst 189.57, as before the fourth
+  pass. ``scripts/macro_gap_drc.sh``: the four gaps, no marker.
+- Layout report on sign-off's files: FAIL, the block's ``clk_core`` skew
+  0.835 ns (3.356 to 4.191 ns; at most 0.8; W2 0.918); ``clk_link``
+  2.576 to 2.657 ns and the ``clk_fe`` offset (-0.050 ns) met.
+- Flat timing: hold -0.037 ns at fast in ``func``, from ``scan_in[20]`` to
+  the scan input of ``u_config.skew_timeout[2]`` (W2: -0.011 ns,
+  ``skew_timeout[0]``); every other mode and corner passes. Not traced.
+
+State at this record: both levels sign off, the partition also with the
+release bars; the block's ``clk_core`` skew and one flat hold path are
+missed, so ``make signoff`` would fail and there is no release.

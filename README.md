@@ -24,7 +24,8 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
 - **The 256-entry derivative** (release 1.5, in preparation: rebuilt in
   run X1 with its SRAM pair 2.1 um apart, after run W2's layout was found
   to break the kit's rules NW.b and M2.b where sign-off does not look;
-  the partition signs off, the top is not signed off yet),
+  both levels sign off; the block's clk_core skew and one flat hold path
+  are missed),
   `stream_partition_256` and `concentrator_256`, with 256x32 SRAMs, for a
   smaller die, about three times as high as wide. Its design file list
   chooses the depth; the specification's section Derivative with 256-entry
@@ -32,24 +33,24 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
 
 <img src="runs/images/concentrator_routed_n1.png" width="110" alt="Routed top of release 1.4 (run N1): four partitions stacked on the west side, the top's logic in the east strip"> <img src="runs/images/stream_partition_routed_n1.png" width="260" alt="Routed partition of release 1.4 (run N1): four 512x32 SRAMs at the north and south edges, the logic band between them"> <img src="runs/images/stream_partition_256_routed_x1.png" width="200" alt="Routed partition of the derivative (run X1): four 256x32 SRAMs stacked against the west edge, the middle pair back to back 2.1 um apart, the logic in two bands and the east strip"> <img src="runs/images/concentrator_256_routed_x1.png" width="90" alt="Routed derivative top (run X1): four partitions stacked on the west side, the top logic in the east strip">
 
-| Target | Specification | Release 1.4 (run N1) | Derivative (run X1, built from commit 8ab3d2b) |
+| Target | Specification | Release 1.4 (run N1) | Derivative (run X1, top built from commit b0a3796, partition from 8ab3d2b) |
 | --- | --- | --- | --- |
 | Partition die | 1,634,000 um²; derivative 1,300,000 um² | 1,634,000 um² | 1,209,790 um² |
 | Block die, height over width | 8,692,000 um²; derivative 7,400,000 um², about 3 to 1 | 8,691,000 um², 2.5 | 6,943,960 um², 3.06 |
 | SRAM area in a partition | 602,600 um²; derivative 385,000 to 390,000 um² | 602,601 um² | 385,067 um² |
-| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.462 mW / top: power check passed, figure not read (its sign-off run was stopped in drc) |
+| Power at the workload, partition / block | at most 16.0 / 80.0 mW | 14.081 / 65.379 mW | 12.462 / 59.779 mW |
 | Latency, spread; frame period | at most 40, 0; 24 core cycles | 31.5, 0; 24 | 31.5, 0; 24 (locked bench on the derivative) |
 | Partition utilization, spares counted | 52% within 0.5 points | 51.82% | 51.73% |
 | Partition setup / hold, sign-off | at least 0 | +0.325 / +0.024 ns | +0.248 / +0.050 ns |
 | Partition clk_core skew, SRAM pins included | at most 0.6 ns | 0.498 ns | 0.559 ns (W2: 0.809, missed) |
-| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.136 ns (partition), -0.057 ns (block) |
+| clk_fe against clk_core at the partition's registers | within 0.6 ns | -0.411 ns (partition), +0.402 ns (block) | -0.136 ns (partition), -0.050 ns (block) |
 | Clock slew at typical | at most 150 ps | met | met (sign-off at both levels) |
-| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | **0.835 ns, missed** (W2: 0.918); slack passed in sign-off (39 items; flat hold **-0.037 ns** at fast from `scan_in[20]`) |
+| Block clk_core skew, top setup and hold | 0.8 ns; at least 0 | 0.696 ns; +0.039 / +0.014 ns | **0.835 ns, missed** (W2: 0.918); +0.133 / +0.051 ns (flat hold **-0.037 ns** at fast from `scan_in[20]`) |
 | clk_link insertion, slow | 2.5 to 2.7 ns | 2.574 to 2.648 ns | 2.576 to 2.657 ns (W2: 2.537 to 2.760, missed) |
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | partition 90.0% / 100%, top 93.3% / 100%; lines 100%, branches 100% and 99.1% |
-| IR drop, DRC, LVS | 2% + 1%, clean, match | met | partition: sign-off drc and lvs pass, IR drop and antenna pass; top: see Sign-off; the kit's decks in the SRAM pair gaps clean at both levels (W2: NW.b, M2.b) |
+| IR drop, DRC, LVS | 2% + 1%, clean, match | met | clean, match and met at both levels in sign-off; the kit's decks in the SRAM pair gaps clean at both levels (W2: NW.b, M2.b) |
 | Stricter antenna deck | ratio at most 200 | partition 191.78, top 176.06 | partition 188.23, top 189.57 (W2: 474.90) |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | partition SIGNOFF PASS (31 checks); top **not signed off**: electrical fails one pin (`fanout19106/X`, 340.4 fF against 300 at slow), lvs and levels could not read the partition's own run, drc was stopped unfinished; no `--release` run, no second build |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | SIGNOFF PASS at both levels (31 checks each; the top's drc with the extra rules), and with `--release` at the partition (31 checks) and a `--release` run of the top unfinished at this commit; no second build; **`make signoff` would fail** on the layout report and flat timing |
 
 ## Scheduler after release 1.4: state
 
@@ -109,7 +110,8 @@ and floorplans are in the tree, with the specification's derivative
 sections and review rows D1 to D7. Its figures above come from run X1
 ([runs/x1_pair_gap_and_diodes.rst](runs/x1_pair_gap_and_diodes.rst)), a
 development build of both levels from empty folders, which is no release
-run (one build, no second build to compare, no `--release`).
+run: one build, run stage by stage as the flow's mends landed, and no
+second build to compare.
 
 Run W2's layout (the release run before it,
 [runs/w2_release_1_5.rst](runs/w2_release_1_5.rst)) broke the kit's rules
@@ -193,20 +195,7 @@ Closed for the derivative:
 
 Open for the derivative, and why:
 
-- **The top is not signed off.** Its sign-off run on X1's top read
-  every timing, power, IR drop, antenna, routing and clock check as
-  passing, and failed electrical on one net: `fanout19106`, a
-  `sg13g2_buf_1` that the ECO's fanout repair put 1.2 mm from its loads,
-  drives 340.4 fF at slow against 300 (the third pass's own extraction
-  still read it over). Its lvs and levels checks failed with "nothing
-  shows that this macro is clean": the partition's passing run lists the
-  files it read, and X1's build folder lay outside the checkout, so its
-  GDS was not among them (read from the report, not traced in sign-off);
-  the top's drc, with the extra rules, was stopped unfinished. A fourth ECO pass
-  (`make concentrator_256-eco4`, which resizes that buffer to
-  `sg13g2_buf_4`) was running at this commit and is not yet part of the
-  top's final stage.
-- **Clock target and flat hold at the top.** The layout report reads the
+- **Clock target and flat hold at the top, so no release.** The layout report reads the
   block's `clk_core` skew 0.835 ns against 0.8 (W2: 0.918); the partitions'
   skew (0.557 ns each), `clk_link` insertion and the `clk_fe` offset are
   met. Flat timing reads hold -0.037 ns at fast in `func` from
