@@ -563,7 +563,7 @@ stages.
    * - X1
      - stream_partition_256, concentrator_256
      - 54482a6 to b0a3796
-     - W2's partition rebuilt byte for byte and found to break NW.b and M2.b at its abutted SRAM pair, which sign-off's drc takes as black boxes; the pair 2.1 um apart, a diode at every macro input after each ECO pass, no ECO split on clock nets, the top's clk_fe port registers fixed west (FLW-0048), repair past RSZ-3009, a fourth ECO pass at the top (one capacitance pin); SIGNOFF PASS at both levels (31 checks each; partition also --release); strict antenna 189.57 (W2 474.90); SRAM gap decks clean at both levels; layout report misses the block clk_core skew (0.835); flat hold -0.037 (scan_in[20])
+     - W2's partition rebuilt byte for byte and found to break NW.b and M2.b at its abutted SRAM pair, which sign-off's drc takes as black boxes; the pair 2.1 um apart, a diode at every macro input after each ECO pass, no ECO split on clock nets, the top's clk_fe port registers fixed west (FLW-0048), repair past RSZ-3009, a fourth ECO pass at the top (one capacitance pin); SIGNOFF PASS at both levels (31 checks each), and with --release (31 and 32); strict antenna 189.57 (W2 474.90); SRAM gap decks clean at both levels; layout report misses the block clk_core skew (0.835); flat hold -0.037 (scan_in[20])
      - +0.133 (sign-off)
      - 0
      - +0.051

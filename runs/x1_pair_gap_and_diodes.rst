@@ -177,7 +177,7 @@ With ``build`` linked to the build folder inside the checkout:
   partition is judged by its own run); setup +0.133 ns, hold +0.051 ns,
   59.779 mW, cell area 682,790 um2, die 6,944,000 um2. Rows in
   ``runs/signoff.csv``.
-- With ``--release``: started after the record run, unfinished at this record.
+- With ``--release``: SIGNOFF PASS, 32 checks, ``record`` among them.
 - ``scripts/strict_antenna.sh``: PASS, worst 189.57, as before the fourth
   pass. ``scripts/macro_gap_drc.sh``: the four gaps, no marker.
 - Layout report on sign-off's files: FAIL, the block's ``clk_core`` skew
@@ -187,6 +187,5 @@ With ``build`` linked to the build folder inside the checkout:
   the scan input of ``u_config.skew_timeout[2]`` (W2: -0.011 ns,
   ``skew_timeout[0]``); every other mode and corner passes. Not traced.
 
-State at this record: both levels sign off, the partition also with the
-release bars; the block's ``clk_core`` skew and one flat hold path are
+State at this record: both levels sign off, also with the release bars; the block's ``clk_core`` skew and one flat hold path are
 missed, so ``make signoff`` would fail and there is no release.

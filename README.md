@@ -50,7 +50,7 @@ The tree holds two designs of one RTL, port for port and cycle for cycle:
 | Mutants, coverage | 85% / 70%; 90% | met (survivors listed below) | partition 90.0% / 100%, top 93.3% / 100%; lines 100%, branches 100% and 99.1% |
 | IR drop, DRC, LVS | 2% + 1%, clean, match | met | clean, match and met at both levels in sign-off; the kit's decks in the SRAM pair gaps clean at both levels (W2: NW.b, M2.b) |
 | Stricter antenna deck | ratio at most 200 | partition 191.78, top 176.06 | partition 188.23, top 189.57 (W2: 474.90) |
-| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | SIGNOFF PASS at both levels (31 checks each; the top's drc with the extra rules), and with `--release` at the partition (31 checks) and a `--release` run of the top unfinished at this commit; no second build; **`make signoff` would fail** on the layout report and flat timing |
+| Sign-off | SIGNOFF PASS at each level, `--release` | PASS at both levels | SIGNOFF PASS at both levels (31 checks each; the top's drc with the extra rules), and with `--release` at the partition (31 checks) and the top (32 checks, `record` among them); no second build; **`make signoff` would fail** on the layout report and flat timing |
 
 ## Scheduler after release 1.4: state
 
