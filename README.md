@@ -142,8 +142,10 @@ where sign-off did not look, and X1 builds it again without those faults:
   ECO pass of both derivative levels now gives every macro input that
   logic drives (SRAM clocks aside) a diode on its own net within reach,
   after all of its netlist changes. In X1 the partition's first pass
-  placed 3 such diodes at SRAM inputs and the top's first pass 5 at
-  partition inputs (one at `u_partition_2/scan_en`).
+  placed 3 such diodes at SRAM inputs and the top's first pass one, at
+  `u_partition_2/scan_en`, whose route-stage diode had stayed with
+  partition 3's pin. The stricter antenna deck reads 189.57 on the top
+  and 188.23 on the partition (W2: 474.90 and 185.10).
 
 Closed for the derivative:
 
