@@ -269,8 +269,8 @@ BASE_OPTIONS ?= BUILD=build THREADS=4 THREADS_concentrator=12
 # The derivative is always built in full
 $(eval $(call final_rules,stream_partition_256,,,eco2,5_2_eco))
 $(eval $(call view_rules,stream_partition_256,))
-# The derivative's top takes a fourth ECO pass: in run X1 the third left
-# one sg13g2_buf_1 at 340 fF against its 300 fF limit in sign-off
+# The derivative's top takes a fourth ECO pass, which splits or upsizes
+# what the third left over a slew or capacitance limit on its extraction
 $(eval $(call final_rules,concentrator_256,$(call handoff_views,stream_partition_256),$(BUILD)/stream_partition_256/6_final.gds,eco4,5_4_eco))
 concentrator_256-final: stream_partition_256-final
 

@@ -2,8 +2,8 @@
 # The kit's DRC decks in the gaps between neighbouring SRAMs
 #
 # signoff's drc takes the kit's SRAMs as black boxes, so the rules between
-# two SRAMs' own shapes go unchecked there: back to back, the derivative
-# partition's SRAMs broke NW.b and M2.b along the whole shared edge. This
+# two SRAMs' own shapes go unchecked there: two of the kit's 256x32 SRAMs
+# abutted back to back break NW.b and M2.b along the shared edge. This
 # check cuts each gap under 5 um between two SRAMs out of the final GDS,
 # with 3 um of each SRAM, and runs the kit's main and extra decks on it,
 # flat and without density (scripts/macro_gap_drc.py). Markers along the

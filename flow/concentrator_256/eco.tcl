@@ -96,8 +96,8 @@ set eco_split_fanout 8
 # A diode within 60 um of each partition input pin, on the pin's own net,
 # at the end of each pass's netlist changes (see flow/lib/eco.tcl). The
 # route stage puts one 2 um outside the partition's east edge, where the
-# rows fill with the kept output buffers: in run X1 a reach of 30 um placed
-# a second diode at each partition's clk_core pin in each pass.
+# kept output buffers fill the rows, and legalization can move it tens of
+# um along them.
 set eco_pin_diodes 1
 set eco_pin_diode_reach 60.0
 # and each net within 3% of a capacitance limit on the ECO's extraction,

@@ -150,10 +150,8 @@ foreach {mux pin} {u_clock_mux_core.u_mux clk_core u_clock_mux_fe.u_mux clk_fe u
 # the pin's row outwards. They are not marked do not touch, since the
 # clock tree builder could then not connect their clock pins (ODB-0370).
 # The clock stage balances the west column's clk_fe registers against the
-# east branch and stops where it finds none (FLW-0048). Left to the placer,
-# they lay in the west column until the partition's pair gap (run X1),
-# after which the placement, at 5 and at 10 threads alike, took all nine
-# into the east strip, 1.1 mm from their pins.
+# east branch and stops where it finds none (FLW-0048), and the placer,
+# left free, can take them into the east strip, 1.1 mm from their pins.
 set taken_rows {}
 foreach mux {u_clock_mux_core.u_mux u_clock_mux_fe.u_mux u_clock_mux_link.u_mux} {
   set location [[$block findInst $mux] getLocation]

@@ -49,11 +49,9 @@ set routing_adjustment 0.3
 
 # Timing repair stops with RSZ-3009 where its hold repair picks a partition
 # output that drives one of the kept output buffers: the net to the buffer
-# is kept from repair, so no load is left to buffer, and the stage ends. In
-# run X1 the route stage stopped so at its first hold iteration
-# (u_partition_1/list_entries[118], 265 hold endpoints at fast). Such a stop
-# is noted and the stage goes on; the ECO passes then delay each hold
-# endpoint that repair left (flow/lib/eco.tcl).
+# is kept from repair, so no load is left to buffer. Such a stop is noted
+# and the stage goes on; the ECO passes then delay each hold endpoint that
+# repair left (flow/lib/eco.tcl).
 if {[info commands repair_timing] ne "" && [info commands repair_timing_unguarded] eq ""} {
   rename repair_timing repair_timing_unguarded
   proc repair_timing {args} {

@@ -581,14 +581,11 @@ proc over_macro {x y} {
   }
   return 0
 }
-# Where the level asks for it, a clock tree net is left to the tree: in
-# run X1 the partition's second pass split clkbuf_2_2_0_clk_core_regs,
-# whose seven loads and two diodes read over the fanout limit, and a
-# sg13g2_buf_4 placed across the SRAM column brought six registers' clock
-# 0.75 ns late with 362 ps of slew at typical (sign-off's clock slew, port
-# skew and a hold miss at u_reader.burst_begin). Sign-off leaves antenna
-# diodes out of the fanout, and the clock nets' slew is repaired by the
-# clock slew step above.
+# Where the level asks for it, a clock tree net is left to the tree: a
+# tree net whose loads and antenna diodes read over the fanout limit would
+# otherwise get a data buffer, placed at the half of its loads, in the
+# clock path. Sign-off leaves antenna diodes out of the fanout, and the
+# clock nets' slew is repaired by the clock slew step above.
 set split_skip_clock [expr {[info exists eco_split_skip_clock] && $eco_split_skip_clock}]
 if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source ne "5_route"} {
   foreach name $overloaded {
@@ -706,17 +703,13 @@ if {[info exists eco_split_overloaded] && $eco_split_overloaded && $eco_source n
 # eco_pin_diode_reach um, after all of the pass's netlist changes. The
 # route stage puts one at each, since the abstracts carry no gate area, but
 # repair's buffers take pins onto new nets and a diode can end on the
-# other side: run W2's top GDS read a ratio of 478 on Metal5 at the
-# gate behind u_partition_0/scan_en (net net19193) in the stricter antenna
-# deck, which counts the metal and gates inside the partition, where the
-# router's checker sees neither. A new diode is placed where the net has
-# fewer than eco_split_fanout loads; otherwise a diode on the net that lies
-# beside none of its protected pins is moved to the pin. The gates that a
-# partition's outputs drive are the top's kept output buffers, whose nets
-# repair does not change, so the route stage's diodes stay beside them: in
-# run X1 a check of those gates too placed 226 more diodes in each pass,
-# which legalization put over 30 um away among the kept buffers, and the
-# rerouted output nets took the first pass's setup from -0.701 to -1.206 ns.
+# other side. The stricter antenna deck counts the metal and gates inside
+# the partition, which the router's checker sees neither of. A new diode is
+# placed where the net has fewer than eco_split_fanout loads; otherwise a
+# diode on the net that lies beside none of its protected pins is moved to
+# the pin. The gates that a partition's outputs drive are the top's kept
+# output buffers, whose nets repair does not change, so the route stage's
+# diodes stay beside them and are not checked here.
 proc diode_guarded_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -40,9 +40,8 @@ set eco_split_fanout 8
 # A diode within 45 um of each SRAM input that logic drives, clocks aside,
 # on the pin's own net, at the end of each pass's netlist changes (see
 # flow/lib/eco.tcl). The route stage puts one 21 um in front of each pin,
-# beyond the 20 um keep-out, and in run X1 the legal diodes' centres lay
-# 24 to 39 um from their pins' centres, so that a reach of 30 um placed a
-# second diode on 42 nets in each pass.
+# beyond the 20 um keep-out, and once legal their centres lie up to about
+# 40 um from their pins' centres.
 set eco_pin_diodes 1
 set eco_pin_diode_reach 45.0
 # A split takes a diode with its nearest gate, and its buffer off the SRAMs:
@@ -53,8 +52,7 @@ set eco_split_far_cluster 1
 # and leaves the clock tree's nets alone
 set eco_split_skip_clock 1
 # and each net within 3% of a capacitance limit on the ECO's extraction,
-# as at the top: in run X1 sign-off read 308.4 fF against 300 fF on a
-# sg13g2_buf_1 of the first pass that the second pass had left
+# as at the top, since sign-off's extraction can read such a pin over
 set eco_near_cap_percent 3
 
 # Clock pins over 0.18 ns of slew at slow have their leaf driver resized,

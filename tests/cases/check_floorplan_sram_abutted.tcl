@@ -1,5 +1,5 @@
 # Derivative partition with the back-to-back pair abutted: u_sram_b_lo moved
-# up against u_sram_a_hi, as the floorplan stood before the pair gap
+# up against u_sram_a_hi
 set block [ord::get_db_block]
 set upper [$block findInst u_sram_a_hi.u_sram]
 set lower [$block findInst u_sram_b_lo.u_sram]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Bad input for scripts/macro_gap_drc.sh: two of the kit's 256x32 SRAMs
-# back to back with no gap, as the derivative partition stood before its
-# pair gap. The check must fail with NW.b and M2.b in the gap.
+# back to back with no gap. The check must fail with NW.b and M2.b in the
+# gap.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-build/cases/macro_gap_drc_abutted}
