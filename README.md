@@ -459,10 +459,8 @@ case, the shared-address assertion's case, the SRAM gap DRC's bad-input
 case (two of the kit's SRAMs abutted), and `signoff run --early` on both placed
 partitions and on both synthesized tops with the views of their
 partition's clock-tree stage. A fresh clone with an empty `HOME` passed
-`.ci/run` in 18 min 47 s at commit 8ab3d2b (later commits change
-documents, run records, the derivative top's sign-off configuration, whose
-changed key the early run was seen to pass with, and a make target that
-`make check` does not run).
+`.ci/run` in 24 min 56 s at commit eb1d441 (later commits change
+documents only).
 
 `DESIGN` picks the design that `make signoff`, `reports`, `four-state`,
 `strict-antenna` and `hold-report` take: `DESIGN=256` (the default) for
